@@ -1,0 +1,100 @@
+Peer state
+==========
+
+The peer state (``peer_state``, instance ``u_peer``) holds two 64-bit words for each of 128 peers. Word A (integer
+offset, fraction, frequency word and phase offset) lives in ``u_word_a`` and word B (the estimator's loop state) in
+``u_word_b``. Each is a ``state_ram`` wrapper of one fakeregfile_128x64 macro (``u_macro``) with a read port
+and a write port, both clocked by CORE_CLK. The correction pipe uses the read port of A, the estimator uses the write
+port of A and both ports of B.
+
+Ports
+-----
+
+Ports A and B are alike. Port names are given for A, with ``b_`` in place of ``a_`` for B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - clk, rst_n
+     - in
+     - 1
+     - core clock and synchronous active-low core reset
+   * - a_rd_en
+     - in
+     - 1
+     - read request
+   * - a_rd_addr
+     - in
+     - 7
+     - peer index to read
+   * - a_rd_data
+     - out
+     - 64
+     - read result, valid in the cycle after a_rd_en
+   * - a_wr_en
+     - in
+     - 1
+     - write request
+   * - a_wr_addr
+     - in
+     - 7
+     - peer index to write
+   * - a_wr_data
+     - in
+     - 64
+     - word to write
+
+Timing
+------
+
+A read with a_rd_en high in cycle c returns its word on a_rd_data in cycle c + 1. a_rd_data then holds that word until
+the cycle after the next read. A write with a_wr_en high in cycle c takes effect at the edge that ends cycle c, so a
+read in cycle c + 1 or later returns the written word. A read and a write may be requested in every cycle, to any
+addresses.
+
+When a read and a write of the same address are requested in the same cycle, the read returns the written word. The
+macro itself returns the old word in that case, so ``peer_state`` registers the write data and a bypass flag and selects
+the registered word in cycle c + 1. Reads of other addresses are not affected by a write in the same cycle.
+
+.. list-table:: Requests in cycle c to one port
+   :header-rows: 1
+
+   * - Requests
+     - a_rd_data in cycle c + 1
+   * - read of address X, no write
+     - word held at X
+   * - read of X, write of Y, X not equal to Y
+     - word held at X
+   * - read of X, write of X
+     - a_wr_data of cycle c
+   * - no read
+     - unchanged
+
+Reset
+-----
+
+Neither macro is cleared by reset, and their contents after power-up are unknown. A peer's words are written by the
+estimator when the peer is started, before any pass reads them. Reset clears the bypass flag only. Requests are taken
+in every cycle, also during reset, and the units that drive them keep them low while they are in reset.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Meaning
+   * - bypass_a, bypass_b
+     - a read that meets a write of its address returns the written word in the next cycle
+
+Macro model
+-----------
+
+Simulation uses ``models/fakeregfile_128x64.v``. A write on wclk with wen_in high writes the bits selected by wmask_in
+(all ones here). A read on rclk with ren_in high shows the addressed word after the edge, and rdata_out holds otherwise.
+A read of the address written at the same edge returns the old word.
