@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Each
+row gives the failing case, its severity, the fix that the specification now carries, and the testbench run, assertion
+or flow check that covers it. Run names are those of :doc:`verification`.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A peer's state is written 26 cycles after its last DMRS element, but its next pass read word A earlier, or an
+       FFT stall in the DMRS pass delays the update past the next pass's start, so the pass runs on old state.
+     - high
+     - Update-pending flag per peer, a pass of a pending peer waits, a read that meets the write of its address takes
+       the written word, and the window fills at one read per cycle.
+     - Scheduler assertion that no pass issues for a pending peer. Run ``test=stalls`` with a 40-cycle stall in a DMRS
+       pass and an update landing just before the next pass.
+   * - R2
+     - No path writes a peer's first state, so a new peer's first pass reads unknown data, and a reused peer index
+       inherits another sender's state.
+     - high
+     - The schedule entry that starts a peer carries an initial word A, and the estimator writes it and clears word B
+       before the peer's first pass.
+     - Run ``test=estimator`` (first start and reuse of an index at another offset) and the four-state post-reset run.
+   * - R3
+     - A frequency change after symbol 10 shifts the NCO phase of symbols 11 and 12 by the change times the instant
+       index, which biases the next estimate.
+     - medium
+     - Word A carries a phase offset, moved by (F - F') n at the first instant of the peer's next pass.
+     - Run ``test=estimator`` with a frequency step inside a slot, the model checking the phase at the symbol boundary.
+   * - R4
+     - After a lane reset or loss of sync nothing requests a resync, the transmitter keeps sending data, and the
+       deskew never releases.
+     - high
+     - rxN_sync_n outputs, asserted during lane reset and after loss of sync, and one link request for all four lanes.
+     - Run ``test=link`` (a lane reset in mid-traffic, code errors until sync is lost, resync and realignment).
+   * - R5
+     - A lane reset with its clock stopped or shorter than a lane cycle releases the read side before the write
+       pointer is cleared, and the reader sees stale words and a pointer jump.
+     - high
+     - Read side of lane n leaves reset only after the write side's own synchronized reset has been seen.
+     - Deskew assertion on the release order. Run ``test=resets`` with a stopped lane clock and a short reset.
+   * - R6
+     - A reset asserted just before a clock edge lets a port accept a word that the reset then drops.
+     - medium
+     - A domain is in reset from the edge at which its synchronized reset is seen, and every ready and valid output is
+       gated by it.
+     - Run ``test=resets`` asserting each reset in every cycle of a transfer on each handshake port.
+   * - R7
+     - An FFT stall longer than the store margin sends overwritten instants to the FFT, unflagged.
+     - high
+     - The specification states the largest stall that a symbol absorbs, and beyond it passes are skipped or reported
+       overtaken.
+     - Run ``test=stalls`` at an absorbed stall and beyond it. Correction assertion that every read of an overwritten
+       instant is flagged.
+   * - R8
+     - Registers behind a clock gate that is closed during reset keep their power-up value, so fft_out_valid is
+       unknown after reset.
+     - medium
+     - The clock gate wrapper forces its enable on while its domain is in reset.
+     - The four-state post-reset simulation of the final netlist, and a reset during an FFT stall in ``test=resets``.
+   * - R9
+     - The zones add up to more than the core width, and a core under 266 um breaks the gap rule beside a column of
+       three banks.
+     - high
+     - Store width fixed from the LEF, the rest shared by synthesized area, core at least 266 um tall.
+     - The floorplan script and the floorplan check in CI.
+   * - R10
+     - A 700 ps bound on each Gray bus still allows 650 ps of bit-to-bit spread.
+     - medium
+     - Source and synchronizer flops of each bus in one placement group, and a report of every bus's delay and spread.
+     - The Gray-bus report in ``make signoff``, seen to fail once on a bad input.
+   * - R11
+     - Counting the 26 cycles from acceptance lets the estimator stretch the update by holding dmrs_in_ready low.
+     - medium
+     - The 26 cycles count from the first cycle the last element is valid, and dmrs_in_ready stays high out of reset.
+     - Estimator assertion on every update.
+   * - R12
+     - The farthest core sink is about 310 um from the clock pin, and mux, buffers and ICG exceed the 350 ps insertion
+       limit with LVT buffers.
+     - medium
+     - SLVT trunk buffers, LVT leaves, non-default rule on M6 and M7, and the read-path budget restated.
+     - The insertion and skew report at every corner after the clock tree, and the placed timing of the store read
+       path.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With a SYNC~ per lane, a lane restarted alone can be released a whole multiframe out of step, because frame
+       numbers repeat every multiframe.
+     - high
+     - One link request: a loss of sync or reset of any lane restarts all four, ILAS starts on all lanes at one
+       boundary, and the deskew aligns on the first multiframe after ILAS (frame 0, multiframe count 0).
+     - Run ``test=link`` (restarted antenna checked against the model sample by sample).
+   * - S2
+     - One stored DMRS sum per peer cancels across antennas in antiphase, so the frequency estimate is noise.
+     - high
+     - Per-antenna sums of the slot's four entries are kept in the estimator and multiplied antenna by antenna.
+     - Run ``test=estimator`` with antennas at 0, 180, 0 and 180 degrees.
+   * - S3
+     - A raw cross-domain reset asserted near a clock edge reaches many synchronous-reset flops at different edges.
+     - high
+     - A raw reset clears only the first stage of a reset synchronizer, and two plain flops pass it to the logic.
+     - Structure of ``reset_sync``, and the reset scheme of the crossing check.
+   * - S4
+     - A pass overtaken by the writer sends the next symbol's samples or stops short, and its peer stays pending.
+     - high
+     - An overtaken pass is sent in full and reported, and the estimator consumes its DMRS without changing state and
+       clears the pending flag.
+     - Run ``test=stalls`` with an overtaken pass.
+   * - S5
+     - Nothing gives the slot origin, so the AGC and the passes can work on the wrong window.
+     - high
+     - The STATUS packet reports the instant count, the SLOT_START register sets the origin, and the AGC and passes are
+       held off until it is set and after each realignment.
+     - Runs ``test=link`` and ``test=workload``.
+   * - S6
+     - A timing step between two DMRS symbols rotates the later coherent sum and is read as a frequency error.
+     - medium
+     - The frequency angle is corrected by the allocation's centre subcarrier times the timing change between the two
+       passes.
+     - Run ``test=estimator`` with a one-instant step and the allocation centred on subcarrier +500.

@@ -1,0 +1,54 @@
+include = "signoff/sl_resync.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/sl_resync/synth/sl_resync.v"
+def = "build/sl_resync/8_final.def"
+gds = "build/sl_resync/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+modes = ["func"]
+reason = "outside resets, each taken by a reset synchronizer whose first stage they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_gray_q*", "u_deskew.u_rd*.rd_gray_q*"]
+reason = "Gray pointers of the elastic buffers, one bit changing per clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.link_go_q*", "u_lane*.waiting_q*", "u_lane*.sync_ok_q*", "u_rx_rst*.stage2_q*"]
+reason = "levels of the link control and the write-side reset, each held far longer than the synchronizer needs"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are added by the layout flow after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
