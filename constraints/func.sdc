@@ -5,8 +5,9 @@ set core_period 941
 set lane_period 8138
 set max_crossing 700
 
-# mode
+# func mode selects the lane and core clocks at every clock mux
 set_case_analysis 0 [get_ports scan_mode]
+# func mode keeps the scan flops on their data inputs and the clock gates on their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # CORE_CLK
@@ -35,7 +36,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rx0_clk rx1_clk rx2_clk rx3_clk scan_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n rx*_rst_n rx*_data* fft_out_ready dmrs_in_* pkt_in_* pkt_out_ready scan_mode scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n rx*_rst_n rx*_data* fft_out_ready dmrs_in_data* dmrs_in_valid pkt_in_data* pkt_in_valid pkt_in_last pkt_out_ready scan_mode scan_en scan_in*}]
 set_load 10 [all_outputs]
 
 # west: PHY lanes, timed from the RXCLKn edge at the pin
@@ -60,6 +61,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports {pkt_in_ready pkt_out_data* 
 # south: RF gain codes
 set_output_delay {*}$core_outside -max 520 [get_ports {agc_gain* agc_strobe}]
 set_output_delay {*}$core_outside -min 0 [get_ports {agc_gain* agc_strobe}]
+
+# scan inputs
+# In func mode a chain's input reaches only the scan input of its first flop, so it is timed against that chain's clock.
+set_input_delay -clock CORE_CLK 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+foreach lane {0 1 2 3} {
+  set_input_delay -clock RXCLK$lane 0 [get_ports "scan_in\[[expr {$lane + 4}]\]"]
+}
 
 # crossings
 # Each crossing lands on the first stage of a synchronizer, so only its delay is bounded and its hold is not timed.

@@ -1,0 +1,327 @@
+Floorplan
+=========
+
+sl_resync is laid out flat on ASAP7 with the 7.5-track cells (site 0.054 x 0.27 um). The data flow runs west to
+east: the lane receivers sit at the west edge beside their pins, the deskew and AGC east of them, the symbol store in
+the middle, and the correction pipe and estimator at the east edge beside the FFT pins. The layout scripts in
+``flow/`` compute every position below from the synthesized netlist and the LEF sizes, and find macros, ports and
+registers by master and name. No coordinate is typed in.
+
+Figures in this document are those of the synthesis of the current RTL (63,208 cells, 14,729 registers). The scripts
+recompute them from each new synthesis.
+
+Outline
+-------
+
+The core is sized from the synthesized area at the utilization target, with its height 1.3 times its width, so the
+long edges face west and east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Macro area
+     - 16 x 16.72 x 84 (fakeram_256x128), 2 x 8.36 x 33.6 (fakeregfile_128x64), 4 x 6.08 x 16.8 (fakeregfile_32x46)
+     - 23,442.0 um2
+   * - Cell area
+     - LEF footprint of every cell of the synthesized netlist
+     - 9,552.5 um2
+   * - Core area
+     - (cells + macros) / 0.54
+     - 61,101 um2
+   * - Core width and height
+     - width = sqrt(area / 1.3), height = 1.3 x width, each rounded up to its grid
+     - 216.864 x 282.960 um
+   * - Least core height
+     - a column of three banks (252 um) plus 14 um, the least gap that a column may leave to the core edge
+     - 266 um
+   * - Die
+     - core plus 2.16 um on every side for the pins
+     - 221.184 x 287.280 um
+   * - Utilization at the floorplan
+     - (cells + macros) / core area
+     - 53.8%
+
+Widths are rounded up to 0.432 um, the least common multiple of the site width and the M5 pitch, and heights to
+2.16 um, that of the row height and the M4 pitch. Macros placed on these grids keep their M4 pins on the M4 tracks.
+A gap under 14 um would hold rows too short for taps. If the cells come out so small that the height falls under
+266 um, the height is held at 266 um and the utilization falls below 54%.
+
+The scan swap, the repair buffers and the taps raise the placed utilization to about 58%. The placement density
+itself is low (about 30% of the free rows), because the macros take 38% of the core.
+
+Zones
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone, west to east
+     - Contents
+     - Width
+   * - West
+     - lane receivers 0 to 3 from north to south, each with its elastic buffer at the east side of its band
+     - 11.988 um
+   * - Middle
+     - deskew, and the AGC at the south end beside its gain pins
+     - 11.988 um
+   * - Store
+     - 16 banks in six columns, the store's read select and write buffers in the channels, the packet unit
+       (packet parser, scheduler, report transmitter) above the short pair
+     - 130.390 um
+   * - East
+     - correction pipe in the north half, estimator in the south half, the peer-state macros between them
+     - 62.498 um
+
+The store width is fixed by the LEF: 6 x 16.72 um of banks and three 10 um channels. The remaining 86.2 um are shared
+by the synthesized area of each zone's units, macros included. Registers carry their unit's name in the flat
+netlist, and every other cell is counted with the unit that most of its neighbours belong to. The areas come out as
+891.9 um2 west, 784.8 um2 middle and 6,420.2 um2 east, which gives 9.5, 8.4 and 68.4 um. A zone narrower than 12 um
+cannot hold a lane macro (6.08 um) with its keep-outs and a strip of logic beside it, so the west and middle zones
+get 12 um each and the east zone the rest. The east units came out larger, and the lanes smaller, than the plan's
+first estimate of 28, 16 and 36 um.
+
+Symbol store
+------------
+
+The banks form six columns, three banks high except the middle pair, which has two. Each pair of columns faces its
+pins (all on one M4 edge of the fakeram) into a shared 10 um channel: the west column of a pair is mirrored (MY) and
+the east column upright (R0). Pairs stand back to back without a gap. The banks fill the columns in index order from
+west to east, each column from the south, so the short columns hold banks 6 to 9.
+
+Every column is flush with the south core edge. The long columns then leave 30.96 um free at the north end, and the
+short pair leaves a pocket of 43.4 x 114.96 um under the packet pins, where the packet unit is placed. The banks
+block M1 to M4, so across the store only M6 carries horizontal wires, and the north strip is the one place where
+east-west wiring on M2 and M4 and its repeaters can pass. Flush-south columns keep that strip continuous.
+
+Other macros
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Position
+   * - u_peer.u_word_a.u_macro, u_peer.u_word_b.u_macro
+     - R0, pins west
+     - one channel width (10 um) east of the store, word A above word B, meeting at the core's vertical centre
+   * - u_ebuf0 to u_ebuf3 (u_macro)
+     - R0, pins west toward the lane logic
+     - east edge on the boundary of the west zone, in the lane's band, above the lane's Gray group
+
+The peer-state macros stand 46 um clear of the core_clk pin, which leaves the east end of the centre line to the
+clock root and the trunk.
+
+Keep-outs, rows and taps
+------------------------
+
+Rows are cut 1.08 um (four rows) around every macro on all sides, so no cell stands closer than that to a macro pin
+edge. A store channel keeps 7.8 um of rows. Taps (TAPCELL_ASAP7_75t_R) stand about every 24 um along each row,
+staggered by 12 um between neighbouring rows, with a tap at both ends of every row piece. The short row pieces beside
+the macros are tapped the same way, so no point of a row lies more than 18 um from a tap in its own row, well inside
+the kit's 30 um.
+
+Placement groups
+----------------
+
+A group holds its members inside its boxes and keeps every other cell out of them. Cells that a repair adds join the
+group whose box they stand in before each legalization (``join_regions`` in ``flow/settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Members
+     - Boxes
+   * - gray_lane0 to gray_lane3
+     - the lane's ``wr_gray_q`` and ``u_rd_gray_sync`` stages, and the deskew read side's ``rd_gray_q`` and
+       ``u_wr_gray_sync`` stages (at least 36 flops)
+     - 10.8 x 8.64 um centred on the west zone boundary, just south of the lane's elastic buffer
+   * - correction
+     - every cell of u_corr
+     - the east zone north of the peer-state macros, and east of them down to the clock strip
+   * - estimator
+     - every cell of u_est
+     - the mirror image south of the centre line
+   * - agc
+     - every cell of u_agc
+     - the middle zone south of the core's vertical centre
+
+The Gray groups keep both ends of each pointer bus within a few microns, so each bus's delay and bit-to-bit spread
+stay far inside 700 ps and 150 ps. A clock strip 5.4 um high along the core_clk pin, and the strip between the store
+and the peer-state macros, belong to no group: they hold the clock root, the trunk and the peer-state logic.
+
+The unit groups follow from the first placements. Without them the placer put the estimator in the north half, next
+to the packet unit that it reports to, and the correction pipe in the south half and the store channels, both away
+from their FFT pins. The AGC went into the first store channel, about 120 um from its gain pins, and agc_strobe
+missed its output budget by 9 ps. With the groups the FFT and gain ports all meet their budgets at placement. A group
+takes all cells of its unit: one that held only the registers left the logic outside its boxes and spread it over the
+store channels.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position
+   * - West (M4)
+     - rxN_clk, rxN_rst_n, rxN_data[19:0], rxN_sync_n
+     - within lane N's band, one quarter of the core height each, lane 0 northmost, 2 um from the band's ends
+   * - East (M4)
+     - core_clk, core_rst_n
+     - core_clk on the M4 track nearest the core's vertical centre, core_rst_n 1.2 um below
+   * - East (M4)
+     - fft_out_data, fft_out_valid, fft_out_ready
+     - north half, from 2 um above the centre
+   * - East (M4)
+     - dmrs_in_data, dmrs_in_valid, dmrs_in_ready
+     - south half, up to 2 um below the centre
+   * - North (M5)
+     - pkt_in_* and pkt_out_*
+     - over the pocket of the short pair, pkt_in in its west half and pkt_out in its east half
+   * - South (M5)
+     - agc_gain0 to agc_gain3, agc_strobe
+     - under the middle zone
+   * - South (M5)
+     - scan_clk, scan_mode, scan_en, scan_in, scan_out
+     - under the west zone
+
+Pins keep at least two tracks apart. Within its range each group is ordered by the pin placer.
+
+Routing layers
+--------------
+
+Signal nets are routed on M2 to M7 and clock nets on M4 to M7. M1 holds only the cell pins and the rails, and M8 and
+M9 only the supply straps. Global routing keeps a quarter of each layer's tracks in reserve.
+
+Power grid
+----------
+
+The grid runs from the M1 rails to straps on M8 and M9, which are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails of each row pair)
+     - cell supply
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps over rows and macros, joined to the macros' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical straps
+   * - M8
+     - 1.6
+     - 21.6
+     - horizontal supply pins
+   * - M9
+     - 1.6
+     - 21.6
+     - vertical supply pins
+
+Via arrays between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 one of 0.114 um, because the
+generator's default arrays break the cut spacing of the kit's rule deck there. The kit gives M8 and M9 no resistance,
+so the flow sets 8.4e-3 and 8.9e-3 ohm per um from the extraction rules before any drop analysis.
+
+With the macro estimates of the requirements (3.0, 1.2 and 0.6 mW) and default activity on the logic, 72 mW in all,
+the static drop at placement is 0.6% on VDD and 0.8% on VSS, fed over all M9 straps. This is an estimate: it has no
+clock tree and no workload activity, and the macro figures rest on the macros' typical views.
+
+Clock trees
+-----------
+
+Each domain's clock mux is moved beside its clock pin before the trees are built, so the core root stands at the
+centre of the east edge. The macro clock pins are taken off their nets while the tree builder runs, and each then gets
+a buffer of its own beside the pin, fed from the net that feeds the nearest leaf buffer. A bank is then clocked at the
+same depth as the registers around it, not by a separate macro tree.
+
+The top three levels of the core tree carry the clock from the east edge into the store. Their buffers are SLVT and
+their nets are routed on M6 and M7 at twice the width and spacing. The levels below use LVT buffers. Each lane tree
+starts at its lane's clock pin, and its sinks all lie in the lane's band.
+
+Scan
+----
+
+Every flop except those of the nine reset synchronizers becomes an SDFH of the same drive and threshold voltage after
+the floorplan. SDFH has only QN, like the DFFHQN cells that synthesis uses, so the polarity is kept. A flop with a Q
+output would get an inverter behind its QN.
+
+After the first global placement the chains are stitched by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Order
+   * - 0 to 3
+     - CORE_CLK
+     - four stripes of equal count from west to east
+   * - 4 to 7
+     - RXCLK0 to RXCLK3
+     - one chain per lane
+
+A register's domain is found by tracing its clock pin back through gates and muxes to its clock port. Within a chain
+the flops run north through the west half of the chain's area in rows of 5.4 um and back south through the east
+half, so both ends lie near the scan pins on the south edge. A chain never ends on a synchronizer's first stage (a
+flop fed by a flop of another domain): such a flop gives its last place to the next flop up the chain. Each scan_out
+comes from an AND of the chain's last QN with scan_mode, so it stays low in func mode. scan_en reaches the SE pins
+through a buffer tree built by halving the sinks until each leaf buffer drives at most 32 and each upper buffer 12.
+The order of each chain is written to ``3_stitch_chains.txt`` in the results folder.
+
+Stages and checks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Reads
+     - Writes
+   * - ``flow/floorplan.tcl`` (with ``flow/pdn.tcl``)
+     - synthesized netlist
+     - ``1_floorplan``
+   * - ``flow/scan_swap.tcl``
+     - ``1_floorplan``
+     - ``2_scan``
+   * - ``flow/global_place.tcl``
+     - ``2_scan``
+     - ``3_gplace``
+   * - ``flow/scan_stitch.tcl``
+     - ``3_gplace``
+     - ``3_stitch``
+   * - ``flow/place.tcl``
+     - ``3_stitch``
+     - ``4_place`` (database, DEF and netlist)
+   * - ``flow/cts.tcl``
+     - ``4_place``
+     - ``5_cts``
+
+Each stage writes a database and a DEF, and its timing and area report to ``reports/``. ``flow/picture.tcl`` draws a
+stage's DEF with the units in colour, and the estimated congestion.
+
+``scripts/check_floorplan.tcl`` holds the placed database and ``flow/settings.tcl`` to this floorplan: the utilization
+target, aspect ratio and least height, signal and clock layers within M1 to M7, the outline, the macro count,
+orientation, legality and pin direction, the store's columns, pairs, channels and edge gaps, every port on its edge and
+in its range, the utilization at the floorplan, the macro keep-outs, the tap distance, the Gray groups, and the eight
+scan chains with their domains, ends and scan_en tree. It reports every fault that it finds and exits with an error
+if there is one, or if the database cannot be read. ``tests/cases/floorplan_faults.tcl`` and ``tests/cases/floorplan_bad_settings.tcl``
+make a faulty database and faulty settings on which it must fail.

@@ -1,0 +1,336 @@
+source flow/settings.tcl
+
+set_thread_count $threads
+read_libraries
+read_physical_libraries
+read_verilog $netlist_file
+link_design $design
+read_sdc $sdc_file
+set_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# snap a length in microns up to a grid given in database units
+proc snap_up {microns grid} {
+  set units [expr {round(ceil($microns * $::dbu / double($grid) - 1e-9)) * $grid}]
+  return [expr {$units / double($::dbu)}]
+}
+
+proc snap_near {microns grid} {
+  set units [expr {round($microns * $::dbu / double($grid)) * $grid}]
+  return [expr {$units / double($::dbu)}]
+}
+
+proc insts_of_master {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend sorted [dict get $found $name]
+  }
+  return $sorted
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# grids: rows with the M4 tracks in y, sites with the M5 tracks in x
+foreach lib [[ord::get_db] getLibs] {
+  set site_obj [$lib findSite $site]
+  if {$site_obj ne "NULL" && $site_obj ne ""} {
+    break
+  }
+}
+set row_height [$site_obj getHeight]
+set site_width [$site_obj getWidth]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set m5_pitch [[$tech findLayer M5] getPitch]
+set y_grid [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
+set x_grid [expr {$site_width * $m5_pitch / [gcd $site_width $m5_pitch]}]
+
+# synthesized area by zone
+# Registers and macros carry their unit's name. Other cells join the unit that most of their neighbours belong to.
+set zone_units {
+  west {u_lane* u_ebuf* u_rx_clk_mux* u_rx_rst*}
+  middle {u_deskew u_agc u_rd_rst*}
+  east {u_corr u_est u_peer u_core_clk_mux u_core_rst}
+  packet {u_pkt_rx u_sched u_report}
+  store {u_store}
+}
+set cell_area 0.0
+set macro_area 0.0
+set unit_of [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  } else {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  if {[regexp {^([^./]+)[./]} [$inst getName] -> unit]} {
+    dict set unit_of [$inst getName] $unit
+  } else {
+    lappend unnamed $inst
+  }
+}
+for {set pass 0} {$pass < 8 && [llength $unnamed] > 0} {incr pass} {
+  set still {}
+  foreach inst $unnamed {
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $unit_of $name]} {
+          dict incr votes [dict get $unit_of $name]
+        }
+      }
+    }
+    if {[dict size $votes] == 0} {
+      lappend still $inst
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    dict set unit_of [$inst getName] $best
+  }
+  set unnamed $still
+}
+foreach zone [dict keys $zone_units] {
+  set zone_area($zone) 0.0
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $unit_of [$inst getName]]} {
+    continue
+  }
+  set unit [dict get $unit_of [$inst getName]]
+  set master [$inst getMaster]
+  dict for {zone patterns} $zone_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        set zone_area($zone) [expr {$zone_area($zone) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+    }
+  }
+}
+
+# outline
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+set core_height [expr {$core_width * $aspect_ratio}]
+if {$core_height < $min_core_height} {
+  set core_height $min_core_height
+  set core_width [expr {$core_height / $aspect_ratio}]
+}
+set core_height [snap_up $core_height $y_grid]
+set core_width [snap_up $core_width $x_grid]
+set margin [snap_up $core_margin [expr {$x_grid * $y_grid / [gcd $x_grid $y_grid]}]]
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$margin + $core_width}]
+set core_uy [expr {$margin + $core_height}]
+set core_cy [expr {($core_ly + $core_uy) / 2.0}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# zone widths
+set banks [insts_of_master fakeram_256x128]
+set peer_macros [insts_of_master fakeregfile_128x64]
+set lane_macros [insts_of_master fakeregfile_32x46]
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+set column_banks {3 3 2 2 3 3}
+set store_width [expr {6 * $bank_width + 3 * $bank_channel + 6 * $site_width / double($dbu)}]
+set spare_width [expr {$core_width - $store_width}]
+set logic_area [expr {$zone_area(west) + $zone_area(middle) + $zone_area(east)}]
+set west_width [snap_near [expr {max($min_zone_width, $spare_width * $zone_area(west) / $logic_area)}] $site_width]
+set middle_width [snap_near [expr {max($min_zone_width, $spare_width * $zone_area(middle) / $logic_area)}] $site_width]
+set west_end [expr {$core_lx + $west_width}]
+set store_x [expr {$west_end + $middle_width}]
+
+# symbol store: three face-to-face pairs, flush with the south edge, short pair in the middle
+set x $store_x
+set column 0
+set bank_index 0
+foreach count $column_banks {
+  set x [snap_up $x $site_width]
+  set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
+  for {set row 0} {$row < $count} {incr row} {
+    set bank [lindex $banks $bank_index]
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$core_ly + $row * $bank_height}]] \
+      -orientation $orient -exact
+    incr bank_index
+  }
+  set column_x($column) $x
+  set x [expr {$x + $bank_width + ($column % 2 == 0 ? $bank_channel : 0.0)}]
+  incr column
+}
+set store_end $x
+set pocket_lx $column_x(2)
+set pocket_ux [expr {$column_x(3) + $bank_width}]
+
+# peer state: upright, facing west, word A above word B, centred on the core
+set peer_x [snap_up [expr {$store_end + $bank_channel}] $site_width]
+set peer_height [expr {[[[lindex $peer_macros 0] getMaster] getHeight] / double($dbu)}]
+set peer_y [snap_near [expr {$core_cy - $peer_height}] $y_grid]
+foreach macro [lreverse $peer_macros] {
+  place_macro -macro_name [$macro getName] -location [list $peer_x $peer_y] -orientation R0 -exact
+  set peer_y [expr {$peer_y + $peer_height}]
+}
+
+# elastic buffers: east side of each lane band, facing west, with the Gray group below
+set band_height [expr {$core_height / 4.0}]
+set ebuf_width [expr {[[[lindex $lane_macros 0] getMaster] getWidth] / double($dbu)}]
+set ebuf_height [expr {[[[lindex $lane_macros 0] getMaster] getHeight] / double($dbu)}]
+set group_width 10.8
+set group_height 8.64
+set stack_height [expr {$ebuf_height + $macro_halo + $group_height}]
+set ebuf_x [snap_near [expr {$west_end - $ebuf_width}] $site_width]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set band_centre($lane) [expr {$core_uy - ($lane + 0.5) * $band_height}]
+  set group_ly [snap_near [expr {$band_centre($lane) - $stack_height / 2.0}] $y_grid]
+  set ebuf_y [snap_near [expr {$group_ly + $group_height + $macro_halo}] $y_grid]
+  place_macro -macro_name [[lindex $lane_macros $lane] getName] -location [list $ebuf_x $ebuf_y] \
+    -orientation R0 -exact
+  set group_box($lane) [list [expr {$west_end - $group_width / 2.0}] $group_ly \
+    [expr {$west_end + $group_width / 2.0}] [expr {$group_ly + $group_height}]]
+}
+foreach macro [concat $banks $peer_macros $lane_macros] {
+  $macro setPlacementStatus FIRM
+}
+
+# rows, taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+set pin_gap 2.0
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lo [expr {$band_centre($lane) - $band_height / 2.0 + $pin_gap}]
+  set hi [expr {$band_centre($lane) + $band_height / 2.0 - $pin_gap}]
+  set_io_pin_constraint -pin_names [ports_matching rx${lane}_*] -region left:$lo-$hi
+}
+set_io_pin_constraint -pin_names [ports_matching fft_out_*] -region right:[expr {$core_cy + $pin_gap}]-$core_uy
+set_io_pin_constraint -pin_names [ports_matching dmrs_in_*] -region right:$core_ly-[expr {$core_cy - $pin_gap}]
+set_io_pin_constraint -pin_names [ports_matching pkt_in_*] -region top:$pocket_lx-[expr {($pocket_lx + $pocket_ux) / 2.0}]
+set_io_pin_constraint -pin_names [ports_matching pkt_out_*] -region top:[expr {($pocket_lx + $pocket_ux) / 2.0}]-$pocket_ux
+set_io_pin_constraint -pin_names [ports_matching agc_*] -region bottom:$west_end-$store_x
+set_io_pin_constraint -pin_names [ports_matching scan_*] -region bottom:$core_lx-$west_end
+
+# core clock and reset at the centre of the east edge
+set die_ux [expr {$core_ux + $margin}]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list $die_ux $core_cy] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list $die_ux [expr {$core_cy - 1.2}]] \
+  -force_to_die_boundary
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# placement groups
+# Cells outside a group are kept out of its boxes, so a unit's group takes all its cells, logic included.
+proc add_region {name boxes members least} {
+  if {[llength $members] < $least} {
+    error "$name holds [llength $members] cells, expected at least $least"
+  }
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    odb::dbBox_create $region [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
+      [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+}
+
+proc insts_matching {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc insts_of_unit {unit} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::unit_of [$inst getName]] && [dict get $::unit_of [$inst getName]] eq $unit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# each lane's Gray pointer sources and synchronizers, at the band's east side
+for {set lane 0} {$lane < 4} {incr lane} {
+  add_region gray_lane$lane [list $group_box($lane)] [insts_matching [list u_lane$lane?wr_gray_q* \
+    u_lane$lane?u_rd_gray_sync?stage* u_deskew?u_rd$lane?rd_gray_q* u_deskew?u_rd$lane?u_wr_gray_sync?stage*]] 36
+}
+
+# correction beside fft_out and estimator beside dmrs_in
+# The strip west of the peer-state macros and a strip along the core_clk pin stay free for the peer-state
+# logic, the clock root and the trunk toward the store.
+set peer_ux [expr {$peer_x + [[[lindex $peer_macros 0] getMaster] getWidth] / double($dbu)}]
+set peer_ly [expr {$peer_y - 2 * $peer_height}]
+set peer_uy $peer_y
+set east_lx [expr {$store_end + $macro_halo}]
+set beside_lx [expr {$peer_ux + $macro_halo}]
+set root_gap [expr {$clock_strip / 2.0}]
+add_region correction [list \
+  [list $east_lx [expr {$peer_uy + $macro_halo}] $core_ux $core_uy] \
+  [list $beside_lx [expr {$core_cy + $root_gap}] $core_ux [expr {$peer_uy + $macro_halo}]]] [insts_of_unit u_corr] 1000
+add_region estimator [list \
+  [list $east_lx $core_ly $core_ux [expr {$peer_ly - $macro_halo}]] \
+  [list $beside_lx [expr {$peer_ly - $macro_halo}] $core_ux [expr {$core_cy - $root_gap}]]] [insts_of_unit u_est] 1000
+
+# AGC at the south end of the middle zone, beside its gain pins
+add_region agc [list [list $west_end $core_ly $store_x $core_cy]] [insts_of_unit u_agc] 100
+
+source flow/pdn.tcl
+
+save_stage 1_floorplan
+
+set report [open $reports_dir/1_floorplan_zones.txt w]
+puts $report [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts $report [format "core %.3f x %.3f um, utilization %.3f" $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+foreach zone [dict keys $zone_units] {
+  puts $report [format "zone %s area %.1f um2" $zone $zone_area($zone)]
+}
+puts $report [format "west %.3f um, middle %.3f um, store %.3f to %.3f um, east %.3f um" \
+  $west_width $middle_width $store_x $store_end [expr {$core_ux - $store_end}]]
+close $report
+report_design_area

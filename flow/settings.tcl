@@ -1,0 +1,162 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design sl_resync
+
+# run folders
+set results_dir [env_or RESULTS_DIR build/sl_resync]
+set reports_dir $results_dir/reports
+set netlist_file [env_or SYNTH_NETLIST $results_dir/synth/sl_resync.v]
+set sdc_file [env_or SDC_FILE constraints/func.sdc]
+set threads [env_or PNR_THREADS 4]
+file mkdir $reports_dir
+
+# kit
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# liberty by corner
+set corners {slow fast}
+set corner_tag(slow) SS
+set corner_tag(fast) FF
+foreach corner $corners {
+  set tag $corner_tag($corner)
+  set lib_files($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend lib_files($corner) $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  # the macros have a typical view only, read at both corners
+  foreach master $macro_masters {
+    lappend lib_files($corner) $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+# cells
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL*}
+set buffer_cell BUFx4_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# floorplan
+set target_utilization 0.54
+set aspect_ratio 1.3
+set min_core_height 266.0
+set core_margin 2.16
+set bank_channel 10.0
+set min_zone_width 12.0
+set clock_strip 5.4
+set macro_halo 1.08
+set tap_distance 12
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# placement
+set place_density 0.60
+
+# clock tree
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_layers M6-M7
+set trunk_levels 3
+set clock_skew_aim 60
+
+proc read_libraries {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # the kit leaves the two supply layers without resistance, which stops the drop analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+proc load_stage {odb} {
+  set_thread_count $::threads
+  read_libraries
+  read_db $odb
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
+  read_sdc $::sdc_file
+  set_parasitics
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+}
+
+# cells added by repairs join the group whose boxes they stand in, so legalizing keeps them there
+proc join_regions {} {
+  set joined 0
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [$region getBoundaries]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $region addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  return $joined
+}
+
+proc save_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+}
+
+proc report_stage {name} {
+  set report $::reports_dir/$name.txt
+  estimate_parasitics -placement
+  report_design_area > $report
+  report_wns -max >> $report
+  report_tns -max >> $report
+  report_wns -min >> $report
+  report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}

@@ -1,0 +1,482 @@
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  source $::env(CHECK_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
+set check_db [env_or CHECK_DB $results_dir/4_place.odb]
+
+# targets of the specification (Requirements, Targets; Architecture, Floorplan)
+set spec_utilization 0.54
+set spec_utilization_tolerance 0.02
+set spec_aspect_ratio 1.3
+set spec_aspect_tolerance 0.01
+set spec_min_core_height 266.0
+set spec_column_gap 14.0
+set spec_channel {8.0 12.0}
+set spec_keep_out 1.0
+set spec_top_layer 7
+set spec_tap_reach 30.0
+set spec_clock_pin_clearance 10.0
+set spec_macros {fakeram_256x128 16 fakeregfile_128x64 2 fakeregfile_32x46 4}
+
+set failures 0
+proc expect {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "ok    $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+proc layer_number {name} {
+  if {![regexp {^M(\d+)$} $name -> number]} {
+    return 99
+  }
+  return $number
+}
+
+# flow settings
+expect {$target_utilization == $spec_utilization} "settings: utilization target $target_utilization"
+expect {$aspect_ratio == $spec_aspect_ratio} "settings: aspect ratio $aspect_ratio"
+expect {$min_core_height >= $spec_min_core_height} "settings: least core height $min_core_height um"
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+  lassign [split $range -] low high
+  expect {[layer_number $low] >= 1 && [layer_number $high] <= $spec_top_layer} "settings: $kind layers $range"
+}
+foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
+  expect {[layer_number $layer] <= $spec_top_layer} "settings: pin layer $layer"
+}
+
+if {![file exists $check_db]} {
+  error "no database $check_db"
+}
+read_db $check_db
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# outline
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_lx [expr {[$core xMin] / $dbu}]
+set core_ly [expr {[$core yMin] / $dbu}]
+set core_ux [expr {[$core xMax] / $dbu}]
+set core_uy [expr {[$core yMax] / $dbu}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set core_cy [expr {($core_ly + $core_uy) / 2.0}]
+expect {abs($core_height / $core_width - $spec_aspect_ratio) <= $spec_aspect_tolerance} \
+  [format "outline: %.2f x %.2f um, height over width %.3f" $core_width $core_height [expr {$core_height / $core_width}]]
+expect {$core_height >= $spec_min_core_height} [format "outline: core height %.2f um" $core_height]
+
+# macros
+proc box_um {box} {
+  return [list [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}] \
+    [expr {[$box xMax] / $::dbu}] [expr {[$box yMax] / $::dbu}]]
+}
+
+# side of the instance that its signal pins face
+proc pin_side {inst} {
+  set master [$inst getMaster]
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  set west [expr {$sum / $count < [$master getWidth] / 2.0}]
+  switch [$inst getOrient] {
+    R0 - MX {
+      return [expr {$west ? "west" : "east"}]
+    }
+    MY - R180 {
+      return [expr {$west ? "east" : "west"}]
+    }
+    default {
+      return "turned"
+    }
+  }
+}
+
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    dict lappend by_master [[$inst getMaster] getName] $inst
+    set macro_area [expr {$macro_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+}
+dict for {master count} $spec_macros {
+  set found [expr {[dict exists $by_master $master] ? [llength [dict get $by_master $master]] : 0}]
+  expect {$found == $count} "macros: $found of $master"
+}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] lx ly ux uy
+  expect {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} "macro [$inst getName]: fixed"
+  expect {$lx >= $core_lx - 1e-6 && $ly >= $core_ly - 1e-6 && $ux <= $core_ux + 1e-6 && $uy <= $core_uy + 1e-6} \
+    "macro [$inst getName]: inside the core"
+}
+set overlaps 0
+foreach first $macros {
+  lassign [box_um [$first getBBox]] alx aly aux auy
+  foreach second $macros {
+    if {$first eq $second} {
+      continue
+    }
+    lassign [box_um [$second getBBox]] blx bly bux buy
+    if {$alx < $bux - 1e-6 && $blx < $aux - 1e-6 && $aly < $buy - 1e-6 && $bly < $auy - 1e-6} {
+      incr overlaps
+    }
+  }
+}
+expect {$overlaps == 0} "macros: no two overlap"
+
+# store: six columns in face-to-face pairs
+set columns [dict create]
+foreach bank [dict get $by_master fakeram_256x128] {
+  lassign [box_um [$bank getBBox]] lx ly ux uy
+  dict lappend columns [format %.3f $lx] [list $ly $uy [pin_side $bank] $ux]
+}
+set column_xs [lsort -real [dict keys $columns]]
+expect {[llength $column_xs] == 6} "store: [llength $column_xs] bank columns"
+set counts {}
+set short_columns {}
+set index 0
+foreach x $column_xs {
+  set banks [lsort -real -index 0 [dict get $columns $x]]
+  lappend counts [llength $banks]
+  set bottom [lindex $banks 0 0]
+  set top [lindex $banks end 1]
+  set stacked 1
+  for {set row 1} {$row < [llength $banks]} {incr row} {
+    if {abs([lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1]) > 1e-3} {
+      set stacked 0
+    }
+  }
+  set sides [lsort -unique [lmap bank $banks {lindex $bank 2}]]
+  set south_gap [expr {$bottom - $core_ly}]
+  set north_gap [expr {$core_uy - $top}]
+  expect {$stacked} "store column $index: banks abut"
+  expect {$south_gap < 1e-3 || $north_gap < 1e-3} [format "store column %d: flush with an edge (gaps %.2f south, %.2f north)" \
+    $index $south_gap $north_gap]
+  expect {($south_gap < 1e-3 || $south_gap >= $spec_column_gap) && ($north_gap < 1e-3 || $north_gap >= $spec_column_gap)} \
+    "store column $index: gaps to the core edge are 0 or at least $spec_column_gap um"
+  expect {[llength $sides] == 1 && $sides eq [expr {$index % 2 == 0 ? "east" : "west"}]} \
+    "store column $index: pins face [join $sides] toward its pair's channel"
+  if {[llength $banks] == 2} {
+    lappend short_columns $index
+    expect {$south_gap < 1e-3} "store column $index: short column leaves its room at the north end"
+  }
+  set column_right($index) [lindex $banks 0 3]
+  incr index
+}
+expect {[lsort -integer $counts] eq {2 2 3 3 3 3}} "store: columns of [join $counts {, }] banks"
+expect {[llength $short_columns] == 2 && [lindex $short_columns 0] % 2 == 0 && [lindex $short_columns 1] == [lindex $short_columns 0] + 1} \
+  "store: the short columns form one pair"
+for {set pair 0} {$pair < 3 && [llength $column_xs] == 6} {incr pair} {
+  set channel [expr {[lindex $column_xs [expr {2 * $pair + 1}]] - $column_right([expr {2 * $pair}])}]
+  expect {$channel >= [lindex $spec_channel 0] && $channel <= [lindex $spec_channel 1]} \
+    [format "store pair %d: channel %.2f um" $pair $channel]
+}
+set store_lx [lindex $column_xs 0]
+set store_ux $column_right(5)
+
+# peer state and elastic buffers
+set clock_pin [$block findBTerm core_clk]
+lassign [box_um [$clock_pin getBBox]] clock_lx clock_ly clock_ux clock_uy
+foreach macro [dict get $by_master fakeregfile_128x64] {
+  lassign [box_um [$macro getBBox]] lx ly ux uy
+  expect {[pin_side $macro] eq "west"} "peer macro [$macro getName]: upright, facing west"
+  expect {$lx >= $store_ux} "peer macro [$macro getName]: east of the store"
+  set clearance [expr {max($clock_lx - $ux, max($ly - $clock_uy, $clock_ly - $uy))}]
+  expect {$clearance >= $spec_clock_pin_clearance} [format "peer macro %s: %.1f um clear of core_clk" [$macro getName] $clearance]
+}
+set band_height [expr {$core_height / 4.0}]
+foreach macro [dict get $by_master fakeregfile_32x46] {
+  regexp {u_ebuf(\d)} [$macro getName] -> lane
+  lassign [box_um [$macro getBBox]] lx ly ux uy
+  set centre [expr {($ly + $uy) / 2.0}]
+  set band_top [expr {$core_uy - $lane * $band_height}]
+  expect {[pin_side $macro] eq "west"} "lane macro [$macro getName]: pins toward the lane logic"
+  expect {$centre <= $band_top && $centre >= $band_top - $band_height} "lane macro [$macro getName]: in lane $lane's band"
+  expect {$ux <= $store_lx} "lane macro [$macro getName]: west of the store"
+}
+
+# pins by edge
+proc pin_edge {bterm} {
+  lassign [box_um [$bterm getBBox]] lx ly ux uy
+  set die [$::block getDieArea]
+  set tolerance 0.5
+  if {$lx - [$die xMin] / $::dbu < $tolerance} {
+    return [list west [expr {($ly + $uy) / 2.0}]]
+  } elseif {[$die xMax] / $::dbu - $ux < $tolerance} {
+    return [list east [expr {($ly + $uy) / 2.0}]]
+  } elseif {$ly - [$die yMin] / $::dbu < $tolerance} {
+    return [list south [expr {($lx + $ux) / 2.0}]]
+  } elseif {[$die yMax] / $::dbu - $uy < $tolerance} {
+    return [list north [expr {($lx + $ux) / 2.0}]]
+  }
+  return [list inside 0]
+}
+
+set pin_faults [dict create]
+set top_pin_layer 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set top_pin_layer [expr {max($top_pin_layer, [layer_number [[$box getTechLayer] getName]])}]
+    }
+  }
+  lassign [pin_edge $bterm] edge position
+  set expected ""
+  if {[regexp {^rx(\d)_} $name -> lane]} {
+    set band_top [expr {$core_uy - $lane * $band_height}]
+    set expected west
+    set inside [expr {$position <= $band_top && $position >= $band_top - $band_height}]
+  } elseif {[string match fft_out_* $name]} {
+    set expected east
+    set inside [expr {$position > $core_cy}]
+  } elseif {[string match dmrs_in_* $name]} {
+    set expected east
+    set inside [expr {$position < $core_cy}]
+  } elseif {$name in {core_clk core_rst_n}} {
+    set expected east
+    set inside [expr {abs($position - $core_cy) <= 5.0}]
+  } elseif {[string match pkt_* $name]} {
+    set expected north
+    set inside 1
+  } elseif {[string match agc_* $name] || [string match scan_* $name]} {
+    set expected south
+    set inside 1
+  }
+  if {$expected eq ""} {
+    dict lappend pin_faults "no side planned" $name
+  } elseif {$edge ne $expected || !$inside} {
+    dict lappend pin_faults "off its $expected place" $name
+  }
+}
+expect {[dict size $pin_faults] == 0} "pins: every interface on its edge[expr {[dict size $pin_faults] ? " ($pin_faults)" : ""}]"
+expect {$top_pin_layer <= $spec_top_layer} "pins: signal pins on M$top_pin_layer or below"
+
+# utilization at the floorplan, from the synthesized cell area kept in the database
+set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+expect {$property ne "NULL" && $property ne ""} "floorplan: synthesized cell area recorded"
+if {$property ne "NULL" && $property ne ""} {
+  set utilization [expr {([$property getValue] + $macro_area) / ($core_width * $core_height)}]
+  set at_least_height [expr {$core_height < $spec_min_core_height + 2.2}]
+  expect {abs($utilization - $spec_utilization) <= $spec_utilization_tolerance || ($at_least_height && $utilization < $spec_utilization)} \
+    [format "floorplan: utilization %.3f" $utilization]
+}
+
+# standard cells: keep-outs and taps
+set placed 0
+set row_taps [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] lx ly ux uy
+  set row [format %.3f $ly]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    dict lappend row_taps $row [expr {($lx + $ux) / 2.0}]
+  } else {
+    lappend cells [list $row $lx $ly $ux $uy [$inst getName]]
+    incr placed
+  }
+}
+set in_halo {}
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] mlx mly mux muy
+  foreach cell $cells {
+    lassign $cell row lx ly ux uy name
+    if {$lx < $mux + $spec_keep_out - 1e-6 && $ux > $mlx - $spec_keep_out + 1e-6 &&
+        $ly < $muy + $spec_keep_out - 1e-6 && $uy > $mly - $spec_keep_out + 1e-6} {
+      lappend in_halo $name
+    }
+  }
+}
+expect {[llength $in_halo] == 0} "keep-outs: no cell within $spec_keep_out um of a macro[expr {[llength $in_halo] ? " ([lrange $in_halo 0 4])" : ""}]"
+set far 0
+foreach cell $cells {
+  lassign $cell row lx ly ux uy name
+  set reach 1e9
+  if {[dict exists $row_taps $row]} {
+    foreach tap [dict get $row_taps $row] {
+      set reach [expr {min($reach, max(abs($tap - $lx), abs($tap - $ux)))}]
+    }
+  }
+  if {$reach > $spec_tap_reach} {
+    incr far
+  }
+}
+expect {$far == 0} "taps: every cell within $spec_tap_reach um of a tap in its row ($far beyond)"
+
+# Gray pointer groups
+for {set lane 0} {$lane < 4} {incr lane} {
+  set region [$block findRegion gray_lane$lane]
+  expect {$region ne "NULL" && $region ne ""} "gray_lane$lane: placement group present"
+  if {$region eq "NULL" || $region eq ""} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lassign [box_um $box] glx gly gux guy
+  set members [$region getRegionInsts]
+  set outside 0
+  foreach inst $members {
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    if {[$inst isPlaced] && ($lx < $glx - 1e-6 || $ux > $gux + 1e-6 || $ly < $gly - 1e-6 || $uy > $guy + 1e-6)} {
+      incr outside
+    }
+  }
+  set band_top [expr {$core_uy - $lane * $band_height}]
+  expect {[llength $members] >= 36 && $outside == 0} "gray_lane$lane: [llength $members] cells, $outside outside its box"
+  expect {$gly >= $band_top - $band_height && $guy <= $band_top && $gux < $store_lx} "gray_lane$lane: in the band, west of the store"
+}
+
+# scan chains, once the cells are placed
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match *DFF* $name] || [string match SDF* $name]}]
+}
+
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+if {$placed > 0} {
+  foreach {domain port} {core core_clk lane0 rx0_clk lane1 rx1_clk lane2 rx2_clk lane3 rx3_clk} {
+    set frontier [list [[$block findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[is_register $inst]} {
+          set domain_of([$inst getName]) $domain
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set chained 0
+  set scan_mode_net [[$block findBTerm scan_mode] getNet]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set domain [expr {$chain < 4 ? "core" : "lane[expr {$chain - 4}]"}]
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set ends ""
+    while {1} {
+      set next ""
+      set gate ""
+      foreach iterm [loads_through_buffers $net] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+        } elseif {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      incr length
+      set name [$next getName]
+      lappend domains [expr {[info exists domain_of($name)] ? $domain_of($name) : "none"}]
+      set last $next
+      set net [[$next findITerm QN] getNet]
+      if {$length > $scan_flops} {
+        break
+      }
+    }
+    set domains [lsort -unique $domains]
+    if {$gate ne ""} {
+      set ends [[[$gate findITerm Y] getNet] getName]
+      set gated [expr {[[$gate findITerm A] getNet] eq $scan_mode_net || [[$gate findITerm B] getNet] eq $scan_mode_net}]
+    } else {
+      set gated 0
+    }
+    set first_stage 0
+    if {$last ne ""} {
+      set driver ""
+      foreach iterm [[[$last findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && [info exists domain_of([$driver getName])] && $domain_of([$driver getName]) ne $domain} {
+        set first_stage 1
+      }
+    }
+    incr chained $length
+    expect {$length > 0 && $domains eq $domain} "scan chain $chain: $length flops in [join $domains]"
+    expect {$gated && [string match *scan_out* $ends]} "scan chain $chain: ends on scan_out through a gate with scan_mode"
+    expect {!$first_stage} "scan chain $chain: does not end on a synchronizer's first stage"
+  }
+  expect {$chained == $scan_flops} "scan chains: $chained of $scan_flops scan flops"
+
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set reached [dict create]
+  foreach iterm [loads_through_buffers $scan_enable_net] {
+    dict set reached [[$iterm getInst] getName] 1
+  }
+  set unreached 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $reached [$inst getName]]} {
+      incr unreached
+    }
+  }
+  expect {$unreached == 0} "scan_en: reaches every scan flop through buffers ($unreached not)"
+} else {
+  puts "note  cells not placed yet: scan chains not judged"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: passed"
