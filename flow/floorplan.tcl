@@ -177,6 +177,8 @@ set west_end [expr {$core_lx + $west_width}]
 set store_x [expr {$west_end + $middle_width}]
 
 # symbol store: three face-to-face pairs, flush with the south edge, short pair in the middle
+# Stacked banks keep both halos apart: abutted, their corner pins on M4 touch.
+set bank_gap [expr {2 * $macro_halo}]
 set x $store_x
 set column 0
 set bank_index 0
@@ -185,7 +187,7 @@ foreach count $column_banks {
   set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
   for {set row 0} {$row < $count} {incr row} {
     set bank [lindex $banks $bank_index]
-    place_macro -macro_name [$bank getName] -location [list $x [expr {$core_ly + $row * $bank_height}]] \
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$core_ly + $row * ($bank_height + $bank_gap)}]] \
       -orientation $orient -exact
     incr bank_index
   }

@@ -1,0 +1,126 @@
+source flow/settings.tcl
+
+set ::clock_tree_built 1
+load_stage $results_dir/7_route.odb
+set block [ord::get_db_block]
+
+# parasitics
+# ECO_SPEF_DIR names a folder of sign-off parasitics, one file a corner
+# (SS.spef, FF.spef). Without it the routed database is extracted here.
+set spef_dir [env_or ECO_SPEF_DIR ""]
+if {$spef_dir ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef_dir/$corner_tag($corner).spef
+  }
+} elseif {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "no extraction, repairs go by global routes: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $results_dir/7_eco_start.spef
+  read_spef $results_dir/7_eco_start.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+proc net_terminals {} {
+  set terminals [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+set terminals_before [net_terminals]
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+
+# hold leftovers
+# Hold repair can leave a few endpoints behind. Each gets one buffer right
+# before its pin, as long as the setup slack there can pay for it.
+set delay_cell BUFx2_ASAP7_75t_R
+set setup_reserve 40
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $setup_reserve} {
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr inserted
+  }
+  puts "hold leftovers, round $round: $inserted buffers"
+  if {$inserted == 0} {
+    break
+  }
+}
+
+detailed_placement
+check_placement
+
+# reroute what changed
+set touched 0
+dict for {name pins} [net_terminals] {
+  if {[dict exists $terminals_before $name] && [dict get $terminals_before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "nets to reroute: $touched"
+global_route -end_incremental -congestion_report_file $reports_dir/7_eco_congestion.rpt
+
+# A routed block can stop the router on a pin without access (DRT-1231),
+# even on nets the ECO left alone. The second try routes every signal net
+# again from the guides that global route left.
+lassign [split $signal_layers -] bottom_layer top_layer
+if {[catch {detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1} message]} {
+  puts "detailed route stopped: $message"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+check_antennas -report_file $reports_dir/7_eco_antennas.rpt
+
+save_stage 7_eco
+
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "no extraction: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $results_dir/7_eco.spef
+  read_spef $results_dir/7_eco.spef
+}
+set report $reports_dir/7_eco.txt
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
