@@ -1,0 +1,125 @@
+module nco (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_en,
+  input  logic               load,
+  input  logic               advance,
+  input  logic [31:0]        theta_start,
+  input  logic [23:0]        freq,
+  output logic signed [15:0] cosine,
+  output logic signed [15:0] sine
+);
+
+  // phase accumulator, theta of the next instant
+  logic        theta_clk;
+  logic        freq_clk;
+  logic [31:0] theta_q;
+  logic [23:0] freq_q;
+
+  clock_gate u_theta_gate (
+    .clk     (clk),
+    .en      (load || advance),
+    .test_en (test_en),
+    .rst_n   (rst_n),
+    .gclk    (theta_clk)
+  );
+
+  clock_gate u_freq_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (test_en),
+    .rst_n   (rst_n),
+    .gclk    (freq_clk)
+  );
+
+  always_ff @(posedge theta_clk) begin
+    if (load) begin
+      theta_q <= theta_start;
+    end else begin
+      theta_q <= theta_q + 32'(signed'(freq_q));
+    end
+  end
+
+  always_ff @(posedge freq_clk) begin
+    freq_q <= freq;
+  end
+
+  // lookup sequence, one table read for S[i] and one for S[255-i]
+  logic [2:0] step_q;
+  logic [1:0] quadrant_q;
+  logic [7:0] index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q <= 3'b000;
+    end else begin
+      step_q <= {step_q[1:0], advance};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      quadrant_q <= theta_q[31:30];
+      index_q <= theta_q[29:22];
+    end
+  end
+
+  logic [7:0]  rom_index;
+  logic [14:0] rom_value;
+  logic [14:0] near_q;
+  logic [14:0] far_q;
+
+  assign rom_index = step_q[0] ? index_q : ~index_q;
+
+  sincos_rom u_rom (
+    .index (rom_index),
+    .value (rom_value)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step_q[0]) begin
+      near_q <= rom_value;
+    end
+    if (step_q[1]) begin
+      far_q <= rom_value;
+    end
+  end
+
+  // quadrant signs
+  logic               out_clk;
+  logic signed [15:0] near;
+  logic signed [15:0] far;
+
+  assign near = signed'({1'b0, near_q});
+  assign far = signed'({1'b0, far_q});
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (step_q[2]),
+    .test_en (test_en),
+    .rst_n   (rst_n),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    case (quadrant_q)
+      2'd0: begin
+        cosine <= far;
+        sine <= near;
+      end
+      2'd1: begin
+        cosine <= -near;
+        sine <= far;
+      end
+      2'd2: begin
+        cosine <= -far;
+        sine <= -near;
+      end
+      default: begin
+        cosine <= near;
+        sine <= -far;
+      end
+    endcase
+  end
+
+endmodule
