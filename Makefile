@@ -1,0 +1,227 @@
+TOP := sl_resync
+BUILD ?= build/$(TOP)
+SYNTH_DIR := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_DIR ?= /opt/signoff
+
+PNR_THREADS ?= 4
+CPU_SET ?= 0-3
+PIN := taskset -c $(CPU_SET)
+
+ifndef FLOW_HOME
+$(error FLOW_HOME is not set: it must name the OpenROAD flow folder that holds platforms/asap7)
+endif
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# slow corner, LVT first, since the first library sets the units
+VT_ORDER := LVT RVT SLVT
+CELL_GROUPS = INVBUF_$(1)_SS_nldm_220122.lib.gz AO_$(1)_SS_nldm_211120.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib
+CELL_LIBS := $(foreach vt,$(VT_ORDER),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call CELL_GROUPS,$(vt))))
+MACROS := fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# the package first, then every module of rtl/
+RTL_FILES := rtl/sl_resync_pkg.sv $(filter-out rtl/sl_resync_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place final gds views
+
+# content stamps
+# A stamp is rewritten only when the sha256 of its inputs or its settings
+# change, so a step reruns on a change of content and never of date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(1) step, $(2) log; the log's tail is shown when the step fails
+define logged
+	@mkdir -p $(LOGS)
+	@echo "$(1): log in $(2)"
+endef
+show_failure = || { tail -30 $(1); exit 1; }
+
+# synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) FORCE
+	$(call stamp,$(SYNTH_RUN) $(CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@rm -rf $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR)
+	$(call logged,synthesis,$(LOGS)/synth.log)
+	@SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(PNR_THREADS) SDC_FILE=$(FUNC_SDC) \
+	  SDC_READ_DIR=$(SIGNOFF_DIR) RTL_FILES="$(RTL_FILES)" CELL_LIBS="$(CELL_LIBS)" \
+	  MACRO_LIBS="$(MACRO_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	  $(PIN) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 $(call show_failure,$(LOGS)/synth.log)
+	@$(call SYNTH_SDC_CHECK,$(LOGS)/synth.log) || { echo "synthesis: commands of $(FUNC_SDC) failed"; exit 1; }
+	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log) > $(SYNTH_DIR)/summary.txt
+
+# cells by unit
+$(STAMPS)/unit_report.sha: $(SYNTH_NETLIST) scripts/unit_report.tcl FORCE
+	$(call stamp,$(CELL_LIBS) $(MACRO_LIBS))
+
+$(SYNTH_DIR)/report.txt: $(STAMPS)/unit_report.sha
+	@tclsh scripts/unit_report.tcl $(SYNTH_NETLIST) $(TOP) $(addprefix -lib ,$(CELL_LIBS)) \
+	  $(addprefix -macro_lib ,$(MACRO_LIBS)) -o $@
+	@cat $@ $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_DIR)/report.txt
+
+# layout
+# Each stage is one script of flow/, run from the repository root. A stage
+# also depends on the scripts that it sources, found by name two levels deep.
+export RESULTS_DIR := $(BUILD)
+export SYNTH_NETLIST
+export SDC_FILE := $(FUNC_SDC)
+export PNR_THREADS
+export PLATFORM_DIR
+
+sourced = $(sort $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(wildcard $(1)) /dev/null)))
+stage_scripts = $(sort flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(call sourced,$(call sourced,flow/$(1).tcl)))
+
+# $(1) stage script, $(2) previous results and other inputs, $(3) results
+define layout_stage
+$(STAMPS)/$(1).sha: $(call stage_scripts,$(1)) $(FUNC_SDC) $(2) FORCE
+	$$(call stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(3) &: $(STAMPS)/$(1).sha
+	@mkdir -p $(REPORTS)
+	$$(call logged,$(1),$(LOGS)/$(1).log)
+	@$(PIN) $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 $$(call show_failure,$(LOGS)/$(1).log)
+	@for result in $(3); do test -s $$$$result || { echo "$(1): $$$$result was not written"; exit 1; }; done
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/1_floorplan.odb,$(BUILD)/2_scan.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/2_scan.odb,$(BUILD)/3_gplace.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/3_gplace.odb,$(BUILD)/3_stitch.odb))
+$(eval $(call layout_stage,place,$(BUILD)/3_stitch.odb,$(BUILD)/4_place.odb $(BUILD)/4_place.def $(BUILD)/4_place.v))
+$(eval $(call layout_stage,cts,$(BUILD)/4_place.odb,$(BUILD)/5_cts.odb))
+$(eval $(call layout_stage,route,$(BUILD)/5_cts.odb,$(BUILD)/6_groute.odb $(BUILD)/7_route.odb $(BUILD)/7_route.def))
+$(eval $(call layout_stage,eco,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def))
+$(eval $(call layout_stage,final,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v))
+
+# pictures, drawn by OpenROAD from a stage's DEF
+.PRECIOUS: $(STAMPS)/picture_%.sha
+$(STAMPS)/picture_%.sha: $(BUILD)/%.def flow/picture.tcl flow/settings.tcl FORCE
+	$(call stamp)
+
+$(REPORTS)/%.png: $(STAMPS)/picture_%.sha
+	@mkdir -p $(REPORTS)
+	$(call logged,picture of $*,$(LOGS)/picture_$*.log)
+	@PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash flow/picture.tcl \
+	  > $(LOGS)/picture_$*.log 2>&1 $(call show_failure,$(LOGS)/picture_$*.log)
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/4_place.odb $(REPORTS)/4_place.png
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
+final: $(BUILD)/8_final.odb $(REPORTS)/8_final.png
+
+# GDS, merged by KLayout with the kit's cell layouts
+# fakeram and fakeregfile have no layout of their own.
+GDS_FILE := $(BUILD)/8_final.gds
+
+$(STAMPS)/gds.sha: flow/gds.py $(BUILD)/8_final.def FORCE
+	$(call stamp,$(PLATFORM_DIR))
+
+$(GDS_FILE): $(STAMPS)/gds.sha
+	$(call logged,GDS merge,$(LOGS)/gds.log)
+	@GDS_ALLOW_EMPTY='fake.*' $(PIN) klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 $(call show_failure,$(LOGS)/gds.log)
+	@test -s $@ || { echo "GDS merge: $@ was not written"; exit 1; }
+
+gds: $(GDS_FILE)
+
+# hand-off views for the modem top level
+# Each mode and corner is written in a session of its own.
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib)) \
+  phy_lanes_late.lib phy_lanes_early.lib phy_lanes.v)
+
+$(STAMPS)/views.sha: $(call stage_scripts,views) $(call stage_scripts,phy_view) $(FUNC_SDC) constraints/shift.sdc \
+  $(BUILD)/8_final.odb $(BUILD)/8_final.v FORCE
+	$(call stamp,$(PNR_RUN) $(PLATFORM_DIR) $(VIEW_MODES) $(VIEW_CORNERS))
+
+$(VIEW_FILES) &: $(STAMPS)/views.sha
+	@rm -rf $(VIEWS_DIR)
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(LOGS)/views_$${mode}_$${corner}.log; \
+	    echo "views, $$mode mode, $$corner corner: log in $$log"; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PIN) $(PNR_RUN) flow/views.tcl > $$log 2>&1 $(call show_failure,$$log); \
+	  done; \
+	done
+	$(call logged,PHY view,$(LOGS)/phy_view.log)
+	@tclsh flow/phy_view.tcl > $(LOGS)/phy_view.log 2>&1 $(call show_failure,$(LOGS)/phy_view.log)
+	@for result in $(VIEW_FILES); do test -s $$result || { echo "views: $$result was not written"; exit 1; }; done
+
+views: $(VIEW_FILES)
+
+# equivalence of the CI flow's last netlist with the RTL
+EQUIV_NETLIST ?= $(BUILD)/4_place.v
+EQUIV_DIR := $(BUILD)/equiv
+
+$(STAMPS)/equiv.sha: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES) FORCE
+	$(call stamp,$(CELL_LIBS) $(MACRO_LIBS))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
+	$(call logged,equivalence,$(EQUIV_DIR)/run.log)
+	$(call EQUIV_RECIPE,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages)
+	@touch $@
+
+equiv: $(EQUIV_DIR)/passed
+
+# testbench, one quick run in the simulator
+# The kit's cell models serve the clock muxes and clock gates of the RTL.
+BENCH_TOP ?= sl_resync_tb
+BENCH_SEED ?= 1
+BENCH_ARGS ?= +test=workload
+BENCH_FILES := $(RTL_FILES) $(sort $(wildcard models/*.v)) $(sort $(wildcard tb/model/*.sv)) \
+  $(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+bench:
+	@echo "bench: $(BENCH_TOP) $(BENCH_ARGS), seed $(BENCH_SEED)"
+	@$(PIN) $(call SIM_RUN,$(BENCH_FILES),$(CELL_MODELS),tb,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_ARGS))
+
+# sign-off
+CI_SIGNOFF_ONLY ?= lock,design,bench
+
+early: $(BUILD)/4_place.def
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $<
+
+ci:
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
+	$(MAKE) synth place
+	$(MAKE) equiv
+	$(MAKE) early
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) all
+	$(PIN) signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)
