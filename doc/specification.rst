@@ -12,8 +12,8 @@ The FFT returns the peer's DMRS elements, and the estimator turns them into timi
 peer's state through its loop filters. Configuration, the slot schedule and the per-peer reports travel as packets on
 the north edge.
 
-The block is one flat level in ASAP7 with CORE_CLK at 1.0625 GHz (941 ps). It holds about 50,000 standard cells and 22
-macros. The units, their formats and their exact arithmetic are specified in the unit documents under ``doc/units``.
+The block is one flat level in ASAP7 with CORE_CLK at 1.0625 GHz (941 ps). It holds about 61,000 standard cells and 22
+macros (see Size below). The units, their formats and their exact arithmetic are specified in the unit documents under ``doc/units``.
 Ports, packets and registers are given in :doc:`interface`.
 
 Numerology
@@ -47,7 +47,18 @@ Numerology
    * - Peers
      - state for 128 peers, up to four scheduled in a slot
    * - Filter length
-     - FILTER_TAPS, even, 4 to 8, set from the first synthesis count
+     - FILTER_TAPS = 4 (4 to 8 allowed), set from the first synthesis count
+
+Size
+----
+
+The plan put the block at about 50,000 cells, with the filter length as the sizing parameter. The first synthesis of
+the whole design, at FILTER_TAPS = 6, counted 63,186 cells and 14,729 registers. The correction pipe alone synthesizes
+to 13,155, 15,078 and 18,394 cells at 4, 6 and 8 taps, so the count nearest the plan is reached at four taps, about
+61,300 cells. FILTER_TAPS is therefore 4 and the planned size is about 61,000 cells. The difference from the plan comes
+mainly from the estimator (about 22,000 cells with its pipelined CORDIC and multipliers), the three copies of the slot
+schedule (staging, next and current, about 2,900 registers), and the kit's flops, which have only an inverted output
+and so bring an inverter with most registers.
 
 Clocks
 ------

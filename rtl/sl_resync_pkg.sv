@@ -1,7 +1,7 @@
 package sl_resync_pkg;
 
   // sizing
-  parameter int FILTER_TAPS = 6;
+  parameter int FILTER_TAPS = 4;
 
   // numerology
   parameter int SLOT_INSTANTS = 30720;
