@@ -373,8 +373,8 @@ module agc
   assign report.codes = gain_q;
   assign report.level = level_q;
 
-  strobe_pulse: assert property (@(posedge clk) disable iff (!rst_n) strobe_q |=> !strobe_q);
+  strobe_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) strobe_q |=> !strobe_q);
 
-  instant_spacing: assert property (@(posedge clk) disable iff (!rst_n) take |-> !(s0_valid_q && (s0_antenna_q != 2'd3)));
+  instant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> !(s0_valid_q && (s0_antenna_q != 2'd3)));
 
 endmodule

@@ -182,7 +182,7 @@ module correction
   );
 
   // assertions
-  store_return : assert property (@(posedge clk) disable iff (!rst_n)
+  store_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     store_rd_valid == read_q[3]);
 
 endmodule

@@ -322,13 +322,13 @@ module deskew
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (release_try && !frames_agree) |-> frame_mismatch);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     inst_valid_q |-> aligned_q && inst_frames_ok);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (|pop) |-> (pop & ~head_valid) == 4'd0);
 
 endmodule

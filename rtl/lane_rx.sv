@@ -405,14 +405,14 @@ module lane_rx
   assign ram_wdata = wdata_q;
 
   // pointer rules
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (rst_n && $past(rst_n)) |-> $countones(wr_gray_q ^ $past(wr_gray_q)) <= 1);
 
   // a read-side reset steps its pointer to zero, which a short lane reset can still see
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (rst_n && sync_ok_q && $past(sync_ok_q)) |-> $countones(rd_gray_sync ^ $past(rd_gray_sync)) <= 1);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (wen_q && sync_ok_q) |-> !full);
 
 endmodule

@@ -143,16 +143,16 @@ module output_fifo
   end
 
   // assertions
-  pass_open : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write |-> position_q != PASS_END);
 
-  pass_length : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_length : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     marker |-> position_q == PASS_END);
 
-  fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write && (count_q == COUNT_FULL) |-> read);
 
-  consecutive : assert property (@(posedge clk) disable iff (!rst_n)
+  consecutive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fft_valid && fft_ready && !fft_data[46] |=> fft_valid || !fft_ready);
 
 endmodule

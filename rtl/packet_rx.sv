@@ -303,7 +303,7 @@ module packet_rx
     end
   end
 
-  commit_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  commit_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sched_commit |-> !sched_abort && !sched_entry_valid);
 
 endmodule

@@ -306,13 +306,13 @@ module pass_sequencer
   assign pass_done.overtaken = overtaken_q;
 
   // assertions
-  overtake_flagged : assert property (@(posedge clk) disable iff (!rst_n)
+  overtake_flagged : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_issue && !distance[31] && (distance >= 32'd4096) |=> overtaken_q);
 
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_q <= CREDIT_LIMIT);
 
-  credit_return : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     accepted |-> credit_q != '0);
 
 endmodule

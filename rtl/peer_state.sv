@@ -84,8 +84,8 @@ module peer_state (
 
   assign b_rd_data = b_bypass_q ? b_bypass_data_q : b_ram_data;
 
-  bypass_a: assert property (@(posedge clk) disable iff (!rst_n) a_meet |=> (a_rd_data == $past(a_wr_data)));
+  bypass_a: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) a_meet |=> (a_rd_data == $past(a_wr_data)));
 
-  bypass_b: assert property (@(posedge clk) disable iff (!rst_n) b_meet |=> (b_rd_data == $past(b_wr_data)));
+  bypass_b: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b_meet |=> (b_rd_data == $past(b_wr_data)));
 
 endmodule

@@ -302,10 +302,10 @@ module report_tx
     end
   end
 
-  out_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  out_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pkt_valid && !pkt_ready |=> pkt_valid && $stable(pkt_data) && $stable(pkt_last));
 
-  out_framing: assert property (@(posedge clk) disable iff (!rst_n)
+  out_framing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     word_moves |-> (frame_left_q == 8'd0 ? pkt_data[55:48] != 8'd0 && pkt_last == (pkt_data[55:48] == 8'd1)
                                          : pkt_last == (frame_left_q == 8'd1)));
 

@@ -85,7 +85,7 @@ module slot_timer
   assign symbol = symbol_q;
   assign sym_instant = sym_instant_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_ok_q |-> (symbol_q <= 4'd13) && (sym_instant_q <= symbol_last));
 
 endmodule

@@ -119,8 +119,8 @@ module symbol_store (
   assign rd_valid = rd_valid_q;
   assign rd_data = rd_data_q;
 
-  second_wait: assert property (@(posedge clk) disable iff (!rst_n) wr_wait_q |-> !wr_wait);
+  second_wait: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_wait_q |-> !wr_wait);
 
-  write_overrun: assert property (@(posedge clk) disable iff (!rst_n) wr_wait |-> !wr_valid);
+  write_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_wait |-> !wr_valid);
 
 endmodule
