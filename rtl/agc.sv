@@ -207,7 +207,7 @@ module agc
 
   // level: 16 times the leading one's index plus the four bits below it
   logic        level_clk;
-  logic [46:0] acc_extended;
+  logic [66:0] acc_extended;
   logic [3:0]  fraction;
   logic [9:0]  level;
   logic [3:0][9:0] level_q;
@@ -234,7 +234,8 @@ module agc
     end
   end
 
-  assign acc_extended = {acc_q[3], 4'd0};
+  // padded so that every value of msb_q selects inside the vector
+  assign acc_extended = {20'd0, acc_q[3], 4'd0};
   assign fraction = acc_extended[msb_q +: 4];
   assign level = {msb_q, fraction};
 

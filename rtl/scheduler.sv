@@ -294,12 +294,14 @@ module scheduler
   logic             head_valid_q;
   logic             head_start_q;
   logic [13:0]      head_mask;
+  logic [15:0]      head_mask_wide;
   logic [3:0][30:0] head_c_init;
   logic [2:0]       dmrs_rank;
   logic [3:0]       dmrs_seen_q;
   logic [3:0][3:0]  prev_symbol_q;
 
   assign head_mask = current_q[pass_entry_q].dmrs_mask;
+  assign head_mask_wide = {2'b00, head_mask};
   assign head_c_init = current_q[pass_entry_q].c_init;
 
   always_comb begin
@@ -325,7 +327,7 @@ module scheduler
     pass_req.entry <= pass_entry_q;
     pass_req.peer <= current_q[pass_entry_q].peer;
     pass_req.symbol <= pass_symbol_q;
-    pass_req.dmrs <= head_mask[pass_symbol_q];
+    pass_req.dmrs <= head_mask_wide[pass_symbol_q];
     pass_req.sym_start_slot <= sym_slot_q;
     pass_req.sym_start_count <= sym_count_q;
 
