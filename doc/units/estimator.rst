@@ -1,0 +1,416 @@
+Estimator
+=========
+
+The estimator (``estimator``, instance ``u_est``) turns the DMRS elements that the FFT
+returns for each DMRS pass into a timing error and a frequency error, runs them through
+the peer's loop filters and writes the peer's new state into the peer-state macros. It
+also writes the first state of a peer when the schedule starts it. Every job ends with
+exactly one ``update_done`` and, for DMRS jobs, one PEER_REPORT.
+
+The unit runs on the core clock with the synchronous core reset. All arithmetic below is
+two's complement integer arithmetic and is exact unless a rounding or saturation step is
+named. ``>>>`` is an arithmetic right shift, which rounds toward minus infinity.
+``sat_W(v)`` limits ``v`` to the range of a ``W``-bit signed number.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``dmrs_valid``, ``dmrs_data``
+     - in
+     - 1, 64
+     - DMRS element stream straight from the block port, registered in the unit
+   * - ``job_valid``, ``job``, ``job_ready``
+     - in, in, out
+     - 1, ``est_job_t``, 1
+     - job push from the scheduler at DMRS pass issue
+   * - ``pass_start_valid``, ``pass_start``
+     - in
+     - 1, ``pass_start_t``
+     - word A that a pass read, from the correction pipe
+   * - ``pass_done_valid``, ``pass_done``
+     - in
+     - 1, ``pass_done_t``
+     - end of a pass and its overtaken flag
+   * - ``start_valid``, ``start``, ``start_ready``
+     - in, in, out
+     - 1, ``peer_start_t``, 1
+     - peer start from the scheduler
+   * - ``a_wr_en``, ``a_wr_addr``, ``a_wr_data``
+     - out
+     - 1, 7, 64
+     - word A write
+   * - ``b_rd_en``, ``b_rd_addr``, ``b_rd_data``
+     - out, out, in
+     - 1, 7, 64
+     - word B read, data valid the cycle after ``b_rd_en``
+   * - ``b_wr_en``, ``b_wr_addr``, ``b_wr_data``
+     - out
+     - 1, 7, 64
+     - word B write
+   * - ``cfg``
+     - in
+     - ``config_t``
+     - loop gains KPT, KIT, KPF and KIF
+   * - ``update_done_valid``, ``update_done_peer``
+     - out
+     - 1, 7
+     - clears the peer's pending flag in the scheduler
+   * - ``report_valid``, ``report``
+     - out
+     - 1, ``peer_report_t``
+     - one-cycle PEER_REPORT request to the report queue
+   * - ``test_en``
+     - in
+     - 1
+     - scan enable, to the unit's clock gates
+
+``dmrs_in_ready`` is not an estimator port. It is the core reset alone, so the FFT never
+waits on the estimator and every element that is valid out of reset is taken.
+
+Job queue
+---------
+
+The job queue holds up to four jobs in push order. A job is pushed in a cycle in which
+``job_valid`` and ``job_ready`` are both high, and it is held from then until the end of
+the cycle in which its ``update_done_valid`` is high. Jobs are released in push order.
+``job_ready`` is low exactly while four jobs are held. The fields kept from ``est_job_t`` are entry, peer, symbol, c_init,
+m0, k_centre, first_dmrs, prev_symbol, next_sym_start and slot_tag. ``n_re`` is not
+used, because the job's end is given by the element tags.
+
+Pass events complete the held jobs in order:
+
+* A ``pass_start`` event with ``dmrs = 1`` belongs to the oldest held job that has not yet
+  had one. It records the event's word A as the job's old word A, and its delay
+  ``D_now = int_offset*32 + frac`` (14-bit signed, 1/32 instant).
+* A ``pass_done`` event with ``dmrs = 1`` belongs to the oldest held job that has not yet
+  had one. It records ``overtaken`` as the job's bad flag.
+* Events with ``dmrs = 0`` are ignored.
+
+Both events of a job must come at least one cycle after the job's push, and both before
+its first element. The correction pipe and the scheduler guarantee this, and assertions
+check it.
+
+The head job is the oldest held job whose last element has not yet been accepted.
+Elements are matched against the head job only.
+
+DMRS sequence
+-------------
+
+The reference is the PSSCH DMRS of 3GPP TS 38.211, section 5.2.1 (pseudo-random sequence)
+and section 8.4.1.1. With ``x1(0) = 1``, ``x1(n) = 0`` for ``n = 1..30``,
+``x2(n) = c_init[n]`` for ``n = 0..30``, ``x1(n+31) = x1(n+3) xor x1(n)``,
+``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)`` and ``Nc = 1600``:
+
+``c(i) = x1(i + Nc) xor x2(i + Nc)``
+
+``r(m) = (1 - 2*c(2*(m0 + m))) + j*(1 - 2*c(2*(m0 + m) + 1))``
+
+``r`` is not normalised, so ``rI`` and ``rQ`` are each +1 or -1. ``m`` counts the job's
+resource elements from 0, and ``m0`` is the sequence index of the first element that the
+FFT delivers.
+
+After a push, a sequence preparer advances a copy of the two registers by ``1600 + 2*m0``
+steps and stores the result with the job. It takes the jobs in push order and advances
+eight steps per cycle while eight or more remain, then two, so one preparation takes at
+most 1,226 cycles. Jobs are pushed at least one pass (8,768 cycles) apart, and a job's
+first element cannot arrive before its pass has ended, so the preparation is always
+finished in time. An assertion checks this when the job's first element is accepted.
+
+Elements
+--------
+
+``dmrs_data`` carries I in [15:0], Q in [31:16] and the tag in [63:32]. The unit uses the
+tag's peer [6:0], symbol [10:7], antenna [12:11], first [13] and last [14]. The element
+register at the port is loaded in every cycle, so an element is seen one cycle after it is
+valid at the port.
+
+An element is accepted when a head job exists and the tag's peer and symbol equal the head
+job's. Any other valid element is dropped. A dropped element that finds a head job adds one
+to that job's drop count (saturating at 255), which goes into word B. A dropped element
+with no head job is not counted. Dropped elements are not visible at the block's ports.
+
+For an accepted element with antenna ``a``:
+
+1. The sequence state is the job's prepared state if the element has the first tag, and
+   the running state otherwise. ``rI`` and ``rQ`` are taken from the state's first two
+   sequence values (``c(2*(m0+m))`` and ``c(2*(m0+m)+1)``). After an element with
+   ``a = 3`` the running state is the used state advanced by two steps, otherwise it is
+   the used state.
+2. The correlation is ``Z = Y * conj(r)``, computed exactly as 18-bit signed values:
+
+   ``ZI = yI*rI + yQ*rQ``, ``ZQ = yQ*rI - yI*rQ``.
+3. An element with the first tag starts new sums. It clears ``C``, ``S_t``, ``S_f`` and the
+   previous-element flags of all four antennas before it is added.
+4. ``C[a] += Z`` (30-bit signed, exact).
+5. If antenna ``a`` already had an accepted element in this job,
+   ``S_t += Z * conj(Zp[a])`` with ``Zp[a]`` that element's ``Z``. Then ``Zp[a] = Z``.
+6. ``S_f += Z * conj(P[e][a])``, with ``e`` the job's schedule entry and ``P`` the stored
+   sums of section `Stored DMRS sums`_. ``S_f`` is formed for every job and used only when
+   the frequency update applies.
+7. An element with the last tag ends the job. The next held job becomes the head job from
+   the next element on.
+
+``S_t`` and ``S_f`` are 48-bit signed complex sums and never overflow for
+``n_re <= 1638``. The multiplications are exact, for example the real part of
+``Z * conj(W)`` is ``ZI*WI + ZQ*WQ`` and the imaginary part is ``ZQ*WI - ZI*WQ``.
+
+With the FFT defined as ``X(k) = sum_n x(n) exp(-j 2 pi k n / 2048)`` and ``m`` rising with
+subcarrier (comb 2, so adjacent elements are two subcarriers apart), a signal that arrives
+``tau`` instants late gives ``angle(S_t) = -tau / 1024`` turn.
+
+Normalisation
+-------------
+
+A set of signed values of width ``W`` is normalised to ``B`` bits with one shift for the
+whole set. For each value ``v``, ``d(v)[i] = v[i] xor v[i+1]`` for ``i = 0..W-2``, and
+``D`` is the bitwise OR of ``d(v)`` over the set. The shift is ``n = W - 1`` when ``D`` is
+zero, otherwise ``n = W - 2 - h`` with ``h`` the index of the highest set bit of ``D``. Each
+value becomes bits ``[W-1:W-B]`` of ``v << n`` (``v << n`` is taken modulo ``2^W``), that
+is ``floor(v * 2^n / 2^(W-B))``. The largest magnitude of the set then lies in
+``[2^(B-2), 2^(B-1)]``.
+
+=================  ==========  ==========  ================================  =============
+Set                ``W``       Out bits    Normalised values                 Shift
+=================  ==========  ==========  ================================  =============
+``C[0..3]``        30          12          I and Q of the four antennas      ``n_c``, 0..29
+``S_t``            48          16          I and Q                           ``n_t``, 0..47
+``S_f``            48          16          I and Q                           ``n_f``, 0..47
+=================  ==========  ==========  ================================  =============
+
+Stored DMRS sums
+----------------
+
+The unit keeps one record per schedule entry (four records). Each holds a valid bit, the
+peer, the symbol, the slot tag, the delay ``D`` of that job's pass, and the normalised
+``C`` of its four antennas (12-bit I and Q each), which is ``P[e][0..3]``. At the end of
+every job (cycle 3 below) a job that was not overtaken writes its entry's record with its
+own values, and an overtaken job clears the record's valid bit. A job that is bad only
+because it ended late (section `Back end`_) still writes its record. Reset clears every
+valid bit.
+
+The frequency update applies to a good job when all of these hold:
+
+* ``first_dmrs = 0``;
+* the record of the job's entry is valid;
+* the record's peer, slot tag and symbol equal the job's peer, slot tag and prev_symbol;
+* ``symbol > prev_symbol``.
+
+These are taken from the record as it stands in the job's cycle 2, before the job writes
+its own record.
+
+CORDIC
+------
+
+One vectoring CORDIC is shared by ``S_f`` and ``S_t``. Its input is a normalised pair
+``(x0, y0)`` (16-bit signed) and a start angle ``z0`` in units of ``2^-18`` turn (18 bits,
+modulo ``2^18``). ``x`` and ``y`` are 19-bit signed inside.
+
+1. Fold: if ``x0 < 0`` then ``x = -x0``, ``y = -y0``, ``z = z0 + 2^17``, otherwise
+   ``x = x0``, ``y = y0``, ``z = z0``.
+2. For ``i = 0..14``: if ``y >= 0`` then ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``,
+   ``z' = z + A[i]``, otherwise ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+   ``z' = z - A[i]``. Both shifts use the values before the iteration.
+3. The angle is bits [17:2] of ``z + 2`` (modulo ``2^18``), a 16-bit signed angle in
+   ``2^-16`` turn. The magnitude ``x`` is about 1.6468 times the input magnitude and is
+   below ``2^17``.
+
+``A[i] = round(2^18 * atan(2^-i) / (2 pi))`` is generated by
+``scripts/gen_estimator_roms.py``:
+
+========  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==
+``i``     0      1      2      3     4     5     6    7    8    9   10  11  12  13  14
+``A[i]``  32768  19344  10221  5188  2604  1303  652  326  163  81  41  20  10  5   3
+========  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==
+
+For ``S_t`` the start angle is 0, which gives the timing angle ``angle_t``. For ``S_f`` it
+is ``-4 * corr`` (modulo ``2^18``) with
+
+``corr = (k_centre * (D_now - D_prev)) mod 2^16``
+
+where ``D_prev`` is the record's delay, so the result ``angle_f`` is the corrected
+frequency angle. A window that moves later by ``delta`` instants turns subcarrier ``k`` by
+``k * delta / 2048`` turn, which is exactly ``k_centre * (D_now - D_prev)`` in ``2^-16``
+turn. Subtracting it keeps a timing step between the two DMRS symbols out of the frequency
+estimate (a one-instant step with the allocation centred on subcarrier +500 would
+otherwise read as about 980 Hz for symbols seven apart).
+
+The reported magnitude of a sum is a 16-bit value ``{n[5:0], x[16:7]}`` with ``n`` its
+normalisation shift and ``x`` the CORDIC magnitude, so that
+``|S| ~ x[16:7] * 2^(39 - n) / 1.6468``.
+
+Timing loop
+-----------
+
+``ET = -angle_t`` (17-bit signed, 1/64 instant). Gains are 4-bit fields of LOOP_GAINS, and
+a field of zero turns its term off. A field ``K`` from 1 to 15 gives a gain of
+``2^(1-K)``.
+
+``p_t = (ET << 12) >>> KPT`` when ``KPT != 0``, else 0.
+
+``inc_t = (ET << 12) >>> KIT`` when ``KIT != 0``, else 0.
+
+``IT' = sat_24(IT + inc_t)``
+
+``U_t = p_t + IT'`` when ``KIT != 0``, else ``p_t``.
+
+``step_t = (U_t + 2048) >>> 12``
+
+``D_new = min(max(D_now + step_t, -4096), 4096)``
+
+``IT`` is in units of ``2^-17`` instant, and ``D`` in 1/32 instant. With ``KPT = 1`` the
+proportional term removes the whole measured error. The new word A has
+``int_offset = D_new[13:5]`` and ``frac = D_new[4:0]``, so the delay stays within -128 to
++128 instants. Both loops use LOOP_GAINS as it stands in the job's cycle 16.
+
+Frequency loop
+--------------
+
+When the frequency update applies, with ``delta = symbol - prev_symbol`` and
+``R(delta) = round(2^32 / (delta * 2192))``:
+
+``E_F = angle_f * R(delta)`` (37-bit signed, ``2^-16`` of the freq unit)
+
+``p_f = E_F >>> (KPF + 7)`` when ``KPF != 0``, else 0.
+
+``inc_f = E_F >>> (KIF + 7)`` when ``KIF != 0``, else 0.
+
+``IF' = sat_24(IF + inc_f)``
+
+``U_f = p_f + IF'`` when ``KIF != 0``, else ``p_f``.
+
+``step_f = (U_f + 128) >>> 8``
+
+``F_new = sat_24(F_old + step_f)``
+
+``IF`` is in units of ``2^-8`` of the freq unit (``2^-32`` cycle per instant). When the
+update does not apply, ``F_new = F_old`` and ``IF' = IF``, and ``delta`` and ``R`` are not
+used. ``R`` comes from a ROM generated
+by ``scripts/gen_estimator_roms.py``:
+
+==========  =======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+``delta``   1        2       3       4       5       6       7       8       9       10      11
+``R``       1959383  979691  653128  489846  391877  326564  279912  244923  217709  195938  178126
+==========  =======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The phase offset is moved so that the NCO phase is continuous at the first instant of the
+peer's next pass, ``N = next_sym_start``:
+
+``phase_new = bits [31:6] of ((phase_old << 6) + (F_old - F_new) * N + 32)``, modulo
+``2^32`` before the bit selection.
+
+This equals ``phase_old`` when the frequency does not change.
+
+Word B
+------
+
+========  ==============  ==================================================================
+Bits      Field           Meaning
+========  ==============  ==================================================================
+[63:40]   ``IT``          timing integrator, signed, ``2^-17`` instant
+[39:16]   ``IF``          frequency integrator, signed, ``2^-8`` of the freq unit
+[15:8]    ``dmrs_count``  good jobs since the peer was started, saturating at 255
+[7:0]     ``drop_count``  elements dropped while the peer's job was the head job,
+                          saturating at 255
+========  ==============  ==================================================================
+
+A good job writes ``IT'``, ``IF'``, ``dmrs_count + 1`` and ``drop_count`` plus its own drop
+count, each saturating. A peer start writes zero. Word B is read only by the estimator and
+is not visible at the block's ports.
+
+Back end
+--------
+
+The back end turns the sums of one job at a time into the update. It takes a job in the
+job's cycle 4 when the job is then the oldest held job, which is the normal case. A job
+that is not the oldest held job in its cycle 4, because the job ahead of it has not yet
+been released, is late. That happens only when its last element comes fewer than 19
+cycles after the last element of the job ahead, so a job of five or more resource
+elements (20 elements) is never late. A late job is bad, and its update is made without
+the back end.
+
+Updates and reports
+-------------------
+
+A good job writes word B at its peer's address in its cycle 18, and word A
+``{D_new, F_new, phase_new}`` in its cycle 22, in which it also raises
+``update_done_valid`` with its peer and ``report_valid``. A job that was overtaken runs
+through the back end in the same way, but reads and writes no word. A late job writes no
+word. Its ``update_done_valid`` and ``report_valid`` come two cycles after those of the
+job ahead of it.
+
+========================  ==============================  =============================
+Report field              Good job                        Bad job
+========================  ==============================  =============================
+slot_tag, peer, symbol    the job's                       the job's
+bad                       0                               1
+freq_updated              1 when the update applied       0
+word_a                    new word A                      old word A
+timing_angle              ``angle_t``                     0
+freq_angle                ``angle_f``, or 0               0
+timing_mag                ``{n_t, x_t[16:7]}``            0
+freq_mag                  ``{n_f, x_f[16:7]}``, or 0      0
+========================  ==============================  =============================
+
+The frequency fields are 0 when the frequency update does not apply.
+
+Peer start
+----------
+
+A start is taken in a cycle in which ``start_valid`` and ``start_ready`` are both high. In
+the next cycle the unit writes the start's word A to word A and zero to word B at the
+start's peer and raises ``update_done_valid``. There is no report. ``start_ready`` is low
+in a cycle in which the back end's job is in its cycle 17 or 21, or a late job's update is
+being loaded, so that a start never meets another write.
+
+Cycle timing
+------------
+
+Cycle 0 is the first cycle in which a job's last element is valid at ``dmrs_in``. The
+element pipeline runs without stalls, and the back end follows it:
+
+=======  =============================================================================
+Cycle    Step
+=======  =============================================================================
+1        element register, acceptance, sequence, ``Z``
+2        first half of the multiplies, ``C`` sums, record check
+3        second half of the multiplies, ``S_t`` and ``S_f`` sums, ``C`` normalised and
+         the record written, ``corr``
+4        back end takes the job, ``S_t`` and ``S_f`` normalised
+5 to 13  CORDIC on ``S_f`` (fold and iteration 0, then two iterations a cycle)
+6 to 14  CORDIC on ``S_t``, one cycle behind
+15       ``b_rd_en`` for the job's peer
+14, 15   ``E_F``
+16       gain shifts of both loops
+17       integrators and counters
+18       word B write, ``step_t`` and ``step_f``
+19       ``D_new`` and ``F_new``
+20, 21   ``(F_old - F_new) * N`` and ``phase_new``
+22       ``a_wr_en``, ``update_done_valid`` and ``report_valid``
+=======  =============================================================================
+
+The write of word A therefore comes 22 cycles after cycle 0, within the specification's
+limit of 26 cycles.
+
+Assertions
+----------
+
+The RTL checks these rules with concurrent assertions:
+
+* a job taken by the back end writes word A (unless overtaken) and raises
+  ``update_done_valid`` in its cycle 22, within the 26 cycles allowed;
+* every job reaches the back end or is marked late in its cycle 3, and is released once;
+* ``update_done_valid`` comes from exactly one of a job, a late job or a start, and every
+  start gives its write and ``update_done_valid`` in the next cycle;
+* word B is never read and written at one address in the same cycle, and no start writes
+  the peer of the job in the back end;
+* pass events match the oldest job still waiting for them, and a job's pass events and
+  sequence preparation are complete when its first element is accepted;
+* the CORDIC never takes two inputs for one stage.

@@ -1,0 +1,181 @@
+module cordic_vector (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic signed [15:0] in_x,
+  input  logic signed [15:0] in_y,
+  input  logic [17:0]        in_z,
+  output logic               out_valid,
+  output logic [15:0]        out_angle,
+  output logic [16:0]        out_magnitude
+);
+
+  // iteration 0 runs with the fold, then the four stages of two iterations are used twice.
+  // The first pass does iterations 1 to 8, the second does 9 to 14 and skips stage 4.
+  localparam int STAGES = 4;
+  localparam int ITERATIONS = 15;
+
+  logic [15:0] atan [ITERATIONS];
+
+  for (genvar i = 0; i < ITERATIONS; i++) begin : g_atan
+    cordic_atan_rom u_rom (
+      .index (4'(i)),
+      .angle (atan[i])
+    );
+  end
+
+  function automatic logic signed [18:0] signed_add(
+    input logic signed [18:0] a,
+    input logic               negate_a,
+    input logic signed [18:0] b,
+    input logic               negate_b
+  );
+    return (a ^ {19{negate_a}}) + (b ^ {19{negate_b}}) + 19'(negate_a) + 19'(negate_b);
+  endfunction
+
+  function automatic logic [17:0] turn_angle(input logic [15:0] angle, input logic up);
+    return up ? 18'(angle) : -18'(angle);
+  endfunction
+
+  // fold into the right half plane and do iteration 0 in one adder each
+  logic               fold;
+  logic               up0;
+  logic               negative_u;
+  logic signed [18:0] x_in;
+  logic signed [18:0] y_in;
+
+  assign fold = in_x[15];
+  assign x_in = 19'(in_x);
+  assign y_in = 19'(in_y);
+  assign up0 = fold ? (in_y[15] || in_y == 16'sd0) : !in_y[15];
+  assign negative_u = fold ^ !up0;
+
+  logic               first_valid;
+  logic signed [18:0] first_x;
+  logic signed [18:0] first_y;
+  logic               first_turn;
+  logic [17:0]        first_z;
+
+  always_ff @(posedge clk) begin
+    first_x <= signed_add(x_in, fold, y_in, negative_u);
+    first_y <= signed_add(y_in, fold, x_in, !negative_u);
+    first_turn <= up0;
+    first_z <= in_z + {fold, 15'd0, 2'b10};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= in_valid;
+    end
+  end
+
+  // stage registers, with z one stage behind the turns
+  logic               stage_valid [STAGES + 1];
+  logic               stage_second [STAGES + 1];
+  logic signed [18:0] stage_x [STAGES + 1];
+  logic signed [18:0] stage_y [STAGES + 1];
+  logic [1:0]         stage_turn [STAGES + 1];
+  logic [17:0]        stage_z [STAGES + 1];
+
+  // stage 1 takes the fold output, or the fourth stage's output for the second pass
+  logic               feed_valid [STAGES + 1];
+  logic               feed_second [STAGES + 1];
+  logic signed [18:0] feed_x [STAGES + 1];
+  logic signed [18:0] feed_y [STAGES + 1];
+  logic [17:0]        feed_z [STAGES + 1];
+
+  logic               loop_back;
+
+  assign loop_back = stage_valid[STAGES] && !stage_second[STAGES];
+
+  always_comb begin
+    feed_valid[1] = first_valid || loop_back;
+    feed_second[1] = loop_back;
+    feed_x[1] = loop_back ? stage_x[STAGES] : first_x;
+    feed_y[1] = loop_back ? stage_y[STAGES] : first_y;
+    if (loop_back) begin
+      feed_z[1] = stage_z[STAGES] + turn_angle(atan[7], stage_turn[STAGES][0])
+                + turn_angle(atan[8], stage_turn[STAGES][1]);
+    end else begin
+      feed_z[1] = first_z + turn_angle(atan[0], first_turn);
+    end
+    for (int k = 2; k <= STAGES; k++) begin
+      feed_valid[k] = stage_valid[k-1] && !(k == STAGES && stage_second[k-1]);
+      feed_second[k] = stage_second[k-1];
+      feed_x[k] = stage_x[k-1];
+      feed_y[k] = stage_y[k-1];
+      feed_z[k] = stage_z[k-1]
+                + turn_angle(atan[2*k-3 + (stage_second[k-1] ? 8 : 0)], stage_turn[k-1][0])
+                + turn_angle(atan[2*k-2 + (stage_second[k-1] ? 8 : 0)], stage_turn[k-1][1]);
+    end
+  end
+
+  for (genvar k = 1; k <= STAGES; k++) begin : g_stage
+    localparam int FIRST = 2 * k - 1;
+
+    logic [3:0]         shift_a;
+    logic [3:0]         shift_b;
+    logic               up_a;
+    logic               up_b;
+    logic signed [18:0] x_a;
+    logic signed [18:0] y_a;
+    logic signed [18:0] x_b;
+    logic signed [18:0] y_b;
+
+    assign shift_a = feed_second[k] ? 4'(FIRST + 8) : 4'(FIRST);
+    assign shift_b = feed_second[k] ? 4'(FIRST + 9) : 4'(FIRST + 1);
+    assign up_a = !feed_y[k][18];
+    assign x_a = up_a ? feed_x[k] + (feed_y[k] >>> shift_a) : feed_x[k] - (feed_y[k] >>> shift_a);
+    assign y_a = up_a ? feed_y[k] - (feed_x[k] >>> shift_a) : feed_y[k] + (feed_x[k] >>> shift_a);
+    assign up_b = !y_a[18];
+    assign x_b = up_b ? x_a + (y_a >>> shift_b) : x_a - (y_a >>> shift_b);
+    assign y_b = up_b ? y_a - (x_a >>> shift_b) : y_a + (x_a >>> shift_b);
+
+    always_ff @(posedge clk) begin
+      stage_x[k] <= x_b;
+      stage_y[k] <= y_b;
+      stage_turn[k] <= {up_b, up_a};
+      stage_z[k] <= feed_z[k];
+      stage_second[k] <= feed_second[k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid[k] <= 1'b0;
+      end else begin
+        stage_valid[k] <= feed_valid[k];
+      end
+    end
+  end
+
+  // the second pass ends after stage 3 (iterations 13 and 14)
+  logic        done;
+  logic        done_valid;
+  logic [17:0] done_z;
+  logic [16:0] done_magnitude;
+
+  assign done = stage_valid[STAGES-1] && stage_second[STAGES-1];
+
+  always_ff @(posedge clk) begin
+    done_z <= stage_z[STAGES-1] + turn_angle(atan[13], stage_turn[STAGES-1][0])
+            + turn_angle(atan[14], stage_turn[STAGES-1][1]);
+    done_magnitude <= stage_x[STAGES-1][16:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= done;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first_valid && loop_back));
+
+  assign out_valid = done_valid;
+  assign out_angle = done_z[17:2];
+  assign out_magnitude = done_magnitude;
+
+endmodule
