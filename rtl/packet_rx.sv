@@ -27,7 +27,8 @@ module packet_rx
   output logic [7:0]   pkt_errors
 );
 
-  localparam logic [11:0] MAX_N_RE = 12'd3300;
+  // 273 resource blocks of six DMRS elements, the widest carrier at 30 kHz spacing
+  localparam logic [11:0] MAX_N_RE = 12'd1638;
 
   // every word is handled in fixed time, so the stream is never held off
   assign pkt_ready = 1'b1;

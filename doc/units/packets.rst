@@ -159,7 +159,7 @@ sets the order of the passes (:doc:`scheduler`).
    * - E0
      - [29:18]
      - n_re, number of DMRS elements per antenna
-     - 1 to 3300
+     - 1 to 1638 (273 resource blocks)
    * - E0
      - [17:6]
      - k_centre, 12-bit signed
