@@ -24,6 +24,33 @@ module report_tx
   input  logic          pkt_ready
 );
 
+  // arrivals
+  // Reports are registered on arrival, because their sources lie across the core from the queue.
+  logic         peer_in_valid_q;
+  logic         event_in_valid_q;
+  logic         agc_in_valid_q;
+  peer_report_t peer_in_q;
+  pass_event_t  event_in_q;
+  agc_report_t  agc_in_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_in_valid_q <= 1'b0;
+      event_in_valid_q <= 1'b0;
+      agc_in_valid_q <= 1'b0;
+    end else begin
+      peer_in_valid_q <= peer_valid;
+      event_in_valid_q <= event_valid;
+      agc_in_valid_q <= agc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peer_in_q <= peer_report;
+    event_in_q <= event_info;
+    agc_in_q <= agc_report;
+  end
+
   localparam int DEPTH = 8;
 
   typedef enum logic [1:0] {
@@ -70,16 +97,16 @@ module report_tx
   assign room = 4'(DEPTH) - count_q;
 
   always_comb begin
-    take_peer = peer_valid && room > 4'd0;
-    take_event = event_valid && room > 4'(take_peer);
-    take_agc = agc_valid && room > 4'(take_peer) + 4'(take_event);
+    take_peer = peer_in_valid_q && room > 4'd0;
+    take_event = event_in_valid_q && room > 4'(take_peer);
+    take_agc = agc_in_valid_q && room > 4'(take_peer) + 4'(take_event);
     take_status = status_new && room > 4'(take_peer) + 4'(take_event) + 4'(take_agc);
 
     slot_event = wr_ptr_q + 3'(take_peer);
     slot_agc = slot_event + 3'(take_event);
     slot_status = slot_agc + 3'(take_agc);
 
-    offered = 3'(peer_valid) + 3'(event_valid) + 3'(agc_valid) + 3'(status_new);
+    offered = 3'(peer_in_valid_q) + 3'(event_in_valid_q) + 3'(agc_in_valid_q) + 3'(status_new);
     taken = 3'(take_peer) + 3'(take_event) + 3'(take_agc) + 3'(take_status);
   end
 
@@ -92,13 +119,13 @@ module report_tx
   logic [127:0]        peer_body;
   logic [127:0]        agc_body;
 
-  assign peer_label = {peer_report.slot_tag, peer_report.peer, peer_report.symbol, peer_report.bad,
-                       peer_report.freq_updated};
-  assign event_label = {event_info.slot_tag, event_info.peer, event_info.symbol, event_info.skipped,
-                        event_info.overtaken};
-  assign peer_body = {peer_report.word_a, peer_report.timing_angle, peer_report.freq_angle, peer_report.timing_mag,
-                      peer_report.freq_mag};
-  assign agc_body = {56'd0, agc_report.codes, agc_report.level};
+  assign peer_label = {peer_in_q.slot_tag, peer_in_q.peer, peer_in_q.symbol, peer_in_q.bad,
+                       peer_in_q.freq_updated};
+  assign event_label = {event_in_q.slot_tag, event_in_q.peer, event_in_q.symbol, event_in_q.skipped,
+                        event_in_q.overtaken};
+  assign peer_body = {peer_in_q.word_a, peer_in_q.timing_angle, peer_in_q.freq_angle, peer_in_q.timing_mag,
+                      peer_in_q.freq_mag};
+  assign agc_body = {56'd0, agc_in_q.codes, agc_in_q.level};
 
   for (genvar p = 0; p < DEPTH; p++) begin : g_place
     logic    is_peer;

@@ -478,8 +478,9 @@ that arrives after that STATUS has left the queue queues a new one.
 Output timing
 -------------
 
-A report whose valid is high in cycle t is queued at the end of cycle t. With the queue otherwise empty and no packet
-being sent, its first word is offered on pkt_out in cycle t + 2, and a STATUS_REQUEST transferred in cycle t gives its
+A PEER_REPORT, PASS_EVENT or AGC_REPORT whose valid is high in cycle t is registered on arrival and queued at the end
+of cycle t + 1, because its source lies across the core from the queue. With the queue otherwise empty and no packet
+being sent, its first word is offered on pkt_out in cycle t + 3, and a STATUS_REQUEST transferred in cycle t gives its
 first STATUS word in cycle t + 4. With pkt_out_ready high, the words of a packet leave in consecutive cycles, and the
 first word of the next queued packet follows the last word of the previous one in the next cycle.
 
