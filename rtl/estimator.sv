@@ -32,6 +32,14 @@ module estimator
   output peer_report_t report
 );
 
+  // configuration registered at the unit, since the packet unit lies across the core
+  config_t cfg_q;
+
+  always_ff @(posedge clk) begin
+    cfg_q <= cfg;
+  end
+
+
   localparam int DEPTH = 4;
   localparam int UPDATE_CYCLE = 22;
   localparam logic signed [13:0] DELAY_MAX = 14'sd4096;
@@ -792,12 +800,12 @@ module estimator
   assign timing_scaled = {timing_error16, 12'd0};
 
   always_ff @(posedge clk) begin
-    timing_prop17 <= (cfg.kpt == 4'd0) ? 29'sd0 : timing_scaled >>> cfg.kpt;
-    timing_inc17 <= (cfg.kit == 4'd0) ? 29'sd0 : timing_scaled >>> cfg.kit;
-    freq_prop17 <= (cfg.kpf == 4'd0) ? 30'sd0 : 30'(freq_error16 >>> (5'(cfg.kpf) + 5'd7));
-    freq_inc17 <= (cfg.kif == 4'd0 || !back_freq_ok) ? 30'sd0 : 30'(freq_error16 >>> (5'(cfg.kif) + 5'd7));
-    timing_integrate17 <= cfg.kit != 4'd0;
-    freq_integrate17 <= cfg.kif != 4'd0;
+    timing_prop17 <= (cfg_q.kpt == 4'd0) ? 29'sd0 : timing_scaled >>> cfg_q.kpt;
+    timing_inc17 <= (cfg_q.kit == 4'd0) ? 29'sd0 : timing_scaled >>> cfg_q.kit;
+    freq_prop17 <= (cfg_q.kpf == 4'd0) ? 30'sd0 : 30'(freq_error16 >>> (5'(cfg_q.kpf) + 5'd7));
+    freq_inc17 <= (cfg_q.kif == 4'd0 || !back_freq_ok) ? 30'sd0 : 30'(freq_error16 >>> (5'(cfg_q.kif) + 5'd7));
+    timing_integrate17 <= cfg_q.kit != 4'd0;
+    freq_integrate17 <= cfg_q.kif != 4'd0;
     word_b17 <= b_rd_data;
   end
 

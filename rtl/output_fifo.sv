@@ -96,7 +96,10 @@ module output_fifo
   endgenerate
 
   // output register loads when empty or when its sample is taken
-  assign take = !fft_valid || fft_ready;
+  // The port has its own copy of the valid register, so that it can sit at the pin while this one drives the FIFO.
+  logic valid_q;
+
+  assign take = !valid_q || fft_ready;
   assign read = take && (count_q != '0);
 
   always_ff @(posedge clk) begin
@@ -104,6 +107,7 @@ module output_fifo
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
+      valid_q <= 1'b0;
       fft_valid <= 1'b0;
       accepted <= 1'b0;
     end else begin
@@ -119,9 +123,10 @@ module output_fifo
         count_q <= count_q - 1'b1;
       end
       if (take) begin
+        valid_q <= (count_q != '0);
         fft_valid <= (count_q != '0);
       end
-      accepted <= fft_valid && fft_ready;
+      accepted <= valid_q && fft_ready;
     end
   end
 

@@ -268,7 +268,7 @@ a field of zero turns its term off. A field ``K`` from 1 to 15 gives a gain of
 ``IT`` is in units of ``2^-17`` instant, and ``D`` in 1/32 instant. With ``KPT = 1`` the
 proportional term removes the whole measured error. The new word A has
 ``int_offset = D_new[13:5]`` and ``frac = D_new[4:0]``, so the delay stays within -128 to
-+128 instants. Both loops use LOOP_GAINS as it stands in the job's cycle 16.
++128 instants. Both loops use LOOP_GAINS as it stood in the job's cycle 15, because the estimator registers the configuration once more on arrival.
 
 Frequency loop
 --------------
