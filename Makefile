@@ -35,7 +35,8 @@ RTL_FILES := rtl/sl_resync_pkg.sv $(filter-out rtl/sl_resync_pkg.sv,$(sort $(wil
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
+  signoff-rtl floorplan-check floorplan-check-faults
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -207,16 +208,33 @@ bench:
 	@$(PIN) $(call SIM_RUN,$(BENCH_FILES),$(CELL_MODELS),tb,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_ARGS))
 
 # sign-off
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
+CI_JOBS ?= 8
 
 early: $(BUILD)/4_place.def
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $<
 
+signoff-rtl:
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS)
+
+# floorplan and scan targets on the placed design
+CHECK_DB ?= $(BUILD)/4_place.odb
+
+floorplan-check: $(BUILD)/4_place.odb
+	@CHECK_DB=$(CHECK_DB) $(PIN) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|CHECK)' $(LOGS)/floorplan_check.log; exit $$status
+
+# the check must fail on a broken database and broken settings
+floorplan-check-faults: $(BUILD)/4_place.odb
+	@$(PIN) $(PNR_RUN) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1 \
+	  || { tail -5 $(LOGS)/floorplan_faults.log; exit 1; }
+	@if CHECK_DB=$(BUILD)/check_faults.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	  $(PIN) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/floorplan_check_faults.log 2>&1; then \
+	  echo "floorplan check passed a broken layout"; exit 1; fi
+	@grep -c '^FAIL' $(LOGS)/floorplan_check_faults.log | sed 's/^/floorplan check found faults: /'
+
 ci:
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
-	$(MAKE) synth place
-	$(MAKE) equiv
-	$(MAKE) early
+	bash scripts/ci_steps.sh
 
 signoff:
 	rm -rf $(BUILD)

@@ -63,11 +63,10 @@ set_output_delay {*}$core_outside -max 520 [get_ports {agc_gain* agc_strobe}]
 set_output_delay {*}$core_outside -min 0 [get_ports {agc_gain* agc_strobe}]
 
 # scan inputs
-# In func mode a chain's input reaches only the scan input of its first flop, so it is timed against that chain's clock.
-set_input_delay -clock CORE_CLK 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-foreach lane {0 1 2 3} {
-  set_input_delay -clock RXCLK$lane 0 [get_ports "scan_in\[[expr {$lane + 4}]\]"]
-}
+# In func mode a chain's input reaches only the scan input of its first flop, which scan_en keeps unselected, so it is
+# bounded like an asynchronous input.
+set_max_delay $max_crossing -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 
 # crossings
 # Each crossing lands on the first stage of a synchronizer, so only its delay is bounded and its hold is not timed.

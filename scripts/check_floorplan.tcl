@@ -12,6 +12,7 @@ set spec_aspect_ratio 1.3
 set spec_aspect_tolerance 0.01
 set spec_min_core_height 266.0
 set spec_column_gap 14.0
+set spec_bank_gap 2.16
 set spec_channel {8.0 12.0}
 set spec_keep_out 1.0
 set spec_top_layer 7
@@ -157,14 +158,14 @@ foreach x $column_xs {
   set top [lindex $banks end 1]
   set stacked 1
   for {set row 1} {$row < [llength $banks]} {incr row} {
-    if {abs([lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1]) > 1e-3} {
+    if {abs([lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1] - $spec_bank_gap) > 1e-3} {
       set stacked 0
     }
   }
   set sides [lsort -unique [lmap bank $banks {lindex $bank 2}]]
   set south_gap [expr {$bottom - $core_ly}]
   set north_gap [expr {$core_uy - $top}]
-  expect {$stacked} "store column $index: banks abut"
+  expect {$stacked} "store column $index: banks stacked $spec_bank_gap um apart"
   expect {$south_gap < 1e-3 || $north_gap < 1e-3} [format "store column %d: flush with an edge (gaps %.2f south, %.2f north)" \
     $index $south_gap $north_gap]
   expect {($south_gap < 1e-3 || $south_gap >= $spec_column_gap) && ($north_gap < 1e-3 || $north_gap >= $spec_column_gap)} \

@@ -1,0 +1,35 @@
+#!/bin/bash
+# runs the CI steps in order, goes on after a failure, and fails if any step failed
+set -u
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED"
+  fi
+}
+
+step signoff-rtl make signoff-rtl
+step synthesis make synth
+step placement make place
+step floorplan-check make floorplan-check
+step floorplan-check-faults make floorplan-check-faults
+step equivalence make equiv
+step early-signoff make early
+
+if [ $failed -ne 0 ]; then
+  echo "ci: failed:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
