@@ -15,6 +15,7 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # testbench: $(1) sources, $(2) cell models, $(3) include folders, $(4) top, $(5) seed, $(6) plusargs
 SIM_RUN = $(SIM) sim $(addprefix -v ,$(2)) $(addprefix -I ,$(3)) $(1) --top $(4) --seed $(5) $(6)
+SIM_RANDOM_START = --two-state=random:6 --two-state-module $(TOP)
 
 # equivalence: $(1) folder, $(2) netlist, $(3) synthesis stages
 # The job runs in the resolved folder, because the checker refuses paths
