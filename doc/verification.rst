@@ -1,0 +1,323 @@
+Verification
+============
+
+The top-level testbench ``sl_resync_tb`` (``tb/sl_resync_tb.sv``) drives sl_resync at its ports only, as the PHY, the
+L1 controller, the FFT and the RF transceiver would, and compares every output with a bit-accurate reference model
+written from the unit specifications (:doc:`units/correction`, :doc:`units/estimator`, :doc:`units/agc`,
+:doc:`units/packets`, :doc:`units/scheduler`, :doc:`units/deskew` and :doc:`units/lane_rx`). It never looks inside
+the design, overrides no parameter and uses no DPI or file. The same sources run in the simulator (Verilator
+``--binary --timing``, timescale 1 ns / 1 ps) and in the four-state simulator.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``tb/sl_resync_tb.sv``
+     - clocks, resets, the design instance ``dut``, reset and link checks, STATUS expectations, run selection and
+       watchdog
+   * - ``tb/sl_resync_runs.svh``
+     - the runs, included by the top
+   * - ``tb/jesd_tx.sv``
+     - JESD204B transmitter of the four lanes with its 8b/10b encoder, and the recovered lane clocks
+   * - ``tb/l1_agent.sv``
+     - L1 controller: packet driver on pkt_in and report checker on pkt_out
+   * - ``tb/fft_agent.sv``
+     - FFT: consumes fft_out and checks every sample, returns DMRS elements on dmrs_in
+   * - ``tb/rf_checker.sv``
+     - RF gain codes and strobe
+   * - ``tb/resync_tb_pkg.sv``
+     - scoreboard: schedules, expected passes, peer state, expected reports and the report-queue model
+   * - ``tb/model/resync_model_pkg.sv``
+     - reference model: antenna samples, correction pipe, NCO, DMRS sequence, estimator, AGC level and step
+   * - ``tb/sl_resync_tb.f``
+     - file list for the four-state simulator (RTL, macro models, kit cell models and the bench)
+
+CORE_CLK takes its period from ``+period_ns`` (0.941 ns by default), the lane clocks run at 8.138 ns and SCAN_CLK at
+10 ns with scan_mode and scan_en low. Random choices come from a generator of the bench's own, seeded by ``+seed=N``,
+so a run is the same in both simulators. The bench drives every core-side input at the falling edge of CORE_CLK and
+reads every output there, so a transfer is known one half cycle before the edge that makes it.
+
+Antenna samples
+~~~~~~~~~~~~~~~
+
+Every sample is a hash of its lane and its sample index since the transmitter's clock started, so the model knows the
+sample behind any instant count once it knows the first data frame of the current link. A quarter of all four-frame
+blocks repeat the last octet, which makes /F/ and /A/ replacement frequent. Antenna amplitudes differ by run so that
+the AGC levels differ.
+
+Transmitter
+~~~~~~~~~~~
+
+The transmitter sends K28.5 on a lane whose SYNC~ is low. When all four lanes are in CGS and all four SYNC~ have been
+seen high (through a two-stage synchronizer on its own clock), it starts ILAS on every lane at the next multiframe
+boundary at least four lane cycles ahead: four multiframes of /R/ at octet 0, /A/ at octet 127, /Q/ and the link
+configuration octets in the second multiframe, and a ramp elsewhere. Data follows without scrambling, with the last
+octet of a frame replaced by /F/, or /A/ at frame 31, when it equals the last octet of the frame before (not in the
+first data frame). A lane whose SYNC~ falls for two samples returns to CGS alone. Lanes have random clock phases,
+skews of 0 to 4 lane cycles and a random octet phase (an extra K28.5 code group before /R/). Faults are injected as an
+invalid code group (all zeros) in code group 0 of chosen lane cycles, and as K28.5 in place of a data octet, which the
+receiver writes as 0x00 with the control error flag. A lane clock can be stopped and restarted.
+
+Reference model
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - How the model predicts it
+   * - fft_out samples
+     - For each pass the bench takes the (peer, symbol) from the first sample's tag, checks it against the schedule's
+       pass order, and computes every sample from the peer's model word A with the polyphase table (computed from the
+       formula of :doc:`units/correction` for FILTER_TAPS of the design's package), the quarter-wave table, the NCO
+       and the derotator, bit for bit
+   * - fft_out tags
+     - peer, symbol, antenna, first, last and DMRS flag of every sample
+   * - DMRS elements
+     - built by the FFT model for each DMRS pass from the PSSCH DMRS sequence of the entry's c_init, with a per-peer
+       amplitude, antenna gain and phase, timing slope across elements and rotation per symbol
+   * - PEER_REPORT
+     - the estimator of :doc:`units/estimator` run on the elements the bench sent: correlation, sums, block
+       normalisation, stored per-entry sums, CORDIC, corrected frequency angle, both loop filters, phase continuity
+       and word B integrators. The new word A is then the peer's model state for its next pass
+   * - PASS_EVENT
+     - skipped passes are the ones missing from fft_out in the schedule's pass order, overtaken passes are the ones a
+       run makes overtaken. Both are matched one to one at the end of the run
+   * - AGC codes, strobe, AGC_REPORT
+     - every strobe takes the next pending AGC_GAIN write or, if none, the measurement of the slot's AGC window
+       (slot instants 176 to 1199), with level, step and clamping as in :doc:`units/agc`. Codes must not change
+       without a strobe, and the strobe is never high in two consecutive cycles
+   * - STATUS
+     - link_up, aligned, slot_ok, drop flags, slot tag, frame, realign, packet, code and control error counters,
+       report drops, skipped and overtaken counts exactly. written_count within 3 instants of the count that the
+       transmitter's timing gives, where the link is up and steady
+   * - rxN_sync_n
+     - low from the second lane edge after a lane's synchronized reset acts, all four low within 2 us of a lane
+       reset or a loss of sync, and never falling while the link is meant to be undisturbed
+   * - handshake outputs in reset
+     - fft_out_valid, pkt_out_valid, pkt_in_ready, dmrs_in_ready and agc_strobe low from the first edge at which the
+       core's synchronized reset is low, judged with a copy of the reset synchronizer's three stages. dmrs_in_ready
+       high at all other times. scan_out constant at 0
+
+The report queue while pkt_out_ready is held low is modelled with its eight places and the report in the output
+stage, the drop counter and the merging of STATUS requests (:doc:`units/packets`). Reports are checked per type in
+order, and every expected report must have arrived by the end of the run.
+
+A run passes when its last line is ``BENCH PASS``. Each mismatch prints ``ERROR`` with the time, the core cycle and
+both values. A run stops after 20 errors, and a watchdog (``+limit_us``, 400 us by default) ends a run that hangs.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 14 10 10
+
+   * - Plusargs
+     - Stimulus
+     - Covers
+     - Simulated
+     - Wall clock
+   * - ``+test=workload +seed=1``
+     - four peers started in one slot, DMRS in symbols 1 and 3, passes of symbols 1 to 3 with the FFT always ready,
+       AGC, STATUS. Prints ``FIGURE pass_cycles``
+     - S5, throughput
+     - 182 us
+     - 2.8 s
+   * - ``+test=estimator +seed=2``
+     - four peers: one with a frequency step between DMRS symbols 2 and 3 (DMRS in 1, 2, 3), one with antennas at 0,
+       180, 0 and 180 degrees, one centred on subcarrier +500 with a one-instant timing step between its DMRS
+       symbols, one with DMRS in 2 and 3. The first seven DMRS jobs are returned so that the estimator's update
+       lands 26, 14, 1, 20, 8 and 3 cycles before the peer's next pass reads word A, and 4 cycles after it, and a
+       40-cycle fft_out_ready stall falls in a DMRS pass. pkt_out_ready is held low until ten reports and a STATUS
+       request have come, so one report is in the output stage, eight wait and two are dropped
+     - R1, R3, S2, S6, report queue
+     - 182 us
+     - 2.9 s
+   * - ``+test=stalls +seed=3``
+     - four peers. The largest absorbed stall B is computed from the pass period seen in symbol 1 and the store
+       window of :doc:`units/scheduler` at the simulated clock ratio. Symbol 2 stalls B + 3 cycles in its first pass,
+       so its last pass is skipped (a DMRS pass, so the next job of that entry names an earlier symbol). Symbol 3
+       stalls B - 1, so all four passes issue, and its last pass then stalls until the writer is eight instants from
+       its read position, so it is overtaken, sent in full and reported, and its DMRS job is bad. Symbol 4 shows the
+       overtaken peer's next pass issuing
+     - R7, S4
+     - 219 us
+     - 2.9 s
+   * - ``+test=link +seed=4``
+     - two peers, FFT ready in 70% of cycles, DMRS elements with gaps, pkt_in with gaps and pkt_out ready in 60% of
+       cycles. Three single code errors on lane 1 and a stray K28.5 in an instant that the passes read. Lane 2 reset in
+       mid-traffic (all SYNC~ fall, CGS, ILAS, realignment), a new slot origin and a schedule that restarts one peer at
+       offset +90 and continues the other, checked sample by sample. Then six cycles of code errors on lane 1 until it
+       loses sync, realignment, a third slot origin and its AGC measurement
+     - R2, R4, S1, S5
+     - 226 us
+     - 3.9 s
+   * - ``+test=resets +seed=5``
+     - all resets together at the minimum length, a slot, then a core reset during a 100-cycle FFT stall with a DMRS
+       job half sent (R8), and a STATUS request and a gain write in the first cycle after each reset. Core resets
+       whose synchronized edge falls one cycle before, on every word of, and one cycle after a CONFIG and a nine-word
+       SCHEDULE on pkt_in, and on every word of a STATUS on pkt_out (the words taken before the cut are counted).
+       Each lane reset alone in mid-traffic: lane 0 at the minimum length, lane 1 for 3 ns (shorter than a lane
+       cycle), lane 2 with RXCLK2 stopped for about 400 ns around the reset, lane 3 at the minimum length. Lane 3 reset
+       again at each of nine core-cycle offsets within one lane cycle. All resets together at the minimum length in
+       mid-traffic, a slot whose samples must show the lanes in step, and a core reset on an edge that takes an
+       fft_out sample
+     - R5, R6, R8
+     - 214 us
+     - 3.4 s
+   * - ``+test=resets +seed=6`` from a random start (``make bench-random``)
+     - the same from a random two-state start of every register and memory in the four-state simulator, with all
+       resets applied from the first instant. It is run in CI by ``make bench-random``, outside the sign-off's list
+     - R6, random start
+     - 214 us
+     - 4 s
+   * - ``+test=packets +seed=7``
+     - every configuration register, STATUS requests, fifteen bad packets (unknown type, three wrong lengths, CONFIG
+       address 0x05, SCHEDULE with five entries, DMRS mask with bit 0, bit 13 or five bits, n_re 0 and 3301, a
+       repeated peer, a starting int_offset of 129, pkt_in_last early and late), then a good gain write and an empty
+       SCHEDULE to show the parser is back in step. STATUS requests merged while a STATUS waits. pkt_in with 40%
+       gaps and pkt_out ready 50%
+     - packet errors
+     - 0.9 us
+     - 0.02 s
+   * - ``+verbose``
+     - added to any run, prints every report word, pass and DMRS job with its cycles
+     -
+     -
+     -
+
+Together the runs take about 16 s of wall clock in the simulator on one thread. The four-state simulator runs the
+same entries in about the same time.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Finding
+     - How the testbench covers it
+   * - R1
+     - estimator run: seven updates aimed from 26 cycles before to 4 cycles after the next pass of the peer (the pass
+       waits for the pending flag in the last case), and a 40-cycle stall in a DMRS pass. Every sample of the next
+       pass is compared with the updated word A, so a pass that read the old word fails
+   * - R2
+     - every run starts its peers from the schedule's initial word A. The link run restarts a peer index at another
+       offset after its first slot and checks the first pass sample by sample
+   * - R3
+     - estimator run: a frequency update between DMRS symbols 2 and 3 moves the phase offset, and every sample of the
+       symbol 3 pass is compared
+   * - R4
+     - link run: lane reset and loss of sync each take all four SYNC~ low, the transmitter restarts only on that
+       request, and the link realigns
+   * - R5
+     - resets run: a lane reset with its clock stopped, one shorter than a lane cycle, and nine resets across a lane
+       cycle, each followed by realignment and, at the end, a checked slot
+   * - R6
+     - resets run: resets on every cycle of a transfer on pkt_in, pkt_out and fft_out and during DMRS elements, with
+       the handshake outputs checked low in reset and an access in the first cycle after
+   * - R7
+     - stalls run at B - 1 (no skip) and B + 3 (last pass skipped and reported)
+   * - R8
+     - resets run: core reset while fft_out_ready is low, and the four-state run of every entry
+   * - R9, R10, R12
+     - not a testbench matter (floorplan, Gray-bus and clock-tree reports)
+   * - R11
+     - dmrs_in_ready checked high in every cycle out of reset. The 26-cycle bound itself is the estimator's assertion
+   * - S1
+     - link run: the restarted lanes are checked sample by sample after realignment
+   * - S2
+     - estimator run: antennas in antiphase
+   * - S3
+     - reset runs use the synchronizers' own timing. The structure is a design matter
+   * - S4
+     - stalls run: overtaken pass sent in full, reported, bad PEER_REPORT, and the peer's next pass issued
+   * - S5
+     - link and workload runs: SLOT_START written after each link start, and AGC and passes checked against that
+       origin
+   * - S6
+     - estimator run: k_centre +500 with a timing step between the two DMRS symbols
+
+Faults the testbench was seen to catch
+--------------------------------------
+
+Each fault below was made in a copy of the RTL, built with the design's assertions off so that the testbench alone
+judged it, and run once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Fault
+     - Run
+     - First failure
+   * - scheduler ignores the pending flag
+     - estimator
+     - samples of the pass whose update landed 4 cycles late
+   * - phase offset not moved on a frequency update
+     - estimator
+     - samples of the symbol 3 pass after the update
+   * - correction pipe never marks a pass overtaken
+     - stalls
+     - PEER_REPORT of the overtaken DMRS job
+   * - fft_out_valid not gated by the core reset
+     - resets
+     - handshake output active in reset
+   * - loss of sync on one lane does not take the link down
+     - link
+     - not every SYNC~ fell, then the watchdog
+
+Decisions where the specification leaves room
+---------------------------------------------
+
+* The first SLOT_START is written once the transmitter has chosen its ILAS boundary (all SYNC~ high), with a value
+  of 0 to 40, so the slot starts within the first 40 instants after alignment.
+* The model moves the committed schedule to current when SLOT_START is written. The runs never commit a schedule
+  between that write and slot instant 0.
+* The transmitter returns a lane to CGS only on that lane's SYNC~, and restarts ILAS only when all four lanes are in
+  CGS with SYNC~ high. A design that restarts one lane alone therefore never realigns, and the run fails on its
+  watchdog.
+* The largest absorbed stall is checked 1 cycle inside and 3 cycles beyond the formula of :doc:`units/scheduler`,
+  which allows a few cycles for the phase of the instants against the core clock. At 0.941 ns against 8.138 ns the
+  window is 28,193 cycles for T = 6, a few cycles more than at 1062.5 MHz.
+* After a code error the receiver's running disparity follows the invalid group, so the number of frames flagged
+  depends on the code groups that follow. The link run checks lane 1's code error count between 3 and 12 instead of
+  exactly.
+* The report-queue model assumes the first held report has at least two words, so the output stage is full with one
+  report and eight more wait.
+
+Not checked
+-----------
+
+* Late estimator jobs (a job with fewer than five resource elements ending within 19 cycles of the one before) are
+  not produced, and the model does not predict them.
+* Elements that the estimator drops (wrong peer or symbol) and the word B counters that count them are not visible
+  at the ports and are not produced.
+* Disparity errors without an invalid code group, /A/ in the wrong frame and buffer overflow from a skew of more
+  than 29 frames are not injected.
+* SLOT_START rewritten while a slot runs, and the second slot of a 30,720-instant schedule, are not reached.
+* Scan shift is covered by the project's own scan simulation, not by this testbench.
+
+Misses
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or check
+     - Failure
+   * - resets from a random start in the first simulator
+     - The design's own assertions are evaluated before any reset has acted, while the synchronized resets still
+       hold random values, and the first one fails at the first lane edges (lane_rx, the write-pointer rule) before
+       any traffic. The run is therefore not in the sign-off's list of runs. The same run from a random two-state start
+       in the four-state simulator passes, and the sign-off's gate-level check runs every run from three random starts
+       on the netlists, which have no assertions

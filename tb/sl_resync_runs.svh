@@ -1,0 +1,540 @@
+  // reset pulses timed against the core clock
+  task automatic core_reset(input real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // the domain enters reset at the edge that ends the given cycle
+  task automatic core_reset_at(input longint target, input real length_ns);
+    wait (cycle >= target - 1);
+    #(period_ns / 4.0);
+    core_reset(length_ns);
+  endtask
+
+  task automatic lane_reset(input int lane, input real length_ns);
+    lane_rst_n[lane] = 1'b0;
+    #(length_ns);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic expect_link_down();
+    real start;
+    start = $realtime;
+    while (sync_n !== 4'b0000 && $realtime - start < 2000.0) begin
+      #(LANE_PERIOD / 2.0);
+    end
+    if (sync_n !== 4'b0000) begin
+      fail($sformatf("not every SYNC~ fell after the link was disturbed (%b)", sync_n));
+    end
+    link_lost();
+  endtask
+
+  task automatic relink(input int starts_before);
+    wait_link(starts_before);
+    #(300.0 * LANE_PERIOD);
+  endtask
+
+  function automatic schedule_t four_peers(input int tag, input logic [13:0] mask [4], input int n_re, inout bit used [128]);
+    schedule_t schedule;
+    schedule.tag = tag;
+    schedule.count = 4;
+    for (int e = 0; e < 4; e++) begin
+      schedule.entries[e] = make_entry(pick_peer(used), 1'b1, mask[e], n_re);
+      make_channel(schedule.entries[e].peer);
+    end
+    return schedule;
+  endfunction
+
+  // four peers started in one slot, DMRS in symbols 1 and 3, FFT always ready
+  task automatic run_workload();
+    schedule_t schedule;
+    logic [13:0] mask [4];
+    bit used [128];
+    int starts;
+
+    for (int a = 0; a < 4; a++) begin
+      amplitude_shift[a] = a + 1;
+      mask[a] = 14'b00000000001010;
+    end
+    lanes_random();
+    power_up();
+    configure(3, 560, 16'h2222, 32'h80808080);
+    schedule = four_peers(8'h11, mask, random_range(24, 48), used);
+    u_l1.send_schedule(schedule);
+    starts = u_phy.link_starts;
+    start_slot(starts, random_range(0, 40), 1'b1);
+    link_quiet = 1'b1;
+
+    wait_passes(12);
+    drain();
+    expect_status(1, 1'b1, 3);
+    drain();
+    finish_run();
+  endtask
+
+  // loop filters, per-antenna sums, the update race of the next pass and a full report queue
+  task automatic run_estimator();
+    schedule_t schedule;
+    logic [13:0] mask [4];
+    bit used [128];
+    int starts;
+    int peer;
+    real pi;
+
+    pi = 3.14159265358979323846;
+    lanes_random();
+    power_up();
+    configure(3, 420, 16'h4141, 32'h40404040);
+    mask[0] = 14'b00000000001110;
+    mask[1] = 14'b00000000000110;
+    mask[2] = 14'b00000000000110;
+    mask[3] = 14'b00000000001100;
+    schedule = four_peers(8'h21, mask, 40, used);
+
+    // a frequency step between DMRS symbols 2 and 3
+    peer = schedule.entries[0].peer;
+    channel[peer].rotation = 0.25;
+    channel[peer].step_symbol = 3;
+    channel[peer].rotation_step = 0.9;
+
+    // antennas in antiphase, whose sum over antennas is near zero
+    peer = schedule.entries[1].peer;
+    for (int a = 0; a < 4; a++) begin
+      channel[peer].phase[a] = 0.4 + ((a % 2 == 1) ? pi : 0.0);
+      channel[peer].gain[a] = 4;
+    end
+
+    // allocation centred on subcarrier +500 with a timing step between the DMRS symbols
+    peer = schedule.entries[2].peer;
+    schedule.entries[2].k_centre = 500;
+    channel[peer].slope = -2.0 * pi * 0.8 / 1024.0;
+    channel[peer].step_symbol = 2;
+    channel[peer].slope_step = -2.0 * pi * 1.0 / 1024.0;
+
+    u_l1.send_schedule(schedule);
+
+    // the first seven DMRS jobs are returned so that each update lands just before the peer's next pass
+    u_fft.next_pass_offsets = '{26, 14, 1, 20, 8, 3, -4};
+    u_fft.stalls.push_back('{schedule.entries[3].peer, 3, 4000, 40});
+
+    // the L1 controller stops taking reports: one is in the output stage, eight wait and the rest are dropped
+    u_l1.out_hold = 1'b1;
+    queue_hold = 1'b1;
+    queue_capacity = 9;
+    queue_held = 0;
+
+    starts = u_phy.link_starts;
+    start_slot(starts, random_range(0, 40), 1'b1);
+    link_quiet = 1'b1;
+
+    wait_passes(12);
+    wait (u_fft.jobs.size() == 0);
+    wait_cycles(100);
+    expect_status(1, 1'b1, 0);
+    wait_cycles(100);
+    u_l1.out_hold = 1'b0;
+    queue_hold = 1'b0;
+    status_waiting = 1'b0;
+    wait (u_l1.received >= 9);
+    drain();
+    expect_status(1, 1'b1, 3);
+    drain();
+    finish_run();
+  endtask
+
+  // FFT back-pressure beyond and within what a symbol absorbs, and an overtaken pass
+  task automatic run_stalls();
+    schedule_t schedule;
+    logic [13:0] mask [4];
+    bit used [128];
+    int starts;
+    longint pass_period;
+    longint window;
+    longint absorbed;
+    longint needed;
+    pass_t victim;
+
+    lanes_random();
+    power_up();
+    configure(3, 500, 16'h3333, 32'h20202020);
+    mask[0] = 14'b00000000011110;
+    mask[1] = 14'b00000000010010;
+    mask[2] = 14'b00000000010100;
+    mask[3] = 14'b00000000001110;
+    schedule = four_peers(8'h31, mask, 24, used);
+    u_l1.send_schedule(schedule);
+    starts = u_phy.link_starts;
+    start_slot(starts, random_range(0, 40), 1'b1);
+    link_quiet = 1'b1;
+
+    // the absorbed stall follows from the pass period seen in symbol 1 and the store window
+    wait_passes(2);
+    pass_period = u_fft.first_cycle_of(1, 1) - u_fft.first_cycle_of(1, 0);
+    window = longint'($floor(real'(1639 - 3 * TAPS / 2) * 2.0 * LANE_PERIOD / period_ns));
+    absorbed = window - 1 - 3 * pass_period;
+    note($sformatf("pass period %0d cycles, store window %0d cycles, largest absorbed stall %0d cycles", pass_period,
+                   window, absorbed));
+
+    // symbol 2: beyond the absorbed stall, so its last pass is skipped
+    u_fft.stalls.push_back('{schedule.entries[0].peer, 2, 200, int'(absorbed) + 3});
+
+    // symbol 3: within it, and the last pass then stalls until the writer overtakes it
+    u_fft.stalls.push_back('{schedule.entries[0].peer, 3, 200, int'(absorbed) - 1});
+    wait (u_fft.in_pass && u_fft.pass.symbol == 3 && u_fft.pass.entry == 3);
+    needed = slot_origin + sym_start(3) + longint'(peer_word_a[schedule.entries[3].peer].int_offset) + 16 + 4088;
+    needed = needed - written_estimate($realtime) + 6;
+    victim = u_fft.pass;
+    u_fft.overtaken_expected.push_back(victim);
+    u_fft.forgive_pass();
+    u_fft.stalls.push_back('{victim.peer, 3, 40, int'(real'(needed) * 2.0 * LANE_PERIOD / period_ns)});
+
+    // symbol 4: the overtaken peer is not held back by its bad job
+    wait_passes(4 + 3 + 4 + 4);
+    drain();
+    expect_status(1, 1'b1, 3);
+    drain();
+    finish_run();
+  endtask
+
+  // loss of sync, lane reset and realignment, with peer reuse after the slot restarts
+  task automatic run_link();
+    schedule_t schedule;
+    bit used [128];
+    int starts;
+    int origin;
+    int peer_a;
+    int peer_b;
+    longint target;
+    logic [63:0] status;
+
+    lanes_random();
+    power_up();
+    configure(3, 450, 16'h2323, 32'h60606060);
+    schedule.tag = 8'h41;
+    schedule.count = 2;
+    peer_a = pick_peer(used);
+    peer_b = pick_peer(used);
+    schedule.entries[0] = make_entry(peer_a, 1'b1, 14'b00000000000010, 16);
+    schedule.entries[1] = make_entry(peer_b, 1'b1, 14'b00000000000010, 16);
+    make_channel(peer_a);
+    make_channel(peer_b);
+    u_l1.send_schedule(schedule);
+    u_fft.ready_percent = 70;
+    u_fft.dmrs_gap_percent = 20;
+    u_l1.out_ready_percent = 60;
+    u_l1.gap_percent = 30;
+    starts = u_phy.link_starts;
+    origin = random_range(0, 40);
+    start_slot(starts, origin, 1'b1);
+    link_quiet = 1'b1;
+
+    // a stray control character in an instant that the passes read, and single code errors before them
+    ctrl_errors.push_back('{2, link_first_sample + origin + sym_start(1) + 100, 0});
+    model_ctrl_errors[2] = 1;
+    for (int i = 0; i < 3; i++) begin
+      target = 2 * (link_first_sample + origin + 1400 + 200 * i) + u_phy.lane_skew[1];
+      wait (u_phy.tx_count >= target);
+      u_phy.code_error_cycles[1] = 1;
+    end
+    wait_passes(2);
+    drain();
+
+    // lane 2 reset in mid-traffic: every lane must restart and realign on one multiframe
+    link_quiet = 1'b0;
+    starts = u_phy.link_starts;
+    #(real'(random_range(0, 80)));
+    lane_reset(2, RESET_MIN_NS + 7.0);
+    expect_link_down();
+    schedule.tag = 8'h42;
+    schedule.entries[0] = make_entry(peer_a, 1'b1, 14'b00000000000010, 16);
+    schedule.entries[0].word_a.int_offset = 9'sd90;
+    schedule.entries[1].start = 1'b0;
+    u_l1.send_schedule(schedule);
+    origin = random_range(0, 40);
+    start_slot(starts, origin, 1'b1);
+    #(100.0 * LANE_PERIOD);
+    link_quiet = 1'b1;
+    wait_passes(4);
+    drain();
+
+    // code errors on lane 1 until it loses sync
+    link_quiet = 1'b0;
+    starts = u_phy.link_starts;
+    u_phy.code_error_cycles[1] = 6;
+    expect_link_down();
+    schedule.tag = 8'h43;
+    schedule.count = 0;
+    u_l1.send_schedule(schedule);
+    origin = random_range(0, 40);
+    start_slot(starts, origin, 1'b1);
+    #(100.0 * LANE_PERIOD);
+    link_quiet = 1'b1;
+    wait (u_rf.measurement_origin.size() == 0);
+    drain();
+
+    // code errors counted on lane 1 depend on how the receiver's disparity recovers, so they are read separately
+    expect_status(1, 1'b1, 3);
+    status_reports[$].mask[2][15:8] = 8'h00;
+    drain();
+    status = u_l1.last_status[2];
+    if (status[15:8] < 3 || status[15:8] > 12) begin
+      fail($sformatf("lane 1 code errors %0d, expected 3 single errors and a burst of six cycles", status[15:8]));
+    end
+    finish_run();
+  endtask
+
+  // a small slot schedule of two peers, DMRS in symbol 1 of the first
+  function automatic schedule_t two_peers(input int tag, inout bit used [128]);
+    schedule_t schedule;
+    schedule.tag = tag;
+    schedule.count = 2;
+    schedule.entries[0] = make_entry(pick_peer(used), 1'b1, 14'b00000000000010, 16);
+    schedule.entries[1] = make_entry(pick_peer(used), 1'b1, 14'b00000000000000, 16);
+    make_channel(schedule.entries[0].peer);
+    make_channel(schedule.entries[1].peer);
+    return schedule;
+  endfunction
+
+  // the access in the first cycle after a core reset: a STATUS request and a gain write
+  task automatic first_access();
+    wait (core_rst_n === 1'b1);
+    expect_status(0, 1'b0, 0);
+    u_l1.send_config(REG_AGC_GAIN, 32'(random64()));
+  endtask
+
+  // each reset alone and all together at the minimum length, in mid-traffic and against every cycle of a transfer
+  task automatic run_resets();
+    schedule_t schedule;
+    bit used [128];
+    int starts;
+    longint target;
+    int length;
+
+    // random start state: the run's plusargs randomize every register and memory, and every reset falls together
+    // at once for the minimum length
+    lanes_random();
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hf;
+    #0.1;
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hf;
+    model_reset();
+    configure(3, 480, 16'h3232, 32'h70707070);
+    schedule = two_peers(8'h51, used);
+    u_l1.send_schedule(schedule);
+    starts = u_phy.link_starts;
+    start_slot(starts, random_range(0, 40), 1'b1);
+    link_quiet = 1'b1;
+
+    // core reset during an FFT stall, with the DMRS elements of the first pass half sent
+    u_fft.dmrs_latency = 2000;
+    wait_passes(1);
+    target = cycle;
+    u_fft.stalls.push_back('{schedule.entries[1].peer, 1, 1990, 100});
+    link_quiet = 1'b0;
+    core_reset_at(target + 2032, RESET_MIN_NS);
+    first_access();
+    u_fft.dmrs_latency = 200;
+    wait_cycles(40);
+
+    // pkt_in: the reset falls on every word of a CONFIG and of a two-entry SCHEDULE, and one cycle either side
+    for (int kind = 0; kind < 2; kind++) begin
+      length = (kind == 0) ? 1 : 9;
+      for (int j = -1; j <= length; j++) begin
+        at_posedge();
+        if (kind == 0) begin
+          u_l1.send_config(REG_AGC_GAIN, 32'(random64()));
+        end else begin
+          u_l1.send_schedule(two_peers(8'h60 + j, used));
+        end
+        core_reset_at(cycle + 1 + j, RESET_MIN_NS);
+        first_access();
+        wait_cycles(30);
+      end
+    end
+
+    // pkt_out: the reset falls on every word of a STATUS packet
+    for (int j = 0; j < 4; j++) begin
+      int sent;
+      at_posedge();
+      sent = u_l1.packets_sent;
+      expect_status(0, 1'b0, 0);
+      wait (u_l1.packets_sent > sent);
+      u_l1.cut_words = 0;
+      core_reset_at(u_l1.last_word_cycle + 4 + j, RESET_MIN_NS);
+      if (j < 3 && u_l1.cut_words != j + 1) begin
+        fail($sformatf("reset on word %0d of a STATUS packet leaves %0d words taken", j, u_l1.cut_words));
+      end
+      first_access();
+      wait_cycles(30);
+    end
+
+    // each lane alone in mid-traffic, one with its clock stopped and one shorter than a lane cycle
+    starts = u_phy.link_starts;
+    relink(starts);
+    for (int n = 0; n < 4; n++) begin
+      starts = u_phy.link_starts;
+      if (n == 2) begin
+        u_phy.lane_run[2] = 1'b0;
+        #(50.0);
+        lane_reset(2, RESET_MIN_NS + 7.0);
+        #(300.0);
+        u_phy.lane_run[2] = 1'b1;
+      end else begin
+        lane_reset(n, (n == 1) ? 3.0 : RESET_MIN_NS);
+      end
+      expect_link_down();
+      relink(starts);
+    end
+
+    // lane 3 reset against each core cycle of one lane cycle, which covers every step of the pointer crossings
+    for (int k = 0; k < 9; k++) begin
+      starts = u_phy.link_starts;
+      @(posedge rx_clk[3]);
+      #(real'(k) * period_ns + 0.2);
+      lane_reset(3, RESET_MIN_NS);
+      expect_link_down();
+      relink(starts);
+    end
+
+    // all resets together at the minimum length in mid-traffic, then a slot whose samples show the lanes in step
+    starts = u_phy.link_starts;
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hf;
+    configure(3, 480, 16'h3232, 32'h70707070);
+    schedule = two_peers(8'h52, used);
+    u_l1.send_schedule(schedule);
+    start_slot(starts, random_range(0, 40), 1'b1);
+    #(100.0 * LANE_PERIOD);
+    link_quiet = 1'b1;
+    wait_passes(u_fft.passes_done + 1);
+    wait (u_fft.in_pass && u_fft.pass_index > 3000);
+
+    // fft_out: the reset falls on an edge that takes a sample
+    link_quiet = 1'b0;
+    core_reset_at(cycle + 3, RESET_MIN_NS);
+    first_access();
+    drain();
+    finish_run();
+  endtask
+
+  // configuration, status requests and every kind of bad packet, on streams with gaps
+  task automatic run_packets();
+    schedule_t schedule;
+    bit used [128];
+    logic [63:0] entry0;
+    int errors;
+
+    lanes_random();
+    power_up();
+    u_l1.gap_percent = 40;
+    u_l1.out_ready_percent = 50;
+    configure(3, 300, 16'h5a5a, 32'h11223344);
+    expect_status(-1, 1'b0, 0);
+    schedule = two_peers(8'h71, used);
+    u_l1.send_schedule(schedule);
+    errors = 0;
+
+    // unknown type, and wrong length fields
+    u_l1.send_word({8'h07, 8'd1, 48'd0}, 1'b1);
+    u_l1.send_word({8'h01, 8'd2, 8'h03, 8'd0, 32'h0}, 1'b0);
+    u_l1.send_word(64'd0, 1'b1);
+    u_l1.send_word({8'h03, 8'd3, 48'd0}, 1'b0);
+    u_l1.send_word(64'd0, 1'b0);
+    u_l1.send_word(64'd0, 1'b1);
+    u_l1.send_word({8'h02, 8'd6, 8'd0, 8'h72, 29'd0, 3'd1}, 1'b0);
+    for (int w = 0; w < 4; w++) begin
+      u_l1.send_word(64'd0, 1'b0);
+    end
+    u_l1.send_word(64'd0, 1'b1);
+    errors = errors + 4;
+
+    // bad fields
+    u_l1.send_word({8'h01, 8'd1, 8'h05, 8'd0, 32'h1}, 1'b1);
+    u_l1.send_word({8'h02, 8'd21, 8'd0, 8'h73, 29'd0, 3'd5}, 1'b0);
+    for (int w = 0; w < 19; w++) begin
+      u_l1.send_word(64'd0, 1'b0);
+    end
+    u_l1.send_word(64'd0, 1'b1);
+    errors = errors + 2;
+    for (int fault = 0; fault < 7; fault++) begin
+      schedule_t bad;
+      bad = two_peers(8'h74, used);
+      case (fault)
+        0: bad.entries[1].dmrs_mask[0] = 1'b1;
+        1: bad.entries[1].dmrs_mask[13] = 1'b1;
+        2: bad.entries[1].dmrs_mask = 14'b00000000111110;
+        3: bad.entries[1].n_re = 0;
+        4: bad.entries[1].n_re = 3301;
+        5: bad.entries[1].peer = bad.entries[0].peer;
+        default: bad.entries[1].word_a.int_offset = 9'sd129;
+      endcase
+      u_l1.send_schedule(bad);
+      void'(u_l1.staged_schedules.pop_back());
+      u_l1.send_queue[$].commit = 1'b0;
+      errors = errors + 1;
+    end
+
+    // last at the wrong word: early in a SCHEDULE, late in a CONFIG
+    u_l1.send_word({8'h02, 8'd5, 8'd0, 8'h75, 29'd0, 3'd1}, 1'b0);
+    u_l1.send_word(64'd0, 1'b0);
+    u_l1.send_word(64'd0, 1'b1);
+    u_l1.send_word({8'h01, 8'd1, 8'h03, 8'd0, 32'h0}, 1'b0);
+    u_l1.send_word(64'd0, 1'b1);
+    errors = errors + 2;
+
+    // the parser must be back in step: a good gain write and a good empty schedule
+    u_l1.send_config(REG_AGC_GAIN, 32'h55667788);
+    schedule.count = 0;
+    schedule.tag = 8'h76;
+    u_l1.send_schedule(schedule);
+    wait (u_l1.send_queue.size() == 0);
+    wait_cycles(20);
+    model_pkt_errors = errors;
+    expect_status(-1, 1'b0, 0);
+    drain();
+
+    // requests merge with a STATUS that waits in the queue
+    u_l1.out_hold = 1'b1;
+    queue_hold = 1'b1;
+    queue_capacity = 9;
+    queue_held = 0;
+    u_l1.gap_percent = 0;
+    expect_status(-1, 1'b0, 0);
+    wait_cycles(20);
+    status_waiting = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      expect_status(-1, 1'b0, 0);
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+    u_l1.out_hold = 1'b0;
+    queue_hold = 1'b0;
+    drain();
+    if (u_l1.received_type[8'h82] != 4) begin
+      fail($sformatf("%0d STATUS packets, expected 4", u_l1.received_type[8'h82]));
+    end
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "estimator": run_estimator();
+      "stalls": run_stalls();
+      "link": run_link();
+      "resets": run_resets();
+      "packets": run_packets();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  endtask
