@@ -36,7 +36,7 @@ RTL_FILES := rtl/sl_resync_pkg.sv $(filter-out rtl/sl_resync_pkg.sv,$(sort $(wil
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
-  signoff-rtl floorplan-check floorplan-check-faults
+  signoff-rtl floorplan-check floorplan-check-faults bench-random
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -206,6 +206,11 @@ CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_R
 bench:
 	@echo "bench: $(BENCH_TOP) $(BENCH_ARGS), seed $(BENCH_SEED)"
 	@$(PIN) $(call SIM_RUN,$(BENCH_FILES),$(CELL_MODELS),tb,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_ARGS))
+
+# the resets run from a random two-state start of every register and memory
+bench-random:
+	@echo "bench: $(BENCH_TOP) +test=resets from a random start, seed 6"
+	@$(PIN) $(call SIM_RUN,$(BENCH_FILES),$(CELL_MODELS),tb,$(BENCH_TOP),6,+test=resets $(SIM_RANDOM_START))
 
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage

@@ -122,7 +122,9 @@
       "+test=workload +seed=1",
       "+test=estimator +seed=2",
       "+test=stalls +seed=3",
-      "+test=link +seed=4"
+      "+test=link +seed=4",
+      "+test=resets +seed=5",
+      "+test=packets +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,15 +23,16 @@ Plan review
      - high
      - Update-pending flag per peer, a pass of a pending peer waits, a read that meets the write of its address takes
        the written word, and the window fills at one read per cycle.
-     - Scheduler assertion that no pass issues for a pending peer. Run ``test=stalls`` with a 40-cycle stall in a DMRS
-       pass and an update landing just before the next pass.
+     - Scheduler assertion that no pass issues for a pending peer. Run ``test=estimator``: updates aimed from 26 cycles
+       before to 4 cycles after the peer's next pass, and a 40-cycle stall in a DMRS pass.
    * - R2
      - No path writes a peer's first state, so a new peer's first pass reads unknown data, and a reused peer index
        inherits another sender's state.
      - high
      - The schedule entry that starts a peer carries an initial word A, and the estimator writes it and clears word B
        before the peer's first pass.
-     - Run ``test=estimator`` (first start and reuse of an index at another offset) and the four-state post-reset run.
+     - Every run starts its peers from the schedule's initial word A. Run ``test=link`` reuses an index at another
+       offset. The four-state post-reset run of the final netlist.
    * - R3
      - A frequency change after symbol 10 shifts the NCO phase of symbols 11 and 12 by the change times the instant
        index, which biases the next estimate.
@@ -55,14 +56,15 @@ Plan review
      - medium
      - A domain is in reset from the edge at which its synchronized reset is seen, and every ready and valid output is
        gated by it.
-     - Run ``test=resets`` asserting each reset in every cycle of a transfer on each handshake port.
+     - Run ``test=resets`` asserting resets in every cycle of a transfer on pkt_in, pkt_out and fft_out and during DMRS
+       elements, with an access in the first cycle after each reset.
    * - R7
      - An FFT stall longer than the store margin sends overwritten instants to the FFT, unflagged.
      - high
      - The specification states the largest stall that a symbol absorbs, and beyond it passes are skipped or reported
        overtaken.
-     - Run ``test=stalls`` at an absorbed stall and beyond it. Correction assertion that every read of an overwritten
-       instant is flagged.
+     - Run ``test=stalls`` one cycle inside the largest absorbed stall and three cycles beyond it. Correction assertion
+       that every read of an overwritten instant is flagged.
    * - R8
      - Registers behind a clock gate that is closed during reset keep their power-up value, so fft_out_valid is
        unknown after reset.
@@ -84,7 +86,7 @@ Plan review
      - Counting the 26 cycles from acceptance lets the estimator stretch the update by holding dmrs_in_ready low.
      - medium
      - The 26 cycles count from the first cycle the last element is valid, and dmrs_in_ready stays high out of reset.
-     - Estimator assertion on every update.
+     - Estimator assertion on every update, and the testbench checks dmrs_in_ready high in every cycle out of reset.
    * - R12
      - The farthest core sink is about 310 um from the clock pin, and mux, buffers and ICG exceed the 350 ps insertion
        limit with LVT buffers.
@@ -121,7 +123,8 @@ Second review
      - A raw cross-domain reset asserted near a clock edge reaches many synchronous-reset flops at different edges.
      - high
      - A raw reset clears only the first stage of a reset synchronizer, and two plain flops pass it to the logic.
-     - Structure of ``reset_sync``, and the reset scheme of the crossing check.
+     - Structure of ``reset_sync`` and the reset scheme of the sign-off's crossing check. Run ``test=resets`` uses the
+       synchronizers' own timing.
    * - S4
      - A pass overtaken by the writer sends the next symbol's samples or stops short, and its peer stays pending.
      - high

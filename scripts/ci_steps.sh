@@ -21,6 +21,7 @@ step() {
 }
 
 step signoff-rtl make signoff-rtl
+step bench-random-start make bench-random
 step synthesis make synth
 step placement make place
 step floorplan-check make floorplan-check
