@@ -10,7 +10,9 @@ EQUIV_TOOL_FILES := tools/tools.mk tools/equiv.tcl
 # synthesis: the script reads its inputs from the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# layout: one script a run
+# layout: one script a run, with the tool's own options in hooks
+PNR_HOOKS := tools/hooks
+PNR_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # testbench: $(1) sources, $(2) cell models, $(3) include folders, $(4) top, $(5) seed, $(6) plusargs
