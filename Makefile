@@ -93,13 +93,14 @@ export SYNTH_NETLIST
 export SDC_FILE := $(FUNC_SDC)
 export PNR_THREADS
 export PLATFORM_DIR
+export PNR_HOOKS
 
 sourced = $(sort $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(wildcard $(1)) /dev/null)))
 stage_scripts = $(sort flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(call sourced,$(call sourced,flow/$(1).tcl)))
 
 # $(1) stage script, $(2) previous results and other inputs, $(3) results
 define layout_stage
-$(STAMPS)/$(1).sha: $(call stage_scripts,$(1)) $(FUNC_SDC) $(2) FORCE
+$(STAMPS)/$(1).sha: $(call stage_scripts,$(1)) $(PNR_HOOK_FILES) $(FUNC_SDC) $(2) FORCE
 	$$(call stamp,$(PNR_RUN) $(PLATFORM_DIR))
 
 $(3) &: $(STAMPS)/$(1).sha

@@ -250,14 +250,118 @@ clock tree and no workload activity, and the macro figures rest on the macros' t
 Clock trees
 -----------
 
-Each domain's clock mux is moved beside its clock pin before the trees are built, so the core root stands at the
-centre of the east edge. The macro clock pins are taken off their nets while the tree builder runs, and each then gets
-a buffer of its own beside the pin, fed from the net that feeds the nearest leaf buffer. A bank is then clocked at the
-same depth as the registers around it, not by a separate macro tree.
+Each domain's clock mux is moved beside its clock pin, legalized there and fixed, so the core root stands at the
+centre of the east edge and each lane root at its lane's pin. The muxes are SLVT. Unfixed, the core mux was moved by
+the tree builder toward the middle of its sinks, 125 um into the store.
 
-The top three levels of the core tree carry the clock from the east edge into the store. Their buffers are SLVT and
-their nets are routed on M6 and M7 at twice the width and spacing. The levels below use LVT buffers. Each lane tree
-starts at its lane's clock pin, and its sinks all lie in the lane's band.
+The placement groups are taken down while the trees are built and put back afterwards with the same boxes and
+members. Clock buffers that stand in a box then join its group. With the groups in place, the leaf buffers of the
+correction and estimator registers were legalized outside their groups, up to 80 um from their sinks.
+
+The macro clock pins stay on their clock nets while the trees are built. The builder clusters each bank, peer-state
+word and elastic buffer with the registers around it, so every macro clock pin hangs on a leaf of the register tree,
+and none lies behind a clock gate. Clock gates stay where synthesis put them in the netlist: a gate of a small,
+compact register group drives its registers directly, and a gate of a large group (the scheduler's 936-register
+gates, for example) drives a subtree of its own that the builder balances against the ungated branches.
+
+.. list-table:: Core tree, from the pin to the registers
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Wiring
+   * - Root
+     - BUFx16f SLVT at core_clk, then the clock mux (AO22x2 SLVT)
+     - beside the pin
+   * - Trunk
+     - BUFx16f SLVT beside the mux, driving a BUFx16f SLVT at the store centre, which splits three to six ways
+     - about 83 um east to west, M6 and M7 at twice the width and spacing
+   * - Branches
+     - four to six levels of BUFx6f to BUFx16f, mostly LVT, with the clock gates at the head of their subtrees
+     - M6 and M7 for every net that feeds other tree cells
+   * - Leaves
+     - BUFx6f to BUFx16f LVT, or a clock gate, each driving at most 64 sinks within 25 um
+     - M2 to M5, as routed
+
+The trunk is the top three levels below the mux, whose buffers are made SLVT after the tree is built. Branch nets are
+held to M6 and M7 because on the lower layers they detour around the banks, which block M1 to M4, and the detours
+are not in the placement estimate. A leaf cluster spans at most 25 um, less than the 33.4 um of macro between two
+store channels, for the same reason.
+
+.. list-table:: Clock tree settings (``flow/settings.tcl``)
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Use
+   * - ``trunk_buffer``
+     - BUFx16f_ASAP7_75t_SL
+     - root and trunk cell
+   * - ``tree_buffers``
+     - BUFx6f, BUFx8, BUFx12f, BUFx16f (LVT)
+     - branch and leaf cells
+   * - ``trunk_layers``, ``trunk_levels``
+     - M6-M7, 3
+     - trunk levels with the non-default rule, and the layers of every branch net
+   * - ``clock_skew_aim``
+     - 60 ps
+     - the tree builder's skew limit
+   * - ``clock_sink_slew``
+     - 40 ps
+     - slew aim at register clock pins at the slow corner
+   * - ``clock_cluster_span``
+     - 25 um
+     - largest span of a leaf cluster
+
+Insertion is the late arrival with the 5% derate at every register and macro clock pin. Skew is the spread of the
+arrival midway between early and late, which is how sign-off counts it, over the same pins. Slew is the largest at a
+register clock pin at the typical corner. The figures below are from the 60,684-cell synthesis, routed and extracted,
+with 13,499 core sinks and 188 in each lane.
+
+.. list-table:: Clock trees after routing
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, largest (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Slew (ps)
+   * - CORE_CLK
+     - SS
+     - 319.5
+     - 279.5
+     - 34.2
+     -
+   * - CORE_CLK
+     - TT
+     - 246.0
+     - 213.1
+     - 27.2
+     - 30.6
+   * - CORE_CLK
+     - FF
+     - 207.2
+     - 177.5
+     - 25.5
+     -
+   * - RXCLK0 to RXCLK3
+     - SS
+     - 132.5 to 165.5
+     - 120.2 to 147.8
+     - 5.6 to 8.7
+     -
+   * - RXCLK0 to RXCLK3
+     - TT
+     - 99.4 to 125.2
+     - 90.1 to 111.1
+     - 3.8 to 7.3
+     - 18.2 to 23.9
+
+The limits are 350 ps of insertion and 80 ps of skew on the core clock, 250 ps and 80 ps on the lane clocks, and
+60 ps of slew. The registers on port paths lie at most 9.1 ps from the core mean, against 47 ps. Each lane tree starts
+at its lane's clock pin, but it follows its registers: a few lane registers (42 of lane 2, for example, and the
+reset synchronizer stages of lane 3) are placed outside their lane's band, and their leaves go with them.
 
 Scan
 ----

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(PNR_HOOKS)/cts.tcl
 
 load_stage $results_dir/4_place.odb
 set block [ord::get_db_block]
@@ -16,11 +17,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc is_register {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
 }
 
 # clock roots: each domain's clock mux moves beside its clock pin
@@ -48,32 +44,37 @@ foreach {domain port} {core core_clk lane0 rx0_clk lane1 rx1_clk lane2 rx2_clk l
   dict set root_nets $domain [[$mux findITerm Y] getNet]
 }
 
-# macro clock pins leave the tree builder and join the register tree afterwards
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      set domain ""
-      dict for {name root_net} $root_nets {
-        if {$net eq $root_net} {
-          set domain $name
-        }
-      }
-      if {$domain eq ""} {
-        error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is on no clock root"
-      }
-      lappend macro_pins [list $iterm $domain]
-      $iterm disconnect
-    }
-  }
+# The tree builder moves a cell of the clock network toward the middle of its sinks, and took the core mux
+# 125 um into the store. The muxes are legalized beside their pins and fixed there, in SLVT like the trunk.
+detailed_placement
+dict for {domain net} $root_nets {
+  set mux [driver_of $net]
+  regsub {_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] _ASAP7_75t_SL fast
+  $mux swapMaster [[ord::get_db] findMaster $fast]
+  $mux setPlacementStatus FIRM
 }
 
-# trees from each root, the core one with SLVT buffers at its top
-clock_tree_synthesis -root_buf $trunk_buffer -buf_list $tree_buffers -max_skew $clock_skew_aim -apply_ndr half
+# placement groups step aside while the trees are built
+# A group keeps every other cell out of its boxes, so the legalizer pushed the leaf buffers of the correction
+# and estimator registers out of their groups, up to 80 um from their sinks. The groups are taken down here
+# and put back with the same boxes once the trees stand.
+set groups {}
+foreach region [$block getRegions] {
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend groups [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# trees from each root
+# The macro clock pins stay on their clock nets, so the builder places the banks, the peer-state words and
+# the elastic buffers among the register leaves and balances them with the registers.
+clock_tree_synthesis -root_buf $trunk_buffer -buf_list $tree_buffers \
+  -sink_clustering_max_diameter $clock_cluster_span -apply_ndr half {*}[tree_options $clock_skew_aim $clock_sink_slew]
 
 # trunk
 # The core tree's top levels carry the clock from the east edge across the store: they become SLVT and are
@@ -85,7 +86,7 @@ for {set level 0} {$level < $trunk_levels} {incr level} {
   set next {}
   foreach net $level_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    hold_net_layers [$net getName] $trunk_layers
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
@@ -99,79 +100,56 @@ for {set level 0} {$level < $trunk_levels} {incr level} {
   set level_nets $next
 }
 
-# macro clock pins on the register tree
-# Each pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer, so the
-# macro sits at the same depth as the registers around it.
-proc leaf_buffers {net} {
-  set leaves {}
-  set frontier [list $net]
-  set seen [dict create]
-  while {[llength $frontier] > 0} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    if {[dict exists $seen [$net getName]]} {
+# branches
+# Every core net that feeds other tree cells, below the trunk too, keeps to the trunk layers. On the lower
+# ones such a net detours around the banks, which block M1 to M4: after routing, sinks behind the store
+# channels came 29 ps later than the estimate, against 5 to 10 ps elsewhere.
+set branch_nets 0
+set frontier [list [dict get $root_nets core]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set loads {}
+  set feeds_sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    dict set seen [$net getName] 1
-    set driver [driver_of $net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-          dict set leaves [$driver getName] $driver
-        }
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend frontier [$output getNet]
-          }
-        }
-      }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+      set feeds_sinks 1
+    } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend loads [$iterm getInst]
     }
   }
-  return [dict values $leaves]
+  if {!$feeds_sinks && [llength $loads] > 0} {
+    hold_net_layers [$net getName] $trunk_layers
+    incr branch_nets
+  }
+  foreach inst $loads {
+    lappend frontier [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  }
 }
+puts "core clock nets on $trunk_layers: $branch_nets"
 
-dict for {domain net} $root_nets {
-  set leaves($domain) [leaf_buffers $net]
-}
-set index 0
-foreach entry $macro_pins {
-  lassign $entry iterm domain
-  lassign [centre [$iterm getBBox]] x y
-  lassign [centre [[$iterm getInst] getBBox]] macro_x macro_y
-  set x [expr {$x + ($x < $macro_x ? -1 : 1) * round(($macro_halo + 0.5) * $dbu)}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves($domain) {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
+# placement groups back, with the clock buffers that stand in their boxes
+foreach group $groups {
+  lassign $group name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
   }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_buffers end]] clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr index
+  foreach inst $members {
+    $region addInst $inst
+  }
 }
-global_connect
+puts "clock cells joining placement groups: [join_regions]"
 
 # timing with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-puts "cells joining placement groups: [join_regions]"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

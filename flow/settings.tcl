@@ -79,11 +79,16 @@ set layer_adjustment 0.25
 set place_density 0.60
 
 # clock tree
-set trunk_buffer BUFx12f_ASAP7_75t_SL
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Leaves aim at 40 ps of clock-pin slew at the slow corner, about 30 ps at typical, because after routing
+# one leaf came to 65 ps at typical where the estimate gave at most 35. A leaf cluster spans at most 25 um,
+# so it never reaches across a pair of bank columns (33.4 um of macro between two channels).
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tree_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_layers M6-M7
 set trunk_levels 3
 set clock_skew_aim 60
+set clock_sink_slew 40
+set clock_cluster_span 25
 
 proc read_libraries {} {
   define_corners {*}$::corners
