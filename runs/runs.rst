@@ -1,0 +1,60 @@
+Runs
+====
+
+Every layout run that reached a stage worth recording, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with the constraints' derates and uncertainty. Before the clock tree, clocks are ideal and hold slack is only
+indicative. Area is the placed standard-cell and macro area over the core at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2, util.)
+     - Record
+   * - P1
+     - a32e1bc
+     - placement
+     - -35.3
+     - -87.0
+     - -11.0
+     - not routed
+     - not routed
+     - 34,497 (57%)
+     - :doc:`01_placement`
+   * - P2
+     - 0baba3f
+     - placement
+     - -93.1
+     - -97.6
+     - -9.9
+     - not routed
+     - not routed
+     - 34,585 (57%)
+     - :doc:`01_placement`
+   * - P3
+     - 2dbf12f
+     - placement
+     - 0.0
+     - 0.0
+     - -10.3
+     - not routed
+     - not routed
+     - 34,556 (57%)
+     - :doc:`01_placement`
+   * - C1
+     - bb9abfa
+     - clock tree, routed privately
+     - +27.6 (routed, extracted)
+     - 0.0
+     - +22.9 SS, +8.2 FF
+     - 0
+     - 18 to 28 markers, 1 short
+     - 60,684 cells
+     - :doc:`cts_closure`
