@@ -88,10 +88,11 @@ Symbol store
 
 The banks form six columns, three banks high except the middle pair, which has two. Each pair of columns faces its
 pins (all on one M4 edge of the fakeram) into a shared 10 um channel: the west column of a pair is mirrored (MY) and
-the east column upright (R0). Pairs stand back to back without a gap. The banks fill the columns in index order from
-west to east, each column from the south, so the short columns hold banks 6 to 9. Banks stacked in a column stand
-2.16 um apart, the two macro halos, because abutted banks bring their corner pins on M4 together and the router then
-leaves shorts on the abutment line.
+the east column upright (R0). The banks fill the columns in index order from west to east, each column from the
+south, so the short columns hold banks 6 to 9. Banks stacked in a column, and pairs standing back to back, are 2.16 um
+apart, the two macro halos, because abutted banks bring their pins and obstructions on M4 together: stacked, the
+router left shorts on the abutment line, and back to back it left four spacing faults and 1,752 supply-pin spacing
+markers along the two seams.
 
 Every column is flush with the south core edge. The long columns then leave about 26.6 um free at the north end, and
 the short pair leaves a pocket of about 43.4 x 112.8 um under the packet pins, where the packet unit is placed. The banks

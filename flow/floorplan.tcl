@@ -168,7 +168,10 @@ set lane_macros [insts_of_master fakeregfile_32x46]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set column_banks {3 3 2 2 3 3}
-set store_width [expr {6 * $bank_width + 3 * $bank_channel + 6 * $site_width / double($dbu)}]
+# Banks keep both halos apart, in a column and back to back: abutted, their pins and obstructions on M4 break
+# the spacing rule.
+set bank_gap [expr {2 * $macro_halo}]
+set store_width [expr {6 * $bank_width + 3 * $bank_channel + 2 * $bank_gap + 6 * $site_width / double($dbu)}]
 set spare_width [expr {$core_width - $store_width}]
 set logic_area [expr {$zone_area(west) + $zone_area(middle) + $zone_area(east)}]
 set west_width [snap_near [expr {max($min_zone_width, $spare_width * $zone_area(west) / $logic_area)}] $site_width]
@@ -177,8 +180,6 @@ set west_end [expr {$core_lx + $west_width}]
 set store_x [expr {$west_end + $middle_width}]
 
 # symbol store: three face-to-face pairs, flush with the south edge, short pair in the middle
-# Stacked banks keep both halos apart: abutted, their corner pins on M4 touch.
-set bank_gap [expr {2 * $macro_halo}]
 set x $store_x
 set column 0
 set bank_index 0
@@ -192,7 +193,13 @@ foreach count $column_banks {
     incr bank_index
   }
   set column_x($column) $x
-  set x [expr {$x + $bank_width + ($column % 2 == 0 ? $bank_channel : 0.0)}]
+  if {$column % 2 == 0} {
+    set x [expr {$x + $bank_width + $bank_channel}]
+  } elseif {$column < [llength $column_banks] - 1} {
+    set x [expr {$x + $bank_width + $bank_gap}]
+  } else {
+    set x [expr {$x + $bank_width}]
+  }
   incr column
 }
 set store_end $x
