@@ -124,7 +124,8 @@
       "+test=stalls +seed=3",
       "+test=link +seed=4",
       "+test=resets +seed=5",
-      "+test=packets +seed=7"
+      "+test=packets +seed=7",
+      "+test=skew +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,8 +60,11 @@ configuration octets in the second multiframe, and a ramp elsewhere. Data follow
 octet of a frame replaced by /F/, or /A/ at frame 31, when it equals the last octet of the frame before (not in the
 first data frame). A lane whose SYNC~ falls for two samples returns to CGS alone. Lanes have random clock phases,
 skews of 0 to 4 lane cycles and a random octet phase (an extra K28.5 code group before /R/). Faults are injected as an
-invalid code group (all zeros) in code group 0 of chosen lane cycles, and as K28.5 in place of a data octet, which the
-receiver writes as 0x00 with the control error flag. A lane clock can be stopped and restarted.
+invalid code group (all zeros) in code group 0 of chosen lane cycles, as K28.5 in place of a data octet, which the
+receiver writes as 0x00 with the control error flag, and as K28.5 in the column of the wrong running disparity on
+both code groups of every lane cycle in CGS. The last of these ends after a given number of lane clock edges have seen
+the lane's SYNC~ high, and leaves the transmitter's own running disparity unchanged, so each faulty group is exactly
+one disparity error. A lane clock can be stopped and restarted.
 
 Reference model
 ---------------
@@ -88,15 +91,17 @@ Reference model
        and word B integrators. The new word A is then the peer's model state for its next pass
    * - PASS_EVENT
      - skipped passes are the ones missing from fft_out in the schedule's pass order, overtaken passes are the ones a
-       run makes overtaken. Both are matched one to one at the end of the run
+       run makes overtaken. Both are matched one to one at the end of the run. A missing pass is an error unless the
+       run stalls the FFT beyond what a symbol absorbs, and then only as many as it allows
    * - AGC codes, strobe, AGC_REPORT
      - every strobe takes the next pending AGC_GAIN write or, if none, the measurement of the slot's AGC window
        (slot instants 176 to 1199), with level, step and clamping as in :doc:`units/agc`. Codes must not change
        without a strobe, and the strobe is never high in two consecutive cycles
    * - STATUS
      - link_up, aligned, slot_ok, drop flags, slot tag, frame, realign, packet, code and control error counters,
-       report drops, skipped and overtaken counts exactly. written_count within 3 instants of the count that the
-       transmitter's timing gives, where the link is up and steady
+       report drops, skipped and overtaken counts exactly. The drop flags are 0 except in the skew run.
+       written_count within 3 instants of the count that the transmitter's timing gives, where the link is up and
+       steady
    * - rxN_sync_n
      - low from the second lane edge after a lane's synchronized reset acts, all four low within 2 us of a lane
        reset or a loss of sync, and never falling while the link is meant to be undisturbed
@@ -125,8 +130,10 @@ Runs
      - Simulated
      - Wall clock
    * - ``+test=workload +seed=1``
-     - four peers started in one slot, DMRS in symbols 1 and 3, passes of symbols 1 to 3 with the FFT always ready,
-       AGC, STATUS. Prints ``FIGURE pass_cycles``
+     - four peers started in one slot, DMRS in symbols 2 and 3 for entries 0 and 2 and in symbols 1 and 3 for
+       entries 1 and 3, passes of symbols 1 to 3 with the FFT always ready, AGC, STATUS. Antenna 0 is at full scale
+       and entry 0 starts at fraction 16, where the filter's taps overshoot, so the filter output saturates.
+       Prints ``FIGURE pass_cycles``
      - S5, throughput
      - 182 us
      - 2.8 s
@@ -153,9 +160,9 @@ Runs
    * - ``+test=link +seed=4``
      - two peers, FFT ready in 70% of cycles, DMRS elements with gaps, pkt_in with gaps and pkt_out ready in 60% of
        cycles. Three single code errors on lane 1 and a stray K28.5 in an instant that the passes read. Lane 2 reset in
-       mid-traffic (all SYNC~ fall, CGS, ILAS, realignment), a new slot origin and a schedule that restarts one peer at
-       offset +90 and continues the other, checked sample by sample. Then six cycles of code errors on lane 1 until it
-       loses sync, realignment, a third slot origin and its AGC measurement
+       mid-traffic (all SYNC~ fall, CGS, ILAS, realignment), a new slot origin and a schedule whose first entry
+       continues one peer and whose second restarts the other at offset +90, checked sample by sample. Then six
+       cycles of code errors on lane 1 until it loses sync, realignment, a third slot origin and its AGC measurement
      - R2, R4, S1, S5
      - 226 us
      - 3.9 s
@@ -187,6 +194,17 @@ Runs
      - packet errors
      - 0.9 us
      - 0.02 s
+   * - ``+test=skew +seed=8``
+     - fixed lane phases, lane 1 leading the other three by 68 lane cycles (34 frames, four more than the buffer
+       absorbs in simulation). Lane 3 receives disparity errors on its commas until one lane clock edge has seen its
+       SYNC~ high, which leaves its error level one short of the loss of sync, and every SYNC~ must stay high for 30
+       lane cycles. SLOT_START 0 is then written before alignment, and a STATUS must show slot_ok low. At the first
+       alignment lane 1 has dropped frames, the frame check fails and all SYNC~ fall. The STATUS that follows must
+       show lane 1's drop flag, one frame error and one realignment. The run fails if SYNC~ has not risen and then
+       fallen within 10 us of the reset
+     - lane_rx, deskew, slot timer
+     - 4 us
+     - 0.1 s
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
@@ -293,6 +311,9 @@ Decisions where the specification leaves room
   exactly.
 * The report-queue model assumes the first held report has at least two words, so the output stage is full with one
   report and eight more wait.
+* In the skew run, lane 1's drop flag is expected in the STATUS requested when SYNC~ falls. The first word written
+  after a dropped frame carries bit 44, and it is the word whose frame number fails the check, so it has entered the
+  head register before the link goes down.
 
 Not checked
 -----------
@@ -301,10 +322,38 @@ Not checked
   not produced, and the model does not predict them.
 * Elements that the estimator drops (wrong peer or symbol) and the word B counters that count them are not visible
   at the ports and are not produced.
-* Disparity errors without an invalid code group, /A/ in the wrong frame and buffer overflow from a skew of more
-  than 29 frames are not injected.
+* Disparity errors on data code groups and /A/ in the wrong frame are not injected. Buffer overflow is injected
+  only at one skew, and the run ends at the first failed alignment.
 * SLOT_START rewritten while a slot runs, and the second slot of a 30,720-instant schedule, are not reached.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
+
+Mutant survivors
+----------------
+
+With the seven runs of the sign-off's list, 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
+control logic are caught. The three survivors change nothing that a test at the ports can show within the time
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no run catches it
+   * - ``peer_state``, bit 11 of the word A bypass register stuck at 1
+     - The register is loaded only when a pass reads a peer's word A in the cycle in which the estimator writes it.
+       The write and update_done rise together, the pending flag clears at the end of that cycle, and the pass that
+       waits for it issues no earlier than the next cycle and reads one cycle after issue. A peer start blocks the
+       entry's passes in the same way, and a pass of the old slot reads in the cycle after the slot swap at the
+       latest, before the new slot's first start can write.
+       The estimator run aims updates from 26 cycles before to 4 cycles after the next pass and sees the pass wait
+   * - ``clock_mux`` of lane 2, the select inverter's input stuck at 0
+     - It shows only while scan_mode is high. The specification defines func mode with scan_mode and scan_en low and
+       shift mode with both high, and in shift mode the RTL has no scan chains to compare with the netlist, so the
+       testbench holds scan_mode low. The scan shift simulation of the netlist runs every chain through these muxes
+   * - ``deskew``, bit 7 of frame_errors stuck in the increment
+     - It needs 128 failed frame checks. Each costs a realignment of about 2.8 us, about 360 us of simulated time in
+       all, far beyond the time limit of the runs
 
 Misses
 ------

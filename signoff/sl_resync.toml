@@ -43,6 +43,14 @@ scheme = "synchroniser"
 from = ["u_deskew.link_go_q*", "u_lane*.waiting_q*", "u_lane*.sync_ok_q*", "u_rx_rst*.stage2_q*"]
 reason = "levels of the link control and the write-side reset, each held far longer than the synchronizer needs"
 
+[[allow]]
+what = "unread_input"
+names = ["dmrs_in_data[47]", "dmrs_in_data[48]", "dmrs_in_data[49]", "dmrs_in_data[50]", "dmrs_in_data[51]",
+  "dmrs_in_data[52]", "dmrs_in_data[53]", "dmrs_in_data[54]", "dmrs_in_data[55]", "dmrs_in_data[56]",
+  "dmrs_in_data[57]", "dmrs_in_data[58]", "dmrs_in_data[59]", "dmrs_in_data[60]", "dmrs_in_data[61]",
+  "dmrs_in_data[62]", "dmrs_in_data[63]"]
+reason = "bits 15 to 31 of the DMRS element tag are reserved, and the estimator ignores them"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -51,4 +59,4 @@ reason = "scan flops and the eight chains are added by the layout flow after syn
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -26,6 +26,7 @@ module fft_agent (
   int      ready_percent;
   stall_t  stalls [$];
   int      stall_left;
+  int      skips_allowed;
 
   // DMRS return
   int      dmrs_latency;
@@ -76,6 +77,7 @@ module fft_agent (
   initial begin
     ready_percent = 100;
     stall_left = 0;
+    skips_allowed = 0;
     dmrs_latency = 200;
     dmrs_gap_percent = 0;
     in_pass = 1'b0;
@@ -224,7 +226,14 @@ module fft_agent (
       pass_first_cycle = cycle;
       pass_first_ns = $realtime;
       pass_ready_throughout = 1'b1;
+      // only a run that stalls the FFT beyond what a symbol absorbs may lose a pass
       while (expected_passes.size() != 0 && (expected_passes[0].peer != peer || expected_passes[0].symbol != symbol)) begin
+        if (skips_allowed == 0) begin
+          fail($sformatf("pass of peer %0d symbol %0d skipped with no stall to explain it", expected_passes[0].peer,
+                         expected_passes[0].symbol));
+        end else begin
+          skips_allowed = skips_allowed - 1;
+        end
         skipped_passes.push_back(expected_passes.pop_front());
       end
       if (expected_passes.size() == 0) begin

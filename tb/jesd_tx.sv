@@ -17,13 +17,13 @@ module jesd_tx (
   localparam logic [7:0] K_K = 8'hbc;
   localparam logic [7:0] K_F = 8'hfc;
 
-  // settings written by the test
-  real         lane_phase [4];
-  int          lane_skew [4];
-  bit [3:0]    lane_odd;
-  bit [3:0]    lane_run;
-  int          code_error_cycles [4];
-  int          ctrl_error_count;
+  // settings written by the test, which may set them at time 0, so their defaults are not left to an initial block
+  real         lane_phase [4] = '{0.5, 2.5, 4.5, 6.5};
+  int          lane_skew [4] = '{default: 0};
+  bit [3:0]    lane_odd = 4'b0;
+  bit [3:0]    lane_run = 4'b1111;
+  int          code_error_cycles [4] = '{default: 0};
+  int          comma_fault_edges [4] = '{default: 0};
 
   // link state
   logic        tx_clk;
@@ -148,6 +148,12 @@ module jesd_tx (
     return code;
   endfunction
 
+  // K28.5 in the column of the other running disparity, which the encoder's own disparity does not follow
+  function automatic logic [9:0] encode_wrong_disparity(input int lane, input logic [7:0] octet);
+    disparity[lane] = !disparity[lane];
+    return encode(lane, octet, 1'b1);
+  endfunction
+
   // octet content of one lane position
   function automatic logic [8:0] ilas_octet(input int lane, input int index);
     int multiframe;
@@ -223,13 +229,7 @@ module jesd_tx (
     sync_seen = 4'b0;
     sync_prev = 4'b0;
     link_starts = 0;
-    lane_odd = 4'b0;
-    lane_run = 4'b1111;
-    ctrl_error_count = 0;
     for (int n = 0; n < 4; n++) begin
-      lane_phase[n] = 0.5 + 2.0 * n;
-      lane_skew[n] = 0;
-      code_error_cycles[n] = 0;
       cgs_from[n] = 0;
       disparity[n] = 1'b0;
       lane_edge[n] = 0;
@@ -275,8 +275,17 @@ module jesd_tx (
       position = 2 * (lane_edge[n] + 1 - lane_skew[n]) - lane_odd[n];
       octet0 = lane_octet(n, position);
       octet1 = lane_octet(n, position + 1);
-      group0 = encode(n, octet0[7:0], octet0[8]);
-      group1 = encode(n, octet1[7:0], octet1[8]);
+      // disparity faults on the commas go on until this many edges have seen SYNC~ high
+      if (comma_fault_edges[n] > 0 && octet0 == {1'b1, K_K} && octet1 == {1'b1, K_K}) begin
+        group0 = encode_wrong_disparity(n, K_K);
+        group1 = encode_wrong_disparity(n, K_K);
+        if (sync_n[n] === 1'b1) begin
+          comma_fault_edges[n] = comma_fault_edges[n] - 1;
+        end
+      end else begin
+        group0 = encode(n, octet0[7:0], octet0[8]);
+        group1 = encode(n, octet1[7:0], octet1[8]);
+      end
       if (code_error_cycles[n] > 0) begin
         group0 = 10'b0000000000;
         code_error_cycles[n] = code_error_cycles[n] - 1;

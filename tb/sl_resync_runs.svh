@@ -53,14 +53,16 @@
     bit used [128];
     int starts;
 
+    // antenna 0 at full scale, so the filter saturates where its taps overshoot
     for (int a = 0; a < 4; a++) begin
-      amplitude_shift[a] = a + 1;
-      mask[a] = 14'b00000000001010;
+      amplitude_shift[a] = a;
+      mask[a] = (a % 2 == 0) ? 14'b00000000001100 : 14'b00000000001010;
     end
     lanes_random();
     power_up();
     configure(3, 560, 16'h2222, 32'h80808080);
     schedule = four_peers(8'h11, mask, random_range(24, 48), used);
+    schedule.entries[0].word_a.frac = 5'd16;
     u_l1.send_schedule(schedule);
     starts = u_phy.link_starts;
     start_slot(starts, random_range(0, 40), 1'b1);
@@ -159,7 +161,7 @@
     power_up();
     configure(3, 500, 16'h3333, 32'h20202020);
     mask[0] = 14'b00000000011110;
-    mask[1] = 14'b00000000010010;
+    mask[1] = 14'b00000000010100;
     mask[2] = 14'b00000000010100;
     mask[3] = 14'b00000000001110;
     schedule = four_peers(8'h31, mask, 24, used);
@@ -178,6 +180,7 @@
 
     // symbol 2: beyond the absorbed stall, so its last pass is skipped
     u_fft.stalls.push_back('{schedule.entries[0].peer, 2, 200, int'(absorbed) + 3});
+    u_fft.skips_allowed = 1;
 
     // symbol 3: within it, and the last pass then stalls until the writer overtakes it
     u_fft.stalls.push_back('{schedule.entries[0].peer, 3, 200, int'(absorbed) - 1});
@@ -246,10 +249,12 @@
     #(real'(random_range(0, 80)));
     lane_reset(2, RESET_MIN_NS + 7.0);
     expect_link_down();
+    // the continued peer comes first, so the restarted one waits for the start walk to pass it
     schedule.tag = 8'h42;
-    schedule.entries[0] = make_entry(peer_a, 1'b1, 14'b00000000000010, 16);
-    schedule.entries[0].word_a.int_offset = 9'sd90;
-    schedule.entries[1].start = 1'b0;
+    schedule.entries[0] = schedule.entries[1];
+    schedule.entries[0].start = 1'b0;
+    schedule.entries[1] = make_entry(peer_a, 1'b1, 14'b00000000000010, 16);
+    schedule.entries[1].word_a.int_offset = 9'sd90;
     u_l1.send_schedule(schedule);
     origin = random_range(0, 40);
     start_slot(starts, origin, 1'b1);
@@ -524,6 +529,61 @@
     finish_run();
   endtask
 
+  // every SYNC~ high, or not, before the deadline, else the run ends
+  task automatic wait_all_sync(input bit high, input real deadline);
+    while ((sync_n === 4'b1111) != high && $realtime < deadline) begin
+      #1.0;
+    end
+    if ((sync_n === 4'b1111) != high) begin
+      fail($sformatf("SYNC~ is %b at the deadline", sync_n));
+      finish_run();
+    end
+  endtask
+
+  // lane 1 ahead of the others by more than its buffer holds, commas with disparity errors on lane 3, and the slot
+  // timer armed before alignment
+  task automatic run_skew();
+    int starts;
+    real deadline;
+
+    for (int n = 0; n < 4; n++) begin
+      u_phy.lane_phase[n] = 2.0;
+      u_phy.lane_skew[n] = (n == 1) ? 0 : OVERFLOW_SKEW;
+      u_phy.lane_odd[n] = 1'b0;
+    end
+    u_phy.comma_fault_edges[3] = COMMA_FAULT_EDGES;
+    power_up();
+    starts = u_phy.link_starts;
+    deadline = $realtime + 10000.0;
+
+    // lane 3 sees disparity errors from CGS into WAIT_ILAS, one clock short of losing sync
+    wait_all_sync(1'b1, deadline);
+    link_quiet = 1'b1;
+    #(30.0 * LANE_PERIOD);
+    link_quiet = 1'b0;
+    if (u_phy.comma_fault_edges[3] != 0) begin
+      fail("the disparity faults on lane 3 did not end");
+    end
+
+    // SLOT_START 0 names the first instant after alignment, and slot_ok must not rise before it
+    at_posedge();
+    u_l1.send_config(REG_SLOT_START, 32'd0);
+    wait_cycles(200);
+    expect_status(-1, 1'b0, 0);
+
+    // lane 1 drops frames while the deskew waits for the other three, and the frame check fails
+    wait_all_sync(1'b0, deadline);
+    if (u_phy.link_starts != starts + 1) begin
+      fail($sformatf("%0d link starts before the failed alignment, expected 1", u_phy.link_starts - starts));
+    end
+    model_realigns = 1;
+    model_frame_errors = 1;
+    model_drop_flags = 4'b0010;
+    expect_status(-1, 1'b0, 0);
+    drain();
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -532,6 +592,7 @@
       "link": run_link();
       "resets": run_resets();
       "packets": run_packets();
+      "skew": run_skew();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -8,6 +8,8 @@ module sl_resync_tb;
 
   localparam real LANE_PERIOD = 8.138;
   localparam real RESET_MIN_NS = 33.0;
+  localparam int OVERFLOW_SKEW = 68;
+  localparam int COMMA_FAULT_EDGES = 1;
 
   // clocks
   real         period_ns;
@@ -295,11 +297,13 @@ module sl_resync_tb;
   int model_code_errors [4];
   int model_ctrl_errors [4];
   int model_frame_errors;
+  logic [3:0] model_drop_flags;
 
   function automatic void status_model_reset();
     model_realigns = 0;
     model_pkt_errors = 0;
     model_frame_errors = 0;
+    model_drop_flags = 4'h0;
     report_drops = 0;
     queue_hold = 1'b0;
     queue_held = 0;
@@ -332,7 +336,7 @@ module sl_resync_tb;
     report.length = 4;
     report.what = "STATUS";
     report.words[0] = {8'h82, 8'd4, 8'(slot_running ? current_schedule.tag : 0), 32'd0, linked == 1, linked == 1,
-                       slot_running, 1'b0, 4'h0};
+                       slot_running, 1'b0, model_drop_flags};
     report.mask[0] = '1;
     if (linked < 0) begin
       report.mask[0][7:6] = 2'b00;
