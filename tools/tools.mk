@@ -19,6 +19,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 SIM_RUN = $(SIM) sim $(addprefix -v ,$(2)) $(addprefix -I ,$(3)) $(1) --top $(4) --seed $(5) $(6)
 SIM_RANDOM_START = --two-state=random:6 --two-state-module $(TOP)
 
+# gate-level simulation of a netlist: the scripts fill in @FILES@ and @TOP@
+GATE_SIM = $(SIM) sim -nospecify -f @FILES@ --top @TOP@ --seed 1
+
 # equivalence: $(1) folder, $(2) netlist, $(3) synthesis stages
 # The job runs in the resolved folder, because the checker refuses paths
 # through a link and inputs in its own folder.
