@@ -36,7 +36,8 @@ RTL_FILES := rtl/sl_resync_pkg.sv $(filter-out rtl/sl_resync_pkg.sv,$(sort $(wil
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
-  signoff-rtl floorplan-check floorplan-check-faults bench-random
+  signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
+  check-scan-shift check-post-reset-x signoff-run
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -216,6 +217,7 @@ bench-random:
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_JOBS ?= 8
+SIGNOFF_JOBS ?= 8
 
 early: $(BUILD)/4_place.def
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $<
@@ -242,10 +244,47 @@ floorplan-check-faults: $(BUILD)/4_place.odb
 ci:
 	bash scripts/ci_steps.sh
 
+# the project's own checks on the final layout
+OPENROAD ?= openroad
+CHECKS := $(BUILD)/checks
+FINAL_DEF := $(BUILD)/8_final.def
+FINAL_SPEF := $(BUILD)/8_final.spef
+FINAL_NETLIST := $(BUILD)/8_final.v
+
+check-gray-bus:
+	@mkdir -p $(CHECKS)
+	@LAYOUT_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CHECK_DIR=$(CHECKS) \
+	  $(PIN) $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) scripts/gray_bus.tcl > $(CHECKS)/gray_bus.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECKS)/gray_bus.log || echo "CHECK gray_bus FAIL error"; exit $$status
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)
+	@LAYOUT_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CHECK_DIR=$(CHECKS) \
+	  $(PIN) $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECKS)/clock_tree.log || echo "CHECK clock_tree FAIL error"; exit $$status
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/slvt_share.tcl $(FINAL_DEF) > $(CHECKS)/slvt_share.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECKS)/slvt_share.log || echo "CHECK slvt_share FAIL error"; exit $$status
+
+check-scan-shift:
+	@mkdir -p $(CHECKS)
+	@$(PIN) scripts/scan_shift/run.sh $(FINAL_NETLIST) $(CHECKS)/scan_shift $(GATE_SIM) > $(CHECKS)/scan_shift.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECKS)/scan_shift.log || echo "CHECK scan_shift FAIL error"; exit $$status
+
+check-post-reset-x:
+	@mkdir -p $(CHECKS)
+	@$(PIN) scripts/post_reset_x.sh $(FINAL_NETLIST) $(CHECKS)/post_reset_x $(GATE_SIM) > $(CHECKS)/post_reset_x.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(CHECKS)/post_reset_x.log || echo "CHECK post_reset_x FAIL error"; exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
-	$(PIN) signoff run $(SIGNOFF_CONFIG)
+	bash scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(BUILD)

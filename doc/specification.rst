@@ -60,6 +60,9 @@ mainly from the estimator (about 22,000 cells with its pipelined CORDIC and mult
 schedule (staging, next and current, about 2,900 registers), and the kit's flops, which have only an inverted output
 and so bring an inverter with most registers.
 
+At most 35% of the standard cells may be SLVT cells, which leak most. The clock trunk and the few paths that need
+them take SLVT, and synthesis and repair otherwise choose LVT and RVT cells.
+
 Clocks
 ------
 

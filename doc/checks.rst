@@ -1,0 +1,285 @@
+Project checks
+==============
+
+sl_resync is signed off by the installed sign-off command together with five scripts of the project. The scripts
+measure the targets that the command leaves out: the Gray pointer buses, the insertion delay and skew of the clock
+trees, the share of SLVT cells, a scan shift through every chain, and the state of the control outputs after reset.
+Each reads the final layout or netlist from ``build/sl_resync``, prints a short table and ends with one line:
+
+.. code-block:: text
+
+   CHECK <name> PASS
+   CHECK <name> FAIL <figures>
+
+A script exits with 0 when it passes, 1 when a limit is missed and 2 when it cannot run: an input is missing or
+unreadable, a netlist or DEF line is not understood, a bus or chain is not found, or a simulation times out or ends
+early. A crash of the tool or an error in a script gives a non-zero code without the CHECK line. Every code other
+than 0 is a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 38
+
+   * - Check
+     - Script
+     - Reads
+     - Limit
+   * - gray_bus
+     - ``scripts/gray_bus.tcl``
+     - ``8_final.def``, ``8_final.spef``
+     - longest path at most 700 ps and bit-to-bit spread under 150 ps, on each of the eight buses at SS, TT and FF
+   * - clock_tree
+     - ``scripts/clock_tree.tcl``
+     - ``8_final.def``, ``8_final.spef``
+     - CORE_CLK insertion at most 350 ps and skew at most 80 ps, RXCLK0 to RXCLK3 at most 250 ps and 80 ps, at
+       SS, TT and FF
+   * - slvt_share
+     - ``scripts/slvt_share.tcl``
+     - ``8_final.def``
+     - at most 35% of the standard cells are SLVT
+   * - scan_shift
+     - ``scripts/scan_shift/run.sh``
+     - ``8_final.v``
+     - every chain returns its pattern intact
+   * - post_reset_x
+     - ``scripts/post_reset_x.sh``
+     - ``8_final.v``
+     - no control output is unknown in the 200 core cycles after reset
+
+The limits are the specification's targets, those of the timing checks in :doc:`specification`, sections Clock
+trees and Timing budgets. The two timing checks run in OpenROAD, the SLVT count in tclsh, and the two simulations in
+the simulator that ``tools/`` names.
+
+Gray pointer buses
+------------------
+
+Each lane has two six-bit Gray pointers that cross between its clock and CORE_CLK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Source register
+     - Synchronizer first stage
+   * - ``wr_gray n``
+     - ``u_lane<n>.wr_gray_q[5:0]``
+     - ``u_deskew.u_rd<n>.u_wr_gray_sync.stage1_q[5:0]``
+   * - ``rd_gray n``
+     - ``u_deskew.u_rd<n>.rd_gray_q[5:0]``
+     - ``u_lane<n>.u_rd_gray_sync.stage1_q[5:0]``
+
+The registers are found by name in the layout, with any suffix that synthesis appends to a register bit
+(``u_lane0.wr_gray_q[3]$_SDFF_PP0_``). A bus fails unless both ends hold exactly bits 0 to 5. For each bit the script
+takes the longest path from the source flop's CLK pin to the D pin of its synchronizer flop, and reads from that path
+the arrival at D less the arrival at CLK. The figure is clock-to-output plus wires and cells without clock latency,
+and it does not depend on whether the constraints give the crossing ``-ignore_clock_latency``. The spread of a bus is
+its longest bit less its shortest bit, each bit taken at its longest path.
+
+Timing uses the kit's SS, TT and FF Liberty of the RVT, LVT and SLVT cells, the macros' typical view at every corner,
+and ``constraints/func.sdc`` with the clocks propagated, so the derates are those of the constraints. The parasitics
+come from ``SPEF_FILE`` and are read at all three corners, because the kit has one set of extraction rules. Without
+``SPEF_FILE`` a routed layout is extracted in the same session with the platform's rules, and a layout without
+wires is refused unless ``PARASITICS=placement`` asks for placement estimates.
+
+The check fails on the layout that ``tests/cases/far_sync_flop.tcl`` makes from the layout of the clock tree stage
+(``5_cts.def``), with bit 3 of the synchronizer of the lane 2 read pointer moved 200 um into the core. With placement
+estimates the spread misses at SS and TT:
+
+.. code-block:: text
+
+   bus        corner   longest  shortest   spread  longest bit
+   rd_gray 2  SS         296.1      97.0    199.1  3   spread over 150.0
+   rd_gray 2  TT         216.0      63.6    152.4  3   spread over 150.0
+   rd_gray 2  FF         173.7      44.8    128.9  3
+   worst delay=296ps spread=199ps, limits 700.0 ps and under 150.0 ps
+   CHECK gray_bus FAIL delay=296ps spread=199ps
+
+On the unchanged layout this bus has a spread of 7.8 ps at SS, and the check passes with 136 ps and 23 ps at worst.
+
+The check does not cover crosstalk, the other crossings (link request, status levels, write-side reset), whose
+700 ps bound sign-off times, or the synchronizers' resolution time.
+
+Clock trees
+-----------
+
+The sinks of a clock are the clock pins of every edge-triggered register that it reaches, the reset synchronizers
+included, and every macro clock pin that it reaches. Macro pins are taken by their Liberty clock attribute, because
+a pin that only writes, such as ``wclk`` of an elastic buffer, is no register clock to the timer. Every sink must be
+reached by exactly one of CORE_CLK and RXCLK0 to RXCLK3, and a sink that none reaches fails the check. Clock gates and
+muxes are not sinks.
+
+The insertion delay of a sink is the late arrival of the rising clock edge at its pin less the arrival at the clock
+port, so the port's driving cell is left out. The derates of ``constraints/func.sdc`` apply, which makes the late
+arrival 5% longer than the nominal one. The skew of a clock at a corner is its latest sink less its earliest. Corners,
+constraints and parasitics are read as for the Gray buses, with ``::clock_tree_built`` set. Placement estimates price
+clock wires at the kit's clock wire values and read the trees markedly longer than extraction does, so only the
+routed layout's figures count. The script prints a row for each clock and corner, and the three latest and the
+earliest sink of each clock at the corner where it is slowest.
+
+The same moved flop fails this check as well, since its clock wire from the leaf buffer is now 200 um long. On the
+unchanged layout RXCLK2 reaches 196.0 ps with a skew of 32.0 ps at SS. The insertion figure of the last line is that
+of CORE_CLK, which misses its target on this layout before the move too, with placement estimates:
+
+.. code-block:: text
+
+   clock     corner  sinks  earliest    latest    skew  limits
+   RXCLK2    SS        188     164.1     271.7   107.6  250/80 insertion over skew over
+   RXCLK2    TT        188     123.7     226.9   103.1  250/80 skew over
+   RXCLK2    FF        188     102.8     203.7   100.9  250/80 skew over
+   RXCLK2    SS         271.7  u_lane2.u_rd_gray_sync.stage1_q[3]$_DFF_P_/CLK
+   CHECK clock_tree FAIL insertion=460ps skew=108ps
+
+The check does not cover clock slew and pulse width, which sign-off checks, or SCAN_CLK, which has no insertion
+target.
+
+SLVT share
+----------
+
+The script counts the instances of the COMPONENTS section of a DEF, or of a flat netlist, by the threshold voltage in
+the master's name (``_R``, ``_L``, ``_SL``, ``_SRAM``). Taps, fillers and decaps (masters ``TAPCELL*``, ``FILLER*``
+and ``DECAP*``) carry no logic and are left out, as are the macros. The share is a count of cells, not of area. A DEF
+whose COMPONENTS count differs from the entries that it lists, or that holds a line that is not understood, is
+refused.
+
+``tests/cases/slvt_heavy.def`` holds ten standard cells, five of them SLVT, and two taps:
+
+.. code-block:: text
+
+   standard cells                  count    share
+   RVT                                 3   30.00%
+   LVT                                 2   20.00%
+   SLVT                                5   50.00%
+   SRAM                                0    0.00%
+   total                              10
+   taps, fillers, decaps (out)         2
+   macros (out)                        0
+   SLVT share 50.00%, limit 35.0%
+   CHECK slvt_share FAIL 50.00%
+
+Scan shift
+----------
+
+The chains are traced in the netlist and then shifted in simulation. OpenROAD reads the netlist with the kit's LEF and
+slow-corner Liberty and walks back from each ``scan_out[k]``:
+
+* a scan flop (a cell with SI and SE pins) counts one stage, and the walk goes on from its SI pin;
+* any other cell must act as a buffer or an inverter in shift mode, with every other input held by scan_mode,
+  scan_en or a tie cell (the AND gate with scan_mode at each scan output is one such cell);
+* the walk ends at a port, which must be ``scan_in[k]``.
+
+Whether a flop inverts is found from its Liberty next state with SE high and its output function. The kit's SDFH has
+only QN, so each flop inverts, and a chain of odd length inverts its pattern. A net with no driver or several, a
+flop met twice, or a cell that passes no chain input stops the trace. The lengths and inversions are written to
+``scan_chains.svh`` in the work folder.
+
+The testbench ``scripts/scan_shift/scan_shift_tb.sv`` holds scan_mode and scan_en high, runs SCAN_CLK at 10 ns,
+keeps the resets released and every other input low, and starts from unknown state. Each chain gets a pseudo-random
+pattern of its own for twice the longest chain plus 16 cycles. From cycle L - 1 on (L the chain's length), the bit at
+``scan_out[k]`` must equal the bit sent L - 1 cycles earlier, inverted where the chain inverts, so every bit of the
+first load must come out. An unknown bit counts as a mismatch.
+
+The simulation uses the kit's cell models with their timing checks and path delays off, copied into the work folder
+by ``scripts/gate_sim_models.sh``. The kit ships RVT models only, so the LVT and SLVT copies are renamed from them.
+The copies give flop and latch outputs 10 ps of delay, so the result does not depend on the order in which a
+simulator evaluates the zero-delay clock buffers. The macros use the models in ``models/``.
+
+``tests/cases/scan_shift_stuck_enable.tcl`` ties SE of ``u_lane1.sync_ok_q`` low in the placed netlist
+(``4_place.v``). The wiring of chain 5 is intact, so the trace passes, and the simulation fails from the first bit
+that it checks:
+
+.. code-block:: text
+
+   chain length inverts  checked  errors  first error
+   4        184       0     6695       0  -1
+   5        184       0     6695    6695  183  broken
+   6        184       0     6695       0  -1
+   CHECK scan_shift FAIL failed=1/8
+
+The check does not cover capture, the timing of the shift paths (sign-off times shift mode) or the nine reset
+synchronizer flops, which are on no chain.
+
+Control outputs after reset
+---------------------------
+
+The testbench ``scripts/post_reset_x.sv`` simulates the netlist in four states, with every flop unknown at the start.
+CORE_CLK runs at 941 ps, each lane clock at 8.138 ns with a phase of its own, and SCAN_CLK at 10 ns, with scan_mode
+and scan_en low. All five resets are asserted for 33 ns, the shortest that the specification allows with the lane
+clocks running (:doc:`specification`, section Resets), and released together. Data inputs are low and no valid input
+is asserted. fft_out_ready and pkt_out_ready stay low through reset and the first 100 cycles after it, so a clock
+gate that opens only for them stays shut unless reset opens it (design review R8), and then go high. At each falling
+CORE_CLK edge of the 200 cycles after release the testbench samples these outputs, and any unknown or floating value
+fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Domain
+   * - fft_out_valid, dmrs_in_ready, pkt_in_ready, pkt_out_valid, pkt_out_last, agc_strobe
+     - CORE_CLK
+   * - rx0_sync_n to rx3_sync_n
+     - RXCLK0 to RXCLK3
+   * - scan_out[7:0]
+     - gated by scan_mode
+
+Cell and macro models are those of the scan shift. ``tests/cases/post_reset_x_gated_valid.tcl`` puts the register
+behind pkt_out_valid in the placed netlist behind a clock gate whose enable stays low. A gate without its reset term
+does the same while the L1 controller stalls through reset:
+
+.. code-block:: text
+
+   output          unknown  first cycle
+   pkt_out_valid       198  2  unknown
+   pkt_out_last        101  0  unknown
+   CHECK post_reset_x FAIL unknown=2/18
+
+The check covers one reset of all domains together. Resets of one domain, resets in mid-traffic and a random start
+state are runs of the testbench (:doc:`verification`). Data outputs may stay unknown where their valid is low. The
+cell models are pessimistic about unknowns, so a failure can also come from logic that is defined in silicon, such
+as a mux whose select is unknown between equal inputs.
+
+Running the checks
+------------------
+
+Every script runs from the repository root and needs ``FLOW_HOME``. The make targets call them as below, where
+``SIMULATE`` stands for the simulator command of ``tools/tools.mk``, in which the scripts replace ``@FILES@`` by their
+file list and ``@TOP@`` by their testbench.
+
+.. code-block:: text
+
+   LAYOUT_FILE=build/sl_resync/8_final.def SPEF_FILE=build/sl_resync/8_final.spef openroad -exit scripts/gray_bus.tcl
+   LAYOUT_FILE=build/sl_resync/8_final.def SPEF_FILE=build/sl_resync/8_final.spef openroad -exit scripts/clock_tree.tcl
+   tclsh scripts/slvt_share.tcl build/sl_resync/8_final.def
+   scripts/scan_shift/run.sh build/sl_resync/8_final.v build/sl_resync/checks/scan_shift SIMULATE
+   scripts/post_reset_x.sh build/sl_resync/8_final.v build/sl_resync/checks/post_reset_x SIMULATE
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``LAYOUT_FILE``
+     - ``$RESULTS_DIR/8_final.def``
+     - the layout of the timing checks, a DEF or an OpenROAD database
+   * - ``SPEF_FILE``
+     - none
+     - extracted parasitics, read at every corner
+   * - ``PARASITICS``
+     - ``extract``
+     - ``placement`` for placement estimates on a layout without wires
+   * - ``CLOCK_TREE_BUILT``
+     - 1
+     - 0 times the Gray buses with ideal clocks, before a tree exists
+   * - ``CHECK_DIR``
+     - ``$RESULTS_DIR/checks``
+     - where an extraction of the timing checks writes its SPEF
+   * - ``SDC_FILE``, ``PNR_THREADS``
+     - as ``flow/settings.tcl``
+     - constraints and threads of the timing checks
+   * - ``OPENROAD_EXE``
+     - ``openroad``
+     - the program that traces the scan chains
+   * - ``SIM_TIMEOUT``
+     - 7200 s (scan shift), 3600 s (post-reset)
+     - a simulation that runs longer fails

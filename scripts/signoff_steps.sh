@@ -1,0 +1,42 @@
+#!/bin/bash
+# sign-off of the built layout: the sign-off command, then the project's own checks
+# A check that misses stays a failure unless signoff/pending lists its name as a key.
+set -u
+
+passed=0
+failed=0
+open=0
+failures=""
+
+pending_has() {
+  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  elif pending_has "$name"; then
+    open=$((open + 1))
+    echo "signoff: $name open, listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+step signoff make -s signoff-run
+step gray_bus make -s check-gray-bus
+step clock_tree make -s check-clock-tree
+step slvt_share make -s check-slvt
+step scan_shift make -s check-scan-shift
+step post_reset_x make -s check-post-reset-x
+step floorplan make -s floorplan-check
+
+if [ $failed -ne 0 ]; then
+  echo "signoff: failed:$failures"
+fi
+echo "signoff: $passed passed, $failed failed, $open open"
+[ $failed -eq 0 ]
