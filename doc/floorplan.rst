@@ -206,47 +206,114 @@ M9 only the supply straps. Global routing keeps a quarter of each layer's tracks
 Power grid
 ----------
 
-The grid runs from the M1 rails to straps on M8 and M9, which are the block's supply pins.
+The grid runs from the M1 rails to straps on M8 and M9, which are the block's supply pins. The core M5 straps meet the
+banks' M4 supply pins, and the register files (the four elastic buffers and the two peer-state words) have straps of
+their own. Pitch is from one strap of a net to the next of the same net, and the VDD and VSS straps of a pair lie side
+by side at the spacing given.
 
-.. list-table::
+.. list-table:: Core grid
    :header-rows: 1
 
    * - Layer
      - Width (um)
+     - Spacing (um)
      - Pitch (um)
      - Role
    * - M1, M2
      - 0.018
+     -
      - 0.54 (rails of each row pair)
      - cell supply
    * - M5
      - 0.12
+     - 0.072
      - 5.4
-     - vertical straps over rows and macros, joined to the macros' M4 supply pins
+     - vertical straps over rows and banks, joined to the banks' M4 supply pins
    * - M6
      - 0.288
+     - 0.096
      - 5.4
      - horizontal straps
    * - M7
+     - 0.544
      - 0.544
      - 10.8
      - vertical straps
    * - M8
      - 1.6
-     - 21.6
+     - 1.6
+     - 10.8
      - horizontal supply pins
    * - M9
      - 1.6
-     - 21.6
+     - 1.6
+     - 10.8
      - vertical supply pins
 
-Via arrays between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 one of 0.114 um, because the
-generator's default arrays break the cut spacing of the kit's rule deck there. The kit gives M8 and M9 no resistance,
-so the flow sets 8.4e-3 and 8.9e-3 ohm per um from the extraction rules before any drop analysis.
+.. list-table:: Register-file grid, over each fakeregfile_32x46 and fakeregfile_128x64
+   :header-rows: 1
 
-With the macro estimates of the requirements (3.0, 1.2 and 0.6 mW) and default activity on the logic, 72 mW in all,
-the static drop at placement is 0.6% on VDD and 0.8% on VSS, fed over all M9 straps. This is an estimate: it has no
-clock tree and no workload activity, and the macro figures rest on the macros' typical views.
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Role
+   * - M5
+     - 0.12
+     - 0.072
+     - 1.08
+     - vertical straps joined to every M4 supply rail of the macro and to the core M6 straps
+   * - M7
+     - 0.544
+     - 0.544
+     - 3.264
+     - vertical straps joined to the core M6 and M8 straps
+
+The supply pins of every macro are horizontal M4 rails across its full width. At the workload of sign-off an
+elastic buffer draws 3.9 mW (3.3 mW from its Liberty view and the 0.6 mW estimate) in 102 um2, a peer-state word
+7.0 mW in 281 um2 and a bank 6.0 mW in 1,404 um2, so a register file draws six to nine times the current per area of a
+bank. The core straps are enough for the banks. An elastic buffer, 6.08 um wide, is crossed by one core M5 strap of
+each net, and the core M7 straps, 10.8 um apart, can miss it. The register-file grid gives each rail of an elastic buffer six M5
+straps of its net, and two M7 straps of each net over the macro take the current from the core M6 straps up to M8. A
+peer-state word gets eight M5 and three M7 straps of each net. The core M5 and M7 straps are left out over a register
+file and its 1.08 um keep-out.
+
+M8 and M9 straps of each net are 10.8 um apart, less than the height of any macro, so an M8 strap of each net crosses
+every register file. M8 and M9 carry no signals. Over the register files the grid takes a little under half of the M5
+and M7 tracks. Over the logic and the banks only the core straps take tracks.
+
+Via arrays between M6 and M7, in both grids, use a cut pitch of 0.078 um and between M8 and M9 one of 0.114 um, because
+the generator's default arrays break the cut spacing of the kit's rule deck there. The kit gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per um from the extraction rules before any drop analysis.
+
+The static drop at sign-off, with the workload's power (142 mW at the typical corner, SRAMs at their Liberty power
+plus the specification's estimates) and each net fed over its 20 M9 pins, is given below against the specification's
+limit of 2%.
+The SRAM figures rest on estimates and typical-only views, so these drops are estimates too.
+
+.. list-table:: Largest static drop, routed layout
+   :header-rows: 1
+
+   * - Instances
+     - VDD
+     - VSS
+   * - elastic buffers
+     - 0.70%
+     - 0.93%
+   * - peer-state words
+     - 0.42%
+     - 0.46%
+   * - banks
+     - 0.36%
+     - 0.36%
+   * - standard cells
+     - 0.85%
+     - 1.20%
+
+The largest drop of all is at a clock buffer at the east end of a row that stops at the keep-out of the peer-state
+words, 5 um from the nearest core M5 strap, so the rails carry the current of the last cells in the row that far. The
+distance follows from where the words stand against the 5.4 um strap pitch, and ranges from under 1 um to 5.4 um
+beside any macro. The run record *Static IR drop* gives the drop of the earlier grid and how its cause was found.
 
 Clock trees
 -----------
