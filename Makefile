@@ -279,7 +279,7 @@ check-post-reset-x:
 	  status=$$?; grep -h '^CHECK' $(CHECKS)/post_reset_x.log || echo "CHECK post_reset_x FAIL error"; exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	rm -rf $(BUILD)

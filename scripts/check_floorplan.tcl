@@ -371,6 +371,31 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# the net behind a chain of buffers
+proc source_through_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return [source_through_buffers [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  return $net
+}
+
+# the ports that a net reaches through buffers
+proc ports_through_buffers {net} {
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend ports {*}[ports_through_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $ports
+}
+
 if {$placed > 0} {
   foreach {domain port} {core core_clk lane0 rx0_clk lane1 rx1_clk lane2 rx2_clk lane3 rx3_clk} {
     set frontier [list [[$block findBTerm $port] getNet]]
@@ -436,8 +461,9 @@ if {$placed > 0} {
     }
     set domains [lsort -unique $domains]
     if {$gate ne ""} {
-      set ends [[[$gate findITerm Y] getNet] getName]
-      set gated [expr {[[$gate findITerm A] getNet] eq $scan_mode_net || [[$gate findITerm B] getNet] eq $scan_mode_net}]
+      set ends [ports_through_buffers [[$gate findITerm Y] getNet]]
+      set gated [expr {[source_through_buffers [[$gate findITerm A] getNet]] eq $scan_mode_net || \
+        [source_through_buffers [[$gate findITerm B] getNet]] eq $scan_mode_net}]
     } else {
       set gated 0
     }
@@ -455,7 +481,8 @@ if {$placed > 0} {
     }
     incr chained $length
     expect {$length > 0 && $domains eq $domain} "scan chain $chain: $length flops in [join $domains]"
-    expect {$gated && [string match *scan_out* $ends]} "scan chain $chain: ends on scan_out through a gate with scan_mode"
+    set scan_port "scan_out\[$chain\]"
+    expect {$gated && $scan_port in $ends} "scan chain $chain: ends on scan_out through a gate with scan_mode"
     expect {!$first_stage} "scan chain $chain: does not end on a synchronizer's first stage"
   }
   expect {$chained == $scan_flops} "scan chains: $chained of $scan_flops scan flops"
