@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 set ::clock_tree_built 1
 load_stage $results_dir/7_route.odb
+read_shift_mode
 set block [ord::get_db_block]
 
 # parasitics
@@ -10,7 +11,9 @@ set block [ord::get_db_block]
 set spef_dir [env_or ECO_SPEF_DIR ""]
 if {$spef_dir ne ""} {
   foreach corner $corners {
-    read_spef -corner $corner $spef_dir/$corner_tag($corner).spef
+    foreach scene [list $corner shift_$corner] {
+      read_spef -corner $scene $spef_dir/$corner_tag($corner).spef
+    }
   }
 } elseif {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "no extraction, repairs go by global routes: $message"
@@ -104,6 +107,8 @@ if {[catch {detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
   detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
+
+route_around_markers $reports_dir/7_eco_drc.rpt
 check_antennas -report_file $reports_dir/7_eco_antennas.rpt
 
 save_stage 7_eco
@@ -123,4 +128,5 @@ report_worst_slack -min >> $report
 report_tns -min >> $report
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -scenes shift_fast -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 set ::clock_tree_built 1
 load_stage $results_dir/7_eco.odb
+read_shift_mode
 
 # fill
 # Plain fillers only: decap cells placed next to routed wires can break M1 spacing.
@@ -46,5 +47,6 @@ report_worst_slack -min >> $report
 report_tns -min >> $report
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -scenes shift_fast -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_latency -digits 1 >> $report

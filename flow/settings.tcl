@@ -12,6 +12,7 @@ set results_dir [env_or RESULTS_DIR build/sl_resync]
 set reports_dir $results_dir/reports
 set netlist_file [env_or SYNTH_NETLIST $results_dir/synth/sl_resync.v]
 set sdc_file [env_or SDC_FILE constraints/func.sdc]
+set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/shift.sdc]
 set threads [env_or PNR_THREADS 4]
 file mkdir $reports_dir
 
@@ -125,6 +126,63 @@ proc load_stage {odb} {
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+}
+
+# From routing on, repairs time shift mode too, in scenes of its own at each corner. Naming the first mode
+# drops what load_stage read, so func is read again.
+proc read_shift_mode {} {
+  read_sdc -mode func $::sdc_file
+  set_mode shift
+  foreach corner $::corners {
+    define_scene shift_$corner -mode shift -liberty $::lib_files($corner)
+  }
+  read_sdc -mode shift $::shift_sdc_file
+  set_mode func
+  set_parasitics
+}
+
+# The register files' pins stand 144 nm apart along one edge, and the router can leave one of them hemmed in
+# by the wires of its neighbours (a short into the macro's own supply stripe). The nets of the pins near each
+# marker are routed again, within a reach that grows until no marker is left.
+proc route_around_markers {drc_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  foreach reach {1.5 3.0 6.0} {
+    set report [open $drc_file]
+    set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+      [read $report]]
+    close $report
+    if {[llength $markers] == 0} {
+      return
+    }
+    set nets {}
+    foreach {- sources x_low y_low x_high y_high} $markers {
+      foreach source $sources {
+        lassign [split $source :] kind name
+        if {$kind eq "net"} {
+          lappend nets $name
+        } elseif {$kind eq "inst" && [$block findInst $name] ne "NULL"} {
+          foreach iterm [[$block findInst $name] getITerms] {
+            set box [$iterm getBBox]
+            if {[$iterm getNet] ne "NULL" && [$box xMax] > ($x_low - $reach) * $dbu && [$box xMin] < ($x_high + $reach) * $dbu
+                && [$box yMax] > ($y_low - $reach) * $dbu && [$box yMin] < ($y_high + $reach) * $dbu} {
+              lappend nets [[$iterm getNet] getName]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "markers left: [expr {[llength $markers] / 6}], nets routed again within $reach um: [llength $nets]"
+    detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
 }
 
 # cells added by repairs join the group whose boxes they stand in, so legalizing keeps them there
