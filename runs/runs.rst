@@ -58,3 +58,23 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 18 to 28 markers, 1 short
      - 60,684 cells
      - :doc:`cts_closure`
+   * - R1
+     - bb9abfa
+     - GDS, whole sign-off
+     - +31.5 (func, SS, extracted)
+     - 0.0
+     - -374.8 (shift, SS), met in func
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 60,653 core, 58%
+     - :doc:`02_first_signoff`
+   * - F1
+     - 2ce91be
+     - GDS, whole sign-off, own checks
+     - +48.6 (func, SS, extracted)
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 35,095 of 60,653 core (58%)
+     - :doc:`03_signoff_pass`
