@@ -6,6 +6,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR ?= /opt/signoff
 
@@ -101,7 +102,7 @@ stage_scripts = $(sort flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(call source
 
 # $(1) stage script, $(2) previous results and other inputs, $(3) results
 define layout_stage
-$(STAMPS)/$(1).sha: $(call stage_scripts,$(1)) $(PNR_HOOK_FILES) $(FUNC_SDC) $(2) FORCE
+$(STAMPS)/$(1).sha: $(call stage_scripts,$(1)) $(PNR_HOOK_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(2) FORCE
 	$$(call stamp,$(PNR_RUN) $(PLATFORM_DIR))
 
 $(3) &: $(STAMPS)/$(1).sha

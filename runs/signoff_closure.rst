@@ -26,7 +26,8 @@ The same slew failure stood in shift mode, and hold in shift mode failed at TT a
 Cause
 -----
 
-Port buffers. Placement buffered only the ports that repair happened to reach. ``buffer_ports`` also passes by the
+Port buffers. The flow had no step for them, so only the ports whose nets repair had buffered for slew had one.
+``buffer_ports`` also passes by the
 ports that case analysis holds constant in func mode: scan_mode, scan_en and the eight scan outputs, which the scan
 stitch gates with scan_mode. All of them switch in shift mode.
 
@@ -72,7 +73,9 @@ reached into the macro's VDD stripe on M4::
 Routing that net again, alone, first among the nets, or with another seed left the same markers: its neighbours'
 wires held the tracks at the macro edge. ``route_around_markers`` now takes the wires off every net of the macro
 pins within 1.5 um of a marker (21 nets here) and routes them again, and widens the reach to 3 and 6 um if markers
-remain. The routing and ECO stages both call it.
+remain. The routing and ECO stages both call it. On the routed layout of a71cf0b, whose detailed route left three
+such markers at ``u_peer.u_word_b.u_macro`` and whose ECO route left none, sign-off's routing check found no rule
+violation, short or open either.
 
 Results
 -------
