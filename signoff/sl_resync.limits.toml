@@ -100,3 +100,9 @@ fakeregfile_32x46 = 0.6
 [[goal]]
 figure = "bench_pass_cycles"
 max = 8768
+
+# outline: 54% starting utilization of the frozen RTL's cells and macros, core 1.3:1, with the pin ring
+# (core 216.0 x 280.8 um, die 220.3 x 285.1 um = 62,818 um2); the bound leaves 0.3% for a change with a reason
+[[goal]]
+figure = "die_area_um2"
+max = 63000
