@@ -38,7 +38,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run
+  check-scan-shift check-post-reset-x signoff-run hold-report
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -251,6 +251,12 @@ CHECKS := $(BUILD)/checks
 FINAL_DEF := $(BUILD)/8_final.def
 FINAL_SPEF := $(BUILD)/8_final.spef
 FINAL_NETLIST := $(BUILD)/8_final.v
+
+# hold cells of the final layout by class of endpoint, mode and corner
+hold-report: $(BUILD)/8_final.odb
+	@HOLD_STAGE=8_final $(PIN) $(PNR_RUN) scripts/hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 \
+	  $(call show_failure,$(LOGS)/hold_cells.log)
+	@head -7 $(REPORTS)/8_final_hold_cells.txt
 
 check-gray-bus:
 	@mkdir -p $(CHECKS)

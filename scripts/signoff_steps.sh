@@ -34,6 +34,7 @@ step slvt_share make -s check-slvt
 step scan_shift make -s check-scan-shift
 step post_reset_x make -s check-post-reset-x
 step floorplan make -s floorplan-check
+step hold_cells make -s hold-report
 
 if [ $failed -ne 0 ]; then
   echo "signoff: failed:$failures"
