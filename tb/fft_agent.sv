@@ -69,6 +69,9 @@ module fft_agent (
   } dmrs_job_t;
 
   dmrs_job_t jobs [$];
+  longint    job_release;
+  int        jobs_late;
+  stray_t    strays [$];
   real       aimed_ns [int];
   int        element_index;
   int        jobs_sent;
@@ -86,6 +89,8 @@ module fft_agent (
     samples_done = 0;
     element_index = 0;
     jobs_sent = 0;
+    job_release = -1000;
+    jobs_late = 0;
     verbose = $test$plusargs("verbose");
     symbol_period_ns = real'(SYMBOL_INSTANTS) * 2.0 * 8.138;
     period_ns = 0.941;
@@ -111,6 +116,8 @@ module fft_agent (
   function automatic void flush();
     in_pass = 1'b0;
     jobs.delete();
+    strays.delete();
+    job_release = -1000;
     element_index = 0;
     stall_left = 0;
   endfunction
@@ -167,6 +174,7 @@ module fft_agent (
     item.job.next_sym_start = sym_start(done.symbol + 1);
     item.job.slot_tag = current_schedule.tag;
     item.job.bad = bad;
+    item.job.late = 1'b0;
     item.job.old_word_a = used;
     make_elements(item.job, item.elements);
     item.send_ns = $realtime + real'(dmrs_latency) * period_ns;
@@ -180,9 +188,18 @@ module fft_agent (
     jobs.push_back(item);
   endfunction
 
+  // cycle is the first in which the job's last element is valid; a job is late while the job ahead is still held
+  // in its cycle 4, and a late job is released two cycles after the job ahead
   function automatic void finish_job(input dmrs_job_t item);
     est_result_t result;
     report_t     report;
+    item.job.late = (job_release >= cycle + 4);
+    job_release = item.job.late ? job_release + 2 : cycle + 22;
+    jobs_late = jobs_late + int'(item.job.late);
+    if (verbose || item.job.late) begin
+      note($sformatf("DMRS job of peer %0d symbol %0d ends in cycle %0d%s", item.job.peer, item.job.symbol, cycle,
+                     item.job.late ? ", late" : ""));
+    end
     estimate(item.job, item.elements, result);
     if (!result.bad) begin
       peer_word_a[item.job.peer] = result.word_a;
@@ -315,6 +332,7 @@ module fft_agent (
 
   always @(negedge clk) begin
     logic ready;
+    stray_t stray;
     if (in_reset) begin
       fft_out_ready = 1'b0;
       dmrs_in_valid = 1'b0;
@@ -341,7 +359,13 @@ module fft_agent (
 
       // DMRS elements, one per cycle
       dmrs_in_valid = 1'b0;
-      if (jobs.size() != 0 && $realtime >= jobs[0].send_ns && !(dmrs_gap_percent > 0 && random_range(0, 99) < dmrs_gap_percent)) begin
+      if (strays.size() != 0 && (strays[0].peer < 0 ? jobs.size() == 0 || $realtime < jobs[0].send_ns :
+          jobs.size() != 0 && $realtime >= jobs[0].send_ns && strays[0].peer == jobs[0].job.peer &&
+          strays[0].symbol == jobs[0].job.symbol && strays[0].index == element_index)) begin
+        stray = strays.pop_front();
+        dmrs_in_data = stray.element;
+        dmrs_in_valid = 1'b1;
+      end else if (jobs.size() != 0 && $realtime >= jobs[0].send_ns && !(dmrs_gap_percent > 0 && random_range(0, 99) < dmrs_gap_percent)) begin
         logic [31:0] tag;
         int m;
         int a;

@@ -24,6 +24,7 @@ module jesd_tx (
   bit [3:0]    lane_run = 4'b1111;
   int          code_error_cycles [4] = '{default: 0};
   int          comma_fault_edges [4] = '{default: 0};
+  ctrl_error_t disparity_faults [$];
 
   // link state
   logic        tx_clk;
@@ -114,13 +115,10 @@ module jesd_tx (
     return result;
   endfunction
 
-  function automatic logic [9:0] encode(input int lane, input logic [7:0] octet, input bit control);
-    logic [9:0] code;
+  function automatic logic [9:0] code_group(input logic [7:0] octet, input bit control, input bit positive);
     logic [5:0] six;
     logic [3:0] four;
-    bit         positive;
     bit         middle;
-    positive = disparity[lane];
     if (control) begin
       six = positive ? 6'b110000 : 6'b001111;
       case (octet[7:5])
@@ -141,17 +139,34 @@ module jesd_tx (
       end
       four = code_4b(octet[7:5], octet[4:0], middle);
     end
-    code = reverse10({six, four});
+    return reverse10({six, four});
+  endfunction
+
+  function automatic logic [9:0] encode(input int lane, input logic [7:0] octet, input bit control);
+    logic [9:0] code;
+    code = code_group(octet, control, disparity[lane]);
     if ($countones(code) != 5) begin
-      disparity[lane] = !positive;
+      disparity[lane] = !disparity[lane];
     end
     return code;
+  endfunction
+
+  // only a character whose two columns differ can carry a disparity error
+  function automatic bit two_columns(input logic [8:0] octet);
+    return code_group(octet[7:0], octet[8], 1'b0) != code_group(octet[7:0], octet[8], 1'b1);
   endfunction
 
   // K28.5 in the column of the other running disparity, which the encoder's own disparity does not follow
   function automatic logic [9:0] encode_wrong_disparity(input int lane, input logic [7:0] octet);
     disparity[lane] = !disparity[lane];
     return encode(lane, octet, 1'b1);
+  endfunction
+
+  // any character in the other column; the encoder then ends on the disparity that the receiver's sub-block rule
+  // gives, so each fault is exactly one disparity error
+  function automatic logic [9:0] encode_other_column(input int lane, input logic [8:0] octet);
+    disparity[lane] = !disparity[lane];
+    return encode(lane, octet[7:0], octet[8]);
   endfunction
 
   // octet content of one lane position
@@ -190,6 +205,9 @@ module jesd_tx (
     if (octet == 2) begin
       return {1'b0, word[31:24]};
     end
+    if (marker_errors.size() != 0 && marker_error_at(lane, g)) begin
+      return {1'b1, (g % 32 == 31) ? K_F : K_A};
+    end
     if (g > link_first_sample) begin
       previous = tx_sample(lane, g - 1);
       if (previous[23:16] == word[23:16]) begin
@@ -215,6 +233,24 @@ module jesd_tx (
       return {1'b1, K_K};
     end
     return data_octet(lane, g, int'(offset % 4));
+  endfunction
+
+  function automatic bit disparity_fault_at(input int lane, input longint position);
+    longint offset;
+    if (boundary < 0 || position >= cgs_from[lane]) begin
+      return 1'b0;
+    end
+    offset = position - 2 * boundary - ILAS_OCTETS;
+    if (offset < 0) begin
+      return 1'b0;
+    end
+    foreach (disparity_faults[f]) begin
+      if (disparity_faults[f].lane == lane && disparity_faults[f].g == link_first_sample + offset / 4 &&
+          disparity_faults[f].octet == int'(offset % 4)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // clocks: every lane clock is the transmitter clock shifted by its phase
@@ -282,6 +318,9 @@ module jesd_tx (
         if (sync_n[n] === 1'b1) begin
           comma_fault_edges[n] = comma_fault_edges[n] - 1;
         end
+      end else if (disparity_faults.size() != 0) begin
+        group0 = disparity_fault_at(n, position) ? encode_other_column(n, octet0) : encode(n, octet0[7:0], octet0[8]);
+        group1 = disparity_fault_at(n, position + 1) ? encode_other_column(n, octet1) : encode(n, octet1[7:0], octet1[8]);
       end else begin
         group0 = encode(n, octet0[7:0], octet0[8]);
         group1 = encode(n, octet1[7:0], octet1[8]);

@@ -129,8 +129,10 @@ module l1_agent (
       write = config_writes.pop_front();
       case (write[47:40])
         8'h01: begin
-          slot_origin = write[31:0];
-          slot_swap();
+          if (slot_start_swaps) begin
+            slot_origin = write[31:0];
+            slot_swap();
+          end
         end
         8'h02: begin
           agc_target = int'(write[9:0]);

@@ -48,8 +48,9 @@ package resync_tb_pkg;
   int          agc_target;
   logic [31:0] gain_writes [$];
 
-  // link and slot as the model sees them
+  // link and slot as the model sees them; a run that rewrites SLOT_START while a slot runs swaps itself
   longint slot_origin;
+  bit     slot_start_swaps = 1'b1;
 
   // passes of the current slot in issue order
   typedef struct {
@@ -61,6 +62,15 @@ package resync_tb_pkg;
 
   pass_t  expected_passes [$];
   int     last_job_symbol [4];
+
+  // a DMRS element that the estimator must drop, sent before element index of the named job, or between jobs
+  // when peer is -1
+  typedef struct {
+    int          peer;
+    int          symbol;
+    int          index;
+    logic [63:0] element;
+  } stray_t;
 
   // peer state
   word_a_t peer_word_a [128];

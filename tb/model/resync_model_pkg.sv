@@ -42,6 +42,9 @@ package resync_model_pkg;
 
   ctrl_error_t ctrl_errors [$];
 
+  // /A/ or /F/ in the wrong frame, in place of octet 3
+  ctrl_error_t marker_errors [$];
+
   function automatic logic [31:0] tx_sample(input int lane, input longint g);
     longint unsigned hash;
     longint unsigned block;
@@ -66,10 +69,25 @@ package resync_model_pkg;
     return 1'b0;
   endfunction
 
-  // the sample as the receiver restores it; a stray control character reads as zero
+  function automatic bit marker_error_at(input int lane, input longint g);
+    foreach (marker_errors[e]) begin
+      if (marker_errors[e].lane == lane && marker_errors[e].g == g) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the sample as the receiver restores it; a stray control character reads as zero, and a misplaced marker as
+  // octet 3 of the frame before, which no fault touches
   function automatic logic [31:0] rx_sample(input int lane, input longint g);
     logic [31:0] word;
+    logic [31:0] previous;
     word = tx_sample(lane, g);
+    if (marker_errors.size() != 0 && marker_error_at(lane, g)) begin
+      previous = tx_sample(lane, g - 1);
+      word[23:16] = previous[23:16];
+    end
     if (ctrl_errors.size() != 0) begin
       if (ctrl_error_at(lane, g, 0)) begin
         word[15:8] = 8'h00;
@@ -302,6 +320,7 @@ package resync_model_pkg;
     int               next_sym_start;
     int               slot_tag;
     bit               bad;
+    bit               late;
     word_a_t          old_word_a;
   } est_job_model_t;
 
@@ -539,6 +558,16 @@ package resync_model_pkg;
     for (int a = 0; a < 4; a++) begin
       records[job.entry].p_i[a] = norm_value(set_c[2 * a], shift_c, 30, 12);
       records[job.entry].p_q[a] = norm_value(set_c[2 * a + 1], shift_c, 30, 12);
+    end
+
+    // a late job has written its record, and then reports bad with no change of state
+    if (job.late) begin
+      result.bad = 1'b1;
+      result.words[0][27] = 1'b1;
+      result.words[1] = job.old_word_a;
+      result.words[2] = 64'd0;
+      result.word_a = job.old_word_a;
+      return;
     end
 
     // timing loop
