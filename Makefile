@@ -38,7 +38,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run
+  check-scan-shift check-post-reset-x signoff-run bench-long bench-long-fault
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -214,6 +214,35 @@ bench:
 bench-random:
 	@echo "bench: $(BENCH_TOP) +test=resets from a random start, seed 6"
 	@$(PIN) $(call SIM_RUN,$(BENCH_FILES),$(CELL_MODELS),tb,$(BENCH_TOP),6,+test=resets $(SIM_RANDOM_START))
+
+# the long run, three slots and more, outside the sign-off's list of runs because it takes about half a minute
+LONG_ARGS := +test=long +seed=9 +limit_us=2500
+LONG_LOG := $(LOGS)/bench_long.log
+
+# $(1) source files, $(2) log
+define long_run
+	@mkdir -p $(LOGS)
+	@echo "bench: $(BENCH_TOP) $(LONG_ARGS), log in $(2)"
+	@$(PIN) $(call SIM_RUN,$(1),$(CELL_MODELS),tb,$(BENCH_TOP),9,$(LONG_ARGS)) > $(2) 2>&1; \
+	  echo "simulator exit $$?" >> $(2)
+	@grep -h -e '^ERROR' -e '^SUMMARY' -e '^BENCH' $(2) | head -24
+endef
+
+bench-long:
+	$(call long_run,$(BENCH_FILES),$(LONG_LOG))
+	@grep -qx 'BENCH PASS' $(LONG_LOG) && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $(LONG_LOG) && grep -qx 'simulator exit 0' $(LONG_LOG)
+
+# the same run must fail on a slot timer that ignores SLOT_START while a slot runs
+FAULT_DIR := $(BUILD)/bench_fault
+
+bench-long-fault:
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)
+	@cp -r rtl $(FAULT_DIR)/
+	@patch -s -d $(FAULT_DIR) -p1 < tests/cases/slot_timer_no_rearm.patch
+	$(call long_run,$(patsubst rtl/%,$(FAULT_DIR)/rtl/%,$(BENCH_FILES)),$(FAULT_DIR)/bench_long.log)
+	@if grep -qx 'BENCH PASS' $(FAULT_DIR)/bench_long.log; then echo "the long run passed a faulty slot timer"; exit 1; fi
+	@grep -qx 'BENCH FAIL.*' $(FAULT_DIR)/bench_long.log
 
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage

@@ -33,6 +33,7 @@ step clock_tree make -s check-clock-tree
 step slvt_share make -s check-slvt
 step scan_shift make -s check-scan-shift
 step post_reset_x make -s check-post-reset-x
+step bench_long make -s bench-long
 step floorplan make -s floorplan-check
 
 if [ $failed -ne 0 ]; then

@@ -593,6 +593,7 @@
       "resets": run_resets();
       "packets": run_packets();
       "skew": run_skew();
+      "long", "overflow": run_long_group(test_name);
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

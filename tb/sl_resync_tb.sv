@@ -536,6 +536,7 @@ module sl_resync_tb;
   endfunction
 
   `include "sl_resync_runs.svh"
+  `include "sl_resync_long.svh"
 
   // run selection and watchdog
   initial begin
