@@ -125,7 +125,8 @@
       "+test=link +seed=4",
       "+test=resets +seed=5",
       "+test=packets +seed=7",
-      "+test=skew +seed=8"
+      "+test=skew +seed=8",
+      "+test=overflow +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
