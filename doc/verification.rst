@@ -22,6 +22,8 @@ Testbench
        watchdog
    * - ``tb/sl_resync_runs.svh``
      - the runs, included by the top
+   * - ``tb/sl_resync_long.svh``
+     - the long run and the overflow run, included by the top
    * - ``tb/jesd_tx.sv``
      - JESD204B transmitter of the four lanes with its 8b/10b encoder, and the recovered lane clocks
    * - ``tb/l1_agent.sv``
@@ -64,7 +66,11 @@ invalid code group (all zeros) in code group 0 of chosen lane cycles, as K28.5 i
 receiver writes as 0x00 with the control error flag, and as K28.5 in the column of the wrong running disparity on
 both code groups of every lane cycle in CGS. The last of these ends after a given number of lane clock edges have seen
 the lane's SYNC~ high, and leaves the transmitter's own running disparity unchanged, so each faulty group is exactly
-one disparity error. A lane clock can be stopped and restarted.
+one disparity error. In data, a chosen octet can be sent in the column of the other running disparity, a data octet or
+a /F/ whose two columns differ. The transmitter then ends on the disparity that the receiver's sub-block rule gives,
+so this too is exactly one disparity error and the octet keeps its value. Octet 3 of a chosen frame can be sent as
+/A/ in frames 0 to 30 or as /F/ in frame 31, which the receiver restores from the frame before with the control error
+flag. A lane clock can be stopped and restarted.
 
 Reference model
 ---------------
@@ -84,11 +90,16 @@ Reference model
      - peer, symbol, antenna, first, last and DMRS flag of every sample
    * - DMRS elements
      - built by the FFT model for each DMRS pass from the PSSCH DMRS sequence of the entry's c_init, with a per-peer
-       amplitude, antenna gain and phase, timing slope across elements and rotation per symbol
+       amplitude, antenna gain and phase, timing slope across elements and rotation per symbol. Stray elements with
+       another peer or symbol, with or without the first and last flags, can be sent inside a job or while no job is
+       due, and the model leaves them out of every sum
    * - PEER_REPORT
      - the estimator of :doc:`units/estimator` run on the elements the bench sent: correlation, sums, block
        normalisation, stored per-entry sums, CORDIC, corrected frequency angle, both loop filters, phase continuity
-       and word B integrators. The new word A is then the peer's model state for its next pass
+       and word B integrators. The new word A is then the peer's model state for its next pass. A job is late when
+       the job ahead of it is still held in its cycle 4, judged from the cycles in which the FFT model sent the two
+       last elements, and a late job is released two cycles after the job ahead (:doc:`units/estimator`, section
+       Back end). A late job writes its DMRS record and is reported bad with the old word A
    * - PASS_EVENT
      - skipped passes are the ones missing from fft_out in the schedule's pass order, overtaken passes are the ones a
        run makes overtaken. Both are matched one to one at the end of the run. A missing pass is an error unless the
@@ -205,14 +216,47 @@ Runs
      - lane_rx, deskew, slot timer
      - 4 us
      - 0.1 s
+   * - ``+test=overflow +seed=10``
+     - fixed lane phases, lane 1 leading the other three by 30 frames. The link aligns and stays up, and a STATUS
+       shows no drop flag. A lane 0 reset takes the link down, and lane 1 moves to 31 frames ahead while every lane
+       sends /K/. Three alignments in a row fail on the frame check, and the STATUS shows lane 1's drop flag, three
+       frame errors and four realignments. Lane 1 then returns to 30 frames before the next link start, and that
+       alignment holds
+     - lane_rx, deskew, buffer depth
+     - 24 us
+     - 0.3 s
+   * - ``+test=long +seed=9`` (``make bench-long``)
+     - three full slots of 30,720 instants and two more, four entries in each, so every symbol has four passes, with
+       the FFT always ready. Peers are carried across slots, some to another entry, and every pass is compared with
+       the model's state of its peer. A retired peer's index is given to a new peer in the next slot while the old
+       peer's symbol 12 DMRS job is held until 200 instants into that slot, so the new peer's start must wait for the
+       update, and a second index is reused a slot after its peer retired. In one symbol of each of three slots a
+       DMRS job is held until the two DMRS jobs behind it are queued, and the three are sent back to back: 16 cycles
+       (late) then 4 cycles after a late job (late), 18 cycles (late) then 12 cycles after a late job (not late), and
+       19 cycles (not late) then 12 cycles (late). Later jobs of those entries take their frequency update from the
+       late jobs' records. Stray elements inside a job (the tag of the next held job with the first flag, another
+       symbol of the job's own peer with the last flag) and between jobs (the tags of coming jobs). Disparity errors
+       on a data octet and on a /F/, and /A/ and /F/ in the wrong frame, in instants that the symbol 5 passes read.
+       SLOT_START is written in slot 2 with the count of slot 3's first instant, which must change nothing, and in
+       slot 4 during a pass, naming an instant 100 ahead. The slot then runs on to that instant, the pass ends in
+       full, the 30 passes after it are abandoned without a PASS_EVENT, and slot 5 starts at the new origin with its
+       own schedule, passes and AGC measurement. A STATUS after every slot start and after the rewrite must show the
+       slot instant that its written_count gives
+     - R2, S5, estimator back end, lane_rx, slot timer
+     - 1,874 us
+     - 32 s (four-state), 26 s
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
      -
      -
 
-Together the runs take about 16 s of wall clock in the simulator on one thread. The four-state simulator runs the
-same entries in about the same time.
+The sign-off's list of runs (``design.json``) holds the runs from workload to overflow, except the random start. In the
+sign-off's bench check they took 13.9 s of simulation together (its figure rtl_simulation_s), of which the overflow
+run took 0.3 s. The four-state simulator runs the same entries in about the same time. The long run alone exceeds the
+list's 40 s, so ``make bench-long`` runs it in the four-state simulator with ``+limit_us=2500``, and ``make signoff``
+runs that target as its step bench_long, which fails unless the run ends with BENCH PASS and no ERROR. The sign-off's
+mutant and coverage checks run only the list and do not count the long run.
 
 Review findings
 ---------------
@@ -229,7 +273,8 @@ Review findings
        pass is compared with the updated word A, so a pass that read the old word fails
    * - R2
      - every run starts its peers from the schedule's initial word A. The link run restarts a peer index at another
-       offset after its first slot and checks the first pass sample by sample
+       offset after its first slot and checks the first pass sample by sample. The long run gives a retired peer's
+       index to a new peer while the old peer's last update is still pending, and reuses a second index
    * - R3
      - estimator run: a frequency update between DMRS symbols 2 and 3 moves the phase offset, and every sample of the
        symbol 3 pass is compared
@@ -260,15 +305,15 @@ Review findings
      - stalls run: overtaken pass sent in full, reported, bad PEER_REPORT, and the peer's next pass issued
    * - S5
      - link and workload runs: SLOT_START written after each link start, and AGC and passes checked against that
-       origin
+       origin. The long run runs five slots and rewrites SLOT_START twice while a slot runs
    * - S6
      - estimator run: k_centre +500 with a timing step between the two DMRS symbols
 
 Faults the testbench was seen to catch
 --------------------------------------
 
-Each fault below was made in a copy of the RTL, built with the design's assertions off so that the testbench alone
-judged it, and run once.
+Each fault below was made in a copy of the RTL and run once. The first five were built with the design's assertions
+off so that the testbench alone judged them.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +337,26 @@ judged it, and run once.
    * - loss of sync on one lane does not take the link down
      - link
      - not every SYNC~ fell, then the watchdog
+   * - slot timer ignores SLOT_START while the slot runs
+     - long
+     - 29 passes of slot 4 left at the new origin instead of 30, then samples of that pass and the STATUS slot tag
+       and instant
+   * - estimator accepts an element on its peer alone
+     - long
+     - unexpected PEER_REPORT, since a stray element of the job's peer with the last flag ended the job
+   * - /A/ in frames 0 to 30 without the control error flag
+     - long
+     - STATUS control errors of lane 1
+   * - disparity errors not counted as code-group errors
+     - long
+     - STATUS code errors of lanes 0 and 2
+   * - misplaced /A/ or /F/ written as 0x00 instead of restored
+     - long
+     - samples of the symbol 5 passes
+
+The faults of the long run were run in the four-state simulator with the design's assertions in place, and none of
+them fired. The slot timer fault is kept as ``tests/cases/slot_timer_no_rearm.patch``, and ``make bench-long-fault``
+applies it to a copy of the RTL and fails unless the long run ends with BENCH FAIL.
 
 Decisions where the specification leaves room
 ---------------------------------------------
@@ -300,6 +365,9 @@ Decisions where the specification leaves room
   of 0 to 40, so the slot starts within the first 40 instants after alignment.
 * The model moves the committed schedule to current when SLOT_START is written. The runs never commit a schedule
   between that write and slot instant 0.
+* The long run takes every later swap itself. Once the last DMRS job of the old slot has been returned and the block
+  has produced about 20 instants of the new slot, the model makes the committed schedule current and moves its slot
+  origin. No pass starts and no STATUS is requested between the block's swap and the model's.
 * The transmitter returns a lane to CGS only on that lane's SYNC~, and restarts ILAS only when all four lanes are in
   CGS with SYNC~ high. A design that restarts one lane alone therefore never realigns, and the run fails on its
   watchdog.
@@ -314,17 +382,23 @@ Decisions where the specification leaves room
 * In the skew run, lane 1's drop flag is expected in the STATUS requested when SYNC~ falls. The first word written
   after a dropped frame carries bit 44, and it is the word whose frame number fails the check, so it has entered the
   head register before the link goes down.
+* The long run puts a misplaced /A/ or /F/ only in a frame whose octet 3 differs from the frame before and whose next
+  frame sends octet 3 as data. The model takes the restored octet from the frame before as transmitted, and does not
+  follow a restore register that a fault has changed.
+* The overflow run sets every lane clock to the same phase and moves lane 1 by whole lane cycles while every lane is
+  in CGS, at least ten lane cycles after the last SYNC~ fell.
 
 Not checked
 -----------
 
-* Late estimator jobs (a job with fewer than five resource elements ending within 19 cycles of the one before) are
-  not produced, and the model does not predict them.
-* Elements that the estimator drops (wrong peer or symbol) and the word B counters that count them are not visible
-  at the ports and are not produced.
-* Disparity errors on data code groups and /A/ in the wrong frame are not injected. Buffer overflow is injected
-  only at one skew, and the run ends at the first failed alignment.
-* SLOT_START rewritten while a slot runs, and the second slot of a 30,720-instant schedule, are not reached.
+* The word B counters dmrs_count and drop_count are read by the estimator alone and never reach a port, so no run
+  checks them. The long run checks only that dropped elements stay out of the sums.
+* A late job behind an overtaken job is not produced.
+* SLOT_START is rewritten while a slot runs only with the count of the next slot's first instant and during one pass
+  of symbol 5. A new slot instant 0 inside the old slot's AGC window or before the old slot's starts have issued is
+  not produced.
+* Buffer overflow is checked at one set of lane phases. The 29 frames that :doc:`units/deskew` allows for a
+  metastable synchronizer are not reached in simulation, which absorbs 30 frames.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
 
 Mutant survivors
