@@ -244,7 +244,7 @@ Runs
        slot instant that its written_count gives
      - R2, S5, estimator back end, lane_rx, slot timer
      - 1,874 us
-     - 32 s (four-state), 26 s
+     - 33 s (four-state), 26 s
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
@@ -252,8 +252,8 @@ Runs
      -
 
 The sign-off's list of runs (``design.json``) holds the runs from workload to overflow, except the random start. In the
-sign-off's bench check they took 13.9 s of simulation together (its figure rtl_simulation_s), of which the overflow
-run took 0.3 s. The four-state simulator runs the same entries in about the same time. The long run alone exceeds the
+sign-off's bench check of the testbench of commit 09d6bb8 they took 15.3 s of simulation together (its figure
+rtl_simulation_s), of which the overflow run took 0.3 s. The four-state simulator runs the same entries in about the same time. The long run alone exceeds the
 list's 40 s, so ``make bench-long`` runs it in the four-state simulator with ``+limit_us=2500``, and ``make signoff``
 runs that target as its step bench_long, which fails unless the run ends with BENCH PASS and no ERROR. The sign-off's
 mutant and coverage checks run only the list and do not count the long run.
