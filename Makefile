@@ -279,6 +279,29 @@ check-post-reset-x:
 	@$(PIN) scripts/post_reset_x.sh $(FINAL_NETLIST) $(CHECKS)/post_reset_x $(GATE_SIM) > $(CHECKS)/post_reset_x.log 2>&1; \
 	  status=$$?; grep -h '^CHECK' $(CHECKS)/post_reset_x.log || echo "CHECK post_reset_x FAIL error"; exit $$status
 
+# integration trial of the hand-off views in a trial top level
+TRIAL_DIR := $(BUILD)/integration
+TRIAL_FAULTS := $(BUILD)/integration_faults
+
+.PHONY: integration-trial integration-trial-faults
+
+integration-trial:
+	@mkdir -p $(TRIAL_DIR)
+	@scripts/integration/run.sh $(VIEWS_DIR) $(TRIAL_DIR) $(PIN) $(PNR_RUN) > $(TRIAL_DIR)/trial.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|func|shift|CHECK) ' $(TRIAL_DIR)/trial.log || echo "CHECK integration_trial FAIL error"; \
+	  exit $$status
+
+# the trial must fail on views with a pin on the wrong edge, a budget cut, a port without arcs and late lane data
+integration-trial-faults:
+	@tclsh tests/cases/integration_faults.tcl $(VIEWS_DIR) $(TRIAL_FAULTS)/views
+	@TRIAL_SESSIONS=func/slow scripts/integration/run.sh $(TRIAL_FAULTS)/views $(TRIAL_FAULTS) $(PIN) $(PNR_RUN) \
+	  > $(TRIAL_FAULTS)/trial.log 2>&1; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "integration trial gave $$status on broken views, not 1"; exit 1; fi
+	@while IFS= read -r line; do \
+	  grep -qF -- "$$line" $(TRIAL_FAULTS)/trial.log || { echo "integration trial missed: $$line"; exit 1; }; \
+	done < $(TRIAL_FAULTS)/views/expected.txt
+	@echo "integration trial found faults: $$(wc -l < $(TRIAL_FAULTS)/views/expected.txt)"
+
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
