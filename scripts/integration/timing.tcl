@@ -64,8 +64,8 @@ foreach {name bits direction edge group} $block_ports {
 }
 
 # budgets of the block's constraints
-# Every line is read. Exceptions and derates stay inside the block: the model holds the derated arcs, and the top
-# level has no cells to derate.
+# Every line is read, but exceptions and derates are not applied. A derate on the model would scale each check arc
+# whole, the clock path inside it included, and the trial top has no cells of its own.
 set source [open $view_sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
@@ -189,7 +189,7 @@ dict for {clock properties} $clocks {
 set_propagated_clock [all_clocks]
 
 # clock arrival at the block's registers, midway between the model's earliest and latest clock tree paths
-# This is the figure by which a clock tree builder balances a macro's clock pin, and the budgets count from it.
+# The top level's tree must deliver the clock at the far registers at this time, and the budgets count from it.
 proc clock_tree_arc {text pin type} {
   set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
