@@ -36,6 +36,8 @@ step post_reset_x make -s check-post-reset-x
 step bench_long make -s bench-long
 step floorplan make -s floorplan-check
 step hold_cells make -s hold-report
+step integration_trial make -s integration-trial
+step integration_trial_faults make -s integration-trial-faults
 
 if [ $failed -ne 0 ]; then
   echo "signoff: failed:$failures"
