@@ -38,7 +38,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run
+  check-scan-shift check-post-reset-x signoff-run handoff
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -170,6 +170,7 @@ $(STAMPS)/views.sha: $(call stage_scripts,views) $(call stage_scripts,phy_view) 
 
 $(VIEW_FILES) &: $(STAMPS)/views.sha
 	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(LOGS)
 	@for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(LOGS)/views_$${mode}_$${corner}.log; \
@@ -182,6 +183,21 @@ $(VIEW_FILES) &: $(STAMPS)/views.sha
 	@for result in $(VIEW_FILES); do test -s $$result || { echo "views: $$result was not written"; exit 1; }; done
 
 views: $(VIEW_FILES)
+
+# committed hand-off
+# A release copies the views small enough to commit into handoff/, and lists
+# the others with their size and hash. The sign-off holds the copies to the
+# views of every later build, so make signoff never runs this.
+HANDOFF_DIR := handoff
+HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILES))
+LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+handoff: $(VIEW_FILES) $(GDS_FILE)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	@bash scripts/handoff_manifest.sh $(BUILD) $(LARGE_VIEWS) > $(HANDOFF_DIR)/manifest.txt
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.txt in $(HANDOFF_DIR)/"
 
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v

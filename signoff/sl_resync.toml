@@ -57,6 +57,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the eight chains are added by the layout flow after synthesis"
 
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/sl_resync/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/sl_resync/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/sl_resync/views/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/phy_lanes.v"
+built = "build/sl_resync/views/phy_lanes.v"
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
