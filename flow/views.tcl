@@ -33,22 +33,6 @@ foreach lib [string map [list _SS_ _[dict get $kit_tags $corner]_] $lib_files(sl
 }
 read_db $results_dir/8_final.odb
 
-# constraints without drivers
-# The model would count the driving cell of each clock port into every arc,
-# so the top level would see hold some 25 ps better than it is.
-set source [open constraints/$mode.sdc]
-set model_sdc $work_dir/$mode.sdc
-set target [open $model_sdc w]
-foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
-
-set ::clock_tree_built 1
-read_sdc $model_sdc
 set_parasitics
 
 # parasitics
@@ -65,6 +49,25 @@ read_spef $spef
 if {$mode ne "func"} {
   file delete $spef
 }
+
+# constraints without drivers
+# The model would count the driving cell of each clock port into every arc,
+# so the top level would see hold some 25 ps better than it is.
+set source [open constraints/$mode.sdc]
+set model_sdc $work_dir/$mode.sdc
+set target [open $model_sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+
+# The port budgets take the reference pin nearest the mean clock arrival when
+# the constraints are read, so they are read on the extracted layout.
+set ::clock_tree_built 1
+read_sdc $model_sdc
 
 set model $views_dir/$design\_$mode\_$corner.lib
 write_timing_model -library_name $design\_$mode\_$corner -cell_name $design $model
