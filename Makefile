@@ -38,7 +38,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run handoff
+  check-scan-shift check-post-reset-x signoff-run handoff check-views check-view-timing check-view-lef check-view-gds \
+  check-views-faults
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -294,6 +295,65 @@ check-post-reset-x:
 	@mkdir -p $(CHECKS)
 	@$(PIN) scripts/post_reset_x.sh $(FINAL_NETLIST) $(CHECKS)/post_reset_x $(GATE_SIM) > $(CHECKS)/post_reset_x.log 2>&1; \
 	  status=$$?; grep -h '^CHECK' $(CHECKS)/post_reset_x.log || echo "CHECK post_reset_x FAIL error"; exit $$status
+
+# hand-off views against the flat layout
+# Timing runs one session a mode and corner, and compares its figures with the
+# model in tclsh. The LEF is held to the final DEF, and the GDS to the LEF.
+VIEW_CHECKS := $(CHECKS)/views
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-view-timing:
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    name=view_timing_$${mode}_$${corner}; log=$(VIEW_CHECKS)/$${name}.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner CHECK_DIR=$(CHECKS) $(PIN) $(PNR_RUN) scripts/view_timing.tcl > $$log 2>&1 \
+	      && tclsh scripts/view_timing_compare.tcl $(VIEWS_DIR)/$(TOP)_$${mode}_$${corner}.lib \
+	        $(VIEW_CHECKS)/flat_$${mode}_$${corner}.tsv $$name >> $$log 2>&1; \
+	    code=$$?; grep -h '^CHECK' $$log || echo "CHECK $$name FAIL error"; \
+	    [ $$code -eq 0 ] || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-view-lef:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) $(TECH_LEF) > $(VIEW_CHECKS)/view_lef.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_CHECKS)/view_lef.log || echo "CHECK view_lef FAIL error"; exit $$status
+
+check-view-gds:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(PIN) $(PYTHON) scripts/view_gds.py $(GDS_FILE) $(VIEWS_DIR)/$(TOP).lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(VIEW_CHECKS)/view_gds.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_CHECKS)/view_gds.log || echo "CHECK view_gds FAIL error"; exit $$status
+
+check-views:
+	@status=0; \
+	for check in check-view-timing check-view-lef check-view-gds; do $(MAKE) -s $$check || status=1; done; \
+	exit $$status
+
+# the view checks must fail on a model with a moved arc and an abstract with a moved pin
+VIEW_FAULTS := $(VIEW_CHECKS)/faults
+
+check-views-faults:
+	@mkdir -p $(VIEW_FAULTS)
+	@VIEW_MODE=func VIEW_CORNER=slow FIGURES_FILE=$(VIEW_FAULTS)/flat_func_slow.tsv $(PIN) $(PNR_RUN) \
+	  scripts/view_timing.tcl > $(VIEW_FAULTS)/flat_func_slow.log 2>&1 || { tail -5 $(VIEW_FAULTS)/flat_func_slow.log; exit 1; }
+	@tclsh tests/cases/view_arc_moved.tcl $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_FAULTS)/arc_moved.lib
+	@tclsh tests/cases/view_pin_moved.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEW_FAULTS)/pin_moved.lef
+	@tclsh scripts/view_timing_compare.tcl $(VIEW_FAULTS)/arc_moved.lib $(VIEW_FAULTS)/flat_func_slow.tsv \
+	  view_timing_arc_moved > $(VIEW_FAULTS)/arc_moved.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/arc_moved.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] || { echo "timing comparison did not find the moved arc (exit $$status)"; exit 1; }
+	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEW_FAULTS)/pin_moved.lef $(FINAL_DEF) $(TECH_LEF) \
+	  > $(VIEW_FAULTS)/pin_moved_lef.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/pin_moved_lef.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] || { echo "LEF check did not find the moved pin (exit $$status)"; exit 1; }
+	@$(PIN) $(PYTHON) scripts/view_gds.py $(GDS_FILE) $(VIEW_FAULTS)/pin_moved.lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(VIEW_FAULTS)/pin_moved_gds.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/pin_moved_gds.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] || { echo "GDS check did not find the moved pin (exit $$status)"; exit 1; }
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

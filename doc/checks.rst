@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-sl_resync is signed off by the installed sign-off command together with five scripts of the project. The scripts
+sl_resync is signed off by the installed sign-off command together with the project's own checks. Five of them
 measure the targets that the command leaves out: the Gray pointer buses, the insertion delay and skew of the clock
 trees, the share of SLVT cells, a scan shift through every chain, and the state of the control outputs after reset.
-Each reads the final layout or netlist from ``build/sl_resync``, prints a short table and ends with one line:
+Three more hold the hand-off views to the layout that they describe: the timing models, the LEF abstract and the GDS.
+Each reads the final layout, netlist or views from ``build/sl_resync``, prints a short table and ends with one line:
 
 .. code-block:: text
 
@@ -45,10 +46,23 @@ than 0 is a failure.
      - ``scripts/post_reset_x.sh``
      - ``8_final.v``
      - no control output is unknown in the 200 core cycles after reset
+   * - view_timing_MODE_CORNER
+     - ``scripts/view_timing.tcl``, ``scripts/view_timing_compare.tcl``
+     - ``views/``: model, netlist, SPEF and constraints
+     - every arc of the model within 2 ps or 1% of the flat figure, six models
+   * - view_lef
+     - ``scripts/view_lef.py``
+     - ``views/sl_resync.lef``, ``8_final.def``
+     - die size, every pin shape and the obstructions equal to the layout
+   * - view_gds
+     - ``scripts/view_gds.py``
+     - ``8_final.gds``, ``views/sl_resync.lef``
+     - top cell, outline and a labelled pin shape on every pin of the LEF
 
-The limits are the specification's targets, those of the timing checks in :doc:`specification`, sections Clock
-trees and Timing budgets. The two timing checks run in OpenROAD, the SLVT count in tclsh, and the two simulations in
-the simulator that ``tools/`` names.
+The limits of the first five are the specification's targets, those of the timing checks in :doc:`specification`,
+sections Clock trees and Timing budgets. The two timing checks run in OpenROAD, the SLVT count in tclsh, and the two
+simulations in the simulator that ``tools/`` names. The view checks run in the layout tool (flat timing), tclsh and
+Python with the KLayout module, and ``make check-views`` runs all three.
 
 Gray pointer buses
 ------------------
@@ -238,12 +252,163 @@ state are runs of the testbench (:doc:`verification`). Data outputs may stay unk
 cell models are pessimistic about unknowns, so a failure can also come from logic that is defined in silicon, such
 as a mux whose select is unknown between equal inputs.
 
+Hand-off views
+--------------
+
+The views of :doc:`integration` (section Views) are checked against the layout that they were written from, after
+every build and before the copies in ``handoff/`` are renewed.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each of the six models is compared with flat timing of the block in the same mode at the same corner, one layout-tool
+session each. The session reads the routed netlist of the views, the SPEF of that corner, the kit's libraries of that
+corner and the copy of the mode's constraints that the model was written from, which has no ``set_driving_cell``. Every
+arc of the model counts from the clock edge at the clock pin, with zero slew there and at the data pin, and holds no
+clock uncertainty. The session therefore replaces the port delays by a zero input delay against each clock in turn,
+sets the uncertainty to zero, and measures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Arc
+     - Flat figure
+     - Model arc
+   * - setup
+     - data arrival plus setup time less the capture clock latency, the worst over the registers that the clock
+       captures from the input, with the derates of the constraints
+     - ``setup_rising``, rise and fall constraint
+   * - hold
+     - capture clock latency plus hold time less the data arrival, the worst over those registers, with the derates
+     - ``hold_rising``
+   * - clock to output
+     - early and late arrival at the output for each clock, without derates, at a load of 10 fF
+     - ``rising_edge`` with ``sdf_cond`` (early) and without (late), at 10 fF plus the pin's own capacitance
+   * - clock tree
+     - earliest and latest arrival at the register clock pins, without derates, from ``report_clock_latency``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``
+
+The delay arcs are measured without derates because the models are written so. The top level applies its derates
+to them, and the setup and hold arcs already hold the block's (:doc:`integration`, section Views). The recovery check
+of a reset synchronizer counts as setup, as in the model. A path under a ``-ignore_clock_latency`` bound reports no
+capture latency, so the latency is read at the register's clock pin. The output tables count the port's own wire
+in their load, which the model gives as the pin's capacitance, so they are read at the flat load plus that capacitance.
+
+Every arc of the model must have a flat figure and every flat figure an arc. A pair that differs by more than 2 ps and
+by more than 1% of the flat figure fails. Pulse width and minimum period arcs are counted and not compared. A path from
+an input port to an output port stops the check, because the models hold no such arc and the block has none. The
+session writes its figures to ``checks/views/flat_MODE_CORNER.tsv``, and ``scripts/view_timing_compare.tcl`` reads
+the model's tables at the same slew and load and compares.
+
+On the passing layout of run F1 (commit 2ce91be), with its views written again by commit 3ddd3ef,
+every arc of the six models agreed. Each session took 5 to 8 s on one core, and ``make check-views`` about 50 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Arcs compared
+     - Worst setup and hold (ps)
+     - Worst clock to output (ps)
+     - Worst clock tree (ps)
+   * - func, slow
+     - 1449
+     - 0.01
+     - 1.10
+     - 0.01
+   * - func, typical
+     - 1449
+     - 0.01
+     - 0.46
+     - 0.01
+   * - func, fast
+     - 1449
+     - 0.01
+     - 0.58
+     - 0.00
+   * - shift, slow
+     - 1468
+     - 0.01
+     - 1.10
+     - 0.00
+   * - shift, typical
+     - 1468
+     - 0.01
+     - 1.12
+     - 0.00
+   * - shift, fast
+     - 1468
+     - 0.01
+     - 0.64
+     - 0.00
+
+The clock-to-output differences come from reading the tables between their load points.
+``tests/cases/view_arc_moved.tcl`` copies the func model at the slow corner with the setup arc of fft_out_ready
+against core_clk 20 ps later, and the comparison fails on both of its edges:
+
+.. code-block:: text
+
+   setup               421        20.00  fft_out_ready core_clk rising rise
+   miss: setup fft_out_ready core_clk rising fall flat 183.14 ps, model 203.14 ps, +20.00 ps
+   miss: setup fft_out_ready core_clk rising rise flat 173.14 ps, model 193.14 ps, +20.00 ps
+   CHECK view_timing_arc_moved FAIL misses=2
+
+The check does not cover the rest of each table (other slews and loads), the pulse width and minimum period arcs,
+or the constraint files, which only the sign-off's rebuilt comparison holds. The flat figures and the models come
+from the same timer, so an error of its delay calculation that both share is not seen here. The sign-off times the
+flat layout with a timer of its own.
+
+LEF abstract
+~~~~~~~~~~~~
+
+``scripts/view_lef.py`` reads the abstract, the final DEF and the kit's technology LEF. The die size must equal the
+abstract's size. Every pin must be in both, with the same direction and use and the same set of rectangles, each with
+its layer and position from the die's lower left corner. The edge that a rectangle touches is printed with it, so a
+pin that moves to another edge is named as such. Every routing layer that the DEF routes on, in its nets and special
+nets, must carry an obstruction over the whole die in the abstract, and no other routing layer may. Obstructions on
+other layers must stay inside the die. A DEF line that the script does not understand, a die that is not a rectangle
+and a pin shape other than a rectangle stop the check.
+
+GDS
+~~~
+
+``scripts/view_gds.py`` reads the GDS with the KLayout module, the abstract and the kit's KLayout technology file for
+the layer map (metal ``n/0``, pin ``n/251``, label ``n/2``, die area ``235/0``). The GDS must have exactly one top
+cell, named as the abstract's macro. Its die area shape must be one rectangle equal to the abstract's outline, and no
+shape may reach outside it. Every rectangle of every pin of the abstract must be a pin shape on its layer, and every
+pin must have a label with its name on the label layer of one of its rectangles, inside that rectangle. A pin shape or
+a label that belongs to no pin of the abstract fails too.
+
+On the layout of run F1 both checks pass. Its die is 220.32 x 285.12 um, and its 398 pins hold 488 rectangles: 92 on
+the west edge and 118 on the east edge on M4, 134 on the north edge and 52 on the south edge on M5, and the supply
+straps, 52 on M8 and 40 on M9. The abstract blocks M1 to M9, the layers that the layout routes on.
+
+``tests/cases/view_pin_moved.tcl`` copies the abstract with the pin rx0_data[0] moved 1 um north along the west edge.
+Both checks fail on it:
+
+.. code-block:: text
+
+   fault: pin rx0_data[0]: M4 0.000 234.384 0.084 234.408 (west) of the layout is not in the abstract
+   fault: pin rx0_data[0]: M4 0.000 235.384 0.084 235.408 (west) of the abstract is not in the layout
+   CHECK view_lef FAIL faults=2
+   fault: pin rx0_data[0]: no M4.PIN shape at 0.000 235.384 0.084 235.408
+   fault: pin rx0_data[0]: no label on its pin shapes (labels: M4 at 0.042 234.396)
+   fault: M4.PIN shape 0.000 234.384 0.084 234.408 belongs to no pin of the abstract
+   CHECK view_gds FAIL faults=3
+
+``make check-views-faults`` makes both bad inputs and fails unless all three checks find them, each with exit code 1.
+The abstract and the GDS checks do not cover the cells' layouts, which the sign-off's DRC and LVS judge, or the
+empty SRAM cells of the GDS.
+
 Running the checks
 ------------------
 
 Every script runs from the repository root and needs ``FLOW_HOME``. The make targets call them as below, where
 ``SIMULATE`` stands for the simulator command of ``tools/tools.mk``, in which the scripts replace ``@FILES@`` by their
-file list and ``@TOP@`` by their testbench.
+file list and ``@TOP@`` by their testbench, and ``PNR_RUN`` for its layout tool command. ``TECH.lef`` and
+``asap7.lyt`` are the kit's technology LEF and KLayout technology file, and the Python scripts need the KLayout module
+(make takes ``PYTHON_EXE``).
 
 .. code-block:: text
 
@@ -252,6 +417,11 @@ file list and ``@TOP@`` by their testbench.
    tclsh scripts/slvt_share.tcl build/sl_resync/8_final.def
    scripts/scan_shift/run.sh build/sl_resync/8_final.v build/sl_resync/checks/scan_shift SIMULATE
    scripts/post_reset_x.sh build/sl_resync/8_final.v build/sl_resync/checks/post_reset_x SIMULATE
+   VIEW_MODE=func VIEW_CORNER=slow PNR_RUN scripts/view_timing.tcl
+   tclsh scripts/view_timing_compare.tcl build/sl_resync/views/sl_resync_func_slow.lib \
+     build/sl_resync/checks/views/flat_func_slow.tsv view_timing_func_slow
+   python3 scripts/view_lef.py build/sl_resync/views/sl_resync.lef build/sl_resync/8_final.def TECH.lef
+   python3 scripts/view_gds.py build/sl_resync/8_final.gds build/sl_resync/views/sl_resync.lef asap7.lyt
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +450,12 @@ file list and ``@TOP@`` by their testbench.
    * - ``OPENROAD_EXE``
      - ``openroad``
      - the program that traces the scan chains
+   * - ``VIEW_MODE``, ``VIEW_CORNER``
+     - ``func``, ``slow``
+     - the model that ``scripts/view_timing.tcl`` measures flat figures for
+   * - ``FIGURES_FILE``
+     - ``$CHECK_DIR/views/flat_MODE_CORNER.tsv``
+     - where ``scripts/view_timing.tcl`` writes them
    * - ``SIM_TIMEOUT``
      - 7200 s (scan shift), 3600 s (post-reset)
      - a simulation that runs longer fails

@@ -34,6 +34,8 @@ step slvt_share make -s check-slvt
 step scan_shift make -s check-scan-shift
 step post_reset_x make -s check-post-reset-x
 step floorplan make -s floorplan-check
+step views make -s check-views
+step views_faults make -s check-views-faults
 
 if [ $failed -ne 0 ]; then
   echo "signoff: failed:$failures"
