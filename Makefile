@@ -319,7 +319,8 @@ check-view-timing:
 
 check-view-lef:
 	@mkdir -p $(VIEW_CHECKS)
-	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) $(TECH_LEF) > $(VIEW_CHECKS)/view_lef.log 2>&1; \
+	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) $(TECH_LEF) \
+	  > $(VIEW_CHECKS)/view_lef.log 2>&1; \
 	  status=$$?; grep -h '^CHECK' $(VIEW_CHECKS)/view_lef.log || echo "CHECK view_lef FAIL error"; exit $$status
 
 check-view-gds:
@@ -339,21 +340,25 @@ VIEW_FAULTS := $(VIEW_CHECKS)/faults
 check-views-faults:
 	@mkdir -p $(VIEW_FAULTS)
 	@VIEW_MODE=func VIEW_CORNER=slow FIGURES_FILE=$(VIEW_FAULTS)/flat_func_slow.tsv $(PIN) $(PNR_RUN) \
-	  scripts/view_timing.tcl > $(VIEW_FAULTS)/flat_func_slow.log 2>&1 || { tail -5 $(VIEW_FAULTS)/flat_func_slow.log; exit 1; }
+	  scripts/view_timing.tcl > $(VIEW_FAULTS)/flat_func_slow.log 2>&1 \
+	  || { tail -5 $(VIEW_FAULTS)/flat_func_slow.log; exit 1; }
 	@tclsh tests/cases/view_arc_moved.tcl $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_FAULTS)/arc_moved.lib
 	@tclsh tests/cases/view_pin_moved.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEW_FAULTS)/pin_moved.lef
 	@tclsh scripts/view_timing_compare.tcl $(VIEW_FAULTS)/arc_moved.lib $(VIEW_FAULTS)/flat_func_slow.tsv \
 	  view_timing_arc_moved > $(VIEW_FAULTS)/arc_moved.log 2>&1; \
 	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/arc_moved.log | sed 's/^/expected on a bad input: /'; \
-	  [ $$status -eq 1 ] || { echo "timing comparison did not find the moved arc (exit $$status)"; exit 1; }
+	  [ $$status -eq 1 ] && grep -q 'FAIL misses=' $(VIEW_FAULTS)/arc_moved.log \
+	  || { echo "timing comparison did not find the moved arc (exit $$status)"; exit 1; }
 	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEW_FAULTS)/pin_moved.lef $(FINAL_DEF) $(TECH_LEF) \
 	  > $(VIEW_FAULTS)/pin_moved_lef.log 2>&1; \
 	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/pin_moved_lef.log | sed 's/^/expected on a bad input: /'; \
-	  [ $$status -eq 1 ] || { echo "LEF check did not find the moved pin (exit $$status)"; exit 1; }
+	  [ $$status -eq 1 ] && grep -q 'FAIL faults=' $(VIEW_FAULTS)/pin_moved_lef.log \
+	  || { echo "LEF check did not find the moved pin (exit $$status)"; exit 1; }
 	@$(PIN) $(PYTHON) scripts/view_gds.py $(GDS_FILE) $(VIEW_FAULTS)/pin_moved.lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  > $(VIEW_FAULTS)/pin_moved_gds.log 2>&1; \
 	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/pin_moved_gds.log | sed 's/^/expected on a bad input: /'; \
-	  [ $$status -eq 1 ] || { echo "GDS check did not find the moved pin (exit $$status)"; exit 1; }
+	  [ $$status -eq 1 ] && grep -q 'FAIL faults=' $(VIEW_FAULTS)/pin_moved_gds.log \
+	  || { echo "GDS check did not find the moved pin (exit $$status)"; exit 1; }
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
+import traceback
 
 CHECK = "view_gds"
 
@@ -9,6 +11,16 @@ def give_up(reason):
     print("%s: %s" % (CHECK, reason))
     print("CHECK %s FAIL error" % CHECK)
     sys.exit(2)
+
+
+# a crash is a check that could not run, never a miss
+def crash(kind, value, trace):
+    traceback.print_exception(kind, value, trace)
+    print("CHECK %s FAIL error" % CHECK, flush=True)
+    os._exit(2)
+
+
+sys.excepthook = crash
 
 
 try:

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
+import traceback
 
 CHECK = "view_lef"
 
@@ -9,6 +11,16 @@ def give_up(reason):
     print("%s: %s" % (CHECK, reason))
     print("CHECK %s FAIL error" % CHECK)
     sys.exit(2)
+
+
+# a crash is a check that could not run, never a miss
+def crash(kind, value, trace):
+    traceback.print_exception(kind, value, trace)
+    print("CHECK %s FAIL error" % CHECK, flush=True)
+    os._exit(2)
+
+
+sys.excepthook = crash
 
 
 if len(sys.argv) != 4:
@@ -131,6 +143,7 @@ ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
 }
+ROUTE_LAYER = re.compile(r"(?:\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|\bNEW|\+\s+RECT|\+\s+POLYGON)\s+(\S+)")
 def_scale = None
 die = None
 layout_pins = {}
@@ -185,8 +198,7 @@ with open(def_file) as handle:
                     pin["shapes"].add((layer, (x0 + min(a, c), y0 + min(b, d), x0 + max(a, c), y0 + max(b, d))))
                 pending = []
         else:
-            for layer in re.findall(r"(?:\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|\bNEW|\+\s+RECT|\+\s+POLYGON)\s+(\S+)",
-                                    text):
+            for layer in ROUTE_LAYER.findall(text):
                 routed_layers.add(layer)
 if die is None or def_scale is None:
     give_up("%s has no die area or units" % def_file)

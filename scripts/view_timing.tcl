@@ -132,7 +132,8 @@ dict for {clock clock_port} $clock_ports {
 }
 if {[llength $through] > 0} {
   close $figures
-  check_abort $check "paths from input to output ports, which this check does not compare: [lrange [lsort -unique $through] 0 4]"
+  set examples [lrange [lsort -unique $through] 0 4]
+  check_abort $check "paths from input to output ports, which this check does not compare: $examples"
 }
 
 # clock to output and clock tree, without derates

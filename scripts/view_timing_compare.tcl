@@ -181,7 +181,8 @@ proc table_value {table templates variables} {
   }
   set column {}
   for {set row 0} {$row < [llength $index_1]} {incr row} {
-    lappend column [interpolate $index_2 [lrange $values [expr {$row * $row_length}] [expr {($row + 1) * $row_length - 1}]] $at_2]
+    set first [expr {$row * $row_length}]
+    lappend column [interpolate $index_2 [lrange $values $first [expr {$first + $row_length - 1}]] $at_2]
   }
   return [interpolate $index_1 $column $at_1]
 }
@@ -231,8 +232,10 @@ foreach bus [subgroups [lindex $cells 0] bus] {
 }
 
 set arc_kinds {
-  setup_rising {setup rising} setup_falling {setup falling} recovery_rising {setup rising} recovery_falling {setup falling}
-  hold_rising {hold rising} hold_falling {hold falling} removal_rising {hold rising} removal_falling {hold falling}
+  setup_rising {setup rising} setup_falling {setup falling}
+  recovery_rising {setup rising} recovery_falling {setup falling}
+  hold_rising {hold rising} hold_falling {hold falling}
+  removal_rising {hold rising} removal_falling {hold falling}
   rising_edge {output rising} falling_edge {output falling}
   min_clock_tree_path {insertion_min rising} max_clock_tree_path {insertion_max rising}
 }
