@@ -33,11 +33,10 @@ foreach lib [string map [list _SS_ _[dict get $kit_tags $corner]_] $lib_files(sl
 }
 read_db $results_dir/8_final.odb
 
-set_parasitics
-
 # parasitics
 # The kit has one set of extraction rules, so the SPEF differs between
 # corners only by name. Modes other than func read a scratch copy.
+set_parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 if {$mode eq "func"} {
   set spef $views_dir/$design\_$corner.spef
