@@ -38,7 +38,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault
+  check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
+  check-view-timing check-view-lef check-view-gds check-views-faults
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -170,6 +171,7 @@ $(STAMPS)/views.sha: $(call stage_scripts,views) $(call stage_scripts,phy_view) 
 
 $(VIEW_FILES) &: $(STAMPS)/views.sha
 	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(LOGS)
 	@for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(LOGS)/views_$${mode}_$${corner}.log; \
@@ -182,6 +184,21 @@ $(VIEW_FILES) &: $(STAMPS)/views.sha
 	@for result in $(VIEW_FILES); do test -s $$result || { echo "views: $$result was not written"; exit 1; }; done
 
 views: $(VIEW_FILES)
+
+# committed hand-off
+# A release copies the views small enough to commit into handoff/, and lists
+# the others with their size and hash. The sign-off holds the copies to the
+# views of every later build, so make signoff never runs this.
+HANDOFF_DIR := handoff
+HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILES))
+LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+handoff: $(VIEW_FILES) $(GDS_FILE)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	@bash scripts/handoff_manifest.sh $(BUILD) $(LARGE_VIEWS) > $(HANDOFF_DIR)/manifest.txt
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.txt in $(HANDOFF_DIR)/"
 
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v
@@ -336,6 +353,70 @@ integration-trial-faults:
 	  grep -qF -- "$$line" $(TRIAL_FAULTS)/trial.log || { echo "integration trial missed: $$line"; exit 1; }; \
 	done < $(TRIAL_FAULTS)/views/expected.txt
 	@echo "integration trial found faults: $$(wc -l < $(TRIAL_FAULTS)/views/expected.txt)"
+
+# hand-off views against the flat layout
+# Timing runs one session a mode and corner, and compares its figures with the
+# model in tclsh. The LEF is held to the final DEF, and the GDS to the LEF.
+VIEW_CHECKS := $(CHECKS)/views
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-view-timing:
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    name=view_timing_$${mode}_$${corner}; log=$(VIEW_CHECKS)/$${name}.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner CHECK_DIR=$(CHECKS) $(PIN) $(PNR_RUN) scripts/view_timing.tcl > $$log 2>&1 \
+	      && tclsh scripts/view_timing_compare.tcl $(VIEWS_DIR)/$(TOP)_$${mode}_$${corner}.lib \
+	        $(VIEW_CHECKS)/flat_$${mode}_$${corner}.tsv $$name >> $$log 2>&1; \
+	    code=$$?; grep -h '^CHECK' $$log || echo "CHECK $$name FAIL error"; \
+	    [ $$code -eq 0 ] || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-view-lef:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) $(TECH_LEF) \
+	  > $(VIEW_CHECKS)/view_lef.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_CHECKS)/view_lef.log || echo "CHECK view_lef FAIL error"; exit $$status
+
+check-view-gds:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(PIN) $(PYTHON) scripts/view_gds.py $(GDS_FILE) $(VIEWS_DIR)/$(TOP).lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(VIEW_CHECKS)/view_gds.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_CHECKS)/view_gds.log || echo "CHECK view_gds FAIL error"; exit $$status
+
+check-views:
+	@status=0; \
+	for check in check-view-timing check-view-lef check-view-gds; do $(MAKE) -s $$check || status=1; done; \
+	exit $$status
+
+# the view checks must fail on a model with a moved arc and an abstract with a moved pin
+VIEW_FAULTS := $(VIEW_CHECKS)/faults
+
+check-views-faults:
+	@mkdir -p $(VIEW_FAULTS)
+	@VIEW_MODE=func VIEW_CORNER=slow FIGURES_FILE=$(VIEW_FAULTS)/flat_func_slow.tsv $(PIN) $(PNR_RUN) \
+	  scripts/view_timing.tcl > $(VIEW_FAULTS)/flat_func_slow.log 2>&1 \
+	  || { tail -5 $(VIEW_FAULTS)/flat_func_slow.log; exit 1; }
+	@tclsh tests/cases/view_arc_moved.tcl $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_FAULTS)/arc_moved.lib
+	@tclsh tests/cases/view_pin_moved.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEW_FAULTS)/pin_moved.lef
+	@tclsh scripts/view_timing_compare.tcl $(VIEW_FAULTS)/arc_moved.lib $(VIEW_FAULTS)/flat_func_slow.tsv \
+	  view_timing_arc_moved > $(VIEW_FAULTS)/arc_moved.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/arc_moved.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL misses=' $(VIEW_FAULTS)/arc_moved.log \
+	  || { echo "timing comparison did not find the moved arc (exit $$status)"; exit 1; }
+	@$(PIN) $(PYTHON) scripts/view_lef.py $(VIEW_FAULTS)/pin_moved.lef $(FINAL_DEF) $(TECH_LEF) \
+	  > $(VIEW_FAULTS)/pin_moved_lef.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/pin_moved_lef.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL faults=' $(VIEW_FAULTS)/pin_moved_lef.log \
+	  || { echo "LEF check did not find the moved pin (exit $$status)"; exit 1; }
+	@$(PIN) $(PYTHON) scripts/view_gds.py $(GDS_FILE) $(VIEW_FAULTS)/pin_moved.lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(VIEW_FAULTS)/pin_moved_gds.log 2>&1; \
+	  status=$$?; grep -h '^CHECK' $(VIEW_FAULTS)/pin_moved_gds.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL faults=' $(VIEW_FAULTS)/pin_moved_gds.log \
+	  || { echo "GDS check did not find the moved pin (exit $$status)"; exit 1; }
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

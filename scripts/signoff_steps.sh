@@ -38,6 +38,8 @@ step floorplan make -s floorplan-check
 step hold_cells make -s hold-report
 step integration_trial make -s integration-trial
 step integration_trial_faults make -s integration-trial-faults
+step views make -s check-views
+step views_faults make -s check-views-faults
 
 if [ $failed -ne 0 ]; then
   echo "signoff: failed:$failures"
