@@ -168,6 +168,19 @@ crosses a domain. The scan outputs are ANDed with scan_mode, so they stay low in
 ICG cells with their test enable driven by scan_en. Scan flops and chains are inserted by the layout flow after
 synthesis, and the RTL ties scan_out low.
 
+The shift mode's constraints time the block as every register sees it while the chains shift: all five domains on
+SCAN_CLK at 100 MHz, scan_en high and the resets held off. Two kinds of check result. The scan input paths (scan_in
+to the first flop, flop to flop through SI, the last flop to scan_out) are the shift itself. The checks at the data
+inputs (D pins and macro inputs, including the first stages of the synchronizers) are not exercised while scan_en is
+high, because the scan flops then take SI. They stand for the capture cycle under SCAN_CLK, which the kit's scan flop
+cannot be timed in separately, so the lane and core domains must meet hold on each other under SCAN_CLK. The flow
+meets it at the clock first: it balances SCAN_CLK at each lane mux against the core registers of that lane's
+crossings on the extracted layout, with SLVT delay cells, whose delay follows the core tree's from the slow corner to
+the fast one. The data of a Gray pointer bit is one flop and one inverter, and on-chip variation on the parts of the
+two trees that are not shared takes more than that at the fast corner. A pointer bus that still misses hold gets the
+same delay cell on every bit, in front of its synchronizer, so that its bits stay matched. The crossings' 700 ps bound
+of the func mode applies in both modes, since a path's delay does not depend on the mode.
+
 Units
 -----
 
