@@ -343,7 +343,8 @@ integration-trial:
 	  status=$$?; grep -E '^(FAIL|func|shift|CHECK) ' $(TRIAL_DIR)/trial.log || echo "CHECK integration_trial FAIL error"; \
 	  exit $$status
 
-# the trial must fail on views with a pin on the wrong edge, a budget cut, a port without arcs and late lane data
+# the trial must fail on views with a pin on the wrong edge, a budget cut, a derate dropped, a port without arcs and late
+# lane data
 integration-trial-faults:
 	@tclsh tests/cases/integration_faults.tcl $(VIEWS_DIR) $(TRIAL_FAULTS)/views
 	@TRIAL_SESSIONS=func/slow scripts/integration/run.sh $(TRIAL_FAULTS)/views $(TRIAL_FAULTS) $(PIN) $(PNR_RUN) \

@@ -63,6 +63,9 @@ set spec_budgets {
 }
 set spec_periods {CORE_CLK 941 RXCLK0 8138 RXCLK1 8138 RXCLK2 8138 RXCLK3 8138 SCAN_CLK 10000}
 
+# on-chip variation derates of the cells and nets (specification, section Timing budgets)
+set spec_derates {early 0.95 late 1.05}
+
 # groups that the top level does not time in a mode, and why
 set untimed_groups {
   func {

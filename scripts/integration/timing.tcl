@@ -63,9 +63,9 @@ foreach {name bits direction edge group} $block_ports {
   }
 }
 
-# budgets of the block's constraints
-# Every line is read, but exceptions and derates are not applied. A derate on the model would scale each check arc
-# whole, the clock path inside it included, and the trial top has no cells of its own.
+# budgets and derates of the block's constraints
+# Exceptions are read but not applied, because the model leaves out the block's own bounds. The macro derates are
+# inside the model's setup and hold arcs, and no output is launched through a macro, so they are not applied either.
 set source [open $view_sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
@@ -74,18 +74,21 @@ set uncertainty [dict create]
 set budgets [dict create]
 set loads [dict create]
 set cases [dict create]
+set derates [dict create]
 set clock_line {^create_clock -name (\S+) -period ([0-9.]+)(?: -waveform \{[^\}]*\})? \[get_ports \{(\S+)\}\]$}
 set uncertainty_line {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$}
 set delay_line {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay( -reference_pin \[get_pins \{.*\}\])? \[get_ports \{(\S+)\}\]$}
 set load_line {^set_load -pin_load ([0-9.]+) \[get_ports \{(\S+)\}\]$}
 set case_line {^set_case_analysis ([01]) \[get_ports \{(\S+)\}\]$}
+set derate_line {^set_timing_derate -(early|late) ([0-9.]+)$}
+set macro_derate_line {^set_timing_derate -cell_delay -(early|late) [0-9.]+ \[get_lib_cells \{(fakeram|fakeregfile)\S*\}\]$}
 foreach line [split $text \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
   set command [lindex [split $line] 0]
-  if {$command in {current_design set_propagated_clock set_timing_derate set_max_delay set_min_delay set_false_path}} {
+  if {$command in {current_design set_propagated_clock set_max_delay set_min_delay set_false_path}} {
     continue
   }
   if {[regexp $clock_line $line -> clock period port]} {
@@ -100,7 +103,9 @@ foreach line [split $text \n] {
     dict set loads $port $value
   } elseif {[regexp $case_line $line -> value port]} {
     dict set cases $port $value
-  } else {
+  } elseif {[regexp $derate_line $line -> bound value]} {
+    dict set derates $bound $value
+  } elseif {![regexp $macro_derate_line $line]} {
     give_up "line of [file tail $view_sdc] not understood: [string range $line 0 120]"
   }
 }
@@ -111,6 +116,21 @@ dict for {clock properties} $clocks {
   if {![dict exists $spec_periods $clock] || $period != [dict get $spec_periods $clock]} {
     fault "clock $clock of $period ps, not a clock of the specification's period"
   }
+}
+set derate_faults 0
+foreach bound {early late} {
+  if {![dict exists $derates $bound]} {
+    fault "no $bound derate in the block's constraints"
+    dict set derates $bound 1.0
+    incr derate_faults
+  } elseif {[dict get $derates $bound] != [dict get $spec_derates $bound]} {
+    fault "$bound derate of the block's constraints is [dict get $derates $bound], the specification's is [dict get $spec_derates $bound]"
+    incr derate_faults
+  }
+}
+if {$derate_faults == 0} {
+  puts [format "ok    derates of %s are the specification's, %.2f early and %.2f late" \
+    [file tail $view_sdc] [dict get $derates early] [dict get $derates late]]
 }
 set timed_groups [dict get $spec_budgets $mode]
 set mismatches 0
@@ -164,6 +184,11 @@ read_liberty [lsearch -inline $lib_files($corner) *INVBUF_RVT*]
 read_verilog $top_netlist
 link_design trial_top
 
+# The model's clock-to-output arcs carry no derates, while its setup and hold arcs include them. The block's derates
+# go on its delay arcs only, because a derate without -cell_check leaves the check arcs as they are.
+set_timing_derate -cell_delay -early [dict get $derates early] [get_cells u_block]
+set_timing_derate -cell_delay -late [dict get $derates late] [get_cells u_block]
+
 # the point of the top level that drives or takes a block port: a top port or a PHY pin
 proc outside {port} {
   if {[llength [get_ports -quiet $port]] == 1} {
@@ -189,7 +214,8 @@ dict for {clock properties} $clocks {
 set_propagated_clock [all_clocks]
 
 # clock arrival at the block's registers, midway between the model's earliest and latest clock tree paths
-# The top level's tree must deliver the clock at the far registers at this time, and the budgets count from it.
+# The top level's tree must deliver the clock at the far registers at this time, and the budgets count from it. The
+# arrival is derated as the block's own clock is, late where it launches and early where it captures.
 proc clock_tree_arc {text pin type} {
   set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
@@ -219,11 +245,14 @@ close $source
 set register_arrival [dict create]
 dict for {clock properties} $clocks {
   set port [lindex $properties 1]
-  set early [clock_tree_arc $model_text $port min]
-  set late [clock_tree_arc $model_text $port max]
-  dict set register_arrival $clock [expr {($early + $late) / 2.0}]
-  puts [format "clock %-8s at the block's registers %.1f ps, midway between %.1f and %.1f ps" \
-    $clock [dict get $register_arrival $clock] $early $late]
+  set earliest [clock_tree_arc $model_text $port min]
+  set latest [clock_tree_arc $model_text $port max]
+  set midway [expr {($earliest + $latest) / 2.0}]
+  foreach bound {early late} {
+    dict set register_arrival $clock $bound [expr {$midway * [dict get $derates $bound]}]
+  }
+  puts [format "clock %-8s at the block's registers %.1f ps, midway between %.1f and %.1f ps, derated %.1f to %.1f ps" \
+    $clock $midway $earliest $latest [dict get $register_arrival $clock early] [dict get $register_arrival $clock late]]
 }
 
 # budgets in the top level
@@ -238,9 +267,13 @@ dict for {port directions} $budgets {
       # the PHY view launches the lane data from the lane clock at its own pin
       continue
     }
-    set shift [expr {[dict get $budget from] eq "mean" ? [dict get $register_arrival $clock] : 0.0}]
     foreach bound {max min} {
       set value [dict get $budget $bound]
+      set shift 0.0
+      if {[dict get $budget from] eq "mean"} {
+        set late [expr {($direction eq "input") == ($bound eq "max")}]
+        set shift [dict get $register_arrival $clock [expr {$late ? "late" : "early"}]]
+      }
       if {$direction eq "input"} {
         set_input_delay -clock $clock -$bound -add_delay [expr {$value + $shift}] $point
       } else {

@@ -1,5 +1,5 @@
 # usage: tclsh tests/cases/integration_faults.tcl VIEWS FOLDER
-# Copies the func views of the slow corner to FOLDER with four faults, and lists in FOLDER/expected.txt the line
+# Copies the func views of the slow corner to FOLDER with five faults, and lists in FOLDER/expected.txt the line
 # by which the integration trial must report each.
 lassign $argv views folder
 if {$folder eq ""} {
@@ -55,6 +55,9 @@ save sl_resync.lef $lef
 # the packet inputs' budget cut from 470 to 400 ps in the block's constraints
 set sdc [load sl_resync_func.sdc]
 set sdc [change $sdc {set_input_delay 470\.0000( -clock [^\n]* -max [^\n]*get_ports \{pkt_in_data)} {set_input_delay 400.0000\1} "budget cut"]
+
+# the late derate dropped from the block's constraints
+set sdc [change $sdc {\nset_timing_derate -late 1\.0500\n} "\nset_timing_derate -late 1.0000\n" "late derate dropped"]
 save sl_resync_func.sdc $sdc
 
 # fft_out_valid without its clock-to-output arcs
@@ -85,6 +88,7 @@ file copy $views/phy_lanes_early.lib $folder/phy_lanes_early.lib
 set expected [open $folder/expected.txt w]
 puts $expected "FAIL  pin pkt_in_valid on the south edge, not the north"
 puts $expected "FAIL  budget of pkt_in_data\[0\] in the block's constraints is CORE_CLK 400.0000 0.0000 mean"
+puts $expected "FAIL  late derate of the block's constraints is 1.0000, the specification's is 1.05"
 puts $expected "FAIL  fft out: 1 ports not timed (fft_out_valid)"
 puts $expected "FAIL  setup slack of lanes in -"
 puts $expected "FAIL  lane data rx0_data\[0\] arrive at 7900.0 ps after the PHY's clock"
