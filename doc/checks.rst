@@ -209,8 +209,8 @@ that it checks:
    6        184       0     6695       0  -1
    CHECK scan_shift FAIL failed=1/8
 
-The check does not cover capture, the timing of the shift paths (sign-off times shift mode) or the nine reset
-synchronizer flops, which are on no chain.
+The check does not cover capture, the timing of the shift paths (sign-off times shift mode) or the 27 flops of the
+nine reset synchronizers (all three stages of each), which are on no chain.
 
 Control outputs after reset
 ---------------------------
