@@ -400,6 +400,10 @@ Not checked
 * Buffer overflow is checked at one set of lane phases. The 29 frames that :doc:`units/deskew` allows for a
   metastable synchronizer are not reached in simulation, which absorbs 30 frames.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
+* Capture (scan_mode high, scan_en low) is not a mode of its own, so neither sign-off nor the project's checks time it
+  as one. The shift mode's checks at the data inputs (D pins and macro inputs), timed under SCAN_CLK with all domains
+  on it, stand for it (:doc:`specification`, section Modes). No run of this testbench raises scan_mode, and the scan
+  shift simulation only shifts, so no capture cycle is simulated either.
 
 Mutant survivors
 ----------------
