@@ -146,14 +146,17 @@ foreach group $groups {
 }
 puts "clock cells joining placement groups: [join_regions]"
 
+source flow/scan_reorder.tcl
+puts "pointer nets held from repairs: [hold_pointer_paths]"
+
 # timing with the tree built
+# Hold is repaired once, on the global routes, where the clock wires are nearer to their final delay.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold
 puts "cells joining placement groups: [join_regions]"
 detailed_placement
 check_placement -verbose

@@ -43,12 +43,54 @@ proc net_terminals {} {
 }
 
 set terminals_before [net_terminals]
+global_route -start_incremental
+
+# scan clock balance on the extracted wires
+# The delay cells in front of the lane muxes were counted on the placement estimate. Counted again here, they
+# let the crossings meet hold in shift mode by the clock and not by delay on the data.
+foreach lane {0 1 2 3} {
+  balance_scan_clock $lane {}
+}
 
 # repair
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 10
+
+# pointer buses
+# With the clocks balanced, on-chip variation on the two trees' unshared 300 ps still takes more than a pointer
+# bit's flop and inverter give at the fast corner. A bus that misses hold in shift mode gets the same delay cell
+# before every synchronizer input, so that its bits stay matched.
+proc bus_hold_slack {pins} {
+  set worst 1e9
+  foreach scene {shift_slow shift_fast} {
+    foreach path [find_timing_paths -path_delay min -to $pins -scenes $scene -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+foreach lane {0 1 2 3} {
+  foreach sync [list u_deskew.u_rd$lane.u_wr_gray_sync u_lane$lane.u_rd_gray_sync] {
+    set pins [get_pins -of_objects [get_cells $sync.stage1_q*] -filter "name == D"]
+    set cells 0
+    while {[bus_hold_slack $pins] < 10 && $cells < 2} {
+      foreach pin $pins {
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        $net setDoNotTouch 0
+        set delay [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name pointer_delay \
+          -net_name pointer_delay]
+        $net setDoNotTouch 1
+        set delay [$block findInst [get_name $delay]]
+        $delay setDoNotTouch 1
+        [[$delay findITerm Y] getNet] setDoNotTouch 1
+      }
+      incr cells
+    }
+    puts [format "%s: %d delay cells a bit, hold %.1f ps" $sync $cells [bus_hold_slack $pins]]
+  }
+}
 
 # hold leftovers
 # Hold repair can leave a few endpoints behind. Each gets one buffer right
@@ -59,13 +101,16 @@ for {set round 0} {$round < 3} {incr round} {
   set inserted 0
   foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
-    if {[get_property $pin is_port]} {
+    if {[get_property $pin is_port] || [string match *_sync.stage1_q* [get_full_name $pin]]} {
       continue
     }
     if {[get_property $pin slack_max] < $setup_reserve} {
       continue
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold}]} {
+      puts "hold leftover at [get_full_name $pin] left: its net is held"
+      continue
+    }
     incr inserted
   }
   puts "hold leftovers, round $round: $inserted buffers"

@@ -157,22 +157,6 @@ proc buffer_tree {root cell step name} {
   return $nodes
 }
 
-# register clock arrival in shift mode, averaged over the registers and the slow and fast corners
-proc shift_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach corner $::corners {
-    foreach pin $pins {
-      with_output_to_variable text {report_arrival -scene shift_$corner -digits 3 $pin}
-      if {[regexp {\(SCAN_CLK \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        set sum [expr {$sum + ($early + $late) / 2}]
-        incr count
-      }
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
 # scan select
 # The tree moved the clock muxes beside their clock pins after placement had buffered scan_mode, which left the
 # core mux 210 um from the last buffer, at 325 ps of slew. Case analysis holds scan_mode in both modes, so repairs
@@ -191,23 +175,9 @@ foreach inst $scan_clock_tree {
 }
 estimate_parasitics -placement
 
-# The core tree is about 150 ps deeper than the lane trees, and in shift mode every domain runs on SCAN_CLK, so
-# the lane to core crossings would miss hold by that much. Delay buffers in front of each lane mux bring its
-# registers to the core registers' mean arrival.
-set core_arrival [shift_arrival [all_registers -clock CORE_CLK -clock_pins -edge_triggered]]
+# lane scan clocks balanced against the core
 foreach lane {0 1 2 3} {
-  set lane_pins [all_registers -clock RXCLK$lane -clock_pins -edge_triggered]
-  set mux [$block findInst u_rx_clk_mux$lane.u_mux]
-  set gap [expr {$core_arrival - [shift_arrival $lane_pins]}]
-  set delays 0
-  while {$gap > 5} {
-    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$mux getName]/B1] \
-      -location [instance_centre $mux] -buffer_name scan_clock_delay -net_name scan_clock_delay]
-    estimate_parasitics -placement
-    set gap [expr {$core_arrival - [shift_arrival $lane_pins]}]
-    incr delays
-  }
-  puts [format "lane %d scan clock: %d delay buffers, %.1f ps from the core registers" $lane $delays $gap]
+  balance_scan_clock $lane {estimate_parasitics -placement}
 }
 
 # port delays in shift mode count from the new mean arrival
@@ -232,7 +202,6 @@ proc report_routing_stage {name} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 puts "cells joining placement groups: [join_regions]"
 detailed_placement
 check_placement
@@ -248,7 +217,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 puts "cells joining placement groups: [join_regions]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_groute_congestion.rpt

@@ -91,6 +91,152 @@ set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
 
+# mean arrival of a clock at the given pins at each corner, in the scenes of a mode
+proc clock_arrivals {pins clock {mode shift}} {
+  set means {}
+  foreach corner $::corners {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+      if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        set sum [expr {$sum + ($early + $late) / 2}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no $clock arrival at [llength $pins] pins in $scene"
+    }
+    lappend means [expr {$sum / $count}]
+  }
+  return $means
+}
+
+proc shift_arrivals {pins} {
+  return [clock_arrivals $pins SCAN_CLK]
+}
+
+# core registers that a lane's crossings start or end at
+proc crossing_partners {lane} {
+  return [get_pins -of_objects [get_cells [list u_deskew.u_rd$lane.u_*_sync.stage1_q* u_deskew.u_rd$lane.rd_gray_q* \
+    u_deskew.link_go_q*]] -filter "name == CLK"]
+}
+
+# a lane's registers against their core partners, at each corner
+proc scan_clock_skews {lane} {
+  set lane_means [shift_arrivals [all_registers -clock RXCLK$lane -clock_pins -edge_triggered]]
+  set core_means [shift_arrivals [crossing_partners $lane]]
+  return [lmap lane_mean $lane_means core_mean $core_means {expr {$lane_mean - $core_mean}}]
+}
+
+proc worst_skew {skews} {
+  return [tcl::mathfunc::max {*}[lmap skew $skews {expr {abs($skew)}}]]
+}
+
+# Delay cells in front of a lane mux are added or taken out, one at a time, while that brings the lane's registers
+# nearer to their core partners at the worse of the two corners. SLVT cells keep the ratio of slow to fast delay of
+# the core tree, whose trunk is SLVT: with LVT cells the lanes came 10 ps late at the slow corner and 20 ps early
+# at the fast one. Each change is timed after the command in update.
+proc balance_scan_clock {lane update} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mux [$block findInst u_rx_clk_mux$lane.u_mux]
+  set input [$mux findITerm B1]
+  set box [$mux getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set skews [scan_clock_skews $lane]
+  set change 0
+  while {1} {
+    set later [expr {[tcl::mathop::+ {*}$skews] < 0}]
+    if {$later} {
+      set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$mux getName]/B1] \
+        -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay]
+    } else {
+      set delay [[[$input getNet] getFirstOutput] getInst]
+      if {![string match scan_clock_delay* [$delay getName]]} {
+        break
+      }
+      set output_net [$input getNet]
+      $input disconnect
+      $input connect [[$delay findITerm A] getNet]
+      $delay setDoNotTouch 0
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output_net
+    }
+    eval $update
+    set next [scan_clock_skews $lane]
+    if {[worst_skew $next] >= [worst_skew $skews]} {
+      # one step back, and the balance stands
+      if {$later} {
+        set delay [[[$input getNet] getFirstOutput] getInst]
+        set output_net [$input getNet]
+        $input disconnect
+        $input connect [[$delay findITerm A] getNet]
+        $delay setDoNotTouch 0
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output_net
+      } else {
+        set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$mux getName]/B1] \
+          -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay]
+      }
+      eval $update
+      break
+    }
+    set skews $next
+    incr change [expr {$later ? 1 : -1}]
+  }
+  puts [format "lane %d scan clock: %+d delay cells, lane registers %s ps from their core partners (slow, fast)" \
+    $lane $change [join [lmap skew $skews {format %+.1f $skew}] " "]]
+}
+
+# hold repair
+# The kit's delay cells give the most delay for their area. The platform's dont_use list bars them with every
+# other *xp* cell, so they are freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Gray pointer paths
+# Repairs sized one bit's register up and buffered another's net, which spread a bus by up to 80 ps. From the
+# tree on, every pointer register, the buffers and inverters behind it and their nets are left as they are.
+proc hold_pointer_paths {} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(u_lane[0-3]\.wr_gray_q|u_deskew\.u_rd[0-3]\.rd_gray_q)} [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      $net setDoNotTouch 1
+      incr held
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+          $load setDoNotTouch 1
+          lappend frontier [[$load findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $held
+}
+
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+  unset_dont_use $delay_cells
+  source $::env(PNR_HOOKS)/repair.tcl
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+  set_dont_use $delay_cells
+}
+
 proc read_libraries {} {
   define_corners {*}$::corners
   foreach corner $::corners {

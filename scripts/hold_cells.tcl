@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc is_hold_cell {inst} {
-  return [regexp {^(hold|eco_hold)[0-9_]} [$inst getName]]
+  return [regexp {^(hold|eco_hold|pointer_delay)[0-9_]} [$inst getName]]
 }
 
 proc is_register {inst} {
