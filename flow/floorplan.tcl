@@ -328,6 +328,8 @@ add_region estimator [list \
 # AGC at the south end of the middle zone, beside its gain pins
 add_region agc [list [list $west_end $core_ly $store_x $core_cy]] [insts_of_unit u_agc] 100
 
+source flow/spares.tcl
+
 source flow/pdn.tcl
 
 save_stage 1_floorplan
@@ -337,9 +339,15 @@ puts $report [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro
 puts $report [format "core %.3f x %.3f um, utilization %.3f" $core_width $core_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 foreach zone [dict keys $zone_units] {
-  puts $report [format "zone %s area %.1f um2" $zone $zone_area($zone)]
+  puts $report [format "zone %s area %.1f um2, registers %d, spare groups %d" $zone $zone_area($zone) \
+    $zone_registers($zone) $zone_groups($zone)]
 }
 puts $report [format "west %.3f um, middle %.3f um, store %.3f to %.3f um, east %.3f um" \
   $west_width $middle_width $store_x $store_end [expr {$core_ux - $store_end}]]
+puts $report [format "spares %d groups, %d cells, %.1f um2, %.2f%% of the cell area" [llength $spare_report] \
+  $spare_cell_count $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+foreach entry $spare_report {
+  puts $report [format "spare group %s zone %s at %.3f %.3f clock %s" {*}$entry]
+}
 close $report
 report_design_area

@@ -96,7 +96,7 @@ proc register_driver {net} {
 set chain_flops [dict create]
 set first_stages [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]

@@ -30,7 +30,7 @@ set inverted 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQN?x(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+  if {![regexp {^DFFHQN?x(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]

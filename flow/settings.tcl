@@ -67,6 +67,13 @@ set clock_strip 5.4
 set macro_halo 1.08
 set tap_distance 12
 
+# spare cells
+# A group is tied low by two tie cells. Groups take about spare_share of the synthesized cell area, on top of the
+# outline, which is sized from the synthesized cells alone.
+set spare_cells {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 2
+                 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 1}
+set spare_share 0.01
+
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
