@@ -349,6 +349,64 @@ for {set lane 0} {$lane < 4} {incr lane} {
   expect {$gly >= $band_top - $band_height && $guy <= $band_top && $gux < $store_lx} "gray_lane$lane: in the band, west of the store"
 }
 
+# spare cells
+# Every spare is fixed in place with its inputs on a tie cell, and every spare flop has a clock.
+set spare_groups [dict create]
+set spare_count 0
+set spare_area 0.0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_count
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {^spare_([a-z]+)(\d+)_} $name -> zone number]} {
+    dict set spare_groups $zone$number $zone
+  } else {
+    lappend spare_faults "$name not named by its group"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend spare_faults "$name not fixed"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL"} {
+      lappend spare_faults "$name/$pin open"
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$pin eq "CLK" && $tied || $pin ne "CLK" && !$tied} {
+      lappend spare_faults "$name/$pin on [$net getName]"
+    }
+  }
+}
+set spare_zones [lsort -unique [dict values $spare_groups]]
+set share 0.0
+set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+if {$property ne "NULL" && $property ne ""} {
+  set share [expr {$spare_area / [$property getValue]}]
+}
+expect {$spare_count > 0 && $share >= 0.5 * $spare_share && $share <= 2.0 * $spare_share} \
+  [format "spares: %d groups, %d cells, %.1f um2, %.2f%% of the synthesized cell area" [dict size $spare_groups] \
+  $spare_count $spare_area [expr {100.0 * $share}]]
+expect {[llength $spare_faults] == 0} \
+  "spares: fixed, inputs tied, flops clocked[expr {[llength $spare_faults] ? " ([lrange $spare_faults 0 4])" : ""}]"
+foreach zone {west middle east packet} {
+  expect {$zone in $spare_zones} "spares: groups in the $zone zone"
+}
+
 # scan chains, once the cells are placed
 proc is_register {inst} {
   set name [[$inst getMaster] getName]
@@ -424,11 +482,12 @@ if {$placed > 0} {
 
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }
   set chained 0
+  set chained_spares {}
   set scan_mode_net [[$block findBTerm scan_mode] getNet]
   for {set chain 0} {$chain < 8} {incr chain} {
     set domain [expr {$chain < 4 ? "core" : "lane[expr {$chain - 4}]"}]
@@ -452,6 +511,9 @@ if {$placed > 0} {
       }
       incr length
       set name [$next getName]
+      if {[string match spare_* $name]} {
+        lappend chained_spares $name
+      }
       lappend domains [expr {[info exists domain_of($name)] ? $domain_of($name) : "none"}]
       set last $next
       set net [[$next findITerm QN] getNet]
@@ -486,6 +548,8 @@ if {$placed > 0} {
     expect {!$first_stage} "scan chain $chain: does not end on a synchronizer's first stage"
   }
   expect {$chained == $scan_flops} "scan chains: $chained of $scan_flops scan flops"
+  expect {[llength $chained_spares] == 0} \
+    "scan chains: no spare cell on a chain[expr {[llength $chained_spares] ? " ([lrange $chained_spares 0 4])" : ""}]"
 
   set scan_enable_net [[$block findBTerm scan_en] getNet]
   set reached [dict create]
@@ -494,7 +558,8 @@ if {$placed > 0} {
   }
   set unreached 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $reached [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+        ![dict exists $reached [$inst getName]]} {
       incr unreached
     }
   }

@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getRegion] eq "NULL"} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getRegion] eq "NULL" &&
+      ![string match spare_* [$inst getName]]} {
     $inst setLocation [expr {[$macro_box xMax] + 100}] [$macro_box yMin]
     break
   }
@@ -54,5 +55,34 @@ foreach inst [$block getInsts] {
   }
 }
 [$lane_flop findITerm SI] connect [[$core_flop findITerm QN] getNet]
+
+# a spare flop spliced into lane 3's chain, and a spare gate with an open input
+set spare_flop ""
+set spare_gate ""
+foreach inst [$block getInsts] {
+  if {$spare_flop eq "" && [string match spare_west* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set spare_flop $inst
+  }
+  if {$spare_gate eq "" && [string match spare_*_nand2_* [$inst getName]]} {
+    set spare_gate $inst
+  }
+}
+foreach iterm [concat [$spare_flop getITerms] [$spare_gate getITerms]] {
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match u_lane3.* [$inst getName]]} {
+    set chain_net [[$inst findITerm SI] getNet]
+    [$spare_flop findITerm SI] connect $chain_net
+    set spliced [odb::dbNet_create $block spare_fault_chain]
+    [$spare_flop findITerm QN] connect $spliced
+    [$inst findITerm SI] connect $spliced
+    break
+  }
+}
+$spare_gate setDoNotTouch 0
+[$spare_gate findITerm A] disconnect
 
 write_db $results_dir/check_faults.odb
