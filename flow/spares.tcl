@@ -238,13 +238,13 @@ proc clock_net_of {mux} {
   return [[$inst findITerm Y] getNet]
 }
 
-set core_clock_net [clock_net_of u_core_clk_mux.u_mux]
+# the clock of a group, as the clock's name and the net behind its clock mux
 proc zone_clock {zone y} {
   if {$zone ne "west"} {
-    return $::core_clock_net
+    return [list CORE_CLK [clock_net_of u_core_clk_mux.u_mux]]
   }
   set lane [expr {min(3, max(0, int(($::core_uy - $y) / $::band_height)))}]
-  return [clock_net_of u_rx_clk_mux$lane.u_mux]
+  return [list RXCLK$lane [clock_net_of u_rx_clk_mux$lane.u_mux]]
 }
 
 # groups on a lattice over each zone box, shared out by box area
@@ -277,10 +277,9 @@ foreach zone [dict keys $zone_units] {
       set y [expr {$ly + ($k / $columns + 0.5) * ($uy - $ly) / $rows}]
       set name [format %s%02d $zone $index]
       lassign [place_group $name $x $y $box] start low
-      set flop [$block findInst spare_${name}_sdfh_0]
-      [$flop findITerm CLK] connect [zone_clock $zone [expr {double($low) / $dbu}]]
-      lappend spare_report [list $name $zone [expr {double($start) / $dbu}] [expr {double($low) / $dbu}] \
-        [[[$flop findITerm CLK] getNet] getName]]
+      lassign [zone_clock $zone [expr {double($low) / $dbu}]] clock clock_net
+      [[$block findInst spare_${name}_sdfh_0] findITerm CLK] connect $clock_net
+      lappend spare_report [list $name $zone [expr {double($start) / $dbu}] [expr {double($low) / $dbu}] $clock]
       incr index
     }
   }
