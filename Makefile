@@ -38,7 +38,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run
+  check-scan-shift check-post-reset-x signoff-run eco-metal eco-metal-faults
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -122,6 +122,17 @@ $(eval $(call layout_stage,route,$(BUILD)/5_cts.odb,$(BUILD)/6_groute.odb $(BUIL
 $(eval $(call layout_stage,eco,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def))
 $(eval $(call layout_stage,final,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v))
 
+# metal-only ECO on the final layout
+# ECO_CHANGE names the change, a file of the commands of flow/eco_metal.tcl. The change is made and the changed nets
+# lose their wires, then they are routed with every other net held, and the two are merged and checked.
+ECO_CHANGE ?=
+export ECO_CHANGE
+ECO_INPUTS := $(BUILD)/9_eco_patch.def $(BUILD)/9_eco_nets.txt
+$(eval $(call layout_stage,eco_metal,$(BUILD)/8_final.odb $(ECO_CHANGE),$(ECO_INPUTS)))
+$(eval $(call layout_stage,eco_metal_route,$(ECO_INPUTS),$(BUILD)/9_eco_routed.def))
+$(eval $(call layout_stage,eco_metal_merge,$(ECO_INPUTS) $(BUILD)/9_eco_routed.def $(BUILD)/8_final.def, \
+  $(BUILD)/9_eco_metal.odb $(BUILD)/9_eco_metal.def $(BUILD)/9_eco_metal.spef))
+
 # pictures, drawn by OpenROAD from a stage's DEF
 .PRECIOUS: $(STAMPS)/picture_%.sha
 $(STAMPS)/picture_%.sha: $(BUILD)/%.def flow/picture.tcl flow/settings.tcl FORCE
@@ -140,6 +151,18 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb $(REPORTS)/8_final.png
+eco-metal: $(BUILD)/9_eco_metal.odb
+
+# the merge must refuse a layout in which a net outside the change differs from the start
+ECO_FAULT_DIR := $(BUILD)/eco_fault
+eco-metal-faults: $(BUILD)/9_eco_metal.odb
+	@rm -rf $(ECO_FAULT_DIR)
+	@mkdir -p $(ECO_FAULT_DIR)/reports
+	@for file in 8_final.def 9_eco_nets.txt 9_eco_routed.def; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
+	@tclsh tests/cases/eco_metal_foreign_wire.tcl $(BUILD)/9_eco_patch.def $(ECO_FAULT_DIR)/9_eco_patch.def
+	@if RESULTS_DIR=$(ECO_FAULT_DIR) $(PIN) $(PNR_RUN) flow/eco_metal_merge.tcl > $(LOGS)/eco_metal_faults.log 2>&1; then \
+	  echo "metal ECO merge passed a foreign wire change"; exit 1; fi
+	@grep -h -o 'nets outside the change differ from the start.*' $(LOGS)/eco_metal_faults.log
 
 # GDS, merged by KLayout with the kit's cell layouts
 # fakeram and fakeregfile have no layout of their own.
