@@ -164,6 +164,156 @@ missed its output budget by 9 ps. With the groups the FFT and gain ports all mee
 takes all cells of its unit: one that held only the registers left the logic outside its boxes and spread it over the
 store channels.
 
+Spare cells
+-----------
+
+Spare cells let a change be made later in the metal layers alone. The floorplan places 55 groups of them, each group
+on two neighbouring rows, 3.24 um wide:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 4 each
+     - logic of a change
+   * - INVx2_ASAP7_75t_R
+     - 4
+     - polarity, or a delay
+   * - BUFx4_ASAP7_75t_R
+     - 2
+     - a long or heavy net
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - a 2:1 mux, with an inverter on the select
+   * - SDFHx1_ASAP7_75t_L
+     - 1
+     - a register, on the clock of its zone
+   * - TIELOx1_ASAP7_75t_R
+     - 2
+     - one for each row, holding every input of its row low
+
+A group is 1.72 um2, and the number of groups is the one nearest to 1% of the synthesized cell area. The groups are
+shared out among the zones in proportion to their registers. Each lane band gets a group of its own, because a spare
+flop can serve only the clock of its own lane, which raises the west zone from three groups to four.
+
+.. list-table:: Spare groups by zone (run S1)
+   :header-rows: 1
+
+   * - Zone
+     - Registers
+     - Groups
+     - Where they stand
+   * - West
+     - 748
+     - 4
+     - one in each lane band
+   * - Middle
+     - 1,208
+     - 4
+     - the deskew half and the AGC half of the middle zone
+   * - East
+     - 6,623
+     - 25
+     - the correction and estimator groups, clear of the clock strip and of the strip before the peer-state pins
+   * - Packet
+     - 5,610
+     - 21
+     - the pocket above the short pair
+   * - Store
+     - 296
+     - 1
+     - the channel of the east pair
+   * - Total
+     - 14,485
+     - 55 (990 cells, 94.6 um2)
+     - 1.03% of the synthesized cell area, 0.81% of the placed cell area
+
+The spares are added after the outline is sized, which takes the synthesized cells alone, so they leave the die as
+it was (220.32 x 285.12 um, 62,818 um2 against the goal of 63,000 um2). The groups of a zone stand on an even
+lattice over its free area, each at the nearest place where both of its rows have room. They are fixed there before
+global placement, so the logic is placed around them, and a group that stands in the box of a placement group joins
+that group. The floorplan report ``1_floorplan_zones.txt`` gives the registers and groups of each zone and the place
+and clock of every group.
+
+Every spare is named ``spare_<zone><nn>_<kind>_<i>`` (``spare_east07_nand2_3``, for example), and the tie nets of a
+group ``spare_<zone><nn>_low_0`` and ``_low_1``. A spare is free while all its inputs are on its group's tie net. The
+gates, the tie cells and the tie nets are dont_touch, so the repairs leave them as they are. Each tie cell holds 13
+or 16 pins, more than a repair would give one tie cell, and placement notes that it leaves them so.
+
+The flop's D, SI and SE are tied low, and its clock pin is on the clock of its zone: the lane clock in a lane band,
+CORE_CLK elsewhere. A flop with its clock pin tied would be a register without a clock and an unconstrained endpoint
+to timing. Clocked, it is a sink of the clock tree like any register (55 of the 14,568 sinks of run S1), and a change
+that uses it needs no new clock wire, which is the wire hardest to add in metal alone. It stores 0 and drives
+nothing. The flop is not dont_touch, because the clock tree builder stops on a sink that is. The scan swap and the
+chain stitching pass by every ``spare_*`` instance, so no spare lies on a chain and a change that takes one leaves
+the chains as they are.
+
+The groups of run S1:
+
+========  ======  ========  ========  ========
+Group     Zone    x (um)    y (um)    Clock
+========  ======  ========  ========  ========
+west00    west       3.618   247.590  RXCLK0
+west01    west       3.618   177.390  RXCLK1
+west02    west       3.618   107.190  RXCLK2
+west03    west       3.618    36.990  RXCLK3
+middle00  middle    18.522    36.990  CORE_CLK
+middle01  middle    18.522   107.190  CORE_CLK
+middle02  middle    18.522   177.390  CORE_CLK
+middle03  middle    18.522   247.590  CORE_CLK
+east00    east     174.312    12.690  CORE_CLK
+east01    east     202.446    12.690  CORE_CLK
+east02    east     174.312    34.290  CORE_CLK
+east03    east     202.446    34.290  CORE_CLK
+east04    east     174.312    55.890  CORE_CLK
+east05    east     202.446    55.890  CORE_CLK
+east06    east     174.312    77.490  CORE_CLK
+east07    east     202.446    77.490  CORE_CLK
+east08    east     174.312    99.090  CORE_CLK
+east09    east     202.446    99.090  CORE_CLK
+east10    east     180.414   120.690  CORE_CLK
+east11    east     201.042   120.690  CORE_CLK
+east12    east     180.414   139.320  CORE_CLK
+east13    east     201.042   139.320  CORE_CLK
+east14    east     180.414   163.890  CORE_CLK
+east15    east     201.042   163.890  CORE_CLK
+east16    east     174.312   185.490  CORE_CLK
+east17    east     202.446   185.490  CORE_CLK
+east18    east     174.312   207.090  CORE_CLK
+east19    east     202.446   207.090  CORE_CLK
+east20    east     174.312   228.690  CORE_CLK
+east21    east     202.446   228.690  CORE_CLK
+east22    east     174.312   250.290  CORE_CLK
+east23    east     202.446   250.290  CORE_CLK
+east24    east     188.406   271.890  CORE_CLK
+packet00  packet    77.382   180.900  CORE_CLK
+packet01  packet    91.422   180.900  CORE_CLK
+packet02  packet   106.758   180.900  CORE_CLK
+packet03  packet    77.382   196.560  CORE_CLK
+packet04  packet    91.422   196.560  CORE_CLK
+packet05  packet   106.758   196.560  CORE_CLK
+packet06  packet    77.382   212.220  CORE_CLK
+packet07  packet    91.422   212.220  CORE_CLK
+packet08  packet   106.758   212.220  CORE_CLK
+packet09  packet    77.382   227.880  CORE_CLK
+packet10  packet    91.422   227.880  CORE_CLK
+packet11  packet   106.758   227.880  CORE_CLK
+packet12  packet    77.382   243.540  CORE_CLK
+packet13  packet    91.422   243.540  CORE_CLK
+packet14  packet   106.758   243.540  CORE_CLK
+packet15  packet    77.382   259.200  CORE_CLK
+packet16  packet    91.422   259.200  CORE_CLK
+packet17  packet   106.326   259.470  CORE_CLK
+packet18  packet    77.382   274.860  CORE_CLK
+packet19  packet    91.854   274.860  CORE_CLK
+packet20  packet   106.326   274.860  CORE_CLK
+store00   store    137.484   130.140  CORE_CLK
+========  ======  ========  ========  ========
+
+
 Pins
 ----
 
@@ -461,6 +611,62 @@ comes from an AND of the chain's last QN with scan_mode, so it stays low in func
 through a buffer tree built by halving the sinks until each leaf buffer drives at most 32 and each upper buffer 12.
 The order of each chain is written to ``3_stitch_chains.txt`` in the results folder.
 
+Metal-only ECO
+--------------
+
+A change to a layout whose base layers are made is mapped onto free spares near its logic, rewired and routed in the
+metal layers, while every cell keeps its place. The change is a Tcl file of the commands below, and
+``make eco-metal ECO_CHANGE=FILE`` applies it to the final layout (``8_final``) in the results folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Change
+   * - ``invert_load INSTANCE/PIN``
+     - a spare inverter in front of one load pin
+   * - ``invert_output PORT``
+     - a spare inverter in front of the port buffer of an output, which stays at its pin
+
+The spare taken is the free one of its kind with the least distance from the net's driver plus the distance to the
+load. Its inputs come off its tie net, so the changed nets are the net that it now reads, the new net behind it and
+the tie net. The ECO runs in three steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Work
+     - Writes
+   * - ``flow/eco_metal.tcl``
+     - reads ``8_final``, makes the change and takes the wires off the changed nets
+     - ``9_eco_patch.def``, ``9_eco_nets.txt``
+   * - ``flow/eco_metal_route.tcl``
+     - reads the patched DEF, turns every other routed net into special wiring, routes the changed nets on M2 to M7
+     - ``9_eco_routed.def``
+   * - ``flow/eco_metal_merge.tcl``
+     - puts the routed nets into the patched DEF, then checks the result and times it on extracted wires
+     - ``9_eco_metal`` (database, DEF, SPEF), ``reports/9_eco_metal.txt``
+
+A router that mends its own violations may rip up and move the wires of neighbouring nets. As special wiring the
+other nets are only obstacles to it, so no wire outside the change can move, however crowded the pins near it. The
+merge stops
+with an error if any net outside the change differs from ``8_final.def``, or if any component differs, and it runs
+the router's rule check and the antenna check. ``make eco-metal-faults`` cuts a piece of wire from a net outside the
+change in a copy of the patched DEF (``tests/cases/eco_metal_foreign_wire.tcl``) and requires the merge to refuse it.
+The DEF carries no dont_touch marks, so ``9_eco_metal`` is a result for sign-off and hand-off, and a further change
+starts again from ``8_final``.
+
+The stage maps inverters only, and the change must be given as cells and pins, since no tool here derives it from
+changed RTL. A metal-only change cannot resize or add cells, so the result is timed and reported but not repaired.
+Every free spare stays tied, and a group's tie net is routed again when one of its cells is taken.
+
+``signoff/sl_resync_eco_trial.toml`` holds the result to the final layout with the sign-off command's frozen check:
+the ports, the clock tree, the placement, the cells and their places (base layers), the pins and the outline must be
+unchanged, and so must the layers V7 to M9 above the signal layers. The change used to try the stage is
+``tests/cases/eco_metal_invert_gain.tcl``, which inverts bit 0 of the lane 1 gain code. It belongs to the trial alone:
+the design has no ECO.
+
 Stages and checks
 -----------------
 
@@ -495,7 +701,10 @@ stage's DEF with the units in colour, and the estimated congestion.
 ``scripts/check_floorplan.tcl`` holds the placed database and ``flow/settings.tcl`` to this floorplan: the utilization
 target, aspect ratio and least height, signal and clock layers within M1 to M7, the outline, the macro count,
 orientation, legality and pin direction, the store's columns, pairs, channels and edge gaps, every port on its edge and
-in its range, the utilization at the floorplan, the macro keep-outs, the tap distance, the Gray groups, and the eight
-scan chains with their domains, ends and scan_en tree. It reports every fault that it finds and exits with an error
-if there is one, or if the database cannot be read. ``tests/cases/floorplan_faults.tcl`` and ``tests/cases/floorplan_bad_settings.tcl``
-make a faulty database and faulty settings on which it must fail.
+in its range, the utilization at the floorplan, the macro keep-outs, the tap distance, the Gray groups, the spare
+groups (their count and share of the cell area, a group in each logic zone, every spare fixed with its inputs tied
+and every spare flop clocked), and the eight scan chains with their domains, ends and scan_en tree, with no spare on a
+chain. It reports every fault that it finds and exits with an error if there is one, or if the database cannot be
+read. ``tests/cases/floorplan_faults.tcl`` and ``tests/cases/floorplan_bad_settings.tcl`` make a faulty database and
+faulty settings on which it must fail. The faulty database also has a spare flop spliced into lane 3's chain and a
+spare input left open.

@@ -1,8 +1,9 @@
 source flow/settings.tcl
 
-# The router also rips up and moves wires of nets next to the ones it routes. In this session every net that the
-# ECO leaves alone becomes a special net with its wires as special shapes, which the router only avoids. The
-# session reads the patched DEF, so this holds only in its scratch copy, and the merge takes the routed nets alone.
+# A router that mends its own violations may rip up and move wires of nets next to the ones that it routes. In this
+# session every net that the ECO leaves alone becomes a special net with its wires as special shapes, which the
+# router only avoids. The session reads the patched DEF, so this holds only in its scratch copy, and the merge takes
+# the routed nets alone.
 set_thread_count $threads
 read_physical_libraries
 read_def $results_dir/9_eco_patch.def

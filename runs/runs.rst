@@ -78,3 +78,23 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers, 0 deck markers outside the stock rules
      - 35,095 of 60,653 core (58%)
      - :doc:`03_signoff_pass`
+   * - S1
+     - 36f6f4d
+     - GDS with spares, and sign-off's structure, crossings, constrained, equiv and placement
+     - +33.8 (func, SS, flow extraction)
+     - 0.0
+     - +8.9 (flow extraction)
+     - 0
+     - 0 router markers
+     - 35,163 of 60,653 core (58%)
+     - :doc:`04_spares`
+   * - E1
+     - 0e569e4
+     - metal-only ECO trial on S1, and sign-off's frozen, routing, structure and slack
+     - +40.1 (func, SS, extracted)
+     - 0.0
+     - +8.6 (FF)
+     - 0
+     - 0 router markers, 0 routing faults in sign-off
+     - 35,163 of 60,653 core (58%)
+     - :doc:`05_eco_metal_trial`
