@@ -96,7 +96,37 @@ found no register whose clock pin takes no clock of the constraints. Equivalence
 with the 55 spare flops in the layout. The floorplan and scan check passed on the placed database with 55 groups,
 990 cells and 94.6 um2 (1.03% of the synthesized cell area), no spare on a chain and the chains' lengths unchanged.
 
+The project's own checks passed on the final layout of S1. The spare flops are among the clock tree's sinks (189 in
+each lane, 188 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without spares (F1)
+     - With spares (S1)
+   * - Core clock insertion and skew, SS
+     - 315.7 ps, 35.0 ps
+     - 311.8 ps, 32.0 ps
+   * - Lane clocks, worst insertion and skew, SS
+     - 153.0 ps, 9.7 ps
+     - 138.7 ps, 8.1 ps
+   * - Gray pointer buses, worst delay and spread
+     - 310 ps, 79 ps
+     - 279 ps, 81 ps
+   * - SLVT share of cells
+     - 10.6%
+     - 12.3%
+   * - Scan shift, eight chains
+     - pass
+     - pass, chains of 3,431, 3,431, 3,431, 3,429 and 4 x 184 flops
+   * - Control outputs after reset
+     - pass
+     - pass
+
+The F1 figures are those of :doc:`03_signoff_pass`. Commit 2ce91be of F1 has the same layout scripts, settings and
+constraints as the reference.
+
 Not run on S1: the rest of the sign-off (slack, clocks, electrical, routing, antenna, power, IR drop, DRC, LVS and the
-function checks) and the project's own checks (Gray buses, clock trees, SLVT share, scan shift, post-reset). The
-slack, routing and structure checks ran on the trial ECO of this layout (:doc:`05_eco_metal_trial`), which differs
-from it in one output path.
+function checks). The slack, routing and structure checks ran on the trial ECO of this layout
+(:doc:`05_eco_metal_trial`), which differs from it in one output path.
