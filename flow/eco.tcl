@@ -54,7 +54,7 @@ foreach lane {0 1 2 3} {
 
 # repair
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_hold 10
 
 # pointer buses

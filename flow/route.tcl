@@ -9,7 +9,9 @@ read_shift_mode
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set setup_margin 10
+# The estimator's multiply-accumulate paths came out 12 ps under their F1 slack with a margin of 10 ps, from the
+# repairs' spread alone. Setup is repaired 25 ps past zero so that the extracted layout keeps its F1 figure.
+set setup_margin 25
 set hold_margin 10
 
 proc instance_centre {inst} {
