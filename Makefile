@@ -39,7 +39,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
-  check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults
+  check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -326,6 +326,22 @@ hold-report: $(BUILD)/8_final.odb
 	@HOLD_STAGE=8_final $(PIN) $(PNR_RUN) scripts/hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 \
 	  $(call show_failure,$(LOGS)/hold_cells.log)
 	@head -7 $(REPORTS)/8_final_hold_cells.txt
+
+# further draws of the sign-off's DRC windows on the final layout, each seed in a folder of its own, and the
+# windows that the whole run and all draws reached together
+PYTHON_EXE ?= python3
+DRC_SEEDS ?= 1 2 3 4
+DRC_JOBS ?= 2
+DRC_SEED_DIRS := $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+
+build/signoff/drc_seed%/report.json: $(FINAL_DEF) $(BUILD)/8_final.gds
+	@echo "drc, seed $*: build/signoff/drc_seed$*"
+	@$(PIN) signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1 \
+	  || { tail -5 $(@D).log; exit 1; }
+
+drc-coverage: $(addsuffix /report.json,$(DRC_SEED_DIRS))
+	@$(PYTHON_EXE) scripts/drc_coverage.py $(FINAL_DEF) build/signoff/$(TOP) $(DRC_SEED_DIRS) \
+	  | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
 
 check-gray-bus:
 	@mkdir -p $(CHECKS)
