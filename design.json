@@ -124,6 +124,7 @@
       "+test=stalls +seed=3",
       "+test=link +seed=4",
       "+test=resets +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=packets +seed=7",
       "+test=skew +seed=8"
     ],

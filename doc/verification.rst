@@ -117,6 +117,17 @@ order, and every expected report must have arrived by the end of the run.
 A run passes when its last line is ``BENCH PASS``. Each mismatch prints ``ERROR`` with the time, the core cycle and
 both values. A run stops after 20 errors, and a watchdog (``+limit_us``, 400 us by default) ends a run that hangs.
 
+Design assertions
+~~~~~~~~~~~~~~~~~
+
+The assertions that the unit documents list are checked in every run of both simulators, and a failed one ends
+the run. Each module keeps them at its end between ``synthesis translate_off`` and ``synthesis translate_on``,
+together with a flag ``reset_seen`` that enables them once the module's synchronized reset has been low in two
+consecutive cycles. Every assertion is also disabled while that reset is low. One low cycle is not enough, because
+the power-up state of a reset synchronizer can give a single one, after which the values that an assertion takes
+from earlier cycles are still random. Synthesis skips the region, and ``make synth`` gives the same netlist, byte
+for byte (60,835 cells), before and after the flag was added (commit 8ce67be and the commit that added it).
+
 Runs
 ----
 
@@ -179,12 +190,13 @@ Runs
      - R5, R6, R8
      - 214 us
      - 3.4 s
-   * - ``+test=resets +seed=6`` from a random start (``make bench-random``)
-     - the same from a random two-state start of every register and memory in the four-state simulator, with all
-       resets applied from the first instant. It is run in CI by ``make bench-random``, outside the sign-off's list
+   * - ``+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6``
+     - the same from a random start of every variable, the bench's included, with all resets applied from the
+       first instant. The four-state simulator runs it from a random two-state start of every register and memory
+       of the design (``make bench-random``, in CI)
      - R6, random start
      - 214 us
-     - 4 s
+     - 3.1 s
    * - ``+test=packets +seed=7``
      - every configuration register, STATUS requests, fifteen bad packets (unknown type, three wrong lengths, CONFIG
        address 0x05, SCHEDULE with five entries, DMRS mask with bit 0, bit 13 or five bits, n_re 0 and 3301, a
@@ -358,15 +370,20 @@ limit.
 Misses
 ------
 
+No run or check of this plan fails at present.
+
+Resolved misses
+---------------
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Run or check
-     - Failure
+     - Failure and resolution
    * - resets from a random start in the first simulator
-     - The design's own assertions are evaluated before any reset has acted, while the synchronized resets still
-       hold random values, and the first one fails at the first lane edges (lane_rx, the write-pointer rule) before
-       any traffic. The run is therefore not in the sign-off's list of runs. The same run from a random two-state start
-       in the four-state simulator passes, and the sign-off's gate-level check runs every run from three random starts
-       on the netlists, which have no assertions
+     - The design's own assertions were evaluated before any reset had acted, while the synchronized resets still
+       held random values, and the first one failed at the first lane edges (lane_rx, the write-pointer rule) before
+       any traffic. Every assertion is now disabled until its domain's synchronized reset has been seen low in two
+       consecutive cycles (see Design assertions). The run passes in the first simulator from random starts 1 to 16
+       and from all ones, and in the four-state simulator (``make bench-random``), so it joined the sign-off's list

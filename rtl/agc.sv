@@ -374,8 +374,24 @@ module agc
   assign report.codes = gain_q;
   assign report.level = level_q;
 
-  strobe_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) strobe_q |=> !strobe_q);
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
 
-  instant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> !(s0_valid_q && (s0_antenna_q != 2'd3)));
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  strobe_pulse: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    strobe_q |=> !strobe_q);
+
+  instant_spacing: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    take |-> !(s0_valid_q && (s0_antenna_q != 2'd3)));
+  // synthesis translate_on
 
 endmodule

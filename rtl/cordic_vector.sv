@@ -172,7 +172,22 @@ module cordic_vector (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first_valid && loop_back));
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(first_valid && loop_back));
+  // synthesis translate_on
 
   assign out_valid = done_valid;
   assign out_angle = done_z[17:2];

@@ -322,13 +322,27 @@ module deskew
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (release_try && !frames_agree) |-> frame_mismatch);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     inst_valid_q |-> aligned_q && inst_frames_ok);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (|pop) |-> (pop & ~head_valid) == 4'd0);
+  // synthesis translate_on
 
 endmodule

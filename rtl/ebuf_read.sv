@@ -160,26 +160,40 @@ module ebuf_read
 
   assign read_level = wr_bin_q - rd_bin_q + 6'd1;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (!side_reset && $past(!side_reset)) |-> $countones(rd_gray_q ^ $past(rd_gray_q)) <= 1);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (!side_reset && $past(!side_reset)) |-> $countones(wr_gray_sync ^ $past(wr_gray_sync)) <= 1);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ren_q |-> (read_level != 6'd0) && (read_level <= 6'd32));
 
   // reset handshake rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !rd_hold_n |=> side_rst_q);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (side_rst_q && !wr_rst_sync) |=> side_rst_q);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $fell(side_rst_q) |-> $past(low_seen_q) && $past(wr_rst_sync) && $past(wr_rst_sync, 2));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $rose(side_rst_q) |-> !$past(low_seen_q));
+  // synthesis translate_on
 
 endmodule

@@ -1036,50 +1036,64 @@ module estimator
   assign report.timing_mag = report_timing_mag;
   assign report.freq_mag = report_freq_mag;
 
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // rules of the unit
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $past(job_end, 2) |-> record_write && (take_back || mark_late));
 
   // the last element sits in the port register one cycle after it was valid at the port,
   // so the update comes 22 cycles after that, within the 26 allowed
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $past(take_back, UPDATE_CYCLE - 3) |-> update_done_valid && at[UPDATE_CYCLE]
       && (a_wr_en || back_bad) && a_wr_addr == back_peer);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     at[UPDATE_CYCLE] && !back_bad |-> $past(b_wr_en, 4) && $past(b_wr_addr, 4) == a_wr_addr);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     free |-> held[oldest_ptr] && ended[oldest_ptr]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     update_done_valid |-> (at[UPDATE_CYCLE] || $past(take_start) || late_update)
       && !(at[UPDATE_CYCLE] && late_update) && !($past(take_start) && (at[UPDATE_CYCLE] || late_update)));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     take_start |=> update_done_valid && a_wr_en && b_wr_en && update_done_peer == $past(start.peer));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (b_rd_en && b_wr_en) |-> b_rd_addr != b_wr_addr);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     take_start |-> !(back_busy && back_cycle >= 5'd5 && start.peer == back_peer));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (pass_start_valid && pass_start.dmrs) |-> take_pass_start
       && pass_start.peer == job_peer[start_ptr] && pass_start.symbol == job_symbol[start_ptr]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (pass_done_valid && pass_done.dmrs) |-> take_pass_done
       && pass_done.peer == job_peer[done_ptr] && pass_done.symbol == job_symbol[done_ptr]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (accept && tag_first) |-> prepared[head_ptr] && started[head_ptr] && finished[head_ptr]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     job_end |-> started[head_ptr] && finished[head_ptr]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     cordic_out_valid == (at[14] || at[15]));
+  // synthesis translate_on
 
 endmodule

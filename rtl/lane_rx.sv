@@ -404,15 +404,29 @@ module lane_rx
   assign ram_waddr = wr_bin_q[4:0];
   assign ram_wdata = wdata_q;
 
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pointer rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (rst_n && $past(rst_n)) |-> $countones(wr_gray_q ^ $past(wr_gray_q)) <= 1);
 
   // a read-side reset steps its pointer to zero, which a short lane reset can still see
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (rst_n && sync_ok_q && $past(sync_ok_q)) |-> $countones(rd_gray_sync ^ $past(rd_gray_sync)) <= 1);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (wen_q && sync_ok_q) |-> !full);
+  // synthesis translate_on
 
 endmodule

@@ -147,17 +147,31 @@ module output_fifo
     end
   end
 
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // assertions
-  pass_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_open : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write |-> position_q != PASS_END);
 
-  pass_length : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_length : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     marker |-> position_q == PASS_END);
 
-  fifo_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fifo_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write && (count_q == COUNT_FULL) |-> read);
 
-  consecutive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  consecutive : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     fft_valid && fft_ready && !fft_data[46] |=> fft_valid || !fft_ready);
+  // synthesis translate_on
 
 endmodule

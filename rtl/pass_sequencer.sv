@@ -305,14 +305,28 @@ module pass_sequencer
   assign pass_done.dmrs = pass_q.dmrs;
   assign pass_done.overtaken = overtaken_q;
 
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // assertions
-  overtake_flagged : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  overtake_flagged : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     read_issue && !distance[31] && (distance >= 32'd4096) |=> overtaken_q);
 
-  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_bound : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     credit_q <= CREDIT_LIMIT);
 
-  credit_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_return : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     accepted |-> credit_q != '0);
+  // synthesis translate_on
 
 endmodule

@@ -84,8 +84,24 @@ module peer_state (
 
   assign b_rd_data = b_bypass_q ? b_bypass_data_q : b_ram_data;
 
-  bypass_a: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) a_meet |=> (a_rd_data == $past(a_wr_data)));
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
 
-  bypass_b: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b_meet |=> (b_rd_data == $past(b_wr_data)));
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  bypass_a: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    a_meet |=> (a_rd_data == $past(a_wr_data)));
+
+  bypass_b: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    b_meet |=> (b_rd_data == $past(b_wr_data)));
+  // synthesis translate_on
 
 endmodule

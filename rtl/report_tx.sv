@@ -329,11 +329,25 @@ module report_tx
     end
   end
 
-  out_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  out_hold: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pkt_valid && !pkt_ready |=> pkt_valid && $stable(pkt_data) && $stable(pkt_last));
 
-  out_framing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  out_framing: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     word_moves |-> (frame_left_q == 8'd0 ? pkt_data[55:48] != 8'd0 && pkt_last == (pkt_data[55:48] == 8'd1)
                                          : pkt_last == (frame_left_q == 8'd1)));
+  // synthesis translate_on
 
 endmodule

@@ -438,33 +438,47 @@ module scheduler
   assign unused_fields = ^{sched_abort, cfg.agc_enable, cfg.agc_target, cfg.kpt, cfg.kit, cfg.kpf, cfg.kif,
                            pass_done.entry, pass_done.dmrs};
 
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // rules of the walk
-  pass_not_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_not_pending: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pass_valid && pass_ready |-> !pending_q[pass_req.peer]);
 
-  start_not_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_not_pending: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     start_valid && start_ready |-> !pending_q[start.peer]);
 
-  dmrs_with_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  dmrs_with_job: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (job_valid && job_ready) == (pass_valid && pass_ready && pass_req.dmrs));
 
-  pass_is_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_is_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pass_valid && pass_ready |-> pass_req.symbol == pass_symbol_q && pass_req.entry == pass_entry_q);
 
-  pass_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_order: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !swap |=> {pass_symbol_q, pass_entry_q} >= $past({pass_symbol_q, pass_entry_q}));
 
-  pass_deadline: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_deadline: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pass_valid && pass_ready |-> $signed(written_count - pass_req.sym_start_count - DUE_OFFSET) >= 0
                                  && $signed(pass_req.sym_start_count + LATE_OFFSET - written_count) >= 0);
 
-  update_of_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  update_of_pending: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     update_done_valid |-> pending_q[update_done_peer]);
 
-  tag_fifo_filled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_fifo_filled: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pass_done_valid |-> tag_used_q != 3'd0);
 
-  tag_fifo_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_fifo_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     issue |-> tag_used_q != 3'd4 || pass_done_valid);
+  // synthesis translate_on
 
 endmodule

@@ -119,8 +119,24 @@ module symbol_store (
   assign rd_valid = rd_valid_q;
   assign rd_data = rd_data_q;
 
-  second_wait: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_wait_q |-> !wr_wait);
+  // synthesis translate_off
+  // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
+  // cycle, after which the values that the assertions take from earlier cycles are still unknown.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
 
-  write_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_wait |-> !wr_valid);
+  always @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  second_wait: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    wr_wait_q |-> !wr_wait);
+
+  write_overrun: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    wr_wait |-> !wr_valid);
+  // synthesis translate_on
 
 endmodule
