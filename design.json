@@ -126,7 +126,8 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=packets +seed=7",
-      "+test=skew +seed=8"
+      "+test=skew +seed=8",
+      "+test=scan_clocks +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

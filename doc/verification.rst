@@ -38,7 +38,7 @@ Testbench
      - file list for the four-state simulator (RTL, macro models, kit cell models and the bench)
 
 CORE_CLK takes its period from ``+period_ns`` (0.941 ns by default), the lane clocks run at 8.138 ns and SCAN_CLK at
-10 ns with scan_mode and scan_en low. Random choices come from a generator of the bench's own, seeded by ``+seed=N``,
+10 ns. scan_en is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of the bench's own, seeded by ``+seed=N``,
 so a run is the same in both simulators. The bench drives every core-side input at the falling edge of CORE_CLK and
 reads every output there, so a transfer is known one half cycle before the edge that makes it.
 
@@ -64,7 +64,8 @@ invalid code group (all zeros) in code group 0 of chosen lane cycles, as K28.5 i
 receiver writes as 0x00 with the control error flag, and as K28.5 in the column of the wrong running disparity on
 both code groups of every lane cycle in CGS. The last of these ends after a given number of lane clock edges have seen
 the lane's SYNC~ high, and leaves the transmitter's own running disparity unchanged, so each faulty group is exactly
-one disparity error. A lane clock can be stopped and restarted.
+one disparity error. A lane clock can be stopped and restarted, and every lane can be made to send K28.5 whatever
+its SYNC~, which gives a constant pattern that any clock samples alike.
 
 Reference model
 ---------------
@@ -217,14 +218,34 @@ Runs
      - lane_rx, deskew, slot timer
      - 4 us
      - 0.1 s
+   * - ``+test=scan_clocks +seed=9``
+     - scan_mode high and scan_en low, with CORE_CLK and the lane clocks running at their own rates and phases and
+       every lane sending K28.5. After all resets at once, dmrs_in_ready (the synchronized core reset) must rise at
+       the third SCAN_CLK edge, and every SYNC~ at edge 135, which is 3 edges of reset synchronizer, 128 cycles
+       DOWN and 4 for link_go and the lane. Each lane is then reset alone. Its own SYNC~ must fall at the third
+       SCAN_CLK edge, the other three at the sixth through the core, and all four rise again at edge 135. Every
+       count is in SCAN_CLK edges, so a functional clock edge that reached any domain would move one of them
+     - clock muxes in scan mode
+     - 11 us
+     - 0.1 s
+   * - ``+test=frame_errors +seed=10 +limit_us=600``, an ``[[extra_bench]]`` of the sign-off configuration
+     - lanes as in the skew run, so that every alignment fails its frame check, 130 times over. STATUS requested
+       while the link is down after the 1st, 127th, 128th and 130th failure must show frame_errors and realigns
+       equal to the count of failures, and lane 1's drop flag
+     - deskew status counters
+     - 474 us
+     - 5.0 s
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
      -
      -
 
-Together the runs take about 16 s of wall clock in the simulator on one thread. The four-state simulator runs the
-same entries in about the same time.
+The runs of the design's list take 17.8 s of wall clock together in the simulator, one thread each (the sign-off's
+bench check of the commit that added the scan clock run). The scan clock run adds 0.1 s to that list and the
+random-start run 3.1 s. The frame error run takes 5.0 s and is run only by the coverage and mutant checks, which
+take extra benches, because the gate-level check would repeat it eight times on netlists. The four-state simulator
+runs every entry in about the same time (4.2 s for the frame error run).
 
 Review findings
 ---------------
@@ -335,8 +356,9 @@ Not checked
 * Elements that the estimator drops (wrong peer or symbol) and the word B counters that count them are not visible
   at the ports and are not produced.
 * Disparity errors on data code groups and /A/ in the wrong frame are not injected. Buffer overflow is injected
-  only at one skew, and the run ends at the first failed alignment.
+  only at one skew. The skew run ends at the first failed alignment, and the frame error run repeats it 130 times.
 * SLOT_START rewritten while a slot runs, and the second slot of a 30,720-instant schedule, are not reached.
+* The saturation of frame_errors and realigns at 255 is not reached. The frame error run ends at 130.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
 
 Mutant survivors

@@ -60,3 +60,15 @@ reason = "scan flops and the eight chains are added by the layout flow after syn
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+
+# The frame error run simulates 470 us, so it stays out of the design's list of runs, which the gate-level check
+# repeats on both netlists. The mutant check builds every bench around the flat top, so this one drives the deskew
+# through the block's ports.
+[[extra_bench]]
+top = "sl_resync_tb"
+files = ["models/fakeram_256x128.v", "models/fakeregfile_32x46.v", "models/fakeregfile_128x64.v",
+  "tb/model/resync_model_pkg.sv", "tb/resync_tb_pkg.sv", "tb/jesd_tx.sv", "tb/fft_agent.sv", "tb/l1_agent.sv",
+  "tb/rf_checker.sv", "tb/sl_resync_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=frame_errors +seed=10 +limit_us=600"]
+timescale = "1ns/1ps"

@@ -24,6 +24,7 @@ module jesd_tx (
   bit [3:0]    lane_run = 4'b1111;
   int          code_error_cycles [4] = '{default: 0};
   int          comma_fault_edges [4] = '{default: 0};
+  bit          comma_only = 1'b0;
 
   // link state
   logic        tx_clk;
@@ -202,7 +203,7 @@ module jesd_tx (
   function automatic logic [8:0] lane_octet(input int lane, input longint position);
     longint offset;
     longint g;
-    if (boundary < 0 || position < 2 * boundary || position >= cgs_from[lane]) begin
+    if (comma_only || boundary < 0 || position < 2 * boundary || position >= cgs_from[lane]) begin
       return {1'b1, K_K};
     end
     offset = position - 2 * boundary;

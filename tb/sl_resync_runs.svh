@@ -584,6 +584,117 @@
     finish_run();
   endtask
 
+  // lane 1 ahead as in the skew run, so that every alignment fails its frame check, until the frame error count has
+  // passed 128
+  localparam int FAILED_ALIGNMENTS = 130;
+
+  task automatic run_frame_errors();
+    real deadline;
+
+    for (int n = 0; n < 4; n++) begin
+      u_phy.lane_phase[n] = 2.0;
+      u_phy.lane_skew[n] = (n == 1) ? 0 : OVERFLOW_SKEW;
+      u_phy.lane_odd[n] = 1'b0;
+    end
+    power_up();
+    model_drop_flags = 4'b0010;
+    for (int k = 1; k <= FAILED_ALIGNMENTS; k++) begin
+      deadline = $realtime + 10000.0;
+      wait_all_sync(1'b1, deadline);
+      wait_all_sync(1'b0, deadline);
+      model_realigns = k;
+      model_frame_errors = k;
+
+      // STATUS after the first failure, on both sides of the first carry into bit 7 and at the end, each read while
+      // the link is down
+      if (k == 1 || k == 127 || k == 128 || k == FAILED_ALIGNMENTS) begin
+        expect_status(-1, 1'b0, 0);
+      end
+    end
+    drain();
+    finish_run();
+  endtask
+
+  // scan_mode high and scan_en low: the core and every lane must follow SCAN_CLK alone, while CORE_CLK and the lane
+  // clocks keep running at their own rates
+  task automatic scan_edge();
+    @(posedge scan_clk);
+    #1.0;
+  endtask
+
+  // the SCAN_CLK edge, counted from the last reset step, at which each lane's SYNC~ takes the level
+  task automatic watch_sync(input int from, input int edges, input bit level, output int seen [4]);
+    for (int n = 0; n < 4; n++) begin
+      seen[n] = 0;
+    end
+    for (int e = from + 1; e <= from + edges; e++) begin
+      scan_edge();
+      for (int n = 0; n < 4; n++) begin
+        if (seen[n] == 0 && sync_n[n] === level) begin
+          seen[n] = e;
+        end
+      end
+    end
+  endtask
+
+  // Every domain's registers take a reset at the third edge of their three-stage synchronizer. The link comes up
+  // after 128 cycles DOWN, one more for link_go, and three in each lane (two-stage synchronizer and state register).
+  // The other lanes' SYNC~ fall three edges after that of a lane in reset, through the core's copy of the lane reset
+  // and link_go.
+  localparam int SCAN_RESET_EDGES = 3;
+  localparam int SCAN_LINK_EDGES = SCAN_RESET_EDGES + 128 + 4;
+  localparam int SCAN_DROP_EDGES = SCAN_RESET_EDGES + 3;
+  localparam int SCAN_HOLD_EDGES = 20;
+
+  task automatic run_scan_clocks();
+    int rise [4];
+    int fall [4];
+
+    lanes_random();
+    u_phy.comma_only = 1'b1;
+    scan_mode = 1'b1;
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    repeat (8) begin
+      scan_edge();
+    end
+    if (sync_n !== 4'b0000 || dmrs_in_ready !== 1'b0) begin
+      fail($sformatf("in reset on SCAN_CLK: SYNC~ %b, dmrs_in_ready %b", sync_n, dmrs_in_ready));
+    end
+
+    // core: dmrs_in_ready is the synchronized core reset, and the link needs the core's DOWN count
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hf;
+    for (int e = 1; e <= SCAN_RESET_EDGES + 1; e++) begin
+      scan_edge();
+      if (dmrs_in_ready !== (e >= SCAN_RESET_EDGES)) begin
+        fail($sformatf("dmrs_in_ready is %b after SCAN_CLK edge %0d of the core's release", dmrs_in_ready, e));
+      end
+    end
+    watch_sync(SCAN_RESET_EDGES + 1, 200, 1'b1, rise);
+    for (int n = 0; n < 4; n++) begin
+      if (rise[n] != SCAN_LINK_EDGES) begin
+        fail($sformatf("rx%0d_sync_n rises at SCAN_CLK edge %0d of the release, expected %0d", n, rise[n],
+                       SCAN_LINK_EDGES));
+      end
+    end
+
+    // lanes: each reset alone, its own SYNC~ first, then the others, then the link again
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+      watch_sync(0, SCAN_HOLD_EDGES, 1'b0, fall);
+      lane_rst_n[lane] = 1'b1;
+      watch_sync(SCAN_HOLD_EDGES, 200, 1'b1, rise);
+      for (int n = 0; n < 4; n++) begin
+        if (fall[n] != ((n == lane) ? SCAN_RESET_EDGES : SCAN_DROP_EDGES) || rise[n] != SCAN_LINK_EDGES) begin
+          fail($sformatf("lane %0d reset: rx%0d_sync_n falls at SCAN_CLK edge %0d and rises at %0d", lane, n,
+                         fall[n], rise[n]));
+        end
+      end
+    end
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -593,6 +704,8 @@
       "resets": run_resets();
       "packets": run_packets();
       "skew": run_skew();
+      "scan_clocks": run_scan_clocks();
+      "frame_errors": run_frame_errors();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

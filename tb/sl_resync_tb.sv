@@ -16,6 +16,7 @@ module sl_resync_tb;
   real         high_ns;
   logic        core_clk;
   logic        scan_clk;
+  logic        scan_mode;
 
   // resets at the pins
   logic        core_rst_n;
@@ -101,7 +102,7 @@ module sl_resync_tb;
     .agc_gain3     (agc_gain3),
     .agc_strobe    (agc_strobe),
     .scan_clk      (scan_clk),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
@@ -225,7 +226,7 @@ module sl_resync_tb;
 
     // SYNC~ low once the lane's reset has acted
     always @(negedge rx_clk[n]) begin
-      if (lane_reset_edges[n] >= 2 && sync_n[n] !== 1'b0) begin
+      if (!scan_mode && lane_reset_edges[n] >= 2 && sync_n[n] !== 1'b0) begin
         fail($sformatf("rx%0d_sync_n is %b while lane %0d is in reset", n, sync_n[n], n));
       end
     end
@@ -238,16 +239,17 @@ module sl_resync_tb;
   end
 
   // handshake outputs while the core is in reset, and dmrs_in_ready out of it
+  // The shadows follow the functional clocks, so these checks pause while scan_mode is high.
   always @(negedge core_clk) begin
     cycle = cycle + 1;
     if (in_reset) begin
-      if (reset_edges >= 0 && (fft_out_valid !== 1'b0 || pkt_out_valid !== 1'b0 || pkt_in_ready !== 1'b0 ||
-                               dmrs_in_ready !== 1'b0 || agc_strobe !== 1'b0)) begin
+      if (!scan_mode && reset_edges >= 0 && (fft_out_valid !== 1'b0 || pkt_out_valid !== 1'b0 ||
+                                             pkt_in_ready !== 1'b0 || dmrs_in_ready !== 1'b0 || agc_strobe !== 1'b0)) begin
         fail($sformatf("handshake output active in reset: fft_out_valid %b pkt_out_valid %b pkt_in_ready %b %s %b %s %b",
                        fft_out_valid, pkt_out_valid, pkt_in_ready, "dmrs_in_ready", dmrs_in_ready, "agc_strobe",
                        agc_strobe));
       end
-    end else if (dmrs_in_ready !== 1'b1) begin
+    end else if (dmrs_in_ready !== 1'b1 && !scan_mode) begin
       fail("dmrs_in_ready is low out of reset");
     end
     if (scan_out !== 8'h00) begin
@@ -542,6 +544,7 @@ module sl_resync_tb;
     int seed;
     core_rst_n = 1'b1;
     lane_rst_n = 4'hf;
+    scan_mode = 1'b0;
     link_quiet = 1'b0;
     for (int p = 0; p < 128; p++) begin
       peer_known[p] = 1'b0;
