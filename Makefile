@@ -38,7 +38,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
-  check-scan-shift check-post-reset-x signoff-run
+  check-scan-shift check-post-reset-x signoff-run formal-peer-bypass \
+  formal-peer-bypass-faults
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -214,6 +215,33 @@ bench:
 bench-random:
 	@echo "bench: $(BENCH_TOP) +test=resets from a random start, seed 6"
 	@$(PIN) $(call SIM_RUN,$(BENCH_FILES),$(CELL_MODELS),tb,$(BENCH_TOP),6,+test=resets $(SIM_RANDOM_START))
+
+# proof that no input sequence loads either read bypass of the peer state
+# The clock gates become register enables before the proof, which then has one clock.
+FORMAL_DIR := $(BUILD)/formal
+
+# $(1) harness top, $(2) harness file, $(3) job file
+define formal_job
+	@rm -rf $(FORMAL_DIR)/$(1)
+	@mkdir -p $(FORMAL_DIR)/$(1)
+	@FORMAL_TOP=$(1) FORMAL_DIR=$(FORMAL_DIR)/$(1) FORMAL_FILES="$(RTL_FILES) $(2)" \
+	  $(PIN) yosys -q -l $(FORMAL_DIR)/$(1)/elaborate.log -c formal/elaborate.tcl
+	@python3 formal/ungate.py $(FORMAL_DIR)/$(1)/elaborated.json $(FORMAL_DIR)/$(1)/model.json $(1)
+	@cp $(3) $(FORMAL_DIR)/$(1)/job.sby
+	@(cd $(FORMAL_DIR)/$(1) && $(PIN) sby -f job.sby > sby.log 2>&1); \
+	  grep -h -e 'DONE' -e 'failed assertion' -e 'unreached cover' $(FORMAL_DIR)/$(1)/sby.log | sed 's/^SBY *[0-9:]* //'
+endef
+
+formal-peer-bypass:
+	$(call formal_job,peer_bypass,formal/peer_bypass.sv,formal/peer_bypass.sby)
+	@test $$(grep -c 'DONE (PASS' $(FORMAL_DIR)/peer_bypass/sby.log) -eq 3 \
+	  || { echo "formal-peer-bypass: not proved"; exit 1; }
+
+# the proof must find the read that meets a write when a schedule may repeat a peer
+formal-peer-bypass-faults:
+	$(call formal_job,peer_bypass_repeat,tests/cases/peer_bypass_repeat.sv,tests/cases/peer_bypass_repeat.sby)
+	@grep -q 'failed assertion peer_bypass_repeat.never_meet' $(FORMAL_DIR)/peer_bypass_repeat/sby.log \
+	  || { echo "formal-peer-bypass-faults: no trace to the bypass"; exit 1; }
 
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage

@@ -143,3 +143,27 @@ Second review
      - The frequency angle is corrected by the allocation's centre subcarrier times the timing change between the two
        passes.
      - Run ``test=estimator`` with a one-instant step and the allocation centred on subcarrier +500.
+
+Findings after RTL freeze
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The read bypass of peer_state is never used. A pass of a peer issues only after the pending flag has cleared
+       at the end of the cycle of the estimator's word A write (the fix of R1), so its read comes at least two
+       cycles after the write, and the estimator's own read and write of word B never meet either. Both bypass
+       flags stay 0, and their 130 flops with their select logic serve no function, against the requirement that
+       every cell serves the function. A mutant of the word A data register survives every run.
+     - low
+     - None in the RTL, which is frozen. The specification of the peer state says that neither bypass is reachable
+       in this design and why the logic stays.
+     - ``make formal-peer-bypass`` proves that no input sequence in func mode loads either bypass flag. Its fault
+       case, a schedule that repeats a peer, loads the word A flag six cycles after reset.

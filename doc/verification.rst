@@ -361,33 +361,69 @@ Not checked
 * The saturation of frame_errors and realigns at 255 is not reached. The frame error run ends at 130.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
 
+Formal proof
+------------
+
+``make formal-peer-bypass`` proves that no input sequence in func mode loads either read bypass of the peer state
+(:doc:`units/peer_state`). The harness ``formal/peer_bypass.sv`` connects the packet parser, the scheduler, the
+correction pipe, the estimator and the peer state as the block does, on one clock and one synchronized core reset.
+Every other input of theirs is free in every cycle: the deskew's instant outputs, the store's read data,
+fft_out_ready, the DMRS elements, the read data of both state macros, and the word A that the correction pipe
+reads, which keeps the estimator's arithmetic out of the proof. scan_en is low, and the first cycle is in reset.
+Yosys reads the RTL, and ``formal/ungate.py`` turns every register behind a clock gate into a register with the
+gate's enable, which is what the gate's latch gives while its test input is low.
+
+SymbiYosys runs the three jobs of ``formal/peer_bypass.sby`` side by side. On one core they ended after the times in
+the table, and the target took 4 minutes (RTL of commit 52371cd).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Job
+     - Engine
+     - Result
+   * - schedule
+     - abc pdr, traces by z3
+     - proved that the entries of the current schedule name distinct peers and number at most four, 27 s
+   * - bypass
+     - smtbmc z3, induction of depth 4
+     - proved, with the schedule job's result as an assumption, that a_meet and b_meet stay low and both bypass
+       flags stay 0, together with the harness's invariants: a queued estimator job keeps its peer's pending flag
+       set, queued jobs name distinct peers, the back end works on the oldest job, which is complete and not late,
+       elements in the estimator's pipeline belong to open jobs, and the start and pass walks stay within the
+       schedule with the started entries behind the start walk, 55 s
+   * - reach
+     - smtbmc z3, cover to depth 45
+     - reached a read of word A in the cycle of a peer start's write (step 16) and an estimator update's write
+       (step 33), so the constraints leave the design its traffic, 237 s
+
+The fault case ``tests/cases/peer_bypass_repeat.sv`` (``make formal-peer-bypass-faults``) gives the scheduler its
+schedule without the packet parser, so two entries may name one peer. Bounded model checking then finds a pass of
+one entry issued in the cycle of the other entry's peer start, and the word A bypass loaded six cycles after reset.
+Shift mode, scan_en high in func mode and the lane domains are outside the proof.
+
 Mutant survivors
 ----------------
 
-With the seven runs of the sign-off's list, 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
-control logic are caught. The three survivors change nothing that a test at the ports can show within the time
-limit.
+The mutant check on commit 8ce67be caught 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
+control logic. Each of its three survivors now has an answer.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Mutant
-     - Why no run catches it
+     - Answer
    * - ``peer_state``, bit 11 of the word A bypass register stuck at 1
-     - The register is loaded only when a pass reads a peer's word A in the cycle in which the estimator writes it.
-       The write and update_done rise together, the pending flag clears at the end of that cycle, and the pass that
-       waits for it issues no earlier than the next cycle and reads one cycle after issue. A peer start blocks the
-       entry's passes in the same way, and a pass of the old slot reads in the cycle after the slot swap at the
-       latest, before the new slot's first start can write.
-       The estimator run aims updates from 26 cycles before to 4 cycles after the next pass and sees the pass wait
+     - No input sequence loads the register (Formal proof), so no run can catch the mutant, and it stays a
+       survivor. The review table lists the unused bypasses as finding V1
    * - ``clock_mux`` of lane 2, the select inverter's input stuck at 0
-     - It shows only while scan_mode is high. The specification defines func mode with scan_mode and scan_en low and
-       shift mode with both high, and in shift mode the RTL has no scan chains to compare with the netlist, so the
-       testbench holds scan_mode low. The scan shift simulation of the netlist runs every chain through these muxes
+     - The scan clock run. Lane 2's clock becomes RXCLK2 or SCAN_CLK, and its SYNC~ falls and rises at other
+       SCAN_CLK edges than the run expects. A copy of the RTL with this change failed at seeds 1, 2, 3 and 9
    * - ``deskew``, bit 7 of frame_errors stuck in the increment
-     - It needs 128 failed frame checks. Each costs a realignment of about 2.8 us, about 360 us of simulated time in
-       all, far beyond the time limit of the runs
+     - The frame error run. A copy of the RTL with this change shows frame_errors 0x00 in the STATUS after the
+       128th failure, where 0x80 is expected
 
 Misses
 ------

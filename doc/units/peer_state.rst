@@ -60,6 +60,16 @@ When a read and a write of the same address are requested in the same cycle, the
 macro itself returns the old word in that case, so ``peer_state`` registers the write data and a bypass flag and selects
 the registered word in cycle c + 1. Reads of other addresses are not affected by a write in the same cycle.
 
+In sl_resync neither bypass is ever used. A pass requests its read of word A in the cycle after it issues, and it
+issues only once its peer's pending flag is clear, which happens at the end of the cycle in which the estimator writes
+the peer's word A, whether for an update or for a peer start. The read therefore comes at least two cycles after the
+write. The estimator reads word B of the job in its back end and writes it three cycles later, one job at a time, and
+a peer start writes word B only for a peer that has no job. The proof ``make formal-peer-bypass``
+(:doc:`../verification`, Formal proof) shows for every input sequence in func mode that a_meet and b_meet stay low, so
+a_bypass_q and b_bypass_q stay 0 after reset and their data registers are never selected. The bypasses stay in the
+RTL, which is frozen, and they keep the port behaviour of the table below for any other use of the unit. The review
+table lists them as finding V1.
+
 .. list-table:: Requests in cycle c to one port
    :header-rows: 1
 
