@@ -166,4 +166,4 @@ Findings after RTL freeze
      - None in the RTL, which is frozen. The specification of the peer state says that neither bypass is reachable
        in this design and why the logic stays.
      - ``make formal-peer-bypass`` proves that no input sequence in func mode loads either bypass flag. Its fault
-       case, a schedule that repeats a peer, loads the word A flag six cycles after reset.
+       case, a schedule that repeats a peer, reaches a read that meets a write of word A six cycles after reset.

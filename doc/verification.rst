@@ -38,9 +38,10 @@ Testbench
      - file list for the four-state simulator (RTL, macro models, kit cell models and the bench)
 
 CORE_CLK takes its period from ``+period_ns`` (0.941 ns by default), the lane clocks run at 8.138 ns and SCAN_CLK at
-10 ns. scan_en is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of the bench's own, seeded by ``+seed=N``,
-so a run is the same in both simulators. The bench drives every core-side input at the falling edge of CORE_CLK and
-reads every output there, so a transfer is known one half cycle before the edge that makes it.
+10 ns. scan_en is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of
+the bench's own, seeded by ``+seed=N``, so a run is the same in both simulators. The bench drives every core-side
+input at the falling edge of CORE_CLK and reads every output there, so a transfer is known one half cycle before the
+edge that makes it.
 
 Antenna samples
 ~~~~~~~~~~~~~~~
@@ -122,12 +123,12 @@ Design assertions
 ~~~~~~~~~~~~~~~~~
 
 The assertions that the unit documents list are checked in every run of both simulators, and a failed one ends
-the run. Each module keeps them at its end between ``synthesis translate_off`` and ``synthesis translate_on``,
+the run. Each module keeps them in one place between ``synthesis translate_off`` and ``synthesis translate_on``,
 together with a flag ``reset_seen`` that enables them once the module's synchronized reset has been low in two
 consecutive cycles. Every assertion is also disabled while that reset is low. One low cycle is not enough, because
 the power-up state of a reset synchronizer can give a single one, after which the values that an assertion takes
 from earlier cycles are still random. Synthesis skips the region, and ``make synth`` gives the same netlist, byte
-for byte (60,835 cells), before and after the flag was added (commit 8ce67be and the commit that added it).
+for byte (60,835 cells), before and after the flag was added (commits 8ce67be and 52371cd).
 
 Runs
 ----
@@ -197,7 +198,7 @@ Runs
        of the design (``make bench-random``, in CI)
      - R6, random start
      - 214 us
-     - 3.1 s
+     - 2.5 s
    * - ``+test=packets +seed=7``
      - every configuration register, STATUS requests, fifteen bad packets (unknown type, three wrong lengths, CONFIG
        address 0x05, SCHEDULE with five entries, DMRS mask with bit 0, bit 13 or five bits, n_re 0 and 3301, a
@@ -241,11 +242,13 @@ Runs
      -
      -
 
-The runs of the design's list take 17.8 s of wall clock together in the simulator, one thread each (the sign-off's
-bench check of the commit that added the scan clock run). The scan clock run adds 0.1 s to that list and the
-random-start run 3.1 s. The frame error run takes 5.0 s and is run only by the coverage and mutant checks, which
-take extra benches, because the gate-level check would repeat it eight times on netlists. The four-state simulator
-runs every entry in about the same time (4.2 s for the frame error run).
+The runs of the design's list take 16.8 s of wall clock together in the simulator, one thread each (the sign-off's
+bench check on commit c7a796c). The scan clock run adds 0.1 s to that list and the random-start run 2.5 s. The frame
+error run takes 5.0 s and is run only by the coverage and mutant checks, which take extra benches, because the
+gate-level check would repeat it eight times on netlists. The four-state simulator runs every entry in about the
+same time (4.2 s for the frame error run). The scan clock, frame error and resets runs also pass on the netlist of
+``make synth`` in the four-state simulator, started from unknown values. The sign-off's gate-level check, which needs
+the final netlist, has not run on these runs yet.
 
 Review findings
 ---------------
@@ -373,8 +376,8 @@ reads, which keeps the estimator's arithmetic out of the proof. scan_en is low, 
 Yosys reads the RTL, and ``formal/ungate.py`` turns every register behind a clock gate into a register with the
 gate's enable, which is what the gate's latch gives while its test input is low.
 
-SymbiYosys runs the three jobs of ``formal/peer_bypass.sby`` side by side. On one core they ended after the times in
-the table, and the target took 4 minutes (RTL of commit 52371cd).
+SymbiYosys runs the three jobs of ``formal/peer_bypass.sby`` side by side. Sharing one core, they ended after the
+times in the table, and the target took 5 minutes (commit c7a796c).
 
 .. list-table::
    :header-rows: 1
@@ -385,22 +388,23 @@ the table, and the target took 4 minutes (RTL of commit 52371cd).
      - Result
    * - schedule
      - abc pdr, traces by z3
-     - proved that the entries of the current schedule name distinct peers and number at most four, 27 s
+     - proved that the entries of the current schedule name distinct peers and number at most four, 30 s
    * - bypass
      - smtbmc z3, induction of depth 4
      - proved, with the schedule job's result as an assumption, that a_meet and b_meet stay low and both bypass
        flags stay 0, together with the harness's invariants: a queued estimator job keeps its peer's pending flag
        set, queued jobs name distinct peers, the back end works on the oldest job, which is complete and not late,
        elements in the estimator's pipeline belong to open jobs, and the start and pass walks stay within the
-       schedule with the started entries behind the start walk, 55 s
+       schedule with the started entries behind the start walk, 60 s
    * - reach
      - smtbmc z3, cover to depth 45
      - reached a read of word A in the cycle of a peer start's write (step 16) and an estimator update's write
-       (step 33), so the constraints leave the design its traffic, 237 s
+       (step 33), so the constraints leave the design its traffic, 284 s
 
 The fault case ``tests/cases/peer_bypass_repeat.sv`` (``make formal-peer-bypass-faults``) gives the scheduler its
 schedule without the packet parser, so two entries may name one peer. Bounded model checking then finds a pass of
-one entry issued in the cycle of the other entry's peer start, and the word A bypass loaded six cycles after reset.
+one entry issued in the cycle of the other entry's peer start, and the read of word A meets the start's write six
+cycles after reset.
 Shift mode, scan_en high in func mode and the lane domains are outside the proof.
 
 Mutant survivors
@@ -424,6 +428,13 @@ control logic. Each of its three survivors now has an answer.
    * - ``deskew``, bit 7 of frame_errors stuck in the increment
      - The frame error run. A copy of the RTL with this change shows frame_errors 0x00 in the STATUS after the
        128th failure, where 0x80 is expected
+
+The mutant check on commit c7a796c, with the frame error run as an extra bench, caught 29 of 30 mutants over all
+modules (96.7%, two more proved equivalent) and 20 of 20 in control logic (100%). The scan clock run caught the
+clock mux mutant and the frame error run the deskew mutant, both drawn again. The design's own list of runs alone,
+which is what binds at a release, catches 96.7% and 95%. The one survivor is the word A bypass data register
+(``u_peer.a_bypass_data_q[11]`` stuck at 1). The coverage check on the same commit measured 97.0% of lines (2,084 of
+2,149) and 96.6% of branches (1,018 of 1,054).
 
 Misses
 ------
