@@ -124,9 +124,11 @@
       "+test=stalls +seed=3",
       "+test=link +seed=4",
       "+test=resets +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=packets +seed=7",
       "+test=skew +seed=8",
-      "+test=overflow +seed=10"
+      "+test=overflow +seed=10",
+      "+test=scan_clocks +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -40,9 +40,10 @@ Testbench
      - file list for the four-state simulator (RTL, macro models, kit cell models and the bench)
 
 CORE_CLK takes its period from ``+period_ns`` (0.941 ns by default), the lane clocks run at 8.138 ns and SCAN_CLK at
-10 ns with scan_mode and scan_en low. Random choices come from a generator of the bench's own, seeded by ``+seed=N``,
-so a run is the same in both simulators. The bench drives every core-side input at the falling edge of CORE_CLK and
-reads every output there, so a transfer is known one half cycle before the edge that makes it.
+10 ns. scan_en is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of
+the bench's own, seeded by ``+seed=N``, so a run is the same in both simulators. The bench drives every core-side
+input at the falling edge of CORE_CLK and reads every output there, so a transfer is known one half cycle before the
+edge that makes it.
 
 Antenna samples
 ~~~~~~~~~~~~~~~
@@ -70,7 +71,8 @@ one disparity error. In data, a chosen octet can be sent in the column of the ot
 a /F/ whose two columns differ. The transmitter then ends on the disparity that the receiver's sub-block rule gives,
 so this too is exactly one disparity error and the octet keeps its value. Octet 3 of a chosen frame can be sent as
 /A/ in frames 0 to 30 or as /F/ in frame 31, which the receiver restores from the frame before with the control error
-flag. A lane clock can be stopped and restarted.
+flag. A lane clock can be stopped and restarted, and every lane can be made to send K28.5 whatever its SYNC~, which
+gives a constant pattern that any clock samples alike.
 
 Reference model
 ---------------
@@ -127,6 +129,17 @@ order, and every expected report must have arrived by the end of the run.
 
 A run passes when its last line is ``BENCH PASS``. Each mismatch prints ``ERROR`` with the time, the core cycle and
 both values. A run stops after 20 errors, and a watchdog (``+limit_us``, 400 us by default) ends a run that hangs.
+
+Design assertions
+~~~~~~~~~~~~~~~~~
+
+The assertions that the unit documents list are checked in every run of both simulators, and a failed one ends
+the run. Each module keeps them in one place between ``synthesis translate_off`` and ``synthesis translate_on``,
+together with a flag ``reset_seen`` that enables them once the module's synchronized reset has been low in two
+consecutive cycles. Every assertion is also disabled while that reset is low. One low cycle is not enough, because
+the power-up state of a reset synchronizer can give a single one, after which the values that an assertion takes
+from earlier cycles are still random. Synthesis skips the region, and ``make synth`` gives the same netlist, byte
+for byte (60,835 cells), before and after the flag was added (commits 8ce67be and 52371cd).
 
 Runs
 ----
@@ -190,12 +203,13 @@ Runs
      - R5, R6, R8
      - 214 us
      - 3.4 s
-   * - ``+test=resets +seed=6`` from a random start (``make bench-random``)
-     - the same from a random two-state start of every register and memory in the four-state simulator, with all
-       resets applied from the first instant. It is run in CI by ``make bench-random``, outside the sign-off's list
+   * - ``+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6``
+     - the same from a random start of every variable, the bench's included, with all resets applied from the
+       first instant. The four-state simulator runs it from a random two-state start of every register and memory
+       of the design (``make bench-random``, in CI)
      - R6, random start
      - 214 us
-     - 4 s
+     - 2.5 s
    * - ``+test=packets +seed=7``
      - every configuration register, STATUS requests, fifteen bad packets (unknown type, three wrong lengths, CONFIG
        address 0x05, SCHEDULE with five entries, DMRS mask with bit 0, bit 13 or five bits, n_re 0 and 3301, a
@@ -245,18 +259,39 @@ Runs
      - R2, S5, estimator back end, lane_rx, slot timer
      - 1,874 us
      - 33 s (four-state), 26 s
+   * - ``+test=scan_clocks +seed=9``
+     - scan_mode high and scan_en low, with CORE_CLK and the lane clocks running at their own rates and phases and
+       every lane sending K28.5. After all resets at once, dmrs_in_ready (the synchronized core reset) must rise at
+       the third SCAN_CLK edge, and every SYNC~ at edge 135, which is 3 edges of reset synchronizer, 128 cycles
+       DOWN and 4 for link_go and the lane. Each lane is then reset alone. Its own SYNC~ must fall at the third
+       SCAN_CLK edge, the other three at the sixth through the core, and all four rise again at edge 135. Every
+       count is in SCAN_CLK edges, so a functional clock edge that reached any domain would move one of them
+     - clock muxes in scan mode
+     - 11 us
+     - 0.1 s
+   * - ``+test=frame_errors +seed=10 +limit_us=600``, an ``[[extra_bench]]`` of the sign-off configuration
+     - lanes as in the skew run, so that every alignment fails its frame check, 130 times over. STATUS requested
+       while the link is down after the 1st, 127th, 128th and 130th failure must show frame_errors and realigns
+       equal to the count of failures, and lane 1's drop flag
+     - deskew status counters
+     - 474 us
+     - 5.0 s
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
      -
      -
 
-The sign-off's list of runs (``design.json``) holds the runs from workload to overflow, except the random start. In the
-sign-off's bench check of the testbench of commit 09d6bb8 they took 15.3 s of simulation together (its figure
-rtl_simulation_s), of which the overflow run took 0.3 s. The four-state simulator runs the same entries in about the same time. The long run alone exceeds the
-list's 40 s, so ``make bench-long`` runs it in the four-state simulator with ``+limit_us=2500``, and ``make signoff``
-runs that target as its step bench_long, which fails unless the run ends with BENCH PASS and no ERROR. The sign-off's
-mutant and coverage checks run only the list and do not count the long run.
+The sign-off's list of runs (``design.json``) holds the runs from workload to scan_clocks, with the random-start
+resets run. In the sign-off's bench check on commit c7a796c the list before the overflow run took 16.8 s of wall clock
+together, one thread each, and the overflow run adds 0.3 s (bench check on commit 09d6bb8). The scan clock run adds
+0.1 s to that list and the random-start run 2.5 s. The frame error run takes 5.0 s and is run only by the coverage and
+mutant checks, which take extra benches, because the gate-level check would repeat it eight times on netlists. The
+four-state simulator runs every entry in about the same time (4.2 s for the frame error run). The scan clock, frame
+error and resets runs also pass on the netlist of ``make synth`` in the four-state simulator, started from unknown
+values. The long run alone exceeds the list's 40 s, so ``make bench-long`` runs it in the four-state simulator with
+``+limit_us=2500``, and ``make signoff`` runs that target as its step bench_long, which fails unless the run ends with
+BENCH PASS and no ERROR. The sign-off's mutant and coverage checks do not count the long run.
 
 Review findings
 ---------------
@@ -399,52 +434,102 @@ Not checked
   not produced.
 * Buffer overflow is checked at one set of lane phases. The 29 frames that :doc:`units/deskew` allows for a
   metastable synchronizer are not reached in simulation, which absorbs 30 frames.
+* The saturation of frame_errors and realigns at 255 is not reached. The frame error run ends at 130.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
 * Capture (scan_mode high, scan_en low) is not a mode of its own, so neither sign-off nor the project's checks time it
   as one. The shift mode's checks at the data inputs (D pins and macro inputs), timed under SCAN_CLK with all domains
   on it, stand for it (:doc:`specification`, section Modes). No run of this testbench raises scan_mode, and the scan
   shift simulation only shifts, so no capture cycle is simulated either.
 
+Formal proof
+------------
+
+``make formal-peer-bypass`` proves that no input sequence in func mode loads either read bypass of the peer state
+(:doc:`units/peer_state`). The harness ``formal/peer_bypass.sv`` connects the packet parser, the scheduler, the
+correction pipe, the estimator and the peer state as the block does, on one clock and one synchronized core reset.
+Every other input of theirs is free in every cycle: the deskew's instant outputs, the store's read data,
+fft_out_ready, the DMRS elements, the read data of both state macros, and the word A that the correction pipe
+reads, which keeps the estimator's arithmetic out of the proof. scan_en is low, and the first cycle is in reset.
+Yosys reads the RTL, and ``formal/ungate.py`` turns every register behind a clock gate into a register with the
+gate's enable, which is what the gate's latch gives while its test input is low.
+
+SymbiYosys runs the three jobs of ``formal/peer_bypass.sby`` side by side. Sharing one core, they ended after the
+times in the table, and the target took 5 minutes (commit c7a796c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Job
+     - Engine
+     - Result
+   * - schedule
+     - abc pdr, traces by z3
+     - proved that the entries of the current schedule name distinct peers and number at most four, 30 s
+   * - bypass
+     - smtbmc z3, induction of depth 4
+     - proved, with the schedule job's result as an assumption, that a_meet and b_meet stay low and both bypass
+       flags stay 0, together with the harness's invariants: a queued estimator job keeps its peer's pending flag
+       set, queued jobs name distinct peers, the back end works on the oldest job, which is complete and not late,
+       elements in the estimator's pipeline belong to open jobs, and the start and pass walks stay within the
+       schedule with the started entries behind the start walk, 60 s
+   * - reach
+     - smtbmc z3, cover to depth 45
+     - reached a read of word A in the cycle of a peer start's write (step 16) and an estimator update's write
+       (step 33), so the constraints leave the design its traffic, 284 s
+
+The fault case ``tests/cases/peer_bypass_repeat.sv`` (``make formal-peer-bypass-faults``) gives the scheduler its
+schedule without the packet parser, so two entries may name one peer. Bounded model checking then finds a pass of
+one entry issued in the cycle of the other entry's peer start, and the read of word A meets the start's write six
+cycles after reset.
+Shift mode, scan_en high in func mode and the lane domains are outside the proof.
+
 Mutant survivors
 ----------------
 
-With the seven runs of the sign-off's list, 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
-control logic are caught. The three survivors change nothing that a test at the ports can show within the time
-limit.
+The mutant check on commit 8ce67be caught 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in
+control logic. Each of its three survivors now has an answer.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Mutant
-     - Why no run catches it
+     - Answer
    * - ``peer_state``, bit 11 of the word A bypass register stuck at 1
-     - The register is loaded only when a pass reads a peer's word A in the cycle in which the estimator writes it.
-       The write and update_done rise together, the pending flag clears at the end of that cycle, and the pass that
-       waits for it issues no earlier than the next cycle and reads one cycle after issue. A peer start blocks the
-       entry's passes in the same way, and a pass of the old slot reads in the cycle after the slot swap at the
-       latest, before the new slot's first start can write.
-       The estimator run aims updates from 26 cycles before to 4 cycles after the next pass and sees the pass wait
+     - No input sequence loads the register (Formal proof), so no run can catch the mutant, and it stays a
+       survivor. The review table lists the unused bypasses as finding V1
    * - ``clock_mux`` of lane 2, the select inverter's input stuck at 0
-     - It shows only while scan_mode is high. The specification defines func mode with scan_mode and scan_en low and
-       shift mode with both high, and in shift mode the RTL has no scan chains to compare with the netlist, so the
-       testbench holds scan_mode low. The scan shift simulation of the netlist runs every chain through these muxes
+     - The scan clock run. Lane 2's clock becomes RXCLK2 or SCAN_CLK, and its SYNC~ falls and rises at other
+       SCAN_CLK edges than the run expects. A copy of the RTL with this change failed at seeds 1, 2, 3 and 9
    * - ``deskew``, bit 7 of frame_errors stuck in the increment
-     - It needs 128 failed frame checks. Each costs a realignment of about 2.8 us, about 360 us of simulated time in
-       all, far beyond the time limit of the runs
+     - The frame error run. A copy of the RTL with this change shows frame_errors 0x00 in the STATUS after the
+       128th failure, where 0x80 is expected
+
+The mutant check on commit c7a796c, with the frame error run as an extra bench, caught 29 of 30 mutants over all
+modules (96.7%, two more proved equivalent) and 20 of 20 in control logic (100%). The scan clock run caught the
+clock mux mutant and the frame error run the deskew mutant, both drawn again. The design's own list of runs alone,
+which is what binds at a release, catches 96.7% and 95%. The one survivor is the word A bypass data register
+(``u_peer.a_bypass_data_q[11]`` stuck at 1). The coverage check on the same commit measured 97.0% of lines (2,084 of
+2,149) and 96.6% of branches (1,018 of 1,054).
 
 Misses
 ------
+
+No run or check of this plan fails at present.
+
+Resolved misses
+---------------
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Run or check
-     - Failure
+     - Failure and resolution
    * - resets from a random start in the first simulator
-     - The design's own assertions are evaluated before any reset has acted, while the synchronized resets still
-       hold random values, and the first one fails at the first lane edges (lane_rx, the write-pointer rule) before
-       any traffic. The run is therefore not in the sign-off's list of runs. The same run from a random two-state start
-       in the four-state simulator passes, and the sign-off's gate-level check runs every run from three random starts
-       on the netlists, which have no assertions
+     - The design's own assertions were evaluated before any reset had acted, while the synchronized resets still
+       held random values, and the first one failed at the first lane edges (lane_rx, the write-pointer rule) before
+       any traffic. Every assertion is now disabled until its domain's synchronized reset has been seen low in two
+       consecutive cycles (see Design assertions). The run passes in the first simulator from random starts 1 to 16
+       and from all ones, and in the four-state simulator (``make bench-random``), so it joined the sign-off's list
