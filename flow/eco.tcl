@@ -75,7 +75,7 @@ foreach lane {0 1 2 3} {
   foreach sync [list u_deskew.u_rd$lane.u_wr_gray_sync u_lane$lane.u_rd_gray_sync] {
     set pins [get_pins -of_objects [get_cells $sync.stage1_q*] -filter "name == D"]
     set cells 0
-    while {[bus_hold_slack $pins] < 10 && $cells < 2} {
+    while {[bus_hold_slack $pins] < 10 && $cells < 3} {
       foreach pin $pins {
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         $net setDoNotTouch 0
