@@ -459,3 +459,30 @@ file list and ``@TOP@`` by their testbench, and ``PNR_RUN`` for its layout tool 
    * - ``SIM_TIMEOUT``
      - 7200 s (scan shift), 3600 s (post-reset)
      - a simulation that runs longer fails
+
+Reports
+-------
+
+Two scripts report on the final layout without a limit of their own. They fail only when they cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Target
+     - Script
+     - Report
+   * - ``make hold-report``
+     - ``scripts/hold_cells.tcl``
+     - ``reports/8_final_hold_cells.txt``: the hold cells of the final layout (the cells that hold repair, the ECO's
+       leftover repair and the pointer-bus delay step put in), in trees from the net that each tree delays. Each tree
+       is classed by its endpoints: scan hop (an SI pin), data (a D or macro pin fed from its own domain), macro,
+       crossing (fed from another domain) and port (fed from a port). The report gives cells, area and the scene in
+       which the tree's endpoints have least hold slack, and lists every tree. ``make signoff`` runs it as step
+       hold_cells
+   * - ``make drc-coverage``
+     - ``scripts/drc_coverage.py``
+     - runs the sign-off's drc check again with each seed of ``DRC_SEEDS``, each in ``build/signoff/drc_seedN``, and
+       lists the 10 um windows that the whole sign-off run and all draws checked together, and those that none did
+       (``reports/drc_coverage.txt``). The window of each clip is found from its shapes, which all overlap the clip.
+       On the F1 run this placed 134 clips on 133 squares, so one clip in about a hundred may be counted a square off
