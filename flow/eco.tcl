@@ -92,6 +92,33 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# SYNC~ outputs
+# In shift mode the lane registers arrive about 50 ps before the core's mean, which the port budgets count from, and
+# the top level times SYNC~ without the block's clock reconvergence credit: its trial found 14 ps less than the
+# block's own 11 ps. SYNC~ is a level that the PHY synchronizes, so each one takes delay cells before its port buffer
+# until its hold slack in shift mode is 30 ps.
+proc port_hold_slack {port} {
+  set worst 1e9
+  foreach scene {shift_slow shift_fast} {
+    foreach path [find_timing_paths -path_delay min -to [get_ports $port] -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+foreach lane {0 1 2 3} {
+  set port rx${lane}_sync_n
+  set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set cells 0
+  while {[port_hold_slack $port] < 30 && $cells < 4} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins [$buffer getName]/A] -buffer_name sync_delay \
+      -net_name sync_delay
+    incr cells
+  }
+  puts [format "%s: %d delay cells, hold %.1f ps in shift mode" $port $cells [port_hold_slack $port]]
+}
+
 # hold leftovers
 # Hold repair can leave a few endpoints behind. Each gets one buffer right
 # before its pin, as long as the setup slack there can pay for it.

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc is_hold_cell {inst} {
-  return [regexp {^(hold|eco_hold|pointer_delay)[0-9_]} [$inst getName]]
+  return [regexp {^(hold|eco_hold|pointer_delay|sync_delay)[0-9_]} [$inst getName]]
 }
 
 proc is_register {inst} {
@@ -172,7 +172,8 @@ dict for {root_name cells} $trees {
     if {$class eq "port"} {
       continue
     }
-    if {"port" in $launch} {
+    set output [$inst findITerm Y]
+    if {"port" in $launch || ($output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0)} {
       set class port
     } elseif {$pin eq "SI"} {
       set class scan_hop
