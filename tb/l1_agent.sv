@@ -246,7 +246,8 @@ module l1_agent (
           if (word.last) begin
             in_packet = 1'b0;
             packets_sent = packets_sent + 1;
-            last_word_cycle = cycle;
+            // the count of the cycle that this edge ends moves after the edge
+            last_word_cycle = cycle + 1;
           end
           if (word.commit) begin
             commit(word);

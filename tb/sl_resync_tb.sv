@@ -240,8 +240,10 @@ module sl_resync_tb;
 
   // handshake outputs while the core is in reset, and dmrs_in_ready out of it
   // The shadows follow the functional clocks, so these checks pause while scan_mode is high.
+  // The count moves after every process of this edge has read it: the agents also work on the falling edge, and
+  // in a netlist the order of processes within one edge is the simulator's choice.
   always @(negedge core_clk) begin
-    cycle = cycle + 1;
+    cycle <= cycle + 1;
     if (in_reset) begin
       if (!scan_mode && reset_edges >= 0 && (fft_out_valid !== 1'b0 || pkt_out_valid !== 1'b0 ||
                                              pkt_in_ready !== 1'b0 || dmrs_in_ready !== 1'b0 || agc_strobe !== 1'b0)) begin
@@ -252,7 +254,7 @@ module sl_resync_tb;
     end else if (dmrs_in_ready !== 1'b1 && !scan_mode) begin
       fail("dmrs_in_ready is low out of reset");
     end
-    if (scan_out !== 8'h00) begin
+    if (!scan_mode && scan_out !== 8'h00) begin
       fail("scan_out is not constant in func mode");
     end
     if (error_count > error_limit) begin
