@@ -98,3 +98,23 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers, 0 routing faults in sign-off
      - 35,163 of 60,653 core (58%)
      - :doc:`05_eco_metal_trial`
+   * - H1
+     - 43d65b2 to ca6efdf
+     - GDS in a private build, sign-off's slack, electrical, clocks, routing and placement
+     - +36.5, then +47.4 with setup margins of 25 and 20 ps (func, SS, extracted)
+     - 0.0
+     - +2.8 (shift, FF), then matched pointer cells
+     - 0
+     - 0 router markers
+     - not recorded
+     - :doc:`06_hold_at_cause`
+   * - F2
+     - 7a5fa0e (layout), e4d4144 (testbench)
+     - GDS from an empty build folder, whole sign-off, own checks, release
+     - +47.4 (func, SS, extracted)
+     - 0.0
+     - +6.0 (shift, FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 57.8% of the core
+     - :doc:`07_closing_signoff`
