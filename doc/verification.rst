@@ -533,3 +533,13 @@ Resolved misses
        any traffic. Every assertion is now disabled until its domain's synchronized reset has been seen low in two
        consecutive cycles (see Design assertions). The run passes in the first simulator from random starts 1 to 16
        and from all ones, and in the four-state simulator (``make bench-random``), so it joined the sign-off's list
+   * - gate-level runs of the final netlist (sign-off's gatesim), resets and scan_clocks
+     - The first sign-off of layout run F2 failed three items. In the resets run the STATUS packet case cut one
+       word fewer than it expected on the final netlist, though a trace of the first 200 ns of the packets run showed
+       every L1 and FFT port switching at the same times as on the synthesized netlist. The testbench moved its cycle
+       count on the falling edge in a process of its own, and the L1 agent read it on the same edge, so the order of
+       the two processes, which differs between netlists, set the cycle of the reset. The count now moves after the
+       edge's processes, and the agent records the cycle that the edge ends. In the scan_clocks run the check that
+       scan_out stays low applied in every mode, while the specification has the scan outputs show the chains when
+       scan_mode is high. It now applies in func mode only. The whole sign-off of F2 then passed gatesim, 20 of 20
+       items (``runs/07_closing_signoff.rst``)
