@@ -149,7 +149,15 @@ which the formal proof of ``doc/verification.rst`` shows no input reaches.
 Release
 -------
 
-@RELEASE@
+``signoff run signoff/sl_resync.toml --release`` ran on the same layout on commit 6143da6, with signoff/pending
+empty, the recorded figures of commit df86647 and the hand-off views of commit 7a5fa0e::
+
+    PASS  rebuilt      12 of 12 items passed
+    PASS  mutants      2 of 2 items passed     (95.0% of the control mutants by the design's own runs, which binds)
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS sl_resync: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A clean clone of commit 6143da6 passed ``.ci/run`` (``ci: 8 passed, 0 failed``). This is release 1.0.
 
 Not checked
 -----------

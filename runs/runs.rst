@@ -110,7 +110,7 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - :doc:`06_hold_at_cause`
    * - F2
      - 7a5fa0e (layout), e4d4144 (testbench)
-     - GDS from an empty build folder, whole sign-off, own checks, release
+     - GDS from an empty build folder, whole sign-off, own checks, release, DRC draws (:doc:`08_drc_coverage`)
      - +47.4 (func, SS, extracted)
      - 0.0
      - +6.0 (shift, FF)
