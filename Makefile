@@ -43,7 +43,7 @@ include tools/tools.mk
   formal-peer-bypass formal-peer-bypass-faults
 .DELETE_ON_ERROR:
 
-all: place final gds views
+all: final gds views
 
 # content stamps
 # A stamp is rewritten only when the sha256 of its inputs or its settings
@@ -122,18 +122,28 @@ $(eval $(call layout_stage,place,$(BUILD)/3_stitch.odb,$(BUILD)/4_place.odb $(BU
 $(eval $(call layout_stage,cts,$(BUILD)/4_place.odb,$(BUILD)/5_cts.odb))
 $(eval $(call layout_stage,route,$(BUILD)/5_cts.odb,$(BUILD)/6_groute.odb $(BUILD)/7_route.odb $(BUILD)/7_route.def))
 $(eval $(call layout_stage,eco,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def))
-$(eval $(call layout_stage,final,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v))
 
-# metal-only ECO on the final layout
-# ECO_CHANGE names the change, a file of the commands of flow/eco_metal.tcl. The change is made and the changed nets
-# lose their wires, then they are routed with every other net held, and the two are merged and checked.
-ECO_CHANGE ?=
-export ECO_CHANGE
+# metal-only ECO on a released layout
+# A release after 1.0 is the layout of ECO_BASE, a rebuild of the release that it changes, with the change of
+# ECO_CHANGE (a file of the commands of flow/eco_metal.tcl) made on its spare cells. The changed nets lose their
+# wires, are routed with every other net held, and the two are merged and checked; the final stage then fills and
+# writes the result. With ECO_BASE empty, the final stage takes the layout that this flow places and routes.
+ECO_BASE ?= $(RELEASE_BASE)
+ECO_CHANGE ?= eco/agc_measure_only.tcl
+export ECO_BASE ECO_CHANGE
 ECO_INPUTS := $(BUILD)/9_eco_patch.def $(BUILD)/9_eco_nets.txt
-$(eval $(call layout_stage,eco_metal,$(BUILD)/8_final.odb $(ECO_CHANGE),$(ECO_INPUTS)))
+$(eval $(call layout_stage,eco_metal,$(ECO_BASE)/8_final.odb $(ECO_CHANGE),$(ECO_INPUTS)))
 $(eval $(call layout_stage,eco_metal_route,$(ECO_INPUTS),$(BUILD)/9_eco_routed.def))
-$(eval $(call layout_stage,eco_metal_merge,$(ECO_INPUTS) $(BUILD)/9_eco_routed.def $(BUILD)/8_final.def, \
+$(eval $(call layout_stage,eco_metal_merge,$(ECO_INPUTS) $(BUILD)/9_eco_routed.def $(ECO_BASE)/8_final.def, \
   $(BUILD)/9_eco_metal.odb $(BUILD)/9_eco_metal.def $(BUILD)/9_eco_metal.spef))
+
+ifeq ($(ECO_BASE),)
+FINAL_START := $(BUILD)/7_eco.odb
+else
+FINAL_START := $(BUILD)/9_eco_metal.odb
+endif
+export FINAL_START
+$(eval $(call layout_stage,final,$(FINAL_START),$(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v))
 
 # pictures, drawn by OpenROAD from a stage's DEF
 .PRECIOUS: $(STAMPS)/picture_%.sha
@@ -160,7 +170,7 @@ ECO_FAULT_DIR := $(BUILD)/eco_fault
 eco-metal-faults: $(BUILD)/9_eco_metal.odb
 	@rm -rf $(ECO_FAULT_DIR)
 	@mkdir -p $(ECO_FAULT_DIR)/reports
-	@for file in 8_final.def 9_eco_nets.txt 9_eco_routed.def; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
+	@for file in 9_eco_nets.txt 9_eco_routed.def; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
 	@tclsh tests/cases/eco_metal_foreign_wire.tcl $(BUILD)/9_eco_patch.def $(ECO_FAULT_DIR)/9_eco_patch.def
 	@if RESULTS_DIR=$(ECO_FAULT_DIR) $(PIN) $(PNR_RUN) flow/eco_metal_merge.tcl > $(LOGS)/eco_metal_faults.log 2>&1; then \
 	  echo "metal ECO merge passed a foreign wire change"; exit 1; fi

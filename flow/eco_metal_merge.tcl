@@ -19,6 +19,7 @@ proc def_nets {file} {
   return [list [string range $text 0 $header_end] $entries [string range $text $end end]]
 }
 
+set base_dir [env_or ECO_BASE $results_dir]
 set net_list [open $results_dir/9_eco_nets.txt]
 set changed [split [string trim [read $net_list]] \n]
 close $net_list
@@ -48,7 +49,7 @@ read_def $results_dir/9_eco_merged.def
 save_stage 9_eco_metal
 
 # only the changed nets may differ from the start, and every cell stands where it stood
-lassign [def_nets $results_dir/8_final.def] - start_nets -
+lassign [def_nets $base_dir/8_final.def] - start_nets -
 lassign [def_nets $results_dir/9_eco_metal.def] - final_nets -
 set rerouted {}
 dict for {name entry} $final_nets {
@@ -74,7 +75,7 @@ proc component_lines {file} {
   set end [string first "\nEND COMPONENTS" $text]
   return [string range $text $start $end]
 }
-if {[component_lines $results_dir/8_final.def] ne [component_lines $results_dir/9_eco_metal.def]} {
+if {[component_lines $base_dir/8_final.def] ne [component_lines $results_dir/9_eco_metal.def]} {
   error "components differ from the start"
 }
 
@@ -104,7 +105,7 @@ report_tns -max >> $report
 report_worst_slack -min >> $report
 report_tns -min >> $report
 foreach name $changed {
-  if {[string match eco_spare_* $name]} {
+  if {[string match eco_* $name]} {
     report_checks -corner slow -path_delay max -through [get_nets $name] -fields {slew cap} -digits 1 >> $report
     report_checks -corner fast -path_delay min -through [get_nets $name] -digits 1 >> $report
   }

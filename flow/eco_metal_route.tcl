@@ -44,11 +44,11 @@ foreach net [$block getNets] {
 }
 puts "nets held as special wiring: $held, nets to route: [dict size $changed]"
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
+set_global_routing_layer_adjustment $eco_signal_layers $layer_adjustment
 global_route -congestion_report_file $reports_dir/9_eco_congestion.rpt
 
-lassign [split $signal_layers -] bottom_layer top_layer
+lassign [split $eco_signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports_dir/9_eco_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage $results_dir/7_eco.odb
+load_stage [env_or FINAL_START $results_dir/7_eco.odb]
 read_shift_mode
 
 # fill

@@ -83,6 +83,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
+# metal-only ECO
+# Changed nets are routed below M6, so that V5 to M9 keep the masks of the release that the change starts from.
+# A net whose released wiring reaches M6 or above changes those masks when it is routed again, so the change taps
+# nets that stay below.
+set eco_signal_layers M2-M5
+
 # placement
 set place_density 0.60
 
