@@ -84,5 +84,10 @@ for cell in merged.each_cell():
 if errors:
     fail("%d faults, %s not written" % (errors, gds_file))
 
-merged.write(gds_file)
+# Timestamps are left out, which KLayout writes as zeros in every date field
+# of BGNLIB and BGNSTR, so that a stream of the same DEF is the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print("gds: wrote %s with %d cells" % (gds_file, merged.cells()))
