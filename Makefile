@@ -218,8 +218,8 @@ HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILE
 LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 handoff: $(VIEW_FILES) $(GDS_FILE)
-	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
+	@find $(HANDOFF_DIR) -maxdepth 1 -type f -delete
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
 	@bash scripts/handoff_manifest.sh $(BUILD) $(LARGE_VIEWS) > $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.txt in $(HANDOFF_DIR)/"
