@@ -252,6 +252,31 @@ handoff-compare-faults:
 	  [ $$status -eq 2 ] && grep -q 'unparsed line' $(COMPARE_FAULTS)/torn_line.log \
 	  || { echo "manifest comparison read a torn line (exit $$status)"; exit 1; }
 
+# rebuild of a release from its commit
+# The release's sources are taken from git into build/release_N/source and built there by their own Makefile, with
+# none of this make's variables or command line. Their build folder is a link to build/release_N, so that the build
+# runs under the same relative paths as the release did. The stream dates of the release's GDS are then written
+# into the new one, since the stream holds the date that it was written, and the whole build is compared with the
+# release's manifest.
+RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
+RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR PNR_HOOKS \
+  ECO_CHANGE
+
+release-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no commit, RELEASE_COMMIT_$* is not set"; exit 2; }
+	@test -f handoff/release_$*/manifest.txt -a -f handoff/release_$*/gds_dates.txt \
+	  || { echo "release $*: handoff/release_$*/ lacks manifest.txt or gds_dates.txt"; exit 2; }
+	@rm -rf build/release_$*/source
+	@mkdir -p build/release_$*/source
+	@git archive -o build/release_$*/source.tar $(RELEASE_COMMIT_$*)
+	@tar -x -f build/release_$*/source.tar -C build/release_$*/source
+	@ln -s .. build/release_$*/source/build
+	@echo "release $*: commit $(RELEASE_COMMIT_$*) in build/release_$*/source, built into build/release_$*/$(TOP)"
+	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) $(MAKE) final gds views CPU_SET=$(CPU_SET)
+	@$(PIN) python3 scripts/gds_dates.py build/release_$*/$(TOP)/8_final.gds --set handoff/release_$*/gds_dates.txt \
+	  -o build/release_$*/$(TOP)/8_final.gds
+	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt build/release_$*/$(TOP)
+
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v
 EQUIV_DIR := $(BUILD)/equiv
