@@ -401,6 +401,77 @@ Both checks fail on it:
 The abstract and the GDS checks do not cover the cells' layouts, which the sign-off's DRC and LVS judge, or the
 empty SRAM cells of the GDS.
 
+Releases
+--------
+
+A release is its commit together with the manifest that ``make handoff`` wrote from its build. The manifest gives the
+size and SHA-256 of the GDS, the netlist and the three SPEF files, and the SHA-256 of the final database. The files
+are named under the build folder of the release (``build/sl_resync``).
+
+Manifest comparison
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` holds a build folder to a manifest with ``scripts/manifest_compare.py``. ``MANIFEST``
+defaults to ``handoff/manifest.txt`` and ``COMPARE_BUILD`` to the build folder. Each file of the manifest is looked
+up under ``COMPARE_BUILD`` in place of the folder of the manifest's final database, so the hashes are compared as
+written. The script prints one line a file and a CHECK line, and exits with 1 when a file is missing or differs in
+size or hash. It exits with 2 on a line of the manifest that it does not understand, a manifest without the final
+database line, or a file outside the database's folder.
+
+.. code-block:: text
+
+   make handoff-compare MANIFEST=handoff/release_1.0/manifest.txt COMPARE_BUILD=build/release_1.0/sl_resync
+
+``make handoff-compare-faults`` runs two copies of the release 1.0 manifest against the rebuild of that release and
+fails unless both are refused:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected
+   * - ``tests/cases/manifest_netlist_hash.txt``
+     - one digit of the netlist's SHA-256
+     - exit 1, ``DIFF sha256 differs`` on ``views/sl_resync.v`` only
+   * - ``tests/cases/manifest_torn_line.txt``
+     - the typical SPEF line cut after 40 characters
+     - exit 2, ``unparsed line``
+
+Stream dates
+~~~~~~~~~~~~
+
+Every BGNLIB and BGNSTR record of a GDS stream holds two dates. ``flow/gds.py`` writes the stream without
+timestamps, which KLayout then fills with zeros, so two streams of the same DEF are the same file. The GDS of release
+1.0 was written before that change and holds the date of writing (2026-12-25 08:37:31 in all 297 records).
+``scripts/gds_dates.py`` lists the dates of a stream, and with ``--set`` writes a copy with the dates of a file in the
+same form. A line of that file names a record, or gives the dates of every record of its kind with the name ``*``.
+
+.. code-block:: text
+
+   python3 scripts/gds_dates.py build/sl_resync/8_final.gds
+   python3 scripts/gds_dates.py IN.gds --set handoff/release_1.0/gds_dates.txt -o OUT.gds
+
+Release rebuild
+~~~~~~~~~~~~~~~
+
+``make release-1.0`` rebuilds release 1.0 from the repository alone. The commit is given by the make variable
+``RELEASE_COMMIT_1.0``, and ``handoff/release_1.0`` holds the copy of the release's manifest and its stream dates
+(``gds_dates.txt``). A later release adds its own variable and folder, and is built as ``make release-N``. The target:
+
+#. exports the release commit with ``git archive`` into ``build/release_1.0/source``, which is never committed,
+#. links ``build`` in that tree to ``build/release_1.0``, so that the tree's own build folder ``build/sl_resync`` is
+   ``build/release_1.0/sl_resync`` and every path in the build is the one of the release build,
+#. runs the tree's own Makefile with the targets ``final``, ``gds`` and ``views``, as its ``make signoff`` builds them,
+   with ``CPU_SET`` passed on and none of the other variables of the calling make,
+#. writes the stream dates of ``gds_dates.txt`` into ``build/release_1.0/sl_resync/8_final.gds``,
+#. compares the build with the manifest copy and fails on any difference.
+
+It needs the git history, ``FLOW_HOME`` and the installed tools, and no network. The rebuilt
+``build/release_1.0/sl_resync/8_final.odb`` is the database that a later change to release 1.0 starts from. A second
+``make release-1.0`` exports the tree again, but its stamps find every stage up to date, so only the dates and the
+comparison are run.
+
 Running the checks
 ------------------
 
