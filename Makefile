@@ -242,25 +242,25 @@ handoff-compare-faults:
 	@mkdir -p $(COMPARE_FAULTS)
 	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_netlist_hash.txt $(FAULTS_BUILD) \
 	  > $(COMPARE_FAULTS)/netlist_hash.log 2>&1; \
-	  status=$$?; grep -h -e '^DIFF' -e '^CHECK' $(COMPARE_FAULTS)/netlist_hash.log | sed 's/^/expected on a bad input: /'; \
+	  status=$$?; grep -h -e '^DIFF' -e '^CHECK' $(COMPARE_FAULTS)/netlist_hash.log \
+	  | sed 's/^/expected on a bad input: /'; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL misses=1 ' $(COMPARE_FAULTS)/netlist_hash.log \
 	  && grep -q '^DIFF sha256 differs .*/views/$(TOP).v$$' $(COMPARE_FAULTS)/netlist_hash.log \
 	  || { echo "manifest comparison did not find the changed netlist hash (exit $$status)"; exit 1; }
 	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_torn_line.txt $(FAULTS_BUILD) \
 	  > $(COMPARE_FAULTS)/torn_line.log 2>&1; \
-	  status=$$?; grep -h -e 'unparsed' -e '^CHECK' $(COMPARE_FAULTS)/torn_line.log | sed 's/^/expected on a bad input: /'; \
+	  status=$$?; grep -h -e 'unparsed' -e '^CHECK' $(COMPARE_FAULTS)/torn_line.log \
+	  | sed 's/^/expected on a bad input: /'; \
 	  [ $$status -eq 2 ] && grep -q 'unparsed line' $(COMPARE_FAULTS)/torn_line.log \
 	  || { echo "manifest comparison read a torn line (exit $$status)"; exit 1; }
 
 # rebuild of a release from its commit
-# The release's sources are taken from git into build/release_N/source and built there by their own Makefile, with
-# none of this make's variables or command line. Their build folder is a link to build/release_N, so that the build
-# runs under the same relative paths as the release did. The stream dates of the release's GDS are then written
-# into the new one, since the stream holds the date that it was written, and the whole build is compared with the
-# release's manifest.
+# The commit's sources are built by their own Makefile, without this make's variables. Their build folder is a link
+# to build/release_N, so the paths within the build are those of the release. The release's stream dates are written
+# into the new GDS before the comparison, because the stream of that release holds the date of writing.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
-RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR PNR_HOOKS \
-  ECO_CHANGE
+RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
+  PNR_HOOKS ECO_CHANGE
 
 release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no commit, RELEASE_COMMIT_$* is not set"; exit 2; }

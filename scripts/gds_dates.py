@@ -15,7 +15,8 @@ BGNSTR = 0x05
 STRNAME = 0x06
 RECORD_NAMES = {BGNLIB: "BGNLIB", BGNSTR: "BGNSTR"}
 NAME_OF = {BGNLIB: LIBNAME, BGNSTR: STRNAME}
-DATE_LINE = re.compile(r"^(BGNLIB|BGNSTR) (\S+) (\d+)-(\d+)-(\d+)T(\d+):(\d+):(\d+) (\d+)-(\d+)-(\d+)T(\d+):(\d+):(\d+)$")
+DATE = r"(\d+)-(\d+)-(\d+)T(\d+):(\d+):(\d+)"
+DATE_LINE = re.compile(r"^(BGNLIB|BGNSTR) (\S+) %s %s$" % (DATE, DATE))
 
 
 def fail(message):
