@@ -118,3 +118,23 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers, 0 deck markers outside the stock rules
      - 57.8% of the core
      - :doc:`07_closing_signoff`
+   * - B1
+     - 46f6325 (release 1.0)
+     - GDS and views rebuilt from the release commit, equal to F2 by the release's manifest
+     - as F2 (same database)
+     - as F2
+     - as F2
+     - as F2
+     - as F2
+     - as F2
+     - :doc:`09_release_rebuild`
+   * - B2
+     - 46f6325 (release 1.0)
+     - as B1, in a fresh clone without network
+     - as F2 (same database)
+     - as F2
+     - as F2
+     - as F2
+     - as F2
+     - as F2
+     - :doc:`09_release_rebuild`
