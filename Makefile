@@ -218,11 +218,64 @@ HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILE
 LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 handoff: $(VIEW_FILES) $(GDS_FILE)
-	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
+	@find $(HANDOFF_DIR) -maxdepth 1 -type f -delete
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
 	@bash scripts/handoff_manifest.sh $(BUILD) $(LARGE_VIEWS) > $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.txt in $(HANDOFF_DIR)/"
+
+# a build against a hand-off manifest, by size and SHA-256
+.PHONY: handoff-compare handoff-compare-faults
+MANIFEST ?= $(HANDOFF_DIR)/manifest.txt
+COMPARE_BUILD ?= $(BUILD)
+
+handoff-compare:
+	@$(PIN) python3 scripts/manifest_compare.py $(MANIFEST) $(COMPARE_BUILD)
+
+# the comparison must fail on one changed hash and on a line that it cannot read
+# The cases are copies of the release 1.0 manifest, so they are compared with that release's rebuild.
+COMPARE_FAULTS := $(BUILD)/compare_faults
+FAULTS_BUILD := build/release_1.0/$(TOP)
+
+handoff-compare-faults:
+	@test -d $(FAULTS_BUILD) || { echo "handoff-compare-faults: no $(FAULTS_BUILD), make release-1.0 builds it"; exit 2; }
+	@mkdir -p $(COMPARE_FAULTS)
+	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_netlist_hash.txt $(FAULTS_BUILD) \
+	  > $(COMPARE_FAULTS)/netlist_hash.log 2>&1; \
+	  status=$$?; grep -h -e '^DIFF' -e '^CHECK' $(COMPARE_FAULTS)/netlist_hash.log \
+	  | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL misses=1 ' $(COMPARE_FAULTS)/netlist_hash.log \
+	  && grep -q '^DIFF sha256 differs .*/views/$(TOP).v$$' $(COMPARE_FAULTS)/netlist_hash.log \
+	  || { echo "manifest comparison did not find the changed netlist hash (exit $$status)"; exit 1; }
+	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_torn_line.txt $(FAULTS_BUILD) \
+	  > $(COMPARE_FAULTS)/torn_line.log 2>&1; \
+	  status=$$?; grep -h -e 'unparsed' -e '^CHECK' $(COMPARE_FAULTS)/torn_line.log \
+	  | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 2 ] && grep -q 'unparsed line' $(COMPARE_FAULTS)/torn_line.log \
+	  || { echo "manifest comparison read a torn line (exit $$status)"; exit 1; }
+
+# rebuild of a release from its commit
+# The commit's sources are built by their own Makefile, without this make's variables. Their build folder is a link
+# to build/release_N, so the paths within the build are those of the release. The release's stream dates are written
+# into the new GDS before the comparison, because the stream of that release holds the date of writing.
+RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
+RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
+  PNR_HOOKS ECO_CHANGE
+
+release-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no commit, RELEASE_COMMIT_$* is not set"; exit 2; }
+	@test -f handoff/release_$*/manifest.txt -a -f handoff/release_$*/gds_dates.txt \
+	  || { echo "release $*: handoff/release_$*/ lacks manifest.txt or gds_dates.txt"; exit 2; }
+	@rm -rf build/release_$*/source
+	@mkdir -p build/release_$*/source
+	@git archive -o build/release_$*/source.tar $(RELEASE_COMMIT_$*)
+	@tar -x -f build/release_$*/source.tar -C build/release_$*/source
+	@ln -s .. build/release_$*/source/build
+	@echo "release $*: commit $(RELEASE_COMMIT_$*) in build/release_$*/source, built into build/release_$*/$(TOP)"
+	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) $(MAKE) final gds views CPU_SET=$(CPU_SET)
+	@$(PIN) python3 scripts/gds_dates.py build/release_$*/$(TOP)/8_final.gds --set handoff/release_$*/gds_dates.txt \
+	  -o build/release_$*/$(TOP)/8_final.gds
+	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt build/release_$*/$(TOP)
 
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v
