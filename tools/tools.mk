@@ -42,3 +42,7 @@ SYNTH_SUMMARY = grep -h -e 'FLOW-04[0-6]' $(1) | sed -e 's/^Note: //'
 
 # a constraint that names nothing stops the flow
 SYNTH_SDC_CHECK = ! grep -h 'SDC-002' $(1)
+
+# registers and compare points that differ between two synthesized netlists: $(1) folder, $(2) before, $(3) after
+ECO_DIFF_RECIPE = ECO_DIFF_THREADS=$(PNR_THREADS) $(PIN) python3 tools/eco_diff.py $(1) $(2) $(3) $(TOP) \
+  $(CELL_LIBS) $(MACRO_LIBS)
