@@ -128,6 +128,7 @@ $(eval $(call layout_stage,eco,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb $(BUILD)/
 # ECO_CHANGE (a file of the commands of flow/eco_metal.tcl) made on its spare cells. The changed nets lose their
 # wires, are routed with every other net held, and the two are merged and checked; the final stage then fills and
 # writes the result. With ECO_BASE empty, the final stage takes the layout that this flow places and routes.
+RELEASE_BASE := build/release_1.0/$(TOP)
 ECO_BASE ?= $(RELEASE_BASE)
 ECO_CHANGE ?= eco/agc_measure_only.tcl
 export ECO_BASE ECO_CHANGE
@@ -270,7 +271,7 @@ handoff-compare-faults:
 # into the new GDS before the comparison, because the stream of that release holds the date of writing.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
-  PNR_HOOKS ECO_CHANGE
+  PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
 
 release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no commit, RELEASE_COMMIT_$* is not set"; exit 2; }
@@ -286,6 +287,66 @@ release-%:
 	@$(PIN) python3 scripts/gds_dates.py build/release_$*/$(TOP)/8_final.gds --set handoff/release_$*/gds_dates.txt \
 	  -o build/release_$*/$(TOP)/8_final.gds
 	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt build/release_$*/$(TOP)
+
+# the release that the metal-only change starts from
+$(RELEASE_BASE)/8_final.odb $(RELEASE_BASE)/8_final.def $(RELEASE_BASE)/8_final.gds $(RELEASE_BASE)/4_place.odb \
+  $(RELEASE_BASE)/synth/$(TOP).v &:
+	@$(MAKE) --no-print-directory release-1.0
+
+# what the metal-only change is made of and what it changed
+# eco-diff lists the registers and compare points in which the new synthesized netlist differs from the release's,
+# eco-paths times the changed nets on both layouts, and eco-masks compares the two streams layer by layer.
+ECO_REPORTS := $(BUILD)/eco_reports
+HELD_MASKS := base M1 V5 M6 V6 M7 V7 M8 V8 M9
+
+.PHONY: eco-diff eco-paths eco-masks eco-masks-faults check-spares check-spares-faults
+
+eco-diff: $(SYNTH_NETLIST) $(ECO_BASE)/synth/$(TOP).v
+	@mkdir -p $(ECO_REPORTS)
+	@$(call ECO_DIFF_RECIPE,$(ECO_REPORTS)/eco_diff,$(ECO_BASE)/synth/$(TOP).v,$(SYNTH_NETLIST)) \
+	  > $(ECO_REPORTS)/eco_diff.txt; status=$$?; cat $(ECO_REPORTS)/eco_diff.txt; exit $$status
+
+eco-paths: $(BUILD)/8_final.odb $(ECO_BASE)/8_final.odb
+	@mkdir -p $(ECO_REPORTS)
+	@for layout in before after; do \
+	  if [ $$layout = before ]; then base=$(ECO_BASE); else base=$(BUILD); fi; \
+	  ECO_PATHS_DB=$$base/8_final.odb ECO_PATHS_SPEF=$$base/8_final.spef ECO_PATHS_NETS=$(BUILD)/9_eco_nets.txt \
+	    ECO_PATHS_OUT=$(ECO_REPORTS)/eco_paths_$$layout.tsv $(PIN) $(PNR_RUN) scripts/eco_paths.tcl \
+	    > $(LOGS)/eco_paths_$$layout.log 2>&1 $(call show_failure,$(LOGS)/eco_paths_$$layout.log); \
+	done
+	@paste $(ECO_REPORTS)/eco_paths_before.tsv $(ECO_REPORTS)/eco_paths_after.tsv | column -t -s "$$(printf '\t')"
+
+eco-masks: $(GDS_FILE) $(ECO_BASE)/8_final.gds
+	@mkdir -p $(ECO_REPORTS)
+	@$(PIN) python3 scripts/mask_changes.py $(ECO_BASE)/8_final.gds $(GDS_FILE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(HELD_MASKS) > $(ECO_REPORTS)/mask_changes.txt 2>&1; status=$$?; cat $(ECO_REPORTS)/mask_changes.txt; \
+	  exit $$status
+
+# the mask comparison must fail where a held layer changed: M2, which the change routes on, is held here
+eco-masks-faults: $(GDS_FILE) $(ECO_BASE)/8_final.gds
+	@mkdir -p $(ECO_REPORTS)
+	@$(PIN) python3 scripts/mask_changes.py $(ECO_BASE)/8_final.gds $(GDS_FILE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(HELD_MASKS) M2 > $(ECO_REPORTS)/mask_changes_fault.txt 2>&1; status=$$?; \
+	  grep -h '^CHECK' $(ECO_REPORTS)/mask_changes_fault.txt | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q '^M2 .*CHANGED, held' $(ECO_REPORTS)/mask_changes_fault.txt \
+	  || { echo "mask comparison passed a held layer that changed (exit $$status)"; exit 1; }
+
+# spares of the final layout: free, or used as the change's patch report lists them
+check-spares: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)
+	@$(PIN) $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
+	  status=$$?; grep -h -e '^CHECK' -e '^fault' -e '^spares' $(CHECKS)/spares.log \
+	  || echo "CHECK spares FAIL error"; exit $$status
+
+# the check must fail where a used spare is missing from the patch report
+check-spares-faults: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)
+	@grep -v '^spare spare_middle01_ao22_0 ' $(REPORTS)/9_eco_patch.txt > $(CHECKS)/spares_unlisted.txt
+	@CHECK_SPARES_REPORT=$(CHECKS)/spares_unlisted.txt $(PIN) $(PNR_RUN) scripts/check_spares.tcl \
+	  > $(CHECKS)/spares_faults.log 2>&1; status=$$?; \
+	  grep -h '^CHECK' $(CHECKS)/spares_faults.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q 'spare_middle01_ao22_0 used but not listed' $(CHECKS)/spares_faults.log \
+	  || { echo "spare check passed a used spare that the report does not list (exit $$status)"; exit 1; }
 
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v
@@ -387,9 +448,10 @@ signoff-rtl:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS)
 
 # floorplan and scan targets on the placed design
-CHECK_DB ?= $(BUILD)/4_place.odb
+# A metal-only change keeps the placement of its base, which the sign-off's frozen check holds.
+CHECK_DB ?= $(if $(ECO_BASE),$(ECO_BASE)/4_place.odb,$(BUILD)/4_place.odb)
 
-floorplan-check: $(BUILD)/4_place.odb
+floorplan-check: $(CHECK_DB)
 	@CHECK_DB=$(CHECK_DB) $(PIN) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|CHECK)' $(LOGS)/floorplan_check.log; exit $$status
 

@@ -252,7 +252,8 @@ foreach inst $used_spares {
 }
 set free_groups [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> group] && [spare_is_free $inst]} {
+  if {[regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] -> group] && ![string match *_tielo_* [$inst getName]] &&
+      [spare_is_free $inst]} {
     dict incr free_groups $group
   }
 }

@@ -24,7 +24,7 @@ step signoff-rtl make signoff-rtl
 step bench-random-start make bench-random
 step synthesis make synth
 step placement make place
-step floorplan-check make floorplan-check
+step floorplan-check make floorplan-check ECO_BASE=
 step floorplan-check-faults make floorplan-check-faults
 step equivalence make equiv
 step early-signoff make early
