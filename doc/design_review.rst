@@ -167,3 +167,56 @@ Findings after RTL freeze
        in this design and why the logic stays.
      - ``make formal-peer-bypass`` proves that no input sequence in func mode loads either bypass flag. Its fault
        case, a schedule that repeats a peer, reaches a read that meets a write of word A six cycles after reset.
+
+Changes for release 1.1
+-----------------------
+
+Release 1.1 adds the AGC measure-only mode, CTRL bit 2 (:doc:`units/agc`, section Measure-only mode), as a requested
+change made by a metal-only ECO on the release 1.0 layout. The change was worked through the same way before its
+specification was written. Each row is a case that the request left open, with the decision that the specification
+now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The bit is written while a window is open, or while a finished result waits behind a gain write, and the
+       request does not say whether the value at the window's start, its end or the load decides.
+     - medium
+     - The bit is read in the load cycle alone. A CTRL word transferred in cycle d - 2 or earlier decides a take in
+       cycle d, one transferred in cycle d - 1 does not.
+     - Run ``test=measure_only``: the bit set and cleared inside a window, and a CTRL word placed so that the register
+       changes in the take cycle and one cycle after it.
+   * - C2
+     - A result waits behind a pending gain write with the bit set, so the write's codes and the report's codes could
+       disagree.
+     - medium
+     - The write loads first and the result is taken in the second cycle after the write's load, as in release 1.0.
+       It loads nothing, raises no strobe, and its report carries the written codes.
+     - Run ``test=measure_only``: a result behind a burst of gain writes, with the bit set and with it clear.
+   * - C3
+     - A measure-only take raises no strobe, so a write that becomes pending in the take cycle meets a load cycle one
+       cycle earlier than in release 1.0.
+     - low
+     - The write is loaded in the cycle after the take, and its strobe follows one cycle later. The report of the take
+       shows the codes from before the write.
+     - Run ``test=measure_only``, whose cycle model of the code loads predicts the cycle of every strobe.
+   * - C4
+     - The bit set with agc_enable at 0, and a core reset with the bit set.
+     - low
+     - No window opens at agc_enable 0, so nothing is reported, and writes load as usual. Reset clears the bit with
+       the rest of CTRL.
+     - Run ``test=measure_only``: a slot with CTRL = 4, and a core reset with the bit set followed by a slot whose
+       result loads codes.
+   * - C5
+     - With the bit at 0 the block must behave exactly as release 1.0.
+     - high
+     - The bit only masks the load of a result, and resets to 0.
+     - ``make bench-compare-1.0``: every run of the design's list on both releases, output ports compared in every
+       core cycle.

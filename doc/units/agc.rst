@@ -39,7 +39,7 @@ Ports
    * - cfg
      - in
      - config_t
-     - agc_enable and agc_target are used
+     - agc_enable, agc_measure_only and agc_target are used
    * - cfg_gain_wr, cfg_gain
      - in
      - 1, 32
@@ -129,7 +129,8 @@ one antenna per cycle, so the AGC takes at most one instant every four cycles. L
    * - t + 12
      - the last step is formed. The result is ready from cycle t + 13 on
    * - t + 14
-     - the new codes appear, with strobe and report_valid high, when no AGC_GAIN write is pending (see below)
+     - the new codes appear, with strobe and report_valid high, when no AGC_GAIN write is pending (see below). In
+       measure-only mode report_valid alone is high
 
 Gain codes and the strobe
 -------------------------
@@ -156,11 +157,76 @@ pending write and is loaded in the second cycle after.
 
 A measurement result that has not been loaded when the next one is ready is replaced by it.
 
+Measure-only mode
+-----------------
+
+CTRL bit 2 (cfg.agc_measure_only) lets the L1 controller read the levels of every slot while it sets the codes
+itself. The bit resets to 0, and with it at 0 the AGC works as described above, cycle for cycle as in release 1.0.
+A CTRL write sets it in the same cycle as agc_enable and pass_enable.
+
+The measurement, its window and its timing do not depend on the bit. A result is taken exactly in the load cycle
+in which it would be loaded at 0, that is a cycle with strobe low, no write pending and a result ready. The bit is
+read in that cycle alone, and its value there decides what the result does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load cycle d
+     - CTRL[2] in cycle d
+     - Codes in cycle d + 1
+     - strobe in d + 1
+     - report_valid in d + 1
+   * - a write pending
+     - 0 or 1
+     - the pending value
+     - high
+     - low
+   * - no write pending, a result ready
+     - 0
+     - the new codes of the result
+     - high
+     - high
+   * - no write pending, a result ready
+     - 1
+     - unchanged
+     - low
+     - high
+   * - neither
+     - 0 or 1
+     - unchanged
+     - low
+     - low
+
+A result taken with the bit set is consumed like a loaded one. Its report carries the levels of the measurement and,
+in report.codes, the codes shown in cycle d + 1, which are the codes that stand. AGC_GAIN writes follow rules 1 to 3
+whatever the bit.
+
+Because no strobe follows such a take, cycle d + 1 is a load cycle. A write whose cfg_gain_wr is high in cycle d
+is therefore loaded in cycle d + 1, and its codes and strobe appear in cycle d + 2, one cycle earlier than after a
+result that loads codes. The report of cycle d + 1 still shows the codes from before the write. Codes never change in
+two consecutive cycles in this case either, since the take itself changes nothing.
+
+The register holds a CTRL value from the second cycle after its CONFIG word is transferred on pkt_in
+(:doc:`packets`, section Input timing). For a take in cycle d the bit therefore has the value of the last CTRL word
+transferred in cycle d - 2 or earlier. A CTRL word transferred in cycle d - 1 changes the register at the edge that
+ends cycle d and counts only for later takes. It follows that:
+
+* The bit may change while a window is open or while a result waits. Only the value held in the load cycle counts,
+  so setting the bit during the window of a slot keeps that slot's result out of the codes, and clearing it lets the
+  result load, also when the result has waited behind a write.
+* A result that waits behind a pending write is taken in the second cycle after the write's load, as at 0. With the
+  bit set it loads nothing and raises no strobe, and its report carries the codes that the write loaded.
+* With agc_enable at 0 no window opens, whatever bit 2 holds, so there is no result and no report. Writes load as
+  usual. A result whose last instant was added before agc_enable fell is still taken, under the bit's value in its
+  load cycle.
+* A core reset clears the bit together with the rest of CTRL.
+
 Report
 ------
 
-report_valid is high for one cycle, in the cycle in which the codes of a measurement appear. The payload is held in
-registers and stays valid in that cycle.
+report_valid is high for one cycle, in the cycle after the load cycle in which a result is taken. With CTRL[2] at 0
+that is the cycle in which the codes of the measurement appear. The payload is held in registers and stays valid in
+that cycle.
 
 .. list-table::
    :header-rows: 1

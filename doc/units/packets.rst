@@ -216,6 +216,12 @@ packet does not contain them.
      - [1]
      - agc_enable: the AGC measures only while set
      - AGC
+   * - 0x00
+     - CTRL
+     - [2]
+     - agc_measure_only: measurements are reported but change no code while set (:doc:`agc`, section Measure-only
+       mode)
+     - AGC
    * - 0x01
      - SLOT_START
      - [31:0]
@@ -453,7 +459,8 @@ AGC_REPORT
      - 0x84, 2
    * - W0
      - [31:0]
-     - the four new codes, antenna a in [8a+7:8a]
+     - the four codes shown in the cycle of report_valid, antenna a in [8a+7:8a]: the new codes, or with CTRL[2]
+       set the codes that stand
    * - W1
      - [16a+15:16a]
      - L[a], 10 bits zero-extended, antenna a = 0 to 3
@@ -516,7 +523,7 @@ packet_rx:
    * - cfg
      - out
      - config_t
-     - CTRL, AGC_TARGET and LOOP_GAINS fields
+     - CTRL (pass_enable, agc_enable, agc_measure_only), AGC_TARGET and LOOP_GAINS fields
    * - cfg_slot_start_wr, cfg_slot_start
      - out
      - 1, 32
