@@ -293,6 +293,76 @@ package resync_model_pkg;
     return (error * 3 + 4) >>> 3;
   endfunction
 
+  // gain code loads, one core cycle at a time
+  typedef struct {
+    bit          write_pending;
+    logic [31:0] write_value;
+    bit          result_ready;
+    int          result_step [4];
+    int          result_level [4];
+    bit          strobe;
+    logic [31:0] codes;
+    bit          report_valid;
+    int          report_level [4];
+  } agc_loads_t;
+
+  function automatic void agc_loads_reset(inout agc_loads_t loads);
+    loads.write_pending = 1'b0;
+    loads.write_value = '0;
+    loads.result_ready = 1'b0;
+    loads.strobe = 1'b0;
+    loads.codes = '0;
+    loads.report_valid = 1'b0;
+  endfunction
+
+  // The inputs are those of the unit in cycle c: cfg_gain_wr with cfg_gain, CTRL[2], and a result that becomes ready
+  // from cycle c + 1 with its levels and the target. The state turns into that of cycle c + 1, whose strobe and codes
+  // are on the ports in that cycle, and whose report_valid comes with report codes equal to those codes.
+  function automatic void agc_loads_cycle(inout agc_loads_t loads, input bit gain_write, input logic [31:0] gain_value,
+                                          input bit measure_only, input bit result_done, input int level [4],
+                                          input int target);
+    bit load_write;
+    bit take;
+    int code;
+
+    load_write = !loads.strobe && loads.write_pending;
+    take = !loads.strobe && !loads.write_pending && loads.result_ready;
+
+    // codes, strobe and report
+    if (load_write) begin
+      loads.codes = loads.write_value;
+    end else if (take && !measure_only) begin
+      for (int a = 0; a < 4; a++) begin
+        code = int'(loads.codes[8 * a +: 8]) + loads.result_step[a];
+        if (code < 0) begin
+          code = 0;
+        end
+        if (code > 255) begin
+          code = 255;
+        end
+        loads.codes[8 * a +: 8] = 8'(code);
+      end
+    end
+    loads.strobe = load_write || (take && !measure_only);
+    loads.report_valid = take;
+    if (take) begin
+      loads.report_level = loads.result_level;
+    end
+
+    // pending write and result
+    loads.write_pending = gain_write || (loads.write_pending && !load_write);
+    if (gain_write) begin
+      loads.write_value = gain_value;
+    end
+    loads.result_ready = result_done || (loads.result_ready && !take);
+    if (result_done) begin
+      for (int a = 0; a < 4; a++) begin
+        loads.result_level[a] = level[a];
+        loads.result_step[a] = agc_step(target, level[a]);
+      end
+    end
+  endfunction
+
 
   // estimator
   localparam int CORDIC_ANGLE [15] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3};
