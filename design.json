@@ -128,7 +128,8 @@
       "+test=packets +seed=7",
       "+test=skew +seed=8",
       "+test=overflow +seed=10",
-      "+test=scan_clocks +seed=9"
+      "+test=scan_clocks +seed=9",
+      "+test=measure_only +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

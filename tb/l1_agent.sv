@@ -40,6 +40,7 @@ module l1_agent (
   logic [63:0] last_status [4];
   bit      verbose;
   int      cut_words;
+  longint  first_word_cycle;
 
   // side effects of a packet, applied by the bench when its last word is taken
   schedule_t staged_schedules [$];
@@ -127,6 +128,7 @@ module l1_agent (
     logic [63:0] write;
     if (word.is_config) begin
       write = config_writes.pop_front();
+      config_log.push_back('{cycle, write, 64'd0});
       case (write[47:40])
         8'h01: begin
           if (slot_start_swaps) begin
@@ -200,6 +202,10 @@ module l1_agent (
         return;
       end
       8'h84: begin
+        if (agc_cycle_model) begin
+          agc_arrivals.push_back('{first_word_cycle, receive_words[0], receive_words[1]});
+          return;
+        end
         if (agc_reports.size() == 0) begin
           found = 1'b0;
         end else begin
@@ -264,6 +270,9 @@ module l1_agent (
         pkt_out_ready = (random_range(0, 99) < out_ready_percent);
       end
       if (pkt_out_valid === 1'b1 && pkt_out_ready) begin
+        if (receive_words.size() == 0) begin
+          first_word_cycle = cycle;
+        end
         receive_words.push_back(pkt_out_data);
         if (pkt_out_last === 1'b1) begin
           check_report();

@@ -48,6 +48,17 @@ package resync_tb_pkg;
   int          agc_target;
   logic [31:0] gain_writes [$];
 
+  // CONFIG words and AGC_REPORTs with the cycle of their first word, for the cycle model of the gain codes
+  typedef struct {
+    longint      cycle;
+    logic [63:0] word0;
+    logic [63:0] word1;
+  } timed_words_t;
+
+  bit           agc_cycle_model;
+  timed_words_t config_log [$];
+  timed_words_t agc_arrivals [$];
+
   // link and slot as the model sees them; a run that rewrites SLOT_START while a slot runs swaps itself
   longint slot_origin;
   bit     slot_start_swaps = 1'b1;

@@ -16,6 +16,8 @@ module rf_checker (
 
   int          codes [4];
   longint      measurement_origin [$];
+  bit          measurement_only [$];
+  logic [32:0] trace [longint];
   int          strobes;
   bit          strobe_before;
   logic [31:0] shown;
@@ -50,6 +52,37 @@ module rf_checker (
 
   function automatic void expect_measurement(input longint origin);
     measurement_origin.push_back(origin);
+    measurement_only.push_back(1'b0);
+  endfunction
+
+  // a measurement taken with CTRL[2] set reports the codes that stand, which are the model's once the measurement
+  // ahead of it has loaded, as long as no gain write comes between
+  function automatic void expect_measurement_only(input longint origin);
+    measurement_origin.push_back(origin);
+    measurement_only.push_back(1'b1);
+    settle_measure_only();
+  endfunction
+
+  function automatic void settle_measure_only();
+    int level [4];
+    report_t report;
+    while (measurement_only.size() != 0 && measurement_only[0] && gain_writes.size() == 0) begin
+      measure(measurement_origin.pop_front(), level);
+      void'(measurement_only.pop_front());
+      report.length = 2;
+      report.what = "AGC_REPORT";
+      report.words[0] = {8'h84, 8'd2, 16'd0, 8'(codes[3]), 8'(codes[2]), 8'(codes[1]), 8'(codes[0])};
+      report.words[1] = '0;
+      for (int a = 0; a < 4; a++) begin
+        report.words[1][16 * a +: 16] = 16'(level[a]);
+      end
+      report.mask[0] = '1;
+      report.mask[1] = '1;
+      report.count_check = 1'b0;
+      if (report_queued(1'b0)) begin
+        agc_reports.push_back(report);
+      end
+    end
   endfunction
 
   function automatic void reset_codes();
@@ -58,6 +91,7 @@ module rf_checker (
     end
     gain_writes.delete();
     measurement_origin.delete();
+    measurement_only.delete();
   endfunction
 
   always @(negedge clk) begin
@@ -65,6 +99,11 @@ module rf_checker (
     if (in_reset) begin
       reset_codes();
       strobe_before = 1'b0;
+    end else if (agc_cycle_model) begin
+      trace[cycle] = {agc_strobe, shown};
+      if (agc_strobe === 1'b1) begin
+        strobes = strobes + 1;
+      end
     end else begin
       if (agc_strobe === 1'b1) begin
         int level [4];
@@ -81,6 +120,7 @@ module rf_checker (
             codes[a] = int'(value[8 * a +: 8]);
           end
         end else if (measurement_origin.size() != 0) begin
+          void'(measurement_only.pop_front());
           measure(measurement_origin.pop_front(), level);
           report.length = 2;
           report.what = "AGC_REPORT";
@@ -106,6 +146,7 @@ module rf_checker (
         end else begin
           fail("agc_strobe without a gain write or a measurement");
         end
+        settle_measure_only();
         for (int a = 0; a < 4; a++) begin
           if (shown[8 * a +: 8] !== 8'(codes[a])) begin
             fail($sformatf("agc_gain%0d is %0d, model %0d", a, shown[8 * a +: 8], codes[a]));

@@ -707,6 +707,7 @@
       "long", "overflow": run_long_group(test_name);
       "scan_clocks": run_scan_clocks();
       "frame_errors": run_frame_errors();
+      "measure_only": run_measure_only();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

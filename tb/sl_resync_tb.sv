@@ -238,6 +238,21 @@ module sl_resync_tb;
     end
   end
 
+  // every output port once per core cycle, for the comparison of two releases
+  bit port_trace;
+
+  initial begin
+    port_trace = $test$plusargs("port_trace");
+  end
+
+  always @(negedge core_clk) begin
+    if (port_trace) begin
+      $display("PORTS %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, sync_n, fft_out_valid, fft_out_data,
+               dmrs_in_ready, pkt_in_ready, pkt_out_valid, pkt_out_last, pkt_out_data, agc_gain0, agc_gain1,
+               agc_gain2, agc_gain3, agc_strobe, scan_out);
+    end
+  end
+
   // handshake outputs while the core is in reset, and dmrs_in_ready out of it
   // The shadows follow the functional clocks, so these checks pause while scan_mode is high.
   // The count moves after every process of this edge has read it: the agents also work on the falling edge, and
@@ -522,6 +537,9 @@ module sl_resync_tb;
     if (status_reports.size() != 0) begin
       fail($sformatf("%0d STATUS reports missing", status_reports.size()));
     end
+    if (agc_arrivals.size() != 0) begin
+      fail($sformatf("%0d AGC_REPORTs left unchecked, first in cycle %0d", agc_arrivals.size(), agc_arrivals[0].cycle));
+    end
     if (u_rf.measurement_origin.size() != 0) begin
       fail($sformatf("%0d AGC measurements did not happen", u_rf.measurement_origin.size()));
     end
@@ -541,6 +559,7 @@ module sl_resync_tb;
 
   `include "sl_resync_runs.svh"
   `include "sl_resync_long.svh"
+  `include "sl_resync_agc.svh"
 
   // run selection and watchdog
   initial begin
