@@ -209,9 +209,9 @@
     starts = u_phy.link_starts;
     origin = random_range(0, 40);
     start_slot(starts, origin, 1'b1);
-    for (int s = 1; s <= 3; s++) begin
-      u_rf.expect_measurement(origin + s * SLOT_INSTANTS);
-    end
+    u_rf.expect_measurement(origin + SLOT_INSTANTS);
+    u_rf.expect_measurement_only(origin + 2 * SLOT_INSTANTS);
+    u_rf.expect_measurement(origin + 3 * SLOT_INSTANTS);
     link_quiet = 1'b1;
 
     // slot 1: A's symbol 2 job held until D's, with strays inside it; C ends 16 cycles after A and D 4 after C
@@ -247,6 +247,10 @@
     release_jobs('{2, 0, 0});
     expect_late(3);
 
+    // slot 3 is measured with CTRL[2] set, so its report shows the codes of slot 2 and no code changes
+    at_posedge();
+    u_l1.send_config(REG_CTRL, 32'd7);
+
     // slot 3: C's index goes to a new peer while C's last job is still out, and D's index to another
     schedule = long_schedule(8'ha3, long_entry(peer_c, 1'b1, dmrs_symbols(2, 5, 9), 16),
                              long_entry(peer_a, 1'b0, dmrs_symbols(1, 4, 7, 10), 24),
@@ -275,6 +279,8 @@
     wait_passes(pass_number(base, 4, 3));
     release_jobs('{3, 0, 0});
     expect_late(4);
+    at_posedge();
+    u_l1.send_config(REG_CTRL, 32'd3);
 
     // slot 4: four carried peers
     schedule = long_schedule(8'ha4, long_entry(peer_a, 1'b0, dmrs_symbols(2, 6, 10), 24),
