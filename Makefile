@@ -40,7 +40,7 @@ include tools/tools.mk
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
-  formal-peer-bypass formal-peer-bypass-faults
+  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault
 .DELETE_ON_ERROR:
 
 all: place final gds views
@@ -284,6 +284,65 @@ bench-long-fault:
 	$(call long_run,$(patsubst rtl/%,$(FAULT_DIR)/rtl/%,$(BENCH_FILES)),$(FAULT_DIR)/bench_long.log)
 	@if grep -qx 'BENCH PASS' $(FAULT_DIR)/bench_long.log; then echo "the long run passed a faulty slot timer"; exit 1; fi
 	@grep -qx 'BENCH FAIL.*' $(FAULT_DIR)/bench_long.log
+
+# release 1.0 against the current RTL: every run of the design's list but the measure-only run, on both, with the
+# output ports compared in every core cycle. These runs never set CTRL[2], so the two traces must be equal.
+RELEASE_1_0 := 46f6325
+COMPARE_DIR := $(BUILD)/compare_1.0
+COMPARE_RTL ?= rtl
+COMPARE_RUNS := python3 -c 'import json; print("\n".join(p for p in json.load(open("design.json"))["bench"]["plusargs"] if "measure_only" not in p))'
+run_name = $$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')
+
+# $(1) RTL folder, $(2) folder of logs and traces
+define compare_side
+	@mkdir -p $(2)
+	@echo "bench: the design's runs on $(1), log and port trace of each in $(2)"
+	@$(COMPARE_RUNS) | while read -r args; do \
+	  name=$(run_name); \
+	  $(PIN) $(call SIM_RUN,$(1)/sl_resync_pkg.sv $$(ls $(1)/*.sv | grep -v '/sl_resync_pkg.sv') \
+	    $(filter-out rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args +port_trace) > $(2)/$$name.log 2>&1; \
+	  echo "simulator exit $$?" >> $(2)/$$name.log; \
+	  grep '^PORTS' $(2)/$$name.log | gzip -n > $(2)/$$name.trace.gz; \
+	  sed -i '/^PORTS/d' $(2)/$$name.log; \
+	done
+endef
+
+bench-compare-1.0:
+	@rm -rf $(COMPARE_DIR)
+	@mkdir -p $(COMPARE_DIR)/release/rtl
+	@for file in $$(git ls-tree --name-only $(RELEASE_1_0) rtl/); do \
+	  git show $(RELEASE_1_0):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	$(call compare_side,$(COMPARE_DIR)/release/rtl,$(COMPARE_DIR)/release/runs)
+	$(call compare_side,$(COMPARE_RTL),$(COMPARE_DIR)/current/runs)
+	@$(COMPARE_RUNS) | { status=0; while read -r args; do \
+	  name=$(run_name); \
+	  for side in release current; do \
+	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
+	    if ! grep -q '^BENCH' $$log; then echo "$$name: the run on the $$side RTL did not finish"; status=1; \
+	    elif ! grep -qx 'simulator exit 0' $$log; then \
+	      echo "$$name: note, $$(grep '^simulator exit' $$log) on the $$side RTL after $$(grep '^BENCH' $$log)"; fi; \
+	    if [ $$(zcat $(COMPARE_DIR)/$$side/runs/$$name.trace.gz | head -1 | wc -l) -eq 0 ]; then \
+	      echo "$$name: no port trace from the $$side RTL"; status=1; fi; \
+	  done; \
+	  if cmp -s $(COMPARE_DIR)/release/runs/$$name.trace.gz $(COMPARE_DIR)/current/runs/$$name.trace.gz; then \
+	    echo "$$name: $$(zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz | wc -l) core cycles equal"; \
+	  else \
+	    echo "$$name: output ports differ, first lines (release 1.0 <, current >):"; status=1; \
+	    zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz > $(COMPARE_DIR)/current.txt; \
+	    zcat $(COMPARE_DIR)/release/runs/$$name.trace.gz | diff - $(COMPARE_DIR)/current.txt | head -4; \
+	    rm -f $(COMPARE_DIR)/current.txt; \
+	  fi; \
+	done; exit $$status; }
+
+# the comparison must fail on an AGC whose strobe comes one cycle late
+bench-compare-1.0-fault:
+	@rm -rf $(BUILD)/compare_fault
+	@mkdir -p $(BUILD)/compare_fault
+	@cp -r rtl $(BUILD)/compare_fault/
+	@patch -s -d $(BUILD)/compare_fault -p1 < tests/cases/agc_strobe_late.patch
+	@if $(MAKE) --no-print-directory bench-compare-1.0 COMPARE_RTL=$(BUILD)/compare_fault/rtl; then \
+	  echo "the comparison passed an AGC with a late strobe"; exit 1; fi
+	@echo "bench-compare-1.0-fault: the comparison failed, as it must"
 
 # proof that no input sequence loads either read bypass of the peer state
 # The clock gates become register enables before the proof, which then has one clock.
