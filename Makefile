@@ -288,7 +288,7 @@ bench-long-fault:
 # release 1.0 against the current RTL: every run of the design's list but the measure-only run, on both, with the
 # output ports compared in every core cycle. These runs never set CTRL[2], so the two traces must be equal.
 RELEASE_1_0 := 46f6325
-COMPARE_DIR := $(BUILD)/compare_1.0
+COMPARE_DIR ?= $(BUILD)/compare_1.0
 COMPARE_RTL ?= rtl
 COMPARE_RUNS := python3 -c 'import json; print("\n".join(p for p in json.load(open("design.json"))["bench"]["plusargs"] if "measure_only" not in p))'
 run_name = $$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')
@@ -340,7 +340,8 @@ bench-compare-1.0-fault:
 	@mkdir -p $(BUILD)/compare_fault
 	@cp -r rtl $(BUILD)/compare_fault/
 	@patch -s -d $(BUILD)/compare_fault -p1 < tests/cases/agc_strobe_late.patch
-	@if $(MAKE) --no-print-directory bench-compare-1.0 COMPARE_RTL=$(BUILD)/compare_fault/rtl; then \
+	@if $(MAKE) --no-print-directory bench-compare-1.0 COMPARE_RTL=$(BUILD)/compare_fault/rtl \
+	  COMPARE_DIR=$(BUILD)/compare_fault/compare_1.0; then \
 	  echo "the comparison passed an AGC with a late strobe"; exit 1; fi
 	@echo "bench-compare-1.0-fault: the comparison failed, as it must"
 
