@@ -290,7 +290,8 @@ bench-long-fault:
 RELEASE_1_0 := 46f6325
 COMPARE_DIR ?= $(BUILD)/compare_1.0
 COMPARE_RTL ?= rtl
-COMPARE_RUNS := python3 -c 'import json; print("\n".join(p for p in json.load(open("design.json"))["bench"]["plusargs"] if "measure_only" not in p))'
+COMPARE_RUNS := python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print("\n".join(run for run in runs if "measure_only" not in run))'
 run_name = $$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')
 
 # $(1) RTL folder, $(2) folder of logs and traces

@@ -310,7 +310,7 @@
     gain_burst(ready - 8, ready + 8, tail, take);
     wait_instant(origin + 1230);
     check_agc(cycle - 2, 1'b1, slot_result(origin, ready - 8, ready + 8, MEASURE_TARGET));
-    expect_take(take, "bit cleared in the cycle before the take's register value");
+    expect_take(take, "bit cleared by a CTRL word two cycles before the take");
 
     // bit set by a CTRL word one cycle before the take, which does not count
     restart_slot(origin);
@@ -320,7 +320,7 @@
     gain_burst(ready - 8, ready + 8, tail, take);
     wait_instant(origin + 1230);
     check_agc(cycle - 2, 1'b1, slot_result(origin, ready - 8, ready + 8, MEASURE_TARGET));
-    expect_take(take, "bit set one cycle too late for the take");
+    expect_take(take, "bit set by a CTRL word one cycle before the take");
 
     // AGC off with the bit set: no result and no report, and writes load as usual
     at_posedge();
