@@ -24,6 +24,8 @@ Testbench
      - the runs, included by the top
    * - ``tb/sl_resync_long.svh``
      - the long run and the overflow run, included by the top
+   * - ``tb/sl_resync_agc.svh``
+     - the measure-only run and its cycle check of the gain codes, included by the top
    * - ``tb/jesd_tx.sv``
      - JESD204B transmitter of the four lanes with its 8b/10b encoder, and the recovered lane clocks
    * - ``tb/l1_agent.sv``
@@ -35,7 +37,8 @@ Testbench
    * - ``tb/resync_tb_pkg.sv``
      - scoreboard: schedules, expected passes, peer state, expected reports and the report-queue model
    * - ``tb/model/resync_model_pkg.sv``
-     - reference model: antenna samples, correction pipe, NCO, DMRS sequence, estimator, AGC level and step
+     - reference model: antenna samples, correction pipe, NCO, DMRS sequence, estimator, AGC level and step, and
+       the gain code loads cycle by cycle
    * - ``tb/sl_resync_tb.f``
      - file list for the four-state simulator (RTL, macro models, kit cell models and the bench)
 
@@ -109,7 +112,9 @@ Reference model
    * - AGC codes, strobe, AGC_REPORT
      - every strobe takes the next pending AGC_GAIN write or, if none, the measurement of the slot's AGC window
        (slot instants 176 to 1199), with level, step and clamping as in :doc:`units/agc`. Codes must not change
-       without a strobe, and the strobe is never high in two consecutive cycles
+       without a strobe, and the strobe is never high in two consecutive cycles. A measurement that a run takes with
+       CTRL[2] set is reported with the model's codes and consumes no strobe. The measure-only run instead checks
+       every cycle (see Cycle check of the gain codes)
    * - STATUS
      - link_up, aligned, slot_ok, drop flags, slot tag, frame, realign, packet, code and control error counters,
        report drops, skipped and overtaken counts exactly. The drop flags are 0 except in the skew run.
@@ -251,7 +256,9 @@ Runs
        late jobs' records. Stray elements inside a job (the tag of the next held job with the first flag, another
        symbol of the job's own peer with the last flag) and between jobs (the tags of coming jobs). Disparity errors
        on a data octet and on a /F/, and /A/ and /F/ in the wrong frame, in instants that the symbol 5 passes read.
-       SLOT_START is written in slot 2 with the count of slot 3's first instant, which must change nothing, and in
+       Slot 3 is measured with CTRL[2] set, so its AGC_REPORT must carry slot 2's codes and the codes must not move
+       until slot 4's strobe. SLOT_START is written in slot 2 with the count of slot 3's first instant, which must
+       change nothing, and in
        slot 4 during a pass, naming an instant 100 ahead. The slot then runs on to that instant, the pass ends in
        full, the 30 passes after it are abandoned without a PASS_EVENT, and slot 5 starts at the new origin with its
        own schedule, passes and AGC measurement. A STATUS after every slot start and after the rewrite must show the
@@ -276,6 +283,18 @@ Runs
      - deskew status counters
      - 474 us
      - 5.0 s
+   * - ``+test=measure_only +seed=11``
+     - nine short slots, each started by a SLOT_START write 60 instants ahead, with no schedule and passes off.
+       The first, with CTRL[2] clear, gives the cycle in which a result becomes ready, from which the run predicts
+       it for later slots within 8 cycles. CTRL[2] set at slot instant 700, inside the window, then cleared there.
+       A result behind a burst of gain writes that covers the predicted ready cycle, with the bit set and a further
+       gain write pulsed in the take cycle. The bit cleared by a CTRL word whose register value starts in the take
+       cycle, and set by one that starts a cycle after it. CTRL = 4 (AGC off, bit set) with a gain write in the
+       window. A core reset with the bit set during a window, then a slot with the bit clear, whose result must
+       load codes
+     - C1 to C4
+     - 186 us
+     - 3.0 s
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
@@ -283,15 +302,82 @@ Runs
      -
 
 The sign-off's list of runs (``design.json``) holds the runs from workload to scan_clocks, with the random-start
-resets run. In the sign-off's bench check on commit c7a796c the list before the overflow run took 16.8 s of wall clock
-together, one thread each, and the overflow run adds 0.3 s (bench check on commit 09d6bb8). The scan clock run adds
-0.1 s to that list and the random-start run 2.5 s. The frame error run takes 5.0 s and is run only by the coverage and
-mutant checks, which take extra benches, because the gate-level check would repeat it eight times on netlists. The
-four-state simulator runs every entry in about the same time (4.2 s for the frame error run). The scan clock, frame
-error and resets runs also pass on the netlist of ``make synth`` in the four-state simulator, started from unknown
-values. The long run alone exceeds the list's 40 s, so ``make bench-long`` runs it in the four-state simulator with
-``+limit_us=2500``, and ``make signoff`` runs that target as its step bench_long, which fails unless the run ends with
-BENCH PASS and no ERROR. The sign-off's mutant and coverage checks do not count the long run.
+resets run, and the measure-only run. In the sign-off's bench check on commit c7a796c the list before the overflow
+run took 16.8 s of wall clock together, one thread each, and the overflow run adds 0.3 s (bench check on commit
+09d6bb8). The scan clock run adds 0.1 s to that list, the random-start run 2.5 s and the measure-only run 3.0 s. The
+frame error run takes 5.0 s and is run only by the coverage and mutant checks, which take extra benches, because the
+gate-level check would repeat it eight times on netlists. The four-state simulator runs every entry in about the
+same time (4.2 s for the frame error run). The scan clock, frame error and resets runs also pass on the netlist of
+``make synth`` in the four-state simulator, started from unknown values. The long run alone exceeds the list's 40 s,
+so ``make bench-long`` runs it in the four-state simulator with ``+limit_us=2500``, and ``make signoff`` runs that
+target as its step bench_long, which fails unless the run ends with BENCH PASS and no ERROR. The sign-off's mutant
+and coverage checks do not count the long run.
+
+Cycle check of the gain codes
+-----------------------------
+
+The measure-only run judges agc_gain0 to agc_gain3, agc_strobe and every AGC_REPORT in every core cycle with the
+model of the code loads (:doc:`units/agc`, sections Gain codes and the strobe, and Measure-only mode). The model
+takes each AGC_GAIN pulse and each CTRL value from the cycle of its CONFIG word on pkt_in plus two, and sends each
+report's first word three cycles after report_valid, since no other report is queued in this run
+(:doc:`units/packets`, section Output timing). Only the cycle in which a result becomes ready is not seen at the
+ports. Each check therefore tries every ready cycle in a window and passes when one of them explains every cycle of
+the ports and every report, codes and levels included, exactly. The window is wide for the first slot and for the
+slot after the reset, whose results load codes and so give their ready cycle by the strobe, and 17 cycles wide for
+the other slots, centred on the ready cycle that the first slot and the instant period of 16.276 ns predict. After
+each check the run also confirms that the take fell in the cycle that the slot was built for. A result that waits
+behind a burst of writes is taken in the same cycle for every ready cycle in the window, which the burst covers
+with about 20 cycles to spare on each side.
+
+Comparison with release 1.0
+---------------------------
+
+``make bench-compare-1.0`` takes the RTL of release 1.0 from commit 46f6325 with ``git show`` into the build
+folder and runs every entry of the design's list of runs but the measure-only run in the four-state simulator, on
+that RTL and on the current one. With ``+port_trace`` the testbench prints every output port once per core cycle,
+at the falling edge, and the target compares the two traces of each run. It fails on any difference, on an empty
+trace and on a run that does not reach its BENCH line. None of these runs sets CTRL[2].
+
+On commit 12fbfe7 with the release 1.1 RTL (commit 12eb826) applied, the ten traces were equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles compared
+   * - workload
+     - 193,816
+   * - estimator
+     - 193,800
+   * - stalls
+     - 232,869
+   * - link
+     - 240,299
+   * - resets, seed 5
+     - 227,455
+   * - resets, seed 6
+     - 227,324
+   * - packets
+     - 936
+   * - skew
+     - 4,286
+   * - overflow
+     - 25,004
+   * - scan_clocks
+     - 11,601
+
+The four-state simulator does not take the first simulator's random-start options, so the seed 6 entry runs as
+the resets run from unknown values there. A design assertion of lane_rx fails in it on both RTLs alike (see
+Misses), and the target prints the simulator's exit status for it as a note. ``make bench-compare-1.0-fault``
+applies ``tests/cases/agc_strobe_late.patch``, a strobe one cycle late, to a copy of the RTL. The comparison then
+failed on seven of the ten runs at the first gain write after reset, for example in the workload run:
+
+.. code-block:: text
+
+   test=workload,seed=1: output ports differ, first lines (release 1.0 <, current >):
+   < PORTS 81 0 0 xxxxxxxxxxxx 1 1 0 0 0000000000000000 80 80 80 80 1 00
+
+The skew, overflow and scan clock runs write no gain code and stayed equal.
 
 Review findings
 ---------------
@@ -343,6 +429,18 @@ Review findings
        origin. The long run runs five slots and rewrites SLOT_START twice while a slot runs
    * - S6
      - estimator run: k_centre +500 with a timing step between the two DMRS symbols
+   * - C1
+     - measure-only run: the bit set and cleared at slot instant 700, and CTRL words whose register value starts in
+       the take cycle (counts, codes load) and one cycle after it (does not count, codes load)
+   * - C2
+     - measure-only run: a result behind a burst of gain writes with the bit set (no strobe, report with the last
+       written codes) and with the bit clear at the take (strobe two cycles after the last write's strobe)
+   * - C3
+     - measure-only run: a gain write pulsed in the cycle of a measure-only take loads in the next cycle
+   * - C4
+     - measure-only run: CTRL = 4 with a gain write in the window, and a core reset with the bit set
+   * - C5
+     - ``make bench-compare-1.0``
 
 Faults the testbench was seen to catch
 --------------------------------------
@@ -389,6 +487,33 @@ off so that the testbench alone judged them.
      - long
      - samples of the symbol 5 passes
 
+Each fault below was made in a copy of the release 1.1 RTL and run once in the first simulator, with the design's
+assertions in place. The first three are the mutants that the change invites, the fourth reads the bit one cycle
+late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Fault
+     - Run
+     - First failure
+   * - CTRL[2] ignored, every result loads codes
+     - measure_only
+     - the slot with the bit set in the window: the report carries new codes and a strobe follows
+   * - CTRL[2] inverted
+     - measure_only
+     - the first slot: the report shows the codes before the result
+   * - strobe raised on a measure-only take, codes unchanged
+     - measure_only
+     - the slot with the bit set in the window: no ready cycle explains the strobe
+   * - CTRL[2] read through a register, one cycle late
+     - measure_only
+     - the slot whose CTRL word clears the bit for the take: the result loads nothing
+   * - CTRL[2] ignored
+     - long
+     - slot 3's AGC_REPORT carries new codes, then slot 4's strobe has no measurement left
+
 The faults of the long run were run in the four-state simulator with the design's assertions in place, and none of
 them fired. The slot timer fault is kept as ``tests/cases/slot_timer_no_rearm.patch``, and ``make bench-long-fault``
 applies it to a copy of the RTL and fails unless the long run ends with BENCH FAIL.
@@ -425,6 +550,10 @@ Decisions where the specification leaves room
 
 Not checked
 -----------
+
+* The reset value of CTRL[2] cannot be seen at the ports. A window opens only after a CTRL write sets agc_enable,
+  and that write sets bit 2 too, so the reset run shows that a result after a reset loads codes but not which value
+  the bit had before the CTRL write.
 
 * The word B counters dmrs_count and drop_count are read by the estimator alone and never reach a port, so no run
   checks them. The long run checks only that dropped elements stay out of the sums.
@@ -513,10 +642,65 @@ which is what binds at a release, catches 96.7% and 95%. The one survivor is the
 (``u_peer.a_bypass_data_q[11]`` stuck at 1). The coverage check on the same commit measured 97.0% of lines (2,084 of
 2,149) and 96.6% of branches (1,018 of 1,054).
 
+Release 1.1 figures
+-------------------
+
+The sign-off's design, bench, coverage and mutant checks ran on commit 07385d4 with the release 1.1 RTL (commit
+12eb826) applied, against the release sign-off of release 1.0. Bench passed 19 of 19 items, with the measure-only
+run among them. The mutant draw comes from each expression's text, so it is the same as at release 1.0, and it
+drew no mutant in the changed lines (``load_codes`` in agc, the CTRL[2] write in packet_rx). The four faults of the
+measure-only run above stand in for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0 (release sign-off)
+     - Release 1.1 RTL, commit 07385d4
+   * - agc mutants caught
+     - 1 of 1
+     - 1 of 1
+   * - packet_rx mutants caught
+     - 3 of 3
+     - 3 of 3
+   * - agc and packet_rx lines and branches not reached
+     - none
+     - none
+   * - all mutants
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - control mutants
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+   * - lines
+     - 2,084 of 2,149 (97.0%)
+     - 2,085 of 2,150 (97.0%)
+   * - branches
+     - 1,018 of 1,054 (96.6%)
+     - 1,018 of 1,054 (96.6%)
+
+The new line of packet_rx (the CTRL[2] write) is reached, and the new ``load_codes`` term of agc is a continuous
+assignment, which the line and branch counts do not hold. The control figure of release 1.0 counts the design's
+own runs alone, and the one of release 1.1 includes the frame error run, which catches the deskew mutant. With the
+design's runs alone it is 95% in both. The one survivor of both is the word A bypass data register. The
+gate-level check was not run, so the measure-only run has not yet been run on the netlists.
+
 Misses
 ------
 
-No run or check of this plan fails at present.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or check
+     - Failure
+   * - ``make bench BENCH_ARGS="+test=resets +seed=6"`` in the four-state simulator, without a random start
+     - The lane_rx assertion that no word is written while the buffer is full (``rtl/lane_rx.sv`` line 428) fails
+       on lane 1 at 93.55 us, after the core reset during the FFT stall, and the simulator exits with status 1
+       after BENCH PASS. The release 1.0 RTL with its own testbench fails the same way, so the change did not cause
+       it. The sign-off's bench and ``make bench-random`` run this entry from a random start and pass. It is not
+       resolved here, because the RTL of the lane receiver is outside this change
 
 Resolved misses
 ---------------
