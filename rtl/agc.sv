@@ -298,6 +298,7 @@ module agc
   logic            result_ready_q;
   logic            load_write;
   logic            load_result;
+  logic            load_codes;
   logic            load;
   logic            gain_clk;
   logic [3:0][7:0] gain_q;
@@ -307,7 +308,8 @@ module agc
 
   assign load_write = !strobe_q && write_pending_q;
   assign load_result = !strobe_q && !write_pending_q && result_ready_q;
-  assign load = load_write || load_result;
+  assign load_codes = load_result && !cfg.agc_measure_only;
+  assign load = load_write || load_codes;
 
   clock_gate u_write_gate (
     .clk     (clk),

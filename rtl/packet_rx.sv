@@ -270,6 +270,7 @@ module packet_rx
           REG_CTRL: begin
             cfg.pass_enable <= config_value[0];
             cfg.agc_enable <= config_value[1];
+            cfg.agc_measure_only <= config_value[2];
           end
           REG_SLOT_START: begin
             cfg_slot_start <= config_value;

@@ -138,7 +138,9 @@ package sl_resync_pkg;
   } link_status_t;
 
   // configuration registers
+  // agc_measure_only comes first, so that the older fields keep their bit positions
   typedef struct packed {
+    logic agc_measure_only;
     logic pass_enable;
     logic agc_enable;
     logic [9:0] agc_target;
