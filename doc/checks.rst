@@ -472,6 +472,45 @@ It needs the git history, ``FLOW_HOME`` and the installed tools, and no network.
 ``make release-1.0`` exports the tree again, but its stamps find every stage up to date, so only the dates and the
 comparison are run.
 
+Metal-only change
+-----------------
+
+A release made as a metal-only change of an earlier one (release 1.1 of release 1.0) has four more checks and reports,
+which compare it with the rebuild of its base in ``build/release_1.0/sl_resync`` (``ECO_BASE``). ``make signoff``
+runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Target
+     - Script
+     - Result
+   * - ``eco-diff``
+     - ``tools/eco_diff.py``
+     - the registers and compare points in which the new synthesized netlist differs from the base's, found by the
+       equivalence checker's search; it fails if the checker ends other than without a proof, or its report lacks the
+       diagnosis
+   * - ``eco-paths``
+     - ``scripts/eco_paths.tcl``
+     - the worst setup (SS) and hold (FF) slack through every changed net, in func and shift mode, on the base and on
+       the changed layout, from the flow's extraction
+   * - ``eco-masks``
+     - ``scripts/mask_changes.py``
+     - every drawing layer of the kit's layer table as changed or unchanged, by a hierarchical XOR of the two streams
+       (``strmxor``); it fails where a held layer changed, and exits with 2 on a line of the XOR that it does not
+       understand
+   * - ``check-spares``
+     - ``scripts/check_spares.tcl``
+     - every spare of the final layout is fixed, and is either free (all inputs on its tie cell, output unloaded) or
+       used as ``reports/9_eco_patch.txt`` lists it, with its listed cell
+
+The held layers (``HELD_MASKS``) are the base layers, M1 and V5 to M9. ``make eco-masks-faults`` holds M2 as well,
+which the change routes on, and requires the comparison to fail on it. ``make check-spares-faults`` takes the AGC's
+spare out of a copy of the patch report and requires the check to find it used but not listed. The floorplan check
+reads the base's placement, which the sign-off's frozen check holds for the changed layout, because the final layout
+also holds the clock tree and hold cells that the check's chain and scan-enable tracing does not expect.
+
 Running the checks
 ------------------
 

@@ -615,22 +615,31 @@ Metal-only ECO
 --------------
 
 A change to a layout whose base layers are made is mapped onto free spares near its logic, rewired and routed in the
-metal layers, while every cell keeps its place. The change is a Tcl file of the commands below, and
-``make eco-metal ECO_CHANGE=FILE`` applies it to the final layout (``8_final``) in the results folder.
+metal layers, while every cell keeps its place. The change is a Tcl file of the commands below. It starts from the
+final layout of ``ECO_BASE``, a rebuild of the release that it changes (``build/release_1.0/sl_resync`` by default,
+built by ``make release-1.0``), and ``make final`` then writes the changed layout as ``8_final`` of the build. The
+change of release 1.1 is ``eco/agc_measure_only.tcl`` (``ECO_CHANGE``).
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - Change
+   * - ``new_net NAME``
+     - a net that the change adds
+   * - ``use_spare SPARE {PIN NET ...}``
+     - the named free spare with the pins given moved onto the nets given; inputs not named stay on the tie net
+   * - ``move_pin INSTANCE/PIN NET``
+     - one input pin of the released netlist moved onto another net
    * - ``invert_load INSTANCE/PIN``
-     - a spare inverter in front of one load pin
+     - the nearest free spare inverter in front of one load pin
    * - ``invert_output PORT``
      - a spare inverter in front of the port buffer of an output, which stays at its pin
 
-The spare taken is the free one of its kind with the least distance from the net's driver plus the distance to the
-load. Its inputs come off its tie net, so the changed nets are the net that it now reads, the new net behind it and
-the tie net. The ECO runs in three steps:
+The nets and cells are named as in the released netlist, which a rebuild of the release reproduces exactly. The stage
+refuses a spare that is not free, a change that adds or removes a cell, and a changed net left without exactly one
+driver and some load. Spare flops are clocked by the tree from the start, so taking one adds no clock sink. The ECO
+runs in four steps:
 
 .. list-table::
    :header-rows: 1
@@ -639,33 +648,65 @@ the tie net. The ECO runs in three steps:
      - Work
      - Writes
    * - ``flow/eco_metal.tcl``
-     - reads ``8_final``, makes the change and takes the wires off the changed nets
-     - ``9_eco_patch.def``, ``9_eco_nets.txt``
+     - reads ``ECO_BASE/8_final``, makes the change and takes the wires off the changed nets
+     - ``9_eco_patch.def``, ``9_eco_nets.txt``, ``reports/9_eco_patch.txt``
    * - ``flow/eco_metal_route.tcl``
-     - reads the patched DEF, turns every other routed net into special wiring, routes the changed nets on M2 to M7
+     - reads the patched DEF, turns every other routed net into special wiring, routes the changed nets on M2 to M5
      - ``9_eco_routed.def``
    * - ``flow/eco_metal_merge.tcl``
      - puts the routed nets into the patched DEF, then checks the result and times it on extracted wires
      - ``9_eco_metal`` (database, DEF, SPEF), ``reports/9_eco_metal.txt``
+   * - ``flow/final.tcl``
+     - fills (no cell has moved, so no filler is added), checks and extracts
+     - ``8_final`` (database, DEF, netlist, SPEF)
 
 A router that mends its own violations may rip up and move the wires of neighbouring nets. As special wiring the
 other nets are only obstacles to it, so no wire outside the change can move, however crowded the pins near it. The
-merge stops
-with an error if any net outside the change differs from ``8_final.def``, or if any component differs, and it runs
-the router's rule check and the antenna check. ``make eco-metal-faults`` cuts a piece of wire from a net outside the
-change in a copy of the patched DEF (``tests/cases/eco_metal_foreign_wire.tcl``) and requires the merge to refuse it.
-The DEF carries no dont_touch marks, so ``9_eco_metal`` is a result for sign-off and hand-off, and a further change
-starts again from ``8_final``.
+merge stops with an error if any net outside the change differs from the base's ``8_final.def``, or if any component
+differs, and it runs the router's rule check and the antenna check. ``make eco-metal-faults`` cuts a piece of wire
+from a net outside the change in a copy of the patched DEF (``tests/cases/eco_metal_foreign_wire.tcl``) and requires
+the merge to refuse it.
 
-The stage maps inverters only, and the change must be given as cells and pins, since no tool here derives it from
-changed RTL. A metal-only change cannot resize or add cells, so the result is timed and reported but not repaired.
-Every free spare stays tied, and a group's tie net is routed again when one of its cells is taken.
+Changed nets are routed on M2 to M5 (``eco_signal_layers``), so the masks from V5 up stay as released. A net that
+the change taps is routed again in full, so the change taps only nets whose released wiring stays below M6. The new
+V1 landings lie inside the cells' M1 pins, so the M1 mask does not change either. ``make eco-masks`` compares the
+two streams layer by layer and fails where a held mask changed (:doc:`checks`, section Metal-only change).
 
-``signoff/sl_resync_eco_trial.toml`` holds the result to the final layout with the sign-off command's frozen check:
-the ports, the clock tree, the placement, the cells and their places (base layers), the pins and the outline must be
-unchanged, and so must the layers V7 to M9 above the signal layers. The change used to try the stage is
-``tests/cases/eco_metal_invert_gain.tcl``, which inverts bit 0 of the lane 1 gain code. It belongs to the trial alone:
-the design has no ECO.
+A metal-only change cannot resize or add cells, so the result is timed and reported but not repaired. Every free
+spare stays tied, and a group's tie net is routed again when one of its cells is taken. ``make check-spares`` holds
+every spare of the final layout to free or used as the patch report lists it.
+
+Release 1.1 uses six spares of three groups and leaves 874 free in all 55 groups
+(``runs/10_release_1_1.rst``).
+
+.. list-table:: Spares used by release 1.1
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_packet01_sdfh_0``
+     - SDFHx1
+     - CTRL[2] (agc_measure_only), on the clock leaf of CTRL's other bits
+   * - ``spare_packet01_ao22_0``
+     - AO22x1
+     - complement of the register's next value before reset: written bit 2 on a CTRL write, else the bit held
+   * - ``spare_packet01_nor2_0``
+     - NOR2x1
+     - the synchronous reset, giving the register's D
+   * - ``spare_packet19_buf_0``
+     - BUFx4
+     - complement of written bit 2, from beside in_data_q[2]
+   * - ``spare_packet01_buf_0``
+     - BUFx4
+     - the register's complement, to the AGC
+   * - ``spare_middle01_ao22_0``
+     - AO22x1 (one pair tied low)
+     - a result taken with the bit clear, into strobe_q's D and the gain clock gate's enable
+
+``signoff/sl_resync_eco_trial.toml`` and ``tests/cases/eco_metal_invert_gain.tcl`` belong to the trial of the stage
+on release 1.0 (run E1), which inverted bit 0 of the lane 1 gain code. The sign-off configuration of the design holds
+release 1.1 to release 1.0 with the frozen check (``runs/10_release_1_1.rst``).
 
 Stages and checks
 -----------------
