@@ -43,7 +43,7 @@ include tools/tools.mk
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault
 .DELETE_ON_ERROR:
 
-all: final gds views
+all: synth final gds views
 
 # content stamps
 # A stamp is rewritten only when the sha256 of its inputs or its settings
