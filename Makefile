@@ -132,10 +132,10 @@ RELEASE_BASE := build/release_1.0/$(TOP)
 ECO_BASE ?= $(RELEASE_BASE)
 ECO_CHANGE ?= eco/agc_measure_only.tcl
 export ECO_BASE ECO_CHANGE
-ECO_INPUTS := $(BUILD)/9_eco_patch.def $(BUILD)/9_eco_nets.txt
+ECO_INPUTS := $(BUILD)/9_eco_patch.def $(BUILD)/9_eco_patch.odb $(BUILD)/9_eco_nets.txt
 $(eval $(call layout_stage,eco_metal,$(ECO_BASE)/8_final.odb $(ECO_CHANGE),$(ECO_INPUTS)))
-$(eval $(call layout_stage,eco_metal_route,$(ECO_INPUTS),$(BUILD)/9_eco_routed.def))
-$(eval $(call layout_stage,eco_metal_merge,$(ECO_INPUTS) $(BUILD)/9_eco_routed.def $(ECO_BASE)/8_final.def, \
+$(eval $(call layout_stage,eco_metal_route,$(ECO_INPUTS),$(BUILD)/9_eco_routed.def $(BUILD)/9_eco_wires.txt))
+$(eval $(call layout_stage,eco_metal_merge,$(ECO_INPUTS) $(BUILD)/9_eco_routed.def $(BUILD)/9_eco_wires.txt $(ECO_BASE)/8_final.def, \
   $(BUILD)/9_eco_metal.odb $(BUILD)/9_eco_metal.def $(BUILD)/9_eco_metal.spef))
 
 ifeq ($(ECO_BASE),)
@@ -171,8 +171,9 @@ ECO_FAULT_DIR := $(BUILD)/eco_fault
 eco-metal-faults: $(BUILD)/9_eco_metal.odb
 	@rm -rf $(ECO_FAULT_DIR)
 	@mkdir -p $(ECO_FAULT_DIR)/reports
-	@for file in 9_eco_nets.txt 9_eco_routed.def; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
-	@tclsh tests/cases/eco_metal_foreign_wire.tcl $(BUILD)/9_eco_patch.def $(ECO_FAULT_DIR)/9_eco_patch.def
+	@for file in 9_eco_nets.txt 9_eco_patch.odb; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
+	@tclsh tests/cases/eco_metal_foreign_wire.tcl $(BUILD)/9_eco_wires.txt $(ECO_BASE)/8_final.def \
+	  $(ECO_FAULT_DIR)/9_eco_wires.txt
 	@if RESULTS_DIR=$(ECO_FAULT_DIR) $(PIN) $(PNR_RUN) flow/eco_metal_merge.tcl > $(LOGS)/eco_metal_faults.log 2>&1; then \
 	  echo "metal ECO merge passed a foreign wire change"; exit 1; fi
 	@grep -h -o 'nets outside the change differ from the start.*' $(LOGS)/eco_metal_faults.log

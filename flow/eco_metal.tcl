@@ -231,6 +231,7 @@ foreach name [dict keys $changed_nets] {
 }
 
 write_def $results_dir/9_eco_patch.def
+write_db $results_dir/9_eco_patch.odb
 set net_list [open $results_dir/9_eco_nets.txt w]
 foreach name [lsort [dict keys $changed_nets]] {
   puts $net_list $name

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/eco_wires.tcl
 
 # net entries of a DEF's NETS section by name, backslashes taken out
 proc def_nets {file} {
@@ -24,29 +25,28 @@ set net_list [open $results_dir/9_eco_nets.txt]
 set changed [split [string trim [read $net_list]] \n]
 close $net_list
 
-# the routed DEF gives the changed nets, the patched DEF everything else
-lassign [def_nets $results_dir/9_eco_patch.def] head patch_nets tail
-lassign [def_nets $results_dir/9_eco_routed.def] - routed_nets -
-set merged [open $results_dir/9_eco_merged.def w]
-puts -nonewline $merged $head
-dict for {name entry} $patch_nets {
-  if {$name in $changed} {
-    if {![dict exists $routed_nets $name]} {
-      error "the router's DEF lacks net $name"
-    }
-    set entry [dict get $routed_nets $name]
-  }
-  puts $merged $entry
-}
-puts -nonewline $merged $tail
-close $merged
-
+# The changed database keeps every cell, property and mark of the released one: the patched database gets the
+# wires of the changed nets from the routing session.
 set ::clock_tree_built 1
 set_thread_count $threads
 read_libraries
-read_physical_libraries
-read_def $results_dir/9_eco_merged.def
+read_db $results_dir/9_eco_patch.odb
+set laid [lay_wires $results_dir/9_eco_wires.txt]
+foreach name $changed {
+  if {$name ni $laid} {
+    error "the routing session gave no wire for net $name"
+  }
+}
 save_stage 9_eco_metal
+
+# the changed nets as the router left them
+lassign [def_nets $results_dir/9_eco_routed.def] - routed_nets -
+lassign [def_nets $results_dir/9_eco_metal.def] - laid_nets -
+foreach name $changed {
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [dict get $laid_nets $name]} {
+    error "net $name differs from the router's DEF"
+  }
+}
 
 # only the changed nets may differ from the start, and every cell stands where it stood
 lassign [def_nets $base_dir/8_final.def] - start_nets -

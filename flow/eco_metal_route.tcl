@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/eco_wires.tcl
 
 # A router that mends its own violations may rip up and move wires of nets next to the ones that it routes. In this
 # session every net that the ECO leaves alone becomes a special net with its wires as special shapes, which the
@@ -53,3 +54,4 @@ detailed_route -output_drc $reports_dir/9_eco_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 write_def $results_dir/9_eco_routed.def
+write_wires $results_dir/9_eco_wires.txt [lsort [dict keys $changed]]
