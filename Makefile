@@ -300,7 +300,7 @@ $(RELEASE_BASE)/8_final.odb $(RELEASE_BASE)/8_final.def $(RELEASE_BASE)/8_final.
 ECO_REPORTS := $(BUILD)/eco_reports
 HELD_MASKS := base M1 V5 M6 V6 M7 V7 M8 V8 M9
 
-.PHONY: eco-diff eco-paths eco-masks eco-masks-faults check-spares check-spares-faults
+.PHONY: eco-diff eco-paths eco-masks eco-masks-faults eco-lef eco-lef-faults check-spares check-spares-faults
 
 eco-diff: $(SYNTH_NETLIST) $(ECO_BASE)/synth/$(TOP).v
 	@mkdir -p $(ECO_REPORTS)
@@ -331,6 +331,21 @@ eco-masks-faults: $(GDS_FILE) $(ECO_BASE)/8_final.gds
 	  grep -h '^CHECK' $(ECO_REPORTS)/mask_changes_fault.txt | sed 's/^/expected on a bad input: /'; \
 	  [ $$status -eq 1 ] && grep -q '^M2 .*CHANGED, held' $(ECO_REPORTS)/mask_changes_fault.txt \
 	  || { echo "mask comparison passed a held layer that changed (exit $$status)"; exit 1; }
+
+# the abstract of a metal-only change is the released one
+ECO_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+
+eco-lef: $(ECO_LEF) $(ECO_BASE)/8_final.odb
+	@if cmp -s $(ECO_BASE)/views/$(TOP).lef $(ECO_LEF); then \
+	  echo "CHECK lef_unchanged PASS sha256=$$(sha256sum $(ECO_LEF) | cut -c1-16)"; \
+	else echo "CHECK lef_unchanged FAIL $(ECO_LEF) differs from $(ECO_BASE)/views/$(TOP).lef"; exit 1; fi
+
+# the comparison must fail on the abstract with a moved pin that check-views-faults writes
+eco-lef-faults:
+	@test -s $(VIEW_CHECKS)/faults/pin_moved.lef || { echo "eco-lef-faults: make check-views-faults writes the input"; exit 2; }
+	@if $(MAKE) -s eco-lef ECO_LEF=$(VIEW_CHECKS)/faults/pin_moved.lef > $(CHECKS)/eco_lef_faults.log 2>&1; then \
+	  echo "LEF comparison passed an abstract with a moved pin"; exit 1; fi
+	@grep -h '^CHECK' $(CHECKS)/eco_lef_faults.log | sed 's/^/expected on a bad input: /'
 
 # spares of the final layout: free, or used as the change's patch report lists them
 check-spares: $(BUILD)/8_final.odb

@@ -475,7 +475,7 @@ comparison are run.
 Metal-only change
 -----------------
 
-A release made as a metal-only change of an earlier one (release 1.1 of release 1.0) has four more checks and reports,
+A release made as a metal-only change of an earlier one (release 1.1 of release 1.0) has five more checks and reports,
 which compare it with the rebuild of its base in ``build/release_1.0/sl_resync`` (``ECO_BASE``). ``make signoff``
 runs them all.
 
@@ -500,13 +500,17 @@ runs them all.
      - every drawing layer of the kit's layer table as changed or unchanged, by a hierarchical XOR of the two streams
        (``strmxor``); it fails where a held layer changed, and exits with 2 on a line of the XOR that it does not
        understand
+   * - ``eco-lef``
+     - (make recipe)
+     - the abstract of the build is byte-identical to the base's, which the top level placed and routed against
    * - ``check-spares``
      - ``scripts/check_spares.tcl``
      - every spare of the final layout is fixed, and is either free (all inputs on its tie cell, output unloaded) or
        used as ``reports/9_eco_patch.txt`` lists it, with its listed cell
 
 The held layers (``HELD_MASKS``) are the base layers, M1 and V5 to M9. ``make eco-masks-faults`` holds M2 as well,
-which the change routes on, and requires the comparison to fail on it. ``make check-spares-faults`` takes the AGC's
+which the change routes on, and requires the comparison to fail on it. ``make eco-lef-faults`` compares the base's abstract
+with the one of ``check-views-faults`` that has a pin moved by 1 um, and requires a failure. ``make check-spares-faults`` takes the AGC's
 spare out of a copy of the patch report and requires the check to find it used but not listed. The floorplan check
 reads the base's placement, which the sign-off's frozen check holds for the changed layout, because the final layout
 also holds the clock tree and hold cells that the check's chain and scan-enable tracing does not expect.

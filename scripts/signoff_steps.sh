@@ -48,6 +48,8 @@ step integration_trial make -s integration-trial
 step integration_trial_faults make -s integration-trial-faults
 step views make -s check-views
 step views_faults make -s check-views-faults
+step lef_unchanged make -s eco-lef
+step lef_unchanged_faults make -s eco-lef-faults
 step manifest make -s handoff-compare
 
 if [ $failed -ne 0 ]; then
