@@ -171,7 +171,7 @@ ECO_FAULT_DIR := $(BUILD)/eco_fault
 eco-metal-faults: $(BUILD)/9_eco_metal.odb
 	@rm -rf $(ECO_FAULT_DIR)
 	@mkdir -p $(ECO_FAULT_DIR)/reports
-	@for file in 9_eco_nets.txt 9_eco_patch.odb; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
+	@for file in 9_eco_nets.txt 9_eco_patch.odb 9_eco_routed.def; do ln -s $(abspath $(BUILD))/$$file $(ECO_FAULT_DIR)/$$file; done
 	@tclsh tests/cases/eco_metal_foreign_wire.tcl $(BUILD)/9_eco_wires.txt $(ECO_BASE)/8_final.def \
 	  $(ECO_FAULT_DIR)/9_eco_wires.txt
 	@if RESULTS_DIR=$(ECO_FAULT_DIR) $(PIN) $(PNR_RUN) flow/eco_metal_merge.tcl > $(LOGS)/eco_metal_faults.log 2>&1; then \
