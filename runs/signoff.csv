@@ -8,8 +8,8 @@ sl_resync,exceptions,15
 sl_resync,hold_slack_ns,0.006043
 sl_resync,max_delays_ns,0.7
 sl_resync,period_ns,0.941
-sl_resync,power_mw,142.143
+sl_resync,power_mw,142.144
 sl_resync,setup_slack_ns,0.047366
-sl_resync,synth_cells,60813
-sl_resync,timed_endpoints,63499
-sl_resync,wire_length_um,783952
+sl_resync,synth_cells,61363
+sl_resync,timed_endpoints,63501
+sl_resync,wire_length_um,784250
