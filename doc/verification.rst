@@ -684,7 +684,8 @@ The new line of packet_rx (the CTRL[2] write) is reached, and the new ``load_cod
 assignment, which the line and branch counts do not hold. The control figure of release 1.0 counts the design's
 own runs alone, and the one of release 1.1 includes the frame error run, which catches the deskew mutant. With the
 design's runs alone it is 95% in both. The one survivor of both is the word A bypass data register. The
-gate-level check was not run, so the measure-only run has not yet been run on the netlists.
+sign-off's gate-level check ran the measure-only run with the others on the synthesized netlist of the new RTL and on
+the netlist of the changed layout, from four start states each, and passed (``runs/10_release_1_1.rst``).
 
 Misses
 ------

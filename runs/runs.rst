@@ -138,3 +138,14 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - as F2
      - as F2
      - :doc:`09_release_rebuild`
+   * - E2
+     - 72b91bc (release 1.1)
+     - metal-only change on a rebuild of release 1.0, GDS from an empty build folder, whole sign-off, own checks,
+       release
+     - +47.4 (func, SS, extracted)
+     - 0.0
+     - +6.0 (shift, FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 57.8% of the core, no cell changed
+     - :doc:`10_release_1_1`
