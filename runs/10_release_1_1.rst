@@ -228,6 +228,16 @@ of the development build from which ``handoff/`` was written, so ``rebuilt`` and
      - 142.1 mW, 1.25%
      - 142.1 mW, 1.25%
 
+``signoff run signoff/sl_resync.toml --release`` on the same build, commit b7dc77e holding the recorded figures::
+
+    SIGNOFF PASS sl_resync: 31 passed; not applicable: antenna, levels, faults
+
+The project's own checks of the same layout (``scripts/signoff_steps.sh``) ended ``signoff: 24 passed, 0 failed, 0
+open``: the Gray buses, clock trees, SLVT share, scan shift, post-reset state, long run, floorplan (on the release
+placement), the release base and the build against their manifests with the fault cases, eco-diff, eco-paths, spares,
+masks, hold cells, the integration trial, the views and the unchanged LEF, with their fault cases. A clean clone of
+b7dc77e passed ``.ci/run`` (8 steps).
+
 Views
 -----
 
