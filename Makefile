@@ -570,8 +570,8 @@ build/signoff/drc_seed%/report.json: $(FINAL_DEF) $(BUILD)/8_final.gds
 	  || { tail -5 $(@D).log; exit 1; }
 
 drc-coverage: $(addsuffix /report.json,$(DRC_SEED_DIRS))
-	@$(PYTHON_EXE) scripts/drc_coverage.py $(FINAL_DEF) build/signoff/$(TOP) $(DRC_SEED_DIRS) \
-	  | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
+	@$(PYTHON_EXE) scripts/drc_coverage.py $(if $(ECO_BASE),--nets $(BUILD)/9_eco_nets.txt) $(FINAL_DEF) \
+	  build/signoff/$(TOP) $(DRC_SEED_DIRS) | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
 
 check-gray-bus:
 	@mkdir -p $(CHECKS)

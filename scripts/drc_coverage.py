@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Windows of the die that the sign-off's DRC runs checked, by run folder, and their union.
 
-usage: drc_coverage.py FINAL_DEF RUN_FOLDER...
+usage: drc_coverage.py [--nets NET_LIST] FINAL_DEF RUN_FOLDER...
 
 Each RUN_FOLDER is the --out folder of a sign-off run that included drc. The window of each clip in
 RUN_FOLDER/drc/window*.gds is found from its shapes, which all overlap the clip: the clip lies between the
 leftmost right edge and the rightmost left edge of its shapes (and alike in y), and its centre gives the window.
+With --nets, the windows that the routed wires of the nets named in NET_LIST cross are listed as well, each with
+whether a run checked it.
 """
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -52,9 +55,48 @@ def die_size(def_path):
     raise SystemExit(f"{def_path}: no UNITS or DIEAREA line")
 
 
+def net_windows(def_path, names, columns, rows):
+    with open(def_path) as source:
+        text = source.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start, end = text.find("\nNETS "), text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        raise SystemExit(f"{def_path}: no NETS section")
+    windows = {}
+    for match in re.finditer(r"\n    - (\S+)([^;]*);", text[start:end]):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found = set()
+        for path in re.split(r"\bNEW\b|\+ ROUTED", match.group(2))[1:]:
+            previous = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
+                x = previous[0] if x == "*" else float(x) / units
+                y = previous[1] if y == "*" else float(y) / units
+                low = previous or (x, y)
+                for column in range(int(min(low[0], x) // WINDOW), int(max(low[0], x) // WINDOW) + 1):
+                    for row in range(int(min(low[1], y) // WINDOW), int(max(low[1], y) // WINDOW) + 1):
+                        found.add((min(column, columns - 1), min(row, rows - 1)))
+                previous = (x, y)
+        if not found:
+            raise SystemExit(f"{def_path}: net {name} has no routed points")
+        windows[name] = found
+    missing = sorted(set(names) - set(windows))
+    if missing:
+        raise SystemExit(f"{def_path}: no routed net {' '.join(missing)}")
+    return windows
+
+
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    names = []
+    if arguments[:1] == ["--nets"]:
+        with open(arguments[1]) as source:
+            names = source.read().split()
+        arguments = arguments[2:]
+    if len(arguments) < 2:
         raise SystemExit(__doc__)
+    sys.argv = [sys.argv[0]] + arguments
     width, height = die_size(sys.argv[1])
     columns, rows = math.ceil(width / WINDOW), math.ceil(height / WINDOW)
     union = set()
@@ -69,6 +111,14 @@ def main():
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
     print(f"union: {len(union)} of {columns * rows} windows ({columns} x {rows})")
     print("not checked: " + (" ".join(f"{c},{r}" for c, r in missing) if missing else "none"))
+    if names:
+        by_net = net_windows(sys.argv[1], names, columns, rows)
+        crossed = set().union(*by_net.values())
+        print(f"windows crossed by the {len(names)} nets: {len(crossed)}, checked {len(crossed & union)}")
+        for name in sorted(by_net):
+            unchecked = sorted(by_net[name] - union)
+            print(f"net {name}: {len(by_net[name])} windows, not checked: "
+                  + (" ".join(f"{c},{r}" for c, r in unchecked) if unchecked else "none"))
 
 
 if __name__ == "__main__":
