@@ -249,9 +249,27 @@ carry the new AGC paths and the tapped port loads, and both SDC files name a new
 budgets, the one nearest the mean clock arrival. check-views, the integration trial and their fault cases pass, and
 ``handoff/manifest.txt`` names the GDS, netlist and SPEF of release 1.1.
 
+DRC of the changed windows
+--------------------------
+
+The sign-off's drc check runs the deck on 134 of the die's 667 windows of 10 um, and each ``--seed`` draws others. The
+16 changed nets cross 31 windows (``make drc-coverage``, which now lists them). The release run and eight further
+draws (seeds 1 to 8, each in its own folder, all passing with no marker outside the stock rules) checked 363 windows,
+23 of the 31 among them::
+
+    build/signoff/drc_seed8: 134 clips, 134 windows, 10 new, union 363
+    windows crossed by the 16 nets: 31, checked 23
+    net _000150_: 2 windows, not checked: 9,28
+    net eco_config_bit2_n: 10 windows, not checked: 9,25 9,26
+    net eco_measure_only_agc_n: 17 windows, not checked: 1,13 1,15 1,16 3,17 6,17
+
+The draws reach the same windows as those of release 1.0 at the same seeds. The eight changed windows left lie on
+the two long new nets and at the far end of ``_000150_``; the router's own rule check of the whole layout found no
+marker in them.
+
 Not checked
 -----------
 
 The new flop is on no chain, so the scan shift check does not pass through it, and no ATPG has run. The reset value of
-CTRL[2] cannot be seen at the ports (``doc/verification.rst``). The DRC coverage of release 1.0's further draws was not
-repeated on 1.1. The draws of the sign-off's own run cover the windows that it picks.
+CTRL[2] cannot be seen at the ports (``doc/verification.rst``). Eight of the 31 windows that the changed nets cross,
+and 304 of the die's 667, were not drawn by the sign-off's DRC deck.

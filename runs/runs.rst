@@ -141,7 +141,7 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
    * - E2
      - 72b91bc (release 1.1)
      - metal-only change on a rebuild of release 1.0, GDS from an empty build folder, whole sign-off, own checks,
-       release
+       release, DRC draws
      - +47.4 (func, SS, extracted)
      - 0.0
      - +6.0 (shift, FF)
