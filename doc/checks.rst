@@ -598,5 +598,7 @@ Two scripts report on the final layout without a limit of their own. They fail o
      - ``scripts/drc_coverage.py``
      - runs the sign-off's drc check again with each seed of ``DRC_SEEDS``, each in ``build/signoff/drc_seedN``, and
        lists the 10 um windows that the whole sign-off run and all draws checked together, and those that none did
-       (``reports/drc_coverage.txt``). The window of each clip is found from its shapes, which all overlap the clip.
+       (``reports/drc_coverage.txt``). For a metal-only release it also lists the windows that each changed net's
+       wires cross, with those that no run checked. The window of each clip is found from its shapes, which all
+       overlap the clip.
        On the F1 run this placed 134 clips on 133 squares, so one clip in about a hundred may be counted a square off
