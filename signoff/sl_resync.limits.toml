@@ -106,3 +106,8 @@ max = 8768
 [[goal]]
 figure = "die_area_um2"
 max = 63000
+
+# power at the workload (func mode, typical corner), from release 2.0 on: a third below the 142.1 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 95
