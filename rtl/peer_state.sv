@@ -1,6 +1,7 @@
 module peer_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        a_rd_en,
   input  logic [6:0]  a_rd_addr,
   output logic [63:0] a_rd_data,
@@ -23,6 +24,8 @@ module peer_state (
 
   state_ram u_word_a (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .rd_en   (a_rd_en),
     .rd_addr (a_rd_addr),
     .rd_data (a_ram_data),
@@ -58,6 +61,8 @@ module peer_state (
 
   state_ram u_word_b (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .rd_en   (b_rd_en),
     .rd_addr (b_rd_addr),
     .rd_data (b_ram_data),

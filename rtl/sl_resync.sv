@@ -240,47 +240,59 @@ module sl_resync
   );
 
   elastic_ram u_ebuf0 (
-    .wclk  (clk_rx[0]),
-    .wen   (ebuf_wen[0]),
-    .waddr (ebuf_waddr[0]),
-    .wdata (ebuf_wdata[0]),
-    .rclk  (clk_core),
-    .ren   (ebuf_ren[0]),
-    .raddr (ebuf_raddr[0]),
-    .rdata (ebuf_rdata[0])
+    .test_en (scan_en),
+    .wclk    (clk_rx[0]),
+    .wrst_n  (rst_rx_n[0]),
+    .wen     (ebuf_wen[0]),
+    .waddr   (ebuf_waddr[0]),
+    .wdata   (ebuf_wdata[0]),
+    .rclk    (clk_core),
+    .rrst_n  (rd_hold_n[0]),
+    .ren     (ebuf_ren[0]),
+    .raddr   (ebuf_raddr[0]),
+    .rdata   (ebuf_rdata[0])
   );
 
   elastic_ram u_ebuf1 (
-    .wclk  (clk_rx[1]),
-    .wen   (ebuf_wen[1]),
-    .waddr (ebuf_waddr[1]),
-    .wdata (ebuf_wdata[1]),
-    .rclk  (clk_core),
-    .ren   (ebuf_ren[1]),
-    .raddr (ebuf_raddr[1]),
-    .rdata (ebuf_rdata[1])
+    .test_en (scan_en),
+    .wclk    (clk_rx[1]),
+    .wrst_n  (rst_rx_n[1]),
+    .wen     (ebuf_wen[1]),
+    .waddr   (ebuf_waddr[1]),
+    .wdata   (ebuf_wdata[1]),
+    .rclk    (clk_core),
+    .rrst_n  (rd_hold_n[1]),
+    .ren     (ebuf_ren[1]),
+    .raddr   (ebuf_raddr[1]),
+    .rdata   (ebuf_rdata[1])
   );
 
   elastic_ram u_ebuf2 (
-    .wclk  (clk_rx[2]),
-    .wen   (ebuf_wen[2]),
-    .waddr (ebuf_waddr[2]),
-    .wdata (ebuf_wdata[2]),
-    .rclk  (clk_core),
-    .ren   (ebuf_ren[2]),
-    .raddr (ebuf_raddr[2]),
-    .rdata (ebuf_rdata[2])
+    .test_en (scan_en),
+    .wclk    (clk_rx[2]),
+    .wrst_n  (rst_rx_n[2]),
+    .wen     (ebuf_wen[2]),
+    .waddr   (ebuf_waddr[2]),
+    .wdata   (ebuf_wdata[2]),
+    .rclk    (clk_core),
+    .rrst_n  (rd_hold_n[2]),
+    .ren     (ebuf_ren[2]),
+    .raddr   (ebuf_raddr[2]),
+    .rdata   (ebuf_rdata[2])
   );
 
   elastic_ram u_ebuf3 (
-    .wclk  (clk_rx[3]),
-    .wen   (ebuf_wen[3]),
-    .waddr (ebuf_waddr[3]),
-    .wdata (ebuf_wdata[3]),
-    .rclk  (clk_core),
-    .ren   (ebuf_ren[3]),
-    .raddr (ebuf_raddr[3]),
-    .rdata (ebuf_rdata[3])
+    .test_en (scan_en),
+    .wclk    (clk_rx[3]),
+    .wrst_n  (rst_rx_n[3]),
+    .wen     (ebuf_wen[3]),
+    .waddr   (ebuf_waddr[3]),
+    .wdata   (ebuf_wdata[3]),
+    .rclk    (clk_core),
+    .rrst_n  (rd_hold_n[3]),
+    .ren     (ebuf_ren[3]),
+    .raddr   (ebuf_raddr[3]),
+    .rdata   (ebuf_rdata[3])
   );
 
   // deskew, instant counter and slot timer
@@ -399,6 +411,7 @@ module sl_resync
   symbol_store u_store (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
+    .test_en  (scan_en),
     .wr_valid (inst_valid),
     .wr_addr  (inst_count[11:0]),
     .wr_data  (inst_data),
@@ -425,6 +438,7 @@ module sl_resync
   peer_state u_peer (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .test_en   (scan_en),
     .a_rd_en   (a_rd_en),
     .a_rd_addr (a_rd_addr),
     .a_rd_data (a_rd_data),

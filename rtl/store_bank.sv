@@ -1,5 +1,7 @@
 module store_bank (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,8 +9,19 @@ module store_bank (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  // the bank is clocked only in the cycles in which it is enabled
+  logic bank_clk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .rst_n   (rst_n),
+    .gclk    (bank_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (bank_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

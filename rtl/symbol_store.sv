@@ -1,6 +1,7 @@
 module symbol_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic         wr_valid,
   input  logic [11:0]  wr_addr,
   input  logic [127:0] wr_data,
@@ -75,12 +76,14 @@ module symbol_store (
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     store_bank u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (wr_go[b]),
-      .addr  (bank_addr[b]),
-      .wdata (wr_data_q),
-      .rdata (bank_data[b])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .ce      (bank_ce[b]),
+      .we      (wr_go[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (wr_data_q),
+      .rdata   (bank_data[b])
     );
   end
 
