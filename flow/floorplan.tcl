@@ -241,26 +241,31 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-set pin_gap 2.0
-for {set lane 0} {$lane < 4} {incr lane} {
-  set lo [expr {$band_centre($lane) - $band_height / 2.0 + $pin_gap}]
-  set hi [expr {$band_centre($lane) + $band_height / 2.0 - $pin_gap}]
-  set_io_pin_constraint -pin_names [ports_matching rx${lane}_*] -region left:$lo-$hi
+# The block drops into the top level where release 1.1 stood, so every pin takes the layer and shape that it had
+# there. The pin file was written from that layout by scripts/pin_file.py.
+set pins_placed 0
+set channel [open $pin_file]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer lx ly ux uy
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] > 0} {
+    error "$pin_file: $name is no port, or is named twice"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $lx $ly $ux $uy
+  $bpin setPlacementStatus PLACED
+  incr pins_placed
 }
-set_io_pin_constraint -pin_names [ports_matching fft_out_*] -region right:[expr {$core_cy + $pin_gap}]-$core_uy
-set_io_pin_constraint -pin_names [ports_matching dmrs_in_*] -region right:$core_ly-[expr {$core_cy - $pin_gap}]
-set_io_pin_constraint -pin_names [ports_matching pkt_in_*] -region top:$pocket_lx-[expr {($pocket_lx + $pocket_ux) / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching pkt_out_*] -region top:[expr {($pocket_lx + $pocket_ux) / 2.0}]-$pocket_ux
-set_io_pin_constraint -pin_names [ports_matching agc_*] -region bottom:$west_end-$store_x
-set_io_pin_constraint -pin_names [ports_matching scan_*] -region bottom:$core_lx-$west_end
-
-# core clock and reset at the centre of the east edge
-set die_ux [expr {$core_ux + $margin}]
-place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list $die_ux $core_cy] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list $die_ux [expr {$core_cy - 1.2}]] \
-  -force_to_die_boundary
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+close $channel
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0 && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    error "$pin_file: no pin for [$bterm getName]"
+  }
+}
+puts "pins from $pin_file: $pins_placed"
 
 # placement groups
 # Cells outside a group are kept out of its boxes, so a unit's group takes all its cells, logic included.

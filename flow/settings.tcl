@@ -75,6 +75,7 @@ set spare_cells {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 
 set spare_share 0.01
 
 # pins
+set pin_file flow/pins.txt
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
