@@ -76,6 +76,91 @@ foreach region [$block getRegions] {
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list $tree_buffers \
   -sink_clustering_max_diameter $clock_cluster_span -apply_ndr half {*}[tree_options $clock_skew_aim $clock_sink_slew]
 
+# macro clock gates
+# The tree builder hangs each macro's clock gate on a leaf as it would a register, so the macro pin came one gate
+# delay after the registers that launch into it, and behind some gates it added a buffer. Each gate moves up to the
+# branch net that fed its leaf buffer and stands beside the macro's clock pin, where it drives the pin alone in place
+# of a leaf buffer. A leaf buffer left without loads goes.
+set macro_gate_cell $::macro_gate_cell
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp $::macro_gate_pattern [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set moved_gates 0
+set removed_leaves 0
+foreach gate [macro_clock_gates] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set buffers 1
+  while {$buffers} {
+    set buffers 0
+    foreach iterm [$gated_net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      foreach load [$output_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $gated_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr removed_leaves
+      set buffers 1
+      break
+    }
+  }
+  set macro_pin ""
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin eq "" || [llength [$gated_net getITerms]] != 2} {
+    error "[$gate getName] does not drive its macro's clock pin alone"
+  }
+
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [driver_of $leaf_net]
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    $clock_pin disconnect
+    $clock_pin connect [[$leaf findITerm A] getNet]
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      incr removed_leaves
+    }
+  }
+
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+  lassign [pin_centre $macro_pin] x y
+  set width [[$gate getMaster] getWidth]
+  set macro_box [[$macro_pin getInst] getBBox]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $width - $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + $dbu}]
+  }
+  $gate setLocation [expr {max([$core xMin], min($x, [$core xMax] - $width))}] $y
+  $gate setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "macro clock gates moved to their branch nets: $moved_gates, leaf buffers taken out: $removed_leaves"
+
 # trunk
 # The core tree's top levels carry the clock from the east edge across the store: they become SLVT and are
 # routed on the upper layers at double width and spacing.

@@ -105,6 +105,10 @@ set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
 
+# Each macro's clock gate drives the 25 fF pin from the branch net, in place of a leaf buffer.
+set macro_gate_pattern {^u_(store\.g_bank\\?\[[0-9]+\\?\]\.u_bank\.u_clock_gate|peer\.u_word_[ab]\.u_(rd|wr)_gate|ebuf[0-3]\.u_(rd|wr)_gate)\.u_icg$}
+set macro_gate_cell ICGx4_ASAP7_75t_L
+
 # mean arrival of a clock at the given pins at each corner, in the scenes of a mode
 proc clock_arrivals {pins clock {mode shift}} {
   set means {}
