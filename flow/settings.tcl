@@ -105,6 +105,9 @@ set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
 
+# timing models of the release whose clock arrival the top level was balanced to
+set arrival_models handoff/release_1.1
+
 # Each macro's clock gate drives the 25 fF pin from the branch net, in place of a leaf buffer.
 set macro_gate_pattern {^u_(store\.g_bank\\?\[[0-9]+\\?\]\.u_bank\.u_clock_gate|peer\.u_word_[ab]\.u_(rd|wr)_gate|ebuf[0-3]\.u_(rd|wr)_gate)\.u_icg$}
 set macro_gate_cell ICGx4_ASAP7_75t_L
@@ -133,6 +136,36 @@ proc clock_arrivals {pins clock {mode shift}} {
 
 proc shift_arrivals {pins} {
   return [clock_arrivals $pins SCAN_CLK]
+}
+
+# register arrival of a clock port in a timing model: midway between its earliest and latest clock tree path at
+# 0 ps of slew, as the top level takes it
+proc model_register_arrival {model port} {
+  set channel [open $model]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$port\")" $text]
+  if {$start < 0} {
+    error "$model: no pin $port"
+  }
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set bounds {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^,"]+)}]
+    if {![regexp $pattern $group -> value]} {
+      error "$model: no $type clock tree path at $port"
+    }
+    lappend bounds $value
+  }
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+}
+
+# how far the scan clock's arrival at the core registers trails the core clock's, at each corner
+proc scan_clock_lag {pins} {
+  return [lmap shift [clock_arrivals $pins SCAN_CLK shift] func [clock_arrivals $pins CORE_CLK func] {
+    expr {$shift - $func}
+  }]
 }
 
 # core registers that a lane's crossings start or end at
