@@ -124,12 +124,13 @@ $(eval $(call layout_stage,route,$(BUILD)/5_cts.odb,$(BUILD)/6_groute.odb $(BUIL
 $(eval $(call layout_stage,eco,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def))
 
 # metal-only ECO on a released layout
-# A release after 1.0 is the layout of ECO_BASE, a rebuild of the release that it changes, with the change of
-# ECO_CHANGE (a file of the commands of flow/eco_metal.tcl) made on its spare cells. The changed nets lose their
-# wires, are routed with every other net held, and the two are merged and checked; the final stage then fills and
-# writes the result. With ECO_BASE empty, the final stage takes the layout that this flow places and routes.
+# A metal-only release is the layout of ECO_BASE, a rebuild of the release that it changes (build/release_1.0/sl_resync
+# for release 1.1), with the change of ECO_CHANGE (a file of the commands of flow/eco_metal.tcl) made on its spare
+# cells. The changed nets lose their wires, are routed with every other net held, and the two are merged and checked;
+# the final stage then fills and writes the result. With ECO_BASE empty, as for a new layout such as release 2.0, the
+# final stage takes the layout that this flow places and routes.
 RELEASE_BASE := build/release_1.0/$(TOP)
-ECO_BASE ?= $(RELEASE_BASE)
+ECO_BASE ?=
 ECO_CHANGE ?= eco/agc_measure_only.tcl
 export ECO_BASE ECO_CHANGE
 ECO_INPUTS := $(BUILD)/9_eco_patch.def $(BUILD)/9_eco_patch.odb $(BUILD)/9_eco_nets.txt

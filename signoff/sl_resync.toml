@@ -2,9 +2,6 @@ include = "signoff/sl_resync.limits.toml"
 design = "design.json"
 patience = 3
 
-[vars]
-release_base = "build/release_1.0/sl_resync"
-
 [files]
 synth = "build/sl_resync/synth/sl_resync.v"
 def = "build/sl_resync/8_final.def"
@@ -91,11 +88,3 @@ files = ["models/fakeram_256x128.v", "models/fakeregfile_32x46.v", "models/faker
 inc = ["tb"]
 plusargs = ["+test=frame_errors +seed=10 +limit_us=600"]
 timescale = "1ns/1ps"
-
-# Release 1.1 changes release 1.0 by metal alone. The cells, their places, the pins, the outline and the clock tree
-# stay as built from the release 1.0 commit, and so do the masks that the change does not route on.
-[frozen]
-start = "$release_base/8_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the measure-only change rewires spare cells of release 1.0 and routes its nets on M1 to M5 alone"
