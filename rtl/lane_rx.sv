@@ -425,8 +425,10 @@ module lane_rx
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (rst_n && sync_ok_q && $past(sync_ok_q)) |-> $countones(rd_gray_sync ^ $past(rd_gray_sync)) <= 1);
 
+  // disable iff reads rst_n after the edge, so a reset of one lane cycle would leave the edge that it acts on
+  // checked, with the read pointer already stepped to zero
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    (wen_q && sync_ok_q) |-> !full);
+    (rst_n && wen_q && sync_ok_q) |-> !full);
   // synthesis translate_on
 
 endmodule
