@@ -40,7 +40,8 @@ include tools/tools.mk
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
-  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault
+  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
+  bench-full-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -424,6 +425,23 @@ bench-long-fault:
 	$(call long_run,$(patsubst rtl/%,$(FAULT_DIR)/rtl/%,$(BENCH_FILES)),$(FAULT_DIR)/bench_long.log)
 	@if grep -qx 'BENCH PASS' $(FAULT_DIR)/bench_long.log; then echo "the long run passed a faulty slot timer"; exit 1; fi
 	@grep -qx 'BENCH FAIL.*' $(FAULT_DIR)/bench_long.log
+
+# the skew run must fail the lane's full-buffer rule on a lane that writes whether or not its buffer is full
+FULL_FAULT_DIR := $(BUILD)/full_fault
+FULL_FAULT_LOG := $(FULL_FAULT_DIR)/bench_skew.log
+
+bench-full-fault:
+	@rm -rf $(FULL_FAULT_DIR)
+	@mkdir -p $(FULL_FAULT_DIR)
+	@cp -r rtl $(FULL_FAULT_DIR)/
+	@patch -s -d $(FULL_FAULT_DIR) -p1 < tests/cases/lane_write_when_full.patch
+	@echo "bench: $(BENCH_TOP) +test=skew +seed=8 with tests/cases/lane_write_when_full.patch, log in $(FULL_FAULT_LOG)"
+	@$(PIN) $(call SIM_RUN,$(patsubst rtl/%,$(FULL_FAULT_DIR)/rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),8,+test=skew +seed=8) \
+	  > $(FULL_FAULT_LOG) 2>&1; echo "simulator exit $$?" >> $(FULL_FAULT_LOG)
+	@grep -q '^BENCH' $(FULL_FAULT_LOG) || { echo "the skew run did not finish"; exit 1; }
+	@if grep -qx 'simulator exit 0' $(FULL_FAULT_LOG) || ! grep -q '/rtl/lane_rx.sv:' $(FULL_FAULT_LOG); then \
+	  echo "the lane's full-buffer rule did not fail on a lane that writes into a full buffer"; exit 1; fi
+	@echo "bench-full-fault: the lane's full-buffer rule failed, as it must"
 
 # release 1.0 against the current RTL: every run of the design's list but the measure-only run, on both, with the
 # output ports compared in every core cycle. These runs never set CTRL[2], so the two traces must be equal.
