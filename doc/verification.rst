@@ -143,8 +143,12 @@ the run. Each module keeps them in one place between ``synthesis translate_off``
 together with a flag ``reset_seen`` that enables them once the module's synchronized reset has been low in two
 consecutive cycles. Every assertion is also disabled while that reset is low. One low cycle is not enough, because
 the power-up state of a reset synchronizer can give a single one, after which the values that an assertion takes
-from earlier cycles are still random. Synthesis skips the region, and ``make synth`` gives the same netlist, byte
-for byte (60,835 cells), before and after the flag was added (commits 8ce67be and 52371cd).
+from earlier cycles are still random. The disable sees the reset after the clock edge, so a reset of one cycle has
+already risen at the edge that it acts on. A lane's reset lasts one lane cycle after a request shorter than a lane
+cycle, so the lane_rx rules whose antecedent can hold in that cycle also take the sampled reset in their antecedent.
+The core's assertions do not, and no run gives the core a reset request shorter than a core cycle. Synthesis skips
+the region, and ``make synth`` gives the same netlist, byte for byte (60,835 cells), before and after the flag was
+added (commits 8ce67be and 52371cd).
 
 Runs
 ----
@@ -367,8 +371,9 @@ On commit 12fbfe7 with the release 1.1 RTL (commit 12eb826) applied, the ten tra
      - 11,601
 
 The four-state simulator does not take the first simulator's random-start options, so the seed 6 entry runs as
-the resets run from unknown values there. A design assertion of lane_rx fails in it on both RTLs alike (see
-Misses), and the target prints the simulator's exit status for it as a note. ``make bench-compare-1.0-fault``
+the resets run from unknown values there. A design assertion of lane_rx failed in it on both RTLs alike (see
+Resolved misses). With the corrected assertion it fails on the release 1.0 RTL alone, and the target prints the
+simulator's exit status for it as a note. ``make bench-compare-1.0-fault``
 applies ``tests/cases/agc_strobe_late.patch``, a strobe one cycle late, to a copy of the RTL. The comparison then
 failed on seven of the ten runs at the first gain write after reset, for example in the workload run:
 
@@ -690,18 +695,7 @@ the netlist of the changed layout, from four start states each, and passed (``ru
 Misses
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Run or check
-     - Failure
-   * - ``make bench BENCH_ARGS="+test=resets +seed=6"`` in the four-state simulator, without a random start
-     - The lane_rx assertion that no word is written while the buffer is full (``rtl/lane_rx.sv`` line 428) fails
-       on lane 1 at 93.55 us, after the core reset during the FFT stall, and the simulator exits with status 1
-       after BENCH PASS. The release 1.0 RTL with its own testbench fails the same way, so the change did not cause
-       it. The sign-off's bench and ``make bench-random`` run this entry from a random start and pass. It is not
-       resolved here, because the RTL of the lane receiver is outside this change
+No run or check of the design is a miss at present.
 
 Resolved misses
 ---------------
@@ -712,6 +706,27 @@ Resolved misses
 
    * - Run or check
      - Failure and resolution
+   * - ``make bench BENCH_ARGS="+test=resets +seed=6"`` in the four-state simulator, without a random start
+     - The lane_rx rule that no word is written while the buffer is full failed on lane 1 at 93.55 us, and the
+       simulator exited with status 1 after BENCH PASS, on the release 1.0 and 1.1 RTL alike. The reset behind it
+       was the 3 ns reset of lane 1, shorter than a lane cycle, from 93.534 us, and not the core reset during the
+       FFT stall at 87.10 us. The read side of lane 1 was in reset from the core edge at 93.536 us and cleared its
+       pointer (31) at the next one. At the lane edge at 93.545 us the lane decided a write against the old read
+       pointer (write pointer 32), its synchronized reset fell, and the cleared read pointer reached the lane, all at
+       the same edge. In the one reset cycle that followed, ``ram_wen`` was high and the full condition held (32
+       against 0). At 93.553 us the word was written at address 0, the write side was cleared, and the lane's reset
+       rose again. The assertion's disable reads ``rst_n`` after that edge and found it high, while the antecedent
+       took the sampled ``ram_wen`` and ``sync_ok_q`` of the reset cycle, so the rule was checked in a cycle in which
+       the lane was in reset. The design does not promise it there. The word is never read, since both pointers
+       restart at 0 and the read side left reset through the handshake at 93.557 us, and a lane out of reset never
+       sees the cleared read pointer (Lane receiver, Elastic buffer in a reset). The assertion now takes the sampled
+       ``rst_n`` in its antecedent, as the read-pointer rule beside it already did. The run then passes with exit 0,
+       and fails as before with the old line. A copy of the RTL whose lane writes into a full buffer still fails the
+       rule in the skew run (``make bench-full-fault``, ``tests/cases/lane_write_when_full.patch``). The random-start
+       runs had passed because lane 1 was still in ILAS at its short reset there and wrote nothing. With the change,
+       ``make bench-compare-1.0`` against the release 1.1 RTL (commit b7dc77e) gave port traces equal to those of
+       release 1.1 in every core cycle of its ten runs, with the cycle counts of the table above, and every entry of
+       the design's list passed in the four-state simulator with exit 0
    * - resets from a random start in the first simulator
      - The design's own assertions were evaluated before any reset had acted, while the synchronized resets still
        held random values, and the first one failed at the first lane edges (lane_rx, the write-pointer rule) before

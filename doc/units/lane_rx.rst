@@ -261,10 +261,62 @@ Reset
 
 A reset of the lane (``rxN_rst_n``, or ``core_rst_n``, which also resets every
 lane) puts the receiver in CGS_SEARCH, drives SYNC~ low, sets the running
-disparity negative and clears the write pointer, the error level and the drop
-flag. The receive and decode registers have no reset. A lane reset also
-holds the lane's read side in reset and takes the link down, which restarts
-all four lanes (see Deskew, resets).
+disparity negative and clears the write pointer, ``ram_wen``, the error level
+and the drop flag. The receive and decode registers have no reset. A lane
+reset also holds the lane's read side in reset and takes the link down, which
+restarts all four lanes (see Deskew, resets).
+
+Elastic buffer in a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset and a reset of lane n reach both sides of the lane's buffer from
+one request. The read side sees it through ``u_core_rst`` or ``u_rd_rst<n>`` on
+the core clock, and the write side through ``u_rx_rst<n>`` on RXCLKn. The first
+stage of each synchronizer is cleared when the request falls (t0), so the read
+side stops first and the write side runs on until its own reset acts:
+
+=========================== ====================================================
+Edge                        Action
+=========================== ====================================================
+second core edge after t0   read side in reset, no further read is issued
+third core edge after t0    ``rd_bin``, ``rd_gray_q``, the head register and a
+                            read in flight cleared
+first RXCLKn edge after t0  the lane writes and decides writes as before
+second RXCLKn edge after t0 the lane's ``rst_n`` is low. The last write is
+                            decided here, against the read pointer from before
+                            the reset
+third RXCLKn edge after t0  the word decided at the second edge is written into
+                            the macro at the old address, and the write pointer,
+                            ``wr_gray_q``, ``ram_wen`` and the drop flag are
+                            cleared
+=========================== ====================================================
+
+The cleared read pointer leaves the core at the third core edge and then takes
+two RXCLKn edges through ``u_rd_gray_sync``, while the lane's reset takes two
+RXCLKn edges from t0. ``rd_bin`` in the lane therefore changes no earlier than
+the edge at which the lane's ``rst_n`` falls, and a lane out of reset never
+compares its write pointer with the cleared read pointer. Where the request
+falls just before an RXCLKn edge, the first flop of ``u_rx_rst<n>`` can resolve
+one edge late, but the pointer then leaves the core after that edge and is one
+edge later as well. In the lane's reset
+cycles the full condition can hold (``wr_bin`` 32 against a read pointer of 0,
+for example), and nothing uses it there. A request shorter than an RXCLKn period
+gives a lane reset of exactly one cycle, from the second to the third edge, and
+the third edge then both clears the write side and ends its reset.
+
+Every word that the read side had not read when it stopped is lost, with the
+word in its head register, a read in flight, and the words that the lane writes
+until its reset acts (at most two, at the first three RXCLKn edges). These words
+stay in the macro but are never read, because both pointers restart at 0 and
+the read side reads only below the write pointer.
+
+The lane's reset rises at the third RXCLKn edge after the request ends, and the
+lane then starts in CGS_SEARCH and writes nothing until it is in DATA again. The
+read side leaves reset only through the handshake of Deskew (reset handshake),
+so both pointers are 0 and the buffer is empty and not full when either side
+runs. The first word after the reset is frame 0 of multiframe 0 after the next
+ILAS, written at address 0, and the first instant follows as Deskew (latency)
+describes.
 
 Assertions
 ----------
@@ -276,11 +328,14 @@ Rule                                                      Checked while
 the synchronized read pointer changes in at most one bit  ``sync_ok_q`` high in
 per clock                                                 this and the previous
                                                           clock
-``ram_wen`` is never high while the buffer is full        ``sync_ok_q`` high
+``ram_wen`` is never high while the buffer is full        out of reset, with
+                                                          ``sync_ok_q`` high
 ========================================================= =====================
 
 The checks on the read pointer start only after the lane has left CGS_SEARCH,
 because a reset of the read side moves its pointer to zero in one step and a
 lane reset shorter than the specified minimum can end before that step has
-passed the synchronizer. The read side spaces its reads so that the pointer
+passed the synchronizer. The rule on a full buffer is checked only in cycles in
+which the sampled ``rst_n`` is high, because the full condition can hold in the
+lane's reset cycles (see Elastic buffer in a reset). The read side spaces its reads so that the pointer
 steps at most once per lane clock (see Deskew, read side).
