@@ -40,7 +40,8 @@ include tools/tools.mk
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
-  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault
+  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault power-breakdown \
+  power-breakdown-faults
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -572,6 +573,31 @@ build/signoff/drc_seed%/report.json: $(FINAL_DEF) $(BUILD)/8_final.gds
 drc-coverage: $(addsuffix /report.json,$(DRC_SEED_DIRS))
 	@$(PYTHON_EXE) scripts/drc_coverage.py $(if $(ECO_BASE),--nets $(BUILD)/9_eco_nets.txt) $(FINAL_DEF) \
 	  build/signoff/$(TOP) $(DRC_SEED_DIRS) | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
+
+# power of the sign-off's power check by unit, macro pin, clock tree and block
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_DEF ?= $(FINAL_DEF)
+POWER_REPORT ?= $(REPORTS)/power_breakdown.txt
+POWER_FAULTS := $(BUILD)/power_faults
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml $(POWER_SIGNOFF) \
+	  $(POWER_DEF) > $(POWER_REPORT)
+	@echo "power breakdown of $(POWER_SIGNOFF): $(POWER_REPORT)"
+
+# the breakdown must refuse a torn instance table, a report without macro_power_mw and a total that the table
+# does not give
+power-breakdown-faults:
+	@$(PYTHON_EXE) tests/cases/power_faults.py $(POWER_SIGNOFF) $(POWER_FAULTS)
+	@for case in torn_table no_macro_figure total_off; do \
+	  if $(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml \
+	    $(POWER_FAULTS)/$$case $(POWER_DEF) > $(POWER_FAULTS)/$$case.log 2>&1; then \
+	    echo "power breakdown passed the bad input $$case"; exit 1; fi; \
+	  grep -qF -- "$$(cat $(POWER_FAULTS)/$$case/expected.txt)" $(POWER_FAULTS)/$$case.log \
+	    || { echo "power breakdown missed $$case: $$(tail -1 $(POWER_FAULTS)/$$case.log)"; exit 1; }; \
+	  echo "expected on a bad input: $$(tail -1 $(POWER_FAULTS)/$$case.log | cut -c1-150)"; \
+	done
 
 check-gray-bus:
 	@mkdir -p $(CHECKS)
