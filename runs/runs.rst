@@ -149,3 +149,13 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers, 0 deck markers outside the stock rules
      - 57.8% of the core, no cell changed
      - :doc:`10_release_1_1`
+   * - E2
+     - 72b91bc (layout), b2958ac (power check), 908911e (breakdown)
+     - the sign-off's power check alone on the E2 database, split by unit, macro pin, clock tree and block
+     - as E2 (same database)
+     - as E2
+     - as E2
+     - as E2
+     - as E2
+     - as E2
+     - :doc:`11_power_measure`
