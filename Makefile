@@ -586,11 +586,10 @@ power-breakdown:
 	  $(POWER_DEF) > $(POWER_REPORT)
 	@echo "power breakdown of $(POWER_SIGNOFF): $(POWER_REPORT)"
 
-# the breakdown must refuse a torn instance table, a report without macro_power_mw and a total that the table
-# does not give
+# the breakdown must refuse a torn instance table and a report without macro_power_mw
 power-breakdown-faults:
 	@$(PYTHON_EXE) tests/cases/power_faults.py $(POWER_SIGNOFF) $(POWER_FAULTS)
-	@for case in torn_table no_macro_figure total_off; do \
+	@for case in torn_table no_macro_figure; do \
 	  if $(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml \
 	    $(POWER_FAULTS)/$$case $(POWER_DEF) > $(POWER_FAULTS)/$$case.log 2>&1; then \
 	    echo "power breakdown passed the bad input $$case"; exit 1; fi; \

@@ -34,8 +34,8 @@ From ``reports/power_breakdown.txt``::
     macro_power_mw          125.624
     840,771 instances: internal 81.082, switching 5.334, leakage 2.927, sum 89.344 mW
     locked macro estimates: 16 x 3 (fakeram_256x128) + 2 x 1.2 (fakeregfile_128x64) + 4 x 0.6 (fakeregfile_32x46) = 52.800 mW
-    instance table + locked estimates           142.144    142.144      +0.000         yes
-    clock + sequential + combinational + macro  142.144    142.144      +0.000         yes
+    instance table + locked estimates           142.144    142.144      +0.000
+    clock + sequential + combinational + macro  142.144    142.144      +0.000
 
 power_mw is the sum of the instance table's internal, switching and leakage power (89.344 mW) and the locked macro
 estimates of the IR-drop check (52.800 mW), to within 0.001 mW. The clock, sequential, combinational and macro

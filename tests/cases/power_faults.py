@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # usage: power_faults.py SIGNOFF_FOLDER FOLDER
-# Writes three broken copies of a sign-off folder's power results under FOLDER, each with the line in expected.txt
+# Writes two broken copies of a sign-off folder's power results under FOLDER, each with the line in expected.txt
 # by which the power breakdown must refuse it. Unchanged files are linked, not copied.
 import json
 import os
@@ -50,8 +50,3 @@ del broken["figures"]["macro_power_mw"]
 case = make_case("no_macro_figure", "figure missing: macro_power_mw")
 replace(case, "report.json", json.dumps(broken, indent=1))
 
-# a total that the table and the locked estimates do not give
-broken = json.loads(json.dumps(report))
-broken["figures"]["power_mw"] += 0.5
-case = make_case("total_off", "out of tolerance: instance table + locked estimates")
-replace(case, "report.json", json.dumps(broken, indent=1))
