@@ -270,7 +270,13 @@ handoff-compare-faults:
 # The commit's sources are built by their own Makefile, without this make's variables. Their build folder is a link
 # to build/release_N, so the paths within the build are those of the release. The release's stream dates are written
 # into the new GDS before the comparison, because the stream of that release holds the date of writing.
+# Release 1.1 builds release 1.0 itself, by its own release rule, whose git archive runs in the unpacked source. That
+# source is no repository, so the inner make is given this repository's git folder as GIT_DIR, which no build step of
+# either release reads. handoff/release_1.1/ also keeps that release's abstract and timing models, as committed in
+# handoff/, for the comparisons of later releases.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
+RELEASE_COMMIT_1.1 := b7dc77e287d72ab3acf9ef8abcfdb8efbe4666a7
+RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
 
@@ -284,7 +290,8 @@ release-%:
 	@tar -x -f build/release_$*/source.tar -C build/release_$*/source
 	@ln -s .. build/release_$*/source/build
 	@echo "release $*: commit $(RELEASE_COMMIT_$*) in build/release_$*/source, built into build/release_$*/$(TOP)"
-	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) $(MAKE) final gds views CPU_SET=$(CPU_SET)
+	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) GIT_DIR=$(RELEASE_GIT_DIR) \
+	  $(MAKE) final gds views CPU_SET=$(CPU_SET)
 	@$(PIN) python3 scripts/gds_dates.py build/release_$*/$(TOP)/8_final.gds --set handoff/release_$*/gds_dates.txt \
 	  -o build/release_$*/$(TOP)/8_final.gds
 	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt build/release_$*/$(TOP)
