@@ -354,6 +354,36 @@ eco-lef-faults:
 	  echo "LEF comparison passed an abstract with a moved pin"; exit 1; fi
 	@grep -h '^CHECK' $(CHECKS)/eco_lef_faults.log | sed 's/^/expected on a bad input: /'
 
+# a new layout against release 1.1, whose abstract the modem top level holds
+# The outline and every pin shape must stay as they are. The obstructions are listed only.
+.PHONY: abstract-compare abstract-compare-faults
+RELEASE_VIEWS ?= handoff/release_1.1
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
+ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
+
+abstract-compare:
+	@mkdir -p $(CHECKS)
+	@$(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_LEF) $(ABSTRACT_REFERENCE) > $(CHECKS)/abstract_compare.log 2>&1; \
+	  status=$$?; grep -h -e '^abstract_compare' -e '^size' -e '^origin' -e '^pins' -e '^obs' -e '^fault' -e '^CHECK' \
+	  $(CHECKS)/abstract_compare.log; grep -q '^CHECK' $(CHECKS)/abstract_compare.log || echo "CHECK abstract_pins FAIL error"; \
+	  exit $$status
+
+# the comparison must fail on a moved pin, a taller outline and a missing abstract
+abstract-compare-faults:
+	@rm -rf $(ABSTRACT_FAULTS)
+	@mkdir -p $(ABSTRACT_FAULTS)
+	@tclsh tests/cases/view_pin_moved.tcl $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/pin_moved.lef
+	@tclsh tests/cases/abstract_size_changed.tcl $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/size_changed.lef
+	@for fault in pin_moved:1:abstract_pins size_changed:1:abstract_size missing:2:abstract_size; do \
+	  name=$${fault%%:*}; expected=$$(echo $$fault | cut -d: -f2); check=$${fault##*:}; \
+	  $(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_FAULTS)/$$name.lef $(ABSTRACT_REFERENCE) \
+	    > $(ABSTRACT_FAULTS)/$$name.log 2>&1; \
+	  status=$$?; grep -h -e '^fault' -e '^CHECK' $(ABSTRACT_FAULTS)/$$name.log | sed "s/^/expected on $$name: /"; \
+	  [ $$status -eq $$expected ] && grep -q "^CHECK $$check FAIL" $(ABSTRACT_FAULTS)/$$name.log \
+	  || { echo "abstract comparison gave $$status on $$name, not $$expected with $$check failed"; exit 1; }; \
+	done
+
 # spares of the final layout: free, or used as the change's patch report lists them
 check-spares: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
