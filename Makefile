@@ -354,9 +354,9 @@ eco-lef-faults:
 	  echo "LEF comparison passed an abstract with a moved pin"; exit 1; fi
 	@grep -h '^CHECK' $(CHECKS)/eco_lef_faults.log | sed 's/^/expected on a bad input: /'
 
-# a new layout against release 1.1, whose abstract the modem top level holds
+# a new layout against release 1.1, whose abstract and timing models the modem top level holds
 # The outline and every pin shape must stay as they are. The obstructions are listed only.
-.PHONY: abstract-compare abstract-compare-faults
+.PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
 RELEASE_VIEWS ?= handoff/release_1.1
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
 ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
@@ -383,6 +383,26 @@ abstract-compare-faults:
 	  [ $$status -eq $$expected ] && grep -q "^CHECK $$check FAIL" $(ABSTRACT_FAULTS)/$$name.log \
 	  || { echo "abstract comparison gave $$status on $$name, not $$expected with $$check failed"; exit 1; }; \
 	done
+
+# register arrival of core_clk and scan_clk, midway between the models' clock tree paths
+ARRIVAL_VIEWS ?= $(VIEWS_DIR)
+ARRIVAL_FAULTS := $(CHECKS)/clock_arrival_faults
+
+check-clock-arrival:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/clock_arrival.tcl $(ARRIVAL_VIEWS) $(RELEASE_VIEWS) > $(CHECKS)/clock_arrival.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/clock_arrival.log; \
+	  grep -q '^CHECK' $(CHECKS)/clock_arrival.log || echo "CHECK clock_arrival FAIL error"; exit $$status
+
+# the check must fail on release 1.1's models with core_clk 6 ps later at the slow corner
+check-clock-arrival-faults:
+	@rm -rf $(ARRIVAL_FAULTS)
+	@tclsh tests/cases/clock_arrival_shifted.tcl $(RELEASE_VIEWS) $(ARRIVAL_FAULTS)
+	@tclsh scripts/clock_arrival.tcl $(ARRIVAL_FAULTS) $(RELEASE_VIEWS) > $(CHECKS)/clock_arrival_faults.log 2>&1; \
+	  status=$$?; grep -h -e ' FAIL$$' -e '^CHECK' $(CHECKS)/clock_arrival_faults.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q '^func *slow *core_clk .* FAIL$$' $(CHECKS)/clock_arrival_faults.log \
+	  && grep -q '^CHECK clock_arrival FAIL misses=1 ' $(CHECKS)/clock_arrival_faults.log \
+	  || { echo "arrival check passed core_clk 6 ps late (exit $$status)"; exit 1; }
 
 # spares of the final layout: free, or used as the change's patch report lists them
 check-spares: $(BUILD)/8_final.odb
