@@ -515,6 +515,110 @@ spare out of a copy of the patch report and requires the check to find it used b
 reads the base's placement, which the sign-off's frozen check holds for the changed layout, because the final layout
 also holds the clock tree and hold cells that the check's chain and scan-enable tracing does not expect.
 
+New layout against release 1.1
+------------------------------
+
+Release 2.0 is a new layout that the modem top level must take in place of release 1.1 without change (:doc:`integration`,
+section Clocks). Two checks hold its views to those of release 1.1, which ``handoff/release_1.1`` keeps as committed
+by that release: the abstract ``sl_resync.lef`` and the six timing models. ``make signoff`` runs both and their fault
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Target
+     - Script
+     - Limit
+   * - ``abstract-compare``
+     - ``scripts/abstract_compare.py``
+     - the macro's name, size and origin equal (abstract_size), and every pin present in both with the same direction,
+       use, shape and port rectangles (abstract_pins)
+   * - ``check-clock-arrival``
+     - ``scripts/clock_arrival.tcl``
+     - the register arrival of core_clk (func) and scan_clk (shift) within 5 ps of release 1.1 at the slow and fast
+       corners
+
+Abstract comparison
+~~~~~~~~~~~~~~~~~~~
+
+``ABSTRACT_LEF`` defaults to ``build/sl_resync/views/sl_resync.lef`` and ``ABSTRACT_REFERENCE`` to
+``handoff/release_1.1/sl_resync.lef``. Coordinates are compared as decimal numbers in microns, and a rectangle is
+taken by its lower left and upper right corners whatever the order of its corners in the file. The rectangles of a pin
+are compared as one set, and a pin that keeps its rectangles but groups them into other ports also fails. The
+obstructions are not judged, since a new layout may route on other layers. The script lists each layer with its
+rectangles in both abstracts, and the count and area of those found only in one of them. A statement that the script
+does not know, a statement outside its group, a missing semicolon and a missing or unreadable file stop the check with
+exit code 2, and both CHECK lines then read ``FAIL error``.
+
+Release 1.1 against itself passes with 398 pins and 488 rectangles and no obstruction difference on its 15 layers.
+``make abstract-compare-faults`` writes two bad copies of the reference and requires each to fail with exit code 1,
+and a missing abstract to fail with exit code 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected
+   * - ``tests/cases/view_pin_moved.tcl``
+     - rx0_data[0] moved 1 um north along the west edge
+     - abstract_pins FAIL, two rectangles
+   * - ``tests/cases/abstract_size_changed.tcl``
+     - the outline one row (0.27 um) taller
+     - abstract_size FAIL
+   * - (no file)
+     - ``checks/abstract_faults/missing.lef``
+     - exit 2, both checks FAIL error
+
+.. code-block:: text
+
+   fault: pin rx0_data[0]: M4 0 235.384 0.084 235.408 is not in the reference
+   fault: pin rx0_data[0]: M4 0 234.384 0.084 234.408 of the reference is missing
+   CHECK abstract_pins FAIL faults=2 pins=398
+   fault: size 220.32 285.390, reference 220.32 285.12
+   CHECK abstract_size FAIL faults=1
+
+The comparison does not cover the GDS, which ``check-view-gds`` holds to the abstract, or the order of the ports in
+the netlist and the timing models. An abstract with antenna or property statements, which the flow does not write,
+stops the check.
+
+Register clock arrival
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top level balanced the FFT and L1 controller clocks to the block's register arrival of release 1.1, which lies
+midway between the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin (:doc:`integration`,
+section Clocks). ``scripts/clock_arrival.tcl`` reads both arcs from the rising table at 0 ps input slew, as the
+integration trial does, in the models of ``ARRIVAL_VIEWS`` (default ``build/sl_resync/views``) and of
+``RELEASE_VIEWS`` (default ``handoff/release_1.1``). It prints the earliest, latest and midway arrival of both
+releases and their differences. Only the midway of core_clk in func and scan_clk in shift at the slow and fast corners
+is judged. The typical corner and rx0_clk to rx3_clk are listed for information, as are the differences of the
+earliest and latest arrival. A model, pin group, arc, table or template that is missing or not understood, a table
+that does not start at 0 ps slew and a time unit other than 1 ps or 1 ns stop the check with exit code 2.
+
+Release 1.1 against itself passes with every difference zero:
+
+.. code-block:: text
+
+   mode   corner   pin            min      max   midway    ref_min  ref_max  ref_mid   diff_min diff_max diff_mid  result
+   func   slow     core_clk    241.94   288.91   265.43     241.94   288.91   265.43      +0.00    +0.00    +0.00  ok
+   shift  slow     scan_clk    461.25   515.94   488.60     461.25   515.94   488.60      +0.00    +0.00    +0.00  ok
+   func   fast     core_clk    156.57   189.01   172.79     156.57   189.01   172.79      +0.00    +0.00    +0.00  ok
+   shift  fast     scan_clk    286.73   323.70   305.22     286.73   323.70   305.22      +0.00    +0.00    +0.00  ok
+   CHECK clock_arrival PASS worst=+0.00ps limit=5.0ps
+
+``make check-clock-arrival-faults`` copies the models of release 1.1 with ``tests/cases/clock_arrival_shifted.tcl``,
+which adds 6 ps to every value of both clock tree path tables of core_clk in the func model at the slow corner, and
+requires the check to fail on that row alone:
+
+.. code-block:: text
+
+   func   slow     core_clk    247.94   294.91   271.43     241.94   288.91   265.43      +6.00    +6.00    +6.00  FAIL
+   CHECK clock_arrival FAIL misses=1 worst=+6.00ps limit=5.0ps
+
+The check reads the models only. Whether the models' arcs match the layout is the view timing check's job, and
+whether the top level still meets hold with the new arrival is the integration trial's.
+
 Running the checks
 ------------------
 
@@ -536,6 +640,8 @@ file list and ``@TOP@`` by their testbench, and ``PNR_RUN`` for its layout tool 
      build/sl_resync/checks/views/flat_func_slow.tsv view_timing_func_slow
    python3 scripts/view_lef.py build/sl_resync/views/sl_resync.lef build/sl_resync/8_final.def TECH.lef
    python3 scripts/view_gds.py build/sl_resync/8_final.gds build/sl_resync/views/sl_resync.lef asap7.lyt
+   python3 scripts/abstract_compare.py build/sl_resync/views/sl_resync.lef handoff/release_1.1/sl_resync.lef
+   tclsh scripts/clock_arrival.tcl build/sl_resync/views handoff/release_1.1
 
 .. list-table::
    :header-rows: 1

@@ -50,6 +50,10 @@ step views make -s check-views
 step views_faults make -s check-views-faults
 step lef_unchanged make -s eco-lef
 step lef_unchanged_faults make -s eco-lef-faults
+step abstract_compare make -s abstract-compare
+step abstract_compare_faults make -s abstract-compare-faults
+step clock_arrival make -s check-clock-arrival
+step clock_arrival_faults make -s check-clock-arrival-faults
 step manifest make -s handoff-compare
 
 if [ $failed -ne 0 ]; then
