@@ -472,6 +472,33 @@ It needs the git history, ``FLOW_HOME`` and the installed tools, and no network.
 ``make release-1.0`` exports the tree again, but its stamps find every stage up to date, so only the dates and the
 comparison are run.
 
+``make release-1.1`` rebuilds release 1.1 (commit b7dc77e) into ``build/release_1.1/sl_resync`` in the same way. The
+Makefile of that commit starts its metal-only change from its own rebuild of release 1.0, made by its own
+``release-1.0`` rule, which the build link places in ``build/release_1.1/release_1.0``. That rule runs ``git archive``
+in the exported tree, which is no repository, so the calling make passes this repository's git folder to the tree's
+make as ``GIT_DIR``. No build step of either release reads git. The GDS of release 1.1 was written without dates, so
+its ``gds_dates.txt`` holds zeros and leaves the rebuilt stream as it is. ``handoff/release_1.1`` also keeps the
+release's abstract and six timing models, copies of those that the release committed in ``handoff/``, for the
+comparisons of section New layout against release 1.1.
+
+``make release-1.1 CPU_SET=10-13`` on commit e06d254 took 9 minutes from an empty build folder. The rebuild of
+release 1.0 inside it and release 1.1 itself each compared equal with their manifests, and the abstract and the six
+timing models of the rebuild equal the copies in ``handoff/release_1.1`` byte for byte:
+
+.. code-block:: text
+
+   handoff_compare: build/release_1.1/sl_resync against handoff/release_1.1/manifest.txt (build/sl_resync in the manifest)
+   same             build/release_1.1/sl_resync/8_final.odb
+   same             build/release_1.1/sl_resync/8_final.gds
+   same             build/release_1.1/sl_resync/views/sl_resync.v
+   same             build/release_1.1/sl_resync/views/sl_resync_slow.spef
+   same             build/release_1.1/sl_resync/views/sl_resync_typical.spef
+   same             build/release_1.1/sl_resync/views/sl_resync_fast.spef
+   CHECK handoff_compare PASS files=6
+
+``make release-1.0`` on commit ef46c09, whose tree's make now also gets ``GIT_DIR``, then passed on its own in 7 minutes,
+with the same six files equal.
+
 Metal-only change
 -----------------
 

@@ -267,6 +267,17 @@ The draws reach the same windows as those of release 1.0 at the same seeds. The 
 the two long new nets and at the far end of ``_000150_``; the router's own rule check of the whole layout found no
 marker in them.
 
+Rebuild from the release commit
+-------------------------------
+
+``make release-1.1`` rebuilds release 1.1 from b7dc77e alone, release 1.0 included, and compares the build with
+``handoff/release_1.1/manifest.txt``. On commit e06d254 it took 9 minutes on four cores from an empty build folder.
+Release 1.0 inside it and release 1.1 each matched their manifests in all six files (the database, the GDS, the
+netlist and the three SPEF files), and the rebuild's abstract and timing models are byte-identical to the copies in
+``handoff/release_1.1``, which the comparisons of release 2.0 read (``doc/checks.rst``, section Releases)::
+
+    CHECK handoff_compare PASS files=6
+
 Not checked
 -----------
 
