@@ -104,7 +104,7 @@ proc clock_tree_arcs {path pin} {
     set values [split [string map {" " ""} $values] ,]
     if {[llength $slews] != [llength $values] || ![string is double -strict [lindex $slews 0]]
         || [lindex $slews 0] != 0 || ![string is double -strict [lindex $values 0]]} {
-      give_up "$path: the ${type}_clock_tree_path table of pin $pin does not start at 0 ps slew"
+      give_up "$path: the ${type}_clock_tree_path table of pin $pin is not understood or does not start at 0 ps slew"
     }
     dict set arcs $type [expr {[lindex $values 0] * $scale}]
   }
