@@ -40,7 +40,8 @@ include tools/tools.mk
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
-  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault
+  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
+  bench-full-fault power-breakdown power-breakdown-faults
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -271,7 +272,13 @@ handoff-compare-faults:
 # The commit's sources are built by their own Makefile, without this make's variables. Their build folder is a link
 # to build/release_N, so the paths within the build are those of the release. The release's stream dates are written
 # into the new GDS before the comparison, because the stream of that release holds the date of writing.
+# Release 1.1 builds release 1.0 itself, by its own release rule, whose git archive runs in the unpacked source. That
+# source is no repository, so the inner make is given this repository's git folder as GIT_DIR, which no build step of
+# either release reads. handoff/release_1.1/ also keeps that release's abstract and timing models, as committed in
+# handoff/, for the comparisons of later releases.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
+RELEASE_COMMIT_1.1 := b7dc77e287d72ab3acf9ef8abcfdb8efbe4666a7
+RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
 
@@ -285,7 +292,8 @@ release-%:
 	@tar -x -f build/release_$*/source.tar -C build/release_$*/source
 	@ln -s .. build/release_$*/source/build
 	@echo "release $*: commit $(RELEASE_COMMIT_$*) in build/release_$*/source, built into build/release_$*/$(TOP)"
-	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) $(MAKE) final gds views CPU_SET=$(CPU_SET)
+	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) GIT_DIR=$(RELEASE_GIT_DIR) \
+	  $(MAKE) final gds views CPU_SET=$(CPU_SET)
 	@$(PIN) python3 scripts/gds_dates.py build/release_$*/$(TOP)/8_final.gds --set handoff/release_$*/gds_dates.txt \
 	  -o build/release_$*/$(TOP)/8_final.gds
 	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt build/release_$*/$(TOP)
@@ -347,6 +355,56 @@ eco-lef-faults:
 	@if $(MAKE) -s eco-lef ECO_LEF=$(VIEW_CHECKS)/faults/pin_moved.lef > $(CHECKS)/eco_lef_faults.log 2>&1; then \
 	  echo "LEF comparison passed an abstract with a moved pin"; exit 1; fi
 	@grep -h '^CHECK' $(CHECKS)/eco_lef_faults.log | sed 's/^/expected on a bad input: /'
+
+# a new layout against release 1.1, whose abstract and timing models the modem top level holds
+# The outline and every pin shape must stay as they are. The obstructions are listed only.
+.PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
+RELEASE_VIEWS ?= handoff/release_1.1
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
+ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
+
+abstract-compare:
+	@mkdir -p $(CHECKS)
+	@$(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_LEF) $(ABSTRACT_REFERENCE) > $(CHECKS)/abstract_compare.log 2>&1; \
+	  status=$$?; grep -h -e '^abstract_compare' -e '^size' -e '^origin' -e '^pins' -e '^obs' -e '^fault' -e '^CHECK' \
+	  $(CHECKS)/abstract_compare.log; grep -q '^CHECK' $(CHECKS)/abstract_compare.log || echo "CHECK abstract_pins FAIL error"; \
+	  exit $$status
+
+# the comparison must fail on a moved pin, a taller outline and a missing abstract
+abstract-compare-faults:
+	@rm -rf $(ABSTRACT_FAULTS)
+	@mkdir -p $(ABSTRACT_FAULTS)
+	@tclsh tests/cases/view_pin_moved.tcl $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/pin_moved.lef
+	@tclsh tests/cases/abstract_size_changed.tcl $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/size_changed.lef
+	@for fault in pin_moved:1:abstract_pins size_changed:1:abstract_size missing:2:abstract_size; do \
+	  name=$${fault%%:*}; expected=$$(echo $$fault | cut -d: -f2); check=$${fault##*:}; \
+	  $(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_FAULTS)/$$name.lef $(ABSTRACT_REFERENCE) \
+	    > $(ABSTRACT_FAULTS)/$$name.log 2>&1; \
+	  status=$$?; grep -h -e '^fault' -e '^CHECK' $(ABSTRACT_FAULTS)/$$name.log | sed "s/^/expected on $$name: /"; \
+	  [ $$status -eq $$expected ] && grep -q "^CHECK $$check FAIL" $(ABSTRACT_FAULTS)/$$name.log \
+	  || { echo "abstract comparison gave $$status on $$name, not $$expected with $$check failed"; exit 1; }; \
+	done
+
+# register arrival of core_clk and scan_clk, midway between the models' clock tree paths
+ARRIVAL_VIEWS ?= $(VIEWS_DIR)
+ARRIVAL_FAULTS := $(CHECKS)/clock_arrival_faults
+
+check-clock-arrival:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/clock_arrival.tcl $(ARRIVAL_VIEWS) $(RELEASE_VIEWS) > $(CHECKS)/clock_arrival.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/clock_arrival.log; \
+	  grep -q '^CHECK' $(CHECKS)/clock_arrival.log || echo "CHECK clock_arrival FAIL error"; exit $$status
+
+# the check must fail on release 1.1's models with core_clk 6 ps later at the slow corner
+check-clock-arrival-faults:
+	@rm -rf $(ARRIVAL_FAULTS)
+	@tclsh tests/cases/clock_arrival_shifted.tcl $(RELEASE_VIEWS) $(ARRIVAL_FAULTS)
+	@tclsh scripts/clock_arrival.tcl $(ARRIVAL_FAULTS) $(RELEASE_VIEWS) > $(CHECKS)/clock_arrival_faults.log 2>&1; \
+	  status=$$?; grep -h -e ' FAIL$$' -e '^CHECK' $(CHECKS)/clock_arrival_faults.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -q '^func *slow *core_clk .* FAIL$$' $(CHECKS)/clock_arrival_faults.log \
+	  && grep -q '^CHECK clock_arrival FAIL misses=1 ' $(CHECKS)/clock_arrival_faults.log \
+	  || { echo "arrival check passed core_clk 6 ps late (exit $$status)"; exit 1; }
 
 # spares of the final layout: free, or used as the change's patch report lists them
 check-spares: $(BUILD)/8_final.odb
@@ -425,6 +483,23 @@ bench-long-fault:
 	$(call long_run,$(patsubst rtl/%,$(FAULT_DIR)/rtl/%,$(BENCH_FILES)),$(FAULT_DIR)/bench_long.log)
 	@if grep -qx 'BENCH PASS' $(FAULT_DIR)/bench_long.log; then echo "the long run passed a faulty slot timer"; exit 1; fi
 	@grep -qx 'BENCH FAIL.*' $(FAULT_DIR)/bench_long.log
+
+# the skew run must fail the lane's full-buffer rule on a lane that writes whether or not its buffer is full
+FULL_FAULT_DIR := $(BUILD)/full_fault
+FULL_FAULT_LOG := $(FULL_FAULT_DIR)/bench_skew.log
+
+bench-full-fault:
+	@rm -rf $(FULL_FAULT_DIR)
+	@mkdir -p $(FULL_FAULT_DIR)
+	@cp -r rtl $(FULL_FAULT_DIR)/
+	@patch -s -d $(FULL_FAULT_DIR) -p1 < tests/cases/lane_write_when_full.patch
+	@echo "bench: $(BENCH_TOP) +test=skew +seed=8 with tests/cases/lane_write_when_full.patch, log in $(FULL_FAULT_LOG)"
+	@$(PIN) $(call SIM_RUN,$(patsubst rtl/%,$(FULL_FAULT_DIR)/rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),8,+test=skew +seed=8) \
+	  > $(FULL_FAULT_LOG) 2>&1; echo "simulator exit $$?" >> $(FULL_FAULT_LOG)
+	@grep -q '^BENCH' $(FULL_FAULT_LOG) || { echo "the skew run did not finish"; exit 1; }
+	@if grep -qx 'simulator exit 0' $(FULL_FAULT_LOG) || ! grep -q '/rtl/lane_rx.sv:' $(FULL_FAULT_LOG); then \
+	  echo "the lane's full-buffer rule did not fail on a lane that writes into a full buffer"; exit 1; fi
+	@echo "bench-full-fault: the lane's full-buffer rule failed, as it must"
 
 # release 1.0 against the current RTL: every run of the design's list but the measure-only run, on both, with the
 # output ports compared in every core cycle. These runs never set CTRL[2], so the two traces must be equal.
@@ -573,6 +648,30 @@ build/signoff/drc_seed%/report.json: $(FINAL_DEF) $(BUILD)/8_final.gds
 drc-coverage: $(addsuffix /report.json,$(DRC_SEED_DIRS))
 	@$(PYTHON_EXE) scripts/drc_coverage.py $(if $(ECO_BASE),--nets $(BUILD)/9_eco_nets.txt) $(FINAL_DEF) \
 	  build/signoff/$(TOP) $(DRC_SEED_DIRS) | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
+
+# power of the sign-off's power check by unit, macro pin, clock tree and block
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_DEF ?= $(FINAL_DEF)
+POWER_REPORT ?= $(REPORTS)/power_breakdown.txt
+POWER_FAULTS := $(BUILD)/power_faults
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml $(POWER_SIGNOFF) \
+	  $(POWER_DEF) > $(POWER_REPORT)
+	@echo "power breakdown of $(POWER_SIGNOFF): $(POWER_REPORT)"
+
+# the breakdown must refuse a torn instance table and a report without macro_power_mw
+power-breakdown-faults:
+	@$(PYTHON_EXE) tests/cases/power_faults.py $(POWER_SIGNOFF) $(POWER_FAULTS)
+	@for case in torn_table no_macro_figure; do \
+	  if $(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml \
+	    $(POWER_FAULTS)/$$case $(POWER_DEF) > $(POWER_FAULTS)/$$case.log 2>&1; then \
+	    echo "power breakdown passed the bad input $$case"; exit 1; fi; \
+	  grep -qF -- "$$(cat $(POWER_FAULTS)/$$case/expected.txt)" $(POWER_FAULTS)/$$case.log \
+	    || { echo "power breakdown missed $$case: $$(tail -1 $(POWER_FAULTS)/$$case.log)"; exit 1; }; \
+	  echo "expected on a bad input: $$(tail -1 $(POWER_FAULTS)/$$case.log | cut -c1-150)"; \
+	done
 
 check-gray-bus:
 	@mkdir -p $(CHECKS)
