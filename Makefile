@@ -247,21 +247,20 @@ handoff-compare:
 	@$(PIN) python3 scripts/manifest_compare.py $(MANIFEST) $(COMPARE_BUILD)
 
 # the comparison must fail on one changed hash and on a line that it cannot read
-# The cases are copies of the release 1.0 manifest, so they are compared with that release's rebuild.
+# The cases are copies of the manifest with one fault each, so they are compared with the build that it lists.
 COMPARE_FAULTS := $(BUILD)/compare_faults
-FAULTS_BUILD := build/release_1.0/$(TOP)
 
 handoff-compare-faults:
-	@test -d $(FAULTS_BUILD) || { echo "handoff-compare-faults: no $(FAULTS_BUILD), make release-1.0 builds it"; exit 2; }
 	@mkdir -p $(COMPARE_FAULTS)
-	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_netlist_hash.txt $(FAULTS_BUILD) \
+	@python3 tests/cases/manifest_faults.py $(MANIFEST) $(COMPARE_FAULTS)
+	@$(PIN) python3 scripts/manifest_compare.py $(COMPARE_FAULTS)/netlist_hash.txt $(COMPARE_BUILD) \
 	  > $(COMPARE_FAULTS)/netlist_hash.log 2>&1; \
 	  status=$$?; grep -h -e '^DIFF' -e '^CHECK' $(COMPARE_FAULTS)/netlist_hash.log \
 	  | sed 's/^/expected on a bad input: /'; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL misses=1 ' $(COMPARE_FAULTS)/netlist_hash.log \
 	  && grep -q '^DIFF sha256 differs .*/views/$(TOP).v$$' $(COMPARE_FAULTS)/netlist_hash.log \
 	  || { echo "manifest comparison did not find the changed netlist hash (exit $$status)"; exit 1; }
-	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_torn_line.txt $(FAULTS_BUILD) \
+	@$(PIN) python3 scripts/manifest_compare.py $(COMPARE_FAULTS)/torn_line.txt $(COMPARE_BUILD) \
 	  > $(COMPARE_FAULTS)/torn_line.log 2>&1; \
 	  status=$$?; grep -h -e 'unparsed' -e '^CHECK' $(COMPARE_FAULTS)/torn_line.log \
 	  | sed 's/^/expected on a bad input: /'; \

@@ -422,8 +422,8 @@ database line, or a file outside the database's folder.
 
    make handoff-compare MANIFEST=handoff/release_1.0/manifest.txt COMPARE_BUILD=build/release_1.0/sl_resync
 
-``make handoff-compare-faults`` runs two copies of the release 1.0 manifest against the rebuild of that release and
-fails unless both are refused:
+``make handoff-compare-faults`` writes two broken copies of the manifest (``tests/cases/manifest_faults.py``), runs
+them against the build that the manifest lists and fails unless both are refused:
 
 .. list-table::
    :header-rows: 1
@@ -431,10 +431,10 @@ fails unless both are refused:
    * - Case
      - Change
      - Expected
-   * - ``tests/cases/manifest_netlist_hash.txt``
+   * - ``netlist_hash.txt``
      - one digit of the netlist's SHA-256
      - exit 1, ``DIFF sha256 differs`` on ``views/sl_resync.v`` only
-   * - ``tests/cases/manifest_torn_line.txt``
+   * - ``torn_line.txt``
      - the typical SPEF line cut after 40 characters
      - exit 2, ``unparsed line``
 
