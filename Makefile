@@ -405,22 +405,23 @@ check-clock-arrival-faults:
 	  && grep -q '^CHECK clock_arrival FAIL misses=1 ' $(CHECKS)/clock_arrival_faults.log \
 	  || { echo "arrival check passed core_clk 6 ps late (exit $$status)"; exit 1; }
 
-# spares of the final layout: free, or used as the change's patch report lists them
+# spares of the final layout: free, or used as the metal-only change's patch report lists them
+SPARES_REPORT ?= $(if $(ECO_BASE),$(REPORTS)/9_eco_patch.txt,none)
+
 check-spares: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
-	@$(PIN) $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
+	@CHECK_SPARES_REPORT=$(SPARES_REPORT) $(PIN) $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
 	  status=$$?; grep -h -e '^CHECK' -e '^fault' -e '^spares' $(CHECKS)/spares.log \
 	  || echo "CHECK spares FAIL error"; exit $$status
 
-# the check must fail where a used spare is missing from the patch report
+# the check must fail where a report lists as used a spare that is still tied off
 check-spares-faults: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
-	@grep -v '^spare spare_middle01_ao22_0 ' $(REPORTS)/9_eco_patch.txt > $(CHECKS)/spares_unlisted.txt
-	@CHECK_SPARES_REPORT=$(CHECKS)/spares_unlisted.txt $(PIN) $(PNR_RUN) scripts/check_spares.tcl \
+	@CHECK_SPARES_REPORT=tests/cases/spares_listed_free.txt $(PIN) $(PNR_RUN) scripts/check_spares.tcl \
 	  > $(CHECKS)/spares_faults.log 2>&1; status=$$?; \
 	  grep -h '^CHECK' $(CHECKS)/spares_faults.log | sed 's/^/expected on a bad input: /'; \
-	  [ $$status -eq 1 ] && grep -q 'spare_middle01_ao22_0 used but not listed' $(CHECKS)/spares_faults.log \
-	  || { echo "spare check passed a used spare that the report does not list (exit $$status)"; exit 1; }
+	  [ $$status -eq 1 ] && grep -q 'spare_middle01_ao22_0 listed as used but left unconnected' $(CHECKS)/spares_faults.log \
+	  || { echo "spare check passed a listed spare that is tied off (exit $$status)"; exit 1; }
 
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v

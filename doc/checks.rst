@@ -533,12 +533,14 @@ runs them all.
    * - ``check-spares``
      - ``scripts/check_spares.tcl``
      - every spare of the final layout is fixed, and is either free (all inputs on its tie cell, output unloaded) or
-       used as ``reports/9_eco_patch.txt`` lists it, with its listed cell
+       used as ``reports/9_eco_patch.txt`` lists it, with its listed cell (on a new layout, which makes no metal-only
+       change, every spare must be free)
 
 The held layers (``HELD_MASKS``) are the base layers, M1 and V5 to M9. ``make eco-masks-faults`` holds M2 as well,
 which the change routes on, and requires the comparison to fail on it. ``make eco-lef-faults`` compares the base's abstract
-with the one of ``check-views-faults`` that has a pin moved by 1 um, and requires a failure. ``make check-spares-faults`` takes the AGC's
-spare out of a copy of the patch report and requires the check to find it used but not listed. The floorplan check
+with the one of ``check-views-faults`` that has a pin moved by 1 um, and requires a failure. ``make check-spares-faults`` gives the check
+a report (``tests/cases/spares_listed_free.txt``) that lists the AGC's spare AO22 as used, which every new layout leaves
+tied off, and requires the check to find it listed as used but left unconnected. The floorplan check
 reads the base's placement, which the sign-off's frozen check holds for the changed layout, because the final layout
 also holds the clock tree and hold cells that the check's chain and scan-enable tracing does not expect.
 
