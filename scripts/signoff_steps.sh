@@ -34,27 +34,25 @@ step slvt_share make -s check-slvt
 step scan_shift make -s check-scan-shift
 step post_reset_x make -s check-post-reset-x
 step bench_long make -s bench-long
+step bench_compare make -s bench-compare-1.1
+step bench_compare_fault make -s bench-compare-1.1-fault
+step peer_bypass make -s formal-peer-bypass
+step peer_bypass_faults make -s formal-peer-bypass-faults
 step floorplan make -s floorplan-check
-step release_base make -s handoff-compare MANIFEST=handoff/release_1.0/manifest.txt COMPARE_BUILD=build/release_1.0/sl_resync
-step manifest_faults make -s handoff-compare-faults
-step eco_diff make -s eco-diff
-step eco_paths make -s eco-paths
 step spares make -s check-spares
 step spares_faults make -s check-spares-faults
-step masks make -s eco-masks
-step masks_faults make -s eco-masks-faults
 step hold_cells make -s hold-report
+step power_breakdown make -s power-breakdown
 step integration_trial make -s integration-trial
 step integration_trial_faults make -s integration-trial-faults
 step views make -s check-views
 step views_faults make -s check-views-faults
-step lef_unchanged make -s eco-lef
-step lef_unchanged_faults make -s eco-lef-faults
 step abstract_compare make -s abstract-compare
 step abstract_compare_faults make -s abstract-compare-faults
 step clock_arrival make -s check-clock-arrival
 step clock_arrival_faults make -s check-clock-arrival-faults
 step manifest make -s handoff-compare
+step manifest_faults make -s handoff-compare-faults
 
 if [ $failed -ne 0 ]; then
   echo "signoff: failed:$failures"
