@@ -45,6 +45,52 @@ proc net_terminals {} {
 set terminals_before [net_terminals]
 global_route -start_incremental
 
+# scan clock against release 1.1
+# The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, which trails the
+# CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain one buffer shorter came 9 ps early at
+# both corners, so delay cells go in front of the core mux's scan input while they bring the lag nearer to that of
+# release 1.1's timing models. The lag is judged on the extracted wires, because the placement estimate of the chain
+# put it 10 ps later at SS than the final layout did.
+set target_lag {}
+foreach corner $corners {
+  lappend target_lag [expr {[model_register_arrival $arrival_models/sl_resync_shift_$corner.lib scan_clk] -
+    [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}]
+}
+set lag_pins [lrange [get_pins -of_objects [get_cells u_pkt_rx.*] -filter "name == CLK"] 0 63]
+proc lag_miss {pins target} {
+  return [worst_skew [lmap lag [scan_clock_lag $pins] aim $target {expr {$lag - $aim}}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set core_mux [$block findInst u_core_clk_mux.u_mux]
+set box [$core_mux getBBox]
+set core_mux_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+set lag_delays 0
+set miss [lag_miss $lag_pins $target_lag]
+while {$lag_delays < 8} {
+  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins u_core_clk_mux.u_mux/B1] \
+    -location $core_mux_location -buffer_name scan_lag_delay -net_name scan_lag_delay]
+  set next [lag_miss $lag_pins $target_lag]
+  if {$next >= $miss} {
+    set input [$core_mux findITerm B1]
+    set output_net [$input getNet]
+    set cell [$block findInst [get_name $delay]]
+    $input disconnect
+    $input connect [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    break
+  }
+  set_dont_touch $delay
+  set miss $next
+  incr lag_delays
+}
+puts [format "scan clock: %d delay cells at the core mux, lag %s ps against release 1.1's %s ps (slow, fast)" \
+  $lag_delays [join [lmap lag [scan_clock_lag $lag_pins] {format %.1f $lag}] " "] \
+  [join [lmap lag $target_lag {format %.1f $lag}] " "]]
+puts [format "core clock at the packet registers: %s ps, release 1.1's register arrival %s ps (slow, fast)" \
+  [join [lmap arrival [clock_arrivals $lag_pins CORE_CLK func] {format %.1f $arrival}] " "] \
+  [join [lmap corner $corners {format %.1f [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}] " "]]
+
 # scan clock balance on the extracted wires
 # The delay cells in front of the lane muxes were counted on the placement estimate. Counted again here, they
 # let the crossings meet hold in shift mode by the clock and not by delay on the data.
