@@ -47,10 +47,10 @@ global_route -start_incremental
 
 # scan clock against release 1.1
 # The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, which trails the
-# CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain one buffer shorter came 9 ps early at
-# both corners, so delay cells go in front of the core mux's scan input while they bring the lag nearer to that of
-# release 1.1's timing models. The lag is judged on the extracted wires, because the placement estimate of the chain
-# put it 10 ps later at SS than the final layout did.
+# CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain one buffer shorter came 9 ps early at both
+# corners. A gate's delay at SS is about 1.6 times that at FF, so of a short list of cells the one that brings the lag
+# nearest to that of release 1.1's timing models at the worse corner goes in front of the core mux's scan input. The
+# lag is judged on the extracted wires, because the placement estimate of the chain was 10 ps off at SS.
 set target_lag {}
 foreach corner $corners {
   lappend target_lag [expr {[model_register_arrival $arrival_models/sl_resync_shift_$corner.lib scan_clk] -
@@ -64,28 +64,36 @@ set dbu [$block getDbUnitsPerMicron]
 set core_mux [$block findInst u_core_clk_mux.u_mux]
 set box [$core_mux getBBox]
 set core_mux_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-set lag_delays 0
-set miss [lag_miss $lag_pins $target_lag]
-while {$lag_delays < 8} {
-  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins u_core_clk_mux.u_mux/B1] \
-    -location $core_mux_location -buffer_name scan_lag_delay -net_name scan_lag_delay]
-  set next [lag_miss $lag_pins $target_lag]
-  if {$next >= $miss} {
-    set input [$core_mux findITerm B1]
-    set output_net [$input getNet]
-    set cell [$block findInst [get_name $delay]]
-    $input disconnect
-    $input connect [[$cell findITerm A] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
-    break
-  }
-  set_dont_touch $delay
-  set miss $next
-  incr lag_delays
+proc lag_delay {cell} {
+  return [insert_buffer -buffer_cell $cell -load_pins [get_pins u_core_clk_mux.u_mux/B1] \
+    -location $::core_mux_location -buffer_name scan_lag_delay -net_name scan_lag_delay]
 }
-puts [format "scan clock: %d delay cells at the core mux, lag %s ps against release 1.1's %s ps (slow, fast)" \
-  $lag_delays [join [lmap lag [scan_clock_lag $lag_pins] {format %.1f $lag}] " "] \
+proc remove_lag_delay {delay} {
+  set input [$::core_mux findITerm B1]
+  set output_net [$input getNet]
+  set cell [$::block findInst [get_name $delay]]
+  $input disconnect
+  $input connect [[$cell findITerm A] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+}
+set best_cell none
+set best_miss [lag_miss $lag_pins $target_lag]
+foreach cell $scan_lag_cells {
+  set delay [lag_delay $cell]
+  set miss [lag_miss $lag_pins $target_lag]
+  remove_lag_delay $delay
+  puts [format "scan clock lag with %s at the core mux: %.1f ps from release 1.1's at the worse corner" $cell $miss]
+  if {$miss < $best_miss} {
+    set best_cell $cell
+    set best_miss $miss
+  }
+}
+if {$best_cell ne "none"} {
+  set_dont_touch [lag_delay $best_cell]
+}
+puts [format "scan clock: %s at the core mux, lag %s ps against release 1.1's %s ps (slow, fast)" \
+  $best_cell [join [lmap lag [scan_clock_lag $lag_pins] {format %.1f $lag}] " "] \
   [join [lmap lag $target_lag {format %.1f $lag}] " "]]
 puts [format "core clock at the packet registers: %s ps, release 1.1's register arrival %s ps (slow, fast)" \
   [join [lmap arrival [clock_arrivals $lag_pins CORE_CLK func] {format %.1f $arrival}] " "] \

@@ -105,8 +105,10 @@ set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
 
-# timing models of the release whose clock arrival the top level was balanced to
+# timing models of the release whose clock arrival the top level was balanced to, and the cells that may delay the
+# scan clock ahead of the core mux to match it
 set arrival_models handoff/release_1.1
+set scan_lag_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Each macro's clock gate drives the 25 fF pin from the branch net, in place of a leaf buffer.
 set macro_gate_pattern {^u_(store\.g_bank\\?\[[0-9]+\\?\]\.u_bank\.u_clock_gate|peer\.u_word_[ab]\.u_(rd|wr)_gate|ebuf[0-3]\.u_(rd|wr)_gate)\.u_icg$}
