@@ -46,20 +46,41 @@ set terminals_before [net_terminals]
 global_route -start_incremental
 
 # scan clock against release 1.1
-# The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, which trails the
-# CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain one buffer shorter came 9 ps early at both
-# corners. A gate's delay at SS is about 1.6 times that at FF, so of a short list of cells the one that brings the lag
-# nearest to that of release 1.1's timing models at the worse corner goes in front of the core mux's scan input. The
-# lag is judged on the extracted wires, because the placement estimate of the chain was 10 ps off at SS.
+# The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, midway between the
+# earliest and the latest, which trails the CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain
+# one buffer shorter came 9 ps early at both corners. The latest register at SS in shift mode is a lane's, which the
+# lane balance below ties to the core, so each cell of a short list is tried in front of the core mux's scan input
+# with the lanes balanced to it, and the one that brings the lag nearest to that of release 1.1's timing models at
+# the worse corner stays. Arrivals are read on the extracted wires, with the derates taken out.
 set target_lag {}
 foreach corner $corners {
   lappend target_lag [expr {[model_register_arrival $arrival_models/sl_resync_shift_$corner.lib scan_clk] -
     [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}]
 }
-set lag_pins [lrange [get_pins -of_objects [get_cells u_pkt_rx.*] -filter "name == CLK"] 0 63]
-proc lag_miss {pins target} {
-  return [worst_skew [lmap lag [scan_clock_lag $pins] aim $target {expr {$lag - $aim}}]]
+
+proc register_midway {scene clock} {
+  with_output_to_variable text {report_clock_latency -scenes $scene -digits 3}
+  set start [string first "Clock $clock\n" $text]
+  if {$start < 0 || ![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([-0-9.]+)\s+network latency \S+\s+([-0-9.]+)\s+network latency} \
+    [string range $text $start end] -> early late]} {
+    error "no $clock latency in scene $scene"
+  }
+  return [expr {($early / 0.95 + $late / 1.05) / 2.0}]
 }
+
+proc scan_lag {} {
+  return [lmap corner $::corners {
+    expr {[register_midway shift_$corner SCAN_CLK] - [register_midway $corner CORE_CLK]}
+  }]
+}
+
+proc balanced_lag_miss {target} {
+  foreach lane {0 1 2 3} {
+    balance_scan_clock $lane {}
+  }
+  return [worst_skew [lmap lag [scan_lag] aim $target {expr {$lag - $aim}}]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set core_mux [$block findInst u_core_clk_mux.u_mux]
 set box [$core_mux getBBox]
@@ -77,11 +98,13 @@ proc remove_lag_delay {delay} {
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output_net
 }
+
 set best_cell none
-set best_miss [lag_miss $lag_pins $target_lag]
+set best_miss [balanced_lag_miss $target_lag]
+puts [format "scan clock lag with no cell at the core mux: %.1f ps from release 1.1's at the worse corner" $best_miss]
 foreach cell $scan_lag_cells {
   set delay [lag_delay $cell]
-  set miss [lag_miss $lag_pins $target_lag]
+  set miss [balanced_lag_miss $target_lag]
   remove_lag_delay $delay
   puts [format "scan clock lag with %s at the core mux: %.1f ps from release 1.1's at the worse corner" $cell $miss]
   if {$miss < $best_miss} {
@@ -92,11 +115,11 @@ foreach cell $scan_lag_cells {
 if {$best_cell ne "none"} {
   set_dont_touch [lag_delay $best_cell]
 }
+balanced_lag_miss $target_lag
 puts [format "scan clock: %s at the core mux, lag %s ps against release 1.1's %s ps (slow, fast)" \
-  $best_cell [join [lmap lag [scan_clock_lag $lag_pins] {format %.1f $lag}] " "] \
-  [join [lmap lag $target_lag {format %.1f $lag}] " "]]
-puts [format "core clock at the packet registers: %s ps, release 1.1's register arrival %s ps (slow, fast)" \
-  [join [lmap arrival [clock_arrivals $lag_pins CORE_CLK func] {format %.1f $arrival}] " "] \
+  $best_cell [join [lmap lag [scan_lag] {format %.1f $lag}] " "] [join [lmap lag $target_lag {format %.1f $lag}] " "]]
+puts [format "core clock register arrival: %s ps, release 1.1's models %s ps (slow, fast)" \
+  [join [lmap corner $corners {format %.1f [register_midway $corner CORE_CLK]}] " "] \
   [join [lmap corner $corners {format %.1f [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}] " "]]
 
 # scan clock balance on the extracted wires
