@@ -49,9 +49,10 @@ global_route -start_incremental
 # The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, midway between the
 # earliest and the latest, which trails the CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain
 # one buffer shorter came 9 ps early at both corners. The latest register at SS in shift mode is a lane's, which the
-# lane balance below ties to the core, so each cell of a short list is tried in front of the core mux's scan input
-# with the lanes balanced to it, and the one that brings the lag nearest to that of release 1.1's timing models at
-# the worse corner stays. Arrivals are read on the extracted wires, with the derates taken out.
+# lane balance below ties to the core. Each trial (the chain buffers nearest the mux made RVT, in small steps, or one
+# delay cell in front of the mux's scan input) is timed with the lanes balanced to it, and the one that brings the lag
+# nearest to that of release 1.1's timing models at the worse corner stays. Arrivals are read on the extracted wires,
+# with the derates taken out.
 set target_lag {}
 foreach corner $corners {
   lappend target_lag [expr {[model_register_arrival $arrival_models/sl_resync_shift_$corner.lib scan_clk] -
@@ -61,8 +62,8 @@ foreach corner $corners {
 proc register_midway {scene clock} {
   with_output_to_variable text {report_clock_latency -scenes $scene -digits 3}
   set start [string first "Clock $clock\n" $text]
-  if {$start < 0 || ![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([-0-9.]+)\s+network latency \S+\s+([-0-9.]+)\s+network latency} \
-    [string range $text $start end] -> early late]} {
+  set pattern {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([-0-9.]+)\s+network latency \S+\s+([-0-9.]+)\s+network}
+  if {$start < 0 || ![regexp $pattern [string range $text $start end] -> early late]} {
     error "no $clock latency in scene $scene"
   }
   return [expr {($early / 0.95 + $late / 1.05) / 2.0}]
@@ -78,7 +79,9 @@ proc balanced_lag_miss {target} {
   foreach lane {0 1 2 3} {
     balance_scan_clock $lane {}
   }
-  return [worst_skew [lmap lag [scan_lag] aim $target {expr {$lag - $aim}}]]
+  set misses [lmap lag [scan_lag] aim $target {expr {$lag - $aim}}]
+  puts "scan lag misses (slow, fast): $misses"
+  return [worst_skew $misses]
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -99,25 +102,69 @@ proc remove_lag_delay {delay} {
   odb::dbNet_destroy $output_net
 }
 
-set best_cell none
-set best_miss [balanced_lag_miss $target_lag]
-puts [format "scan clock lag with no cell at the core mux: %.1f ps from release 1.1's at the worse corner" $best_miss]
+# the scan_clk chain buffers from the core mux back toward the pin, nearest first
+set lag_chain {}
+set net [[$core_mux findITerm B1] getNet]
+while {1} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match scan_clock* [[$output getInst] getName]]} {
+    break
+  }
+  set driver [$output getInst]
+  lappend lag_chain $driver
+  set net [[$driver findITerm A] getNet]
+}
+
+# a trial is a delay cell at the core mux, or the nearest chain buffers made RVT
+proc apply_lag_trial {trial} {
+  lassign $trial kind value
+  if {$kind eq "cell"} {
+    return [lag_delay $value]
+  }
+  foreach buffer [lrange $::lag_chain 0 [expr {$value - 1}]] {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_R slower
+    $buffer swapMaster [[ord::get_db] findMaster $slower]
+  }
+  return ""
+}
+proc undo_lag_trial {trial handle} {
+  lassign $trial kind value
+  if {$kind eq "cell"} {
+    remove_lag_delay $handle
+    return
+  }
+  foreach buffer [lrange $::lag_chain 0 [expr {$value - 1}]] {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_L faster
+    $buffer swapMaster [[ord::get_db] findMaster $faster]
+  }
+}
+
+set trials [list {none 0}]
+for {set count 1} {$count <= min(3, [llength $lag_chain])} {incr count} {
+  lappend trials [list rvt $count]
+}
 foreach cell $scan_lag_cells {
-  set delay [lag_delay $cell]
+  lappend trials [list cell $cell]
+}
+set best_trial {none 0}
+set best_miss 1e9
+foreach trial $trials {
+  set handle [apply_lag_trial $trial]
   set miss [balanced_lag_miss $target_lag]
-  remove_lag_delay $delay
-  puts [format "scan clock lag with %s at the core mux: %.1f ps from release 1.1's at the worse corner" $cell $miss]
+  undo_lag_trial $trial $handle
+  puts [format "scan clock lag with %s: %.1f ps from release 1.1's at the worse corner" $trial $miss]
   if {$miss < $best_miss} {
-    set best_cell $cell
+    set best_trial $trial
     set best_miss $miss
   }
 }
-if {$best_cell ne "none"} {
-  set_dont_touch [lag_delay $best_cell]
+set handle [apply_lag_trial $best_trial]
+if {$handle ne ""} {
+  set_dont_touch $handle
 }
 balanced_lag_miss $target_lag
-puts [format "scan clock: %s at the core mux, lag %s ps against release 1.1's %s ps (slow, fast)" \
-  $best_cell [join [lmap lag [scan_lag] {format %.1f $lag}] " "] [join [lmap lag $target_lag {format %.1f $lag}] " "]]
+puts [format "scan clock: %s, lag %s ps against release 1.1's %s ps (slow, fast)" \
+  $best_trial [join [lmap lag [scan_lag] {format %.1f $lag}] " "] [join [lmap lag $target_lag {format %.1f $lag}] " "]]
 puts [format "core clock register arrival: %s ps, release 1.1's models %s ps (slow, fast)" \
   [join [lmap corner $corners {format %.1f [register_midway $corner CORE_CLK]}] " "] \
   [join [lmap corner $corners {format %.1f [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}] " "]]
