@@ -345,7 +345,12 @@ Pins
      - scan_clk, scan_mode, scan_en, scan_in, scan_out
      - under the west zone
 
-Pins keep at least two tracks apart. Within its range each group is ordered by the pin placer.
+Pins keep at least two tracks apart. Within its range each group was ordered by the pin placer for release 1.0, and
+release 1.1 kept every pin. A new layout drops into the top level where release 1.1 stood, so the floorplan no longer
+runs the pin placer: it creates each signal pin with the layer and rectangle that it has in the layout of release 1.1
+(``flow/pins.txt``, written by ``scripts/pin_file.py`` from that layout, run E2). With the placer, the netlist of
+release 2.0 moved 286 of the 398 pins. ``make abstract-compare`` holds the abstract's size and pin shapes to release
+1.1's.
 
 Routing layers
 --------------
@@ -476,9 +481,14 @@ The placement groups are taken down while the trees are built and put back after
 members. Clock buffers that stand in a box then join its group. With the groups in place, the leaf buffers of the
 correction and estimator registers were legalized outside their groups, up to 80 um from their sinks.
 
-The macro clock pins stay on their clock nets while the trees are built. The builder clusters each bank, peer-state
-word and elastic buffer with the registers around it, so every macro clock pin hangs on a leaf of the register tree,
-and none lies behind a clock gate. Clock gates stay where synthesis put them in the netlist: a gate of a small,
+Every macro clock pin lies behind a clock gate of its own, which opens only in the cycles in which the macro is
+read or written (the units' documents give the enables). The tree builder clusters each gate with the registers
+around it like a register, which clocked the macro a gate delay after the registers that launch into it. After the
+trees are built, each macro's gate therefore moves up to the branch net that fed its leaf buffer, stands beside the
+macro's clock pin and drives the 25 fF pin alone, in place of a leaf buffer (ICGx4, LVT, ``macro_gate_cell``). Any
+buffer that the builder put between a gate and its macro is taken out, and a leaf buffer left without loads goes.
+The bank pins then arrive within a few picoseconds of their launching registers at SS and FF, as the macro pins of
+release 1.1 did on their leaves. Clock gates stay where synthesis put them in the netlist: a gate of a small,
 compact register group drives its registers directly, and a gate of a large group (the scheduler's 936-register
 gates, for example) drives a subtree of its own that the builder balances against the ungated branches.
 

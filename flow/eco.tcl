@@ -123,7 +123,9 @@ proc apply_lag_trial {trial} {
   }
   foreach buffer [lrange $::lag_chain 0 [expr {$value - 1}]] {
     regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_R slower
+    $buffer setDoNotTouch 0
     $buffer swapMaster [[ord::get_db] findMaster $slower]
+    $buffer setDoNotTouch 1
   }
   return ""
 }
@@ -135,7 +137,9 @@ proc undo_lag_trial {trial handle} {
   }
   foreach buffer [lrange $::lag_chain 0 [expr {$value - 1}]] {
     regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_L faster
+    $buffer setDoNotTouch 0
     $buffer swapMaster [[ord::get_db] findMaster $faster]
+    $buffer setDoNotTouch 1
   }
 }
 
