@@ -47,41 +47,22 @@ global_route -start_incremental
 
 # scan clock against release 1.1
 # The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, midway between the
-# earliest and the latest, which trails the CORE_CLK arrival by the scan_clk chain ahead of the core mux. A new chain
-# one buffer shorter came 9 ps early at both corners. The latest register at SS in shift mode is a lane's, which the
-# lane balance below ties to the core. Each trial (the chain buffers nearest the mux made RVT, in small steps, or one
-# delay cell in front of the mux's scan input) is timed with the lanes balanced to it, and the one that brings the lag
-# nearest to that of release 1.1's timing models at the worse corner stays. Arrivals are read on the extracted wires,
-# with the derates taken out.
-set target_lag {}
-foreach corner $corners {
-  lappend target_lag [expr {[model_register_arrival $arrival_models/sl_resync_shift_$corner.lib scan_clk] -
-    [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}]
-}
-
-proc register_midway {scene clock} {
-  with_output_to_variable text {report_clock_latency -scenes $scene -digits 3}
-  set start [string first "Clock $clock\n" $text]
-  set pattern {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([-0-9.]+)\s+network latency \S+\s+([-0-9.]+)\s+network}
-  if {$start < 0 || ![regexp $pattern [string range $text $start end] -> early late]} {
-    error "no $clock latency in scene $scene"
-  }
-  return [expr {($early / 0.95 + $late / 1.05) / 2.0}]
-}
-
-proc scan_lag {} {
+# earliest and the latest. A new scan_clk chain one buffer shorter came 9 ps early at both corners. At SS the latest
+# register in shift mode is a lane's and at FF the earliest, and the lane balance below ties the lanes to the core.
+# Each trial (the chain buffers nearest the core mux made RVT, in small steps, or one delay cell in front of the mux's
+# scan input) is timed with the lanes balanced to it, on the extracted wires, and the one that brings the arrival
+# nearest to release 1.1's at the worse corner stays.
+proc arrival_misses {} {
   return [lmap corner $::corners {
-    expr {[register_midway shift_$corner SCAN_CLK] - [register_midway $corner CORE_CLK]}
+    expr {[register_arrival shift_$corner SCAN_CLK scan_clk] - [dict get $::arrival_reference $corner shift]}
   }]
 }
 
-proc balanced_lag_miss {target} {
+proc balanced_arrival_miss {} {
   foreach lane {0 1 2 3} {
     balance_scan_clock $lane {}
   }
-  set misses [lmap lag [scan_lag] aim $target {expr {$lag - $aim}}]
-  puts "scan lag misses (slow, fast): $misses"
-  return [worst_skew $misses]
+  return [worst_skew [arrival_misses]]
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -154,9 +135,11 @@ set best_trial {none 0}
 set best_miss 1e9
 foreach trial $trials {
   set handle [apply_lag_trial $trial]
-  set miss [balanced_lag_miss $target_lag]
+  set miss [balanced_arrival_miss]
+  set misses [arrival_misses]
   undo_lag_trial $trial $handle
-  puts [format "scan clock lag with %s: %.1f ps from release 1.1's at the worse corner" $trial $miss]
+  puts [format "scan clock with %s: register arrival %s ps from release 1.1's (slow, fast)" $trial \
+    [join [lmap value $misses {format %+.1f $value}] " "]]
   if {$miss < $best_miss} {
     set best_trial $trial
     set best_miss $miss
@@ -166,12 +149,12 @@ set handle [apply_lag_trial $best_trial]
 if {$handle ne ""} {
   set_dont_touch $handle
 }
-balanced_lag_miss $target_lag
-puts [format "scan clock: %s, lag %s ps against release 1.1's %s ps (slow, fast)" \
-  $best_trial [join [lmap lag [scan_lag] {format %.1f $lag}] " "] [join [lmap lag $target_lag {format %.1f $lag}] " "]]
-puts [format "core clock register arrival: %s ps, release 1.1's models %s ps (slow, fast)" \
-  [join [lmap corner $corners {format %.1f [register_midway $corner CORE_CLK]}] " "] \
-  [join [lmap corner $corners {format %.1f [model_register_arrival $arrival_models/sl_resync_func_$corner.lib core_clk]}] " "]]
+balanced_arrival_miss
+foreach corner $corners {
+  puts [format "register arrival %s: func %.1f shift %.1f ps, release 1.1 %.1f and %.1f ps" $corner \
+    [register_arrival $corner CORE_CLK core_clk] [register_arrival shift_$corner SCAN_CLK scan_clk] \
+    [dict get $arrival_reference $corner func] [dict get $arrival_reference $corner shift]]
+}
 
 # scan clock balance on the extracted wires
 # The delay cells in front of the lane muxes were counted on the placement estimate. Counted again here, they

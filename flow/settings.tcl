@@ -105,9 +105,10 @@ set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
 
-# timing models of the release whose clock arrival the top level was balanced to, and the cells that may delay the
-# scan clock ahead of the core mux to match it
-set arrival_models handoff/release_1.1
+# register arrivals of release 1.1, to which the top level was balanced, as register_arrival reads them on that
+# release's layout (scripts/register_arrival.tcl on run E2), and the cells that may delay the scan clock ahead of the
+# core mux to match them
+set arrival_reference {slow {func 269.50 shift 493.39} fast {func 174.26 shift 307.15}}
 set scan_lag_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Each macro's clock gate drives the 25 fF pin from the branch net, in place of a leaf buffer.
@@ -140,34 +141,22 @@ proc shift_arrivals {pins} {
   return [clock_arrivals $pins SCAN_CLK]
 }
 
-# register arrival of a clock port in a timing model: midway between its earliest and latest clock tree path at
-# 0 ps of slew, as the top level takes it
-proc model_register_arrival {model port} {
-  set channel [open $model]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$port\")" $text]
-  if {$start < 0} {
-    error "$model: no pin $port"
+# register arrival of a clock in a scene, midway between the earliest and the latest register, counted from the
+# input of the clock port's buffer with the derates taken out, as a timing model gives it at 0 ps of slew
+proc register_arrival {scene clock port} {
+  with_output_to_variable text {report_clock_latency -scenes $scene -digits 3}
+  set start [string first "Clock $clock\n" $text]
+  set pattern {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([-0-9.]+)\s+network latency \S+\s+([-0-9.]+)\s+network}
+  if {$start < 0 || ![regexp $pattern [string range $text $start end] -> early late]} {
+    error "no $clock latency in scene $scene"
   }
-  set end [string first "\n    pin(" $text [expr {$start + 1}]]
-  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set bounds {}
-  foreach type {min max} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^,"]+)}]
-    if {![regexp $pattern $group -> value]} {
-      error "$model: no $type clock tree path at $port"
-    }
-    lappend bounds $value
+  set iterm [lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0]
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> port_early port_late]} {
+    error "no $clock arrival at $pin in scene $scene"
   }
-  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
-}
-
-# how far the scan clock's arrival at the core registers trails the core clock's, at each corner
-proc scan_clock_lag {pins} {
-  return [lmap shift [clock_arrivals $pins SCAN_CLK shift] func [clock_arrivals $pins CORE_CLK func] {
-    expr {$shift - $func}
-  }]
+  return [expr {($early / 0.95 - $port_early + $late / 1.05 - $port_late) / 2.0}]
 }
 
 # core registers that a lane's crossings start or end at
