@@ -40,7 +40,8 @@ include tools/tools.mk
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
-  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault
+  formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
+  bench-compare-1.1 bench-compare-1.1-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -425,13 +426,18 @@ bench-long-fault:
 	@if grep -qx 'BENCH PASS' $(FAULT_DIR)/bench_long.log; then echo "the long run passed a faulty slot timer"; exit 1; fi
 	@grep -qx 'BENCH FAIL.*' $(FAULT_DIR)/bench_long.log
 
-# release 1.0 against the current RTL: every run of the design's list but the measure-only run, on both, with the
-# output ports compared in every core cycle. These runs never set CTRL[2], so the two traces must be equal.
-RELEASE_1_0 := 46f6325
-COMPARE_DIR ?= $(BUILD)/compare_1.0
+# a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
+# every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
+# sets the bit.
+COMPARE_COMMIT_1.0 := 46f6325
+COMPARE_SKIP_1.0 := measure_only
+COMPARE_COMMIT_1.1 := b7dc77e
+COMPARE_SKIP_1.1 :=
+COMPARE_DIR ?= $(BUILD)/compare_$(COMPARE_RELEASE)
 COMPARE_RTL ?= rtl
-COMPARE_RUNS := python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  print("\n".join(run for run in runs if "measure_only" not in run))'
+COMPARE_RUNS = python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print("\n".join(run for run in runs if not any(word in run for word in sys.argv[1:])))' \
+  $(COMPARE_SKIP_$(COMPARE_RELEASE))
 run_name = $$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')
 
 # $(1) RTL folder, $(2) folder of logs and traces
@@ -448,15 +454,20 @@ define compare_side
 	done
 endef
 
-bench-compare-1.0:
+bench-compare-1.0: COMPARE_RELEASE := 1.0
+bench-compare-1.1: COMPARE_RELEASE := 1.1
+
+bench-compare-1.0 bench-compare-1.1:
+	@test -n "$(COMPARE_COMMIT_$(COMPARE_RELEASE))" || { echo "$@: no commit for release $(COMPARE_RELEASE)"; exit 2; }
 	@rm -rf $(COMPARE_DIR)
 	@mkdir -p $(COMPARE_DIR)/release/rtl
-	@for file in $$(git ls-tree --name-only $(RELEASE_1_0) rtl/); do \
-	  git show $(RELEASE_1_0):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	@for file in $$(git ls-tree --name-only $(COMPARE_COMMIT_$(COMPARE_RELEASE)) rtl/); do \
+	  git show $(COMPARE_COMMIT_$(COMPARE_RELEASE)):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	@test -s $(COMPARE_DIR)/release/rtl/sl_resync.sv || { echo "$@: no RTL in $(COMPARE_COMMIT_$(COMPARE_RELEASE))"; exit 1; }
 	$(call compare_side,$(COMPARE_DIR)/release/rtl,$(COMPARE_DIR)/release/runs)
 	$(call compare_side,$(COMPARE_RTL),$(COMPARE_DIR)/current/runs)
-	@$(COMPARE_RUNS) | { status=0; while read -r args; do \
-	  name=$(run_name); \
+	@$(COMPARE_RUNS) | { status=0; count=0; while read -r args; do \
+	  name=$(run_name); count=$$((count + 1)); \
 	  for side in release current; do \
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
 	    if ! grep -q '^BENCH' $$log; then echo "$$name: the run on the $$side RTL did not finish"; status=1; \
@@ -468,23 +479,32 @@ bench-compare-1.0:
 	  if cmp -s $(COMPARE_DIR)/release/runs/$$name.trace.gz $(COMPARE_DIR)/current/runs/$$name.trace.gz; then \
 	    echo "$$name: $$(zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz | wc -l) core cycles equal"; \
 	  else \
-	    echo "$$name: output ports differ, first lines (release 1.0 <, current >):"; status=1; \
+	    echo "$$name: output ports differ, first lines (release $(COMPARE_RELEASE) <, current >):"; status=1; \
 	    zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz > $(COMPARE_DIR)/current.txt; \
 	    zcat $(COMPARE_DIR)/release/runs/$$name.trace.gz | diff - $(COMPARE_DIR)/current.txt | head -4; \
 	    rm -f $(COMPARE_DIR)/current.txt; \
 	  fi; \
-	done; exit $$status; }
+	done; \
+	if [ $$count -eq 0 ]; then echo "no run of the design's list to compare"; status=1; fi; \
+	exit $$status; }
 
-# the comparison must fail on an AGC whose strobe comes one cycle late
-bench-compare-1.0-fault:
-	@rm -rf $(BUILD)/compare_fault
-	@mkdir -p $(BUILD)/compare_fault
-	@cp -r rtl $(BUILD)/compare_fault/
-	@patch -s -d $(BUILD)/compare_fault -p1 < tests/cases/agc_strobe_late.patch
-	@if $(MAKE) --no-print-directory bench-compare-1.0 COMPARE_RTL=$(BUILD)/compare_fault/rtl \
-	  COMPARE_DIR=$(BUILD)/compare_fault/compare_1.0; then \
-	  echo "the comparison passed an AGC with a late strobe"; exit 1; fi
-	@echo "bench-compare-1.0-fault: the comparison failed, as it must"
+# each comparison must fail on a one-cycle fault: against release 1.0 an AGC whose strobe comes one cycle late,
+# against release 1.1 a bank clock gate enabled one cycle after the bank's access
+bench-compare-1.0-fault: COMPARE_RELEASE := 1.0
+bench-compare-1.0-fault: COMPARE_FAULT := agc_strobe_late
+bench-compare-1.1-fault: COMPARE_RELEASE := 1.1
+bench-compare-1.1-fault: COMPARE_FAULT := store_gate_late
+
+bench-compare-1.0-fault bench-compare-1.1-fault:
+	@rm -rf $(BUILD)/compare_fault_$(COMPARE_RELEASE)
+	@mkdir -p $(BUILD)/compare_fault_$(COMPARE_RELEASE)
+	@cp -r rtl $(BUILD)/compare_fault_$(COMPARE_RELEASE)/
+	@patch -s -d $(BUILD)/compare_fault_$(COMPARE_RELEASE) -p1 < tests/cases/$(COMPARE_FAULT).patch
+	@if $(MAKE) --no-print-directory bench-compare-$(COMPARE_RELEASE) \
+	  COMPARE_RTL=$(BUILD)/compare_fault_$(COMPARE_RELEASE)/rtl \
+	  COMPARE_DIR=$(BUILD)/compare_fault_$(COMPARE_RELEASE)/compare; then \
+	  echo "the comparison with release $(COMPARE_RELEASE) passed the fault $(COMPARE_FAULT)"; exit 1; fi
+	@echo "$@: the comparison failed, as it must"
 
 # proof that no input sequence loads either read bypass of the peer state
 # The clock gates become register enables before the proof, which then has one clock.
