@@ -506,32 +506,55 @@ bench-compare-1.0-fault bench-compare-1.1-fault:
 	  echo "the comparison with release $(COMPARE_RELEASE) passed the fault $(COMPARE_FAULT)"; exit 1; fi
 	@echo "$@: the comparison failed, as it must"
 
-# proof that no input sequence loads either read bypass of the peer state
-# The clock gates become register enables before the proof, which then has one clock.
+# proof that no input sequence loads either read bypass of the peer state, and that each macro returns the last word
+# written, on its gated clocks
+# The clock gates become register and memory port enables before the proof, which then has one clock. The macros are
+# the simulation models of the testbench.
 FORMAL_DIR := $(BUILD)/formal
+FORMAL_MODELS := models/fakeregfile_128x64.v
+PEER_GATES := u_peer\.u_word_[ab]\.u_\(rd\|wr\)_gate\.u_icg: [1-9]
 
-# $(1) harness top, $(2) harness file, $(3) job file
+# $(1) job folder, $(2) harness top, $(3) RTL folder, $(4) harness file, $(5) job file, $(6) tasks
 define formal_job
 	@rm -rf $(FORMAL_DIR)/$(1)
 	@mkdir -p $(FORMAL_DIR)/$(1)
-	@FORMAL_TOP=$(1) FORMAL_DIR=$(FORMAL_DIR)/$(1) FORMAL_FILES="$(RTL_FILES) $(2)" \
+	@FORMAL_TOP=$(2) FORMAL_DIR=$(FORMAL_DIR)/$(1) \
+	  FORMAL_FILES="$(patsubst rtl/%,$(3)/%,$(RTL_FILES)) $(FORMAL_MODELS) $(4)" \
 	  $(PIN) yosys -q -l $(FORMAL_DIR)/$(1)/elaborate.log -c formal/elaborate.tcl
-	@python3 formal/ungate.py $(FORMAL_DIR)/$(1)/elaborated.json $(FORMAL_DIR)/$(1)/model.json $(1)
-	@cp $(3) $(FORMAL_DIR)/$(1)/job.sby
-	@(cd $(FORMAL_DIR)/$(1) && $(PIN) sby -f job.sby > sby.log 2>&1); \
+	@python3 formal/ungate.py $(FORMAL_DIR)/$(1)/elaborated.json $(FORMAL_DIR)/$(1)/model.json $(2) \
+	  > $(FORMAL_DIR)/$(1)/ungate.log || { cat $(FORMAL_DIR)/$(1)/ungate.log; exit 1; }
+	@tail -1 $(FORMAL_DIR)/$(1)/ungate.log
+	@test $$(grep -c '^$(PEER_GATES)' $(FORMAL_DIR)/$(1)/ungate.log) -eq 4 \
+	  || { echo "$(1): the model lacks a clock gate of the peer state's macros"; exit 1; }
+	@cp $(5) $(FORMAL_DIR)/$(1)/job.sby
+	@(cd $(FORMAL_DIR)/$(1) && $(PIN) sby -f job.sby $(6) > sby.log 2>&1); \
 	  grep -h -e 'DONE' -e 'failed assertion' -e 'unreached cover' $(FORMAL_DIR)/$(1)/sby.log | sed 's/^SBY *[0-9:]* //'
 endef
 
 formal-peer-bypass:
-	$(call formal_job,peer_bypass,formal/peer_bypass.sv,formal/peer_bypass.sby)
-	@test $$(grep -c 'DONE (PASS' $(FORMAL_DIR)/peer_bypass/sby.log) -eq 3 \
+	$(call formal_job,peer_bypass,peer_bypass,rtl,formal/peer_bypass.sv,formal/peer_bypass.sby)
+	@test $$(grep -c 'DONE (PASS' $(FORMAL_DIR)/peer_bypass/sby.log) -eq 4 \
 	  || { echo "formal-peer-bypass: not proved"; exit 1; }
 
-# the proof must find the read that meets a write when a schedule may repeat a peer
+# The proof must find the read that meets a write when a schedule may repeat a peer, and there the bypass must still
+# return the written word. On a write clock gate opened one cycle late the last word written must be lost.
+FORMAL_FAULT_RTL := $(FORMAL_DIR)/state_gate_late
+
 formal-peer-bypass-faults:
-	$(call formal_job,peer_bypass_repeat,tests/cases/peer_bypass_repeat.sv,tests/cases/peer_bypass_repeat.sby)
+	$(call formal_job,peer_bypass_repeat,peer_bypass_repeat,rtl,tests/cases/peer_bypass_repeat.sv, \
+	  tests/cases/peer_bypass_repeat.sby)
 	@grep -q 'failed assertion peer_bypass_repeat.never_meet' $(FORMAL_DIR)/peer_bypass_repeat/sby.log \
 	  || { echo "formal-peer-bypass-faults: no trace to the bypass"; exit 1; }
+	@grep -q 'job_words.*DONE (PASS' $(FORMAL_DIR)/peer_bypass_repeat/sby.log \
+	  || { echo "formal-peer-bypass-faults: a read that meets a write did not return the written word"; exit 1; }
+	@rm -rf $(FORMAL_FAULT_RTL)
+	@mkdir -p $(FORMAL_FAULT_RTL)
+	@cp -r rtl $(FORMAL_FAULT_RTL)/
+	@patch -s -d $(FORMAL_FAULT_RTL) -p1 < tests/cases/state_gate_late.patch
+	$(call formal_job,state_gate_late_words,peer_bypass_repeat,$(FORMAL_FAULT_RTL)/rtl,tests/cases/peer_bypass_repeat.sv, \
+	  tests/cases/peer_bypass_repeat.sby,words)
+	@grep -q 'failed assertion peer_bypass_repeat\.[ab]_last_word_' $(FORMAL_DIR)/state_gate_late_words/sby.log \
+	  || { echo "formal-peer-bypass-faults: a write clock gate opened one cycle late lost no word"; exit 1; }
 
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage

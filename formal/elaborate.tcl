@@ -4,8 +4,9 @@ yosys hierarchy -top $::env(FORMAL_TOP)
 yosys proc
 yosys flatten
 
-# small memories become registers, so that the clock gate rewrite sees every register
+# Small memories become registers, so that the clock gate rewrite sees every register. The macro models keep their
+# arrays, which the solver takes whole, and the rewrite moves their ports instead.
 yosys memory -nomap
-yosys memory_map
+yosys memory_map t:\$mem_v2 r:MEMID=*u_macro.mem %d
 yosys opt_clean
 yosys write_json $::env(FORMAL_DIR)/elaborated.json

@@ -16,7 +16,10 @@ module peer_bypass
   input  logic          fft_out_ready,
   input  logic          dmrs_in_valid,
   input  logic [63:0]   dmrs_in_data,
-  input  logic [63:0]   word_a_read
+  input  logic [63:0]   word_a_read,
+  input  logic [63:0]   word_a_write,
+  input  logic [63:0]   word_b_write,
+  input  logic [6:0]    watch
 );
 
   // packets in
@@ -53,6 +56,8 @@ module peer_bypass
   );
 
   // peer state
+  // Both macros take the words written as free values, which keeps the estimator's arithmetic out of the proof.
+  // Enables and addresses are the estimator's own.
   logic        a_rd_en;
   logic [6:0]  a_rd_addr;
   logic [63:0] a_rd_data;
@@ -65,10 +70,16 @@ module peer_bypass
   logic        b_wr_en;
   logic [6:0]  b_wr_addr;
   logic [63:0] b_wr_data;
+  logic [63:0] est_a_wr_data;
+  logic [63:0] est_b_wr_data;
+
+  assign a_wr_data = word_a_write;
+  assign b_wr_data = word_b_write;
 
   peer_state u_peer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (1'b0),
     .a_rd_en   (a_rd_en),
     .a_rd_addr (a_rd_addr),
     .a_rd_data (a_rd_data),
@@ -183,13 +194,13 @@ module peer_bypass
     .start_ready       (start_ready),
     .a_wr_en           (a_wr_en),
     .a_wr_addr         (a_wr_addr),
-    .a_wr_data         (a_wr_data),
+    .a_wr_data         (est_a_wr_data),
     .b_rd_en           (b_rd_en),
     .b_rd_addr         (b_rd_addr),
     .b_rd_data         (b_rd_data),
     .b_wr_en           (b_wr_en),
     .b_wr_addr         (b_wr_addr),
-    .b_wr_data         (b_wr_data),
+    .b_wr_data         (est_b_wr_data),
     .cfg               (cfg),
     .update_done_valid (update_done_valid),
     .update_done_peer  (update_done_peer),
@@ -204,6 +215,37 @@ module peer_bypass
     if (!rst_n) begin
       reset_done <= 1'b1;
     end
+  end
+
+  // last word written at the watched peer index, in each macro
+  logic [6:0]  watch_q;
+  logic        a_known_q = 1'b0;
+  logic [63:0] a_word_q;
+  logic        a_check_q = 1'b0;
+  logic        b_known_q = 1'b0;
+  logic [63:0] b_word_q;
+  logic        b_check_q = 1'b0;
+
+  // The units' requests are followed from the first reset on, because before it their registers are unknown. A read
+  // in reset is not checked, because reset clears the bypass flag.
+  logic a_write_watch;
+  logic b_write_watch;
+
+  assign a_write_watch = reset_done && a_wr_en && a_wr_addr == watch;
+  assign b_write_watch = reset_done && b_wr_en && b_wr_addr == watch;
+
+  always_ff @(posedge clk) begin
+    watch_q <= watch;
+    if (a_write_watch) begin
+      a_known_q <= 1'b1;
+      a_word_q <= a_wr_data;
+    end
+    if (b_write_watch) begin
+      b_known_q <= 1'b1;
+      b_word_q <= b_wr_data;
+    end
+    a_check_q <= reset_done && rst_n && a_rd_en && a_rd_addr == watch && (a_known_q || a_write_watch);
+    b_check_q <= reset_done && rst_n && b_rd_en && b_rd_addr == watch && (b_known_q || b_write_watch);
   end
 
   // the entries of the current schedule name distinct peers and number at most four
@@ -283,6 +325,7 @@ module peer_bypass
     if (!reset_done) begin
       assume (!rst_n);
     end else begin
+      assume (watch == watch_q);
       schedule_distinct: assert (distinct);
       queue_pending_holds: assert (queue_pending);
       queue_distinct_holds: assert (queue_distinct);
@@ -296,15 +339,20 @@ module peer_bypass
       bypass_clear: assert (!u_peer.a_bypass_q);
       never_meet_b: assert (!u_peer.b_meet);
       bypass_b_clear: assert (!u_peer.b_bypass_q);
+      a_last_word_held: assert (!a_known_q || u_peer.u_word_a.u_macro.mem[watch] == a_word_q);
+      a_last_word_read: assert (!a_check_q || a_rd_data == a_word_q);
+      b_last_word_held: assert (!b_known_q || u_peer.u_word_b.u_macro.mem[watch] == b_word_q);
+      b_last_word_read: assert (!b_check_q || b_rd_data == b_word_q);
     end
   end
 
-  // reachable cases near the claim: a read of word A in the cycle of a peer start's write, and an estimator
-  // update's write
+  // reachable cases near the claim: a read of word A in the cycle of a peer start's write, an estimator update's
+  // write, and a checked read of word A
   always_comb begin
     if (reset_done && rst_n) begin
       read_with_start: cover (a_rd_en && a_wr_en && u_est.update_done_valid && u_est.b_wr_en);
       update_written: cover (a_wr_en && u_est.back_busy && u_est.back_cycle == 5'd22);
+      a_word_checked: cover (a_check_q);
     end
   end
 

@@ -22,10 +22,13 @@ module peer_bypass_repeat
   input  logic                 fft_out_ready,
   input  logic                 dmrs_in_valid,
   input  logic [63:0]          dmrs_in_data,
-  input  logic [63:0]          word_a_read
+  input  logic [63:0]          word_a_read,
+  input  logic [63:0]          word_a_write,
+  input  logic [63:0]          word_b_write,
+  input  logic [6:0]           watch
 );
 
-  // peer state
+  // peer state, with free words written as in the proof
   logic        a_rd_en;
   logic [6:0]  a_rd_addr;
   logic [63:0] a_rd_data;
@@ -38,10 +41,16 @@ module peer_bypass_repeat
   logic        b_wr_en;
   logic [6:0]  b_wr_addr;
   logic [63:0] b_wr_data;
+  logic [63:0] est_a_wr_data;
+  logic [63:0] est_b_wr_data;
+
+  assign a_wr_data = word_a_write;
+  assign b_wr_data = word_b_write;
 
   peer_state u_peer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (1'b0),
     .a_rd_en   (a_rd_en),
     .a_rd_addr (a_rd_addr),
     .a_rd_data (a_rd_data),
@@ -156,13 +165,13 @@ module peer_bypass_repeat
     .start_ready       (start_ready),
     .a_wr_en           (a_wr_en),
     .a_wr_addr         (a_wr_addr),
-    .a_wr_data         (a_wr_data),
+    .a_wr_data         (est_a_wr_data),
     .b_rd_en           (b_rd_en),
     .b_rd_addr         (b_rd_addr),
     .b_rd_data         (b_rd_data),
     .b_wr_en           (b_wr_en),
     .b_wr_addr         (b_wr_addr),
-    .b_wr_data         (b_wr_data),
+    .b_wr_data         (est_b_wr_data),
     .cfg               (cfg),
     .update_done_valid (update_done_valid),
     .update_done_peer  (update_done_peer),
@@ -179,11 +188,44 @@ module peer_bypass_repeat
     end
   end
 
+  // last word written at the watched peer index, in each macro
+  logic [6:0]  watch_q;
+  logic        a_known_q = 1'b0;
+  logic [63:0] a_word_q;
+  logic        a_check_q = 1'b0;
+  logic        b_known_q = 1'b0;
+  logic [63:0] b_word_q;
+  logic        b_check_q = 1'b0;
+  logic        a_write_watch;
+  logic        b_write_watch;
+
+  assign a_write_watch = reset_done && a_wr_en && a_wr_addr == watch;
+  assign b_write_watch = reset_done && b_wr_en && b_wr_addr == watch;
+
+  always_ff @(posedge clk) begin
+    watch_q <= watch;
+    if (a_write_watch) begin
+      a_known_q <= 1'b1;
+      a_word_q <= a_wr_data;
+    end
+    if (b_write_watch) begin
+      b_known_q <= 1'b1;
+      b_word_q <= b_wr_data;
+    end
+    a_check_q <= reset_done && rst_n && a_rd_en && a_rd_addr == watch && (a_known_q || a_write_watch);
+    b_check_q <= reset_done && rst_n && b_rd_en && b_rd_addr == watch && (b_known_q || b_write_watch);
+  end
+
   always_comb begin
     if (!reset_done) begin
       assume (!rst_n);
     end else begin
+      assume (watch == watch_q);
       never_meet: assert (!u_peer.a_meet);
+      a_last_word_held: assert (!a_known_q || u_peer.u_word_a.u_macro.mem[watch] == a_word_q);
+      a_last_word_read: assert (!a_check_q || a_rd_data == a_word_q);
+      b_last_word_held: assert (!b_known_q || u_peer.u_word_b.u_macro.mem[watch] == b_word_q);
+      b_last_word_read: assert (!b_check_q || b_rd_data == b_word_q);
     end
   end
 
