@@ -64,6 +64,9 @@ edge, at which ``rd_gray_q`` also takes the new pointer, and the word enters
 the head register one cycle later. A head is consumed by a pop from the deskew
 logic, and the next read can start in the cycle after the pop.
 
+The macro's read clock is gated by ``ram_ren`` (see Lane receiver, Elastic buffer clocks), so
+the buffer's read port is clocked only at the edges at which it reads.
+
 Reads of one side are issued at least 10 cycles apart (9.41 ns). The lane
 samples the read pointer once per RXCLK period (8.138 ns), so it never sees
 two steps of the pointer between two samples and its synchronized copy

@@ -238,6 +238,16 @@ next word that is written. A frame whose last pair arrives in the clock in
 which the lane leaves DATA is not written. The restore register and the frame counter still
 advance for a dropped frame.
 
+Elastic buffer clocks
+---------------------
+
+``elastic_ram`` gates both clock pins of its macro with the project's clock gate. The write clock wclk is RXCLKn
+through ``u_wr_gate``, enabled by ``ram_wen`` and held open while the lane's synchronized reset ``rst_rx_n[n]`` is
+low. The read clock rclk is CORE_CLK through ``u_rd_gate``, enabled by the read side's ``ram_ren`` (see Deskew) and
+held open while ``rd_hold_n[n]`` is low. Each gate is in its own port's clock domain, and both are open while scan_en
+is high. Both enables come straight from registers. The macro neither writes nor reads at an edge with its enable low,
+so the gates remove only idle edges, and the word written at W3, the read data and the read latency are unchanged.
+
 Pipeline and timing
 -------------------
 

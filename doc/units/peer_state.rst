@@ -4,8 +4,8 @@ Peer state
 The peer state (``peer_state``, instance ``u_peer``) holds two 64-bit words for each of 128 peers. Word A (integer
 offset, fraction, frequency word and phase offset) lives in ``u_word_a`` and word B (the estimator's loop state) in
 ``u_word_b``. Each is a ``state_ram`` wrapper of one fakeregfile_128x64 macro (``u_macro``) with a read port
-and a write port, both clocked by CORE_CLK. The correction pipe uses the read port of A, the estimator uses the write
-port of A and both ports of B.
+and a write port, both clocked from CORE_CLK through clock gates (see Macro clocks). The correction pipe uses the read
+port of A, the estimator uses the write port of A and both ports of B.
 
 Ports
 -----
@@ -23,6 +23,10 @@ Ports A and B are alike. Port names are given for A, with ``b_`` in place of ``a
      - in
      - 1
      - core clock and synchronous active-low core reset
+   * - test_en
+     - in
+     - 1
+     - test enable of the macro clock gates (scan_en)
    * - a_rd_en
      - in
      - 1
@@ -66,9 +70,10 @@ the peer's word A, whether for an update or for a peer start. The read therefore
 write. The estimator reads word B of the job in its back end and writes it three cycles later, one job at a time, and
 a peer start writes word B only for a peer that has no job. The proof ``make formal-peer-bypass``
 (:doc:`../verification`, Formal proof) shows for every input sequence in func mode that a_meet and b_meet stay low, so
-a_bypass_q and b_bypass_q stay 0 after reset and their data registers are never selected. The bypasses stay in the
-RTL, which is frozen, and they keep the port behaviour of the table below for any other use of the unit. The review
-table lists them as finding V1.
+a_bypass_q and b_bypass_q stay 0 after reset and their data registers are never selected. It runs on the macros with
+their gated clocks, and also shows that every read out of reset returns the last word written to its address. The
+bypasses stay in the RTL, which is frozen, and they keep the port behaviour of the table below for any other use of
+the unit. The review table lists them as finding V1.
 
 .. list-table:: Requests in cycle c to one port
    :header-rows: 1
@@ -83,6 +88,17 @@ table lists them as finding V1.
      - a_wr_data of cycle c
    * - no read
      - unchanged
+
+Macro clocks
+------------
+
+Each ``state_ram`` drives the macro's read clock rclk through its clock gate ``u_rd_gate``, enabled by rd_en, and its
+write clock wclk through ``u_wr_gate``, enabled by wr_en. Both gates are fed from CORE_CLK and held open while rst_n
+is low and while test_en is high. A read or write is made at the edge that ends the cycle of its request, as before,
+and the macro neither reads nor writes at an edge with ren_in or wen_in low, so the gates remove only idle edges. The
+read latency, the hold of a_rd_data between reads and the outcomes of the table above are unchanged. A read and a write
+in the same cycle get their edges from the same CORE_CLK edge, so the macro still returns the old word when they meet,
+and the bypass is still what returns the written word.
 
 Reset
 -----

@@ -41,6 +41,10 @@ A cycle is one CORE_CLK cycle. An input is taken at the rising edge that ends th
      - in
      - 1
      - core clock and synchronous active-low core reset
+   * - test_en
+     - in
+     - 1
+     - test enable of the bank clock gates (scan_en)
    * - wr_valid
      - in
      - 1
@@ -133,6 +137,20 @@ register. The cycle less 30 ps of uncertainty, up to 80 ps of skew and the 5% de
 and select take about 350 ps, so the path closes with about 100 ps to spare. These figures are estimates that rest on
 the typical-only macro view. The one-hot select register of bank b drives 128 AND gates beside that bank's outputs, and
 its arrival is not critical because the bank output comes later.
+
+Bank clocks
+-----------
+
+Each bank's clock pin is driven by its own clock gate (``clock_gate``, instance ``u_clock_gate`` in ``store_bank``),
+fed from CORE_CLK and enabled by the bank's chip enable, which is the read decode of the bank or its buffered write.
+A bank therefore sees a clock edge only at the end of a cycle in which it is read or written. The gate is held open
+while rst_n is low and while test_en is high, so every bank is clocked in reset and in scan shift. In a cycle with
+ce_in low the macro neither reads nor writes and rd_out holds, so the gate removes only edges at which the bank does
+nothing. Read latency, rd_data, rd_valid and the outcomes of the table above are the same as with an ungated bank
+clock.
+
+The read half of the enable is decoded from rd_req and rd_addr in the same cycle, as ce_in always was. It now ends at
+the gate's latch, which closes at the rising edge, so the decode has the cycle less the gate's setup.
 
 Rules for the requesters
 ------------------------
