@@ -220,3 +220,62 @@ now carries.
      - The bit only masks the load of a result, and resets to 0.
      - ``make bench-compare-1.0``: every run of the design's list on both releases, output ports compared in every
        core cycle.
+
+Changes for release 2.0
+-----------------------
+
+Release 2.0 lowers the power at the workload to the specification's goal of at most 95 mW with a new layout of the
+same block at the same outline and pins. Its RTL gates the clock pin of every macro with the block's clock gate,
+enabled by that port's own access (:doc:`units/symbol_store`, :doc:`units/peer_state`, :doc:`units/lane_rx`). The plan
+of the change was worked through the same way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The modem top level has balanced the FFT and L1 controller clocks to the clock arrival at the port registers
+       of release 1.1. Shift-mode hold at pkt_in has about 10 ps to spare at FF, and builds of release 1.0 ranged
+       from 203 to 219 ps in that arrival, so a new clock tree that lands 10 ps later breaks pkt_in hold at the top
+       level.
+     - high
+     - The clock arrival at the port registers stays within 5 ps of release 1.1 at SS and FF, for CORE_CLK and
+       SCAN_CLK, as the timing models give it. The scan chains are stitched again, so the top level makes its test
+       patterns again.
+     - The clock-tree report and ``make check-clock-arrival`` against the timing models of release 1.1, at SS and FF
+       in both modes, in the run record of the first clock tree (``runs/12_release_2_0.rst``).
+   * - P2
+     - Gating the estimator outside DMRS symbols loses every element, because a symbol's DMRS elements return during
+       the next symbol, and the peer's pending flag then stays set, so its passes are skipped until a core reset.
+       Gating the output FIFO once the sequencer is idle repeats a sample on every ready cycle while the FFT stalls.
+     - high
+     - Logic is gated only where the measured power breakdown shows an idle unit clocked, with an enable taken from
+       the unit's own occupancy (jobs held, pipe or FIFO not empty) and never from slot timing. Port registers stay
+       on ungated clocks. The RTL of commit 2f00856 gates the macro clock pins alone.
+     - Every run of the testbench, which is unchanged from release 1.1, and ``make bench-compare-1.1``: all eleven
+       runs of the design's list give the same output ports as release 1.1 in every core cycle
+       (:doc:`verification`, Comparison with release 1.1).
+   * - P3
+     - A macro clock gate hung below a leaf buffer delays the bank clock by 10 to 20 ps at FF. The worst func hold of
+       release 1.1 (+7.8 ps at FF) is from wr_bank_q[4] into bank 4, so hold fails at ce, we and the write-data pins
+       of the banks, and the store read path loses the same delay at SS.
+     - medium
+     - Each gate takes its macro's leaf position, is fed from the branch net that fed the macro and is sized for the
+       25 fF clock pin, so that the macro pin stays matched to the registers that launch into it.
+     - Hold at FF into every macro pin and the store read path at SS, against release 1.1, in the run record of the
+       first clock tree (``runs/12_release_2_0.rst``).
+   * - P4
+     - Removing the peer-state read bypass rests on a proof whose harness no longer holds once the macros take gated
+       clocks. On release 1.1 and on the release 2.0 RTL alike, its elaboration removed both macros, which nothing it
+       asserted read, and on release 2.0 their four clock gates with them. Without the bypass a read that meets a
+       write returns the old word A, and a whole pass runs on a stale offset and phase, to save two 64-bit registers.
+     - medium
+     - The bypass stays. The proof runs on the release 2.0 RTL with the macros' simulation models on their gated
+       clocks, turned into port enables, and it also proves that each macro returns the last word written.
+     - ``make formal-peer-bypass`` on the release 2.0 RTL (:doc:`verification`, Formal proof), and its fault cases in
+       ``make formal-peer-bypass-faults``.

@@ -336,7 +336,8 @@ Comparison with release 1.0
 folder and runs every entry of the design's list of runs but the measure-only run in the four-state simulator, on
 that RTL and on the current one. With ``+port_trace`` the testbench prints every output port once per core cycle,
 at the falling edge, and the target compares the two traces of each run. It fails on any difference, on an empty
-trace and on a run that does not reach its BENCH line. None of these runs sets CTRL[2].
+trace, on a run that does not reach its BENCH line and when no run is left to compare. None of these runs sets
+CTRL[2].
 
 On commit 12fbfe7 with the release 1.1 RTL (commit 12eb826) applied, the ten traces were equal:
 
@@ -377,7 +378,58 @@ failed on seven of the ten runs at the first gain write after reset, for example
    test=workload,seed=1: output ports differ, first lines (release 1.0 <, current >):
    < PORTS 81 0 0 xxxxxxxxxxxx 1 1 0 0 0000000000000000 80 80 80 80 1 00
 
-The skew, overflow and scan clock runs write no gain code and stayed equal.
+The skew, overflow and scan clock runs write no gain code and stayed equal. On the release 2.0 RTL (commit 2f00856)
+the same ten traces were equal again, with the cycle counts of the table, and the fault target failed as above.
+
+Comparison with release 1.1
+---------------------------
+
+``make bench-compare-1.1`` is the same comparison against the RTL of release 1.1, taken from commit b7dc77e, and runs
+every entry of the design's list, the measure-only run included. Release 2.0 must give the same output ports as
+release 1.1 in every core cycle. On the release 2.0 RTL (commit 2f00856) all eleven traces were equal, and the whole
+target took one minute on four cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles compared
+   * - workload
+     - 193,816
+   * - estimator
+     - 193,800
+   * - stalls
+     - 232,869
+   * - link
+     - 240,299
+   * - resets, seed 5
+     - 227,455
+   * - resets, seed 6
+     - 227,324
+   * - packets
+     - 936
+   * - skew
+     - 4,286
+   * - overflow
+     - 25,004
+   * - scan_clocks
+     - 11,601
+   * - measure_only
+     - 197,449
+
+The seed 6 entry exits with status 1 on both RTLs, on the lane_rx assertion of Misses, and the target prints that as a
+note. ``make bench-compare-1.1-fault`` applies ``tests/cases/store_gate_late.patch``, which enables each bank's clock
+gate one cycle after the bank's access, so a bank misses the edge of its own read or write. The comparison failed on
+the six runs that send passes, at the first sample of the first pass, for example in the workload run:
+
+.. code-block:: text
+
+   test=workload,seed=1: output ports differ, first lines (release 1.1 <, current >):
+   < PORTS 81996 f 1 20847fffe43a 1 1 0 0 7e72668563595675 66 72 7e 8a 0 00
+
+where the faulty RTL sends ``2084xxxxxxxx``, because the bank was never written. The testbench itself ended those six
+runs with BENCH FAIL (``ERROR 77.158 us, cycle 81996: peer 4 symbol 1 instant 0 antenna 0: sample xxxxxxxx, model
+7fffe43a``). The packets, skew, overflow, scan clock and measure-only runs send no pass and stayed equal.
 
 Review findings
 ---------------
@@ -441,6 +493,12 @@ Review findings
      - measure-only run: CTRL = 4 with a gain write in the window, and a core reset with the bit set
    * - C5
      - ``make bench-compare-1.0``
+   * - P1, P3
+     - not a testbench matter (clock arrival at the port registers and hold into the macro pins)
+   * - P2
+     - every run of the design's list, unchanged from release 1.1, and ``make bench-compare-1.1``
+   * - P4
+     - ``make formal-peer-bypass`` on the release 2.0 RTL (Formal proof)
 
 Faults the testbench was seen to catch
 --------------------------------------
@@ -574,16 +632,25 @@ Formal proof
 ------------
 
 ``make formal-peer-bypass`` proves that no input sequence in func mode loads either read bypass of the peer state
-(:doc:`units/peer_state`). The harness ``formal/peer_bypass.sv`` connects the packet parser, the scheduler, the
-correction pipe, the estimator and the peer state as the block does, on one clock and one synchronized core reset.
-Every other input of theirs is free in every cycle: the deskew's instant outputs, the store's read data,
-fft_out_ready, the DMRS elements, the read data of both state macros, and the word A that the correction pipe
-reads, which keeps the estimator's arithmetic out of the proof. scan_en is low, and the first cycle is in reset.
-Yosys reads the RTL, and ``formal/ungate.py`` turns every register behind a clock gate into a register with the
-gate's enable, which is what the gate's latch gives while its test input is low.
+(:doc:`units/peer_state`), and that each of its two macros returns the last word written, on its gated clocks. The
+harness ``formal/peer_bypass.sv`` connects the packet parser, the scheduler, the correction pipe, the estimator and
+the peer state as the block does, on one clock and one synchronized core reset. Every other input of theirs is free in
+every cycle: the deskew's instant outputs, the store's read data, fft_out_ready, the DMRS elements, and the word A
+that the correction pipe reads. The macros are ``models/fakeregfile_128x64.v``, the testbench's model, and take free
+words at their write ports in place of the estimator's, at the estimator's enables and addresses. Both choices keep
+the estimator's arithmetic out of the proof. scan_en is low, and the first cycle is in reset. Yosys reads the RTL, and
+``formal/ungate.py`` turns every register behind a clock gate into a register with the gate's enable, and every macro
+port behind one into a port on the gate's clock with the gate's enable ANDed into its own, which is what the gate's
+latch gives while its test input is low. The target fails unless the four gates of the peer state's macros are among
+those rewritten.
 
-SymbiYosys runs the three jobs of ``formal/peer_bypass.sby`` side by side. Sharing one core, they ended after the
-times in the table, and the target took 5 minutes (commit c7a796c).
+On release 1.1 and on the release 2.0 RTL the harness of commit c7a796c held no macro: the macros were empty boxes
+that no assertion read, so the elaboration removed them, and on release 2.0 also their four clock gates, whose test
+input that harness left open. Its proof of the bypasses stood, since a_meet and b_meet depend only on the enables and
+addresses, but it said nothing about the macros or their clocks.
+
+SymbiYosys runs the four jobs of ``formal/peer_bypass.sby`` side by side. On commit dc702f8 with the release 2.0 RTL
+of commit 2f00856, on four cores, they ended after the times in the table, and the target took 3 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -601,17 +668,31 @@ times in the table, and the target took 5 minutes (commit c7a796c).
        flags stay 0, together with the harness's invariants: a queued estimator job keeps its peer's pending flag
        set, queued jobs name distinct peers, the back end works on the oldest job, which is complete and not late,
        elements in the estimator's pipeline belong to open jobs, and the start and pass walks stay within the
-       schedule with the started entries behind the start walk, 60 s
+       schedule with the started entries behind the start walk, 27 s
+   * - words
+     - smtbmc z3, induction of depth 4
+     - proved for a free peer index, fixed for the whole trace, that each macro holds the last word written there and
+       that a read of it out of reset returns that word in the next cycle, 1 s
    * - reach
      - smtbmc z3, cover to depth 45
-     - reached a read of word A in the cycle of a peer start's write (step 16) and an estimator update's write
-       (step 33), so the constraints leave the design its traffic, 284 s
+     - reached a checked read of word A (step 14), a read of word A in the cycle of a peer start's write (step 16) and
+       an estimator update's write (step 33), so the constraints leave the design its traffic, 174 s
 
-The fault case ``tests/cases/peer_bypass_repeat.sv`` (``make formal-peer-bypass-faults``) gives the scheduler its
-schedule without the packet parser, so two entries may name one peer. Bounded model checking then finds a pass of
-one entry issued in the cycle of the other entry's peer start, and the read of word A meets the start's write six
-cycles after reset.
-Shift mode, scan_en high in func mode and the lane domains are outside the proof.
+The words job keeps the macros as arrays, which the solver takes whole. With the memories mapped to registers its
+induction did not end within 30 minutes. No cover shows a checked read of word B, which the estimator's back end
+makes only after a whole DMRS job: a cover of it had not been reached at step 28 after 15 minutes and was taken out.
+
+``make formal-peer-bypass-faults`` runs the harness ``tests/cases/peer_bypass_repeat.sv``, which gives the scheduler
+its schedule without the packet parser, so two entries may name one peer, by bounded model checking to depth 16. Its
+repeat job then finds a pass of one entry issued in the cycle of the other entry's peer start, and the read of word A
+meets the start's write six cycles after reset (``failed assertion peer_bypass_repeat.never_meet ... step 6``). Its
+words job passes on the same harness, so where a read does meet a write the bypass returns the written word. The
+target then applies ``tests/cases/state_gate_late.patch``, which enables each peer-state macro's write clock gate one
+cycle after the write, to a copy of the RTL, and the words job fails on both macros (``failed assertion
+peer_bypass_repeat.a_last_word_held ... step 5`` and ``b_last_word_held ... step 5``). On commit dc702f8 the target
+took 8 minutes, most of it the passing words job.
+
+Shift mode, scan_en high in func mode, the lane domains, the store banks and the elastic buffers are outside the proof.
 
 Mutant survivors
 ----------------
@@ -687,6 +768,44 @@ design's runs alone it is 95% in both. The one survivor of both is the word A by
 sign-off's gate-level check ran the measure-only run with the others on the synthesized netlist of the new RTL and on
 the netlist of the changed layout, from four start states each, and passed (``runs/10_release_1_1.rst``).
 
+Release 2.0 figures
+-------------------
+
+The testbench of release 2.0 is that of release 1.1, unchanged. The sign-off's design, bench, coverage and mutant
+checks (``signoff run signoff/sl_resync.toml --only lock,design,bench,mutants,coverage``) ran on the RTL of commit
+2f00856, which gates every macro clock pin. Design passed 14 of 14 items and bench 19 of 19, with all eleven runs of
+the design's list. The lock check was not applicable in that working copy, which has no locked files beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.1 RTL, commit 07385d4
+     - Release 2.0 RTL, commit 2f00856
+   * - all mutants
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%), two more proved equivalent
+   * - control mutants
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - lines
+     - 2,085 of 2,150 (97.0%)
+     - 2,085 of 2,150 (97.0%)
+   * - branches
+     - 1,018 of 1,054 (96.6%)
+     - 1,018 of 1,054 (96.6%)
+
+With the design's runs alone, which is what binds at a release, the mutant figures are 96.7% and 95% and the coverage
+figures 97.0% and 96.6%, as at release 1.1. The one survivor is again the word A bypass data register
+(``u_peer.a_bypass_data_q[11]`` stuck at 1), so no mutant survives that release 1.1 caught. The draw put no mutant
+in the changed lines, which are the enables and clocks of the macro wrappers' gate instances. The gates' own module
+drew two, both in the correction pipe's output gates: the reset term stuck at 0, proved equivalent, and an enable
+stuck at 0, caught by the estimator run. The comparison with release 1.1 and the fault cases of the proof stand for
+the macro gates (see Comparison with release 1.1 and Formal proof). ``make bench-random`` (the resets run from a
+random two-state start, seed 6) and ``make bench-long`` (1,874 us, 170 passes) passed in the four-state simulator on
+the same RTL.
+
 Misses
 ------
 
@@ -700,8 +819,9 @@ Misses
      - The lane_rx assertion that no word is written while the buffer is full (``rtl/lane_rx.sv`` line 428) fails
        on lane 1 at 93.55 us, after the core reset during the FFT stall, and the simulator exits with status 1
        after BENCH PASS. The release 1.0 RTL with its own testbench fails the same way, so the change did not cause
-       it. The sign-off's bench and ``make bench-random`` run this entry from a random start and pass. It is not
-       resolved here, because the RTL of the lane receiver is outside this change
+       it, and so do the release 1.1 and 2.0 RTLs (``make bench-compare-1.1``). The sign-off's bench and
+       ``make bench-random`` run this entry from a random start and pass. It is not resolved here, because the RTL of
+       the lane receiver is outside this change
 
 Resolved misses
 ---------------
