@@ -41,7 +41,7 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault power-breakdown power-breakdown-faults
+  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -501,13 +501,18 @@ bench-full-fault:
 	  echo "the lane's full-buffer rule did not fail on a lane that writes into a full buffer"; exit 1; fi
 	@echo "bench-full-fault: the lane's full-buffer rule failed, as it must"
 
-# release 1.0 against the current RTL: every run of the design's list but the measure-only run, on both, with the
-# output ports compared in every core cycle. These runs never set CTRL[2], so the two traces must be equal.
-RELEASE_1_0 := 46f6325
-COMPARE_DIR ?= $(BUILD)/compare_1.0
+# a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
+# every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
+# sets the bit.
+COMPARE_COMMIT_1.0 := 46f6325
+COMPARE_SKIP_1.0 := measure_only
+COMPARE_COMMIT_1.1 := b7dc77e
+COMPARE_SKIP_1.1 :=
+COMPARE_DIR ?= $(BUILD)/compare_$(COMPARE_RELEASE)
 COMPARE_RTL ?= rtl
-COMPARE_RUNS := python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  print("\n".join(run for run in runs if "measure_only" not in run))'
+COMPARE_RUNS = python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print("\n".join(run for run in runs if not any(word in run for word in sys.argv[1:])))' \
+  $(COMPARE_SKIP_$(COMPARE_RELEASE))
 run_name = $$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')
 
 # $(1) RTL folder, $(2) folder of logs and traces
@@ -524,15 +529,20 @@ define compare_side
 	done
 endef
 
-bench-compare-1.0:
+bench-compare-1.0: COMPARE_RELEASE := 1.0
+bench-compare-1.1: COMPARE_RELEASE := 1.1
+
+bench-compare-1.0 bench-compare-1.1:
+	@test -n "$(COMPARE_COMMIT_$(COMPARE_RELEASE))" || { echo "$@: no commit for release $(COMPARE_RELEASE)"; exit 2; }
 	@rm -rf $(COMPARE_DIR)
 	@mkdir -p $(COMPARE_DIR)/release/rtl
-	@for file in $$(git ls-tree --name-only $(RELEASE_1_0) rtl/); do \
-	  git show $(RELEASE_1_0):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	@for file in $$(git ls-tree --name-only $(COMPARE_COMMIT_$(COMPARE_RELEASE)) rtl/); do \
+	  git show $(COMPARE_COMMIT_$(COMPARE_RELEASE)):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	@test -s $(COMPARE_DIR)/release/rtl/sl_resync.sv || { echo "$@: no RTL in $(COMPARE_COMMIT_$(COMPARE_RELEASE))"; exit 1; }
 	$(call compare_side,$(COMPARE_DIR)/release/rtl,$(COMPARE_DIR)/release/runs)
 	$(call compare_side,$(COMPARE_RTL),$(COMPARE_DIR)/current/runs)
-	@$(COMPARE_RUNS) | { status=0; while read -r args; do \
-	  name=$(run_name); \
+	@$(COMPARE_RUNS) | { status=0; count=0; while read -r args; do \
+	  name=$(run_name); count=$$((count + 1)); \
 	  for side in release current; do \
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
 	    if ! grep -q '^BENCH' $$log; then echo "$$name: the run on the $$side RTL did not finish"; status=1; \
@@ -544,50 +554,82 @@ bench-compare-1.0:
 	  if cmp -s $(COMPARE_DIR)/release/runs/$$name.trace.gz $(COMPARE_DIR)/current/runs/$$name.trace.gz; then \
 	    echo "$$name: $$(zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz | wc -l) core cycles equal"; \
 	  else \
-	    echo "$$name: output ports differ, first lines (release 1.0 <, current >):"; status=1; \
+	    echo "$$name: output ports differ, first lines (release $(COMPARE_RELEASE) <, current >):"; status=1; \
 	    zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz > $(COMPARE_DIR)/current.txt; \
 	    zcat $(COMPARE_DIR)/release/runs/$$name.trace.gz | diff - $(COMPARE_DIR)/current.txt | head -4; \
 	    rm -f $(COMPARE_DIR)/current.txt; \
 	  fi; \
-	done; exit $$status; }
+	done; \
+	if [ $$count -eq 0 ]; then echo "no run of the design's list to compare"; status=1; fi; \
+	exit $$status; }
 
-# the comparison must fail on an AGC whose strobe comes one cycle late
-bench-compare-1.0-fault:
-	@rm -rf $(BUILD)/compare_fault
-	@mkdir -p $(BUILD)/compare_fault
-	@cp -r rtl $(BUILD)/compare_fault/
-	@patch -s -d $(BUILD)/compare_fault -p1 < tests/cases/agc_strobe_late.patch
-	@if $(MAKE) --no-print-directory bench-compare-1.0 COMPARE_RTL=$(BUILD)/compare_fault/rtl \
-	  COMPARE_DIR=$(BUILD)/compare_fault/compare_1.0; then \
-	  echo "the comparison passed an AGC with a late strobe"; exit 1; fi
-	@echo "bench-compare-1.0-fault: the comparison failed, as it must"
+# each comparison must fail on a one-cycle fault: against release 1.0 an AGC whose strobe comes one cycle late,
+# against release 1.1 a bank clock gate enabled one cycle after the bank's access
+bench-compare-1.0-fault: COMPARE_RELEASE := 1.0
+bench-compare-1.0-fault: COMPARE_FAULT := agc_strobe_late
+bench-compare-1.1-fault: COMPARE_RELEASE := 1.1
+bench-compare-1.1-fault: COMPARE_FAULT := store_gate_late
 
-# proof that no input sequence loads either read bypass of the peer state
-# The clock gates become register enables before the proof, which then has one clock.
+bench-compare-1.0-fault bench-compare-1.1-fault:
+	@rm -rf $(BUILD)/compare_fault_$(COMPARE_RELEASE)
+	@mkdir -p $(BUILD)/compare_fault_$(COMPARE_RELEASE)
+	@cp -r rtl $(BUILD)/compare_fault_$(COMPARE_RELEASE)/
+	@patch -s -d $(BUILD)/compare_fault_$(COMPARE_RELEASE) -p1 < tests/cases/$(COMPARE_FAULT).patch
+	@if $(MAKE) --no-print-directory bench-compare-$(COMPARE_RELEASE) \
+	  COMPARE_RTL=$(BUILD)/compare_fault_$(COMPARE_RELEASE)/rtl \
+	  COMPARE_DIR=$(BUILD)/compare_fault_$(COMPARE_RELEASE)/compare; then \
+	  echo "the comparison with release $(COMPARE_RELEASE) passed the fault $(COMPARE_FAULT)"; exit 1; fi
+	@echo "$@: the comparison failed, as it must"
+
+# proof that no input sequence loads either read bypass of the peer state, and that each macro returns the last word
+# written, on its gated clocks
+# The clock gates become register and memory port enables before the proof, which then has one clock. The macros are
+# the simulation models of the testbench.
 FORMAL_DIR := $(BUILD)/formal
+FORMAL_MODELS := models/fakeregfile_128x64.v
+PEER_GATES := u_peer\.u_word_[ab]\.u_\(rd\|wr\)_gate\.u_icg: [1-9]
 
-# $(1) harness top, $(2) harness file, $(3) job file
+# $(1) job folder, $(2) harness top, $(3) RTL folder, $(4) harness file, $(5) job file, $(6) tasks
 define formal_job
 	@rm -rf $(FORMAL_DIR)/$(1)
 	@mkdir -p $(FORMAL_DIR)/$(1)
-	@FORMAL_TOP=$(1) FORMAL_DIR=$(FORMAL_DIR)/$(1) FORMAL_FILES="$(RTL_FILES) $(2)" \
+	@FORMAL_TOP=$(2) FORMAL_DIR=$(FORMAL_DIR)/$(1) \
+	  FORMAL_FILES="$(patsubst rtl/%,$(3)/%,$(RTL_FILES)) $(FORMAL_MODELS) $(4)" \
 	  $(PIN) yosys -q -l $(FORMAL_DIR)/$(1)/elaborate.log -c formal/elaborate.tcl
-	@python3 formal/ungate.py $(FORMAL_DIR)/$(1)/elaborated.json $(FORMAL_DIR)/$(1)/model.json $(1)
-	@cp $(3) $(FORMAL_DIR)/$(1)/job.sby
-	@(cd $(FORMAL_DIR)/$(1) && $(PIN) sby -f job.sby > sby.log 2>&1); \
+	@python3 formal/ungate.py $(FORMAL_DIR)/$(1)/elaborated.json $(FORMAL_DIR)/$(1)/model.json $(2) \
+	  > $(FORMAL_DIR)/$(1)/ungate.log || { cat $(FORMAL_DIR)/$(1)/ungate.log; exit 1; }
+	@tail -1 $(FORMAL_DIR)/$(1)/ungate.log
+	@test $$(grep -c '^$(PEER_GATES)' $(FORMAL_DIR)/$(1)/ungate.log) -eq 4 \
+	  || { echo "$(1): the model lacks a clock gate of the peer state's macros"; exit 1; }
+	@cp $(5) $(FORMAL_DIR)/$(1)/job.sby
+	@(cd $(FORMAL_DIR)/$(1) && $(PIN) sby -f job.sby $(6) > sby.log 2>&1); \
 	  grep -h -e 'DONE' -e 'failed assertion' -e 'unreached cover' $(FORMAL_DIR)/$(1)/sby.log | sed 's/^SBY *[0-9:]* //'
 endef
 
 formal-peer-bypass:
-	$(call formal_job,peer_bypass,formal/peer_bypass.sv,formal/peer_bypass.sby)
-	@test $$(grep -c 'DONE (PASS' $(FORMAL_DIR)/peer_bypass/sby.log) -eq 3 \
+	$(call formal_job,peer_bypass,peer_bypass,rtl,formal/peer_bypass.sv,formal/peer_bypass.sby)
+	@test $$(grep -c 'DONE (PASS' $(FORMAL_DIR)/peer_bypass/sby.log) -eq 4 \
 	  || { echo "formal-peer-bypass: not proved"; exit 1; }
 
-# the proof must find the read that meets a write when a schedule may repeat a peer
+# The proof must find the read that meets a write when a schedule may repeat a peer, and there the bypass must still
+# return the written word. On a write clock gate opened one cycle late the last word written must be lost.
+FORMAL_FAULT_RTL := $(FORMAL_DIR)/state_gate_late
+
 formal-peer-bypass-faults:
-	$(call formal_job,peer_bypass_repeat,tests/cases/peer_bypass_repeat.sv,tests/cases/peer_bypass_repeat.sby)
+	$(call formal_job,peer_bypass_repeat,peer_bypass_repeat,rtl,tests/cases/peer_bypass_repeat.sv, \
+	  tests/cases/peer_bypass_repeat.sby)
 	@grep -q 'failed assertion peer_bypass_repeat.never_meet' $(FORMAL_DIR)/peer_bypass_repeat/sby.log \
 	  || { echo "formal-peer-bypass-faults: no trace to the bypass"; exit 1; }
+	@grep -q 'job_words.*DONE (PASS' $(FORMAL_DIR)/peer_bypass_repeat/sby.log \
+	  || { echo "formal-peer-bypass-faults: a read that meets a write did not return the written word"; exit 1; }
+	@rm -rf $(FORMAL_FAULT_RTL)
+	@mkdir -p $(FORMAL_FAULT_RTL)
+	@cp -r rtl $(FORMAL_FAULT_RTL)/
+	@patch -s -d $(FORMAL_FAULT_RTL) -p1 < tests/cases/state_gate_late.patch
+	$(call formal_job,state_gate_late_words,peer_bypass_repeat,$(FORMAL_FAULT_RTL)/rtl,tests/cases/peer_bypass_repeat.sv, \
+	  tests/cases/peer_bypass_repeat.sby,words)
+	@grep -q 'failed assertion peer_bypass_repeat\.[ab]_last_word_' $(FORMAL_DIR)/state_gate_late_words/sby.log \
+	  || { echo "formal-peer-bypass-faults: a write clock gate opened one cycle late lost no word"; exit 1; }
 
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
