@@ -49,8 +49,8 @@ global_route -start_incremental
 # The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, midway between the
 # earliest and the latest. A new scan_clk chain one buffer shorter came 9 ps early at both corners. At SS the latest
 # register in shift mode is a lane's and at FF the earliest, and the lane balance below ties the lanes to the core.
-# Each trial (the chain buffers nearest the core mux made RVT, in small steps, or one delay cell in front of the mux's
-# scan input) is timed with the lanes balanced to it, on the extracted wires, and the one that brings the arrival
+# Each trial (up to three chain buffers nearest the core mux made RVT, in small steps, and one delay cell in front of
+# the mux's scan input or none) is timed with the lanes balanced to it, on the extracted wires, and the one that brings the arrival
 # nearest to release 1.1's at the worse corner stays.
 proc arrival_misses {} {
   return [lmap corner $::corners {
@@ -96,27 +96,23 @@ while {1} {
   set net [[$driver findITerm A] getNet]
 }
 
-# a trial is a delay cell at the core mux, or the nearest chain buffers made RVT
+# a trial makes the chain buffers nearest the core mux RVT, a number of them, and may add a delay cell at the mux
 proc apply_lag_trial {trial} {
-  lassign $trial kind value
-  if {$kind eq "cell"} {
-    return [lag_delay $value]
-  }
-  foreach buffer [lrange $::lag_chain 0 [expr {$value - 1}]] {
+  lassign $trial count cell
+  foreach buffer [lrange $::lag_chain 0 [expr {$count - 1}]] {
     regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_R slower
     $buffer setDoNotTouch 0
     $buffer swapMaster [[ord::get_db] findMaster $slower]
     $buffer setDoNotTouch 1
   }
-  return ""
+  return [expr {$cell eq "none" ? "" : [lag_delay $cell]}]
 }
 proc undo_lag_trial {trial handle} {
-  lassign $trial kind value
-  if {$kind eq "cell"} {
+  lassign $trial count cell
+  if {$handle ne ""} {
     remove_lag_delay $handle
-    return
   }
-  foreach buffer [lrange $::lag_chain 0 [expr {$value - 1}]] {
+  foreach buffer [lrange $::lag_chain 0 [expr {$count - 1}]] {
     regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_L faster
     $buffer setDoNotTouch 0
     $buffer swapMaster [[ord::get_db] findMaster $faster]
@@ -124,21 +120,21 @@ proc undo_lag_trial {trial handle} {
   }
 }
 
-set trials [list {none 0}]
-for {set count 1} {$count <= min(3, [llength $lag_chain])} {incr count} {
-  lappend trials [list rvt $count]
+set trials {}
+for {set count 0} {$count <= min(3, [llength $lag_chain])} {incr count} {
+  foreach cell [concat none $scan_lag_cells] {
+    lappend trials [list $count $cell]
+  }
 }
-foreach cell $scan_lag_cells {
-  lappend trials [list cell $cell]
-}
-set best_trial {none 0}
+set best_trial {0 none}
 set best_miss 1e9
 foreach trial $trials {
   set handle [apply_lag_trial $trial]
   set miss [balanced_arrival_miss]
   set misses [arrival_misses]
   undo_lag_trial $trial $handle
-  puts [format "scan clock with %s: register arrival %s ps from release 1.1's (slow, fast)" $trial \
+  puts [format "scan clock, %d chain buffers RVT and %s at the mux: arrival %s ps from release 1.1's (slow, fast)" \
+    {*}$trial \
     [join [lmap value $misses {format %+.1f $value}] " "]]
   if {$miss < $best_miss} {
     set best_trial $trial
