@@ -591,6 +591,24 @@ The limits are 350 ps of insertion and 80 ps of skew on the core clock, 250 ps a
 at its lane's clock pin, but it follows its registers: a few lane registers (42 of lane 2, for example, and the
 reset synchronizer stages of lane 3) are placed outside their lane's band, and their leaves go with them.
 
+Scan clock arrival
+------------------
+
+The top level balanced its clocks to release 1.1's register arrival, which it takes from the timing models midway
+between the earliest and latest clock tree path of each clock port. Release 2.0 must stay within 5 ps of it at SS and
+FF, for core_clk in func mode and scan_clk in shift mode (``make check-clock-arrival``). The core tree is built as
+before and lands within 3 ps. The scan clock reaches the core mux through the scan_clk chain (BUFx12f LVT every
+60 um, on M6 and M7), and the lanes follow the core through their balance. At SS the latest register in shift mode is
+a lane's, and at FF the earliest is a lane's, so the chain and the lane balance together set the scan arrival.
+
+The ECO stage therefore tries, on the extracted wires, up to three of the chain buffers nearest the core mux made RVT
+and a delay cell in front of the mux's scan input, each trial with the lanes balanced to it, and keeps the one whose
+arrival lies nearest to release 1.1's at the worse corner. The arrivals are read from the input of the clock port's
+buffer with the derates taken out, so that the port's driving cell drops out, and the reference values
+(``arrival_reference``) are those of release 1.1's layout read the same way by ``scripts/register_arrival.tcl``. Read
+so, the two releases differed by the same amount as their timing models, to within 1 ps. The lanes are balanced in
+whole delay cells first and then in finer steps, a delay cell at a time made LVT.
+
 Scan
 ----
 
