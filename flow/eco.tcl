@@ -50,8 +50,8 @@ global_route -start_incremental
 # earliest and the latest. A new scan_clk chain one buffer shorter came 9 ps early at both corners. At SS the latest
 # register in shift mode is a lane's and at FF the earliest, and the lane balance below ties the lanes to the core.
 # Each trial (up to three chain buffers nearest the core mux made RVT, in small steps, and one delay cell in front of
-# the mux's scan input or none) is timed with the lanes balanced to it, on the extracted wires, and the one that
-# brings the arrival nearest to release 1.1's at the worse corner stays.
+# the mux's scan input or none) is timed with the lanes balanced to it, on the extracted wires, and the one that brings the arrival
+# nearest to release 1.1's at the worse corner stays.
 proc arrival_misses {} {
   return [lmap corner $::corners {
     expr {[register_arrival shift_$corner SCAN_CLK scan_clk] - [dict get $::arrival_reference $corner shift]}

@@ -228,47 +228,8 @@ proc balance_scan_clock {lane update} {
     set skews $next
     incr change [expr {$later ? 1 : -1}]
   }
-
-  # finer steps: one delay cell at a time made LVT, or SLVT again, while that brings the lane nearer
-  set trims 0
-  while {1} {
-    set later [expr {[tcl::mathop::+ {*}$skews] < 0}]
-    set from [expr {$later ? "_ASAP7_75t_SL" : "_ASAP7_75t_L"}]
-    set to [expr {$later ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
-    set cell ""
-    set net [$input getNet]
-    while {1} {
-      set driver [[$net getFirstOutput] getInst]
-      if {![string match scan_clock_delay* [$driver getName]]} {
-        break
-      }
-      if {[string match *$from [[$driver getMaster] getName]]} {
-        set cell $driver
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$cell eq ""} {
-      break
-    }
-    set master [[$cell getMaster] getName]
-    $cell setDoNotTouch 0
-    $cell swapMaster [[ord::get_db] findMaster [string map [list $from $to] $master]]
-    $cell setDoNotTouch 1
-    eval $update
-    set next [scan_clock_skews $lane]
-    if {[worst_skew $next] >= [worst_skew $skews]} {
-      $cell setDoNotTouch 0
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      $cell setDoNotTouch 1
-      eval $update
-      break
-    }
-    set skews $next
-    incr trims [expr {$later ? 1 : -1}]
-  }
-  puts [format "lane %d scan clock: %+d delay cells, %+d made LVT, lane registers %s ps from their core partners (slow, fast)" \
-    $lane $change $trims [join [lmap skew $skews {format %+.1f $skew}] " "]]
+  puts [format "lane %d scan clock: %+d delay cells, lane registers %s ps from their core partners (slow, fast)" \
+    $lane $change [join [lmap skew $skews {format %+.1f $skew}] " "]]
 }
 
 # hold repair
