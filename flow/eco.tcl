@@ -45,6 +45,13 @@ proc net_terminals {} {
 set terminals_before [net_terminals]
 global_route -start_incremental
 
+# scan clock balance on the extracted wires
+# The delay cells in front of the lane muxes were counted on the placement estimate. Counted again here, they
+# let the crossings meet hold in shift mode by the clock and not by delay on the data.
+foreach lane {0 1 2 3} {
+  balance_scan_clock $lane {}
+}
+
 # scan clock against release 1.1
 # The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, midway between the
 # earliest and the latest. A new scan_clk chain one buffer shorter came 9 ps early at both corners. At SS the latest
@@ -58,10 +65,7 @@ proc arrival_misses {} {
   }]
 }
 
-proc balanced_arrival_miss {} {
-  foreach lane {0 1 2 3} {
-    balance_scan_clock $lane {}
-  }
+proc arrival_miss {} {
   return [worst_skew [arrival_misses]]
 }
 
@@ -130,7 +134,7 @@ set best_trial {0 none}
 set best_miss 1e9
 foreach trial $trials {
   set handle [apply_lag_trial $trial]
-  set miss [balanced_arrival_miss]
+  set miss [arrival_miss]
   set misses [arrival_misses]
   undo_lag_trial $trial $handle
   puts [format "scan clock, %d chain buffers RVT and %s at the mux: arrival %s ps from release 1.1's (slow, fast)" \
@@ -145,18 +149,10 @@ set handle [apply_lag_trial $best_trial]
 if {$handle ne ""} {
   set_dont_touch $handle
 }
-balanced_arrival_miss
 foreach corner $corners {
   puts [format "register arrival %s: func %.1f shift %.1f ps, release 1.1 %.1f and %.1f ps" $corner \
     [register_arrival $corner CORE_CLK core_clk] [register_arrival shift_$corner SCAN_CLK scan_clk] \
     [dict get $arrival_reference $corner func] [dict get $arrival_reference $corner shift]]
-}
-
-# scan clock balance on the extracted wires
-# The delay cells in front of the lane muxes were counted on the placement estimate. Counted again here, they
-# let the crossings meet hold in shift mode by the clock and not by delay on the data.
-foreach lane {0 1 2 3} {
-  balance_scan_clock $lane {}
 }
 
 # repair
