@@ -41,7 +41,7 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault
+  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -668,6 +668,15 @@ CHECKS := $(BUILD)/checks
 FINAL_DEF := $(BUILD)/8_final.def
 FINAL_SPEF := $(BUILD)/8_final.spef
 FINAL_NETLIST := $(BUILD)/8_final.v
+
+# each macro clock pin against its launching registers, with the hold into the macro and the setup out of it, on the
+# database of MACRO_CLOCK_STAGE (5_cts by default, 8_final for the routed and extracted layout)
+MACRO_CLOCK_STAGE ?= 5_cts
+
+macro-clock-report: $(BUILD)/$(MACRO_CLOCK_STAGE).odb
+	@MACRO_CLOCK_STAGE=$(MACRO_CLOCK_STAGE) $(PIN) $(PNR_RUN) scripts/macro_clock.tcl > $(LOGS)/macro_clock.log 2>&1 \
+	  $(call show_failure,$(LOGS)/macro_clock.log)
+	@column -t $(REPORTS)/$(MACRO_CLOCK_STAGE)_macro_clock.txt
 
 # hold cells of the final layout by class of endpoint, mode and corner
 hold-report: $(BUILD)/8_final.odb
