@@ -41,7 +41,7 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report
+  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report leakage
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -677,6 +677,11 @@ macro-clock-report: $(BUILD)/$(MACRO_CLOCK_STAGE).odb
 	@MACRO_CLOCK_STAGE=$(MACRO_CLOCK_STAGE) $(PIN) $(PNR_RUN) scripts/macro_clock.tcl > $(LOGS)/macro_clock.log 2>&1 \
 	  $(call show_failure,$(LOGS)/macro_clock.log)
 	@column -t $(REPORTS)/$(MACRO_CLOCK_STAGE)_macro_clock.txt
+
+# leakage of the final layout at SS and FF by cell group; the sign-off's power check gives it at TT
+leakage: $(BUILD)/8_final.odb
+	@$(PIN) $(PNR_RUN) scripts/leakage.tcl > $(LOGS)/leakage.log 2>&1 $(call show_failure,$(LOGS)/leakage.log)
+	@grep '^leakage' $(LOGS)/leakage.log | tee $(REPORTS)/leakage.txt
 
 # hold cells of the final layout by class of endpoint, mode and corner
 hold-report: $(BUILD)/8_final.odb
