@@ -41,7 +41,7 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault
+  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report leakage
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -125,12 +125,13 @@ $(eval $(call layout_stage,route,$(BUILD)/5_cts.odb,$(BUILD)/6_groute.odb $(BUIL
 $(eval $(call layout_stage,eco,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def))
 
 # metal-only ECO on a released layout
-# A release after 1.0 is the layout of ECO_BASE, a rebuild of the release that it changes, with the change of
-# ECO_CHANGE (a file of the commands of flow/eco_metal.tcl) made on its spare cells. The changed nets lose their
-# wires, are routed with every other net held, and the two are merged and checked; the final stage then fills and
-# writes the result. With ECO_BASE empty, the final stage takes the layout that this flow places and routes.
+# A metal-only release is the layout of ECO_BASE, a rebuild of the release that it changes (build/release_1.0/sl_resync
+# for release 1.1), with the change of ECO_CHANGE (a file of the commands of flow/eco_metal.tcl) made on its spare
+# cells. The changed nets lose their wires, are routed with every other net held, and the two are merged and checked;
+# the final stage then fills and writes the result. With ECO_BASE empty, as for a new layout such as release 2.0, the
+# final stage takes the layout that this flow places and routes.
 RELEASE_BASE := build/release_1.0/$(TOP)
-ECO_BASE ?= $(RELEASE_BASE)
+ECO_BASE ?=
 ECO_CHANGE ?= eco/agc_measure_only.tcl
 export ECO_BASE ECO_CHANGE
 ECO_INPUTS := $(BUILD)/9_eco_patch.def $(BUILD)/9_eco_patch.odb $(BUILD)/9_eco_nets.txt
@@ -246,21 +247,20 @@ handoff-compare:
 	@$(PIN) python3 scripts/manifest_compare.py $(MANIFEST) $(COMPARE_BUILD)
 
 # the comparison must fail on one changed hash and on a line that it cannot read
-# The cases are copies of the release 1.0 manifest, so they are compared with that release's rebuild.
+# The cases are copies of the manifest with one fault each, so they are compared with the build that it lists.
 COMPARE_FAULTS := $(BUILD)/compare_faults
-FAULTS_BUILD := build/release_1.0/$(TOP)
 
 handoff-compare-faults:
-	@test -d $(FAULTS_BUILD) || { echo "handoff-compare-faults: no $(FAULTS_BUILD), make release-1.0 builds it"; exit 2; }
 	@mkdir -p $(COMPARE_FAULTS)
-	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_netlist_hash.txt $(FAULTS_BUILD) \
+	@python3 tests/cases/manifest_faults.py $(MANIFEST) $(COMPARE_FAULTS)
+	@$(PIN) python3 scripts/manifest_compare.py $(COMPARE_FAULTS)/netlist_hash.txt $(COMPARE_BUILD) \
 	  > $(COMPARE_FAULTS)/netlist_hash.log 2>&1; \
 	  status=$$?; grep -h -e '^DIFF' -e '^CHECK' $(COMPARE_FAULTS)/netlist_hash.log \
 	  | sed 's/^/expected on a bad input: /'; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL misses=1 ' $(COMPARE_FAULTS)/netlist_hash.log \
 	  && grep -q '^DIFF sha256 differs .*/views/$(TOP).v$$' $(COMPARE_FAULTS)/netlist_hash.log \
 	  || { echo "manifest comparison did not find the changed netlist hash (exit $$status)"; exit 1; }
-	@$(PIN) python3 scripts/manifest_compare.py tests/cases/manifest_torn_line.txt $(FAULTS_BUILD) \
+	@$(PIN) python3 scripts/manifest_compare.py $(COMPARE_FAULTS)/torn_line.txt $(COMPARE_BUILD) \
 	  > $(COMPARE_FAULTS)/torn_line.log 2>&1; \
 	  status=$$?; grep -h -e 'unparsed' -e '^CHECK' $(COMPARE_FAULTS)/torn_line.log \
 	  | sed 's/^/expected on a bad input: /'; \
@@ -405,22 +405,23 @@ check-clock-arrival-faults:
 	  && grep -q '^CHECK clock_arrival FAIL misses=1 ' $(CHECKS)/clock_arrival_faults.log \
 	  || { echo "arrival check passed core_clk 6 ps late (exit $$status)"; exit 1; }
 
-# spares of the final layout: free, or used as the change's patch report lists them
+# spares of the final layout: free, or used as the metal-only change's patch report lists them
+SPARES_REPORT ?= $(if $(ECO_BASE),$(REPORTS)/9_eco_patch.txt,none)
+
 check-spares: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
-	@$(PIN) $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
+	@CHECK_SPARES_REPORT=$(SPARES_REPORT) $(PIN) $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
 	  status=$$?; grep -h -e '^CHECK' -e '^fault' -e '^spares' $(CHECKS)/spares.log \
 	  || echo "CHECK spares FAIL error"; exit $$status
 
-# the check must fail where a used spare is missing from the patch report
+# the check must fail where a report lists as used a spare that is still tied off
 check-spares-faults: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
-	@grep -v '^spare spare_middle01_ao22_0 ' $(REPORTS)/9_eco_patch.txt > $(CHECKS)/spares_unlisted.txt
-	@CHECK_SPARES_REPORT=$(CHECKS)/spares_unlisted.txt $(PIN) $(PNR_RUN) scripts/check_spares.tcl \
+	@CHECK_SPARES_REPORT=tests/cases/spares_listed_free.txt $(PIN) $(PNR_RUN) scripts/check_spares.tcl \
 	  > $(CHECKS)/spares_faults.log 2>&1; status=$$?; \
 	  grep -h '^CHECK' $(CHECKS)/spares_faults.log | sed 's/^/expected on a bad input: /'; \
-	  [ $$status -eq 1 ] && grep -q 'spare_middle01_ao22_0 used but not listed' $(CHECKS)/spares_faults.log \
-	  || { echo "spare check passed a used spare that the report does not list (exit $$status)"; exit 1; }
+	  [ $$status -eq 1 ] && grep -q 'spare_middle01_ao22_0 listed as used but left unconnected' $(CHECKS)/spares_faults.log \
+	  || { echo "spare check passed a listed spare that is tied off (exit $$status)"; exit 1; }
 
 # equivalence of the CI flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/4_place.v
@@ -667,6 +668,20 @@ CHECKS := $(BUILD)/checks
 FINAL_DEF := $(BUILD)/8_final.def
 FINAL_SPEF := $(BUILD)/8_final.spef
 FINAL_NETLIST := $(BUILD)/8_final.v
+
+# each macro clock pin against its launching registers, with the hold into the macro and the setup out of it, on the
+# database of MACRO_CLOCK_STAGE (5_cts by default, 8_final for the routed and extracted layout)
+MACRO_CLOCK_STAGE ?= 5_cts
+
+macro-clock-report: $(BUILD)/$(MACRO_CLOCK_STAGE).odb
+	@MACRO_CLOCK_STAGE=$(MACRO_CLOCK_STAGE) $(PIN) $(PNR_RUN) scripts/macro_clock.tcl > $(LOGS)/macro_clock.log 2>&1 \
+	  $(call show_failure,$(LOGS)/macro_clock.log)
+	@column -t $(REPORTS)/$(MACRO_CLOCK_STAGE)_macro_clock.txt
+
+# leakage of the final layout at SS and FF by cell group; the sign-off's power check gives it at TT
+leakage: $(BUILD)/8_final.odb
+	@$(PIN) $(PNR_RUN) scripts/leakage.tcl > $(LOGS)/leakage.log 2>&1 $(call show_failure,$(LOGS)/leakage.log)
+	@grep '^leakage' $(LOGS)/leakage.log | tee $(REPORTS)/leakage.txt
 
 # hold cells of the final layout by class of endpoint, mode and corner
 hold-report: $(BUILD)/8_final.odb

@@ -422,8 +422,8 @@ database line, or a file outside the database's folder.
 
    make handoff-compare MANIFEST=handoff/release_1.0/manifest.txt COMPARE_BUILD=build/release_1.0/sl_resync
 
-``make handoff-compare-faults`` runs two copies of the release 1.0 manifest against the rebuild of that release and
-fails unless both are refused:
+``make handoff-compare-faults`` writes two broken copies of the manifest (``tests/cases/manifest_faults.py``), runs
+them against the build that the manifest lists and fails unless both are refused:
 
 .. list-table::
    :header-rows: 1
@@ -431,10 +431,10 @@ fails unless both are refused:
    * - Case
      - Change
      - Expected
-   * - ``tests/cases/manifest_netlist_hash.txt``
+   * - ``netlist_hash.txt``
      - one digit of the netlist's SHA-256
      - exit 1, ``DIFF sha256 differs`` on ``views/sl_resync.v`` only
-   * - ``tests/cases/manifest_torn_line.txt``
+   * - ``torn_line.txt``
      - the typical SPEF line cut after 40 characters
      - exit 2, ``unparsed line``
 
@@ -533,12 +533,14 @@ runs them all.
    * - ``check-spares``
      - ``scripts/check_spares.tcl``
      - every spare of the final layout is fixed, and is either free (all inputs on its tie cell, output unloaded) or
-       used as ``reports/9_eco_patch.txt`` lists it, with its listed cell
+       used as ``reports/9_eco_patch.txt`` lists it, with its listed cell (on a new layout, which makes no metal-only
+       change, every spare must be free)
 
 The held layers (``HELD_MASKS``) are the base layers, M1 and V5 to M9. ``make eco-masks-faults`` holds M2 as well,
 which the change routes on, and requires the comparison to fail on it. ``make eco-lef-faults`` compares the base's abstract
-with the one of ``check-views-faults`` that has a pin moved by 1 um, and requires a failure. ``make check-spares-faults`` takes the AGC's
-spare out of a copy of the patch report and requires the check to find it used but not listed. The floorplan check
+with the one of ``check-views-faults`` that has a pin moved by 1 um, and requires a failure. ``make check-spares-faults`` gives the check
+a report (``tests/cases/spares_listed_free.txt``) that lists the AGC's spare AO22 as used, which every new layout leaves
+tied off, and requires the check to find it listed as used but left unconnected. The floorplan check
 reads the base's placement, which the sign-off's frozen check holds for the changed layout, because the final layout
 also holds the clock tree and hold cells that the check's chain and scan-enable tracing does not expect.
 

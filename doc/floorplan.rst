@@ -345,7 +345,12 @@ Pins
      - scan_clk, scan_mode, scan_en, scan_in, scan_out
      - under the west zone
 
-Pins keep at least two tracks apart. Within its range each group is ordered by the pin placer.
+Pins keep at least two tracks apart. Within its range each group was ordered by the pin placer for release 1.0, and
+release 1.1 kept every pin. A new layout drops into the top level where release 1.1 stood, so the floorplan no longer
+runs the pin placer: it creates each signal pin with the layer and rectangle that it has in the layout of release 1.1
+(``flow/pins.txt``, written by ``scripts/pin_file.py`` from that layout, run E2). With the placer, the netlist of
+release 2.0 moved 286 of the 398 pins. ``make abstract-compare`` holds the abstract's size and pin shapes to release
+1.1's.
 
 Routing layers
 --------------
@@ -476,9 +481,14 @@ The placement groups are taken down while the trees are built and put back after
 members. Clock buffers that stand in a box then join its group. With the groups in place, the leaf buffers of the
 correction and estimator registers were legalized outside their groups, up to 80 um from their sinks.
 
-The macro clock pins stay on their clock nets while the trees are built. The builder clusters each bank, peer-state
-word and elastic buffer with the registers around it, so every macro clock pin hangs on a leaf of the register tree,
-and none lies behind a clock gate. Clock gates stay where synthesis put them in the netlist: a gate of a small,
+Every macro clock pin lies behind a clock gate of its own, which opens only in the cycles in which the macro is
+read or written (the units' documents give the enables). The tree builder clusters each gate with the registers
+around it like a register, which clocked the macro a gate delay after the registers that launch into it. After the
+trees are built, each macro's gate therefore moves up to the branch net that fed its leaf buffer, stands beside the
+macro's clock pin and drives the 25 fF pin alone, in place of a leaf buffer (ICGx4, LVT, ``macro_gate_cell``). Any
+buffer that the builder put between a gate and its macro is taken out, and a leaf buffer left without loads goes.
+The bank pins then arrive within a few picoseconds of their launching registers at SS and FF, as the macro pins of
+release 1.1 did on their leaves. Clock gates stay where synthesis put them in the netlist: a gate of a small,
 compact register group drives its registers directly, and a gate of a large group (the scheduler's 936-register
 gates, for example) drives a subtree of its own that the builder balances against the ungated branches.
 
@@ -580,6 +590,24 @@ The limits are 350 ps of insertion and 80 ps of skew on the core clock, 250 ps a
 60 ps of slew. The registers on port paths lie at most 9.1 ps from the core mean, against 47 ps. Each lane tree starts
 at its lane's clock pin, but it follows its registers: a few lane registers (42 of lane 2, for example, and the
 reset synchronizer stages of lane 3) are placed outside their lane's band, and their leaves go with them.
+
+Scan clock arrival
+------------------
+
+The top level balanced its clocks to release 1.1's register arrival, which it takes from the timing models midway
+between the earliest and latest clock tree path of each clock port. Release 2.0 must stay within 5 ps of it at SS and
+FF, for core_clk in func mode and scan_clk in shift mode (``make check-clock-arrival``). The core tree is built as
+before and lands within 3 ps. The scan clock reaches the core mux through the scan_clk chain (BUFx12f LVT every
+60 um, on M6 and M7), and the lanes follow the core through their balance. At SS the latest register in shift mode is
+a lane's, and at FF the earliest is a lane's, so the chain and the lane balance together set the scan arrival.
+
+The ECO stage therefore tries, on the extracted wires, up to three of the chain buffers nearest the core mux made RVT
+and a delay cell in front of the mux's scan input, each trial with the lanes balanced to it, and keeps the one whose
+arrival lies nearest to release 1.1's at the worse corner. The arrivals are read from the input of the clock port's
+buffer with the derates taken out, so that the port's driving cell drops out, and the reference values
+(``arrival_reference``) are those of release 1.1's layout read the same way by ``scripts/register_arrival.tcl``. Read
+so, the two releases differed by the same amount as their timing models, to within 1 ps. The lanes are balanced in
+whole delay cells first and then in finer steps, a delay cell at a time made LVT.
 
 Scan
 ----

@@ -52,6 +52,109 @@ foreach lane {0 1 2 3} {
   balance_scan_clock $lane {}
 }
 
+# scan clock against release 1.1
+# The top level balanced its scan flops to release 1.1's SCAN_CLK arrival at the block's registers, midway between the
+# earliest and the latest. A new scan_clk chain one buffer shorter came 9 ps early at both corners. At SS the latest
+# register in shift mode is a lane's and at FF the earliest, and the lane balance below ties the lanes to the core.
+# Each trial (up to three chain buffers nearest the core mux made RVT, in small steps, and one delay cell in front of
+# the mux's scan input or none) is timed with the lanes balanced to it, on the extracted wires, and the one that brings the arrival
+# nearest to release 1.1's at the worse corner stays.
+proc arrival_misses {} {
+  return [lmap corner $::corners {
+    expr {[register_arrival shift_$corner SCAN_CLK scan_clk] - [dict get $::arrival_reference $corner shift]}
+  }]
+}
+
+proc arrival_miss {} {
+  return [worst_skew [arrival_misses]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core_mux [$block findInst u_core_clk_mux.u_mux]
+set box [$core_mux getBBox]
+set core_mux_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+proc lag_delay {cell} {
+  return [insert_buffer -buffer_cell $cell -load_pins [get_pins u_core_clk_mux.u_mux/B1] \
+    -location $::core_mux_location -buffer_name scan_lag_delay -net_name scan_lag_delay]
+}
+proc remove_lag_delay {delay} {
+  set input [$::core_mux findITerm B1]
+  set output_net [$input getNet]
+  set cell [$::block findInst [get_name $delay]]
+  $input disconnect
+  $input connect [[$cell findITerm A] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+}
+
+# the scan_clk chain buffers from the core mux back toward the pin, nearest first
+set lag_chain {}
+set net [[$core_mux findITerm B1] getNet]
+while {1} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match scan_clock* [[$output getInst] getName]]} {
+    break
+  }
+  set driver [$output getInst]
+  lappend lag_chain $driver
+  set net [[$driver findITerm A] getNet]
+}
+
+# a trial makes the chain buffers nearest the core mux RVT, a number of them, and may add a delay cell at the mux
+proc apply_lag_trial {trial} {
+  lassign $trial count cell
+  foreach buffer [lrange $::lag_chain 0 [expr {$count - 1}]] {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_R slower
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $slower]
+    $buffer setDoNotTouch 1
+  }
+  return [expr {$cell eq "none" ? "" : [lag_delay $cell]}]
+}
+proc undo_lag_trial {trial handle} {
+  lassign $trial count cell
+  if {$handle ne ""} {
+    remove_lag_delay $handle
+  }
+  foreach buffer [lrange $::lag_chain 0 [expr {$count - 1}]] {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] _ASAP7_75t_L faster
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $faster]
+    $buffer setDoNotTouch 1
+  }
+}
+
+set trials {}
+for {set count 0} {$count <= min(3, [llength $lag_chain])} {incr count} {
+  foreach cell [concat none $scan_lag_cells] {
+    lappend trials [list $count $cell]
+  }
+}
+set best_trial {0 none}
+set best_miss 1e9
+foreach trial $trials {
+  set handle [apply_lag_trial $trial]
+  set miss [arrival_miss]
+  set misses [arrival_misses]
+  undo_lag_trial $trial $handle
+  puts [format "scan clock, %d chain buffers RVT and %s at the mux: arrival %s ps from release 1.1's (slow, fast)" \
+    {*}$trial \
+    [join [lmap value $misses {format %+.1f $value}] " "]]
+  if {$miss < $best_miss} {
+    set best_trial $trial
+    set best_miss $miss
+  }
+}
+set handle [apply_lag_trial $best_trial]
+if {$handle ne ""} {
+  set_dont_touch $handle
+}
+foreach corner $corners {
+  puts [format "register arrival %s: func %.1f shift %.1f ps, release 1.1 %.1f and %.1f ps" $corner \
+    [register_arrival $corner CORE_CLK core_clk] [register_arrival shift_$corner SCAN_CLK scan_clk] \
+    [dict get $arrival_reference $corner func] [dict get $arrival_reference $corner shift]]
+}
+
 # repair
 repair_design
 repair_timing -setup -setup_margin 20

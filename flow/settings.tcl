@@ -75,6 +75,7 @@ set spare_cells {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 4 
 set spare_share 0.01
 
 # pins
+set pin_file flow/pins.txt
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -104,6 +105,16 @@ set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
 
+# register arrivals of release 1.1, to which the top level was balanced, as register_arrival reads them on that
+# release's layout (scripts/register_arrival.tcl on run E2), and the cells that may delay the scan clock ahead of the
+# core mux to match them
+set arrival_reference {slow {func 269.50 shift 493.39} fast {func 174.26 shift 307.15}}
+set scan_lag_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Each macro's clock gate drives the 25 fF pin from the branch net, in place of a leaf buffer.
+set macro_gate_pattern {^u_(store\.g_bank\\?\[[0-9]+\\?\]\.u_bank\.u_clock_gate|peer\.u_word_[ab]\.u_(rd|wr)_gate|ebuf[0-3]\.u_(rd|wr)_gate)\.u_icg$}
+set macro_gate_cell ICGx4_ASAP7_75t_L
+
 # mean arrival of a clock at the given pins at each corner, in the scenes of a mode
 proc clock_arrivals {pins clock {mode shift}} {
   set means {}
@@ -128,6 +139,24 @@ proc clock_arrivals {pins clock {mode shift}} {
 
 proc shift_arrivals {pins} {
   return [clock_arrivals $pins SCAN_CLK]
+}
+
+# register arrival of a clock in a scene, midway between the earliest and the latest register, counted from the
+# input of the clock port's buffer with the derates taken out, as a timing model gives it at 0 ps of slew
+proc register_arrival {scene clock port} {
+  with_output_to_variable text {report_clock_latency -scenes $scene -digits 3}
+  set start [string first "Clock $clock\n" $text]
+  set pattern {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([-0-9.]+)\s+network latency \S+\s+([-0-9.]+)\s+network}
+  if {$start < 0 || ![regexp $pattern [string range $text $start end] -> early late]} {
+    error "no $clock latency in scene $scene"
+  }
+  set iterm [lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0]
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> port_early port_late]} {
+    error "no $clock arrival at $pin in scene $scene"
+  }
+  return [expr {($early / 0.95 - $port_early + $late / 1.05 - $port_late) / 2.0}]
 }
 
 # core registers that a lane's crossings start or end at
