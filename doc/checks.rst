@@ -712,8 +712,7 @@ file list and ``@TOP@`` by their testbench, and ``PNR_RUN`` for its layout tool 
 Reports
 -------
 
-Three scripts report on the final layout without a limit of their own. They fail when they cannot run, and the power
-breakdown also when its sums disagree with the sign-off's figures.
+Five scripts report on the layout without a limit of their own. They fail when they cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -751,3 +750,15 @@ breakdown also when its sums disagree with the sign-off's figures.
        clock pins, single-bit inputs and leakage miss its row by more than 0.1 uW.
        ``make power-breakdown-faults`` makes a table with a torn line and a report without macro_power_mw
        (``tests/cases/power_faults.py``), and fails unless the script refuses both
+   * - ``make macro-clock-report``
+     - ``scripts/macro_clock.tcl``
+     - ``reports/STAGE_macro_clock.txt`` for the stage of ``MACRO_CLOCK_STAGE`` (``5_cts`` by default, ``8_final``
+       with its extracted parasitics): for each of the 28 macro clock pins its clock arrival at SS and FF, the mean
+       arrival of the registers that launch into the inputs that it captures (the first 41 input pins, traced back),
+       the worst hold slack into those inputs at FF and the worst setup slack from the macro's outputs at SS. It stops
+       when a macro clock pin has no launching register
+   * - ``make leakage``
+     - ``scripts/leakage.tcl``
+     - ``reports/leakage.txt``: the leakage of the final layout at SS and FF by cell group (sequential, combinational,
+       clock, macro), in mW. The sign-off's power check gives it at TT. The macros have a typical view only, so their
+       leakage is the same at every corner
