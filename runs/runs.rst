@@ -159,3 +159,24 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - as E2
      - as E2
      - :doc:`11_power_measure`
+   * - H1
+     - 2f00856 to 9138f21
+     - release 2.0 trials, each a whole flow to the final stage: macro clock gates on leaves, then at the leaf position
+       (SLVT, then LVT), pins from release 1.1, and the scan clock trials against release 1.1's arrival
+     - +40.7 (flow's own report, SS)
+     - 0.0
+     - +10.0 (flow's own report)
+     - 0
+     - 0 router markers
+     - 58% of the core
+     - :doc:`12_release_2_0`
+   * - H2
+     - d8ce868 (release 2.0)
+     - new layout at release 1.1's outline and pins, from an empty build folder, whole sign-off, own checks
+     - +46.6 (func, SS, extracted)
+     - 0.0
+     - +7.1 (shift, FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 57.9% of the core
+     - :doc:`12_release_2_0`
