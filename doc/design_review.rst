@@ -247,8 +247,9 @@ of the change was worked through the same way before its RTL was written.
      - The clock arrival at the port registers stays within 5 ps of release 1.1 at SS and FF, for CORE_CLK and
        SCAN_CLK, as the timing models give it. The scan chains are stitched again, so the top level makes its test
        patterns again.
-     - The clock-tree report and ``make check-clock-arrival`` against the timing models of release 1.1, at SS and FF
-       in both modes, in the run record of the first clock tree (``runs/12_release_2_0.rst``).
+     - The ECO stage's scan clock trials against release 1.1's arrival, and ``make check-clock-arrival`` against the
+       timing models of release 1.1 at SS and FF in both modes (``runs/12_release_2_0.rst``, run H2: core_clk +2.3
+       and +2.2 ps, scan_clk +3.8 and -4.75 ps).
    * - P2
      - Gating the estimator outside DMRS symbols loses every element, because a symbol's DMRS elements return during
        the next symbol, and the peer's pending flag then stays set, so its passes are skipped until a core reset.
@@ -267,8 +268,9 @@ of the change was worked through the same way before its RTL was written.
      - medium
      - Each gate takes its macro's leaf position, is fed from the branch net that fed the macro and is sized for the
        25 fF clock pin, so that the macro pin stays matched to the registers that launch into it.
-     - Hold at FF into every macro pin and the store read path at SS, against release 1.1, in the run record of the
-       first clock tree (``runs/12_release_2_0.rst``).
+     - ``make macro-clock-report`` at the first clock tree and on the routed layout, against release 1.1: arrival
+       against the launching registers, hold at FF into every macro pin and the store read path at SS
+       (``runs/12_release_2_0.rst``, section Layout).
    * - P4
      - Removing the peer-state read bypass rests on a proof whose harness no longer holds once the macros take gated
        clocks. On release 1.1 and on the release 2.0 RTL alike, its elaboration removed both macros, which nothing it
