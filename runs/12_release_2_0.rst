@@ -2,7 +2,9 @@ Release 2.0: power recovery by gated macro clocks
 =================================================
 
 Run H2 is release 2.0, a new layout of the block at the outline, pins and pin order of release 1.1, every mask made
-again. ``make signoff`` built it from an empty build folder on commit d8ce868. The layouts of run H1 are the trials
+again. ``make signoff`` built it from an empty build folder on commit d8ce868 and passed (29 checks and 26 own
+steps), and ``signoff run --release`` then passed on commit a6959f8 with nothing open (30 checks, the record
+compared). The layouts of run H1 are the trials
 on the way there, each a whole flow of about ten minutes on four cores. H2 has the same layout as the last of them,
 which the hand-off manifest confirms (``make handoff-compare``, same GDS, database, netlist and SPEF).
 
@@ -319,6 +321,9 @@ netlist and SPEF equal H2's by the manifest, and reported no marker either. ``ma
    build/signoff/sl_resync: 134 clips, 134 windows, 134 new, union 134
    seed 1: 134 clips, 133 windows, 70 new, union 204
    seed 2: 134 clips, 134 windows, 53 new, union 257
-   union: 257 of 667 windows (23 x 29)
+   seed 3: 134 clips, 134 windows, 33 new, union 290
+   seed 4: 134 clips, 134 windows, 20 new, union 310
+   seed 5: 134 clips, 134 windows, 20 new, union 330
+   union: 330 of 667 windows (23 x 29)
 
-The other 410 windows were not checked on release 2.0.
+The other 337 windows were not checked on release 2.0.
