@@ -324,6 +324,9 @@ netlist and SPEF equal H2's by the manifest, and reported no marker either. ``ma
    seed 3: 134 clips, 134 windows, 33 new, union 290
    seed 4: 134 clips, 134 windows, 20 new, union 310
    seed 5: 134 clips, 134 windows, 20 new, union 330
-   union: 330 of 667 windows (23 x 29)
+   seed 6: 134 clips, 134 windows, 18 new, union 348
+   seed 7: 134 clips, 133 windows, 12 new, union 360
+   seed 8: 134 clips, 134 windows, 11 new, union 371
+   union: 371 of 667 windows (23 x 29)
 
-The other 337 windows were not checked on release 2.0.
+The other 296 windows were not checked on release 2.0. The draws repeat windows, and the last ones added 11 and 12.
