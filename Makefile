@@ -274,9 +274,12 @@ handoff-compare-faults:
 # Release 1.1 builds release 1.0 itself, by its own release rule, whose git archive runs in the unpacked source. That
 # source is no repository, so the inner make is given this repository's git folder as GIT_DIR, which no build step of
 # either release reads. handoff/release_1.1/ also keeps that release's abstract and timing models, as committed in
-# handoff/, for the comparisons of later releases.
+# handoff/, for the comparisons of later releases, and handoff/release_2.0/ keeps release 2.0's.
+# Release 2.0 is the commit on which the release run of the sign-off passed. Its layout was built on d8ce868, and the
+# commit in between changes documents only. It is a new layout, so its make builds no earlier release.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
 RELEASE_COMMIT_1.1 := b7dc77e287d72ab3acf9ef8abcfdb8efbe4666a7
+RELEASE_COMMIT_2.0 := a6959f80a5d0318f7305ce0634bec5c9017ab6c4
 RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
