@@ -107,8 +107,8 @@ module ebuf_read
   logic [45:0] head_q;
   logic        issue;
 
-  // reads stay 10 core cycles apart, longer than a lane period, so the lane never sees two pointer steps
-  // between its samples
+  // reads stay 10 core cycles apart, so the lane sees at most two pointer steps between its samples, and two
+  // only below a core period of 813.8 ps
   assign issue = !side_reset && !empty && !ren_q && !fill_q && !head_valid_q && (spacing_q == 4'd0);
 
   always_ff @(posedge clk) begin
