@@ -67,11 +67,17 @@ logic, and the next read can start in the cycle after the pop.
 The macro's read clock is gated by ``ram_ren`` (see Lane receiver, Elastic buffer clocks), so
 the buffer's read port is clocked only at the edges at which it reads.
 
-Reads of one side are issued at least 10 cycles apart (9.41 ns). The lane
-samples the read pointer once per RXCLK period (8.138 ns), so it never sees
-two steps of the pointer between two samples and its synchronized copy
-changes in at most one bit per lane clock. A lane delivers one word every
-17.29 cycles, so the spacing only slows the draining of a full buffer.
+Reads of one side are issued at least 10 cycles apart, 9.41 ns at a 941 ps
+core clock and 8.0 ns at 800 ps. The lane samples the read pointer once per
+RXCLK period (8.138 ns). At 941 ps it sees at most one step of the pointer
+between two samples. At 800 ps the reads of a buffer that drains back to
+back gain 138 ps per read on the lane edges, so once in 58 reads two steps
+fall between two samples. Two steps 8.0 ns apart are safe with the pointer
+bus's bit-to-bit spread under 150 ps, because at any lane edge at most one
+bit is changing, and the synchronized pointer is always one that the read
+side has held (see Lane receiver, Elastic buffer write side). A lane
+delivers one word every 17.29 cycles at 941 ps and every 20.35 cycles at
+800 ps, so the spacing only slows the draining of a full buffer.
 
 Every word that enters a head register with bit 44 set sets that lane's bit of
 ``drop_flags``.

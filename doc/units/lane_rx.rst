@@ -238,6 +238,19 @@ next word that is written. A frame whose last pair arrives in the clock in
 which the lane leaves DATA is not written. The restore register and the frame counter still
 advance for a dropped frame.
 
+The read side reads at most once in 10 core cycles (see Deskew, read side).
+Below a core period of 813.8 ps that is shorter than a lane period, so the
+lane can find the read pointer two steps on at one edge. This is safe, because
+each step changes one bit of the Gray bus and the two changes reach the
+synchronizer 10 core cycles (8.0 ns at 800 ps) less the bus's bit-to-bit
+spread (under 150 ps) apart or more. At any lane edge at most one bit is
+changing, so the first stage takes the old pointer, the next one or the one
+after, each a pointer that the read side has held, and ``rd_bin`` is never
+ahead of the read side. A first stage that resolves to the old value moves a
+step to the next edge, which still finds at most two, since a third step
+comes 20 core cycles after the first. Three steps between two edges would
+need a core period under 407 ps.
+
 Elastic buffer clocks
 ---------------------
 
@@ -335,9 +348,9 @@ Assertions
 Rule                                                      Checked while
 ========================================================= =====================
 ``wr_gray_q`` changes in at most one bit per clock        out of reset
-the synchronized read pointer changes in at most one bit  ``sync_ok_q`` high in
-per clock                                                 this and the previous
-                                                          clock
+the synchronized read pointer, as a binary position       ``sync_ok_q`` high in
+modulo 64, moves forward by at most two steps per clock   this and the previous
+(``read_pointer_steps``)                                  clock
 ``ram_wen`` is never high while the buffer is full        out of reset, with
                                                           ``sync_ok_q`` high
 ========================================================= =====================
@@ -347,5 +360,5 @@ because a reset of the read side moves its pointer to zero in one step and a
 lane reset shorter than the specified minimum can end before that step has
 passed the synchronizer. The rule on a full buffer is checked only in cycles in
 which the sampled ``rst_n`` is high, because the full condition can hold in the
-lane's reset cycles (see Elastic buffer in a reset). The read side spaces its reads so that the pointer
-steps at most once per lane clock (see Deskew, read side).
+lane's reset cycles (see Elastic buffer in a reset). The read-pointer rule takes two steps for the reason given
+in Elastic buffer write side, and fails on a third, on a step back and on any other jump.
