@@ -41,7 +41,7 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report leakage
+  bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report leakage
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -500,6 +500,35 @@ bench-full-fault:
 	@if grep -qx 'simulator exit 0' $(FULL_FAULT_LOG) || ! grep -q '/rtl/lane_rx.sv:' $(FULL_FAULT_LOG); then \
 	  echo "the lane's full-buffer rule did not fail on a lane that writes into a full buffer"; exit 1; fi
 	@echo "bench-full-fault: the lane's full-buffer rule failed, as it must"
+
+# the lane's read-pointer rule in the skew run at both core periods: it must fail on a read side that reads every
+# 4 cycles, which puts three steps into some lane clocks, and let pass a read side that reads every 6 cycles, which
+# puts two steps into some
+STEP_FAULT_DIR := $(BUILD)/step_fault
+STEP_FAULT_PERIODS := 0.800 0.941
+
+bench-step-fault:
+	@rm -rf $(STEP_FAULT_DIR)
+	@for steps in three two; do \
+	  mkdir -p $(STEP_FAULT_DIR)/$$steps; \
+	  cp -r rtl $(STEP_FAULT_DIR)/$$steps/; \
+	  patch -s -d $(STEP_FAULT_DIR)/$$steps -p1 < tests/cases/read_$${steps}_steps.patch || exit 2; \
+	  for period in $(STEP_FAULT_PERIODS); do \
+	    log=$(STEP_FAULT_DIR)/$$steps/bench_skew_$$period.log; \
+	    echo "bench: $(BENCH_TOP) +test=skew +seed=8 +period_ns=$$period with tests/cases/read_$${steps}_steps.patch, log in $$log"; \
+	    $(PIN) $(call SIM_RUN,$(patsubst rtl/%,$(STEP_FAULT_DIR)/$$steps/rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),8,+test=skew +seed=8 +period_ns=$$period) \
+	      > $$log 2>&1; echo "simulator exit $$?" >> $$log; \
+	    grep -q '^BENCH' $$log || { echo "the skew run did not finish"; exit 1; }; \
+	    failed=$$(grep -c 'u_lane[0-3]\.read_pointer_steps' $$log); \
+	    passed=$$(grep -c 'two read pointer steps in one lane clock' $$log); \
+	    echo "  read-pointer rule failed $$failed times, two steps let pass $$passed times"; \
+	    if [ $$steps = three ] && [ $$failed -eq 0 ]; then \
+	      echo "the read-pointer rule did not fail on three steps in one lane clock"; exit 1; fi; \
+	    if [ $$steps = two ] && { [ $$failed -ne 0 ] || [ $$passed -eq 0 ]; }; then \
+	      echo "the read-pointer rule did not let two steps in one lane clock pass"; exit 1; fi; \
+	  done; \
+	done
+	@echo "bench-step-fault: the read-pointer rule failed on three steps and let two pass, as it must"
 
 # a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
 # every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that

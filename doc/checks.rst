@@ -648,6 +648,51 @@ requires the check to fail on that row alone:
 The check reads the models only. Whether the models' arcs match the layout is the view timing check's job, and
 whether the top level still meets hold with the new arrival is the integration trial's.
 
+Lane read-pointer rule
+----------------------
+
+lane_rx's rule on the synchronized read pointer (``read_pointer_steps``, :doc:`units/lane_rx`, Assertions) allows at
+most two forward steps per lane clock, because at a core period of 800 ps the read side's reads, 10 cycles apart,
+can put two steps between two lane edges. ``make bench-step-fault`` holds the rule to that limit. It patches two
+copies of the RTL and runs the skew run (``+test=skew +seed=8``) on each in the four-state simulator at core periods of
+800 and 941 ps, where a full buffer of lane 1 drains after the failed alignment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - Case
+     - Patch
+     - Read spacing
+     - Required in each run
+   * - three steps
+     - ``tests/cases/read_three_steps.patch``
+     - 4 cycles
+     - the rule fails
+   * - two steps
+     - ``tests/cases/read_two_steps.patch``
+     - 6 cycles
+     - the rule holds, and at least one double step is seen
+
+A read every 4 cycles (3.2 ns at 800 ps, 3.76 ns at 941 ps) puts three steps into some lane clocks, and a read every
+6 cycles (4.8 ns and 5.65 ns) puts two into some and never three. The two-step patch also prints every double step
+that the rule's antecedent admits, so that the case is seen to reach the limit. A run that ends without a BENCH line,
+a rule that lets three steps pass, and a rule that fails on two or a case that never gives two fail the target. On
+commit d303094 it passed in 2 s:
+
+.. code-block:: text
+
+   period   case    rule failures   double steps let pass
+   0.800    three   2               0
+   0.941    three   1               0
+   0.800    two     0               6
+   0.941    two     0               6
+
+With the rule of release 2.0 (at most one changed bit per lane clock) the two-step case failed 6 times at 800 ps and
+the target stopped, and with the limit raised to three steps the three-step case passed and the target stopped. The
+runs use the project's testbench as it is. The target does not cover the lane's write pointer, whose steps are at
+least two lane periods apart.
+
 Running the checks
 ------------------
 
