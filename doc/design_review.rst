@@ -281,3 +281,37 @@ of the change was worked through the same way before its RTL was written.
        clocks, turned into port enables, and it also proves that each macro returns the last word written.
      - ``make formal-peer-bypass`` on the release 2.0 RTL (:doc:`verification`, Formal proof), and its fault cases in
        ``make formal-peer-bypass-faults``.
+
+Changes for release 3.0
+-----------------------
+
+Release 3.0 is the modem's 1.25 GHz speed grade, a new layout of the block with CORE_CLK at 800 ps, the lane and scan
+clocks unchanged, at release 2.0's outline, pins and pin order. The block still runs at 941 ps. The plan of the change
+was worked through the same way before its RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G2
+     - The deskew read side spaces its reads by 10 core cycles, 9.41 ns at 941 ps but 8.0 ns at 800 ps, shorter than
+       the 8.138 ns lane period. A buffer that drains back to back then puts two read-pointer steps between two RXCLK
+       edges once in 58 reads, and lane_rx's rule that the synchronized pointer changes in at most one bit per lane
+       clock fails. The lane and deskew documents claimed that the lane never sees two steps.
+     - high
+     - Two Gray steps 8.0 ns apart are safe with the bus's bit-to-bit spread under 150 ps, because at any lane edge at
+       most one bit is changing, so the synchronized pointer is always one that the read side has held. The spacing
+       stays 10 cycles. The unit documents give the rule as at most two forward steps per lane clock, and the
+       assertion ``read_pointer_steps`` compares binary positions modulo 64 (commit d303094). Synthesis gives the
+       netlist of release 2.0 byte for byte.
+     - The frame-errors, skew and overflow runs at 800 and 941 ps in the four-state simulator. No lane sees two steps
+       in them, because every lane has the same phase and each drain starts at the same point of the lane period.
+       With lane 1's clock phase at 5.1 ns in a copy of the testbench, the frame-errors run at 800 ps sees one double
+       step in each of its 130 drains, which failed the old rule and passes the new one. ``make bench-step-fault``
+       (:doc:`checks`, Lane read-pointer rule): three steps per lane clock fail the rule and two pass, at both
+       periods. No run of the design's list gives the unchanged design two steps.
