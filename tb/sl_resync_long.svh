@@ -321,18 +321,50 @@
     finish_run();
   endtask
 
-  localparam int ABSORBED_FRAMES = 30;
+  // buffer depth against lane skew, as in the deskew document
+  // Lane 1 holds frame f in its head and 32 frames in its buffer, so it writes frame f + 33 only if the read of
+  // frame f + 1 has moved the read pointer before the lane edge that captures that frame's last octet. The read
+  // follows the other lanes' capture of frame f by 3 lane cycles and at most 10 core cycles: up to one to the first
+  // core edge after their write pointer moves, 6 to the release, one more at the first release after alignment, and
+  // 2 to the read pointer. At least 9 core cycles pass at that release, and 8 at the others.
+  localparam int HELD_FRAMES = 33;
+  localparam int POINTER_LANE_CYCLES = 3;
+  localparam int RELEASE_CORE_CYCLES = 10;
 
-  // Lane 1 leads by 30 frames, which the buffers absorb, then by 31 frames, at which it drops frames and three
-  // alignments in a row fail, and then by 30 frames again. Lane 1 moves by its own skew, which the transmitter
-  // takes only as zero or more.
+  // time left between the read and the lane edge that samples it, at a lead of whole frames
+  function automatic real lead_margin_ns(input int lead, input int core_cycles);
+    return real'(2 * (HELD_FRAMES - lead) - POINTER_LANE_CYCLES) * LANE_PERIOD - real'(core_cycles) * period_ns;
+  endfunction
+
+  function automatic int absorbed_frames();
+    int lead;
+    lead = 0;
+    while (lead_margin_ns(lead + 1, RELEASE_CORE_CYCLES) > 0.0) begin
+      lead = lead + 1;
+    end
+    return lead;
+  endfunction
+
+  // Lane 1 leads by the largest lead that the buffers absorb at this period, then by one frame more, at which it
+  // drops frames and three alignments in a row fail, and then by the absorbed lead again. Lane 1 moves by its own
+  // skew, which the transmitter takes only as zero or more.
   task automatic run_overflow();
     int starts;
+    int absorbed;
     real deadline;
 
+    absorbed = absorbed_frames();
+    note($sformatf("lane 1 leads by %0d frames (%0.3f ns to spare), then by %0d (%0.3f ns short)", absorbed,
+                   lead_margin_ns(absorbed, RELEASE_CORE_CYCLES), absorbed + 1,
+                   -lead_margin_ns(absorbed + 1, RELEASE_CORE_CYCLES - 1)));
+    // a lead that fails only at some phases of the core clock can't be judged in one run
+    if (lead_margin_ns(absorbed + 1, RELEASE_CORE_CYCLES - 1) >= 0.0) begin
+      fail($sformatf("at %0.3f ns a lead of %0d frames fails only at some core clock phases", period_ns,
+                     absorbed + 1));
+    end
     for (int n = 0; n < 4; n++) begin
       u_phy.lane_phase[n] = 2.0;
-      u_phy.lane_skew[n] = (n == 1) ? 2 : 2 * ABSORBED_FRAMES + 2;
+      u_phy.lane_skew[n] = (n == 1) ? 2 : 2 * absorbed + 2;
       u_phy.lane_odd[n] = 1'b0;
     end
     power_up();
@@ -342,7 +374,7 @@
     link_quiet = 1'b1;
     #(300.0 * LANE_PERIOD);
     link_quiet = 1'b0;
-    expect_status(1, 1'b0, 0);
+    expect_status(1, 1'b0, 3);
     drain();
 
     // a lane reset takes the link down, and lane 1 moves one frame further ahead while every lane sends /K/
@@ -360,7 +392,7 @@
       model_drop_flags = 4'b0010;
     end
 
-    // back to 30 frames before the next link start
+    // back to the absorbed lead before the next link start
     #(10.0 * LANE_PERIOD);
     u_phy.lane_skew[1] = 2;
     if (u_phy.link_starts != starts) begin
@@ -371,7 +403,7 @@
     #(400.0 * LANE_PERIOD);
     link_quiet = 1'b1;
     #(300.0 * LANE_PERIOD);
-    expect_status(1, 1'b0, 0);
+    expect_status(1, 1'b0, 3);
     drain();
     finish_run();
   endtask

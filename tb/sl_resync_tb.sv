@@ -543,8 +543,8 @@ module sl_resync_tb;
     if (u_rf.measurement_origin.size() != 0) begin
       fail($sformatf("%0d AGC measurements did not happen", u_rf.measurement_origin.size()));
     end
-    $display("SUMMARY test %s: %0d passes, %0d samples, %0d DMRS jobs, %0d reports, %0d gain strobes, %0d link starts, %0.1f us",
-             test_name, u_fft.passes_done, u_fft.samples_done, u_fft.jobs_sent, u_l1.received, u_rf.strobes,
+    $display("SUMMARY test %s at %0.3f ns: %0d passes, %0d samples, %0d DMRS jobs, %0d reports, %0d gain strobes, %0d link starts, %0.1f us",
+             test_name, period_ns, u_fft.passes_done, u_fft.samples_done, u_fft.jobs_sent, u_l1.received, u_rf.strobes,
              u_phy.link_starts, $realtime / 1000.0);
     if (test_name == "workload") begin
       $display("FIGURE pass_cycles %0d", u_fft.pass_cycles);
