@@ -41,7 +41,8 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report leakage
+  bench-full-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault macro-clock-report leakage \
+  bench-periods bench-periods-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -500,6 +501,65 @@ bench-full-fault:
 	@if grep -qx 'simulator exit 0' $(FULL_FAULT_LOG) || ! grep -q '/rtl/lane_rx.sv:' $(FULL_FAULT_LOG); then \
 	  echo "the lane's full-buffer rule did not fail on a lane that writes into a full buffer"; exit 1; fi
 	@echo "bench-full-fault: the lane's full-buffer rule failed, as it must"
+
+# every run of the design's list and of the extra benches, and the long run, at both core clock periods, four at a
+# time. The period comes first in each run's plusargs, as in the runs that the sign-off holds at the other period.
+# The random-start entry starts here from a random two-state state, as in bench-random.
+PERIODS := 0.941 0.800
+PERIODS_DIR ?= $(BUILD)/bench_periods
+PERIODS_TB ?= tb
+PERIODS_JOBS ?= 4
+PERIODS_TIMEOUT ?= 900
+PERIODS_FILES = $(patsubst tb/%,$(PERIODS_TB)/%,$(BENCH_FILES))
+PERIOD_RUNS = python3 scripts/bench_runs.py design.json $(SIGNOFF_CONFIG) "$(LONG_ARGS)"
+
+bench-periods:
+	@rm -rf $(PERIODS_DIR)
+	@mkdir -p $(PERIODS_DIR)
+	@$(PERIOD_RUNS) > $(PERIODS_DIR)/runs.txt
+	@test -s $(PERIODS_DIR)/runs.txt || { echo "$@: no runs listed"; exit 1; }
+	@while read -r args; do for period in $(PERIODS); do \
+	  name=$$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')@$$period; \
+	  random=; case "$$args" in *verilator+rand+reset*) random="$(SIM_RANDOM_START)";; esac; \
+	  echo "$$name" >> $(PERIODS_DIR)/names.txt; \
+	  printf '%s\n' "start=\$$(date +%s%N); \
+	    $(PIN) timeout $(PERIODS_TIMEOUT) $(call SIM_RUN,$(PERIODS_FILES),$(CELL_MODELS),$(PERIODS_TB),$(BENCH_TOP),1,+period_ns=$$period $$args $$random) \
+	    > $(PERIODS_DIR)/$$name.log 2>&1; echo \"simulator exit \$$?\" >> $(PERIODS_DIR)/$$name.log; \
+	    echo \"wall clock \$$(( (\$$(date +%s%N) - start) / 1000000 )) ms\" >> $(PERIODS_DIR)/$$name.log" \
+	    > $(PERIODS_DIR)/$$name.cmd; \
+	done; done < $(PERIODS_DIR)/runs.txt
+	@echo "bench: $$(wc -l < $(PERIODS_DIR)/runs.txt) runs at $(PERIODS) ns, $(PERIODS_JOBS) at a time, logs in $(PERIODS_DIR)"
+	@sed 's|.*|$(PERIODS_DIR)/&.cmd|' $(PERIODS_DIR)/names.txt | xargs -P $(PERIODS_JOBS) -n 1 sh
+	@status=0; passed=0; total=0; while read -r name; do \
+	  log=$(PERIODS_DIR)/$$name.log; total=$$((total + 1)); \
+	  time=$$(sed -n 's/^wall clock \([0-9]*\) ms$$/\1/p' $$log); \
+	  if ! grep -q '^BENCH' $$log; then verdict="FAIL, did not finish ($$(grep '^simulator exit' $$log))"; \
+	  elif grep -qx 'BENCH PASS' $$log && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $$log \
+	    && grep -qx 'simulator exit 0' $$log; then verdict=PASS; passed=$$((passed + 1)); \
+	  else verdict="FAIL, $$(grep -m 1 -e '^ERROR' -e '^BENCH FAIL' $$log), $$(grep '^simulator exit' $$log)"; fi; \
+	  printf '%-62s %6.1f s  %s\n' "$$name" "$$(echo "$${time:-0}" | awk '{ print $$1 / 1000 }')" "$$verdict"; \
+	  if [ "$$verdict" != PASS ]; then status=1; fi; \
+	done < $(PERIODS_DIR)/names.txt; \
+	echo "bench-periods: $$passed of $$total runs passed"; exit $$status
+
+# The target must fail on release 2.0's overflow run, whose fixed leads are both absorbed at 0.800 ns, and on that
+# run alone.
+PERIODS_FAULT_DIR := $(BUILD)/bench_periods_fault
+
+bench-periods-fault:
+	@rm -rf $(PERIODS_FAULT_DIR)
+	@mkdir -p $(PERIODS_FAULT_DIR)
+	@cp -r tb $(PERIODS_FAULT_DIR)/
+	@patch -s -d $(PERIODS_FAULT_DIR) -p1 < tests/cases/overflow_fixed_lead.patch
+	@echo "bench-periods with tests/cases/overflow_fixed_lead.patch, report in $(PERIODS_FAULT_DIR)/report.txt"
+	@if $(MAKE) --no-print-directory bench-periods PERIODS_TB=$(PERIODS_FAULT_DIR)/tb PERIODS_DIR=$(PERIODS_FAULT_DIR)/runs \
+	  > $(PERIODS_FAULT_DIR)/report.txt 2>&1; then \
+	  echo "$@: every run passed with release 2.0's overflow run"; exit 1; fi
+	@grep ' FAIL' $(PERIODS_FAULT_DIR)/report.txt || true
+	@grep -q '^test=overflow,seed=10@0.800 .* FAIL, ERROR .*SYNC~ is 1111 at the deadline' $(PERIODS_FAULT_DIR)/report.txt \
+	  || { echo "$@: the overflow run at 0.800 ns did not fail on its deadline"; exit 1; }
+	@test $$(grep -c ' FAIL' $(PERIODS_FAULT_DIR)/report.txt) -eq 1 || { echo "$@: other runs failed as well"; exit 1; }
+	@echo "$@: the overflow run failed at 0.800 ns alone, as it must"
 
 # a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
 # every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
