@@ -128,6 +128,7 @@
       "+test=packets +seed=7",
       "+test=skew +seed=8",
       "+test=overflow +seed=10",
+      "+period_ns=0.941 +test=overflow +seed=10",
       "+test=scan_clocks +seed=9",
       "+test=measure_only +seed=11"
     ],

@@ -80,11 +80,19 @@ workload = "test=workload,seed=1"
 # The frame error run simulates 470 us, so it stays out of the design's list of runs, which the gate-level check
 # repeats on both netlists. The mutant check builds every bench around the flat top, so this one drives the deskew
 # through the block's ports.
+# The design's runs follow the first clock, and the list holds the overflow run at 0.941 ns as well, since its leads
+# depend on the period. The bench takes the first +period_ns that it is given, so each run below is held at 0.941 ns
+# whatever the sign-off adds, and the frame error run is also run at the first clock's period.
 [[extra_bench]]
 top = "sl_resync_tb"
 files = ["models/fakeram_256x128.v", "models/fakeregfile_32x46.v", "models/fakeregfile_128x64.v",
   "tb/model/resync_model_pkg.sv", "tb/resync_tb_pkg.sv", "tb/jesd_tx.sv", "tb/fft_agent.sv", "tb/l1_agent.sv",
   "tb/rf_checker.sv", "tb/sl_resync_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=frame_errors +seed=10 +limit_us=600"]
+plusargs = ["+test=frame_errors +seed=10 +limit_us=600", "+period_ns=0.941 +test=frame_errors +seed=10 +limit_us=600",
+  "+period_ns=0.941 +test=workload +seed=1", "+period_ns=0.941 +test=estimator +seed=2",
+  "+period_ns=0.941 +test=stalls +seed=3", "+period_ns=0.941 +test=link +seed=4", "+period_ns=0.941 +test=resets +seed=5",
+  "+period_ns=0.941 +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+  "+period_ns=0.941 +test=packets +seed=7", "+period_ns=0.941 +test=skew +seed=8",
+  "+period_ns=0.941 +test=scan_clocks +seed=9", "+period_ns=0.941 +test=measure_only +seed=11"]
 timescale = "1ns/1ps"
