@@ -225,25 +225,98 @@ The earliest lane can hold 32 words in its buffer and one in its head. It
 decides whether to write frame f + 33 two RXCLK cycles after that frame's last
 octet, and the write succeeds only if the read of frame f + 1, which follows
 the release of frame f, has by then passed back through ``u_rd_gray_sync``.
-That path takes at most:
+Part of that path is counted in RXCLK cycles (T, 8.138 ns) and part in core
+cycles (P), so the skew that the buffers absorb depends on the core clock
+period. The path takes at most:
 
-=================================================== ==========
-Step                                                Time (ns)
-=================================================== ==========
-last octet of frame f in the latest lane to release 32.7
-pop to the next read and ``rd_gray_q``              1.9
-pointer bus                                         0.7
-``u_rd_gray_sync``, a metastable first stage         24.4
-included, three RXCLK edges
-the write decision that uses it                     8.1
-total                                               67.8
-=================================================== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 15 15
 
-So S may be at most 33 x 16.276 + 16.3 - 67.8 = 485.6 ns, or 29.8 frames. The
-largest skew that the buffers absorb is 29 frames (472 ns). A larger skew
-drops words in the earliest lane, which sets its drop flag, and the frame
-check then fails at every alignment. Simulation, which has no metastability,
-absorbs 30 frames and fails at 31.
+   * - Step
+     - Length
+     - 0.941 ns
+     - 0.800 ns
+   * - last octet of frame f in the latest lane to its write pointer
+     - 3 T
+     - 24.4
+     - 24.4
+   * - write pointer bus
+     -
+     - 0.7
+     - 0.7
+   * - ``u_wr_gray_sync`` to the release (C1 + 6, see Latency), a metastable first stage included
+     - 8 P
+     - 7.5
+     - 6.4
+   * - first release after alignment
+     - 1 P
+     - 0.9
+     - 0.8
+   * - pop to the next read and ``rd_gray_q``
+     - 2 P
+     - 1.9
+     - 1.6
+   * - read pointer bus
+     -
+     - 0.7
+     - 0.7
+   * - ``u_rd_gray_sync``, a metastable first stage included, three RXCLK edges
+     - 3 T
+     - 24.4
+     - 24.4
+   * - the write decision that uses it
+     - 1 T
+     - 8.1
+     - 8.1
+   * - total
+     - 7 T + 11 P + 1.4 ns
+     - 68.7
+     - 67.2
+
+The first release after an alignment comes one cycle after ``aligned`` is set,
+one cycle later than a release in lockstep, so it sets the limit. S may be at
+most 68 T less the path, which is 484.7 ns (29.8 frames) at 0.941 ns and
+486.2 ns (29.9 frames) at 0.800 ns. The largest skew that the buffers absorb
+is 29 frames (472 ns) at both periods. A larger skew drops words in the
+earliest lane, which sets its drop flag, and the frame check then fails at
+every alignment.
+
+Simulation has no metastability and no wire delay. With equal lane phases and
+the earliest lane L whole frames ahead, as in the overflow run, the read moves
+the earliest lane's read pointer 3 T and at most 10 P after the latest lanes
+capture frame f. It must do so before the earliest lane's edge that captures
+frame f + 33, which comes (66 - 2L) T after. A lead is absorbed when
+(63 - 2L) T is more than 10 P. At the first release after alignment the read
+comes at least 3 T + 9 P after the capture, so a lead for which (63 - 2L) T is
+less than 9 P fails at every alignment, whatever the phase of the core clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Period
+     - Absorbed
+     - To spare
+     - Fails
+     - Short by
+   * - 0.941 ns
+     - 30 frames
+     - 15.0 ns
+     - 31 frames
+     - 0.33 ns
+   * - 0.800 ns
+     - 31 frames
+     - 0.14 ns
+     - 32 frames
+     - 15.3 ns
+
+The faster release at 0.800 ns lets a lead of 31 frames through, so the
+boundary in simulation moves by one frame while the guaranteed skew stays at
+29 frames. The simulation absorbs 31 frames below P = T / 10 (0.8138 ns), and
+30 frames above it. Between 0.814 ns and 0.904 ns a lead of 31 frames fails
+only at some core clock phases, and the overflow run does not accept such a
+period.
 
 Latency
 -------
@@ -253,8 +326,9 @@ octet. That lane writes the word and its pointer at W0 + 3 RXCLK cycles. The
 first core edge after the pointer has crossed, or one edge later when the
 first stage resolves to the old value, is C1. ``inst_valid`` rises at C1 + 6
 core cycles when the other three lanes already hold their words. From W0 the
-latency is 30.1 ns to 32.7 ns (32 to 35 core cycles). Simulation without
-metastability gives 30.1 ns to 31.0 ns.
+latency is 30.1 ns to 32.6 ns at 0.941 ns and 29.2 ns to 31.5 ns at 0.800 ns.
+Simulation without metastability gives 30.1 ns to 31.0 ns and 29.2 ns to
+30.0 ns.
 
 From a reset, or a loss of sync in any lane, to the first instant of the new
 alignment takes about 2.8 us: DOWN, CGS, the wait for a multiframe boundary
