@@ -648,6 +648,32 @@ requires the check to fail on that row alone:
 The check reads the models only. Whether the models' arcs match the layout is the view timing check's job, and
 whether the top level still meets hold with the new arrival is the integration trial's.
 
+Testbench at both core periods
+------------------------------
+
+``make bench-periods`` runs every run of the testbench at CORE_CLK periods of 0.941 ns and 0.800 ns in the
+four-state simulator, with the design's assertions: the runs of the design's list and of the sign-off's extra
+benches, each once without any ``+period_ns`` that it names (``scripts/bench_runs.py``), and the long run of ``make
+bench-long``. Each run gets ``+period_ns`` as its first plusarg, and the random-start entry of the list starts from a
+random two-state state, as in ``make bench-random``. Four runs go at a time (``PERIODS_JOBS``), each under a time-out
+of 900 s (``PERIODS_TIMEOUT``), with its log and command in ``build/sl_resync/bench_periods``. A run passes when it
+prints ``BENCH PASS`` with no ``ERROR`` and no ``BENCH FAIL`` and the simulator exits with 0, and it fails as not
+finished when it prints no BENCH line. The target prints one line a run with its wall clock and verdict, and fails
+when any run fails:
+
+.. code-block:: text
+
+   test=overflow,seed=10@0.800                                       1.0 s  PASS
+   bench-periods: 26 of 26 runs passed
+
+``make bench-periods-fault`` applies ``tests/cases/overflow_fixed_lead.patch``, the overflow run of release 2.0 with
+its fixed leads of 30 and 31 frames, to a copy of the testbench (``PERIODS_TB``), and fails unless the target then
+fails on that run at 0.800 ns alone, on its deadline:
+
+.. code-block:: text
+
+   test=overflow,seed=10@0.800                                       1.1 s  FAIL, ERROR 26.267 us, cycle 32835: SYNC~ is 1111 at the deadline, simulator exit 0
+
 Running the checks
 ------------------
 

@@ -281,3 +281,35 @@ of the change was worked through the same way before its RTL was written.
        clocks, turned into port enables, and it also proves that each macro returns the last word written.
      - ``make formal-peer-bypass`` on the release 2.0 RTL (:doc:`verification`, Formal proof), and its fault cases in
        ``make formal-peer-bypass-faults``.
+
+Changes for release 3.0
+-----------------------
+
+Release 3.0 is the modem's 1.25 GHz speed grade: CORE_CLK at 0.800 ns, lane and scan clocks unchanged, and the
+function cycle for cycle that of release 2.0 at 0.800 ns and at 0.941 ns. Its plan was worked through the same way
+before the testbench was changed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The sign-off adds the first clock's ``+period_ns`` to every run. At 0.800 ns the part of the deskew release
+       path that is counted in core cycles is 1.4 ns shorter, so lane 1's 31-frame lead in the overflow run, the
+       first that fails at 0.941 ns, no longer overflows. SYNC~ stays 1111 and the run fails on its deadline
+       (``ERROR 26.267 us, cycle 32835`` on the release 2.0 RTL). Once the testbench is locked with the function held
+       cycle for cycle, no design could pass it.
+     - high
+     - The run takes its leads from the period by the buffer-depth arithmetic of :doc:`units/deskew`: the largest
+       lead that simulation absorbs and one frame more, 30 and 31 frames at 0.941 ns, 31 and 32 at 0.800 ns. At 31
+       frames and 0.800 ns the release 2.0 RTL drops nothing and delivers every instant, so the fixed lead was the
+       boundary at 0.941 ns and not a fault of the block. The guaranteed skew stays at 29 frames at both periods, and
+       no synchronizer stage is added.
+     - The overflow run at both periods in both simulators: in the design's list at the first clock and held at
+       0.941 ns, and in ``make bench-periods``, whose fault case (release 2.0's fixed leads) fails at 0.800 ns alone
+       (:doc:`verification`, Core clock periods).

@@ -42,11 +42,12 @@ Testbench
    * - ``tb/sl_resync_tb.f``
      - file list for the four-state simulator (RTL, macro models, kit cell models and the bench)
 
-CORE_CLK takes its period from ``+period_ns`` (0.941 ns by default), the lane clocks run at 8.138 ns and SCAN_CLK at
-10 ns. scan_en is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of
-the bench's own, seeded by ``+seed=N``, so a run is the same in both simulators. The bench drives every core-side
-input at the falling edge of CORE_CLK and reads every output there, so a transfer is known one half cycle before the
-edge that makes it.
+CORE_CLK takes its period from the first ``+period_ns`` (0.941 ns by default), the lane clocks run at 8.138 ns and
+SCAN_CLK at 10 ns. Every run must pass with CORE_CLK at 0.941 ns and at 0.800 ns (see Core clock periods). scan_en
+is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of the bench's
+own, seeded by ``+seed=N``, so a run is the same in both simulators. The bench drives every core-side input at the
+falling edge of CORE_CLK and reads every output there, so a transfer is known one half cycle before the edge that
+makes it.
 
 Antenna samples
 ~~~~~~~~~~~~~~~
@@ -229,22 +230,26 @@ Runs
      - 0.9 us
      - 0.02 s
    * - ``+test=skew +seed=8``
-     - fixed lane phases, lane 1 leading the other three by 68 lane cycles (34 frames, four more than the buffer
-       absorbs in simulation). Lane 3 receives disparity errors on its commas until one lane clock edge has seen its
-       SYNC~ high, which leaves its error level one short of the loss of sync, and every SYNC~ must stay high for 30
-       lane cycles. SLOT_START 0 is then written before alignment, and a STATUS must show slot_ok low. At the first
-       alignment lane 1 has dropped frames, the frame check fails and all SYNC~ fall. The STATUS that follows must
-       show lane 1's drop flag, one frame error and one realignment. The run fails if SYNC~ has not risen and then
+     - fixed lane phases, lane 1 leading the other three by 68 lane cycles (34 frames, four more than the buffers
+       absorb in simulation at 0.941 ns and three more at 0.800 ns). Lane 3 receives disparity errors on its commas
+       until one lane clock edge has seen its SYNC~ high, which leaves its error level one short of the loss of sync,
+       and every SYNC~ must stay high for 30 lane cycles. SLOT_START 0 is then written before alignment, and a STATUS
+       must show slot_ok low. At the first alignment lane 1 has dropped frames, the frame check fails and all SYNC~
+       fall. The STATUS that follows must show lane 1's drop flag, one frame error and one realignment. The run fails if SYNC~ has not risen and then
        fallen within 10 us of the reset
      - lane_rx, deskew, slot timer
      - 4 us
      - 0.1 s
    * - ``+test=overflow +seed=10``
-     - fixed lane phases, lane 1 leading the other three by 30 frames. The link aligns and stays up, and a STATUS
-       shows no drop flag. A lane 0 reset takes the link down, and lane 1 moves to 31 frames ahead while every lane
-       sends /K/. Three alignments in a row fail on the frame check, and the STATUS shows lane 1's drop flag, three
-       frame errors and four realignments. Lane 1 then returns to 30 frames before the next link start, and that
-       alignment holds
+     - fixed lane phases, lane 1 leading the other three by the largest lead that the buffers absorb in simulation
+       at the run's period, from the arithmetic of :doc:`units/deskew` (section Buffer depth and lane skew): 30
+       frames at 0.941 ns and 31 at 0.800 ns. The link aligns and stays up, and a STATUS shows no drop flag and a
+       written_count within 3 instants of the transmitter's timing. A lane 0 reset takes the link down, and lane 1
+       moves one frame further ahead while every lane sends /K/. Three alignments in a row fail on the frame check,
+       and the STATUS shows lane 1's drop flag, three frame errors and four realignments. Lane 1 then returns to the
+       absorbed lead before the next link start, and that alignment holds, with the same STATUS check. The run
+       prints both leads with their margins, and fails at a period at which the larger lead would fail only at some
+       core clock phases
      - lane_rx, deskew, buffer depth
      - 24 us
      - 0.3 s
@@ -280,7 +285,7 @@ Runs
      - clock muxes in scan mode
      - 11 us
      - 0.1 s
-   * - ``+test=frame_errors +seed=10 +limit_us=600``, an ``[[extra_bench]]`` of the sign-off configuration
+   * - ``+test=frame_errors +seed=10 +limit_us=600``, in the ``[[extra_bench]]`` of the sign-off configuration
      - lanes as in the skew run, so that every alignment fails its frame check, 130 times over. STATUS requested
        while the link is down after the 1st, 127th, 128th and 130th failure must show frame_errors and realigns
        equal to the count of failures, and lane 1's drop flag
@@ -306,16 +311,189 @@ Runs
      -
 
 The sign-off's list of runs (``design.json``) holds the runs from workload to scan_clocks, with the random-start
-resets run, and the measure-only run. In the sign-off's bench check on commit c7a796c the list before the overflow
-run took 16.8 s of wall clock together, one thread each, and the overflow run adds 0.3 s (bench check on commit
-09d6bb8). The scan clock run adds 0.1 s to that list, the random-start run 2.5 s and the measure-only run 3.0 s. The
-frame error run takes 5.0 s and is run only by the coverage and mutant checks, which take extra benches, because the
-gate-level check would repeat it eight times on netlists. The four-state simulator runs every entry in about the
-same time (4.2 s for the frame error run). The scan clock, frame error and resets runs also pass on the netlist of
-``make synth`` in the four-state simulator, started from unknown values. The long run alone exceeds the list's 40 s,
-so ``make bench-long`` runs it in the four-state simulator with ``+limit_us=2500``, and ``make signoff`` runs that
-target as its step bench_long, which fails unless the run ends with BENCH PASS and no ERROR. The sign-off's mutant
-and coverage checks do not count the long run.
+resets run, the overflow run held at 0.941 ns and the measure-only run, twelve entries. The frame error run is run
+only by the coverage and mutant checks, which take extra benches, because the gate-level check would repeat it eight
+times on netlists. The times of both simulators at both periods are in the table of Core clock periods. The scan
+clock, frame error and resets runs also pass on the netlist of ``make synth`` in the four-state simulator, started
+from unknown values. The long run alone exceeds the list's 40 s, so ``make bench-long`` runs it in the four-state
+simulator with ``+limit_us=2500``, and ``make signoff`` runs that target as its step bench_long, which fails unless
+the run ends with BENCH PASS and no ERROR. The sign-off's mutant and coverage checks do not count the long run.
+
+Core clock periods
+------------------
+
+Release 3.0 runs CORE_CLK at 0.800 ns as well as 0.941 ns, and every run of the testbench must pass at both. The
+sign-off adds ``+period_ns`` of the design's first clock as the last plusarg of every run of the list and of the extra
+benches. The bench reads the period with ``$value$plusargs``, and both simulators return the first match: a module
+that prints the value read from ``+period_ns=0.941 +period_ns=0.800`` prints 0.941 in each, and 0.800 when the two are
+swapped. A run whose plusargs begin with ``+period_ns=0.941`` is therefore held at 0.941 ns whatever the sign-off
+adds, and a run without it follows the first clock. The SUMMARY line gives the period that the run used, and the
+sign-off reads only the BENCH lines.
+
+With the first clock at 0.800 ns the sign-off then runs every run at both periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Where
+     - Runs
+     - Checks that run them
+   * - ``design.json``, first clock
+     - the eleven runs from workload to measure-only
+     - bench, gate-level, coverage, mutants
+   * - ``design.json``, held at 0.941 ns
+     - overflow
+     - bench, gate-level, coverage, mutants
+   * - ``[[extra_bench]]``, held at 0.941 ns
+     - the ten other runs of the list, and the frame error run
+     - coverage, mutants
+   * - ``[[extra_bench]]``, first clock
+     - the frame error run
+     - coverage, mutants
+   * - ``make bench-long``
+     - the long run, at the default 0.941 ns
+     - ``make signoff``
+   * - ``make bench-periods``
+     - every run above and the long run, each at 0.941 ns and at 0.800 ns, in the four-state simulator
+     - the project's own
+
+The list takes at most twelve entries, so it holds one run at both periods: the overflow run, whose leads follow
+the period. The other runs at 0.941 ns stand in the extra bench. The bench check and the gate-level check therefore
+judge them at the first clock's period alone, and the gate-level check, which repeats the list eight times on the
+netlists (about 19 minutes), would double with them. The coverage and mutant checks count every run at both periods,
+and they add ``+period_ns`` to the extra benches' runs as to the list's.
+
+The sign-off's design and bench checks on commit 56f3d19, in a copy whose first clock is 0.800 ns, show a held run.
+The overflow run held at 0.941 ns was started with ``+period_ns=0.941 +test=overflow +seed=10 +period_ns=0.8`` and
+printed ``lane 1 leads by 30 frames (15.004 ns to spare), then by 31 (0.331 ns short)`` and ``SUMMARY test overflow
+at 0.941 ns``, while the same run without the hold printed ``lane 1 leads by 31 frames (0.138 ns to spare), then by
+32 (15.338 ns short)`` and ``at 0.800 ns``. Its bench item read ``period_ns is 0.8; the runs applied 0.8, 0.941 ns``
+for core_clk, and all 20 items passed. The twelve runs took 31.1 s of wall clock together at 0.800 ns, four at a time
+on four cores, against the sign-off's 40 s, and 27.1 s in the working copy at 0.941 ns.
+
+Results at both periods
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run passes at both periods in both simulators on the release 2.0 RTL (commit 2f00856, unchanged in
+``rtl/``). The four-state column is ``make bench-periods`` on commit 962cc71, with the design's assertions, and its
+times include the simulator's compilation of each run. The first simulator's column is the sign-off's Verilator
+build of the bench of commit 1a57974 (its command line, without ``--assert``), run by hand with ``+period_ns`` last,
+as the sign-off runs it, and its times are Verilator's own wall clock of the run. Both ran four runs at a time on
+four cores. The random-start entry starts from a random two-state state in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Four-state, 0.941 ns
+     - Four-state, 0.800 ns
+     - First simulator, 0.941 ns
+     - First simulator, 0.800 ns
+   * - ``test=workload``
+     - pass, 6.8 s
+     - pass, 7.4 s
+     - pass, 2.9 s
+     - pass, 2.8 s
+   * - ``test=estimator``
+     - pass, 8.5 s
+     - pass, 9.1 s
+     - pass, 2.6 s
+     - pass, 2.9 s
+   * - ``test=stalls``
+     - pass, 9.5 s
+     - pass, 9.3 s
+     - pass, 3.1 s
+     - pass, 3.5 s
+   * - ``test=link``
+     - pass, 9.3 s
+     - pass, 9.9 s
+     - pass, 3.2 s
+     - pass, 3.3 s
+   * - ``test=resets +seed=5``
+     - pass, 7.7 s
+     - pass, 6.3 s
+     - pass, 2.9 s
+     - pass, 3.2 s
+   * - ``test=resets +seed=6``, random start
+     - pass, 35.4 s
+     - pass, 38.7 s
+     - pass, 2.9 s
+     - pass, 3.2 s
+   * - ``test=packets``
+     - pass, 0.3 s
+     - pass, 0.5 s
+     - pass, 0.0 s
+     - pass, 0.0 s
+   * - ``test=skew``
+     - pass, 0.7 s
+     - pass, 0.9 s
+     - pass, 0.1 s
+     - pass, 0.1 s
+   * - ``test=overflow``
+     - pass, 1.0 s
+     - pass, 1.4 s
+     - pass, 0.3 s
+     - pass, 0.3 s
+   * - ``test=scan_clocks``
+     - pass, 0.6 s
+     - pass, 0.6 s
+     - pass, 0.1 s
+     - pass, 0.2 s
+   * - ``test=measure_only``
+     - pass, 8.4 s
+     - pass, 5.4 s
+     - pass, 2.7 s
+     - pass, 2.9 s
+   * - ``test=frame_errors``
+     - pass, 9.0 s
+     - pass, 8.8 s
+     - pass, 6.8 s
+     - pass, 7.1 s
+   * - ``test=long``
+     - pass, 60.5 s
+     - pass, 70.9 s
+     - pass, 26.8 s
+     - pass, 30.7 s
+
+The sign-off's bench check passed 20 of 20 items on commit 56f3d19 at 0.941 ns (``build/so_941``) and in the copy at
+0.800 ns (``build/so_800``), and the frame error run passed there at 0.800 ns and held at 0.941 ns in the coverage and
+mutant checks. No design assertion failed in the four-state runs at 0.800 ns, the lane_rx rule on the synchronized
+read pointer included.
+
+Overflow run at 0.800 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the testbench of release 2.0 every run passed at 0.800 ns except the overflow run, which held lane 1 at a fixed
+30 frames and then 31. It failed in both simulators with ``ERROR 26.267 us, cycle 32835: SYNC~ is 1111 at the
+deadline`` (cycle 32834 in the first simulator). Its STATUS at 30 frames had passed, with link_up and aligned set, drop
+flags 0000, no frame error and one realignment. After lane 1 moved to 31 frames the link came up once and SYNC~ stayed
+high until the deadline, 20 us later, with no further link start.
+
+Three things show that the block is right at 31 frames and 0.800 ns:
+
+* A probe added to a copy of the testbench (not kept, since the bench may not look inside the design) held lane 1 at
+  31 frames for 3,000 lane cycles after alignment. Lane 1's buffer was full at none of its 1,567 write decisions, the
+  deskew produced 1,535 instants with drop flags 0000 and no frame error, and a STATUS with written_count within 3
+  instants of the transmitter's timing passed. Lane 1's read pointer moved 6.40 ns to 7.20 ns after the other
+  lanes' write pointer in lockstep, and 7.60 ns after it at the first release after alignment. The least time
+  between a read and the lane edge that sampled it was 0.54 ns, against 0.14 ns at the worst core clock phase by the
+  arithmetic. The same probe gave 15.2 ns at 30 frames and 0.941 ns, and SYNC~ fell at every alignment at 31 frames
+  and 0.941 ns and at 32 frames and 0.800 ns.
+* The frame check passed on every instant, and the deskew's rule that a produced instant's frame numbers equal
+  inst_count modulo 32 held in the four-state simulator, so every instant joined frames of one number and one
+  multiframe from all four lanes.
+* With its core-cycle steps at 0.800 ns, the arithmetic of :doc:`units/deskew` (section Buffer depth and lane skew)
+  lets 31 frames through in simulation with 0.14 ns to spare, and fails 32 frames at every alignment.
+
+The fixed 31 frames was thus the boundary at 0.941 ns and not a limit of the block, and the run now takes both leads
+from the period. At 0.800 ns it prints ``lane 1 leads by 31 frames (0.138 ns to spare), then by 32 (15.338 ns
+short)``. Its first STATUS shows link_up and aligned, drop flags 0000, written_count 170 within 3 instants of the
+transmitter's timing, no frame error and one realignment. At 32 frames three alignments fail, and the STATUS shows
+drop flags 0010, three frame errors and four realignments. Back at 31 frames the link holds, with written_count 178.
+``make bench-periods-fault`` applies release 2.0's overflow run to a copy of the testbench, and the target then fails
+on it at 0.800 ns alone.
 
 Cycle check of the gain codes
 -----------------------------
@@ -626,7 +804,9 @@ Not checked
   of symbol 5. A new slot instant 0 inside the old slot's AGC window or before the old slot's starts have issued is
   not produced.
 * Buffer overflow is checked at one set of lane phases. The 29 frames that :doc:`units/deskew` allows for a
-  metastable synchronizer are not reached in simulation, which absorbs 30 frames.
+  metastable synchronizer are not reached in simulation, which absorbs 30 frames at 0.941 ns and 31 at 0.800 ns. At
+  0.800 ns the absorbed lead has 0.14 ns to spare at the worst core clock phase, so a core clock period above
+  0.8138 ns moves the boundary back to 30 frames.
 * The saturation of frame_errors and realigns at 255 is not reached. The frame error run ends at 130.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
 * Capture (scan_mode high, scan_en low) is not a mode of its own, so neither sign-off nor the project's checks time it
@@ -811,6 +991,49 @@ stuck at 0, caught by the estimator run. The comparison with release 1.1 and the
 the macro gates (see Comparison with release 1.1 and Formal proof). ``make bench-random`` (the resets run from a
 random two-state start, seed 6) and ``make bench-long`` (1,874 us, 170 passes) passed in the four-state simulator on
 the same RTL.
+
+Figures at both core periods
+----------------------------
+
+The sign-off's design, bench, coverage and mutant checks (``signoff run signoff/sl_resync.toml --only
+design,bench,coverage,mutants``) ran on commit 56f3d19 with the release 2.0 RTL, once in the working copy with the
+first clock at 0.941 ns (``--out build/so_941``) and once in a copy whose first clock was 0.800 ns (``--out
+build/so_800``). With the arrangement of Core clock periods the second counts every run at both periods, and the
+first counts every run at 0.941 ns and the frame error run at both. Design passed 14 of 14 items and bench 20 of 20
+in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.0 RTL, commit 2f00856
+     - First clock 0.941 ns
+     - First clock 0.800 ns
+   * - all mutants
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%), two more proved equivalent
+     - 29 of 30 (96.7%), two more proved equivalent
+   * - control mutants
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - lines
+     - 2,085 of 2,150 (97.0%)
+     - 2,085 of 2,150 (97.0%)
+     - 2,085 of 2,150 (97.0%)
+   * - branches
+     - 1,018 of 1,054 (96.6%)
+     - 1,018 of 1,054 (96.6%)
+     - 1,018 of 1,054 (96.6%)
+
+The draw is the same in both, mutant for mutant, and so are the verdicts. The one survivor is again the word A
+bypass data register (``u_peer.a_bypass_data_q[11]`` stuck at 1), which no input sequence loads (Formal proof). The
+control mutant in bit 7 of the frame_errors increment (number 92), which only the frame error run reaches, was
+caught by that run at 0.941 ns in the working copy and by its entry held at 0.941 ns in the copy at 0.800 ns, which
+came first there. With the design's runs alone the figures
+are 96.7% and 95% for the mutants and 97.0% and 96.6% for coverage, as at release 2.0. The gate-level check was not
+run, since it needs the netlists of a layout at 0.800 ns.
 
 Misses
 ------
