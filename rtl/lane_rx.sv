@@ -421,9 +421,10 @@ module lane_rx
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (rst_n && $past(rst_n)) |-> $countones(wr_gray_q ^ $past(wr_gray_q)) <= 1);
 
-  // a read-side reset steps its pointer to zero, which a short lane reset can still see
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    (rst_n && sync_ok_q && $past(sync_ok_q)) |-> $countones(rd_gray_sync ^ $past(rd_gray_sync)) <= 1);
+  // a read-side reset steps its pointer to zero, which a short lane reset can still see. Below a core period of
+  // 813.8 ps the reads, 10 cycles apart, come closer than a lane period, so one lane edge can see two steps.
+  read_pointer_steps: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    (rst_n && sync_ok_q && $past(sync_ok_q)) |-> 6'(rd_bin_sync - $past(rd_bin_sync)) <= 6'd2);
 
   // disable iff reads rst_n after the edge, so a reset of one lane cycle would leave the edge that it acts on
   // checked, with the read pointer already stepped to zero
