@@ -235,8 +235,8 @@ Runs
        until one lane clock edge has seen its SYNC~ high, which leaves its error level one short of the loss of sync,
        and every SYNC~ must stay high for 30 lane cycles. SLOT_START 0 is then written before alignment, and a STATUS
        must show slot_ok low. At the first alignment lane 1 has dropped frames, the frame check fails and all SYNC~
-       fall. The STATUS that follows must show lane 1's drop flag, one frame error and one realignment. The run fails if SYNC~ has not risen and then
-       fallen within 10 us of the reset
+       fall. The STATUS that follows must show lane 1's drop flag, one frame error and one realignment. The run
+       fails if SYNC~ has not risen and then fallen within 10 us of the reset
      - lane_rx, deskew, slot timer
      - 4 us
      - 0.1 s
@@ -375,12 +375,13 @@ on four cores, against the sign-off's 40 s, and 27.1 s in the working copy at 0.
 Results at both periods
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run passes at both periods in both simulators on the release 2.0 RTL (commit 2f00856, unchanged in
-``rtl/``). The four-state column is ``make bench-periods`` on commit 962cc71, with the design's assertions, and its
-times include the simulator's compilation of each run. The first simulator's column is the sign-off's Verilator
-build of the bench of commit 1a57974 (its command line, without ``--assert``), run by hand with ``+period_ns`` last,
-as the sign-off runs it, and its times are Verilator's own wall clock of the run. Both ran four runs at a time on
-four cores. The random-start entry starts from a random two-state state in the four-state simulator.
+Every run passes at both periods in both simulators on the release 2.0 RTL (commit 2f00856) with the lane_rx
+read-pointer rule that takes two steps per lane clock (commit 6b8cf12). The four-state columns are ``make
+bench-periods`` on commit 6b8cf12, with the design's assertions, and their times include the simulator's
+compilation of each run. The first simulator's columns are the sign-off's Verilator build of the bench on the same
+commit (its command line, without ``--assert``), run by hand with ``+period_ns`` last, as the sign-off runs it, and
+their times are Verilator's own wall clock of the run. Both ran four runs at a time on four cores. The random-start
+entry starts from a random two-state state in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -392,75 +393,76 @@ four cores. The random-start entry starts from a random two-state state in the f
      - First simulator, 0.941 ns
      - First simulator, 0.800 ns
    * - ``test=workload``
-     - pass, 6.8 s
-     - pass, 7.4 s
-     - pass, 2.9 s
-     - pass, 2.8 s
-   * - ``test=estimator``
-     - pass, 8.5 s
-     - pass, 9.1 s
-     - pass, 2.6 s
-     - pass, 2.9 s
-   * - ``test=stalls``
-     - pass, 9.5 s
-     - pass, 9.3 s
+     - pass, 7.1 s
+     - pass, 7.3 s
      - pass, 3.1 s
-     - pass, 3.5 s
-   * - ``test=link``
-     - pass, 9.3 s
-     - pass, 9.9 s
-     - pass, 3.2 s
+     - pass, 3.6 s
+   * - ``test=estimator``
+     - pass, 6.9 s
+     - pass, 7.1 s
+     - pass, 3.9 s
      - pass, 3.3 s
+   * - ``test=stalls``
+     - pass, 8.2 s
+     - pass, 8.1 s
+     - pass, 3.8 s
+     - pass, 5.8 s
+   * - ``test=link``
+     - pass, 7.5 s
+     - pass, 7.4 s
+     - pass, 3.6 s
+     - pass, 4.0 s
    * - ``test=resets +seed=5``
-     - pass, 7.7 s
-     - pass, 6.3 s
-     - pass, 2.9 s
-     - pass, 3.2 s
+     - pass, 5.9 s
+     - pass, 6.2 s
+     - pass, 3.3 s
+     - pass, 3.4 s
    * - ``test=resets +seed=6``, random start
-     - pass, 35.4 s
-     - pass, 38.7 s
-     - pass, 2.9 s
+     - pass, 30.6 s
+     - pass, 33.6 s
      - pass, 3.2 s
+     - pass, 3.9 s
    * - ``test=packets``
      - pass, 0.3 s
-     - pass, 0.5 s
+     - pass, 0.3 s
      - pass, 0.0 s
      - pass, 0.0 s
    * - ``test=skew``
-     - pass, 0.7 s
-     - pass, 0.9 s
+     - pass, 0.5 s
+     - pass, 0.5 s
      - pass, 0.1 s
      - pass, 0.1 s
    * - ``test=overflow``
-     - pass, 1.0 s
-     - pass, 1.4 s
-     - pass, 0.3 s
+     - pass, 1.1 s
+     - pass, 1.1 s
+     - pass, 0.6 s
      - pass, 0.3 s
    * - ``test=scan_clocks``
-     - pass, 0.6 s
-     - pass, 0.6 s
-     - pass, 0.1 s
+     - pass, 0.3 s
+     - pass, 0.4 s
      - pass, 0.2 s
+     - pass, 0.1 s
    * - ``test=measure_only``
-     - pass, 8.4 s
+     - pass, 5.3 s
      - pass, 5.4 s
-     - pass, 2.7 s
-     - pass, 2.9 s
+     - pass, 3.4 s
+     - pass, 3.1 s
    * - ``test=frame_errors``
-     - pass, 9.0 s
-     - pass, 8.8 s
-     - pass, 6.8 s
-     - pass, 7.1 s
+     - pass, 7.0 s
+     - pass, 8.5 s
+     - pass, 7.5 s
+     - pass, 7.7 s
    * - ``test=long``
-     - pass, 60.5 s
-     - pass, 70.9 s
-     - pass, 26.8 s
-     - pass, 30.7 s
+     - pass, 52.2 s
+     - pass, 54.5 s
+     - pass, 30.3 s
+     - pass, 36.3 s
 
-The sign-off's bench check passed 20 of 20 items on commit 56f3d19 at 0.941 ns (``build/so_941``) and in the copy at
-0.800 ns (``build/so_800``), and the frame error run passed there at 0.800 ns and held at 0.941 ns in the coverage and
-mutant checks. No design assertion failed in the four-state runs at 0.800 ns, the lane_rx rule on the synchronized
-read pointer included.
+The sign-off's bench check passed 20 of 20 items on commit 6b8cf12 at 0.941 ns (``build/so_941b``) and in the copy
+at 0.800 ns (``build/so_800b``), and the frame error run passed there at 0.800 ns and held at 0.941 ns in the coverage
+and mutant checks. No design assertion failed in the four-state runs at 0.800 ns, neither with the read-pointer rule
+of release 2.0 (one step per lane clock, ``make bench-periods`` on commit 962cc71, 26 of 26 runs passed) nor with
+the rule of commit 6b8cf12.
 
 Overflow run at 0.800 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,12 +490,12 @@ Three things show that the block is right at 31 frames and 0.800 ns:
   lets 31 frames through in simulation with 0.14 ns to spare, and fails 32 frames at every alignment.
 
 The fixed 31 frames was thus the boundary at 0.941 ns and not a limit of the block, and the run now takes both leads
-from the period. At 0.800 ns it prints ``lane 1 leads by 31 frames (0.138 ns to spare), then by 32 (15.338 ns
-short)``. Its first STATUS shows link_up and aligned, drop flags 0000, written_count 170 within 3 instants of the
-transmitter's timing, no frame error and one realignment. At 32 frames three alignments fail, and the STATUS shows
-drop flags 0010, three frame errors and four realignments. Back at 31 frames the link holds, with written_count 178.
-``make bench-periods-fault`` applies release 2.0's overflow run to a copy of the testbench, and the target then fails
-on it at 0.800 ns alone.
+from the period. At 0.800 ns (commit 1a57974, four-state simulator, ``+verbose``) it prints ``lane 1 leads by 31
+frames (0.138 ns to spare), then by 32 (15.338 ns short)``. Its first STATUS shows link_up and aligned, drop flags
+0000, written_count 170 within 3 instants of the transmitter's timing, no frame error and one realignment. At 32
+frames three alignments fail, and the STATUS shows drop flags 0010, three frame errors and four realignments. Back at
+31 frames the link holds, with written_count 178. ``make bench-periods-fault`` applies release 2.0's overflow run to a
+copy of the testbench, and the target then fails on it at 0.800 ns alone.
 
 Cycle check of the gain codes
 -----------------------------
@@ -683,6 +685,9 @@ Review findings
      - every run of the design's list, unchanged from release 1.1, and ``make bench-compare-1.1``
    * - P4
      - ``make formal-peer-bypass`` on the release 2.0 RTL (Formal proof)
+   * - G1
+     - overflow run: its leads follow the period, and it runs at both periods in the design's list and in ``make
+       bench-periods`` (Core clock periods)
 
 Faults the testbench was seen to catch
 --------------------------------------
@@ -996,11 +1001,12 @@ Figures at both core periods
 ----------------------------
 
 The sign-off's design, bench, coverage and mutant checks (``signoff run signoff/sl_resync.toml --only
-design,bench,coverage,mutants``) ran on commit 56f3d19 with the release 2.0 RTL, once in the working copy with the
-first clock at 0.941 ns (``--out build/so_941``) and once in a copy whose first clock was 0.800 ns (``--out
-build/so_800``). With the arrangement of Core clock periods the second counts every run at both periods, and the
-first counts every run at 0.941 ns and the frame error run at both. Design passed 14 of 14 items and bench 20 of 20
-in each.
+design,bench,coverage,mutants``) ran on commit 6b8cf12, the release 2.0 RTL with the lane_rx read-pointer rule of
+two steps, once in the working copy with the first clock at 0.941 ns (``--out build/so_941b``) and once in a copy
+whose first clock was 0.800 ns (``--out build/so_800b``). With the arrangement of Core clock periods the second
+counts every run at both periods, and the first counts every run at 0.941 ns and the frame error run at both. Design
+passed 14 of 14 items and bench 20 of 20 in each. The same pair on commit 56f3d19, with the release 2.0 RTL
+unchanged (``build/so_941`` and ``build/so_800``), gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1027,13 +1033,12 @@ in each.
      - 1,018 of 1,054 (96.6%)
      - 1,018 of 1,054 (96.6%)
 
-The draw is the same in both, mutant for mutant, and so are the verdicts. The one survivor is again the word A
-bypass data register (``u_peer.a_bypass_data_q[11]`` stuck at 1), which no input sequence loads (Formal proof). The
-control mutant in bit 7 of the frame_errors increment (number 92), which only the frame error run reaches, was
-caught by that run at 0.941 ns in the working copy and by its entry held at 0.941 ns in the copy at 0.800 ns, which
-came first there. With the design's runs alone the figures
-are 96.7% and 95% for the mutants and 97.0% and 96.6% for coverage, as at release 2.0. The gate-level check was not
-run, since it needs the netlists of a layout at 0.800 ns.
+The draw is the same in all four runs, mutant for mutant, and so are the verdicts. The one survivor is again the
+word A bypass data register (``u_peer.a_bypass_data_q[11]`` stuck at 1), which no input sequence loads (Formal
+proof). The control mutant in bit 7 of the frame_errors increment (number 92), which only the frame error run
+reaches, was caught in each by one of that run's entries at 0.941 ns, whichever came first. With the design's runs
+alone the figures are 96.7% and 95% for the mutants and 97.0% and 96.6% for coverage, as at release 2.0. The
+gate-level check was not run, since it needs the synthesized and final netlists, which neither copy had built.
 
 Misses
 ------
@@ -1049,6 +1054,11 @@ Resolved misses
 
    * - Run or check
      - Failure and resolution
+   * - ``+test=overflow +seed=10`` at ``+period_ns=0.800``, both simulators
+     - On the release 2.0 testbench the run failed on its deadline (``SYNC~ is 1111 at the deadline``), because its
+       fixed 31-frame lead, the first that fails at 0.941 ns, is absorbed at 0.800 ns. The block dropped nothing
+       there, and the run now takes its leads from the period (see Overflow run at 0.800 ns).
+       ``make bench-periods-fault`` keeps the old run as its fault case
    * - ``make bench BENCH_ARGS="+test=resets +seed=6"`` in the four-state simulator, without a random start
      - The lane_rx rule that no word is written while the buffer is full failed on lane 1 at 93.55 us, and the
        simulator exited with status 1 after BENCH PASS, on the release 1.0 and 1.1 RTL alike. The reset behind it
