@@ -1040,6 +1040,10 @@ reaches, was caught in each by one of that run's entries at 0.941 ns, whichever 
 alone the figures are 96.7% and 95% for the mutants and 97.0% and 96.6% for coverage, as at release 2.0. The
 gate-level check was not run, since it needs the synthesized and final netlists, which neither copy had built.
 
+The extra bench's eleven added runs lengthen the two checks that take it. On four cores the coverage check took 228 s
+and the mutant check 537 s at 0.941 ns (``build/so_941b``), and 214 s and 509 s at 0.800 ns (``build/so_800b``),
+against 194 s and 459 s with release 2.0's arrangement on commit 1fa533a.
+
 Misses
 ------
 
