@@ -286,8 +286,9 @@ Changes for release 3.0
 -----------------------
 
 Release 3.0 is the modem's 1.25 GHz speed grade, a new layout of the block with CORE_CLK at 800 ps, the lane and scan
-clocks unchanged, at release 2.0's outline, pins and pin order. The block still runs at 941 ps. The plan of the change
-was worked through the same way before its RTL was changed.
+clocks unchanged, at release 2.0's outline, pins and pin order. The block still runs at 941 ps, and the function stays
+cycle for cycle that of release 2.0 at both periods. The plan of the change was worked through the same way before
+the testbench and the RTL were changed for it.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +299,21 @@ was worked through the same way before its RTL was changed.
      - Severity
      - Fix
      - Covered by
+   * - G1
+     - The sign-off adds the first clock's ``+period_ns`` to every run. At 0.800 ns the part of the deskew release
+       path that is counted in core cycles is 1.4 ns shorter, so lane 1's 31-frame lead in the overflow run, the
+       first that fails at 0.941 ns, no longer overflows. SYNC~ stays 1111 and the run fails on its deadline
+       (``ERROR 26.267 us, cycle 32835`` on the release 2.0 RTL). Once the testbench is locked with the function held
+       cycle for cycle, no design could pass it.
+     - high
+     - The run takes its leads from the period by the buffer-depth arithmetic of :doc:`units/deskew`: the largest
+       lead that simulation absorbs and one frame more, 30 and 31 frames at 0.941 ns, 31 and 32 at 0.800 ns. At 31
+       frames and 0.800 ns the release 2.0 RTL drops nothing and delivers every instant, so the fixed lead was the
+       boundary at 0.941 ns and not a fault of the block. The guaranteed skew stays at 29 frames at both periods, and
+       no synchronizer stage is added.
+     - The overflow run at both periods in both simulators: in the design's list at the first clock and held at
+       0.941 ns, and in ``make bench-periods``, whose fault case (release 2.0's fixed leads) fails at 0.800 ns alone
+       (:doc:`verification`, Core clock periods).
    * - G2
      - The deskew read side spaces its reads by 10 core cycles, 9.41 ns at 941 ps but 8.0 ns at 800 ps, shorter than
        the 8.138 ns lane period. A buffer that drains back to back then puts two read-pointer steps between two RXCLK
