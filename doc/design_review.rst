@@ -325,9 +325,10 @@ the testbench and the RTL were changed for it.
        stays 10 cycles. The unit documents give the rule as at most two forward steps per lane clock, and the
        assertion ``read_pointer_steps`` compares binary positions modulo 64 (commit d303094). Synthesis gives the
        netlist of release 2.0 byte for byte.
-     - The frame-errors, skew and overflow runs at 800 and 941 ps in the four-state simulator. No lane sees two steps
-       in them, because every lane has the same phase and each drain starts at the same point of the lane period.
-       With lane 1's clock phase at 5.1 ns in a copy of the testbench, the frame-errors run at 800 ps sees one double
-       step in each of its 130 drains, which failed the old rule and passes the new one. ``make bench-step-fault``
-       (:doc:`checks`, Lane read-pointer rule): three steps per lane clock fail the rule and two pass, at both
-       periods. No run of the design's list gives the unchanged design two steps.
+     - The frame-errors, skew and overflow runs at 800 and 941 ps in the four-state simulator. With every lane at the
+       same clock phase no lane saw two steps, because each drain started at the same point of the lane period. The
+       frame-errors run therefore sets lane 1's clock phase to 5.1 ns. At 800 ps it then puts one double step into
+       each of its 130 drains: on the release 2.0 RTL the old rule failed 130 times, and the new rule passes, as do
+       both rules at 941 ps. ``make bench-step-fault`` (:doc:`checks`, Lane read-pointer rule): three steps per lane
+       clock fail the rule and two pass, at both periods. The frame-errors run is an extra bench, so the design's
+       own list of runs still gives the design no double step.

@@ -286,10 +286,12 @@ Runs
      - 11 us
      - 0.1 s
    * - ``+test=frame_errors +seed=10 +limit_us=600``, in the ``[[extra_bench]]`` of the sign-off configuration
-     - lanes as in the skew run, so that every alignment fails its frame check, 130 times over. STATUS requested
-       while the link is down after the 1st, 127th, 128th and 130th failure must show frame_errors and realigns
-       equal to the count of failures, and lane 1's drop flag
-     - deskew status counters
+     - lanes as in the skew run, so that every alignment fails its frame check, 130 times over, but with lane 1's
+       clock phase at 5.1 ns, so that below a core period of 813.8 ps each drain of lane 1's full buffer puts two
+       read-pointer steps into one of its clocks. STATUS requested while the link is down after the 1st, 127th,
+       128th and 130th failure must show frame_errors and realigns equal to the count of failures, and lane 1's drop
+       flag
+     - deskew status counters, lane_rx's read-pointer rule at two steps
      - 474 us
      - 5.0 s
    * - ``+test=measure_only +seed=11``

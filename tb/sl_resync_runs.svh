@@ -591,8 +591,10 @@
   task automatic run_frame_errors();
     real deadline;
 
+    // lane 1's clock phase puts two read-pointer steps into one of its clocks in each drain below a core period of
+    // 813.8 ps
     for (int n = 0; n < 4; n++) begin
-      u_phy.lane_phase[n] = 2.0;
+      u_phy.lane_phase[n] = (n == 1) ? 5.1 : 2.0;
       u_phy.lane_skew[n] = (n == 1) ? 0 : OVERFLOW_SKEW;
       u_phy.lane_odd[n] = 1'b0;
     end
