@@ -462,9 +462,18 @@ entry starts from a random two-state state in the four-state simulator.
 
 The sign-off's bench check passed 20 of 20 items on commit 6b8cf12 at 0.941 ns (``build/so_941b``) and in the copy
 at 0.800 ns (``build/so_800b``), and the frame error run passed there at 0.800 ns and held at 0.941 ns in the coverage
-and mutant checks. No design assertion failed in the four-state runs at 0.800 ns, neither with the read-pointer rule
-of release 2.0 (one step per lane clock, ``make bench-periods`` on commit 962cc71, 26 of 26 runs passed) nor with
-the rule of commit 6b8cf12.
+and mutant checks. No design assertion failed in these four-state runs at 0.800 ns, neither with the read-pointer
+rule of release 2.0 (one step per lane clock, ``make bench-periods`` on commit 962cc71, 26 of 26 runs passed) nor with
+the rule of commit 6b8cf12, because in every run all four lane clocks had the same phase and no lane saw two steps.
+
+Commit b7b12e3 therefore sets lane 1's clock phase to 5.1 ns in the frame error run. At 0.800 ns each of its 130
+drains then puts two read-pointer steps into one of lane 1's clocks: on the release 2.0 RTL, with the one-step rule,
+the run failed that rule 130 times in the four-state simulator, and with the two-step rule it passes, as do both
+rules at 0.941 ns. On that commit ``make bench-periods`` passed 26 of 26 runs again (the frame error run 7.4 s at
+0.941 ns and 8.4 s at 0.800 ns, the others within 2 s of the table, the long run 66 and 71 s with eight further
+simulations beside it), and the sign-off's design, bench, coverage and mutant checks passed in the copy at 0.800 ns
+(``signoff run --only design,bench,coverage,mutants``: 97.0% lines, 96.6% branches, 29 of 30 and 20 of 20 mutants,
+the same survivor).
 
 Overflow run at 0.800 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
