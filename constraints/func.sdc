@@ -1,7 +1,11 @@
 # times in ps, capacitance in fF
 source /opt/signoff/sdc.tcl
 
+# the 1.25 GHz grade times the same design with CORE_PERIOD_PS set to 800, and the period is 941 ps otherwise
 set core_period 941
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+}
 set lane_period 8138
 set max_crossing 700
 
