@@ -202,8 +202,14 @@ proc outside {port} {
 }
 
 # clocks at their sources in the top level
+# TRIAL_CORE_PERIOD (ps) times the views in a top level of another speed grade, with the port budgets unchanged.
+set trial_period [env_or TRIAL_CORE_PERIOD ""]
 dict for {clock properties} $clocks {
   lassign $properties period port
+  if {$clock eq "CORE_CLK" && $trial_period ne ""} {
+    puts [format "clock CORE_CLK at %.0f ps in the top level, against %.0f ps in the block's constraints" $trial_period $period]
+    set period $trial_period
+  }
   create_clock -name $clock -period $period [outside $port]
   foreach check {setup hold} {
     if {[dict exists $uncertainty $clock $check]} {
