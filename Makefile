@@ -780,6 +780,80 @@ integration-trial-faults:
 	done < $(TRIAL_FAULTS)/views/expected.txt
 	@echo "integration trial found faults: $$(wc -l < $(TRIAL_FAULTS)/views/expected.txt)"
 
+# a released layout with CORE_CLK at the 1.25 GHz grade's 800 ps
+# The sign-off times every mode and corner of TIMING_DATABASE, and fails on slack, which is the measurement. A session
+# a mode, corner and period then breaks its figures down on the sign-off's database and parasitics, the store read
+# paths of TIMING_REFERENCE are timed for comparison, and the integration trial runs on the release's views at both
+# periods. The sessions run in openroad, which gives the sign-off's figures. The layout tool's timer counted the
+# output budgets from the reference register's early arrival and gave 1,374 failing endpoints for 1,313.
+TIMING_DATABASE ?= build/release_2.0/$(TOP)
+TIMING_REFERENCE ?= build/release_1.1/$(TOP)
+TIMING_REFERENCE_SYNTH ?= $(dir $(TIMING_REFERENCE))release_1.0/$(TOP)/synth/$(TOP).v
+TIMING_DIR ?= build/timing_800
+TIMING_JOBS ?= 4
+TIMING_CONFIG := signoff/$(TOP)_800ps.toml
+TIMING_SESSIONS := func:SS:800 func:TT:800 func:FF:800 func:SS:941 func:TT:941 func:FF:941 shift:SS shift:TT shift:FF
+
+.PHONY: timing-800 timing-800-faults
+
+timing-800:
+	@for path in $(TIMING_DATABASE)/8_final.def $(TIMING_DATABASE)/views/$(TOP).lef $(TIMING_REFERENCE)/8_final.def \
+	  $(TIMING_REFERENCE_SYNTH); do test -s $$path || { echo "timing-800: no $$path"; exit 2; }; done
+	@rm -rf $(TIMING_DIR)
+	@mkdir -p $(TIMING_DIR)/sessions $(TIMING_DIR)/reference
+	@echo "timing-800: sign-off timing of $(TIMING_DATABASE), log in $(TIMING_DIR)/signoff.log"
+	@$(PIN) signoff run $(TIMING_CONFIG) --only timing -j $(TIMING_JOBS) -D database=$(TIMING_DATABASE) \
+	  --out $(TIMING_DIR)/signoff > $(TIMING_DIR)/signoff.log 2>&1; tail -1 $(TIMING_DIR)/signoff.log
+	@echo "timing-800: parasitics of $(TIMING_REFERENCE), log in $(TIMING_DIR)/reference_signoff.log"
+	@$(PIN) signoff run $(TIMING_CONFIG) --only parasitics -j $(TIMING_JOBS) -D database=$(TIMING_REFERENCE) \
+	  --out $(TIMING_DIR)/reference_signoff > $(TIMING_DIR)/reference_signoff.log 2>&1 \
+	  || { tail -5 $(TIMING_DIR)/reference_signoff.log; exit 1; }
+	@printf '%s\n' $(TIMING_SESSIONS) | $(PIN) xargs -P $(TIMING_JOBS) -I SESSION sh -c \
+	  'set -- $$(echo SESSION | tr : " "); log=$(TIMING_DIR)/sessions/SESSION.log; \
+	  echo "timing-800: session SESSION, log in $$log"; \
+	  TIMING_MODE=$$1 TIMING_CORNER=$$2 TIMING_PERIOD=$${3:-} \
+	  TIMING_LAYOUT=$(TIMING_DIR)/signoff/layout/final.odb TIMING_SPEF=$(TIMING_DIR)/signoff/parasitics/$$2.spef \
+	  TIMING_OUT=$(TIMING_DIR)/sessions PNR_THREADS=1 $(OPENROAD) -exit -no_splash -threads 1 scripts/period_timing.tcl \
+	  > $$log 2>&1 || { tail -5 $$log; exit 255; }'
+	@echo "timing-800: store read paths of $(TIMING_REFERENCE)"
+	@TIMING_MODE=func TIMING_CORNER=SS TIMING_MACRO_GATES=0 TIMING_LAYOUT=$(TIMING_DIR)/reference_signoff/layout/final.odb \
+	  TIMING_SPEF=$(TIMING_DIR)/reference_signoff/parasitics/SS.spef TIMING_OUT=$(TIMING_DIR)/reference \
+	  $(PIN) $(OPENROAD) -exit -no_splash -threads 1 scripts/period_timing.tcl > $(TIMING_DIR)/reference/session.log 2>&1 \
+	  || { tail -5 $(TIMING_DIR)/reference/session.log; exit 1; }
+	@for netlist in $(TIMING_REFERENCE_SYNTH):reference $(TIMING_DATABASE)/synth/$(TOP).v:database; do \
+	  SELECT_NETLIST=$${netlist%:*} SELECT_LABEL=$${netlist##*:} $(PIN) $(PNR_RUN) scripts/select_levels.tcl \
+	    > $(TIMING_DIR)/select_$${netlist##*:}.log 2>&1 || { tail -5 $(TIMING_DIR)/select_$${netlist##*:}.log; exit 1; }; \
+	  grep '^select' $(TIMING_DIR)/select_$${netlist##*:}.log >> $(TIMING_DIR)/select_levels.txt; \
+	done
+	@for period in 941 800; do \
+	  TRIAL_CORE_PERIOD=$$period scripts/integration/run.sh $(TIMING_DATABASE)/views $(TIMING_DIR)/integration_$$period \
+	    $(PIN) $(PNR_RUN) > $(TIMING_DIR)/integration_$$period.log 2>&1; \
+	  status=$$?; [ $$status -le 1 ] || { echo "timing-800: the integration trial at $$period ps did not run"; exit 1; }; \
+	done
+	@$(PIN) python3 scripts/period_report.py $(TIMING_DIR)/sessions --signoff $(TIMING_DIR)/signoff \
+	  --reference $(TIMING_DIR)/reference > $(TIMING_DIR)/report.txt; \
+	  status=$$?; cat $(TIMING_DIR)/select_levels.txt >> $(TIMING_DIR)/report.txt; \
+	  for period in 941 800; do echo; echo "integration trial at $$period ps"; \
+	    grep -E '^(FAIL|func|shift|clock CORE_CLK|CHECK) ' $(TIMING_DIR)/integration_$$period.log; \
+	  done >> $(TIMING_DIR)/report.txt; \
+	  echo "timing-800: tables in $(TIMING_DIR)/report.txt"; exit $$status
+
+# the tables must refuse a sign-off run whose sdc check failed and a session table with a torn line
+TIMING_FAULTS := $(TIMING_DIR)/faults
+
+timing-800-faults:
+	@python3 tests/cases/period_report_faults.py $(TIMING_DIR) $(TIMING_FAULTS)
+	@python3 scripts/period_report.py $(TIMING_DIR)/sessions --signoff $(TIMING_FAULTS)/sdc_failed/signoff \
+	  --reference $(TIMING_DIR)/reference > $(TIMING_FAULTS)/sdc_failed.log 2>&1; \
+	  status=$$?; tail -1 $(TIMING_FAULTS)/sdc_failed.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 1 ] && grep -qF "$$(cat $(TIMING_FAULTS)/sdc_failed/expected.txt)" $(TIMING_FAULTS)/sdc_failed.log \
+	  || { echo "the tables passed a sign-off run whose sdc check failed (exit $$status)"; exit 1; }
+	@python3 scripts/period_report.py $(TIMING_FAULTS)/torn_line/sessions --signoff $(TIMING_DIR)/signoff \
+	  --reference $(TIMING_DIR)/reference > $(TIMING_FAULTS)/torn_line.log 2>&1; \
+	  status=$$?; tail -1 $(TIMING_FAULTS)/torn_line.log | sed 's/^/expected on a bad input: /'; \
+	  [ $$status -eq 2 ] && grep -qF "$$(cat $(TIMING_FAULTS)/torn_line/expected.txt)" $(TIMING_FAULTS)/torn_line.log \
+	  || { echo "the tables read a torn line (exit $$status)"; exit 1; }
+
 # hand-off views against the flat layout
 # Timing runs one session a mode and corner, and compares its figures with the
 # model in tclsh. The LEF is held to the final DEF, and the GDS to the LEF.

@@ -712,7 +712,7 @@ file list and ``@TOP@`` by their testbench, and ``PNR_RUN`` for its layout tool 
 Reports
 -------
 
-Five scripts report on the layout without a limit of their own. They fail when they cannot run.
+Six scripts report on the layout without a limit of their own. They fail when they cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -762,3 +762,20 @@ Five scripts report on the layout without a limit of their own. They fail when t
      - ``reports/leakage.txt``: the leakage of the final layout at SS and FF by cell group (sequential, combinational,
        clock, macro), in mW. The sign-off's power check gives it at TT. The macros have a typical view only, so their
        leakage is the same at every corner
+   * - ``make timing-800``
+     - ``signoff/sl_resync_800ps.toml``, ``scripts/period_timing.tcl``, ``scripts/select_levels.tcl``,
+       ``scripts/period_report.py``
+     - times a released database (``TIMING_DATABASE``, default ``build/release_2.0/sl_resync``) with CORE_CLK at
+       800 ps, the 1.25 GHz grade, and every other limit as released. The sign-off's timing checks run on it
+       (``signoff run --only timing``), whose slack check is expected to fail. A session for each mode and corner,
+       and for func at 800 and 941 ps, then reads the sign-off's database and parasitics in OpenROAD and lists every
+       endpoint's setup and hold slack with its unit and path group, the worst paths of each unit's five worst register
+       groups, every port's slack with the parts of the handshake, gain and worst ports' paths, the read path from each
+       bank to each of the 128 bits of the store's read register, and the enable of each of the 28 macro clock gates.
+       The store's read paths of ``TIMING_REFERENCE`` (default ``build/release_1.1/sl_resync``) are timed the same way
+       on parasitics that the sign-off extracts from it, and the bank select's logic levels are counted in the
+       synthesized netlists of both. The integration trial runs on the release's views at 941 and 800 ps.
+       ``build/timing_800/report.txt`` holds the tables. The target fails when a timing check other than slack fails,
+       a session or the trial cannot run, or a table has a line that it cannot read. ``make timing-800-faults`` gives
+       the tables a sign-off report with a failed sdc check and a session table with a torn line
+       (``tests/cases/period_report_faults.py``), and fails unless both are refused
