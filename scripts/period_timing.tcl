@@ -349,8 +349,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set setup [get_property $port slack_max]
   set hold [get_property $port slack_min]
   # an input that no logic reads has no path, whatever slack the timer gives its pin
-  set net [get_nets -quiet -of_objects $port]
-  if {$direction eq "input" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$direction eq "input" && ($net eq "NULL" || [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      $iterm isInputSignal}] 0]] == 0)} {
     set setup untimed
     set hold untimed
   }
