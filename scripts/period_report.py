@@ -137,7 +137,8 @@ def main():
         row = [tag]
         for check in ("setup", "hold"):
             slacks = [number(entry["slack"]) for entry in endpoints[tag] if entry["check"] == check]
-            failing = [slack for slack in slacks if slack < 0]
+            failing = [number(entry["slack"]) for entry in endpoints[tag]
+                       if entry["check"] == check and entry["failing"] == "1"]
             row += [len(slacks), len(failing), f"{min(slacks):.1f}", f"{sum(failing):.1f}"]
         rows.append(row)
     table("sessions: endpoints, failing endpoints, worst and total negative slack (ps)",
@@ -151,7 +152,7 @@ def main():
         for entry in endpoints[tag]:
             if entry["check"] != "setup":
                 continue
-            slack = number(entry["slack"])
+            slack = (number(entry["slack"]), entry["failing"] == "1")
             unit = entry["end_unit"] if entry["end_kind"] != "port" else "ports"
             clock = entry["capture"] if entry["capture"] != "none" else "delay bound"
             group = f"{clock}: {kind_name(entry['start_kind'], 'start')} to {kind_name(entry['end_kind'], 'end')}"
@@ -160,8 +161,9 @@ def main():
         for title, groups in (("unit", by_unit), ("path group", by_group)):
             rows = []
             for name, slacks in sorted(groups.items(), key=lambda item: min(item[1])):
-                failing = [slack for slack in slacks if slack < 0]
-                rows.append([name, len(slacks), len(failing), f"{min(slacks):.1f}", f"{sum(failing):.1f}"])
+                failing = [slack for slack, missed in slacks if missed]
+                worst = min(slack for slack, _ in slacks)
+                rows.append([name, len(slacks), len(failing), f"{worst:.1f}", f"{sum(failing):.1f}"])
             table(f"{tag}: setup by {title}", [title, "endpoints", "failing", "WNS", "TNS"], rows)
 
     # histograms

@@ -264,7 +264,7 @@ set part_columns {start end slack launch_clock clock_to_output cells wires cell_
 
 # every endpoint, setup and hold
 set endpoint_file [open $out_dir/endpoints_$tag.tsv w]
-puts $endpoint_file [join {check endpoint startpoint end_kind start_kind end_unit start_unit launch capture slack} \t]
+puts $endpoint_file [join {check endpoint startpoint end_kind start_kind end_unit start_unit launch capture slack failing} \t]
 set summary [dict create]
 set units [dict create]
 foreach kind {setup hold} bound {max min} {
@@ -282,7 +282,7 @@ foreach kind {setup hold} bound {max min} {
     puts $endpoint_file [join [list $kind [get_full_name $end] [get_full_name $start] $end_kind [pin_kind $start] \
       [unit_of [instance_of $end]] [unit_of [instance_of $start]] \
       [expr {$launch in {"" NULL} ? "none" : [get_name $launch]}] [expr {$capture in {"" NULL} ? "none" : [get_name $capture]}] \
-      [format %.2f $slack]] \t]
+      [format %.2f $slack] [expr {$slack < 0}]] \t]
     if {$kind eq "setup" && $end_kind ne "port"} {
       dict lappend units [unit_of [instance_of $end]] [list $slack $end]
     }
