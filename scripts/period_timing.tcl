@@ -141,7 +141,7 @@ proc clock_arrival {pin bound} {
   }
   set name [get_full_name $pin]
   if {![dict exists $::arrivals $name]} {
-    with_output_to_variable text {report_arrival -digits 3 $pin}
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       set early ""
       set late ""
