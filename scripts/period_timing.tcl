@@ -201,17 +201,32 @@ proc pin_location {pin} {
 
 # a path cut into launch clock, clock to output, cells, wires and capture clock, with the Manhattan length of its
 # wires from pin to pin, its widest fanout and its cells (name, master and place)
+# Every figure of the path end is read before the clock arrivals, because report_arrival lets the timer free the path
+# ends that find_timing_paths returned, and openroad then crashes on them.
 proc path_parts {path_end} {
+  return [path_finish [path_data $path_end]]
+}
+
+proc path_data {path_end} {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
-  set launch [clock_arrival [launch_clock_pin $start] late]
+  set slack [get_property $path_end slack]
+  set data_arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+  set data_required [sta::time_sta_ui [$path_end data_required_time]]
   # only a register's check has a capture clock pin; asking an output or a delay bound for one crashes the timer
-  set capture ""
+  set capture_pin ""
   if {[$path_end is_check]} {
-    set capture [clock_arrival [get_property $path_end endpoint_clock_pin] early]
+    set capture_pin [get_property $path_end endpoint_clock_pin]
   }
-  set points [get_property $path_end points]
-  set first [get_property [lindex $points 0] arrival]
+  set points [lmap point [get_property $path_end points] {
+    list [get_property $point pin] [get_property $point arrival]
+  }]
+  return [list $start $end $slack $data_arrival $data_required $capture_pin $points]
+}
+
+proc path_finish {data} {
+  lassign $data start end slack data_arrival data_required capture_pin points
+  set first [lindex $points 0 1]
   set cells 0.0
   set wires 0.0
   set count 0
@@ -222,8 +237,7 @@ proc path_parts {path_end} {
   set previous_instance [instance_of $start]
   set described {}
   foreach point [lrange $points 1 end] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
+    lassign $point pin arrival
     set instance [instance_of $pin]
     set delay [expr {$arrival - $previous}]
     if {$instance eq $previous_instance} {
@@ -253,11 +267,12 @@ proc path_parts {path_end} {
   lassign [pin_location $end] x y
   lappend described [format "%s:%s@%s,%s" [instance_of $end] \
     [expr {[get_property $end is_port] ? "port" : [get_property [get_cells -of_objects $end] ref_name]}] [um $x] [um $y]]
+
+  set launch [clock_arrival [launch_clock_pin $start] late]
+  set capture [clock_arrival $capture_pin early]
   set to_output [expr {$launch eq "" ? "" : $first - $launch}]
-  return [list [get_full_name $start] [get_full_name $end] [ps [get_property $path_end slack]] [ps $launch] \
-    [ps $to_output] [ps $cells] [ps $wires] $count [um $reach] $fanout [ps $capture] \
-    [ps [sta::time_sta_ui [$path_end data_arrival_time]]] [ps [sta::time_sta_ui [$path_end data_required_time]]] \
-    [join $described " "]]
+  return [list [get_full_name $start] [get_full_name $end] [ps $slack] [ps $launch] [ps $to_output] [ps $cells] \
+    [ps $wires] $count [um $reach] $fanout [ps $capture] [ps $data_arrival] [ps $data_required] [join $described " "]]
 }
 set part_columns {start end slack launch_clock clock_to_output cells wires cell_count reach_um max_fanout capture_clock
   arrival required path_cells}
@@ -407,14 +422,14 @@ if {$mode eq "func"} {
       check_abort $check "[llength $path_ends] read paths from $name to the select register, not 128"
     }
     set worst ""
-    foreach path_end $path_ends {
-      set parts [path_parts $path_end]
+    foreach data [lmap path_end $path_ends {path_data $path_end}] {
+      set parts [path_finish $data]
       if {![regexp {rd_data_q\[(\d+)\]} [lindex $parts 1] -> bit]} {
         check_abort $check "read path of $name ends at [lindex $parts 1]"
       }
       puts $bit_file [join [concat $index $bit $parts] \t]
-      if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
-        set worst $path_end
+      if {$worst eq "" || [lindex $parts 2] < $worst} {
+        set worst [lindex $parts 2]
         set worst_parts $parts
       }
     }
