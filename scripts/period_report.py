@@ -169,7 +169,9 @@ def main():
     # histograms
     rows = []
     for tag in tags:
-        counts = histogram([number(entry["slack"]) for entry in endpoints[tag] if entry["check"] == "setup"])
+        # a failing endpoint whose slack rounds to 0.00 goes into the last failing bin
+        counts = histogram([min(number(entry["slack"]), -1e-6) if entry["failing"] == "1" else number(entry["slack"])
+                            for entry in endpoints[tag] if entry["check"] == "setup"])
         rows.append([tag] + counts)
     table("setup slack histogram (endpoints a bin, ps)", ["session"] + bin_labels(), rows)
 

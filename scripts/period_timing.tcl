@@ -363,10 +363,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set direction [get_property $port direction]
   set setup [get_property $port slack_max]
   set hold [get_property $port slack_min]
-  # an input that no logic reads has no path, whatever slack the timer gives its pin
+  # an input that no logic reads, or that case analysis holds, has no path, whatever slack the timer gives its pin
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   if {$direction eq "input" && ($net eq "NULL" || [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-      $iterm isInputSignal}] 0]] == 0)} {
+      $iterm isInputSignal}] 0]] == 0 || [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1})} {
     set setup untimed
     set hold untimed
   }
