@@ -281,3 +281,47 @@ of the change was worked through the same way before its RTL was written.
        clocks, turned into port enables, and it also proves that each macro returns the last word written.
      - ``make formal-peer-bypass`` on the release 2.0 RTL (:doc:`verification`, Formal proof), and its fault cases in
        ``make formal-peer-bypass-faults``.
+
+Changes for release 3.0
+-----------------------
+
+Release 3.0 is the modem's 1.25 GHz speed grade: the same block with CORE_CLK at 800 ps, a new layout at release 2.0's
+outline, pins and pin order, and the function of release 2.0 cycle for cycle. It is made in two steps. The first
+measures release 2.0 at 800 ps and makes the testbench right at both periods, and the second changes the RTL and makes
+the layout. The plan of the change was worked through the same way before the first step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G3
+     - At 800 ps the port budgets, which stay in picoseconds, leave 141 ps less to the logic behind each port. By
+       release 2.0's slow func timing model the gain outputs leave 546 to 558 ps after the edge against 518 ps
+       required, dmrs_in_ready, the core's synchronized reset net itself, leaves at 693 ps against 708 ps and misses
+       with the late derate, and fft_out_ready's input arc leaves about -42 ps. The integration trial of release 1.0
+       had 57 to 103 ps on the five core interfaces, less than the 141 ps.
+     - medium
+     - At equal latency: a copy of the reset synchronizer's last stage for the handshake outputs, the AGC output
+       registers at the south pins, and fft_out_ready as the last select over next states computed without it, with
+       the output stage at the east pins. The fixes come with the second step.
+     - ``make timing-800`` on release 2.0 (``runs/13_release_2_0_at_800ps.rst``, section Ports): every port at SS, TT
+       and FF, and the integration trial at 800 ps. At SS the gain outputs miss by up to 49.1 ps (29 of 33 outputs),
+       fft_out_ready by 80.6 ps and pkt_out_ready, which the plan did not name, by 77.7 ps. dmrs_in_ready keeps
+       4.9 ps in flat timing and misses by 37.5 ps in the trial.
+   * - G4
+     - The store read path has 165.9 ps in release 2.0, about 25 ps at 800 ps, and bank 2 alone lost 92 ps between
+       releases 1.1 and 2.0 for a cause not traced. The read registers one cycle after the macro clock and the bank
+       columns stay, so a new layout can lose the 25 ps the same way.
+     - medium
+     - Trace the loss on release 2.0's database first. Place the select by rule, each column pair's AND-OR in its own
+       channel and the final OR and the read register in a fixed region, and require positive slack on all 16 bank
+       read paths at the first placement. The fixes come with the second step.
+     - ``make timing-800`` (``runs/13_release_2_0_at_800ps.rst``, section Store read path): every bank to every bit
+       of the read register at 941 and 800 ps, path by path against release 1.1. The loss is in the select's cells
+       and wires, not in the clock: synthesis dropped the three-bank AND-OR cells, and the layout put 24 of the 128
+       read registers in another channel. At 800 ps the worst bank keeps 24.4 ps.

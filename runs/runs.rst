@@ -180,3 +180,13 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers, 0 deck markers outside the stock rules
      - 57.9% of the core
      - :doc:`12_release_2_0`
+   * - H2 at 800 ps
+     - 0897c36 (measurement), d8ce868 (release 2.0)
+     - the sign-off's timing alone on the rebuilt release 2.0 database with CORE_CLK at 800 ps, and its breakdown
+     - -94.4 (func, SS, 800 ps)
+     - -49,466 (func, SS, 800 ps)
+     - +7.1 (shift, FF), as H2
+     - as H2 (same database)
+     - as H2
+     - as H2
+     - :doc:`13_release_2_0_at_800ps`
