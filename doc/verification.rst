@@ -474,6 +474,9 @@ rules at 0.941 ns. On that commit ``make bench-periods`` passed 26 of 26 runs ag
 simulations beside it), and the sign-off's design, bench, coverage and mutant checks passed in the copy at 0.800 ns
 (``signoff run --only design,bench,coverage,mutants``: 97.0% lines, 96.6% branches, 29 of 30 and 20 of 20 mutants,
 the same survivor).
+``make signoff`` from an empty build folder on commit 0f69eab, with the same testbench and run lists at 0.941 ns,
+gave SIGNOFF PASS: the bench check passed with 25.5 s of simulation (28.5 s in the copy at 0.800 ns, against 40 s),
+the gate-level check passed every run of the list on both netlists, and coverage and mutants gave the same figures.
 
 Overflow run at 0.800 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
