@@ -1,8 +1,9 @@
 # times in ps, capacitance in fF
 source /opt/signoff/sdc.tcl
 
-# the 1.25 GHz grade times the same design with CORE_PERIOD_PS set to 800, and the period is 941 ps otherwise
-set core_period 941
+# 800 ps (the 1.25 GHz grade) from release 3.0 on; a run that sets CORE_PERIOD_PS times the block at another period,
+# such as 941 ps for the 1.0625 GHz modem
+set core_period 800
 if {[info exists ::CORE_PERIOD_PS]} {
   set core_period $::CORE_PERIOD_PS
 }

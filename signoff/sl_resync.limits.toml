@@ -17,10 +17,12 @@ top_layer = "M7"
 max_delay_ns = 0.7
 
 # clocks, each in its own mode
+# 1.25 GHz from release 3.0 on (the modem's faster speed grade, same outline and pins); 0.941 ns (1.0625 GHz) up to
+# release 2.0
 [[timing.clock]]
 name = ["CORE_CLK"]
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
