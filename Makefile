@@ -41,7 +41,7 @@ include tools/tools.mk
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
-  bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault \
+  bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
   macro-clock-report leakage bench-periods bench-periods-fault
 .DELETE_ON_ERROR:
 
@@ -600,6 +600,10 @@ COMPARE_COMMIT_1.0 := 46f6325
 COMPARE_SKIP_1.0 := measure_only
 COMPARE_COMMIT_1.1 := b7dc77e
 COMPARE_SKIP_1.1 :=
+COMPARE_COMMIT_2.0 := a6959f8
+COMPARE_SKIP_2.0 :=
+# appended to every run, so that a run holding its own +period_ns keeps it
+COMPARE_PLUSARGS ?=
 COMPARE_DIR ?= $(BUILD)/compare_$(COMPARE_RELEASE)
 COMPARE_RTL ?= rtl
 COMPARE_RUNS = python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
@@ -614,7 +618,7 @@ define compare_side
 	@$(COMPARE_RUNS) | while read -r args; do \
 	  name=$(run_name); \
 	  $(PIN) $(call SIM_RUN,$(1)/sl_resync_pkg.sv $$(ls $(1)/*.sv | grep -v '/sl_resync_pkg.sv') \
-	    $(filter-out rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args +port_trace) > $(2)/$$name.log 2>&1; \
+	    $(filter-out rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args $(COMPARE_PLUSARGS) +port_trace) > $(2)/$$name.log 2>&1; \
 	  echo "simulator exit $$?" >> $(2)/$$name.log; \
 	  grep '^PORTS' $(2)/$$name.log | gzip -n > $(2)/$$name.trace.gz; \
 	  sed -i '/^PORTS/d' $(2)/$$name.log; \
@@ -623,8 +627,9 @@ endef
 
 bench-compare-1.0: COMPARE_RELEASE := 1.0
 bench-compare-1.1: COMPARE_RELEASE := 1.1
+bench-compare-2.0: COMPARE_RELEASE := 2.0
 
-bench-compare-1.0 bench-compare-1.1:
+bench-compare-1.0 bench-compare-1.1 bench-compare-2.0:
 	@test -n "$(COMPARE_COMMIT_$(COMPARE_RELEASE))" || { echo "$@: no commit for release $(COMPARE_RELEASE)"; exit 2; }
 	@rm -rf $(COMPARE_DIR)
 	@mkdir -p $(COMPARE_DIR)/release/rtl
