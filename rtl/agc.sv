@@ -20,6 +20,24 @@ module agc
   localparam logic [14:0] FIRST_INSTANT = 15'(AGC_FIRST_INSTANT);
   localparam logic [14:0] LAST_INSTANT = 15'(AGC_FIRST_INSTANT + AGC_WINDOW - 1);
 
+  // parallel-prefix adder: the carry into bit k passes log2(k) levels
+  function automatic logic [42:0] prefix_add(input logic [42:0] left, input logic [42:0] right);
+    logic [42:0] half_sum;
+    logic [42:0] generate_bits;
+    logic [42:0] propagate_bits;
+
+    half_sum = left ^ right;
+    generate_bits = left & right;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 43; span = span * 2) begin
+      for (int position = 42; position >= span; position--) begin
+        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
+      end
+    end
+    return half_sum ^ {generate_bits[41:0], 1'b0};
+  endfunction
+
   logic unused_cfg;
 
   assign unused_cfg = ^{cfg.pass_enable, cfg.kpt, cfg.kit, cfg.kpf, cfg.kif};
@@ -45,23 +63,29 @@ module agc
   end
 
   // instant register
+  // The instant rotates by one antenna per cycle, so the squarers always read
+  // bits [31:0] and no antenna select sits in front of them.
   logic         sample_clk;
   logic [127:0] sample_q;
+  logic         s0_valid_q;
 
   clock_gate u_sample_gate (
     .clk     (clk),
-    .en      (take),
+    .en      (take || s0_valid_q),
     .test_en (test_en),
     .rst_n   (rst_n),
     .gclk    (sample_clk)
   );
 
   always_ff @(posedge sample_clk) begin
-    sample_q <= inst_data;
+    if (take) begin
+      sample_q <= inst_data;
+    end else begin
+      sample_q <= {sample_q[31:0], sample_q[127:32]};
+    end
   end
 
   // one antenna per cycle into the squarers
-  logic       s0_valid_q;
   logic [1:0] s0_antenna_q;
   logic       s0_first_q;
   logic       s0_last_q;
@@ -89,7 +113,7 @@ module agc
   logic [7:0]        i_low;
   logic [7:0]        q_low;
 
-  assign s0_word = sample_q[{s0_antenna_q, 5'd0} +: 32];
+  assign s0_word = sample_q[31:0];
   assign i_high = s0_word[15:8];
   assign i_low = s0_word[7:0];
   assign q_high = s0_word[31:24];
@@ -106,10 +130,11 @@ module agc
   logic               s1_valid_q;
   logic               s1_first_q;
   logic               s1_final_q;
+  logic               s2_valid_q;
 
   clock_gate u_pipe_gate (
     .clk     (clk),
-    .en      (s0_valid_q || s1_valid_q),
+    .en      (s0_valid_q || s1_valid_q || s2_valid_q),
     .test_en (test_en),
     .rst_n   (rst_n),
     .gclk    (pipe_clk)
@@ -137,22 +162,54 @@ module agc
   end
 
   // squarers, second stage: i^2 + q^2
-  logic [16:0]        high_sum;
-  logic signed [16:0] cross_sum;
-  logic [16:0]        low_sum;
+  // The six products go through a carry-save tree and a parallel-prefix adder,
+  // because a ripple carry over 32 bits does not fit in one cycle.
+  logic [31:0]        high_i_term;
+  logic [31:0]        high_q_term;
+  logic [31:0]        cross_i_term;
+  logic [31:0]        cross_q_term;
+  logic [31:0]        low_i_term;
+  logic [31:0]        low_q_term;
+  logic [31:0]        first_sum;
+  logic [31:0]        first_carry;
+  logic [31:0]        second_sum;
+  logic [31:0]        second_carry;
+  logic [31:0]        third_sum;
+  logic [31:0]        third_carry;
+  logic [31:0]        fourth_sum;
+  logic [31:0]        fourth_carry;
+  logic [42:0]        power_wide;
   logic [31:0]        power_sum;
   logic [31:0]        s2_power_q;
-  logic               s2_valid_q;
   logic               s2_first_q;
   logic               s2_final_q;
 
-  assign high_sum = 17'(s1_i_hh_q) + 17'(s1_q_hh_q);
-  assign cross_sum = 17'(s1_i_hl_q) + 17'(s1_q_hl_q);
-  assign low_sum = 17'(s1_i_ll_q) + 17'(s1_q_ll_q);
-  assign power_sum = 32'((34'(high_sum) << 16) + (34'(cross_sum) << 9) + 34'(low_sum));
+  assign high_i_term = {s1_i_hh_q, 16'd0};
+  assign high_q_term = {s1_q_hh_q, 16'd0};
+  assign cross_i_term = 32'(s1_i_hl_q) << 9;
+  assign cross_q_term = 32'(s1_q_hl_q) << 9;
+  assign low_i_term = 32'(s1_i_ll_q);
+  assign low_q_term = 32'(s1_q_ll_q);
 
+  assign first_sum = high_i_term ^ high_q_term ^ cross_i_term;
+  assign first_carry = ((high_i_term & high_q_term) | (high_i_term & cross_i_term) | (high_q_term & cross_i_term)) << 1;
+  assign second_sum = cross_q_term ^ low_i_term ^ low_q_term;
+  assign second_carry = ((cross_q_term & low_i_term) | (cross_q_term & low_q_term) | (low_i_term & low_q_term)) << 1;
+  assign third_sum = first_sum ^ first_carry ^ second_sum;
+  assign third_carry = ((first_sum & first_carry) | (first_sum & second_sum) | (first_carry & second_sum)) << 1;
+  assign fourth_sum = third_sum ^ third_carry ^ second_carry;
+  assign fourth_carry = ((third_sum & third_carry) | (third_sum & second_carry) | (third_carry & second_carry)) << 1;
+
+  assign power_wide = prefix_add(43'(fourth_sum), 43'(fourth_carry));
+  assign power_sum = power_wide[31:0];
+
+  // the power is held at zero while no antenna is valid, so the accumulator needs no select on it
   always_ff @(posedge pipe_clk) begin
-    s2_power_q <= power_sum;
+    if (s1_valid_q) begin
+      s2_power_q <= power_sum;
+    end else begin
+      s2_power_q <= '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +243,7 @@ module agc
   );
 
   assign acc_base = s2_first_q ? '0 : acc_q[0];
-  assign acc_addend = s2_valid_q ? 43'(s2_power_q) : '0;
+  assign acc_addend = 43'(s2_power_q);
 
   always_comb begin
     msb = '0;
@@ -201,7 +258,7 @@ module agc
     acc_q[0] <= acc_q[1];
     acc_q[1] <= acc_q[2];
     acc_q[2] <= acc_q[3];
-    acc_q[3] <= acc_base + acc_addend;
+    acc_q[3] <= prefix_add(acc_base, acc_addend);
     msb_q <= msb;
   end
 
