@@ -358,13 +358,13 @@ module agc
   logic            load_codes;
   logic            load;
   logic            gain_clk;
-  logic [3:0][7:0] gain_q;
+  logic [3:0][7:0] codes_q;
   logic [3:0][7:0] gain_next;
-  logic            strobe_q;
+  logic            loaded_q;
   logic            report_valid_q;
 
-  assign load_write = !strobe_q && write_pending_q;
-  assign load_result = !strobe_q && !write_pending_q && result_ready_q;
+  assign load_write = !loaded_q && write_pending_q;
+  assign load_result = !loaded_q && !write_pending_q && result_ready_q;
   assign load_codes = load_result && !cfg.agc_measure_only;
   assign load = load_write || load_codes;
 
@@ -384,12 +384,12 @@ module agc
     if (!rst_n) begin
       write_pending_q <= 1'b0;
       result_ready_q <= 1'b0;
-      strobe_q <= 1'b0;
+      loaded_q <= 1'b0;
       report_valid_q <= 1'b0;
     end else begin
       write_pending_q <= cfg_gain_wr || (write_pending_q && !load_write);
       result_ready_q <= log3_last_q || (result_ready_q && !load_result);
-      strobe_q <= load;
+      loaded_q <= load;
       report_valid_q <= load_result;
     end
   end
@@ -398,7 +398,7 @@ module agc
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      gain_sum[a] = $signed({3'b000, gain_q[a]}) + 11'($signed(step_q[a]));
+      gain_sum[a] = $signed({3'b000, codes_q[a]}) + 11'($signed(step_q[a]));
       if (load_write) begin
         gain_next[a] = write_value_q[8 * a +: 8];
       end else if (gain_sum[a][10]) begin
@@ -421,16 +421,35 @@ module agc
 
   always_ff @(posedge gain_clk) begin
     if (!rst_n) begin
-      gain_q <= '0;
+      codes_q <= '0;
     end else begin
-      gain_q <= gain_next;
+      codes_q <= gain_next;
+    end
+  end
+
+  // output registers
+  // The ports take their own copies of the codes and the strobe, on the ungated
+  // clock with the gate's enable, so that they can be placed at the south pins
+  // and are clocked ahead of the gain gate.
+  logic [3:0][7:0] gain_q;
+  logic            strobe_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gain_q <= '0;
+      strobe_q <= 1'b0;
+    end else begin
+      if (load) begin
+        gain_q <= gain_next;
+      end
+      strobe_q <= load;
     end
   end
 
   assign gain = gain_q;
   assign strobe = strobe_q;
   assign report_valid = report_valid_q;
-  assign report.codes = gain_q;
+  assign report.codes = codes_q;
   assign report.level = level_q;
 
   // synthesis translate_off
