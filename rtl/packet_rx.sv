@@ -94,7 +94,7 @@ module packet_rx
   logic [13:0] mask_field;
   logic [11:0] n_re_field;
   logic [6:0]  peer_field;
-  logic [2:0]  mask_bits;
+  logic [3:0]  mask_bits;
   logic        peer_repeated;
   logic        e0_good;
   logic        e3_good;
@@ -106,11 +106,9 @@ module packet_rx
   assign peer_field = in_data_q[62:56];
 
   always_comb begin
-    mask_bits = 3'd0;
+    mask_bits = 4'd0;
     for (int k = 1; k < 13; k++) begin
-      if (mask_field[k] && mask_bits != 3'd5) begin
-        mask_bits = mask_bits + 3'd1;
-      end
+      mask_bits = mask_bits + 4'(mask_field[k]);
     end
 
     peer_repeated = 1'b0;
@@ -122,7 +120,7 @@ module packet_rx
 
     e0_good = !mask_field[0];
     e0_good = e0_good & !mask_field[13];
-    e0_good = e0_good & (mask_bits <= 3'd4);
+    e0_good = e0_good & (mask_bits <= 4'd4);
     e0_good = e0_good & (n_re_field != 12'd0);
     e0_good = e0_good & (n_re_field <= MAX_N_RE);
     e0_good = e0_good & !peer_repeated;
@@ -293,14 +291,20 @@ module packet_rx
   end
 
   // status request and error count
+  // The saturated count is formed from the register alone, so the error decode
+  // is the last select into pkt_errors.
+  logic [7:0] errors_next;
+
+  assign errors_next = (pkt_errors == 8'hff) ? pkt_errors : pkt_errors + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_req <= 1'b0;
       pkt_errors <= 8'd0;
     end else begin
       status_req <= header_word && status_good;
-      if (fault && pkt_errors != 8'hff) begin
-        pkt_errors <= pkt_errors + 8'd1;
+      if (fault) begin
+        pkt_errors <= errors_next;
       end
     end
   end
