@@ -217,14 +217,18 @@ module deskew
   end
 
   // instants
+  // written_count_q is a copy of next_count_q for the scheduler and the pass
+  // sequencer, so that their compares do not share the counter's own loads.
   logic        inst_valid_q;
   logic [31:0] inst_count_q;
+  logic [31:0] written_count_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inst_valid_q <= 1'b0;
       inst_count_q <= 32'd0;
       next_count_q <= 32'd0;
+      written_count_q <= 32'd0;
     end else begin
       inst_valid_q <= produce;
       if (produce) begin
@@ -232,8 +236,10 @@ module deskew
       end
       if (!aligned_q) begin
         next_count_q <= 32'd0;
+        written_count_q <= 32'd0;
       end else if (produce) begin
         next_count_q <= next_count_q + 32'd1;
+        written_count_q <= next_count_q + 32'd1;
       end
     end
   end
@@ -296,7 +302,7 @@ module deskew
   assign link_go = link_go_q;
   assign inst_valid = inst_valid_q;
   assign inst_count = inst_count_q;
-  assign written_count = next_count_q;
+  assign written_count = written_count_q;
   assign aligned = aligned_q;
 
   assign status.link_up = link_go_q;

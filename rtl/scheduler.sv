@@ -52,6 +52,25 @@ module scheduler
 
   localparam logic [3:0] LAST_SYMBOL = 4'd12;
 
+  // $signed(count - mark) >= 0, with the carry into bit 31 formed as a tree
+  function automatic logic count_reached(input logic [31:0] count, input logic [31:0] mark);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+
+    half_sum = count ^ ~mark;
+    generate_bits = count & ~mark;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int position = 30; position >= span; position--) begin
+        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
+      end
+    end
+    return !(half_sum[31] ^ generate_bits[30]);
+  endfunction
+
   // slot boundary and loss of the slot timer
   logic slot_ok_q;
   logic swap;
@@ -277,6 +296,8 @@ module scheduler
   end
 
   // due and deadline against the written count, one cycle behind
+  // The sign of the difference is taken from a carry tree over bits 30 to 0,
+  // which passes five levels where the subtraction rippled.
   logic due_q;
   logic late_q;
 
@@ -285,8 +306,8 @@ module scheduler
       due_q <= 1'b0;
       late_q <= 1'b0;
     end else begin
-      due_q <= $signed(written_count - due_count_q) >= 0;
-      late_q <= $signed(written_count - late_count_q) >= 0;
+      due_q <= count_reached(written_count, due_count_q);
+      late_q <= count_reached(written_count, late_count_q);
     end
   end
 
