@@ -241,6 +241,47 @@ that cycle.
 The report unit puts the codes in word 0 [31:0] and each level, zero-extended to 16 bits, in word 1 [16a+15:16a].
 An AGC_GAIN write sends no report.
 
+Structure at 800 ps
+-------------------
+
+The squarers read bits [31:0] of the instant register (sample_q). The register loads the instant in the cycle in which
+it is taken and rotates by 32 bits in every later cycle in which s0_valid_q is high, so antenna a is in bits [31:0] in
+the cycle in which s0_antenna_q is a. After the fourth antenna the register holds the instant as loaded. No antenna
+select sits in front of the multipliers.
+
+The second squarer stage adds the six partial products in a carry-save tree of four rows and a parallel-prefix adder.
+s2_power_q is 0 in every cycle in which s2_valid_q is low, because the pipe's clock gate stays open for the cycle after
+the last antenna and the stage then loads 0. The accumulator therefore adds s2_power_q without a select, through the
+same prefix adder.
+
+The codes and the strobe reach the ports through their own registers, gain_q and strobe_q. They are clocked by the
+ungated core clock and enabled by the gain clock gate's enable, so they load the same values in the same cycles as
+codes_q and loaded_q behind the gate. codes_q feeds the code adder and the report, loaded_q the load rules, and the
+port registers drive the ports alone, so the layout can place them at the south pins.
+
+Synthesis at a 650 ps core clock, with every unit but the AGC left untimed so that the AGC's own worst path sets the
+aim (a scratch copy of the func constraints), gives:
+
+.. list-table:: AGC at 650 ps in synthesis, release 2.0 RTL (a6959f8) and commit 7d42333
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - 7d42333
+   * - Worst AGC path, before repair (ps)
+     - -153.9, s0_antenna_q to s1_q_hl_q
+     - -39.8, sample_q to s1_q_hl_q
+   * - Worst AGC path, layout estimate (ps)
+     - +19.5
+     - +29.7
+   * - Cells, area of u_agc (um2)
+     - 2,914, 405.5
+     - 3,092, 433.9
+
+The estimate meets 650 ps in both, since synthesis sizes the path to the gain outputs' aim. The timing before repair
+shows the logic depth. Synthesis times ideal clocks and does not place, so the gain of the port registers shows only
+in the layout.
+
 Reset
 -----
 

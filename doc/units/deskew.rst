@@ -169,6 +169,9 @@ written_count  ``inst_count`` + 1
 ``inst_count``, ``slot_instant``, ``symbol`` and ``sym_instant`` hold their
 values until the next instant, and are 0 after reset. ``written_count``
 changes at the edge at which ``inst_valid`` rises and is 0 while not aligned.
+It is driven by ``written_count_q``, a copy of the instant counter
+``next_count_q`` that loads the same value in every cycle, so the scheduler's
+and the pass sequencer's compares do not load the counter itself.
 Instants are never closer than 10 cycles, the read spacing. ``inst_data`` is
 the head registers, which change no earlier than three cycles after the pop.
 

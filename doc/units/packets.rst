@@ -264,6 +264,12 @@ A packet ends at the first word that has pkt_in_last high. When a fault is found
 every word up to and including it and then expects a header. When pkt_in_last comes early, that word ends the packet
 and the next word is a header. Faults are checked in word order and a packet is counted once, at its first fault.
 
+The count is formed in the cycle after the word is taken on pkt_in. The saturated count plus one is computed from
+pkt_errors alone, and the fault decode only selects it. The DMRS mask check sums bits 1 to 12 of the mask and compares
+the sum with 4. With the parser timed alone at 650 ps, synthesis gives pkt_errors +16.4 ps on the release 2.0 RTL
+(a6959f8) and +14.3 ps at commit be2fccf by its layout estimate, -10.3 and -5.8 ps before repair, with 1,200 and 1,142
+cells (206.4 and 202.7 um2).
+
 Input timing
 ------------
 

@@ -309,6 +309,36 @@ the writer comes within eight instants of the pass's read position, the correcti
 the scheduler reports it. L_k leaves ten instants, more than the pipe's eight plus the one instant that the writer can
 add between issue and the first read, so a pass issued by its deadline is never marked overtaken without a stall.
 
+Structure at 800 ps
+-------------------
+
+due_q and late_q are formed from written_count and the registered marks (due_count_q, late_count_q). Each takes the
+sign of the 32-bit difference from the difference's bit 31 and a carry tree over bits 30 to 0, five levels of
+generate and propagate. written_count comes from the deskew unit's own copy of its instant counter (:doc:`deskew`), so
+the compares do not share the counter's loads in the deskew unit. Neither change moves a decision by a cycle.
+
+.. list-table:: due_q at 650 ps in synthesis with the scheduler timed alone, release 2.0 RTL (a6959f8) and commit c12cd56
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - c12cd56
+   * - Cells on the path, before repair
+     - 13
+     - 11
+   * - Loads of the source register
+     - 7
+     - 3
+   * - Slack before repair (ps)
+     - +40.0
+     - +19.3
+   * - Cells, area of u_sched (um2)
+     - 8,251, 1,362.0
+     - 8,255, 1,364.7
+
+Both paths meet, and synthesis sizes them down to its aim, which the head select sets (pass_entry_q into job, -69 ps
+by its timing without wires). The layout of release 2.0 took 20 and 21 cells on these paths.
+
 Reset
 -----
 
