@@ -124,11 +124,14 @@ only flops that are not on a scan chain.
      - rxn_rst_n and core_rst_n
      - the read side of lane n, and through it the link and the deskew alignment
 
-A domain is in reset from the clock edge at which its synchronizer's output goes low. Every ready and valid output
-port is the AND of a flop and that output, so no port offers or accepts a transfer while the logic behind it is in
-reset. A transfer that completed at that edge or earlier belongs to the state that the reset clears, so the L1
-controller must treat every packet and FFT transfer that was in progress as lost. The clock gate wrapper forces its
-enable on while its domain is in reset, so registers behind a closed gate still see their reset edge.
+A domain is in reset from the clock edge at which its synchronizer's output goes low. Every ready and valid output port
+is the AND of a flop and that output, so no port offers or accepts a transfer while the logic behind it is in reset. The
+core's handshake and strobe outputs take it from copies of u_core_rst's last stage, one for each interface
+(rst_fft_side_n, rst_l1_side_n and rst_rf_side_n), so that each can be placed at its interface's pins. A copy loads from
+the synchronizer's middle stage at the same edge as the last stage and therefore equals the core's reset in every cycle.
+The copies are ordinary scan flops. A transfer that completed at that edge or earlier belongs to the state that the
+reset clears, so the L1 controller must treat every packet and FFT transfer that was in progress as lost. The clock gate
+wrapper forces its enable on while its domain is in reset, so registers behind a closed gate still see their reset edge.
 
 A core reset clears all core state and, through the lane synchronizers, every lane's write side. Configuration
 returns to its reset values, both schedules are dropped and the slot timer must be set again. The read side of each

@@ -1,7 +1,8 @@
 module reset_sync (
   input  logic clk,
   input  logic arst_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_next_n
 );
 
   logic stage0_q;
@@ -23,5 +24,8 @@ module reset_sync (
   end
 
   assign rst_n = stage2_q;
+
+  // a register loaded from rst_next_n follows rst_n in every cycle
+  assign rst_next_n = stage1_q;
 
 endmodule

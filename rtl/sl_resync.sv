@@ -91,6 +91,7 @@ module sl_resync
 
   // resets
   logic       rst_core_n;
+  logic       rst_core_next_n;
   logic [3:0] rst_rx_n;
   logic [3:0] rd_hold_n;
   logic [3:0] lane_arst_n;
@@ -101,57 +102,66 @@ module sl_resync
   assign lane_arst_n[3] = rx3_rst_n & core_rst_n;
 
   reset_sync u_core_rst (
-    .clk    (clk_core),
-    .arst_n (core_rst_n),
-    .rst_n  (rst_core_n)
+    .clk        (clk_core),
+    .arst_n     (core_rst_n),
+    .rst_n      (rst_core_n),
+    .rst_next_n (rst_core_next_n)
   );
 
   reset_sync u_rx_rst0 (
-    .clk    (clk_rx[0]),
-    .arst_n (lane_arst_n[0]),
-    .rst_n  (rst_rx_n[0])
+    .clk        (clk_rx[0]),
+    .arst_n     (lane_arst_n[0]),
+    .rst_n      (rst_rx_n[0]),
+    .rst_next_n ()
   );
 
   reset_sync u_rx_rst1 (
-    .clk    (clk_rx[1]),
-    .arst_n (lane_arst_n[1]),
-    .rst_n  (rst_rx_n[1])
+    .clk        (clk_rx[1]),
+    .arst_n     (lane_arst_n[1]),
+    .rst_n      (rst_rx_n[1]),
+    .rst_next_n ()
   );
 
   reset_sync u_rx_rst2 (
-    .clk    (clk_rx[2]),
-    .arst_n (lane_arst_n[2]),
-    .rst_n  (rst_rx_n[2])
+    .clk        (clk_rx[2]),
+    .arst_n     (lane_arst_n[2]),
+    .rst_n      (rst_rx_n[2]),
+    .rst_next_n ()
   );
 
   reset_sync u_rx_rst3 (
-    .clk    (clk_rx[3]),
-    .arst_n (lane_arst_n[3]),
-    .rst_n  (rst_rx_n[3])
+    .clk        (clk_rx[3]),
+    .arst_n     (lane_arst_n[3]),
+    .rst_n      (rst_rx_n[3]),
+    .rst_next_n ()
   );
 
   reset_sync u_rd_rst0 (
-    .clk    (clk_core),
-    .arst_n (lane_arst_n[0]),
-    .rst_n  (rd_hold_n[0])
+    .clk        (clk_core),
+    .arst_n     (lane_arst_n[0]),
+    .rst_n      (rd_hold_n[0]),
+    .rst_next_n ()
   );
 
   reset_sync u_rd_rst1 (
-    .clk    (clk_core),
-    .arst_n (lane_arst_n[1]),
-    .rst_n  (rd_hold_n[1])
+    .clk        (clk_core),
+    .arst_n     (lane_arst_n[1]),
+    .rst_n      (rd_hold_n[1]),
+    .rst_next_n ()
   );
 
   reset_sync u_rd_rst2 (
-    .clk    (clk_core),
-    .arst_n (lane_arst_n[2]),
-    .rst_n  (rd_hold_n[2])
+    .clk        (clk_core),
+    .arst_n     (lane_arst_n[2]),
+    .rst_n      (rd_hold_n[2]),
+    .rst_next_n ()
   );
 
   reset_sync u_rd_rst3 (
-    .clk    (clk_core),
-    .arst_n (lane_arst_n[3]),
-    .rst_n  (rd_hold_n[3])
+    .clk        (clk_core),
+    .arst_n     (lane_arst_n[3]),
+    .rst_n      (rd_hold_n[3]),
+    .rst_next_n ()
   );
 
   // lane receivers and elastic buffers
@@ -601,11 +611,23 @@ module sl_resync
   );
 
   // handshake outputs are held off while the core is in reset
-  assign fft_out_valid = fft_valid_int & rst_core_n;
-  assign dmrs_in_ready = rst_core_n;
-  assign pkt_in_ready = pkt_in_ready_int & rst_core_n;
-  assign pkt_out_valid = pkt_out_valid_int & rst_core_n;
-  assign agc_strobe = strobe & rst_core_n;
+  // Each interface has its own copy of the core synchronizer's last stage, placed at its pins, because the core's
+  // reset net is too slow for the port budgets. A copy loads from stage 1 as stage 2 does, so it equals rst_core_n.
+  logic rst_fft_side_n;
+  logic rst_l1_side_n;
+  logic rst_rf_side_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_fft_side_n <= rst_core_next_n;
+    rst_l1_side_n <= rst_core_next_n;
+    rst_rf_side_n <= rst_core_next_n;
+  end
+
+  assign fft_out_valid = fft_valid_int & rst_fft_side_n;
+  assign dmrs_in_ready = rst_fft_side_n;
+  assign pkt_in_ready = pkt_in_ready_int & rst_l1_side_n;
+  assign pkt_out_valid = pkt_out_valid_int & rst_l1_side_n;
+  assign agc_strobe = strobe & rst_rf_side_n;
 
   // scan chains are stitched after synthesis
   assign scan_out = 8'b0;
