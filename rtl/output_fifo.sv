@@ -70,7 +70,6 @@ module output_fifo
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0]   count_q;
   logic [DEPTH-1:0][47:0]  storage;
-  logic                    take;
   logic                    read;
 
   genvar e;
@@ -97,10 +96,51 @@ module output_fifo
 
   // output register loads when empty or when its sample is taken
   // The port has its own copy of the valid register, so that it can sit at the pin while this one drives the FIFO.
-  logic valid_q;
+  // fft_ready arrives late, so each next state is formed for both of its values and fft_ready selects last.
+  logic                    valid_q;
+  logic                    stored;
+  logic                    read_wait;
+  logic [POINTER_BITS-1:0] read_pointer_step;
+  logic [COUNT_BITS-1:0]   count_up;
+  logic [COUNT_BITS-1:0]   count_down;
+  logic [POINTER_BITS-1:0] read_pointer_ready;
+  logic [POINTER_BITS-1:0] read_pointer_wait;
+  logic [COUNT_BITS-1:0]   count_ready;
+  logic [COUNT_BITS-1:0]   count_wait;
+  logic                    valid_ready;
+  logic                    valid_wait;
+  logic [47:0]             head;
+  logic [47:0]             data_ready;
+  logic [47:0]             data_wait;
 
-  assign take = !valid_q || fft_ready;
-  assign read = take && (count_q != '0);
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (read_pointer_q == POINTER_BITS'(k)) begin
+        head = storage[k];
+      end
+    end
+  end
+
+  assign stored = count_q != '0;
+  assign read_wait = !valid_q && stored;
+  assign read = fft_ready ? stored : read_wait;
+
+  assign read_pointer_step = (read_pointer_q == POINTER_LAST) ? '0 : read_pointer_q + 1'b1;
+  assign count_up = count_q + 1'b1;
+  assign count_down = count_q - 1'b1;
+
+  // next state with fft_ready high: every stored sample is read
+  assign read_pointer_ready = stored ? read_pointer_step : read_pointer_q;
+  assign count_ready = (write && !stored) ? count_up : (!write && stored) ? count_down : count_q;
+  assign valid_ready = stored;
+  assign data_ready = stored ? head : fft_data;
+
+  // next state with fft_ready low: a sample is read only into an empty output register
+  assign read_pointer_wait = read_wait ? read_pointer_step : read_pointer_q;
+  assign count_wait = (write && !read_wait) ? count_up : (!write && read_wait) ? count_down : count_q;
+  assign valid_wait = valid_q || stored;
+  assign data_wait = read_wait ? head : fft_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,37 +154,16 @@ module output_fifo
       if (write) begin
         write_pointer_q <= (write_pointer_q == POINTER_LAST) ? '0 : write_pointer_q + 1'b1;
       end
-      if (read) begin
-        read_pointer_q <= (read_pointer_q == POINTER_LAST) ? '0 : read_pointer_q + 1'b1;
-      end
-      if (write && !read) begin
-        count_q <= count_q + 1'b1;
-      end else if (read && !write) begin
-        count_q <= count_q - 1'b1;
-      end
-      if (take) begin
-        valid_q <= (count_q != '0);
-        fft_valid <= (count_q != '0);
-      end
-      accepted <= valid_q && fft_ready;
-    end
-  end
-
-  logic [47:0] head;
-
-  always_comb begin
-    head = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (read_pointer_q == POINTER_BITS'(k)) begin
-        head = storage[k];
-      end
+      read_pointer_q <= fft_ready ? read_pointer_ready : read_pointer_wait;
+      count_q <= fft_ready ? count_ready : count_wait;
+      valid_q <= fft_ready ? valid_ready : valid_wait;
+      fft_valid <= fft_ready ? valid_ready : valid_wait;
+      accepted <= fft_ready && valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      fft_data <= head;
-    end
+    fft_data <= fft_ready ? data_ready : data_wait;
   end
 
   // synthesis translate_off
