@@ -279,33 +279,47 @@ module report_tx
   end
 
   // two-word output stage, the only logic that sees pkt_ready
+  // pkt_ready arrives late, so each next state is formed for both of its values and pkt_ready selects last.
   logic        out_valid_q;
   logic        out_last_q;
   logic [63:0] out_data_q;
   logic        skid_last_q;
   logic [63:0] skid_data_q;
-  logic        out_load;
+  logic        load_last;
+  logic [63:0] load_data;
+  logic        out_valid_wait;
+  logic        skid_valid_wait;
+  logic        out_last_wait;
+  logic [63:0] out_data_wait;
 
-  assign out_load = !out_valid_q || pkt_ready;
+  assign load_last = skid_valid_q ? skid_last_q : push_last;
+  assign load_data = skid_valid_q ? skid_data_q : push_data;
+
+  // with pkt_ready low the stage loads only when empty, and a word pushed behind a full stage waits in the skid
+  assign out_valid_wait = out_valid_q || skid_valid_q || push;
+  assign skid_valid_wait = out_valid_q && (skid_valid_q || push);
+  assign out_last_wait = out_valid_q ? out_last_q : load_last;
+  assign out_data_wait = out_valid_q ? out_data_q : load_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= skid_valid_q || push;
-      skid_valid_q <= 1'b0;
-    end else if (push) begin
-      skid_valid_q <= 1'b1;
+    end else begin
+      out_valid_q <= pkt_ready ? skid_valid_q || push : out_valid_wait;
+      skid_valid_q <= pkt_ready ? 1'b0 : skid_valid_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_last_q <= skid_valid_q ? skid_last_q : push_last;
-      out_data_q <= skid_valid_q ? skid_data_q : push_data;
-    end
-    if (!out_load && push) begin
+    out_last_q <= pkt_ready ? load_last : out_last_wait;
+    out_data_q <= pkt_ready ? load_data : out_data_wait;
+  end
+
+  // The skid also loads when pkt_ready is high, so that it does not wait for the port. Its word is then never
+  // used, because push is low whenever the skid is full and a high pkt_ready leaves it empty.
+  always_ff @(posedge clk) begin
+    if (out_valid_q && push) begin
       skid_last_q <= push_last;
       skid_data_q <= push_data;
     end
