@@ -12,8 +12,6 @@ module symbol_store (
 );
 
   localparam int BANKS = 16;
-  localparam int BANKS_PER_PAIR = 6;
-  localparam int PAIRS = 3;
 
   // bank decode of the read request
   logic [BANKS-1:0] rd_hit;
@@ -105,18 +103,30 @@ module symbol_store (
     end
   end
 
-  // bank select, and-or within each column pair, then or of the pairs
-  logic [PAIRS-1:0][127:0] pair_data;
+  // bank select
+  // One and-or for each column pair of the floorplan (banks 0 to 5, 6 to 9 and 10 to 15), so that each can be
+  // placed between its own banks, then the or of the three into the read register.
+  logic [127:0] rd_pair0;
+  logic [127:0] rd_pair1;
+  logic [127:0] rd_pair2;
 
   always_comb begin
-    pair_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      pair_data[b / BANKS_PER_PAIR] = pair_data[b / BANKS_PER_PAIR] | (bank_data[b] & {128{rd_sel_q[b]}});
+    rd_pair0 = '0;
+    rd_pair1 = '0;
+    rd_pair2 = '0;
+    for (int b = 0; b < 6; b++) begin
+      rd_pair0 = rd_pair0 | (bank_data[b] & {128{rd_sel_q[b]}});
+    end
+    for (int b = 6; b < 10; b++) begin
+      rd_pair1 = rd_pair1 | (bank_data[b] & {128{rd_sel_q[b]}});
+    end
+    for (int b = 10; b < BANKS; b++) begin
+      rd_pair2 = rd_pair2 | (bank_data[b] & {128{rd_sel_q[b]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_data_q <= pair_data[0] | pair_data[1] | pair_data[2];
+    rd_data_q <= rd_pair0 | rd_pair1 | rd_pair2;
   end
 
   assign rd_valid = rd_valid_q;
