@@ -113,8 +113,9 @@ Ports
      - scan chains 0 to 7. scan_out is low in func mode
 
 Every handshake transfers a word at a rising edge of core_clk at which valid and ready are both high. Every output is
-driven from a flop, in some cases ANDed with the core's synchronized reset, and every input is registered at the port.
-No ready or valid output is high while the core is in reset (:doc:`specification`, section Resets).
+driven from a flop, in some cases ANDed with a copy of the core's synchronized reset. Every input is registered at the
+port except fft_out_ready and pkt_out_ready (section Port registers). No ready or valid output is high while the core
+is in reset (:doc:`specification`, section Resets).
 
 Port timing
 -----------
@@ -152,6 +153,52 @@ Port timing
      - none
 
 In shift mode every port is timed against SCAN_CLK with 3 ns of input and output delay.
+
+Port registers
+--------------
+
+The handshake outputs and agc_strobe are gated by a copy of u_core_rst's last stage for each interface, so that each
+output is one gate behind a flop that can stand at its pins. The ready inputs fft_out_ready and pkt_out_ready are not
+registered, because a stream that moves a word in every cycle must learn in the same cycle whether its word was taken.
+Each drives only the last 2:1 select of its output stage, over next states that are formed without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registers
+     - Logic between the pin and its registers
+   * - fft_out_data
+     - u_corr.u_output.fft_data
+     - none
+   * - fft_out_valid
+     - u_corr.u_output.fft_valid and rst_fft_side_n
+     - AND
+   * - dmrs_in_ready
+     - rst_fft_side_n
+     - none
+   * - pkt_out_data, pkt_out_last
+     - u_report.out_data_q, u_report.out_last_q
+     - none
+   * - pkt_out_valid
+     - u_report.out_valid_q and rst_l1_side_n
+     - AND
+   * - pkt_in_ready
+     - rst_l1_side_n
+     - AND with the packet parser's ready, which is tied high
+   * - agc_strobe
+     - the AGC's strobe register and rst_rf_side_n
+     - AND
+   * - fft_out_ready (input)
+     - the output register with both valid copies, the read pointer, the count and the accepted flag of
+       u_corr.u_output (59 registers)
+     - the port's buffer tree and one select
+   * - pkt_out_ready (input)
+     - the output register with its valid and last bits and the skid flag of u_report (67 registers)
+     - the port's buffer tree and one select
+
+Synthesis of commit 27d615d counts those 59 and 67 registers in the fan-out of the two ready inputs. Release 2.0's
+report transmitter also loaded its skid register from pkt_out_ready, which put 132 registers behind that port.
 
 Lanes
 -----

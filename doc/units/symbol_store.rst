@@ -83,8 +83,9 @@ two cycles for every read and does not depend on writes. A read may be requested
 In cycle r the bank b = rd_addr[3:0] is enabled for a read of row rd_addr[11:4], and the macro registers the word at
 the edge that ends cycle r. In cycle r + 1 the word is selected from the 16 bank outputs by a one-hot select that was
 registered from the same bank decode, and it is registered at the edge that ends cycle r + 1. The select is an AND-OR
-within each column pair of banks (banks 0 to 5, 6 to 11 and 12 to 15) followed by an OR of the three pair results, so
-that the path from the bank clock to the output register stays shallow.
+within each column pair of the floorplan (rd_pair0 for banks 0 to 5, rd_pair1 for 6 to 9 and rd_pair2 for 10 to 15,
+:doc:`../floorplan`, section Symbol store) followed by an OR of the three pair results, so that the path from the bank
+clock to the output register stays shallow and each pair's AND-OR can stand in its own channel.
 
 Writes
 ------
@@ -132,11 +133,47 @@ levels of logic, and the macro needs 50 ps of setup. The write side (row, write 
 buffered word) comes from registers.
 
 The read data leave the bank 218 ps after its clock in the macro's typical-only view, which may be near 290 ps at the
-slow corner. They cross up to six bank columns (about 250 um of buffered wire) and three levels of AND-OR to the output
-register. The cycle less 30 ps of uncertainty, up to 80 ps of skew and the 5% derate leaves about 770 ps, and the wire
+slow corner. They cross up to six bank columns (about 250 um of buffered wire) and two or three levels of AND-OR to the
+output register. The cycle less 30 ps of uncertainty, up to 80 ps of skew and the 5% derate leaves about 770 ps, and the wire
 and select take about 350 ps, so the path closes with about 100 ps to spare. These figures are estimates that rest on
 the typical-only macro view. The one-hot select register of bank b drives 128 AND gates beside that bank's outputs, and
 its arrival is not critical because the bank output comes later.
+
+Read select at 800 ps
+---------------------
+
+Release 2.0 grouped the select by bank index (banks 0 to 5, 6 to 11 and 12 to 15), so banks 10 and 11 joined the
+middle pair's AND-OR from the east channel. At 800 ps its worst bank (bank 2) kept 24.4 ps on the routed database,
+with up to six cells on a path after the repairs. The select now follows the column pairs. Synthesis of commit
+27d615d with the func constraints' core period set to 650 ps, against release 2.0's RTL synthesized the same way,
+gives:
+
+.. list-table:: Store read select, synthesis at 650 ps
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Column pairs
+   * - Bank-to-bit paths of 2, 3 and 4 cells (of 2,048)
+     - 1,278, 768, 2
+     - 1,792, 256, 0
+   * - Worst read path to rd_data_q, netlist without layout repair
+     - +128.9 ps
+     - +137.5 ps
+   * - u_store cells
+     - 2,035
+     - 1,780
+   * - u_store cell area
+     - 287.2 um2
+     - 273.2 um2
+   * - SLVT share of u_store cells
+     - 0.8%
+     - 0.4%
+
+The path counts come from ``scripts/select_levels.tcl`` on the synthesized netlists, without wires, and the cells are
+counted by unit as in the synthesis report. The layout must
+still place each pair's AND-OR in its channel and the final OR with the read registers in one region, and the
+per-bank slack at 800 ps is measured there.
 
 Bank clocks
 -----------
