@@ -42,6 +42,7 @@ include tools/tools.mk
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
   bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
+  bench-compare-2.0-fault \
   macro-clock-report leakage bench-periods bench-periods-fault
 .DELETE_ON_ERROR:
 
@@ -595,34 +596,40 @@ bench-periods-fault:
 
 # a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
 # every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
-# sets the bit.
+# sets the bit. Release 2.0's comparison adds the extra bench's runs and takes every run at both core periods.
 COMPARE_COMMIT_1.0 := 46f6325
 COMPARE_SKIP_1.0 := measure_only
 COMPARE_COMMIT_1.1 := b7dc77e
 COMPARE_SKIP_1.1 :=
 COMPARE_COMMIT_2.0 := a6959f8
 COMPARE_SKIP_2.0 :=
-# appended to every run, so that a run holding its own +period_ns keeps it
+COMPARE_EXTRA_2.0 := $(SIGNOFF_CONFIG)
+COMPARE_PERIODS_2.0 := 0.800 0.941
+# appended to every run after its period, so that a run holding its own +period_ns keeps it
 COMPARE_PLUSARGS ?=
 COMPARE_DIR ?= $(BUILD)/compare_$(COMPARE_RELEASE)
 COMPARE_RTL ?= rtl
-COMPARE_RUNS = python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  print("\n".join(run for run in runs if not any(word in run for word in sys.argv[1:])))' \
-  $(COMPARE_SKIP_$(COMPARE_RELEASE))
-run_name = $$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g')
+COMPARE_TIMEOUT ?= 900
+COMPARE_RUNS = python3 scripts/compare_runs.py design.json $(addprefix --extra ,$(COMPARE_EXTRA_$(COMPARE_RELEASE))) \
+  $(addprefix --skip ,$(COMPARE_SKIP_$(COMPARE_RELEASE))) $(addprefix --period ,$(COMPARE_PERIODS_$(COMPARE_RELEASE)))
 
-# $(1) RTL folder, $(2) folder of logs and traces
+# one simulation for each CPU of CPU_SET
+COMPARE_CPUS = $(shell echo '$(CPU_SET)' | tr ',' '\n' | awk -F- '{ last = ($$2 == "") ? $$1 : $$2; \
+  for (cpu = $$1; cpu <= last; cpu++) print cpu }')
+
+# $(1) RTL folder, $(2) folder of logs and traces; one command file a run, which the target runs later
 define compare_side
 	@mkdir -p $(2)
-	@echo "bench: the design's runs on $(1), log and port trace of each in $(2)"
-	@$(COMPARE_RUNS) | while read -r args; do \
-	  name=$(run_name); \
-	  $(PIN) $(call SIM_RUN,$(1)/sl_resync_pkg.sv $$(ls $(1)/*.sv | grep -v '/sl_resync_pkg.sv') \
-	    $(filter-out rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args $(COMPARE_PLUSARGS) +port_trace) > $(2)/$$name.log 2>&1; \
-	  echo "simulator exit $$?" >> $(2)/$$name.log; \
-	  grep '^PORTS' $(2)/$$name.log | gzip -n > $(2)/$$name.trace.gz; \
-	  sed -i '/^PORTS/d' $(2)/$$name.log; \
-	done
+	@while IFS='	' read -r name args note; do \
+	  printf '%s\n' "set -- $(COMPARE_CPUS); shift \$${COMPARE_SLOT:-0}; start=\$$(date +%s); \
+	    taskset -c \$$1 timeout $(COMPARE_TIMEOUT) $(call SIM_RUN,$(1)/sl_resync_pkg.sv \
+	    $$(ls $(1)/*.sv | grep -v '/sl_resync_pkg.sv' | tr '\n' ' ') $(filter-out rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args $(COMPARE_PLUSARGS) +port_trace) \
+	    > $(2)/$$name.log 2>&1; echo \"simulator exit \$$?\" >> $(2)/$$name.log; \
+	    echo \"wall clock \$$((\$$(date +%s) - start)) s\" >> $(2)/$$name.log; \
+	    grep '^PORTS' $(2)/$$name.log | gzip -n > $(2)/$$name.trace.gz; sed -i '/^PORTS/d' $(2)/$$name.log" \
+	    > $(2)/$$name.cmd; \
+	  echo $(2)/$$name.cmd >> $(COMPARE_DIR)/commands.txt; \
+	done < $(COMPARE_DIR)/runs.txt
 endef
 
 bench-compare-1.0: COMPARE_RELEASE := 1.0
@@ -633,31 +640,33 @@ bench-compare-1.0 bench-compare-1.1 bench-compare-2.0:
 	@test -n "$(COMPARE_COMMIT_$(COMPARE_RELEASE))" || { echo "$@: no commit for release $(COMPARE_RELEASE)"; exit 2; }
 	@rm -rf $(COMPARE_DIR)
 	@mkdir -p $(COMPARE_DIR)/release/rtl
+	@date +%s > $(COMPARE_DIR)/start.txt
 	@for file in $$(git ls-tree --name-only $(COMPARE_COMMIT_$(COMPARE_RELEASE)) rtl/); do \
 	  git show $(COMPARE_COMMIT_$(COMPARE_RELEASE)):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
 	@test -s $(COMPARE_DIR)/release/rtl/sl_resync.sv || { echo "$@: no RTL in $(COMPARE_COMMIT_$(COMPARE_RELEASE))"; exit 1; }
+	@$(COMPARE_RUNS) > $(COMPARE_DIR)/runs.txt
+	@test -s $(COMPARE_DIR)/runs.txt || { echo "$@: no run to compare"; exit 1; }
 	$(call compare_side,$(COMPARE_DIR)/release/rtl,$(COMPARE_DIR)/release/runs)
 	$(call compare_side,$(COMPARE_RTL),$(COMPARE_DIR)/current/runs)
-	@$(COMPARE_RUNS) | { status=0; count=0; while read -r args; do \
-	  name=$(run_name); count=$$((count + 1)); \
+	@echo "bench: $$(wc -l < $(COMPARE_DIR)/runs.txt) runs on release $(COMPARE_RELEASE)'s RTL and on $(COMPARE_RTL)," \
+	  "$(words $(COMPARE_CPUS)) at a time, logs and port traces in $(COMPARE_DIR)"
+	@xargs -P $(words $(COMPARE_CPUS)) --process-slot-var=COMPARE_SLOT -n 1 sh < $(COMPARE_DIR)/commands.txt
+	@{ status=0; count=0; while IFS='	' read -r name args note; do \
+	  count=$$((count + 1)); \
 	  for side in release current; do \
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
-	    if ! grep -q '^BENCH' $$log; then echo "$$name: the run on the $$side RTL did not finish"; status=1; \
-	    elif ! grep -qx 'simulator exit 0' $$log; then \
+	    if ! grep -q '^BENCH' $$log; then \
+	      echo "$$name: the run on the $$side RTL did not finish, $$(grep '^simulator exit' $$log)"; status=1; \
+	    elif ! grep -qx 'simulator exit 0' $$log || ! grep -qx 'BENCH PASS' $$log; then \
 	      echo "$$name: note, $$(grep '^simulator exit' $$log) on the $$side RTL after $$(grep '^BENCH' $$log)"; fi; \
 	    if [ $$(zcat $(COMPARE_DIR)/$$side/runs/$$name.trace.gz | head -1 | wc -l) -eq 0 ]; then \
 	      echo "$$name: no port trace from the $$side RTL"; status=1; fi; \
 	  done; \
-	  if cmp -s $(COMPARE_DIR)/release/runs/$$name.trace.gz $(COMPARE_DIR)/current/runs/$$name.trace.gz; then \
-	    echo "$$name: $$(zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz | wc -l) core cycles equal"; \
-	  else \
-	    echo "$$name: output ports differ, first lines (release $(COMPARE_RELEASE) <, current >):"; status=1; \
-	    zcat $(COMPARE_DIR)/current/runs/$$name.trace.gz > $(COMPARE_DIR)/current.txt; \
-	    zcat $(COMPARE_DIR)/release/runs/$$name.trace.gz | diff - $(COMPARE_DIR)/current.txt | head -4; \
-	    rm -f $(COMPARE_DIR)/current.txt; \
-	  fi; \
-	done; \
-	if [ $$count -eq 0 ]; then echo "no run of the design's list to compare"; status=1; fi; \
+	  python3 scripts/trace_compare.py "$$name" $(COMPARE_RELEASE) $(COMPARE_DIR)/release/runs/$$name.trace.gz \
+	    $(COMPARE_DIR)/current/runs/$$name.trace.gz "$$note" || status=1; \
+	done < $(COMPARE_DIR)/runs.txt; \
+	if [ $$count -eq 0 ]; then echo "no run to compare"; status=1; fi; \
+	echo "bench-compare-$(COMPARE_RELEASE): $$count runs in $$(( $$(date +%s) - $$(cat $(COMPARE_DIR)/start.txt) )) s"; \
 	exit $$status; }
 
 # each comparison must fail on a one-cycle fault: against release 1.0 an AGC whose strobe comes one cycle late,
@@ -677,6 +686,29 @@ bench-compare-1.0-fault bench-compare-1.1-fault:
 	  COMPARE_DIR=$(BUILD)/compare_fault_$(COMPARE_RELEASE)/compare; then \
 	  echo "the comparison with release $(COMPARE_RELEASE) passed the fault $(COMPARE_FAULT)"; exit 1; fi
 	@echo "$@: the comparison failed, as it must"
+
+# Against release 2.0 the fault is fft_out_valid one cycle late. The target also fails when a run did not finish or
+# left no trace, or when the first difference is not on fft_out_valid, so that a crash cannot pass for the fault.
+COMPARE_FAULT_2.0_DIR := $(BUILD)/compare_fault_2.0
+
+bench-compare-2.0-fault:
+	@rm -rf $(COMPARE_FAULT_2.0_DIR)
+	@mkdir -p $(COMPARE_FAULT_2.0_DIR)
+	@cp -r rtl $(COMPARE_FAULT_2.0_DIR)/
+	@patch -s -d $(COMPARE_FAULT_2.0_DIR) -p1 < tests/cases/fft_valid_late.patch
+	@echo "bench-compare-2.0 with tests/cases/fft_valid_late.patch, report in $(COMPARE_FAULT_2.0_DIR)/report.txt"
+	@if $(MAKE) --no-print-directory bench-compare-2.0 COMPARE_RTL=$(COMPARE_FAULT_2.0_DIR)/rtl \
+	  COMPARE_DIR=$(COMPARE_FAULT_2.0_DIR)/compare > $(COMPARE_FAULT_2.0_DIR)/report.txt 2>&1; then \
+	  echo "$@: the comparison with release 2.0 passed fft_out_valid one cycle late"; exit 1; fi
+	@grep -e 'ports differ' -e 'did not finish' -e 'no port trace' -e 'trace ends' -e 'not read' -e 'runs in' \
+	  $(COMPARE_FAULT_2.0_DIR)/report.txt
+	@! grep -q -e 'did not finish' -e 'no port trace' -e 'trace ends' -e 'not read' -e 'empty' $(COMPARE_FAULT_2.0_DIR)/report.txt \
+	  || { echo "$@: a run failed otherwise than on its output ports"; exit 1; }
+	@grep -q 'ports differ from core cycle [0-9]* on fft_out_valid' $(COMPARE_FAULT_2.0_DIR)/report.txt \
+	  || { echo "$@: no run differed on fft_out_valid"; exit 1; }
+	@! grep 'ports differ' $(COMPARE_FAULT_2.0_DIR)/report.txt | grep -v 'cycle [0-9]* on fft_out_valid' \
+	  || { echo "$@: a run differed first on another port"; exit 1; }
+	@echo "$@: the comparison failed on fft_out_valid, as it must"
 
 # proof that no input sequence loads either read bypass of the peer state, and that each macro returns the last word
 # written, on its gated clocks
