@@ -36,6 +36,8 @@ step post_reset_x make -s check-post-reset-x
 step bench_long make -s bench-long
 step bench_compare make -s bench-compare-1.1
 step bench_compare_fault make -s bench-compare-1.1-fault
+step bench_compare_2_0 make -s bench-compare-2.0
+step bench_compare_2_0_fault make -s bench-compare-2.0-fault
 step peer_bypass make -s formal-peer-bypass
 step peer_bypass_faults make -s formal-peer-bypass-faults
 step floorplan make -s floorplan-check
