@@ -631,6 +631,106 @@ where the faulty RTL sends ``2084xxxxxxxx``, because the bank was never written.
 runs with BENCH FAIL (``ERROR 77.158 us, cycle 81996: peer 4 symbol 1 instant 0 antenna 0: sample xxxxxxxx, model
 7fffe43a``). The packets, skew, overflow, scan clock and measure-only runs send no pass and stayed equal.
 
+Comparison with release 2.0
+---------------------------
+
+Release 3.0 must give the output ports of release 2.0 in every core cycle at both core periods. ``make
+bench-compare-2.0`` takes the RTL of release 2.0 from commit a6959f8 and runs every entry of the design's list and of
+the extra bench (``[[extra_bench]]`` in ``signoff/sl_resync.toml``) on that RTL and on the current one, each with
+``+period_ns=0.800`` and with ``+period_ns=0.941`` appended. An entry with its own ``+period_ns`` is held at that
+period (see Core clock periods) and is run once. It is the same simulation as the entry without the hold at that
+period, so the two are run once, and the run's line names the list that holds it. The 24 entries of both lists come
+to twelve runs at two periods, 24 simulations on each RTL.
+
+The target prints one line per run and period, with the number of equal core cycles or the first core cycle that
+differs, the ports that differ in it and the first differing lines of both traces. It fails on any difference, on a
+run that does not reach its BENCH line within 900 s (``COMPARE_TIMEOUT``), on an empty trace and on an empty list.
+An exit status other than 0 or a BENCH line other than BENCH PASS is printed as a note, since the comparison judges
+the ports alone. The simulations are spread over the CPUs of ``CPU_SET``, one at a time on each. The random-start
+options of the seed 6 entry belong to the first simulator, so that entry starts from unknown values here, as in the
+other comparisons.
+
+On commit 744e28e, whose RTL differs from release 2.0's only in the lane_rx read-pointer assertion and a comment of
+ebuf_read, all 48 traces were equal. The target took 229 s on one CPU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles at 0.800 ns
+     - Core cycles at 0.941 ns
+     - Held at 0.941 ns in
+   * - workload
+     - 221,662
+     - 193,816
+     - extra bench
+   * - estimator
+     - 221,582
+     - 193,800
+     - extra bench
+   * - stalls
+     - 266,070
+     - 232,869
+     - extra bench
+   * - link
+     - 272,593
+     - 240,299
+     - extra bench
+   * - resets, seed 5
+     - 262,806
+     - 227,455
+     - extra bench
+   * - resets, seed 6
+     - 262,652
+     - 227,324
+     - extra bench
+   * - packets
+     - 947
+     - 936
+     - extra bench
+   * - skew
+     - 4,988
+     - 4,286
+     - extra bench
+   * - overflow
+     - 29,338
+     - 25,004
+     - design.json
+   * - scan_clocks
+     - 13,645
+     - 11,601
+     - extra bench
+   * - measure_only
+     - 232,218
+     - 197,449
+     - extra bench
+   * - frame_errors
+     - 592,877
+     - 504,085
+     - extra bench
+
+The frame error run at 0.800 ns exits with status 1 on the release 2.0 RTL after BENCH PASS, because release 2.0's
+lane_rx assertion allows one read-pointer step per lane clock and failed 130 times there. The target prints that as a
+note.
+
+``make bench-compare-2.0-fault`` applies ``tests/cases/fft_valid_late.patch``, which registers fft_out_valid once
+more, to a copy of the RTL and runs the same comparison. The target passes only when the comparison fails, no run
+fails to finish or leaves an empty trace, and every run that differs does so first on fft_out_valid. On commit
+744e28e the six runs that send passes differed at both periods at the first sample of the first pass, for example:
+
+.. code-block:: text
+
+   test=workload,seed=1@0.800: output ports differ from core cycle 96443 on fft_out_valid, first lines (release 2.0 <, current >):
+   < PORTS 96443 f 1 20847fffe43a 1 1 0 0 7e72668563595675 66 72 7e 8a 0 00
+   > PORTS 96443 f 0 20847fffe43a 1 1 0 0 7e72668563595675 66 72 7e 8a 0 00
+
+The testbench ended those twelve runs with BENCH FAIL (``ERROR 77.155 us, cycle 96444: sample outside a pass``). The
+packets, skew, overflow, scan clock, measure-only and frame error runs send no pass and stayed equal at both periods.
+The fault target took 191 s on one CPU, since the failing runs stop after 20 errors.
+
+``make signoff`` runs both targets as its steps bench_compare_2_0 and bench_compare_2_0_fault, after the comparison
+with release 1.1. CI runs none of the comparisons.
+
 Review findings
 ---------------
 
