@@ -614,10 +614,10 @@ COMPARE_RUNS = python3 scripts/compare_runs.py design.json $(addprefix --extra ,
   $(addprefix --skip ,$(COMPARE_SKIP_$(COMPARE_RELEASE))) $(addprefix --period ,$(COMPARE_PERIODS_$(COMPARE_RELEASE)))
 
 # one simulation for each CPU of CPU_SET
-COMPARE_CPUS = $(shell echo '$(CPU_SET)' | tr ',' '\n' | awk -F- '{ last = ($$2 == "") ? $$1 : $$2; \
+COMPARE_CPUS := $(shell echo '$(CPU_SET)' | tr ',' '\n' | awk -F- '{ last = ($$2 == "") ? $$1 : $$2; \
   for (cpu = $$1; cpu <= last; cpu++) print cpu }')
 
-# $(1) RTL folder, $(2) folder of logs and traces; one command file a run, which the target runs later
+# $(1) RTL folder, $(2) folder of the logs, traces and command files of the runs
 define compare_side
 	@mkdir -p $(2)
 	@while IFS='	' read -r name args note; do \
