@@ -728,6 +728,12 @@ The testbench ended those twelve runs with BENCH FAIL (``ERROR 77.155 us, cycle 
 packets, skew, overflow, scan clock, measure-only and frame error runs send no pass and stayed equal at both periods.
 The fault target took 191 s on one CPU, since the failing runs stop after 20 errors.
 
+The fault target's own conditions were seen to fail on commit 9885b4f, with other patches in place of the fault. A
+patch that leaves an assignment of sl_resync.sv without its right operand kept the current RTL from compiling, so
+no run on it finished, and the target failed with ``a run failed otherwise than on its output ports``. With
+``tests/cases/agc_strobe_late.patch`` the comparison failed on agc_strobe alone, and the target failed with ``no run
+differed on fft_out_valid``.
+
 ``make signoff`` runs both targets as its steps bench_compare_2_0 and bench_compare_2_0_fault, after the comparison
 with release 1.1. CI runs none of the comparisons.
 
