@@ -99,7 +99,7 @@ module correction
     antenna_q[4] <= antenna_q[3];
   end
 
-  // window, filled by the store result of stage 3
+  // window, filled by the store result of stage 3, taps registered for stage 4
   logic [TAPS-1:0][31:0] taps;
 
   sample_window #(
@@ -110,7 +110,8 @@ module correction
     .test_en      (test_en),
     .shift        (read_q[3]),
     .rd_data      (store_rd_data),
-    .next_antenna (antenna_q[3]),
+    .next_shift   (read_q[2]),
+    .next_antenna (antenna_q[2]),
     .taps         (taps)
   );
 
