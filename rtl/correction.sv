@@ -116,8 +116,8 @@ module correction
   );
 
   // filter, stages 4 to 8
-  logic signed [15:0] y_i;
-  logic signed [15:0] y_q;
+  logic [1:0][15:0] y_i;
+  logic [1:0][15:0] y_q;
 
   fir_interp #(
     .TAPS (TAPS)
@@ -133,8 +133,8 @@ module correction
   );
 
   // nco, started by antenna 0 of each instant in stage 4, ready for it in stage 8
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
+  logic [1:0][15:0] cosine;
+  logic [1:0][15:0] sine;
 
   nco u_nco (
     .clk         (clk),

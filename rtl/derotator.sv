@@ -1,14 +1,16 @@
 module derotator (
   input  logic               clk,
-  input  logic signed [15:0] y_i,
-  input  logic signed [15:0] y_q,
-  input  logic signed [15:0] cosine,
-  input  logic signed [15:0] sine,
+  input  logic [1:0][15:0]   y_i,
+  input  logic [1:0][15:0]   y_q,
+  input  logic [1:0][15:0]   cosine,
+  input  logic [1:0][15:0]   sine,
   output logic signed [15:0] out_i,
   output logic signed [15:0] out_q
 );
 
   // partial products, cosine and sine split into bits [7:0] and [15:8]
+  // Each product takes its own copy of both factors: copy 0 of y_i and y_q feeds the cosine products, copy 1 the
+  // sine products, and copy 0 of the cosine and sine feeds the products with y_i, copy 1 those with y_q.
   logic signed [23:0] i_cos_low_q;
   logic signed [23:0] i_cos_high_q;
   logic signed [23:0] q_sin_low_q;
@@ -17,25 +19,16 @@ module derotator (
   logic signed [23:0] q_cos_high_q;
   logic signed [23:0] i_sin_low_q;
   logic signed [23:0] i_sin_high_q;
-  logic signed [8:0]  cos_low;
-  logic signed [8:0]  sin_low;
-  logic signed [7:0]  cos_high;
-  logic signed [7:0]  sin_high;
-
-  assign cos_low = signed'({1'b0, cosine[7:0]});
-  assign sin_low = signed'({1'b0, sine[7:0]});
-  assign cos_high = cosine[15:8];
-  assign sin_high = sine[15:8];
 
   always_ff @(posedge clk) begin
-    i_cos_low_q <= y_i * cos_low;
-    i_cos_high_q <= y_i * cos_high;
-    q_sin_low_q <= y_q * sin_low;
-    q_sin_high_q <= y_q * sin_high;
-    q_cos_low_q <= y_q * cos_low;
-    q_cos_high_q <= y_q * cos_high;
-    i_sin_low_q <= y_i * sin_low;
-    i_sin_high_q <= y_i * sin_high;
+    i_cos_low_q <= signed'(y_i[0]) * signed'({1'b0, cosine[0][7:0]});
+    i_cos_high_q <= signed'(y_i[0]) * signed'(cosine[0][15:8]);
+    q_sin_low_q <= signed'(y_q[1]) * signed'({1'b0, sine[1][7:0]});
+    q_sin_high_q <= signed'(y_q[1]) * signed'(sine[1][15:8]);
+    q_cos_low_q <= signed'(y_q[0]) * signed'({1'b0, cosine[1][7:0]});
+    q_cos_high_q <= signed'(y_q[0]) * signed'(cosine[1][15:8]);
+    i_sin_low_q <= signed'(y_i[1]) * signed'({1'b0, sine[0][7:0]});
+    i_sin_high_q <= signed'(y_i[1]) * signed'(sine[0][15:8]);
   end
 
   // complex sums with the rounding half

@@ -9,8 +9,8 @@ module fir_interp
   input  logic                  coef_load,
   input  logic [4:0]            frac,
   input  logic [TAPS-1:0][31:0] taps,
-  output logic signed [15:0]    y_i,
-  output logic signed [15:0]    y_q
+  output logic [1:0][15:0]      y_i,
+  output logic [1:0][15:0]      y_q
 );
 
   localparam int PAIRS = TAPS / 2;
@@ -94,9 +94,10 @@ module fir_interp
   assign scaled_i = 21'(acc_i_q >>> 11);
   assign scaled_q = 21'(acc_q_q >>> 11);
 
+  // one copy for the cosine products (0) and one for the sine products (1)
   always_ff @(posedge clk) begin
-    y_i <= saturate(scaled_i);
-    y_q <= saturate(scaled_q);
+    y_i <= {2{saturate(scaled_i)}};
+    y_q <= {2{saturate(scaled_q)}};
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [20:0] value);

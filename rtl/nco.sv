@@ -6,8 +6,8 @@ module nco (
   input  logic               advance,
   input  logic [31:0]        theta_start,
   input  logic [23:0]        freq,
-  output logic signed [15:0] cosine,
-  output logic signed [15:0] sine
+  output logic [1:0][15:0]   cosine,
+  output logic [1:0][15:0]   sine
 );
 
   // phase accumulator, theta of the next instant
@@ -101,25 +101,34 @@ module nco (
     .gclk    (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
+  logic signed [15:0] next_cosine;
+  logic signed [15:0] next_sine;
+
+  always_comb begin
     case (quadrant_q)
       2'd0: begin
-        cosine <= far;
-        sine <= near;
+        next_cosine = far;
+        next_sine = near;
       end
       2'd1: begin
-        cosine <= -near;
-        sine <= far;
+        next_cosine = -near;
+        next_sine = far;
       end
       2'd2: begin
-        cosine <= -far;
-        sine <= -near;
+        next_cosine = -far;
+        next_sine = -near;
       end
       default: begin
-        cosine <= near;
-        sine <= -far;
+        next_cosine = near;
+        next_sine = -far;
       end
     endcase
+  end
+
+  // one copy for the products with y_i (0) and one for those with y_q (1)
+  always_ff @(posedge out_clk) begin
+    cosine <= {2{next_cosine}};
+    sine <= {2{next_sine}};
   end
 
 endmodule
