@@ -133,8 +133,8 @@ module correction
   );
 
   // nco, started by antenna 0 of each instant in stage 4, ready for it in stage 8
-  logic [1:0][15:0] cosine;
-  logic [1:0][15:0] sine;
+  logic [1:0][23:0] cosine;
+  logic [1:0][23:0] sine;
 
   nco u_nco (
     .clk         (clk),

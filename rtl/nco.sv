@@ -6,8 +6,8 @@ module nco (
   input  logic               advance,
   input  logic [31:0]        theta_start,
   input  logic [23:0]        freq,
-  output logic [1:0][15:0]   cosine,
-  output logic [1:0][15:0]   sine
+  output logic [1:0][23:0]   cosine,
+  output logic [1:0][23:0]   sine
 );
 
   // phase accumulator, theta of the next instant
@@ -86,12 +86,7 @@ module nco (
   end
 
   // quadrant signs
-  logic               out_clk;
-  logic signed [15:0] near;
-  logic signed [15:0] far;
-
-  assign near = signed'({1'b0, near_q});
-  assign far = signed'({1'b0, far_q});
+  logic out_clk;
 
   clock_gate u_out_gate (
     .clk     (clk),
@@ -101,34 +96,34 @@ module nco (
     .gclk    (out_clk)
   );
 
-  logic signed [15:0] next_cosine;
-  logic signed [15:0] next_sine;
+  // the quadrant picks the table value and its sign
+  logic        swap;
+  logic [15:0] cosine_size;
+  logic [15:0] sine_size;
 
-  always_comb begin
-    case (quadrant_q)
-      2'd0: begin
-        next_cosine = far;
-        next_sine = near;
-      end
-      2'd1: begin
-        next_cosine = -near;
-        next_sine = far;
-      end
-      2'd2: begin
-        next_cosine = -far;
-        next_sine = -near;
-      end
-      default: begin
-        next_cosine = near;
-        next_sine = -far;
-      end
-    endcase
-  end
+  assign swap = quadrant_q[0];
+  assign cosine_size = swap ? {1'b0, near_q} : {1'b0, far_q};
+  assign sine_size = swap ? {1'b0, far_q} : {1'b0, near_q};
 
-  // one copy for the products with y_i (0) and one for those with y_q (1)
+  // radix-4 signed digits, one copy for the products with y_i (0) and one for those with y_q (1)
   always_ff @(posedge out_clk) begin
-    cosine <= {2{next_cosine}};
-    sine <= {2{next_sine}};
+    cosine <= {2{recode(cosine_size, quadrant_q[1] ^ quadrant_q[0])}};
+    sine <= {2{recode(sine_size, quadrant_q[1])}};
   end
+
+  // Each digit is three bits (negative, two, one) and stands for -2 to 2 times its power of four. A negated
+  // value takes the digits of its size with the signs inverted, which also holds for digits of zero.
+  function automatic logic [23:0] recode(input logic [15:0] size, input logic negate);
+    logic [16:0] bits;
+    logic [7:0][2:0] digits;
+    bits = {size, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      digits[k][0] = bits[2 * k + 1] ^ bits[2 * k];
+      digits[k][1] = (bits[2 * k + 2] & !bits[2 * k + 1] & !bits[2 * k])
+                   | (!bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+      digits[k][2] = bits[2 * k + 2] ^ negate;
+    end
+    return digits;
+  endfunction
 
 endmodule
