@@ -17,8 +17,8 @@ module fir_interp
 
   // coefficients of the pass
   logic                  coef_clk;
-  logic [TAPS-1:0][12:0] rom_coef;
-  logic [TAPS-1:0][12:0] coef_q;
+  logic [TAPS-1:0][12:0]      rom_coef;
+  logic [TAPS-1:0][1:0][12:0] coef_q;
 
   coeff_rom #(
     .TAPS (TAPS)
@@ -35,8 +35,11 @@ module fir_interp
     .gclk    (coef_clk)
   );
 
+  // one copy for the I products (0) and one for the Q products (1)
   always_ff @(posedge coef_clk) begin
-    coef_q <= rom_coef;
+    for (int t = 0; t < TAPS; t++) begin
+      coef_q[t] <= {2{rom_coef[t]}};
+    end
   end
 
   // partial products, coefficient split into bits [5:0] and [12:6]
@@ -47,10 +50,10 @@ module fir_interp
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      low_i_q[t] <= signed'(taps[t][15:0]) * signed'({1'b0, coef_q[t][5:0]});
-      low_q_q[t] <= signed'(taps[t][31:16]) * signed'({1'b0, coef_q[t][5:0]});
-      high_i_q[t] <= signed'(taps[t][15:0]) * signed'(coef_q[t][12:6]);
-      high_q_q[t] <= signed'(taps[t][31:16]) * signed'(coef_q[t][12:6]);
+      low_i_q[t] <= signed'(taps[t][15:0]) * signed'({1'b0, coef_q[t][0][5:0]});
+      low_q_q[t] <= signed'(taps[t][31:16]) * signed'({1'b0, coef_q[t][1][5:0]});
+      high_i_q[t] <= signed'(taps[t][15:0]) * signed'(coef_q[t][0][12:6]);
+      high_q_q[t] <= signed'(taps[t][31:16]) * signed'(coef_q[t][1][12:6]);
     end
   end
 
