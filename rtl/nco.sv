@@ -57,22 +57,22 @@ module nco (
     end
   end
 
+  // the index is inverted in place after the first read, so the table reads a register in both cycles
   always_ff @(posedge clk) begin
     if (advance) begin
       quadrant_q <= theta_q[31:30];
       index_q <= theta_q[29:22];
+    end else if (step_q[0]) begin
+      index_q <= ~index_q;
     end
   end
 
-  logic [7:0]  rom_index;
   logic [14:0] rom_value;
   logic [14:0] near_q;
   logic [14:0] far_q;
 
-  assign rom_index = step_q[0] ? index_q : ~index_q;
-
   sincos_rom u_rom (
-    .index (rom_index),
+    .index (index_q),
     .value (rom_value)
   );
 
