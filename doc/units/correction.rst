@@ -317,17 +317,20 @@ Structure
    * - pass_sequencer
      - pass handshake, word A read, theta(0), store reads, overtake flag, sample issue and credits, events
    * - sample_window
-     - T instants of 128 bits, shifted by each store result, antenna select (one-hot, registered one stage ahead)
+     - T instants of 128 bits, shifted by each store result, antenna select (one-hot over the held and the incoming
+       word, registered one stage ahead) and the registered taps of the sample
    * - fir_interp
-     - coefficient register, T complex-by-real multiplies in two stages, adder tree, rounding and saturation
+     - coefficient register (two copies), T complex-by-real multiplies in two stages, adder tree, rounding and
+       saturation, output register (two copies)
    * - coeff_rom
      - generated coefficient table
    * - nco
-     - phase accumulator, quarter-wave lookup (two lookups per instant through one table) and quadrant signs
+     - phase accumulator, quarter-wave lookup (two lookups per instant through one table), quadrant signs and the
+       digits of the cosine and sine (two copies)
    * - sincos_rom
      - generated quarter-wave table
    * - derotator
-     - four multiplies in two stages, rounding and saturation
+     - four multiplies from digits in two halves, complex sums, rounding and saturation
    * - output_fifo
      - pass tags, sample position (antenna, first and last flags), FIFO of 14 entries, output register
 
@@ -341,11 +344,11 @@ Structure
    * - 2
      - store bank access
    * - 3
-     - store result on store_rd_data, shifted into the window at the end of the cycle, with the one-hot antenna
-       select and, for a new pass, the coefficients
+     - store result on store_rd_data, shifted into the window at the end of the cycle, and the sample's antenna
+       selected from the held or the incoming word into the tap register. For a new pass, the coefficients
    * - 4
-     - antenna select and the two halves of each coefficient product (coefficient bits [5:0] and [12:6]). Antenna 0
-       starts the NCO lookup of its instant
+     - the two halves of each coefficient product (coefficient bits [5:0] and [12:6]). Antenna 0 starts the NCO
+       lookup of its instant
    * - 5
      - products summed in pairs
    * - 6
@@ -353,7 +356,7 @@ Structure
    * - 7
      - scaling and saturation to y
    * - 8
-     - the two halves of the four derotator products (cosine and sine bits [7:0] and [15:8])
+     - the two halves of the four derotator products (cosine and sine digits 0 to 3 and 4 to 7)
    * - 9
      - complex sums with the rounding half
    * - 10
@@ -362,3 +365,102 @@ Structure
 Per-pass values that the stages need (coefficients, NCO start and frequency, peer tags) are loaded into each stage's
 own register by the first fill read of the pass as it passes that stage. A new pass therefore never disturbs samples of
 the previous pass that are still in the pipe.
+
+Timing at 800 ps
+----------------
+
+Release 2.0's layout, timed at 800 ps, fails 370 endpoints of the pipe by up to 89.3 ps (run record "Release 2.0 at
+800 ps", sections Failing endpoints and Worst paths of each unit). The worst are the filter products of stage 4, from
+the antenna select (-89.3 ps), the derotator products of stage 8, from the NCO's cosine (-86.5 ps), and the pair sums of
+stage 5 (-85.9 ps). The structure below shortens the two product stages. No result and no output moves a cycle, so the
+block's ports are equal to release 2.0's in every core cycle at both periods.
+
+.. list-table:: Structure for the 800 ps clock
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Stage
+     - Registers
+     - Effect
+   * - 3
+     - select_q (eight bits a tap, held or incoming word by antenna) is loaded from read_q[2] and antenna_q[2], and
+       taps_q takes the sample's antenna at the end of stage 3
+     - the products start from a register, without the select's fan-out (18 loads behind one inverter in release
+       2.0's layout) and its AND-OR
+   * - 3
+     - coef_q in two copies, for the I and the Q products
+     - a coefficient bit drives one multiplier instead of two
+   * - 5, 6
+     - index_q is inverted in place after the first table read
+     - the table reads a register in both cycles
+   * - 7
+     - cosine and sine as radix-4 digits, in two copies, for the products with y_i and those with y_q
+     - the recoding leaves the derotator's product stage, and the NCO no longer negates the table value
+   * - 7
+     - y_i and y_q in two copies, for the cosine and the sine products
+     - a bit drives two multipliers instead of four
+
+The NCO's cosine and sine registers hold eight digits d0 to d7 of three bits each (bit 0 one, bit 1 two, bit 2
+negative), for the value d0 + 4 d1 + ... + 4^7 d7. For a table value v, digit k is v[2k] + v[2k - 1] - 2 v[2k + 1],
+with v[-1] = 0: one is v[2k] xor v[2k - 1], two is set for the patterns 100 and 011 of v[2k + 1 : 2k - 1], and negative
+is v[2k + 1], inverted where the quadrant table above gives -v. A zero digit may carry the negative bit. The low
+products take digits 0 to 3 and the high products digits 4 to 7, so a low factor lies in -128 to 128, and 256 times the
+high product plus the low product is y times the cosine or sine as before. The product registers therefore hold other
+values than in release 2.0, while the sums of stage 9 do not change.
+
+The pair sums, the accumulation and the derotator sums keep the adders that synthesis builds from a plain sum. Written
+as two levels of carry-save adders and a Kogge-Stone carry, the pair sums held alone to 250 ps missed by 155 to 163 ps,
+against 106 to 123 ps for the plain sum, and a Sklansky carry by 115 to 156 ps. The ripple carries in release 2.0's
+netlist come from its synthesis at 941 ps, where the sums had room. Splitting the derotator sums into sum and carry
+words in stage 9, with the carry added in stage 10, only moved the depth into stage 10 (372 ps against 359 ps held
+alone).
+
+Synthesis figures
+~~~~~~~~~~~~~~~~~
+
+The figures compare commit b49e504, whose pipe is release 2.0's, with commit f4bfe62. The pipe was synthesized alone
+by the block's synthesis script and cell libraries, with a 450 ps clock and 100 ps at every other port, and once for
+each register group held alone to 250 ps by a maximum delay under a 1,500 ps clock. Each figure is the synthesis
+estimate of the layout at seeds 0, 1 and 2. Between seeds, and after any change of the text, a figure moves by up to
+about 60 ps, so only the clear differences count.
+
+.. list-table:: The pipe alone, by how much the estimate misses (ps)
+   :header-rows: 1
+
+   * - Paths
+     - b49e504
+     - f4bfe62
+   * - Every path, 450 ps clock
+     - 118, 114, 115
+     - 50, 51, 53
+   * - Filter products (stage 4), held to 250 ps
+     - 363, 353, 368
+     - 253, 240, 258
+   * - Derotator products (stage 8), held to 250 ps
+     - 274, 270, 271
+     - 228, 287, 224
+   * - NCO, held to 250 ps
+     - 129, 95, 145
+     - 68, 64, 76
+   * - Pair sums (stage 5), held to 250 ps
+     - 104, 103, 101
+     - 113, 126, 124
+
+At seed 0 and 450 ps the pipe alone has 18,094 cells, 2,601 of them registers, and 2,480.7 um2 before, and 19,134
+cells, 2,893 registers and 2,664.9 um2 after. The worst path before runs from select_q into the filter products. After,
+the filter products from coef_q and the derotator products from the cosine and sine take turns as the worst.
+
+Synthesized with the whole block at 650 ps (``constraints/func.sdc`` with a 650 ps period), the pipe has 14,586 cells,
+2,599 registers and 2,145.2 um2 before, and 14,128 cells, 2,891 registers and 2,173.7 um2 after. SLVT falls from 20.4%
+to 13.1% of the block's cells. At 650 ps synthesis aims every path at the block's latest, which moved from the output
+agc_strobe (-140 ps) to the overtake check, u_deskew.next_count_q to u_sequencer.overtaken_q (-202 ps), so the pipe's
+own slack in that run follows the aim and is not a measure of its structure. The pipe's worst path there, timed with
+wires by fan-out before repair, went from -340.2 ps (u_nco.cosine[9] to u_derotator.i_cos_high_q[22]) to -275.5 ps
+(u_filter.coef_q[72] to u_filter.high_q_q[2][20]).
+
+Synthesized with the whole block at 800 ps, release 2.0's RTL meets the clock by the estimate at seeds 0, 1 and 2, with
+0, 1 and 2 ps to spare. Commit f4bfe62 misses it by 59, 10 and 95 ps, and the window change alone (commit 5a270aa) by
+56, 20 and 4 ps. The latest path lies in the filter products, at agc_strobe or in the estimator,
+depending on the seed. With every endpoint of the pipe untimed, f4bfe62 meets the clock with 2 ps to spare, and with
+only the filter or only the derotator untimed it misses by 37 and 26 ps. The cause of the whole-block miss has not been
+found, so the layout at 800 ps must confirm these changes before they are relied on.
