@@ -459,8 +459,10 @@ wires by fan-out before repair, went from -340.2 ps (u_nco.cosine[9] to u_derota
 (u_filter.coef_q[72] to u_filter.high_q_q[2][20]).
 
 Synthesized with the whole block at 800 ps, release 2.0's RTL meets the clock by the estimate at seeds 0, 1 and 2, with
-0, 1 and 2 ps to spare. Commit f4bfe62 misses it by 59, 10 and 95 ps, and the window change alone (commit 5a270aa) by
-56, 20 and 4 ps. The latest path lies in the filter products, at agc_strobe or in the estimator,
-depending on the seed. With every endpoint of the pipe untimed, f4bfe62 meets the clock with 2 ps to spare, and with
-only the filter or only the derotator untimed it misses by 37 and 26 ps. The cause of the whole-block miss has not been
-found, so the layout at 800 ps must confirm these changes before they are relied on.
+only 0, 1 and 2 ps to spare. Commit f4bfe62 misses it by 59, 10 and 95 ps, and the window change alone (commit
+5a270aa) by 56, 20 and 4 ps. The latest path of these runs is the output agc_strobe from the reset synchronizer in three
+of them, the estimator in two and the filter products in one (f4bfe62 at seed 0, 2.2 ps ahead of agc_strobe). Once the
+clock is missed, synthesis aims every path at the latest, so the other units degrade as well. With every endpoint of
+the pipe untimed, f4bfe62 meets the clock with 2 ps to spare, and with only the filter, only the derotator or only the
+tap register untimed it misses by 37, 26 and 7 ps. The whole-block miss is therefore not traced to one path of the pipe,
+and the layout at 800 ps must confirm these changes.
