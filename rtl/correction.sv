@@ -99,7 +99,7 @@ module correction
     antenna_q[4] <= antenna_q[3];
   end
 
-  // window, filled by the store result of stage 3
+  // window, filled by the store result of stage 3, taps registered for stage 4
   logic [TAPS-1:0][31:0] taps;
 
   sample_window #(
@@ -110,13 +110,14 @@ module correction
     .test_en      (test_en),
     .shift        (read_q[3]),
     .rd_data      (store_rd_data),
-    .next_antenna (antenna_q[3]),
+    .next_shift   (read_q[2]),
+    .next_antenna (antenna_q[2]),
     .taps         (taps)
   );
 
   // filter, stages 4 to 8
-  logic signed [15:0] y_i;
-  logic signed [15:0] y_q;
+  logic [1:0][15:0] y_i;
+  logic [1:0][15:0] y_q;
 
   fir_interp #(
     .TAPS (TAPS)
@@ -132,8 +133,8 @@ module correction
   );
 
   // nco, started by antenna 0 of each instant in stage 4, ready for it in stage 8
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
+  logic [1:0][23:0] cosine;
+  logic [1:0][23:0] sine;
 
   nco u_nco (
     .clk         (clk),

@@ -6,8 +6,8 @@ module nco (
   input  logic               advance,
   input  logic [31:0]        theta_start,
   input  logic [23:0]        freq,
-  output logic signed [15:0] cosine,
-  output logic signed [15:0] sine
+  output logic [1:0][23:0]   cosine,
+  output logic [1:0][23:0]   sine
 );
 
   // phase accumulator, theta of the next instant
@@ -57,22 +57,22 @@ module nco (
     end
   end
 
+  // the index is inverted in place after the first read, so the table reads a register in both cycles
   always_ff @(posedge clk) begin
     if (advance) begin
       quadrant_q <= theta_q[31:30];
       index_q <= theta_q[29:22];
+    end else if (step_q[0]) begin
+      index_q <= ~index_q;
     end
   end
 
-  logic [7:0]  rom_index;
   logic [14:0] rom_value;
   logic [14:0] near_q;
   logic [14:0] far_q;
 
-  assign rom_index = step_q[0] ? index_q : ~index_q;
-
   sincos_rom u_rom (
-    .index (rom_index),
+    .index (index_q),
     .value (rom_value)
   );
 
@@ -86,12 +86,7 @@ module nco (
   end
 
   // quadrant signs
-  logic               out_clk;
-  logic signed [15:0] near;
-  logic signed [15:0] far;
-
-  assign near = signed'({1'b0, near_q});
-  assign far = signed'({1'b0, far_q});
+  logic out_clk;
 
   clock_gate u_out_gate (
     .clk     (clk),
@@ -101,25 +96,34 @@ module nco (
     .gclk    (out_clk)
   );
 
+  // the quadrant picks the table value and its sign
+  logic        swap;
+  logic [15:0] cosine_size;
+  logic [15:0] sine_size;
+
+  assign swap = quadrant_q[0];
+  assign cosine_size = swap ? {1'b0, near_q} : {1'b0, far_q};
+  assign sine_size = swap ? {1'b0, far_q} : {1'b0, near_q};
+
+  // radix-4 signed digits, one copy for the products with y_i (0) and one for those with y_q (1)
   always_ff @(posedge out_clk) begin
-    case (quadrant_q)
-      2'd0: begin
-        cosine <= far;
-        sine <= near;
-      end
-      2'd1: begin
-        cosine <= -near;
-        sine <= far;
-      end
-      2'd2: begin
-        cosine <= -far;
-        sine <= -near;
-      end
-      default: begin
-        cosine <= near;
-        sine <= -far;
-      end
-    endcase
+    cosine <= {2{recode(cosine_size, quadrant_q[1] ^ quadrant_q[0])}};
+    sine <= {2{recode(sine_size, quadrant_q[1])}};
   end
+
+  // Each digit is three bits (negative, two, one) and stands for -2 to 2 times its power of four. A negated
+  // value takes the digits of its size with the signs inverted, which also holds for digits of zero.
+  function automatic logic [23:0] recode(input logic [15:0] size, input logic negate);
+    logic [16:0] bits;
+    logic [7:0][2:0] digits;
+    bits = {size, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      digits[k][0] = bits[2 * k + 1] ^ bits[2 * k];
+      digits[k][1] = (bits[2 * k + 2] & !bits[2 * k + 1] & !bits[2 * k])
+                   | (!bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+      digits[k][2] = bits[2 * k + 2] ^ negate;
+    end
+    return digits;
+  endfunction
 
 endmodule
