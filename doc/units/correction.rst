@@ -69,8 +69,9 @@ Ports
      - 1, pass_done_t
      - one-cycle event when the last sample of the pass has been issued
 
-pass_ready, peer_rd_en, store_rd_req, fft_valid, fft_data and both events come from registers. fft_ready drives the
-load enable of the output register and the FIFO read pointer through one gate, without a register in between, because
+pass_ready, peer_rd_en, store_rd_req, fft_valid, fft_data and both events come from registers. fft_ready is the last
+select over the output register's and the FIFO read pointer's next states, which are formed for both of its values,
+without a register in between, because
 a valid/ready stream at one sample per cycle cannot wait a cycle to learn whether its word was taken.
 
 Arithmetic
