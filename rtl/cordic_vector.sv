@@ -33,6 +33,28 @@ module cordic_vector (
     return (a ^ {19{negate_a}}) + (b ^ {19{negate_b}}) + 19'(negate_a) + 19'(negate_b);
   endfunction
 
+  // Kogge-Stone carries, so each add-subtract takes five carry levels instead of a ripple
+  function automatic logic signed [18:0] prefix_add(
+    input logic signed [18:0] a,
+    input logic signed [18:0] b,
+    input logic               carry_in
+  );
+    logic [18:0] propagate_bits;
+    logic [18:0] carry_generate;
+    logic [18:0] carry_propagate;
+    propagate_bits = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = propagate_bits;
+    carry_generate[0] = carry_generate[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 19; span = span * 2) begin
+      for (int i = 18; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return propagate_bits ^ {carry_generate[17:0], carry_in};
+  endfunction
+
   function automatic logic [17:0] turn_angle(input logic [15:0] angle, input logic up);
     return up ? 18'(angle) : -18'(angle);
   endfunction
@@ -56,9 +78,10 @@ module cordic_vector (
   logic               first_turn;
   logic [17:0]        first_z;
 
+  assign first_x = signed_add(x_in, fold, y_in, negative_u);
+  assign first_y = signed_add(y_in, fold, x_in, !negative_u);
+
   always_ff @(posedge clk) begin
-    first_x <= signed_add(x_in, fold, y_in, negative_u);
-    first_y <= signed_add(y_in, fold, x_in, !negative_u);
     first_turn <= up0;
     first_z <= in_z + {fold, 15'd0, 2'b10};
   end
@@ -79,13 +102,18 @@ module cordic_vector (
   logic [1:0]         stage_turn [STAGES + 1];
   logic [17:0]        stage_z [STAGES + 1];
 
-  // stage 1 takes the fold output, or the fourth stage's output for the second pass
+  // Stage 1 reads the fourth stage's x and y registers in both passes. They take the fold output in every
+  // cycle in which the fourth stage does not loop back, so stage 1 has no input select.
   logic               feed_valid [STAGES + 1];
   logic               feed_second [STAGES + 1];
   logic signed [18:0] feed_x [STAGES + 1];
   logic signed [18:0] feed_y [STAGES + 1];
   logic [17:0]        feed_z [STAGES + 1];
 
+  // Each stage's pass flag drives the shift selects of the next stage, 19 bits for x and 19 for y. A copy
+  // of it is registered for each of the two selects. The fourth stage's copies hold loop_back instead.
+  logic               next_pass_x [STAGES + 1];
+  logic               next_pass_y [STAGES + 1];
   logic               loop_back;
 
   assign loop_back = stage_valid[STAGES] && !stage_second[STAGES];
@@ -93,8 +121,8 @@ module cordic_vector (
   always_comb begin
     feed_valid[1] = first_valid || loop_back;
     feed_second[1] = loop_back;
-    feed_x[1] = loop_back ? stage_x[STAGES] : first_x;
-    feed_y[1] = loop_back ? stage_y[STAGES] : first_y;
+    feed_x[1] = stage_x[STAGES];
+    feed_y[1] = stage_y[STAGES];
     if (loop_back) begin
       feed_z[1] = stage_z[STAGES] + turn_angle(atan[7], stage_turn[STAGES][0])
                 + turn_angle(atan[8], stage_turn[STAGES][1]);
@@ -114,28 +142,50 @@ module cordic_vector (
 
   for (genvar k = 1; k <= STAGES; k++) begin : g_stage
     localparam int FIRST = 2 * k - 1;
+    localparam int PREVIOUS = (k == 1) ? STAGES : k - 1;
 
-    logic [3:0]         shift_a;
+    logic               pass_x;
+    logic               pass_y;
     logic [3:0]         shift_b;
     logic               up_a;
     logic               up_b;
+    logic signed [18:0] x_shifted_a;
+    logic signed [18:0] y_shifted_a;
     logic signed [18:0] x_a;
     logic signed [18:0] y_a;
+    logic signed [18:0] x_shifted_b;
+    logic signed [18:0] y_shifted_b;
+    logic signed [18:0] x_b_up;
+    logic signed [18:0] x_b_down;
+    logic signed [18:0] y_b_up;
+    logic signed [18:0] y_b_down;
     logic signed [18:0] x_b;
     logic signed [18:0] y_b;
 
-    assign shift_a = feed_second[k] ? 4'(FIRST + 8) : 4'(FIRST);
-    assign shift_b = feed_second[k] ? 4'(FIRST + 9) : 4'(FIRST + 1);
+    assign pass_x = next_pass_x[PREVIOUS];
+    assign pass_y = next_pass_y[PREVIOUS];
+
+    // first iteration, with the shift chosen by the register copies
+    assign y_shifted_a = pass_x ? feed_y[k] >>> (FIRST + 8) : feed_y[k] >>> FIRST;
+    assign x_shifted_a = pass_y ? feed_x[k] >>> (FIRST + 8) : feed_x[k] >>> FIRST;
+
     assign up_a = !feed_y[k][18];
-    assign x_a = up_a ? feed_x[k] + (feed_y[k] >>> shift_a) : feed_x[k] - (feed_y[k] >>> shift_a);
-    assign y_a = up_a ? feed_y[k] - (feed_x[k] >>> shift_a) : feed_y[k] + (feed_x[k] >>> shift_a);
+    assign x_a = prefix_add(feed_x[k], y_shifted_a ^ {19{!up_a}}, !up_a);
+    assign y_a = prefix_add(feed_y[k], x_shifted_a ^ {19{up_a}}, up_a);
+
+    // second iteration: both directions are added while the sign of y_a settles
+    assign shift_b = feed_second[k] ? 4'(FIRST + 9) : 4'(FIRST + 1);
+    assign y_shifted_b = y_a >>> shift_b;
+    assign x_shifted_b = x_a >>> shift_b;
+    assign x_b_up = prefix_add(x_a, y_shifted_b, 1'b0);
+    assign x_b_down = prefix_add(x_a, ~y_shifted_b, 1'b1);
+    assign y_b_up = prefix_add(y_a, ~x_shifted_b, 1'b1);
+    assign y_b_down = prefix_add(y_a, x_shifted_b, 1'b0);
     assign up_b = !y_a[18];
-    assign x_b = up_b ? x_a + (y_a >>> shift_b) : x_a - (y_a >>> shift_b);
-    assign y_b = up_b ? y_a - (x_a >>> shift_b) : y_a + (x_a >>> shift_b);
+    assign x_b = up_b ? x_b_up : x_b_down;
+    assign y_b = up_b ? y_b_up : y_b_down;
 
     always_ff @(posedge clk) begin
-      stage_x[k] <= x_b;
-      stage_y[k] <= y_b;
       stage_turn[k] <= {up_b, up_a};
       stage_z[k] <= feed_z[k];
       stage_second[k] <= feed_second[k];
@@ -146,6 +196,34 @@ module cordic_vector (
         stage_valid[k] <= 1'b0;
       end else begin
         stage_valid[k] <= feed_valid[k];
+      end
+    end
+
+    if (k == STAGES) begin : g_loop
+      logic loop_next;
+
+      assign loop_next = feed_valid[k] && !feed_second[k];
+
+      always_ff @(posedge clk) begin
+        stage_x[k] <= loop_next ? x_b : first_x;
+        stage_y[k] <= loop_next ? y_b : first_y;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          next_pass_x[k] <= 1'b0;
+          next_pass_y[k] <= 1'b0;
+        end else begin
+          next_pass_x[k] <= loop_next;
+          next_pass_y[k] <= loop_next;
+        end
+      end
+    end else begin : g_pass
+      always_ff @(posedge clk) begin
+        stage_x[k] <= x_b;
+        stage_y[k] <= y_b;
+        next_pass_x[k] <= feed_second[k];
+        next_pass_y[k] <= feed_second[k];
       end
     end
   end
