@@ -526,6 +526,7 @@ module estimator
   logic signed [13:0] elem2_delay;
   logic               freq_ok3;
   logic signed [14:0] delay_step3;
+  logic signed [11:0] k_centre3;
 
   assign elem2_entry = job_entry[elem2_index];
   assign elem2_delay = $signed({job_word_a[elem2_index].int_offset, job_word_a[elem2_index].frac});
@@ -540,6 +541,7 @@ module estimator
   always_ff @(posedge clk) begin
     freq_ok3 <= record_match;
     delay_step3 <= 15'(elem2_delay) - 15'($signed(record_delay[elem2_entry]));
+    k_centre3 <= job_k_centre[elem2_index];
   end
 
   // cycle 3: timing-step correction of the frequency angle
@@ -560,7 +562,7 @@ module estimator
   always_ff @(posedge clk) begin
     elem3_last <= elem2_last;
     elem3_index <= elem2_index;
-    correction4 <= 16'(job_k_centre[elem3_index] * delay_step3);
+    correction4 <= 16'(k_centre3 * delay_step3);
     freq_ok4 <= freq_ok3;
   end
 
