@@ -62,6 +62,23 @@ module estimator
     return (18'(a) ^ {18{negate_a}}) + (18'(b) ^ {18{negate_b}}) + 18'(negate_a) + 18'(negate_b);
   endfunction
 
+  // Kogge-Stone carries for the wide sums, which synthesis maps as ripples
+  function automatic logic [63:0] prefix_add(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] propagate_bits;
+    logic [63:0] carry_generate;
+    logic [63:0] carry_propagate;
+    propagate_bits = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return propagate_bits ^ {carry_generate[62:0], 1'b0};
+  endfunction
+
   // element register at the port
   logic        in_valid_q;
   logic [46:0] in_data_q;
@@ -816,7 +833,7 @@ module estimator
     scale14 <= scale13;
     error_low15 <= $signed(cordic_angle) * $signed({1'b0, scale14[10:0]});
     error_high15 <= $signed(cordic_angle) * $signed({1'b0, scale14[20:11]});
-    freq_error16 <= 38'(error_low15) + (38'(error_high15) <<< 11);
+    freq_error16 <= 38'(prefix_add(64'(error_low15), 64'(error_high15) <<< 11));
     timing_error16 <= -17'($signed(cordic_angle));
   end
 
