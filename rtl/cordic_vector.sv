@@ -155,10 +155,6 @@ module cordic_vector (
     logic signed [18:0] y_a;
     logic signed [18:0] x_shifted_b;
     logic signed [18:0] y_shifted_b;
-    logic signed [18:0] x_b_up;
-    logic signed [18:0] x_b_down;
-    logic signed [18:0] y_b_up;
-    logic signed [18:0] y_b_down;
     logic signed [18:0] x_b;
     logic signed [18:0] y_b;
 
@@ -173,17 +169,13 @@ module cordic_vector (
     assign x_a = prefix_add(feed_x[k], y_shifted_a ^ {19{!up_a}}, !up_a);
     assign y_a = prefix_add(feed_y[k], x_shifted_a ^ {19{up_a}}, up_a);
 
-    // second iteration: both directions are added while the sign of y_a settles
+    // second iteration
     assign shift_b = feed_second[k] ? 4'(FIRST + 9) : 4'(FIRST + 1);
     assign y_shifted_b = y_a >>> shift_b;
     assign x_shifted_b = x_a >>> shift_b;
-    assign x_b_up = prefix_add(x_a, y_shifted_b, 1'b0);
-    assign x_b_down = prefix_add(x_a, ~y_shifted_b, 1'b1);
-    assign y_b_up = prefix_add(y_a, ~x_shifted_b, 1'b1);
-    assign y_b_down = prefix_add(y_a, x_shifted_b, 1'b0);
     assign up_b = !y_a[18];
-    assign x_b = up_b ? x_b_up : x_b_down;
-    assign y_b = up_b ? y_b_up : y_b_down;
+    assign x_b = prefix_add(x_a, y_shifted_b ^ {19{!up_b}}, !up_b);
+    assign y_b = prefix_add(y_a, x_shifted_b ^ {19{up_b}}, up_b);
 
     always_ff @(posedge clk) begin
       stage_turn[k] <= {up_b, up_a};
