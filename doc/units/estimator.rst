@@ -399,6 +399,83 @@ Cycle    Step
 The write of word A therefore comes 22 cycles after cycle 0, within the specification's
 limit of 26 cycles.
 
+Structure for the 800 ps clock
+------------------------------
+
+The cycle timing above holds at both core periods, 800 and 941 ps. For the 800 ps clock,
+some logic sits in another stage than the step table suggests, a few selects are driven
+by register copies and the longest sums use Kogge-Stone carries. None of this moves a
+result or an output by a cycle.
+
+=================  =====================================================================
+Place              Structure
+=================  =====================================================================
+Cycle 2            ``k_centre`` of the element's job is selected beside
+                   ``D_now - D_prev`` and registered (``k_centre3``), so cycle 3
+                   holds only the multiply into ``correction4``.
+Cycle 15           ``freq_error16``, the sum of the two halves of ``E_F``, uses
+                   Kogge-Stone carries over its 38 bits.
+CORDIC stages      Each stage's shift selects take two register copies of the
+                   previous stage's pass flag (``next_pass_x`` and ``next_pass_y``),
+                   one for each 19-bit operand. Both add-subtracts of a stage use
+                   Kogge-Stone carries.
+CORDIC stage 1     The fourth stage's x and y registers take the fold output in every
+                   cycle in which they do not loop back, so stage 1 reads them with
+                   no select. The copies of the fourth stage hold ``loop_back``.
+Entry clock gates  The job gate of entry ``i`` is enabled by ``job_valid``, the
+                   decode of ``push_ptr == i`` and the entry's own free flag. This
+                   equals a push into the entry, without the select of
+                   ``held[push_ptr]`` ahead of the gate.
+=================  =====================================================================
+
+``k_centre3`` equals the value that cycle 3 selected before, because an entry is never
+loaded while its job is held.
+
+The entry gates' enables are not registered. A registered copy of ``push_ptr`` or of
+``job_ready`` is state that duplicates the queue's pointers, and the induction of the
+peer bypass proof (:doc:`../verification`, Formal proof) fails on it unless the proof
+states that each copy equals its source.
+
+Synthesis at 650 ps
+~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make synth`` on the RTL of release 2.0 (commit a6959f8)
+and of commit 42b220c, with a copy of ``constraints/func.sdc`` at a core period of
+650 ps. Layout estimates are the synthesis' own, with wires, clock tree and port
+buffers. "Path alone" repeats the run with every endpoint outside the named registers
+declared false and a period of 500 ps, so that synthesis works on that path alone.
+"Before repair" is the path at ideal clocks without the buffers that synthesis leaves
+to the layout.
+
+=====================================  ===============  ===============
+Figure                                 Release 2.0      42b220c
+=====================================  ===============  ===============
+``u_est`` cells                        22,735           23,956
+``u_est`` area (um2)                   3,356.6          3,467.5
+``u_est`` flops                        3,891            3,873
+SLVT share, whole design               20.4%            19.0%
+Worst ``u_est`` path, layout estimate  -136.6 ps        -119.6 ps
+CORDIC, path alone (500 ps)            -104.7 ps        -80.1 ps
+``correction4``, path alone (500 ps)   -90.5 ps         +3.8 ps
+``freq_error16``, before repair        -139.5 ps        -69.7 ps
+=====================================  ===============  ===============
+
+The worst ``u_est`` path at 650 ps runs from ``record2_q`` into ``u_freq.imag_high_q``
+in release 2.0 and from ``z2_i`` into ``u_slope.imag_high_q`` after the change.
+Both multipliers are as in release 2.0. At 800 ps the whole design meets by the layout
+estimate in both cases, with ``u_est`` at 23,175 and 23,201 cells (3,360.1 and
+3,375.9 um2) and SLVT at 15.4% and 14.9% of all cells. The latest path there is the
+CORDIC's in release 2.0 and the multiply into ``u_freq.real_low_q`` after the change.
+
+These figures move with any change of the netlist. When the clock is out of reach,
+synthesis works each path only as far as the worst one, so a unit's figures shift by
+tens of picoseconds between runs that differ elsewhere. With only the estimator's
+endpoints timed at 650 ps, the worst path was -27.2 ps for release 2.0 (the multiply
+into ``error_low15``) and -104.7 ps for 42b220c (``next_pass_y[2]`` into
+``u_cordic.stage_x[3]``), while with the CORDIC's endpoints alone timed at 500 ps its
+worst path arrives at 533.1 ps against 557.0 ps for release 2.0. The CORDIC's structure
+is therefore to be judged again on the first placement at 800 ps.
+
 Assertions
 ----------
 
