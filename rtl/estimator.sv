@@ -62,6 +62,23 @@ module estimator
     return (18'(a) ^ {18{negate_a}}) + (18'(b) ^ {18{negate_b}}) + 18'(negate_a) + 18'(negate_b);
   endfunction
 
+  // Kogge-Stone carries for the wide sums, which synthesis maps as ripples
+  function automatic logic [63:0] prefix_add(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] propagate_bits;
+    logic [63:0] carry_generate;
+    logic [63:0] carry_propagate;
+    propagate_bits = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return propagate_bits ^ {carry_generate[62:0], 1'b0};
+  endfunction
+
   // element register at the port
   logic        in_valid_q;
   logic [46:0] in_data_q;
@@ -202,7 +219,8 @@ module estimator
     logic state_clk;
     logic word_clk;
 
-    assign job_load = push && push_ptr == 2'(i);
+    // push && push_ptr == i, without the select of held[push_ptr] ahead of the gate
+    assign job_load = job_valid && push_ptr == 2'(i) && !held[i];
     assign state_load = job_load || (prep_done && prep_ptr == 2'(i));
     assign word_load = take_pass_start && start_ptr == 2'(i);
 
@@ -495,6 +513,7 @@ module estimator
   logic signed [13:0] elem2_delay;
   logic               freq_ok3;
   logic signed [14:0] delay_step3;
+  logic signed [11:0] k_centre3;
 
   assign elem2_entry = job_entry[elem2_index];
   assign elem2_delay = $signed({job_word_a[elem2_index].int_offset, job_word_a[elem2_index].frac});
@@ -509,6 +528,7 @@ module estimator
   always_ff @(posedge clk) begin
     freq_ok3 <= record_match;
     delay_step3 <= 15'(elem2_delay) - 15'($signed(record_delay[elem2_entry]));
+    k_centre3 <= job_k_centre[elem2_index];
   end
 
   // cycle 3: timing-step correction of the frequency angle
@@ -529,7 +549,7 @@ module estimator
   always_ff @(posedge clk) begin
     elem3_last <= elem2_last;
     elem3_index <= elem2_index;
-    correction4 <= 16'(job_k_centre[elem3_index] * delay_step3);
+    correction4 <= 16'(k_centre3 * delay_step3);
     freq_ok4 <= freq_ok3;
   end
 
@@ -783,7 +803,7 @@ module estimator
     scale14 <= scale13;
     error_low15 <= $signed(cordic_angle) * $signed({1'b0, scale14[10:0]});
     error_high15 <= $signed(cordic_angle) * $signed({1'b0, scale14[20:11]});
-    freq_error16 <= 38'(error_low15) + (38'(error_high15) <<< 11);
+    freq_error16 <= 38'(prefix_add(64'(error_low15), 64'(error_high15) <<< 11));
     timing_error16 <= -17'($signed(cordic_angle));
   end
 
