@@ -149,6 +149,12 @@ if {$core_height < $min_core_height} {
 }
 set core_height [snap_up $core_height $y_grid]
 set core_width [snap_up $core_width $x_grid]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  if {$core_width != [snap_up $core_width $x_grid] || $core_height != [snap_up $core_height $y_grid]} {
+    error "core_size $core_size is off the $x_grid by $y_grid grid"
+  }
+}
 set margin [snap_up $core_margin [expr {$x_grid * $y_grid / [gcd $x_grid $y_grid]}]]
 set core_lx $margin
 set core_ly $margin

@@ -57,9 +57,13 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # floorplan
+# Release 3.0 goes into release 2.0's place in the modem top level, so the core keeps release 2.0's size
+# (216.000 x 280.800 um) whatever the synthesized area. The utilization target then only bounds the netlist.
+# Leave core_size empty to size the core from the synthesized area instead.
 set target_utilization 0.54
 set aspect_ratio 1.3
 set min_core_height 266.0
+set core_size {216.000 280.800}
 set core_margin 2.16
 set bank_channel 10.0
 set min_zone_width 12.0
