@@ -70,7 +70,9 @@ set y_grid [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
 set x_grid [expr {$site_width * $m5_pitch / [gcd $site_width $m5_pitch]}]
 
 # synthesized area by zone
-# Registers and macros carry their unit's name. Other cells join the unit that most of their neighbours belong to.
+# Registers and macros carry their unit's name. Other cells join the unit that most of the loads they drive belong
+# to, or failing that most of their neighbours. Counting every neighbour alike put an estimator clock gate's enable
+# logic into the AGC group, 150 um from its gate, because a scan enable leaf net tied it to ten AGC cells.
 set zone_units {
   west {u_lane* u_ebuf* u_rx_clk_mux* u_rx_rst*}
   middle {u_deskew u_agc u_rd_rst*}
@@ -99,6 +101,7 @@ for {set pass 0} {$pass < 8 && [llength $unnamed] > 0} {incr pass} {
   set still {}
   foreach inst $unnamed {
     set votes [dict create]
+    set load_votes [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} {
@@ -108,8 +111,14 @@ for {set pass 0} {$pass < 8 && [llength $unnamed] > 0} {incr pass} {
         set name [[$other getInst] getName]
         if {[dict exists $unit_of $name]} {
           dict incr votes [dict get $unit_of $name]
+          if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+            dict incr load_votes [dict get $unit_of $name]
+          }
         }
       }
+    }
+    if {[dict size $load_votes] > 0} {
+      set votes $load_votes
     }
     if {[dict size $votes] == 0} {
       lappend still $inst
