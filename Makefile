@@ -951,6 +951,25 @@ timing-800-faults:
 	  [ $$status -eq 2 ] && grep -qF "$$(cat $(TIMING_FAULTS)/torn_line/expected.txt)" $(TIMING_FAULTS)/torn_line.log \
 	  || { echo "the tables read a torn line (exit $$status)"; exit 1; }
 
+# timing of one stage's layout at SS in func mode: failing endpoints by unit and path group, the worst path of each
+# unit, the ports by interface and the store read path of each bank. Before routing the wires are estimated from
+# placement, with ideal clocks before the tree. A routed stage is timed on its extracted parasitics.
+STAGE ?= 4_place
+STAGE_DIR ?= $(BUILD)/timing/$(STAGE)$(if $(STAGE_PERIOD),_$(STAGE_PERIOD))
+STAGE_PERIOD ?=
+STAGE_SPEF ?= $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(STAGE)),placement,$(BUILD)/$(STAGE).spef)
+
+.PHONY: stage-timing
+stage-timing: $(BUILD)/$(STAGE).def
+	@rm -rf $(STAGE_DIR)
+	@mkdir -p $(STAGE_DIR)
+	@TIMING_MODE=func TIMING_CORNER=SS TIMING_PERIOD=$(STAGE_PERIOD) TIMING_LAYOUT=$(BUILD)/$(STAGE).def \
+	  TIMING_SPEF=$(STAGE_SPEF) TIMING_OUT=$(STAGE_DIR) PNR_THREADS=1 $(PIN) $(OPENROAD) -exit -no_splash -threads 1 \
+	  scripts/period_timing.tcl > $(STAGE_DIR)/session.log 2>&1 || { tail -5 $(STAGE_DIR)/session.log; exit 1; }
+	@python3 scripts/stage_report.py $(STAGE_DIR) --tag func_SS_$(or $(STAGE_PERIOD),800) > $(STAGE_DIR)/report.txt
+	@echo "stage-timing: $(STAGE_DIR)/report.txt"; grep -h -A3 'endpoints (ps)' $(STAGE_DIR)/report.txt; \
+	  tail -1 $(STAGE_DIR)/report.txt
+
 # hand-off views against the flat layout
 # Timing runs one session a mode and corner, and compares its figures with the
 # model in tclsh. The LEF is held to the final DEF, and the GDS to the LEF.

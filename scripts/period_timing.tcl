@@ -12,7 +12,10 @@ set out_dir [env_or TIMING_OUT $results_dir/timing]
 if {$mode ni {func shift} || ![dict exists $check_corners [string tolower $corner]]} {
   check_abort $check "TIMING_MODE must be func or shift and TIMING_CORNER SS, TT or FF, not $mode and $corner"
 }
-foreach path [list $layout $spef] {
+# TIMING_SPEF=placement times a stage's DEF on estimated wires, with ideal clocks before the tree
+set estimated [expr {$spef eq "placement"}]
+set ideal [expr {$estimated && [regexp {/[1-4]_[a-z]+\.def$} $layout]}]
+foreach path [expr {$estimated ? [list $layout] : [list $layout $spef]}] {
   if {![file readable $path]} {
     check_abort $check "cannot read [expr {$path eq "" ? "TIMING_SPEF, which is not set" : $path}]"
   }
@@ -60,16 +63,25 @@ if {[file extension $layout] eq ".odb"} {
 
 # The port budgets take the register nearest the mean clock arrival as the constraints are read, so the parasitics
 # come first. They are read again after the constraints, whose port loads are otherwise timed wrongly.
-read_spef $spef
-set ::clock_tree_built 1
+if {$estimated} {
+  set_parasitics
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+set ::clock_tree_built [expr {!$ideal}]
 if {$period ne ""} {
   set ::CORE_PERIOD_PS $period
 }
 read_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
-read_spef $spef
-set missing [unannotated_loads]
-if {[llength $missing] > 0} {
-  check_abort $check "$spef has no parasitics for [llength $missing] loaded nets, such as [lrange $missing 0 2]"
+if {$estimated} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+  set missing [unannotated_loads]
+  if {[llength $missing] > 0} {
+    check_abort $check "$spef has no parasitics for [llength $missing] loaded nets, such as [lrange $missing 0 2]"
+  }
 }
 
 if {$mode eq "func"} {

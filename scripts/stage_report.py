@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from period_report import PAIRS, interface, kind_name, number, read_table, table  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path, help="folder of one stage's timing session")
+    parser.add_argument("--tag", default="func_SS_800")
+    arguments = parser.parse_args()
+    folder, tag = arguments.folder, arguments.tag
+
+    endpoints = read_table(folder / f"endpoints_{tag}.tsv")
+    rows = []
+    for check in ("setup", "hold"):
+        slacks = [number(entry["slack"]) for entry in endpoints if entry["check"] == check]
+        failing = [number(entry["slack"]) for entry in endpoints if entry["check"] == check and entry["failing"] == "1"]
+        rows.append([check, len(slacks), len(failing), f"{min(slacks):.1f}", f"{sum(failing):.1f}"])
+    table(f"{tag}: endpoints (ps)", ["check", "endpoints", "failing", "WNS", "TNS"], rows)
+
+    by_unit = defaultdict(list)
+    by_group = defaultdict(list)
+    for entry in endpoints:
+        if entry["check"] != "setup":
+            continue
+        slack = (number(entry["slack"]), entry["failing"] == "1")
+        by_unit[entry["end_unit"] if entry["end_kind"] != "port" else "ports"].append(slack)
+        clock = entry["capture"] if entry["capture"] != "none" else "delay bound"
+        by_group[f"{clock}: {kind_name(entry['start_kind'], 'start')} to {kind_name(entry['end_kind'], 'end')}"].append(slack)
+    for title, groups in (("unit", by_unit), ("path group", by_group)):
+        rows = []
+        for name, slacks in sorted(groups.items(), key=lambda item: min(item[1])):
+            failing = [slack for slack, missed in slacks if missed]
+            rows.append([name, len(slacks), len(failing), f"{min(slack for slack, _ in slacks):.1f}",
+                         f"{sum(failing):.1f}"])
+        table(f"{tag}: setup by {title}", [title, "endpoints", "failing", "WNS", "TNS"], rows)
+
+    parts = read_table(folder / f"unit_paths_{tag}.tsv")
+    rows = [[entry["unit"], entry["slack"], entry["start"], entry["end"], entry["cells"], entry["wires"],
+             entry["cell_count"], entry["reach_um"], entry["max_fanout"]]
+            for entry in sorted(parts, key=lambda entry: number(entry["slack"])) if entry["rank"] == "1"]
+    table(f"{tag}: worst setup path of each unit (ps, um)",
+          ["unit", "slack", "start", "end", "cells", "wires", "levels", "reach", "fanout"], rows)
+
+    groups = defaultdict(list)
+    for entry in read_table(folder / f"ports_{tag}.tsv"):
+        if entry["setup"] != "untimed":
+            groups[interface(entry["port"])].append((number(entry["setup"]), entry["port"]))
+    rows = [[name, len(values), sum(value < 0 for value, _ in values), f"{min(values)[0]:.1f}", min(values)[1]]
+            for name, values in sorted(groups.items())]
+    table(f"{tag}: setup of the ports by interface (ps)", ["interface", "ports", "failing", "worst", "at"], rows)
+
+    rows = []
+    for entry in read_table(folder / f"store_read_{tag}.tsv"):
+        bank = int(entry["bank"])
+        pair = next(name for name, banks in PAIRS.items() if bank in banks)
+        rows.append([bank, pair, entry["slack"], entry["end"], entry["cells"], entry["wires"], entry["cell_count"],
+                     entry["reach_um"]])
+    rows.sort(key=lambda row: row[0])
+    table(f"{tag}: store read path of each bank, worst bit (ps, um)",
+          ["bank", "pair", "slack", "register", "cells", "wires", "levels", "reach"], rows)
+    worst = min(number(row[2]) for row in rows)
+    print(f"\nstore read: worst bank {worst:.1f} ps, banks failing {sum(number(row[2]) < 0 for row in rows)} of {len(rows)}")
+
+
+if __name__ == "__main__":
+    main()
