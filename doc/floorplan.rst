@@ -7,14 +7,10 @@ the middle, and the correction pipe and estimator at the east edge beside the FF
 ``flow/`` compute every position below from the synthesized netlist and the LEF sizes, and find macros, ports and
 registers by master and name. No coordinate is typed in.
 
-Figures in this document are those of the synthesis of the current RTL (63,208 cells, 14,729 registers). The scripts
-recompute them from each new synthesis.
-
-Outline
--------
-
-The core is sized from the synthesized area at the utilization target, with its height 1.3 times its width, so the
-long edges face west and east.
+Release 3.0 takes release 2.0's place in the modem top level, so its core is held at release 2.0's size whatever the
+synthesized area (``core_size`` in ``flow/settings.tcl``). The rules below gave that size to the netlist of release
+1.0, and the utilization target now only bounds the netlist: the check of the floorplan requires 54% within 2
+points. The figures are those of release 2.0's RTL synthesized at 800 ps (62,409 cells, 14,486 registers).
 
 .. list-table::
    :header-rows: 1
@@ -27,27 +23,24 @@ long edges face west and east.
      - 23,442.0 um2
    * - Cell area
      - LEF footprint of every cell of the synthesized netlist
-     - 9,552.5 um2
-   * - Core area
-     - (cells + macros) / 0.54
-     - 61,101 um2
+     - 9,373.1 um2
    * - Core width and height
-     - width = sqrt(area / 1.3), height = 1.3 x width, each rounded up to its grid
-     - 216.864 x 282.960 um
+     - release 2.0's, on the grids below. From the area it would be width = sqrt(area / 0.54 / 1.3) and
+       height = 1.3 x width, each rounded up to its grid (216.432 x 282.960 um for this netlist)
+     - 216.000 x 280.800 um
    * - Least core height
      - a column of three banks (252 um) plus 14 um, the least gap that a column may leave to the core edge
      - 266 um
    * - Die
      - core plus 2.16 um on every side for the pins
-     - 221.184 x 287.280 um
+     - 220.320 x 285.120 um
    * - Utilization at the floorplan
      - (cells + macros) / core area
-     - 53.8%
+     - 54.1%
 
-Widths are rounded up to 0.432 um, the least common multiple of the site width and the M5 pitch, and heights to
+Widths are multiples of 0.432 um, the least common multiple of the site width and the M5 pitch, and heights of
 2.16 um, that of the row height and the M4 pitch. Macros placed on these grids keep their M4 pins on the M4 tracks.
-A gap under 14 um would hold rows too short for taps. If the cells come out so small that the height falls under
-266 um, the height is held at 266 um and the utilization falls below 54%.
+A gap under 14 um would hold rows too short for taps. The floorplan stops on a held size that is off these grids.
 
 The scan swap, the repair buffers and the taps raise the placed utilization to about 58%. The placement density
 itself is low (about 30% of the free rows), because the macros take 38% of the core.
@@ -75,9 +68,12 @@ Zones
      - correction pipe in the north half, estimator in the south half, the peer-state macros between them
      - 62.498 um
 
-The store width is fixed by the LEF: 6 x 16.72 um of banks and three 10 um channels. The remaining 86.2 um are shared
+The store width is fixed by the LEF: 6 x 16.72 um of banks and three 10 um channels. The remaining width is shared
 by the synthesized area of each zone's units, macros included. Registers carry their unit's name in the flat
-netlist, and every other cell is counted with the unit that most of its neighbours belong to. The areas come out as
+netlist. Every other cell is counted with the unit that most of the loads it drives belong to, and only a cell whose
+loads are all unnamed goes with the unit of most of its neighbours. Counting all neighbours alike put an estimator
+clock gate's enable logic in the AGC group through a scan enable leaf net, 150 um from its gate, and that path missed
+by 151.6 ps at placement (run L1). The areas come out as
 891.9 um2 west, 784.8 um2 middle and 6,420.2 um2 east, which gives 9.5, 8.4 and 68.4 um. A zone narrower than 12 um
 cannot hold a lane macro (6.08 um) with its keep-outs and a strip of logic beside it, so the west and middle zones
 get 12 um each and the east zone the rest. The east units came out larger, and the lanes smaller, than the plan's
@@ -99,6 +95,40 @@ the short pair leaves a pocket of about 43.4 x 112.8 um under the packet pins, w
 block M1 to M4, so across the store only M6 carries horizontal wires, and the north strip is the one place where
 east-west wiring on M2 and M4 and its repeaters can pass. Flush-south columns keep that strip continuous.
 
+Read select
+~~~~~~~~~~~
+
+A bank's read data passes an AND-OR with the other banks of its column pair and then an OR of the three pairs into the
+read register, which captures one cycle after the bank clock. ``flow/store_select.tcl`` finds these cells after
+global placement by tracing the banks' output pins forward to the first registers, whatever synthesis named them, and
+places them by rule before the first repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Found as
+     - Place
+   * - AND-OR of a pair
+     - reached from the banks of one column pair only
+     - the pair's channel, at the mean height of its drivers
+   * - Final OR
+     - reached from more than one pair
+     - the middle channel, at the mean height of its drivers
+   * - Read registers (128)
+     - the registers that the cone ends at, one for each bank output bit
+     - the middle channel, beside their final OR
+   * - Select registers and their inverters
+     - drivers of the cone's other inputs
+     - the middle of their loads, with the buffers between them taken out
+
+The stage stops if the cone ends at any other number of registers than the banks have output bits. The repair that
+follows builds the select lines' buffer trees anew, since the buffers of global placement stood along the cells' old
+places and took 660 ps in one trial. The middle channel is the one region for the final OR and the registers, because
+it lies between the other two, so no bit's path crosses the store more than once. Fences in the channels were tried
+first and pushed the store's address logic and the packet unit out to the fence edges (397 failing endpoints and -269.1 ps at
+placement, run L2). The cells are therefore moved, not fenced, and legalizing shifts them by a few sites.
+
 Other macros
 ------------
 
@@ -117,6 +147,16 @@ Other macros
 
 The peer-state macros stand 46 um clear of the core_clk pin, which leaves the east end of the centre line to the
 clock root and the trunk.
+
+Output port registers
+---------------------
+
+A register that feeds output ports alone, through buffers, inverters or the port gating, is placed at the middle of
+its ports' pins together with the cells between them (``flow/port_registers.tcl``, after global placement). It is
+found by its fan-out: the next flop's scan input does not count as a load, and any other register or macro load
+excludes it. The output budgets then go to the pin and not to wire across the block. The dedicated output registers
+of the gain codes and the handshake outputs are placed so at the south, east and north pins. A register that also
+feeds logic inside the block stays where placement puts it.
 
 Keep-outs, rows and taps
 ------------------------
