@@ -101,7 +101,7 @@ Read select
 A bank's read data passes an AND-OR with the other banks of its column pair and then an OR of the three pairs into the
 read register, which captures one cycle after the bank clock. ``flow/store_select.tcl`` finds these cells after
 global placement by tracing the banks' output pins forward to the first registers, whatever synthesis named them, and
-places them by rule before the first repair:
+places them by rule before the scan chains are stitched and before the first repair:
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ Output port registers
 ---------------------
 
 A register that feeds output ports alone, through buffers, inverters or the port gating, is placed at the middle of
-its ports' pins together with the cells between them (``flow/port_registers.tcl``, after global placement). It is
-found by its fan-out: the next flop's scan input does not count as a load, and any other register or macro load
+its ports' pins together with the cells between them (``flow/port_registers.tcl``, after global placement and before
+the chains are stitched). It is found by its fan-out: the next flop's scan input does not count as a load, and any other register or macro load
 excludes it. The output budgets then go to the pin and not to wire across the block. The dedicated output registers
 of the gain codes and the handshake outputs are placed so at the south, east and north pins. A register that also
 feeds logic inside the block stays where placement puts it.

@@ -1,8 +1,6 @@
 source flow/settings.tcl
 
 load_stage $results_dir/3_stitch.odb
-source flow/store_select.tcl
-source flow/port_registers.tcl
 set block [ord::get_db_block]
 
 # port buffers
