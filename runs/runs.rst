@@ -190,3 +190,43 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - as H2
      - as H2
      - :doc:`13_release_2_0_at_800ps`
+   * - L1
+     - b49e504
+     - release 2.0's RTL synthesized at 800 ps, the flow as it was, through the clock tree
+     - -151.6 (placement, estimated, 800 ps)
+     - -232.7
+     - not repaired
+     - not routed
+     - not routed
+     - 34,858 (57%)
+     - :doc:`14_release_3_0_layout`
+   * - L2
+     - 6e96462 to bfe0666
+     - placement trials at release 2.0's outline: units by load, channel fences, read select moved by rule
+     - -33.6 to -269.1 (placement, estimated, 800 ps)
+     - -135.0 to -22,903.1
+     - not repaired
+     - not routed
+     - not routed
+     - 57%
+     - :doc:`14_release_3_0_layout`
+   * - L3
+     - 9900d43
+     - views, sign-off timing and electrical at 800 ps
+     - +17.6 (func, SS, 800 ps)
+     - 0.0
+     - -7.6 (shift, FF)
+     - 0
+     - 0 router markers
+     - 35,313 (58%)
+     - :doc:`14_release_3_0_layout`
+   * - L4
+     - 9bf4215
+     - views, sign-off timing and electrical at 800 ps, timing at 941 ps
+     - +18.3 (func, SS, 800 ps)
+     - 0.0
+     - +7.4 (func and shift, FF)
+     - 0
+     - 0 router markers
+     - 35,330 (58%)
+     - :doc:`14_release_3_0_layout`

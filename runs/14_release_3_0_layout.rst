@@ -1,0 +1,461 @@
+Release 3.0 layout at 800 ps: runs L1 to L4
+===========================================
+
+Runs L1 to L4 lay out release 2.0's RTL, synthesized with CORE_CLK at 800 ps, at release 2.0's outline, pins and pin
+order. The RTL changes of release 3.0 are not in these runs. Synthesis at 800 ps gives 62,409 cells (release 2.0:
+60,684 at 941 ps) with 15.4% SLVT, and estimates the clock met with 0 ps to spare. Every figure is at SS in func mode
+and 800 ps unless stated. Placement and clock tree figures come from ``make stage-timing`` (OpenROAD, estimated
+wires, ideal clocks before the tree), routed figures from the sign-off's timing check
+(``signoff run signoff/sl_resync.toml --only timing,electrical``) and from ``make stage-timing STAGE=8_final`` on the
+flow's extraction. Every run used CPUs 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+   * - L1
+     - b49e504
+     - the flow as it was, with the core sized from the synthesized area, through the clock tree
+   * - L2
+     - 6e96462 to bfe0666
+     - placement trials: unit groups by load, fences in the store channels, the read select moved by rule
+   * - L3
+     - 9900d43
+     - whole flow to the views, read select and port registers moved after the chains were stitched
+   * - L4
+     - 9bf4215
+     - whole flow to the views, read select and port registers moved before the chains are stitched
+
+Outline and pins
+----------------
+
+The floorplan sized the core from the synthesized area, which gave 216.432 x 282.960 um for this netlist in L1. From
+L2 on it holds release 2.0's core, 216.000 x 280.800 um (``core_size`` in ``flow/settings.tcl``), at 54.1%
+utilization. On L4, ``make abstract-compare ABSTRACT_REFERENCE=handoff/release_2.0/sl_resync.lef`` gives::
+
+    CHECK abstract_size PASS size=220.32,285.12
+    CHECK abstract_pins PASS pins=398 shapes=488
+
+Every obstruction layer has the same rectangles as release 2.0's, so the abstract's obstructions did not change.
+
+Placement
+---------
+
+L1 failed on 13 endpoints at placement. The worst, -151.6 ps, ran from ``u_est.in_data_q[43]`` to the enable of
+``u_est.g_history[3].u_gate.u_icg`` over 710 um of wire: its AO21 stood at x = 24.7 um in the AGC group, while its
+register and gate stand at the east edge. The floorplan had counted the AO21 with the AGC because a scan enable leaf
+net tied it to ten AGC cells, and the group's fence held it there. Cells now join the unit of the loads that they
+drive (commit 6e96462), and the path passes at -6.0 ps before repair.
+
+The store read select was then placed by rule (:doc:`../doc/floorplan`, section Read select). Fences over the three
+channels pushed the store's address decode and the scheduler's cells out to the fence edges. Moving the cells
+without fences left the select lines' buffer chains along the cells' old places, and the lines missed by up to
+140.9 ps (``u_store.rd_sel_q[10]`` through ten BUFx2 in a chain, 660 ps). Rebuilding the lines from their registers
+cleared that.
+
+.. list-table:: Placement trials, setup at SS, 800 ps, estimated wires, ideal clocks (ps)
+   :header-rows: 1
+
+   * - Trial
+     - Failing endpoints
+     - WNS
+     - TNS
+     - Worst bank read path
+   * - L1, as the flow was
+     - 13
+     - -151.6
+     - -232.7
+     - +42.3 (bank 12)
+   * - Units by load
+     - 9
+     - -34.3
+     - -143.3
+     - +90.6 (bank 12)
+   * - Channel fences for the read select
+     - 397
+     - -269.1
+     - -22,903.1
+     - -55.9 (5 banks fail)
+   * - Read select moved, select buffers kept
+     - 64
+     - -140.9
+     - -2,625.7
+     - +85.5 (bank 2)
+   * - Read select moved, select lines rebuilt (bfe0666)
+     - 10
+     - -33.6
+     - -135.0
+     - +94.3 (bank 2)
+   * - L4
+     - 10
+     - -33.5
+     - -142.1
+     - +86.6 (bank 2)
+
+By unit, against release 2.0 timed at 800 ps (:doc:`13_release_2_0_at_800ps`, routed), with L4 at each stage:
+
+.. list-table:: Setup by unit at SS, 800 ps: failing endpoints and WNS (ps)
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0, routed
+     - L1, placement
+     - L4, placement
+     - L4, clock tree
+     - L4, routed
+   * - Estimator (u_est)
+     - 693, -94.4
+     - 5, -151.6
+     - 1, -6.0
+     - 3, -3.6
+     - 0, +35.5
+   * - Correction pipe (u_corr)
+     - 370, -89.3
+     - 0, +2.4
+     - 0, +2.5
+     - 2, -2.6
+     - 0, +29.9
+   * - AGC (u_agc)
+     - 28, -87.1
+     - 0, +16.4
+     - 0, +13.6
+     - 0, +13.5
+     - 0, +41.2
+   * - Report transmitter (u_report)
+     - 129, -77.7
+     - 0, +36.3
+     - 0, +50.7
+     - 0, +20.3
+     - 0, +16.8
+   * - Scheduler (u_sched)
+     - 59, -56.2
+     - 0, +41.8
+     - 0, +37.1
+     - 0, +44.7
+     - 0, +55.1
+   * - Packet parser (u_pkt_rx)
+     - 5, -49.3
+     - 0, +49.8
+     - 2, -25.3
+     - 0, +24.2
+     - 0, +25.1
+   * - Output ports
+     - 29, -49.1
+     - 8, -41.3
+     - 7, -33.5
+     - 0, +34.5
+     - 0, +84.2
+   * - Symbol store (u_store)
+     - 0, +21.1
+     - 0, +24.0
+     - 0, +48.0
+     - 0, +130.4
+     - 0, +104.8
+   * - Deskew (u_deskew)
+     - 0, +8.8
+     - 0, +51.0
+     - 0, +64.8
+     - 0, +51.2
+     - 0, +107.9
+
+Most of the gain over release 2.0 is the synthesis at 800 ps, not the layout: the failing paths of release 2.0 were
+logic depth (18 to 32 cells, 2 to 14 ps of wire), and this netlist is mapped for 800 ps. At placement the misses
+left are the handshake outputs of the core reset synchronizer (pkt_out_valid -33.5 ps, dmrs_in_ready -11.2 ps), three
+gain outputs (-10.0 ps) and two packet parser inputs, all before any timing repair and with ideal clocks. After the
+tree and repair they pass. The worst paths of each unit are in ``build/sl_resync/timing/STAGE/unit_paths_func_SS_800.tsv``.
+
+Store read path
+---------------
+
+Each bank's read path runs from its macro clock pin through the select to ``u_store.rd_data_q``. All 16 are
+positive at the first placement and stay so:
+
+.. list-table:: Worst bit of each bank's read path in L4, SS (ps)
+   :header-rows: 1
+
+   * - Bank
+     - Placement, 800 ps
+     - Clock tree, 800 ps
+     - Routed, 800 ps
+     - Routed, 941 ps
+     - Release 2.0 routed, 800 ps
+   * - 0
+     - +269.2
+     - +243.0
+     - +251.8
+     - +392.8
+     - +116.7
+   * - 1
+     - +272.9
+     - +219.0
+     - +240.6
+     - +381.6
+     - +111.3
+   * - 2
+     - +86.6
+     - +151.7
+     - +121.9
+     - +262.9
+     - +24.4
+   * - 3
+     - +113.4
+     - +151.6
+     - +157.5
+     - +298.5
+     - +64.9
+   * - 4
+     - +223.0
+     - +180.6
+     - +201.4
+     - +342.4
+     - +80.1
+   * - 5
+     - +219.0
+     - +202.8
+     - +207.3
+     - +348.3
+     - +56.2
+   * - 6
+     - +249.6
+     - +261.2
+     - +225.1
+     - +366.1
+     - +222.9
+   * - 7
+     - +243.5
+     - +240.9
+     - +206.5
+     - +347.5
+     - +201.8
+   * - 8
+     - +274.6
+     - +287.8
+     - +287.5
+     - +428.5
+     - +171.8
+   * - 9
+     - +271.7
+     - +279.0
+     - +255.2
+     - +396.2
+     - +144.8
+   * - 10
+     - +256.2
+     - +208.9
+     - +188.3
+     - +329.3
+     - +185.7
+   * - 11
+     - +253.4
+     - +202.1
+     - +180.4
+     - +321.4
+     - +137.0
+   * - 12
+     - +158.7
+     - +143.0
+     - +132.9
+     - +273.9
+     - +98.7
+   * - 13
+     - +161.4
+     - +153.7
+     - +139.1
+     - +280.1
+     - +143.1
+   * - 14
+     - +176.0
+     - +179.1
+     - +174.7
+     - +315.7
+     - +44.8
+   * - 15
+     - +171.5
+     - +180.6
+     - +179.9
+     - +320.9
+     - +34.7
+
+The cone holds 1,386 cells and the 128 registers: 469 are placed in the west channel, 553 in the middle and 492 in the
+east. The RTL still groups the banks 0 to 5, 6 to 11 and 12 to 15, so the cells that take banks 10 and 11 with the
+middle pair are reached from two pairs and go to the middle channel. The worst banks, 2 and 12, are the top banks of
+the long columns, whose pins lie farthest from the middle of their channel.
+
+Routed layout
+-------------
+
+L3 and L4 routed with no overflow (188 gcell edges over the adjusted capacity, each with free tracks, against 141 in
+release 2.0) and no router marker or antenna fault. The flow's own reports (extracted after routing):
+
+.. list-table:: Flow reports of L4, setup and hold over both modes and corners (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+   * - Placement (ideal clocks)
+     - -33.4
+     - -8.4
+   * - Clock tree, after repair
+     - 0.0
+     - -42.3, repaired on global routes
+   * - Global route
+     - +2.7
+     - -16.1
+   * - Detailed route, extracted
+     - +3.6
+     - -30.6
+   * - ECO stage and final
+     - +19.9
+     - +9.8
+
+Run H2, at 941 ps, went from 0.0 ps after the tree to +20.8 ps at global route and +40.7 ps routed. L4 reached +2.7
+ps at global route, where the repair stopped short of its 25 ps margin, +3.6 ps routed and +19.9 ps after the ECO
+stage's repair on the extracted wires. No stage lost setup.
+
+The sign-off's timing at 800 ps:
+
+.. list-table:: Sign-off timing at 800 ps (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, L3
+     - Hold, L3
+     - Setup, L4
+     - Hold, L4
+   * - func, SS
+     - +17.6
+     - +20.9
+     - +18.3
+     - +26.7
+   * - func, TT
+     - +102.4
+     - +13.6
+     - +99.0
+     - +15.9
+   * - func, FF
+     - +142.8
+     - +8.0
+     - +140.3
+     - +7.4
+   * - shift, SS
+     - +6,343.4
+     - -6.3
+     - +6,384.4
+     - +25.7
+   * - shift, TT
+     - +6,502.9
+     - -6.4
+     - +6,511.7
+     - +15.4
+   * - shift, FF
+     - +6,587.6
+     - -7.6
+     - +6,578.4
+     - +7.4
+
+L3 failed two checks::
+
+    fail slew/func/SS: 14 pins over; worst u_store.rd_data_q[105]$_DFF_P_/SE 0.3323 ns (at most 0.32)
+    fail hold/shift/FF: -0.007589 ns (at least 0), pkt_out_ready to u_report.out_data_q[52]$_DFFE_PP_/D;
+         12 of 31617 endpoints miss, by 0.0714 ns in all
+
+The read registers had moved after the chains were stitched, and kept the scan enable leaves of their old places.
+In L4 the read select and the port registers move before the stitching (commit 9bf4215), the scan enable tree
+follows them, and both checks pass. In L3 the shift-mode hold miss came with the late leaf of the
+``u_report.out_data_q`` registers (330 ps against the mean of 308 ps at FF), and it did not return in L4. All eight
+timing and electrical checks of L4 pass (setup +18.3 ps, hold +7.4 ps)::
+
+    figures: period_ns=0.8 setup_slack_ns=0.018289 hold_slack_ns=0.007383 timed_endpoints=63559
+
+At 941 ps, on the flow's extraction, every unit keeps at least +157.8 ps (the worst at pkt_out_ready into the report
+transmitter), and every bank +262.9 ps.
+
+Clocks
+------
+
+The sign-off's clock check of L4 passes: the port registers of CORE_CLK lie within 9.3 ps of the mean arrival at SS
+(limit 40 ps, 5% of the period), 7.1 ps at TT and 5.7 ps at FF, and the clock pin slew is at most 30.1 ps at TT.
+
+``make check-clock-tree`` on L4 (routed, extracted) holds every flop and macro clock pin, the gated ones included:
+
+.. list-table:: Clock trees of L4, insertion and skew (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS, latest
+     - SS, skew
+     - TT, latest
+     - FF, latest
+     - Limits
+   * - CORE_CLK
+     - 13,813
+     - 324.1
+     - 26.5
+     - 248.4
+     - 209.5
+     - 350, 80
+   * - RXCLK0 to RXCLK3
+     - 189 each
+     - 135.3 to 180.4
+     - 5.2 to 7.1
+     - 100.4 to 136.6
+     - 82.6 to 113.0
+     - 250, 80
+
+The latest core sink is ``u_peer.u_word_a.u_macro/wclk`` at 324.1 ps. In L3 it was the read registers, at 333.9 ps
+with 44.6 ps of skew: moved after the stitching, they sat at the end of their old leaves. The macro clock gates
+stand at their leaf positions as in release 2.0, and at SS every bank's clock pin lies within 9.6 ps of the mean of
+its launching registers (``make macro-clock-report MACRO_CLOCK_STAGE=8_final``).
+
+Threshold voltage, leakage and hold
+-----------------------------------
+
+Setup is met at 800 ps with the threshold voltages that synthesis and the repairs chose, so no cell was made SLVT by
+hand. ``make check-slvt``::
+
+    SLVT share 18.51%, limit 35.0%
+
+.. list-table:: Threshold voltage, leakage at SS and hold cells, release 2.0 (H2) against L4
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - L4
+   * - SLVT share of cells
+     - 9.6%
+     - 18.5%
+   * - Flops LVT, SLVT (of about 14,500)
+     - 910, 418
+     - 1,431, 1,002
+   * - Leakage at SS, logic (mW)
+     - 0.622
+     - 1.097
+   * - Leakage at SS, with the macros (mW)
+     - 3.458
+     - 3.934
+   * - Hold cells (area, um2)
+     - 1,761 (119.5)
+     - 2,685 (178.6)
+
+``make hold-report`` on L4 (release 2.0's figures in brackets, read by ``scripts/hold_cells.tcl`` on its rebuilt
+database): scan hops 825 cells (460), data 898 (487), crossings 100 (97), ports 483 (401), macros 379 (316). Most of
+the rise is at FF in func mode (555 scan hop and 821 data cells). Synthesis at 800 ps made 1,002 flops SLVT and 1,431
+LVT, against 418 and 910 in release 2.0, and a fast flop's scan hop to its neighbour's SI, or its short path to the
+next register, needs more delay at FF. Hold at FF is therefore not yet fixed at its cause: the flops whose paths keep
+setup margin should go back to RVT before the hold repair, which would also take back part of the 0.475 mW of added
+leakage.
+
+Not checked or open
+-------------------
+
+- The RTL changes of release 3.0 are not in these runs. Their dedicated output registers are placed at their pins by
+  the same rule, which on this RTL found only the four SYNC~ registers, because the gain registers also feed the AGC.
+- Hold at FF was not fixed at its cause, and the hold cells rose from 1,761 to 2,685 (section above).
+- The sign-off was run with ``--only timing,electrical`` at 800 ps and ``--only timing`` at 941 ps. No other group
+  (placement, routing, DRC, LVS, power, IR drop) was run on L4.
+- The gate-level scan shift and the equivalence check were not run on L4.
+- The macros have typical-only views, so the store read path figures are estimates.
