@@ -1,7 +1,7 @@
-Release 3.0 layout at 800 ps: runs L1 to L4
+Release 3.0 layout at 800 ps: runs L1 to L5
 ===========================================
 
-Runs L1 to L4 lay out release 2.0's RTL, synthesized with CORE_CLK at 800 ps, at release 2.0's outline, pins and pin
+Runs L1 to L5 lay out release 2.0's RTL, synthesized with CORE_CLK at 800 ps, at release 2.0's outline, pins and pin
 order. The RTL changes of release 3.0 are not in these runs. Synthesis at 800 ps gives 62,409 cells (release 2.0:
 60,684 at 941 ps) with 15.4% SLVT, and estimates the clock met with 0 ps to spare. Every figure is at SS in func mode
 and 800 ps unless stated. Placement and clock tree figures come from ``make stage-timing`` (OpenROAD, estimated
@@ -27,6 +27,9 @@ flow's extraction. Every run used CPUs 0 to 7.
    * - L4
      - 9bf4215
      - whole flow to the views, read select and port registers moved before the chains are stitched
+   * - L5
+     - 9bf4215 with a trial route stage
+     - L4 with the flops of ample setup slack made RVT before the hold repair, not kept
 
 Outline and pins
 ----------------
@@ -370,7 +373,14 @@ timing and electrical checks of L4 pass (setup +18.3 ps, hold +7.4 ps)::
 
     figures: period_ns=0.8 setup_slack_ns=0.018289 hold_slack_ns=0.007383 timed_endpoints=63559
 
-At 941 ps, on the flow's extraction, every unit keeps at least +157.8 ps (the worst at pkt_out_ready into the report
+At 941 ps (``signoff run signoff/sl_resync_941ps.toml --only timing``) setup keeps +159.3 ps at SS, +240.0 ps at TT
+and +281.3 ps at FF, hold is as at 800 ps, and every timing check passes but sdc, which fails, as it must, on the
+period against the limits of 800 ps::
+
+    fail period/func: CORE_CLK: 0.941 ns (at most 0.8, [[timing.clock]] period_ns)
+    figures: period_ns=0.941 setup_slack_ns=0.15929 hold_slack_ns=0.007383
+
+On the flow's extraction at 941 ps every unit keeps at least +157.8 ps (the worst at pkt_out_ready into the report
 transmitter), and every bank +262.9 ps.
 
 Clocks
@@ -409,7 +419,11 @@ The sign-off's clock check of L4 passes: the port registers of CORE_CLK lie with
 The latest core sink is ``u_peer.u_word_a.u_macro/wclk`` at 324.1 ps. In L3 it was the read registers, at 333.9 ps
 with 44.6 ps of skew: moved after the stitching, they sat at the end of their old leaves. The macro clock gates
 stand at their leaf positions as in release 2.0, and at SS every bank's clock pin lies within 9.6 ps of the mean of
-its launching registers (``make macro-clock-report MACRO_CLOCK_STAGE=8_final``).
+its launching registers (``make macro-clock-report MACRO_CLOCK_STAGE=8_final``). The Gray pointer buses keep their bounds
+(``make check-gray-bus``)::
+
+    worst delay=220ps spread=26ps, limits 700.0 ps and under 150.0 ps
+    CHECK gray_bus PASS
 
 Threshold voltage, leakage and hold
 -----------------------------------
@@ -445,17 +459,42 @@ hand. ``make check-slvt``::
 database): scan hops 825 cells (460), data 898 (487), crossings 100 (97), ports 483 (401), macros 379 (316). Most of
 the rise is at FF in func mode (555 scan hop and 821 data cells). Synthesis at 800 ps made 1,002 flops SLVT and 1,431
 LVT, against 418 and 910 in release 2.0, and a fast flop's scan hop to its neighbour's SI, or its short path to the
-next register, needs more delay at FF. Hold at FF is therefore not yet fixed at its cause: the flops whose paths keep
-setup margin should go back to RVT before the hold repair, which would also take back part of the 0.475 mW of added
-leakage.
+next register, needs more delay at FF. Run L5 tried that cause: in the route stage, after the setup repair on global routes and before the hold repair,
+every LVT or SLVT flop whose launched and captured paths kept 60 ps of setup slack was made RVT (1,752 flops). It
+was not kept:
+
+.. list-table:: Flops made RVT before the hold repair (L5) against L4
+   :header-rows: 1
+
+   * - Figure
+     - L4
+     - L5
+   * - Hold cells (scan hop, data)
+     - 2,685 (825, 898)
+     - 2,419 (604, 888)
+   * - Leakage at SS, sequential and total logic (mW)
+     - 0.290, 1.097
+     - 0.156, 0.965
+   * - SLVT share
+     - 18.5%
+     - 17.8%
+   * - Flow's setup WNS at global route, routed and final (ps)
+     - +2.7, +3.6, +19.9
+     - -23.1, -15.8, -0.8
+
+The swaps added up on paths between two swapped flops, so 60 ps of margin at each end was not enough, and the final
+layout missed setup by 0.8 ps in the flow's own timing. The scan hops lost 221 cells, but the data paths kept theirs,
+so the data hold cells at FF have another cause, not yet traced. L5 was not run through the sign-off, and the route
+stage is as in L4.
 
 Not checked or open
 -------------------
 
 - The RTL changes of release 3.0 are not in these runs. Their dedicated output registers are placed at their pins by
   the same rule, which on this RTL found only the four SYNC~ registers, because the gain registers also feed the AGC.
-- Hold at FF was not fixed at its cause, and the hold cells rose from 1,761 to 2,685 (section above).
+- Hold at FF was not fixed at its cause, and the hold cells rose from 1,761 to 2,685. Fast flops account for part of
+  the scan hops (run L5), and the cause of the 898 data hold cells is not traced.
 - The sign-off was run with ``--only timing,electrical`` at 800 ps and ``--only timing`` at 941 ps. No other group
-  (placement, routing, DRC, LVS, power, IR drop) was run on L4.
+  (placement, routing, DRC, LVS, power, IR drop) was run on L4, and the ECO stage had no violation left to fix.
 - The gate-level scan shift and the equivalence check were not run on L4.
 - The macros have typical-only views, so the store read path figures are estimates.

@@ -230,3 +230,13 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers
      - 35,330 (58%)
      - :doc:`14_release_3_0_layout`
+   * - L5
+     - 9bf4215 with a trial route stage
+     - L4 with flops of ample setup slack made RVT before the hold repair, views; not kept
+     - -0.8 (flow's own report, SS, 800 ps)
+     - -0.8
+     - +9.4 (flow's own report)
+     - 0
+     - not recorded
+     - 58%
+     - :doc:`14_release_3_0_layout`
