@@ -359,12 +359,13 @@ eco-lef-faults:
 	  echo "LEF comparison passed an abstract with a moved pin"; exit 1; fi
 	@grep -h '^CHECK' $(CHECKS)/eco_lef_faults.log | sed 's/^/expected on a bad input: /'
 
-# a new layout against release 1.1, whose abstract and timing models the modem top level holds
-# The outline and every pin shape must stay as they are. The obstructions are listed only.
+# a new layout against the release whose place it takes in the modem top level
+# The outline and every pin shape must stay as they are. The obstructions are listed only. Release 3.0 takes release
+# 2.0's abstract (byte for byte release 1.1's); the clock arrival is still held to release 1.1's timing models.
 .PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
 RELEASE_VIEWS ?= handoff/release_1.1
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
-ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
+ABSTRACT_REFERENCE ?= handoff/release_2.0/$(TOP).lef
 ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
 
 abstract-compare:
