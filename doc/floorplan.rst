@@ -63,20 +63,19 @@ Zones
    * - Store
      - 16 banks in six columns, the store's read select and write buffers in the channels, the packet unit
        (packet parser, scheduler, report transmitter) above the short pair
-     - 130.390 um
+     - 134.710 um (x = 26.136 to 160.846 um)
    * - East
      - correction pipe in the north half, estimator in the south half, the peer-state macros between them
-     - 62.498 um
+     - 57.314 um
 
 The store width is fixed by the LEF: 6 x 16.72 um of banks and three 10 um channels. The remaining width is shared
 by the synthesized area of each zone's units, macros included. Registers carry their unit's name in the flat
 netlist. Every other cell is counted with the unit that most of the loads it drives belong to, and only a cell whose
 loads are all unnamed goes with the unit of most of its neighbours. Counting all neighbours alike put an estimator
 clock gate's enable logic in the AGC group through a scan enable leaf net, 150 um from its gate, and that path missed
-by 151.6 ps at placement (run L1). The areas come out as
-891.9 um2 west, 784.8 um2 middle and 6,420.2 um2 east, which gives 9.5, 8.4 and 68.4 um. A zone narrower than 12 um
-cannot hold a lane macro (6.08 um) with its keep-outs and a strip of logic beside it, so the west and middle zones
-get 12 um each and the east zone the rest. The east units came out larger, and the lanes smaller, than the plan's
+by 151.6 ps at placement (run L1). The areas come out as 895.9 um2 west, 702.5 um2 middle and 6,102.5 um2 east
+(run L4), which gives 9.5, 7.4 and 64.4 um. A zone narrower than 12 um cannot hold a lane macro (6.08 um) with its
+keep-outs and a strip of logic beside it, so the west and middle zones get 12 um each and the east zone the rest. The east units came out larger, and the lanes smaller, than the plan's
 first estimate of 28, 16 and 36 um.
 
 Symbol store
