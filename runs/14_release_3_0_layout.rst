@@ -1,7 +1,7 @@
-Release 3.0 layout at 800 ps: runs L1 to L5
+Release 3.0 layout at 800 ps: runs L1 to L6
 ===========================================
 
-Runs L1 to L5 lay out release 2.0's RTL, synthesized with CORE_CLK at 800 ps, at release 2.0's outline, pins and pin
+Runs L1 to L6 lay out release 2.0's RTL, synthesized with CORE_CLK at 800 ps, at release 2.0's outline, pins and pin
 order. The RTL changes of release 3.0 are not in these runs. Synthesis at 800 ps gives 62,409 cells (release 2.0:
 60,684 at 941 ps) with 15.4% SLVT, and estimates the clock met with 0 ps to spare. Every figure is at SS in func mode
 and 800 ps unless stated. Placement and clock tree figures come from ``make stage-timing`` (OpenROAD, estimated
@@ -30,6 +30,9 @@ flow's extraction. Every run used CPUs 0 to 7.
    * - L5
      - 9bf4215 with a trial route stage
      - L4 with the flops of ample setup slack made RVT before the hold repair, not kept
+   * - L6
+     - as L5
+     - L5 with 100 ps of margin, not kept
 
 Outline and pins
 ----------------
@@ -484,8 +487,9 @@ was not kept:
 
 The swaps added up on paths between two swapped flops, so 60 ps of margin at each end was not enough, and the final
 layout missed setup by 0.8 ps in the flow's own timing. The scan hops lost 221 cells, but the data paths kept theirs,
-so the data hold cells at FF have another cause, not yet traced. L5 was not run through the sign-off, and the route
-stage is as in L4.
+so the data hold cells at FF have another cause, not yet traced. Run L6 repeated the trial with 100 ps of margin:
+657 flops went to RVT, the flow's final setup was +13.6 ps (L4: +19.9 ps), and the hold cells fell only to 2,639
+(802 scan hop, 897 data). Neither trial was run through the sign-off, and the route stage is as in L4.
 
 Not checked or open
 -------------------

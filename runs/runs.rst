@@ -240,3 +240,13 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - not recorded
      - 58%
      - :doc:`14_release_3_0_layout`
+   * - L6
+     - 9bf4215 with a trial route stage
+     - L5 with 100 ps of setup margin for the flops made RVT, views; not kept
+     - +13.6 (flow's own report, SS, 800 ps)
+     - 0.0
+     - +5.7 (flow's own report)
+     - 0
+     - not recorded
+     - 58%
+     - :doc:`14_release_3_0_layout`
