@@ -360,12 +360,13 @@ eco-lef-faults:
 	  echo "LEF comparison passed an abstract with a moved pin"; exit 1; fi
 	@grep -h '^CHECK' $(CHECKS)/eco_lef_faults.log | sed 's/^/expected on a bad input: /'
 
-# a new layout against release 1.1, whose abstract and timing models the modem top level holds
-# The outline and every pin shape must stay as they are. The obstructions are listed only.
+# a new layout against the release whose place it takes in the modem top level
+# The outline and every pin shape must stay as they are. The obstructions are listed only. Release 3.0 takes release
+# 2.0's abstract (byte for byte release 1.1's); the clock arrival is still held to release 1.1's timing models.
 .PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
 RELEASE_VIEWS ?= handoff/release_1.1
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
-ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
+ABSTRACT_REFERENCE ?= handoff/release_2.0/$(TOP).lef
 ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
 
 abstract-compare:
@@ -982,6 +983,25 @@ timing-800-faults:
 	  status=$$?; tail -1 $(TIMING_FAULTS)/torn_line.log | sed 's/^/expected on a bad input: /'; \
 	  [ $$status -eq 2 ] && grep -qF "$$(cat $(TIMING_FAULTS)/torn_line/expected.txt)" $(TIMING_FAULTS)/torn_line.log \
 	  || { echo "the tables read a torn line (exit $$status)"; exit 1; }
+
+# timing of one stage's layout at SS in func mode: failing endpoints by unit and path group, the worst path of each
+# unit, the ports by interface and the store read path of each bank. Before routing the wires are estimated from
+# placement, with ideal clocks before the tree. A routed stage is timed on its extracted parasitics.
+STAGE ?= 4_place
+STAGE_DIR ?= $(BUILD)/timing/$(STAGE)$(if $(STAGE_PERIOD),_$(STAGE_PERIOD))
+STAGE_PERIOD ?=
+STAGE_SPEF ?= $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(STAGE)),placement,$(BUILD)/$(STAGE).spef)
+
+.PHONY: stage-timing
+stage-timing: $(BUILD)/$(STAGE).def
+	@rm -rf $(STAGE_DIR)
+	@mkdir -p $(STAGE_DIR)
+	@TIMING_MODE=func TIMING_CORNER=SS TIMING_PERIOD=$(STAGE_PERIOD) TIMING_LAYOUT=$(BUILD)/$(STAGE).def \
+	  TIMING_SPEF=$(STAGE_SPEF) TIMING_OUT=$(STAGE_DIR) PNR_THREADS=1 $(PIN) $(OPENROAD) -exit -no_splash -threads 1 \
+	  scripts/period_timing.tcl > $(STAGE_DIR)/session.log 2>&1 || { tail -5 $(STAGE_DIR)/session.log; exit 1; }
+	@python3 scripts/stage_report.py $(STAGE_DIR) --tag func_SS_$(or $(STAGE_PERIOD),800) > $(STAGE_DIR)/report.txt
+	@echo "stage-timing: $(STAGE_DIR)/report.txt"; grep -h -A3 'endpoints (ps)' $(STAGE_DIR)/report.txt; \
+	  tail -1 $(STAGE_DIR)/report.txt
 
 # hand-off views against the flat layout
 # Timing runs one session a mode and corner, and compares its figures with the
