@@ -61,7 +61,8 @@ set spec_budgets {
     scan {clock SCAN_CLK from mean input {3000 0} output {3000 0}}
   }
 }
-set spec_periods {CORE_CLK 941 RXCLK0 8138 RXCLK1 8138 RXCLK2 8138 RXCLK3 8138 SCAN_CLK 10000}
+# CORE_CLK has two speed grades: 800 ps (1.25 GHz, from release 3.0 on) and 941 ps (1.0625 GHz, up to release 2.0)
+set spec_periods {CORE_CLK {800 941} RXCLK0 8138 RXCLK1 8138 RXCLK2 8138 RXCLK3 8138 SCAN_CLK 10000}
 
 # on-chip variation derates of the cells and nets (specification, section Timing budgets)
 set spec_derates {early 0.95 late 1.05}

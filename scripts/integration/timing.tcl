@@ -113,7 +113,15 @@ foreach line [split $text \n] {
 # clocks and budgets against the specification
 dict for {clock properties} $clocks {
   lassign $properties period port
-  if {![dict exists $spec_periods $clock] || $period != [dict get $spec_periods $clock]} {
+  set known 0
+  if {[dict exists $spec_periods $clock]} {
+    foreach spec_period [dict get $spec_periods $clock] {
+      if {$period == $spec_period} {
+        set known 1
+      }
+    }
+  }
+  if {!$known} {
     fault "clock $clock of $period ps, not a clock of the specification's period"
   }
 }

@@ -1,5 +1,5 @@
 # usage: tclsh tests/cases/integration_faults.tcl VIEWS FOLDER
-# Copies the func views of the slow corner to FOLDER with five faults, and lists in FOLDER/expected.txt the line
+# Copies the func views of the slow corner to FOLDER with six faults, and lists in FOLDER/expected.txt the line
 # by which the integration trial must report each.
 lassign $argv views folder
 if {$folder eq ""} {
@@ -58,6 +58,9 @@ set sdc [change $sdc {set_input_delay 470\.0000( -clock [^\n]* -max [^\n]*get_po
 
 # the late derate dropped from the block's constraints
 set sdc [change $sdc {\nset_timing_derate -late 1\.0500\n} "\nset_timing_derate -late 1.0000\n" "late derate dropped"]
+
+# CORE_CLK at 850 ps, a period of neither speed grade
+set sdc [change $sdc {(create_clock -name CORE_CLK -period )[0-9.]+} {\1850.0000} "core period changed"]
 save sl_resync_func.sdc $sdc
 
 # fft_out_valid without its clock-to-output arcs
@@ -89,6 +92,7 @@ set expected [open $folder/expected.txt w]
 puts $expected "FAIL  pin pkt_in_valid on the south edge, not the north"
 puts $expected "FAIL  budget of pkt_in_data\[0\] in the block's constraints is CORE_CLK 400.0000 0.0000 mean"
 puts $expected "FAIL  late derate of the block's constraints is 1.0000, the specification's is 1.05"
+puts $expected "FAIL  clock CORE_CLK of 850.0000 ps, not a clock of the specification's period"
 puts $expected "FAIL  fft out: 1 ports not timed (fft_out_valid)"
 puts $expected "FAIL  setup slack of lanes in -"
 puts $expected "FAIL  lane data rx0_data\[0\] arrive at 7900.0 ps after the PHY's clock"
