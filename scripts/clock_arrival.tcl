@@ -1,8 +1,10 @@
 #!/usr/bin/env tclsh
-# usage: clock_arrival.tcl VIEWS_DIR REFERENCE_DIR
+# usage: clock_arrival.tcl VIEWS_DIR REFERENCE_DIR [LIMIT_PS|report]
 # The top level balanced its clocks to the register arrival of the reference release, taken midway between the
 # min_clock_tree_path and max_clock_tree_path arcs at 0 ps slew, as the integration trial reads it. A new layout
-# must keep that arrival for core_clk and scan_clk at the slow and fast corners.
+# for the same top level must keep that arrival for core_clk and scan_clk at the slow and fast corners (5 ps by
+# default). With 'report', for a speed grade whose top level is closed anew, the arrival is reported against the
+# reference and not held.
 
 set check clock_arrival
 set limit_ps 5.0
@@ -15,10 +17,19 @@ proc give_up {reason} {
   exit 2
 }
 
-if {[llength $argv] != 2} {
-  give_up "usage: clock_arrival.tcl VIEWS_DIR REFERENCE_DIR"
+if {[llength $argv] < 2 || [llength $argv] > 3} {
+  give_up "usage: clock_arrival.tcl VIEWS_DIR REFERENCE_DIR \[LIMIT_PS|report\]"
 }
-lassign $argv views_dir reference_dir
+lassign $argv views_dir reference_dir limit_arg
+set held 1
+if {$limit_arg eq "report"} {
+  set held 0
+} elseif {$limit_arg ne ""} {
+  if {![string is double -strict $limit_arg] || $limit_arg <= 0} {
+    give_up "limit '$limit_arg' is neither a positive number of ps nor 'report'"
+  }
+  set limit_ps $limit_arg
+}
 
 # index of the brace that closes the one at start
 proc closing_brace {text start} {
@@ -130,7 +141,11 @@ foreach corner {slow typical fast} {
 
 # a Tcl error is a check that could not run, never a miss
 if {[catch {
-  puts "$check: $views_dir against $reference_dir, midway limit $limit_ps ps at the judged pins"
+  if {$held} {
+    puts "$check: $views_dir against $reference_dir, midway limit $limit_ps ps at the judged pins"
+  } else {
+    puts "$check: $views_dir against $reference_dir, reported and not held"
+  }
   puts [format "%-6s %-8s %-9s %8s %8s %8s   %8s %8s %8s   %8s %8s %8s  %s" mode corner pin \
     min max midway ref_min ref_max ref_mid diff_min diff_max diff_mid result]
   set misses 0
@@ -143,7 +158,7 @@ if {[catch {
     set midway [expr {($earliest + $latest) / 2.0}]
     set reference_midway [expr {($reference_earliest + $reference_latest) / 2.0}]
     set shift [expr {$midway - $reference_midway}]
-    if {$kind eq "info"} {
+    if {$kind eq "info" || !$held} {
       set result info
     } elseif {abs($shift) > $limit_ps} {
       set result FAIL
@@ -164,5 +179,9 @@ if {[catch {
 if {$misses} {
   puts [format "CHECK %s FAIL misses=%d worst=%+.2fps limit=%.1fps" $check $misses $worst $limit_ps]
   exit 1
+}
+if {!$held} {
+  puts [format "CHECK %s PASS report-only worst=%+.2fps" $check $worst]
+  exit 0
 }
 puts [format "CHECK %s PASS worst=%+.2fps limit=%.1fps" $check $worst $limit_ps]
