@@ -109,6 +109,9 @@ module estimator
   logic [1:0]       prep_ptr;
   logic [1:0]       head_ptr;
   logic [1:0]       oldest_ptr;
+  logic [DEPTH-1:0] push_onehot;
+  logic [DEPTH-1:0] prep_onehot;
+  logic             push_free;
 
   logic [1:0]         job_entry [DEPTH];
   logic [6:0]         job_peer [DEPTH];
@@ -139,7 +142,7 @@ module estimator
   logic mark_late;
   logic [1:0] elem3_index;
 
-  assign job_ready = !held[push_ptr];
+  assign job_ready = push_free;
   assign push = job_valid && job_ready;
   assign take_pass_start = pass_start_valid && pass_start.dmrs && held[start_ptr] && !started[start_ptr];
   assign take_pass_done = pass_done_valid && pass_done.dmrs && held[done_ptr] && !finished[done_ptr];
@@ -159,6 +162,8 @@ module estimator
       prep_ptr <= 2'd0;
       head_ptr <= 2'd0;
       oldest_ptr <= 2'd0;
+      push_onehot <= DEPTH'(1);
+      prep_onehot <= DEPTH'(1);
     end else begin
       if (push) begin
         held[push_ptr] <= 1'b1;
@@ -168,6 +173,7 @@ module estimator
         ended[push_ptr] <= 1'b0;
         late[push_ptr] <= 1'b0;
         push_ptr <= push_ptr + 2'd1;
+        push_onehot <= {push_onehot[DEPTH-2:0], push_onehot[DEPTH-1]};
       end
       if (take_pass_start) begin
         started[start_ptr] <= 1'b1;
@@ -180,6 +186,7 @@ module estimator
       if (prep_done) begin
         prepared[prep_ptr] <= 1'b1;
         prep_ptr <= prep_ptr + 2'd1;
+        prep_onehot <= {prep_onehot[DEPTH-2:0], prep_onehot[DEPTH-1]};
       end
       if (job_end) begin
         ended[head_ptr] <= 1'b1;
@@ -192,6 +199,30 @@ module estimator
         held[oldest_ptr] <= 1'b0;
         oldest_ptr <= oldest_ptr + 2'd1;
       end
+    end
+  end
+
+  // job_ready is the next cycle's !held[push_ptr], registered, so the entry gates' enables start at flops
+  logic [DEPTH-1:0] held_next;
+  logic [1:0]       push_ptr_next;
+
+  always_comb begin
+    held_next = held;
+    if (push) begin
+      held_next[push_ptr] = 1'b1;
+    end
+    if (free) begin
+      held_next[oldest_ptr] = 1'b0;
+    end
+  end
+
+  assign push_ptr_next = push ? push_ptr + 2'd1 : push_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_free <= 1'b1;
+    end else begin
+      push_free <= !held_next[push_ptr_next];
     end
   end
 
@@ -219,9 +250,8 @@ module estimator
     logic state_clk;
     logic word_clk;
 
-    // push && push_ptr == i, without the select of held[push_ptr] ahead of the gate
-    assign job_load = job_valid && push_ptr == 2'(i) && !held[i];
-    assign state_load = job_load || (prep_done && prep_ptr == 2'(i));
+    assign job_load = push && push_onehot[i];
+    assign state_load = job_load || (prep_done && prep_onehot[i]);
     assign word_load = take_pass_start && start_ptr == 2'(i);
 
     clock_gate u_job_gate (

@@ -11,6 +11,7 @@ module sequence_prepare (
 );
 
   logic [13:0] remaining;
+  logic        remaining_zero;
   logic [30:0] x1_by2;
   logic [30:0] x2_by2;
   logic [30:0] x1_by8;
@@ -30,7 +31,8 @@ module sequence_prepare (
     .x2_next (x2_by8)
   );
 
-  assign done = busy && (remaining == 14'd0);
+  // done comes from a flag registered with remaining, since it enables the job entries' state gates
+  assign done = busy && remaining_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,14 +50,17 @@ module sequence_prepare (
       x1 <= 31'd1;
       x2 <= c_init;
       remaining <= 14'd1600 + {1'b0, m0, 1'b0};
+      remaining_zero <= 1'b0;
     end else if (busy && remaining >= 14'd8) begin
       x1 <= x1_by8;
       x2 <= x2_by8;
       remaining <= remaining - 14'd8;
+      remaining_zero <= remaining == 14'd8;
     end else if (busy && remaining != 14'd0) begin
       x1 <= x1_by2;
       x2 <= x2_by2;
       remaining <= remaining - 14'd2;
+      remaining_zero <= remaining == 14'd2;
     end
   end
 

@@ -422,19 +422,57 @@ CORDIC stages      Each stage's shift selects take two register copies of the
 CORDIC stage 1     The fourth stage's x and y registers take the fold output in every
                    cycle in which they do not loop back, so stage 1 reads them with
                    no select. The copies of the fourth stage hold ``loop_back``.
-Entry clock gates  The job gate of entry ``i`` is enabled by ``job_valid``, the
-                   decode of ``push_ptr == i`` and the entry's own free flag. This
-                   equals a push into the entry, without the select of
-                   ``held[push_ptr]`` ahead of the gate.
+Entry clock gates  The job gate of entry ``i`` is enabled by ``job_valid``,
+                   ``push_free`` and bit ``i`` of ``push_onehot``. The state gate is
+                   also enabled by ``prep_done`` with bit ``i`` of ``prep_onehot``.
+                   Apart from ``job_valid``, every term comes from a flop.
 =================  =====================================================================
 
 ``k_centre3`` equals the value that cycle 3 selected before, because an entry is never
 loaded while its job is held.
 
-The entry gates' enables are not registered. A registered copy of ``push_ptr`` or of
-``job_ready`` is state that duplicates the queue's pointers, and the induction of the
-peer bypass proof (:doc:`../verification`, Formal proof) fails on it unless the proof
-states that each copy equals its source.
+The entry gates take registered decodes of the queue's state:
+
+==================  ==================================================================
+Register            Copy of
+==================  ==================================================================
+``push_onehot``     ``1 << push_ptr``, rotated on each push
+``prep_onehot``     ``1 << prep_ptr``, rotated on each ``prep_done``
+``push_free``       ``!held[push_ptr]``, loaded with the next cycle's value. It drives
+                    ``job_ready``.
+``remaining_zero``  ``remaining == 0`` in the sequence preparer, loaded with
+                    ``remaining``. The preparer's ``done`` is ``busy && remaining_zero``.
+==================  ==================================================================
+
+Every gated register therefore loads in the same cycles as with the decodes in the
+gated cycle. The copies duplicate queue state, so the peer bypass proof
+(:doc:`../verification`, Formal proof) asserts that each copy equals its source.
+Without these assertions its induction does not close, because a start state may hold
+a copy that differs from its source and then load an entry that is still held.
+
+The table compares ``make synth`` at 800 ps on the RTL of commit 6acb6b4 and on the
+registered decodes, with timing before repair. In both runs the latest enable of every
+entry gate starts at the scheduler's ``pass_req`` register behind ``job_valid``, so the
+state gates gain nothing there. The change removes ``push_ptr``, ``prep_ptr``, ``held``
+and ``remaining`` from every gate enable, which the release 2.0 layout at 800 ps found
+late at the state gates (``push_ptr[0]``).
+
+=============================================  ===============  ===============
+Figure                                         6acb6b4          Registered
+=============================================  ===============  ===============
+Worst job gate enable slack                    +23.1 ps         +46.3 ps
+Worst state gate enable slack                  +25.8 ps         +24.5 ps
+Worst enable slack from a queue register       +321.9 ps        +316.2 ps
+``u_est`` cells                                23,310           23,552
+``u_est`` area (um2)                           3,366.1          3,405.1
+``u_est`` flops                                3,873            3,883
+Whole design cells                             63,424           63,816
+SLVT share, whole design                       12.6%            12.0%
+Whole design, by the layout estimate           met, 3 ps spare  met, 1 ps spare
+=============================================  ===============  ===============
+
+The queue register of the third row is ``push_ptr[0]`` before the change and
+``push_free`` after it.
 
 Synthesis at 650 ps
 ~~~~~~~~~~~~~~~~~~~
