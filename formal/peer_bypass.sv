@@ -266,7 +266,7 @@ module peer_bypass
   // peer's pending flag set, so no pass of that peer issues while the job's update can be written, and no two
   // jobs share a peer. The back end works on the oldest job, which is complete and not late, and elements in the
   // pipeline belong to open jobs. The start walk and the pass walk stay within the schedule, and a started entry
-  // lies behind the start walk.
+  // lies behind the start walk. The queue's registered decodes equal the pointers, flags and count that they copy.
   logic queue_pending;
   logic queue_distinct;
   logic back_oldest;
@@ -275,6 +275,8 @@ module peer_bypass
   logic head_current;
   logic walks_inside;
   logic started_behind;
+  logic push_copies;
+  logic prep_copies;
 
   always_comb begin
     queue_pending = 1'b1;
@@ -316,6 +318,10 @@ module peer_bypass
                 || (u_sched.pass_req.entry == u_sched.pass_entry_q
                     && u_sched.pass_req.peer == u_sched.current_q[u_sched.pass_entry_q].peer
                     && u_sched.head_start_q == u_sched.current_q[u_sched.pass_entry_q].start);
+    push_copies = u_est.push_free == !u_est.held[u_est.push_ptr]
+               && u_est.push_onehot == 4'd1 << u_est.push_ptr;
+    prep_copies = u_est.prep_onehot == 4'd1 << u_est.prep_ptr
+               && (!u_est.u_prepare.busy || u_est.u_prepare.remaining_zero == (u_est.u_prepare.remaining == 14'd0));
     walks_inside = (!u_sched.start_busy_q || {1'b0, u_sched.start_entry_q} < u_sched.cur_count_q)
                 && (!u_sched.pass_busy_q || {1'b0, u_sched.pass_entry_q} < u_sched.cur_count_q)
                 && job.peer == pass_req.peer;
@@ -335,6 +341,8 @@ module peer_bypass
       head_current_holds: assert (head_current);
       walks_inside_holds: assert (walks_inside);
       started_behind_holds: assert (started_behind);
+      push_copies_hold: assert (push_copies);
+      prep_copies_hold: assert (prep_copies);
       never_meet: assert (!u_peer.a_meet);
       bypass_clear: assert (!u_peer.a_bypass_q);
       never_meet_b: assert (!u_peer.b_meet);
