@@ -979,7 +979,10 @@ of commit 2f00856, on four cores, they ended after the times in the table, and t
        flags stay 0, together with the harness's invariants: a queued estimator job keeps its peer's pending flag
        set, queued jobs name distinct peers, the back end works on the oldest job, which is complete and not late,
        elements in the estimator's pipeline belong to open jobs, and the start and pass walks stay within the
-       schedule with the started entries behind the start walk, 27 s
+       schedule with the started entries behind the start walk, and the estimator's registered entry gate decodes
+       equal what they copy (push_onehot and push_free the push pointer and its held flag, prep_onehot the
+       preparation pointer, remaining_zero the preparer's count while it is busy), 27 s on release 2.0's RTL (the
+       job with the copies' invariants proved again on commit e088dd2 in 7 min 14 s for all four jobs)
    * - words
      - smtbmc z3, induction of depth 4
      - proved for a free peer index, fixed for the whole trace, that each macro holds the last word written there and
