@@ -237,6 +237,18 @@ for {set round 0} {$round < 3} {incr round} {
     if {[get_property $pin slack_max] < $setup_reserve} {
       continue
     }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net isDoNotTouch] && [string match */SI [get_full_name $pin]]} {
+      # a chain hop from a Gray pointer register: the delay cell takes the scan input off the held net, whose
+      # synchronizer loads stay as they are
+      $net setDoNotTouch 0
+      set delay [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name scan_hop_delay \
+        -net_name scan_hop_delay]
+      $net setDoNotTouch 1
+      puts "hold leftover at [get_full_name $pin]: a delay cell on the scan hop off held net [$net getName]"
+      incr inserted
+      continue
+    }
     if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold}]} {
       puts "hold leftover at [get_full_name $pin] left: its net is held"
       continue
