@@ -22,7 +22,7 @@ LAYOUT_CLASSES = [
     (r"rebuffer\d", "repair buffers"),
     (r"remap\d", "timing repair remaps"),
     (r"hold\d", "hold buffers"),
-    (r"(pointer|sync)_delay\d", "pointer and synchronizer delays"),
+    (r"(pointer|sync|scan_hop)_delay\d", "pointer, synchronizer and scan hop delays"),
     (r"(input|output|port_buffer)\d", "port buffers"),
     (r"load_slew\d", "slew repair buffers"),
     (r"spare_", "spares"),
