@@ -1,7 +1,10 @@
-# scan chains in the order of the clock leaves
+# scan chains in the order of the clock tree
 # The chains were stitched by location before the tree existed, so a hop often joined two leaf nets whose
 # arrivals differ by up to the skew, and such a hop needed hold cells. Each chain keeps its flops, its ends and
-# its last flop, and takes the flops leaf by leaf: a hop then changes leaf only where one leaf's flops end.
+# its last flop, and takes the flops in a walk down the clock tree, the nearest branch first at every level. A hop
+# then changes leaf only where one leaf's flops end, and leaves a branch only where the branch's flops end. With
+# the leaves taken by location alone, the hops between leaves that part five or more levels up met 20 to 30 ps of
+# skew at FF.
 
 proc scan_input_loads {net} {
   set loads {}
@@ -52,6 +55,69 @@ proc nearest_tour {start entries} {
   return $tour
 }
 
+# clock nets from the root down to the flop's leaf
+proc clock_branches {flop} {
+  set branches {}
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set branches [linsert $branches 0 [$net getName]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $branches
+}
+
+# flops grouped by their clock net at this level, the groups nearest first from here
+proc tree_walk {entries level} {
+  set groups [dict create]
+  foreach entry $entries {
+    lassign $entry branches flop
+    set key [expr {$level < [llength $branches] ? [lindex $branches $level] : ""}]
+    dict lappend groups $key $entry
+  }
+  if {[dict size $groups] == 1 && ![dict exists $groups ""]} {
+    return [tree_walk $entries [expr {$level + 1}]]
+  }
+  set centres {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      lassign [flop_centre [lindex $entry 1]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] $key]
+  }
+  set walk {}
+  foreach key [nearest_tour $::here $centres] {
+    set members [dict get $groups $key]
+    if {$key eq ""} {
+      set flops [nearest_tour $::here [lmap entry $members {list [flop_centre [lindex $entry 1]] [lindex $entry 1]}]]
+      set ::here [flop_centre [lindex $flops end]]
+      lappend walk {*}$flops
+    } else {
+      lappend walk {*}[tree_walk $members [expr {$level + 1}]]
+    }
+  }
+  return $walk
+}
+
 set reorder_report [open $reports_dir/5_cts_scan_order.txt w]
 puts $reorder_report [format "%-6s %7s %7s %12s %12s" chain flops leaves "hops before" "hops after"]
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -72,7 +138,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set last [lindex $order end]
 
-  # leaves of the chain, each with the centre of its flops
   set leaves [dict create]
   set hops_before 0
   set previous_leaf ""
@@ -82,31 +147,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
       incr hops_before
     }
     set previous_leaf $leaf
-    if {$flop ne $last} {
-      dict lappend leaves $leaf $flop
-    }
-  }
-  set leaf_entries {}
-  dict for {leaf flops} $leaves {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $flops {
-      lassign [flop_centre $flop] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    lappend leaf_entries [list [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]] $leaf]
+    dict set leaves $leaf 1
   }
 
-  # leaves nearest first from the scan input, flops nearest first within each leaf
+  # flops in tree order from the scan input, the nearest branch first at every level
   set here [flop_centre [lindex $order 0]]
-  set new_order {}
-  foreach leaf [nearest_tour $here $leaf_entries] {
-    set entries [lmap flop [dict get $leaves $leaf] {list [flop_centre $flop] $flop}]
-    set flops [nearest_tour $here $entries]
-    set here [flop_centre [lindex $flops end]]
-    lappend new_order {*}$flops
+  set entries {}
+  foreach flop [lrange $order 0 end-1] {
+    lappend entries [list [clock_branches $flop] $flop]
   }
+  set new_order [tree_walk $entries 0]
   lappend new_order $last
   if {[llength $new_order] != [llength $order]} {
     error "scan chain $chain: [llength $new_order] flops ordered of [llength $order]"
