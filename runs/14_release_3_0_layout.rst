@@ -491,13 +491,166 @@ so the data hold cells at FF have another cause, not yet traced. Run L6 repeated
 657 flops went to RVT, the flow's final setup was +13.6 ps (L4: +19.9 ps), and the hold cells fell only to 2,639
 (802 scan hop, 897 data). Neither trial was run through the sign-off, and the route stage is as in L4.
 
+Hold cells by cause
+-------------------
+
+The trees of ``make hold-report`` were read once more at FF on each final layout: for every tree, its worst path,
+the clock arrivals of the launching and capturing flops, the clock-to-output of the launching flop, the slack with
+the delay of the tree's own cells taken out, and the number of tree levels between the two flops' leaves. Three
+causes account for the rise from release 2.0 to L4.
+
+Scheduler copies. The staging, next and current schedules of ``u_sched`` are copied bank to bank, one inverter or
+mux a bit, and each bank (234 or 936 registers) has its own clock gate. The tree builder hung the gates on separate
+branches, which part high in the tree (below ``clkbuf_2_0__f`` in L4), so the two registers of a copy share little
+of their clock path. In L4,
+``u_sched.next_q[789]`` is clocked at 166.7 ps and ``u_sched.current_q[789]`` at 207.3 ps (FF, early against late),
+against 38.6 ps of clock-to-output and 6.4 ps of inverter, with 9.6 ps of reconvergence credit. The mean arrival of
+the current bank lies 10.0 ps after that of the next bank in L4, and 2.2 ps in release 2.0. The copies took 869 of
+L4's 898 data cells (release 2.0: 478 of 487), 738 of them from next to current.
+
+Scan hops between far leaves. The chains were taken leaf by leaf, with the next leaf chosen by location, and the
+nearest leaf often hangs on another branch of the tree. Hops whose leaves part five or more levels up met 20 to 30
+ps of skew at FF and took 352 cells in L4 (release 2.0: 251).
+
+Fast flops and the repair margin. A hop within one leaf meets no skew, but an SLVT flop's clock-to-output is about
+19 ps shorter than an RVT flop's. Such hops keep +7.5 ps at FF without their cell, less than the repair's 10 ps
+margin on global routes, so each gets a cell: 343 in L4 against 95 in release 2.0. Over the scan and data classes,
+1,276 of L4's cells stand on ends that keep 0 to 10 ps without them on the final layout (release 2.0: 569).
+
+The same causes hold for release 3.0's RTL. Run B3 is the flow of commit efdd783 on that RTL (2,323 hold cells). Its copies took 871 of 894 data cells, the far
+scan hops 210 cells and the SLVT hops within a leaf 212.
+
+Fixes and trials
+----------------
+
+Commit 3fe7132 takes each chain in a walk down the clock tree, the nearest branch first at every level, so a hop
+leaves a branch only where the branch's flops end. Trials T1 to T3 added the scheduler's gates on one clock net, the
+net of the gate nearest the root, so that a copy's registers part only below it:
+
+.. list-table:: Runs on release 3.0's RTL at 800 ps
+   :header-rows: 1
+
+   * - Run
+     - Change against B3
+   * - B3
+     - none (commit efdd783)
+   * - T1
+     - chains in tree order, schedule gates on one net
+   * - T2
+     - T1, with delay cells ahead of the staging gates until the staging banks clock no earlier than the next bank
+   * - T3
+     - T1, with the next and current gates moved one tree level up when their bank clocks later than its feeder
+
+.. list-table:: Hold cells by class (``scripts/hold_cells.tcl``)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0
+     - L4
+     - B3
+     - T1
+     - T2
+     - T3
+   * - scan hop
+     - 460
+     - 825
+     - 596
+     - 337
+     - 407
+     - 314
+   * - data
+     - 487
+     - 898
+     - 894
+     - 882
+     - 239
+     - 59
+   * - crossing
+     - 97
+     - 100
+     - 102
+     - 110
+     - 119
+     - 102
+   * - port
+     - 401
+     - 483
+     - 423
+     - 412
+     - 559
+     - 356
+   * - macro
+     - 316
+     - 379
+     - 308
+     - 310
+     - 317
+     - 294
+   * - total
+     - 1,761
+     - 2,685
+     - 2,323
+     - 2,051
+     - 1,641
+     - 1,125
+   * - area (um2)
+     - 119.5
+     - 178.6
+     - 152.8
+     - 143.8
+     - 121.4
+     - 78.6
+
+In T1 the far scan hops fell from 210 cells to 7 and the next to current copies from 809 to none, but the next bank
+then clocked 22 ps after the staging banks at FF, because its subtree below the shared net is one level deeper,
+and the staging to next copies took 862 cells. T2 delayed the staging banks instead, which moved the middle of the
+register arrivals 22 ps later at SS, and with it every port budget: the port cells rose, the first hop from
+``scan_in[3]`` missed hold and the setup at ``pkt_in_data[27]`` fell to +4.1 ps.
+T3 moved the next and current gates up, and the banks then clock at 159 to 163 ps (staging), 160.1 ps (next) and
+146.8 ps (current) at FF. The sign-off's timing and electrical checks on these layouts
+(``signoff run --only timing,electrical``), run on CPUs 10 to 13 like the builds:
+
+.. list-table:: Sign-off slack at 800 ps (ps) and core clock skew at SS
+   :header-rows: 1
+
+   * - Figure
+     - B3
+     - T2
+     - T3
+   * - Setup, func SS
+     - +10.2
+     - +4.1
+     - +5.1
+   * - Hold, func TT and FF
+     - -4.8, -11.3
+     - +15.0, +4.0
+     - +14.9, +4.7
+   * - Hold, shift SS, TT and FF
+     - +3.5, -4.8, -11.3
+     - -0.0, -5.5, -10.4
+     - +14.3, +14.7, +4.7
+   * - CORE_CLK skew at SS (``make check-clock-tree``)
+     - 42.0
+     - not run
+     - 70.7
+
+B3 misses hold on one scan hop from a Gray pointer register, whose net is held from every repair::
+
+    fail hold/shift/FF: -0.011251 ns (at least 0), u_deskew.u_rd2.rd_gray_q[0]$_SDFF_PP0_/QN to u_agc.s1_q_hh_q[5]$_DFF_P_/SI
+
+T3 passes every slack item, with its worst hold on the same pointer register's hop, now
+to ``u_agc.acc_q[0]``, at +4.7 ps. Its setup at SS falls to +5.1 ps on the port path from ``pkt_out_ready`` to
+``u_report.out_data_q[10]``, under the 10 ps kept for release 3.0, and the current bank, 70 ps before the latest
+core register at SS, brings the skew within 9.3 ps of its limit. The schedule gates were therefore not committed.
+
 Not checked or open
 -------------------
 
 - The RTL changes of release 3.0 are not in these runs. Their dedicated output registers are placed at their pins by
   the same rule, which on this RTL found only the four SYNC~ registers, because the gain registers also feed the AGC.
-- Hold at FF was not fixed at its cause, and the hold cells rose from 1,761 to 2,685. Fast flops account for part of
-  the scan hops (run L5), and the cause of the 898 data hold cells is not traced.
+- The causes of the hold cells are found (section Hold cells by cause), and the chains follow the tree. The
+  scheduler's banks still clock apart in the flow: T3 took the hold cells to 1,125 but left setup at SS at +5.1 ps
+  and the core skew at 70.7 ps. The SLVT hops within a leaf keep their cells while the repair pads to 10 ps.
 - The sign-off was run with ``--only timing,electrical`` at 800 ps and ``--only timing`` at 941 ps. No other group
   (placement, routing, DRC, LVS, power, IR drop) was run on L4, and the ECO stage had no violation left to fix.
 - The gate-level scan shift and the equivalence check were not run on L4.
