@@ -540,6 +540,8 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - T1, with delay cells ahead of the staging gates until the staging banks clock no earlier than the next bank
    * - T3
      - T1, with the next and current gates moved one tree level up when their bank clocks later than its feeder
+   * - T4
+     - chains in tree order alone (commit 3fe7132)
 
 .. list-table:: Hold cells by class (``scripts/hold_cells.tcl``)
    :header-rows: 1
@@ -551,6 +553,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - T1
      - T2
      - T3
+     - T4
    * - scan hop
      - 460
      - 825
@@ -558,6 +561,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 337
      - 407
      - 314
+     - 304
    * - data
      - 487
      - 898
@@ -565,6 +569,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 882
      - 239
      - 59
+     - 928
    * - crossing
      - 97
      - 100
@@ -572,6 +577,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 110
      - 119
      - 102
+     - 108
    * - port
      - 401
      - 483
@@ -579,6 +585,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 412
      - 559
      - 356
+     - 413
    * - macro
      - 316
      - 379
@@ -586,6 +593,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 310
      - 317
      - 294
+     - 298
    * - total
      - 1,761
      - 2,685
@@ -593,6 +601,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 2,051
      - 1,641
      - 1,125
+     - 2,051
    * - area (um2)
      - 119.5
      - 178.6
@@ -600,6 +609,7 @@ net of the gate nearest the root, so that a copy's registers part only below it:
      - 143.8
      - 121.4
      - 78.6
+     - 139.4
 
 In T1 the far scan hops fell from 210 cells to 7 and the next to current copies from 809 to none, but the next bank
 then clocked 22 ps after the staging banks at FF, because its subtree below the shared net is one level deeper,
@@ -617,22 +627,27 @@ T3 moved the next and current gates up, and the banks then clock at 159 to 163 p
      - B3
      - T2
      - T3
+     - T4
    * - Setup, func SS
      - +10.2
      - +4.1
      - +5.1
+     - +10.2
    * - Hold, func TT and FF
      - -4.8, -11.3
      - +15.0, +4.0
      - +14.9, +4.7
+     - +15.6, +7.5
    * - Hold, shift SS, TT and FF
      - +3.5, -4.8, -11.3
      - -0.0, -5.5, -10.4
      - +14.3, +14.7, +4.7
+     - +21.3, +14.4, +7.5
    * - CORE_CLK skew at SS (``make check-clock-tree``)
      - 42.0
      - not run
      - 70.7
+     - not run
 
 B3 misses hold on one scan hop from a Gray pointer register, whose net is held from every repair::
 
@@ -643,14 +658,21 @@ to ``u_agc.acc_q[0]``, at +4.7 ps. Its setup at SS falls to +5.1 ps on the port 
 ``u_report.out_data_q[10]``, under the 10 ps kept for release 3.0, and the current bank, 70 ps before the latest
 core register at SS, brings the skew within 9.3 ps of its limit. The schedule gates were therefore not committed.
 
+T4 is the branch as committed. The chains alone take the scan hop cells from 596 to 304 and the total from 2,323
+to 2,051 (139.4 um2), which is still above release 2.0's 1,761 because the scheduler's copies keep theirs (928
+data cells, 854 of them binding in shift mode). All 39 slack items pass, with setup +10.2 ps at SS on
+``pkt_out_ready`` to ``u_report.out_data_q[12]`` and hold +7.5 ps at FF, again on the pointer register's hop, now to
+``u_agc.sample_q[9]``. The layout's register arrival is 280.1 ps at SS in func mode (B3: 276.3 ps).
+
 Not checked or open
 -------------------
 
 - The RTL changes of release 3.0 are not in these runs. Their dedicated output registers are placed at their pins by
   the same rule, which on this RTL found only the four SYNC~ registers, because the gain registers also feed the AGC.
-- The causes of the hold cells are found (section Hold cells by cause), and the chains follow the tree. The
-  scheduler's banks still clock apart in the flow: T3 took the hold cells to 1,125 but left setup at SS at +5.1 ps
-  and the core skew at 70.7 ps. The SLVT hops within a leaf keep their cells while the repair pads to 10 ps.
+- The causes of the hold cells are found (section Hold cells by cause), and the chains follow the tree (T4: 2,051
+  hold cells). The scheduler's banks still clock apart in the flow: T3 took the hold cells to 1,125 but left setup
+  at SS at +5.1 ps and the core skew at 70.7 ps. The Gray pointer register's scan hop has the least hold slack in
+  every run and no repair may touch its net. The SLVT hops within a leaf keep their cells while the repair pads to 10 ps.
 - The sign-off was run with ``--only timing,electrical`` at 800 ps and ``--only timing`` at 941 ps. No other group
   (placement, routing, DRC, LVS, power, IR drop) was run on L4, and the ECO stage had no violation left to fix.
 - The gate-level scan shift and the equivalence check were not run on L4.
