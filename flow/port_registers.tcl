@@ -1,7 +1,8 @@
 # output port registers
 # A register that feeds output ports alone, through buffers, inverters or the port gating, stands at the middle of
 # its ports' pins with the cells between them, so that the output budget (280 ps to the gain pins at 800 ps) is
-# not spent on wire across the block. Its scan output to the next flop of its chain does not count as a load.
+# not spent on wire across the block. Its scan output to the next flop of its chain does not count as a load, and
+# nor does its own data input, which a register with an enable reads back through the select.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -32,6 +33,10 @@ proc port_cone {register} {
       set inst [$load getInst]
       set master [$inst getMaster]
       if {[$master isSequential] && [[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      # a register that holds its value feeds its own data input through the enable's select, which goes with it
+      if {[$inst getName] eq [$register getName]} {
         continue
       }
       if {[$master isBlock] || [$master isSequential]} {
