@@ -563,13 +563,21 @@ tied off, and requires the check to find it listed as used but left unconnected.
 reads the base's placement, which the sign-off's frozen check holds for the changed layout, because the final layout
 also holds the clock tree and hold cells that the check's chain and scan-enable tracing does not expect.
 
-New layout against release 1.1
-------------------------------
+New layout against the release it replaces
+------------------------------------------
 
 Release 2.0 is a new layout that the modem top level must take in place of release 1.1 without change (:doc:`integration`,
-section Clocks). Two checks hold its views to those of release 1.1, which ``handoff/release_1.1`` keeps as committed
+section Clocks). Two checks held its views to those of release 1.1, which ``handoff/release_1.1`` keeps as committed
 by that release: the abstract ``sl_resync.lef`` and the six timing models. ``make signoff`` runs both and their fault
 cases.
+
+Release 3.0 takes release 2.0's place in the outline, pins and pin order, so the abstract is held to
+``handoff/release_2.0/sl_resync.lef`` (``ABSTRACT_REFERENCE``, byte for byte release 1.1's). Its top level, the 1.25 GHz
+modem's, is closed anew, so the register clock arrival is compared with release 2.0's timing models
+(``RELEASE_VIEWS=handoff/release_2.0``) and reported, not held: ``ARRIVAL_LIMIT`` defaults to ``report``, under which
+every row reads ``info`` and the check ends on ``CHECK clock_arrival PASS report-only``. A limit in ps
+(``ARRIVAL_LIMIT=5``) holds it as for release 2.0, and the fault case runs so. A model that cannot be read still stops
+the check with exit code 2 in either form.
 
 .. list-table::
    :header-rows: 1
@@ -584,8 +592,8 @@ cases.
        use, shape and port rectangles (abstract_pins)
    * - ``check-clock-arrival``
      - ``scripts/clock_arrival.tcl``
-     - the register arrival of core_clk (func) and scan_clk (shift) within 5 ps of release 1.1 at the slow and fast
-       corners
+     - for release 2.0, the register arrival of core_clk (func) and scan_clk (shift) within 5 ps of release 1.1 at the
+       slow and fast corners; for release 3.0, the same figures against release 2.0, reported
 
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
@@ -655,9 +663,10 @@ Release 1.1 against itself passes with every difference zero:
    shift  fast     scan_clk    286.73   323.70   305.22     286.73   323.70   305.22      +0.00    +0.00    +0.00  ok
    CHECK clock_arrival PASS worst=+0.00ps limit=5.0ps
 
-``make check-clock-arrival-faults`` copies the models of release 1.1 with ``tests/cases/clock_arrival_shifted.tcl``,
-which adds 6 ps to every value of both clock tree path tables of core_clk in the func model at the slow corner, and
-requires the check to fail on that row alone:
+``make check-clock-arrival-faults`` copies the models of the reference release (release 1.1 when this was written,
+release 2.0 from release 3.0 on) with ``tests/cases/clock_arrival_shifted.tcl``, which adds 6 ps to every value of
+both clock tree path tables of core_clk in the func model at the slow corner, and requires the check, held to 5 ps, to
+fail on that row alone:
 
 .. code-block:: text
 

@@ -346,7 +346,12 @@ way before the first step.
      - ``make timing-800`` on release 2.0 (``runs/13_release_2_0_at_800ps.rst``, section Ports): every port at SS, TT
        and FF, and the integration trial at 800 ps. At SS the gain outputs miss by up to 49.1 ps (29 of 33 outputs),
        fft_out_ready by 80.6 ps and pkt_out_ready, which the plan did not name, by 77.7 ps. dmrs_in_ready keeps
-       4.9 ps in flat timing and misses by 37.5 ps in the trial.
+       4.9 ps in flat timing and misses by 37.5 ps in the trial. Second step: each interface's port gating takes
+       its own copy of the reset synchronizer's last stage (``rst_fft_side_n``, ``rst_l1_side_n``,
+       ``rst_rf_side_n``), the gain and strobe outputs come from registers on the ungated clock, and both ready
+       inputs are the last select of their output stage; the layout places 154 output registers and the reset
+       copies at their pins. Release 3.0 (run L10) passes the sign-off at SS, TT and FF, and the integration trial
+       at 800 ps passes every interface in both modes (``runs/15_release_3_0.rst``).
    * - G4
      - The store read path has 165.9 ps in release 2.0, about 25 ps at 800 ps, and bank 2 alone lost 92 ps between
        releases 1.1 and 2.0 for a cause not traced. The read registers one cycle after the macro clock and the bank
@@ -358,4 +363,9 @@ way before the first step.
      - ``make timing-800`` (``runs/13_release_2_0_at_800ps.rst``, section Store read path): every bank to every bit
        of the read register at 941 and 800 ps, path by path against release 1.1. The loss is in the select's cells
        and wires, not in the clock: synthesis dropped the three-bank AND-OR cells, and the layout put 24 of the 128
-       read registers in another channel. At 800 ps the worst bank keeps 24.4 ps.
+       read registers in another channel. At 800 ps the worst bank keeps 24.4 ps. Second step: the RTL groups
+       the select by the floorplan's column pairs (0 to 5, 6 to 9, 10 to 15), and the layout places each pair's
+       AND-OR in its channel and the final OR with the 128 read registers in the middle channel
+       (``flow/store_select.tcl``). Every bank keeps positive slack at the first placement of every run from L2 on;
+       the per-bank figures of release 3.0 at placement, after the tree and routed are in
+       ``runs/15_release_3_0.rst``, section Store read path.

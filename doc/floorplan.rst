@@ -152,10 +152,12 @@ Output port registers
 
 A register that feeds output ports alone, through buffers, inverters or the port gating, is placed at the middle of
 its ports' pins together with the cells between them (``flow/port_registers.tcl``, after global placement and before
-the chains are stitched). It is found by its fan-out: the next flop's scan input does not count as a load, and any other register or macro load
-excludes it. The output budgets then go to the pin and not to wire across the block. The dedicated output registers
-of the gain codes and the handshake outputs are placed so at the south, east and north pins. A register that also
-feeds logic inside the block stays where placement puts it.
+the chains are stitched). It is found by its fan-out: the next flop's scan input does not count as a load, nor does
+its own data input, which a register with an enable reads back through the select (the select then goes with it),
+and any other register or macro load excludes it. The output budgets then go to the pin and not to wire across the
+block. In release 3.0 (run L10) 154 registers are placed so: the gain codes and the strobe at the south pins, the FFT
+output data and valid at the east pins, the L1 output data at the north pins, the interfaces' reset stage copies and
+the lanes' SYNC~ registers. A register that also feeds logic inside the block stays where placement puts it.
 
 Keep-outs, rows and taps
 ------------------------

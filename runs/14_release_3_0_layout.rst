@@ -1,5 +1,5 @@
-Release 3.0 layout at 800 ps: runs L1 to L6
-===========================================
+Release 3.0 layout at 800 ps: runs L1 to L10
+============================================
 
 Runs L1 to L6 lay out release 2.0's RTL, synthesized with CORE_CLK at 800 ps, at release 2.0's outline, pins and pin
 order. The RTL changes of release 3.0 are not in these runs. Synthesis at 800 ps gives 62,409 cells (release 2.0:
@@ -664,16 +664,106 @@ data cells, 854 of them binding in shift mode). All 39 slack items pass, with se
 ``pkt_out_ready`` to ``u_report.out_data_q[12]`` and hold +7.5 ps at FF, again on the pointer register's hop, now to
 ``u_agc.sample_q[9]``. The layout's register arrival is 280.1 ps at SS in func mode (B3: 276.3 ps).
 
+Release 3.0's RTL: runs L7 to L10
+---------------------------------
+
+L7 to L10 lay out the RTL of release 3.0 (the estimator, correction pipe, AGC, scheduler, packet parser, port and
+read select changes at equal latency, :doc:`../doc/units/estimator` and the other unit documents) with the flow of
+L4. Each ran the whole flow to the views on CPUs 0 to 7 at eight threads and was judged by the sign-off's timing,
+electrical, clock and power checks (``signoff run signoff/sl_resync.toml --only ...`` on its build); L8 also passed
+every logic, layout and deck check of the sign-off (size, structure, crossings, equivalence, RTL match, placement,
+macros, grid, routing, DRC, LVS, gate-level simulation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Setup, func SS
+     - Hold, worst
+     - Hold cells
+   * - L7
+     - 6acb6b4 with L4's flow
+     - the RTL of the unit changes, without the registered entry gate decodes
+     - +10.2 ps
+     - -11.3 ps (func and shift, FF), one end: the scan hop ``u_deskew.u_rd2.rd_gray_q[0]`` to
+       ``u_agc.s1_q_hh_q[5]/SI``
+     - 2,323
+   * - L8
+     - e3f4622
+     - L7 with the entry gate decodes registered (e088dd2), and the ECO stage putting a delay cell on a scan hop
+       from a held pointer net
+     - +2.5 ps, ``pkt_in_data[40]`` behind two hold cells
+     - +6.0 ps (shift, FF)
+     - not counted
+   * - L9
+     - 73ed49c
+     - L8 with the chains in the order of the clock tree (3fe7132)
+     - +9.5 ps, ``pkt_out_ready`` to ``u_report.out_data_q[9]``
+     - +6.1 ps (shift, FF), +6.9 ps (func, FF)
+     - 1,835
+   * - L10
+     - d8a7547
+     - L9 with the output registers that hold their value through their own select placed at their pins (154
+       port registers, 9 in L9)
+     - +5.4 ps, ``pkt_out_ready`` to ``u_report.out_data_q[55]``
+     - +0.3 ps (shift, FF, ``scan_in[2]`` to its chain's first flop), +7.1 ps (func, FF)
+     - 1,826
+
+L10 is release 3.0 (:doc:`15_release_3_0`). In L9 the rule that puts output registers at their pins found only the
+nine whose output feeds ports alone; the AGC's gain registers, like the FFT and L1 output data registers, read their
+own output back through the enable's select, so they stayed where placement put them. From d8a7547 a register's own
+data input does not count against it, and the select goes with it. The gain outputs then leave from registers at the
+south pins. The ready-input paths into the L1 output registers set the worst setup slack in L9 and L10 alike.
+
+The scan hop of L7 is the pointer register's, whose net every repair leaves alone (:doc:`../doc/floorplan`); the
+leftover round of the ECO stage could not buffer it and said so in its log. From L8 on the leftover round takes the
+scan input off the held net with a delay cell, and the pointer's synchronizer loads stay as they are. In L9 the hop
+needs no cell, since the chain leaves the pointer's leaf only where that leaf's flops end.
+
+Synthesis of L9's RTL at 800 ps gives 63,816 cells (14,838 registers, 32,487 um2) with 12.0% SLVT and estimates the
+clock met with 1 ps to spare; release 2.0's RTL gave 62,409 cells and 15.4% SLVT the same way. At placement (``make
+stage-timing``, estimated wires, ideal clocks, before any repair) the estimator's worst path keeps +0.1 ps, against
+-94.4 ps for release 2.0's layout at 800 ps in :doc:`13_release_2_0_at_800ps` and -6.0 ps in L4; the AGC keeps -0.3
+ps, the packet parser +1.1 ps and the scheduler +30.2 ps. Two long wires fail before repair: the correction pipe's
+read address to bank 5 (-178.2 ps over 537 um, ``u_corr.u_sequencer.store_rd_addr[0]`` to
+``u_store.g_bank[5].u_bank.u_macro/addr_in[4]``) and the read register to the window's new tap register (-73.8 ps
+over 491 um, ``u_store.rd_data_q[34]`` to ``u_corr.u_window.taps_q[98]``), because the read registers stand in the
+store's middle channel. The repair after the tree buffers both; after the tree 3 endpoints fail by up to 5.8 ps
+(scheduler 2, correction 1) on estimated wires, and the ECO stage's repair on the extracted layout closes them.
+
+.. list-table:: Store read path of L9 at SS, 800 ps, worst bit of each bank (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Worst bank
+     - Banks 0 to 15
+   * - Placement
+     - +193.1 (bank 11)
+     - 206.5 210.1 280.0 256.6 233.8 236.8 253.9 247.9 246.2 248.4 195.9 193.1 202.9 206.4 197.1 203.7
+   * - After the tree
+     - +115.1 (bank 14)
+     - 128.0 134.4 221.2 277.4 180.6 151.7 235.7 233.4 231.5 199.7 202.3 189.1 190.0 181.4 115.1 123.5
+
+All 16 banks are positive at the first placement, as the plan asks, against +24.4 ps for release 2.0 at 800 ps.
+The routed figures are those of the sign-off's extraction in the final record (section Store read path of
+:doc:`15_release_3_0`).
+
 Not checked or open
 -------------------
 
-- The RTL changes of release 3.0 are not in these runs. Their dedicated output registers are placed at their pins by
-  the same rule, which on this RTL found only the four SYNC~ registers, because the gain registers also feed the AGC.
+- L1 to L6 lay out release 2.0's RTL; L7 to L10 that of release 3.0. On release 2.0's RTL the port register rule
+  found only the four SYNC~ registers, because the gain registers also feed the AGC; on release 3.0's RTL with the
+  rule of d8a7547 it places 154.
+- L10 keeps 0.3 ps of hold in shift mode at FF from ``scan_in[2]`` to the first flop of chain 2; the sign-off's bar is
+  0 ps and the flow's hold margin is 10 ps on its own estimate. The input's hold at the top level is the integration
+  trial's to judge (:doc:`15_release_3_0`).
 - The causes of the hold cells are found (section Hold cells by cause), and the chains follow the tree (T4: 2,051
   hold cells). The scheduler's banks still clock apart in the flow: T3 took the hold cells to 1,125 but left setup
   at SS at +5.1 ps and the core skew at 70.7 ps. The Gray pointer register's scan hop has the least hold slack in
   every run and no repair may touch its net. The SLVT hops within a leaf keep their cells while the repair pads to 10 ps.
-- The sign-off was run with ``--only timing,electrical`` at 800 ps and ``--only timing`` at 941 ps. No other group
-  (placement, routing, DRC, LVS, power, IR drop) was run on L4, and the ECO stage had no violation left to fix.
-- The gate-level scan shift and the equivalence check were not run on L4.
+- On L4 the sign-off was run with ``--only timing,electrical`` at 800 ps and ``--only timing`` at 941 ps, and no
+  other group; the gate-level scan shift and the equivalence check were not run on L4. L8 passed every group of the
+  sign-off but lock, the RTL checks and the project's; L10 is signed off whole in :doc:`15_release_3_0`.
 - The macros have typical-only views, so the store read path figures are estimates.

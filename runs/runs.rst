@@ -250,3 +250,44 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - not recorded
      - 58%
      - :doc:`14_release_3_0_layout`
+   * - L7
+     - 6acb6b4, flow of L4
+     - release 3.0's unit changes, views, sign-off timing, electrical and the logic and layout groups
+     - +10.2 (func, SS, 800 ps)
+     - 0.0
+     - -11.3 (func and shift, FF), one scan hop off a held pointer net
+     - 0
+     - 0 router markers
+     - 35,495 (59%)
+     - :doc:`14_release_3_0_layout`
+   * - L8
+     - e3f4622
+     - L7 with the registered entry gate decodes and the scan hop delay cell of the ECO stage; every sign-off group
+       but the RTL and project checks
+     - +2.5 (func, SS, 800 ps)
+     - 0.0
+     - +6.0 (shift, FF)
+     - 0
+     - 0 markers (DRC in the sign-off)
+     - 35,552 (59%)
+     - :doc:`14_release_3_0_layout`
+   * - L9
+     - 73ed49c
+     - L8 with the chains in the order of the clock tree
+     - +9.5 (func, SS, 800 ps)
+     - 0.0
+     - +6.1 (shift, FF)
+     - 0
+     - 0 router markers
+     - 35,488 (59%)
+     - :doc:`14_release_3_0_layout`
+   * - L10
+     - d8a7547
+     - L9 with the output registers at their pins; release 3.0, rebuilt by ``make signoff``
+     - +5.4 (func, SS, 800 ps)
+     - 0.0
+     - +0.3 (shift, FF)
+     - 0
+     - 0 router markers
+     - 35,715 (59%)
+     - :doc:`15_release_3_0`
