@@ -733,22 +733,27 @@ over 491 um, ``u_store.rd_data_q[34]`` to ``u_corr.u_window.taps_q[98]``), becau
 store's middle channel. The repair after the tree buffers both; after the tree 3 endpoints fail by up to 5.8 ps
 (scheduler 2, correction 1) on estimated wires, and the ECO stage's repair on the extracted layout closes them.
 
-.. list-table:: Store read path of L9 at SS, 800 ps, worst bit of each bank (ps)
+.. list-table:: Store read path of L10 (release 3.0) at SS, 800 ps, worst bit of each bank (ps)
    :header-rows: 1
 
    * - Stage
      - Worst bank
      - Banks 0 to 15
    * - Placement
-     - +193.1 (bank 11)
-     - 206.5 210.1 280.0 256.6 233.8 236.8 253.9 247.9 246.2 248.4 195.9 193.1 202.9 206.4 197.1 203.7
+     - +196.1 (bank 14)
+     - 200.0 203.5 272.5 253.7 243.4 246.4 252.2 246.2 243.9 249.1 199.5 196.9 203.7 207.2 196.1 202.4
    * - After the tree
-     - +115.1 (bank 14)
-     - 128.0 134.4 221.2 277.4 180.6 151.7 235.7 233.4 231.5 199.7 202.3 189.1 190.0 181.4 115.1 123.5
+     - +74.3 (bank 5)
+     - 158.2 149.3 154.1 241.2 150.7 74.3 186.1 229.4 190.7 238.1 154.8 173.1 91.9 133.5 99.2 93.3
+   * - Routed (the flow's extraction)
+     - +130.2 (bank 12)
+     - 210.9 214.9 219.4 270.4 160.3 132.9 209.4 193.0 217.9 215.0 141.6 142.6 130.2 154.0 135.9 135.5
 
-All 16 banks are positive at the first placement, as the plan asks, against +24.4 ps for release 2.0 at 800 ps.
-The routed figures are those of the sign-off's extraction in the final record (section Store read path of
-:doc:`15_release_3_0`).
+All 16 banks are positive at the first placement, as the plan asks, against +24.4 ps for release 2.0 at 800 ps. The
+placement and tree figures are on estimated wires with ideal and built clocks (``make stage-timing``); after the tree
+the bank clocks are not yet repaired against the read registers' leaf, which the routed figures show recovered. L9
+gave +193.1 ps at placement and +115.1 ps after the tree. At placement L10 has the same failing units as L9 before
+repair (the correction pipe's long wires, -82.8 ps, and 1 endpoint each in the packet parser and AGC within 2.3 ps).
 
 Not checked or open
 -------------------
