@@ -933,6 +933,7 @@ Not checked
   0.800 ns the absorbed lead has 0.14 ns to spare at the worst core clock phase, so a core clock period above
   0.8138 ns moves the boundary back to 30 frames.
 * The saturation of frame_errors and realigns at 255 is not reached. The frame error run ends at 130.
+* The saturation of the packet error count at 255 is not reached.
 * Scan shift is covered by the project's own scan simulation, not by this testbench.
 * Capture (scan_mode high, scan_en low) is not a mode of its own, so neither sign-off nor the project's checks time it
   as one. The shift mode's checks at the data inputs (D pins and macro inputs), timed under SCAN_CLK with all domains
@@ -1166,6 +1167,55 @@ gate-level check was not run, since it needs the synthesized and final netlists,
 The extra bench's eleven added runs lengthen the two checks that take it. On four cores the coverage check took 228 s
 and the mutant check 537 s at 0.941 ns (``build/so_941b``), and 214 s and 509 s at 0.800 ns (``build/so_800b``),
 against 194 s and 459 s with release 2.0's arrangement on commit 1fa533a.
+
+Release 3.0 figures
+-------------------
+
+The testbench of release 3.0 is that of the first step (commit 7fba1b9), locked. ``make signoff`` on commit 017bc0b
+ran the sign-off's function checks on release 3.0's RTL with the first clock at 0.800 ns and the arrangement above, so
+every run counts at both periods: bench 20 of 20 items, gate-level 24 of 24 on the synthesized and final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.0 RTL
+     - Release 3.0 RTL, commit 017bc0b
+   * - all mutants
+     - 29 of 30 (96.7%)
+     - 28 of 30 (93.3%), one more proved equivalent
+   * - control mutants
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - lines
+     - 2,085 of 2,150 (97.0%)
+     - 2,208 of 2,273 (97.1%)
+   * - branches
+     - 1,018 of 1,054 (96.6%)
+     - 1,060 of 1,098 (96.5%)
+
+The draw follows the RTL's text, so it changed with the RTL. Release 2.0's survivor is again a survivor (the word A
+bypass data register, which no input sequence loads). The second survivor is new: the reset term of the output FIFO's
+entry 7 clock gate stuck at 0 (``rtl/clock_gate.sv`` line 12, ``u_corr.u_output.g_entry[7].u_entry_gate``). The gate is
+held open in reset so that gated registers see their reset edge, but the entry's word register has no reset: with the
+mutant it keeps its word through reset instead of loading the FIFO input, and after reset the count starts at zero,
+so the entry is written before it is read and the ports see no difference. No run at the ports can kill it. A proof
+that every entry is written after reset before it is read, of the kind that settles the peer bypass survivor (Formal
+proof), would set it aside as equivalent; it was not run. The sign-off proved the same mutant equivalent in release
+2.0's draw; on the new output stage, whose next states are formed for both values of fft_out_ready, its proof did not
+close. The testbench is locked, so the survivor is listed here and nothing in the design changed for it.
+
+Branch coverage is 0.1 point below release 2.0's. Two of the 38 branch points not reached are new, both made by the
+equal-latency rewrites: the then-branch of ``count_wait`` in ``rtl/output_fifo.sv`` (the FIFO's count with
+fft_out_ready low, whose read of an empty output register never meets a stored sample, since a stored sample implies
+a full output register), and ``errors_next`` at 255 in ``rtl/packet_rx.sv`` (the packet error count's saturation, which no
+run reaches; release 2.0 saturated the same count in a chain that had no branch point of its own). The lines not reached are those of
+release 2.0 and the new lines of the same two places.
+
+The comparison with release 2.0 at both periods (Comparison with release 2.0) and ``make bench-periods`` (26 of 26 on
+commit e088dd2, the final RTL) passed, and the peer bypass proof proves every job on the final RTL with the estimator's
+registered gate decodes.
 
 Misses
 ------
