@@ -518,6 +518,17 @@ the rebuild equal those that release 2.0 committed in ``handoff/`` byte for byte
    same             build/release_2.0/sl_resync/views/sl_resync_fast.spef
    CHECK handoff_compare PASS files=6
 
+``make release-2.0`` and ``make release-1.1`` (which builds release 1.0 first, with its own comparison) ran again
+with the Makefile of commit d6b6602, during the work on release 3.0: every manifest file of all three releases
+compared equal.
+
+``make release-3.0`` rebuilds release 3.0 (commit 8a1355f, on which the release run of the sign-off passed; its layout
+was built on 017bc0b, and the commits in between change documents only) into ``build/release_3.0/sl_resync`` and
+compares it with ``handoff/release_3.0``, which also keeps the release's abstract, six timing models, constraints and
+PHY view. Its stream holds no dates, like those of 1.1 and 2.0. ``make release-3.0 CPU_SET=10-14``, started from an empty
+``build/release_3.0`` while other runs shared the machine, took about 10 minutes, and all six files of the manifest
+(database, GDS, netlist and the three SPEF files) compared equal (``CHECK handoff_compare PASS files=6``).
+
 Metal-only change
 -----------------
 
