@@ -1,5 +1,9 @@
+# The level names the block that is built: sl_resync (release 3.0's store of 16 macros) or its derivative
+# sl_resync_b8 (the store in eight 256x256 macros). Both have the top module sl_resync and share every unit but the
+# store, so each level's design file lists its RTL, and every result goes into build/LEVEL.
+LEVEL ?= sl_resync
 TOP := sl_resync
-BUILD ?= build/$(TOP)
+BUILD ?= build/$(LEVEL)
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -7,7 +11,7 @@ REPORTS := $(BUILD)/reports
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_DIR ?= /opt/signoff
 
 PNR_THREADS ?= 4
@@ -25,14 +29,29 @@ VT_ORDER := LVT RVT SLVT
 CELL_GROUPS = INVBUF_$(1)_SS_nldm_220122.lib.gz AO_$(1)_SS_nldm_211120.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
   SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib
 CELL_LIBS := $(foreach vt,$(VT_ORDER),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call CELL_GROUPS,$(vt))))
-MACROS := fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64
+ifeq ($(LEVEL),sl_resync)
+DESIGN_FILE := design.json
+STORE_MACRO := fakeram_256x128
+else
+DESIGN_FILE := designs/$(LEVEL).json
+STORE_MACRO := fakeram7_256x256
+endif
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error level $(LEVEL) has no design file $(DESIGN_FILE))
+endif
+MACROS := $(STORE_MACRO) fakeregfile_32x46 fakeregfile_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# the package first, then every module of rtl/
+# release 3.0's level takes the package first, then every module of rtl/; the derivative's files are those of its
+# design file, which swaps the store for the one in rtl/b8/
+ifeq ($(LEVEL),sl_resync)
 RTL_FILES := rtl/sl_resync_pkg.sv $(filter-out rtl/sl_resync_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+else
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+endif
 
 include tools/tools.mk
 
@@ -101,6 +120,7 @@ export SDC_FILE := $(FUNC_SDC)
 export PNR_THREADS
 export PLATFORM_DIR
 export PNR_HOOKS
+export LEVEL
 
 sourced = $(sort $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(wildcard $(1)) /dev/null)))
 stage_scripts = $(sort flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(call sourced,$(call sourced,flow/$(1).tcl)))
@@ -286,7 +306,7 @@ RELEASE_COMMIT_1.1 := b7dc77e287d72ab3acf9ef8abcfdb8efbe4666a7
 RELEASE_COMMIT_2.0 := a6959f80a5d0318f7305ce0634bec5c9017ab6c4
 RELEASE_COMMIT_3.0 := 8a1355fbeba9cc5026e7c033c02a3610c3d05cdb
 RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
-RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
+RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL LEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
 
 release-%:
@@ -551,7 +571,7 @@ PERIODS_TB ?= tb
 PERIODS_JOBS ?= 4
 PERIODS_TIMEOUT ?= 900
 PERIODS_FILES = $(patsubst tb/%,$(PERIODS_TB)/%,$(BENCH_FILES))
-PERIOD_RUNS = python3 scripts/bench_runs.py design.json $(SIGNOFF_CONFIG) "$(LONG_ARGS)"
+PERIOD_RUNS = python3 scripts/bench_runs.py $(DESIGN_FILE) $(SIGNOFF_CONFIG) "$(LONG_ARGS)"
 
 bench-periods:
 	@rm -rf $(PERIODS_DIR)
@@ -830,26 +850,26 @@ hold-report: $(BUILD)/8_final.odb
 PYTHON_EXE ?= python3
 DRC_SEEDS ?= 1 2 3 4
 DRC_JOBS ?= 2
-DRC_SEED_DIRS := $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+DRC_SEED_DIRS := $(foreach seed,$(DRC_SEEDS),build/signoff/$(LEVEL)_drc_seed$(seed))
 
-build/signoff/drc_seed%/report.json: $(FINAL_DEF) $(BUILD)/8_final.gds
-	@echo "drc, seed $*: build/signoff/drc_seed$*"
+build/signoff/$(LEVEL)_drc_seed%/report.json: $(FINAL_DEF) $(BUILD)/8_final.gds
+	@echo "drc, seed $*: build/signoff/$(LEVEL)_drc_seed$*"
 	@$(PIN) signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
 
 drc-coverage: $(addsuffix /report.json,$(DRC_SEED_DIRS))
 	@$(PYTHON_EXE) scripts/drc_coverage.py $(if $(ECO_BASE),--nets $(BUILD)/9_eco_nets.txt) $(FINAL_DEF) \
-	  build/signoff/$(TOP) $(DRC_SEED_DIRS) | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
+	  build/signoff/$(LEVEL) $(DRC_SEED_DIRS) | tee $(REPORTS)/drc_coverage.txt | cut -c1-160
 
 # power of the sign-off's power check by unit, macro pin, clock tree and block
-POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_SIGNOFF ?= build/signoff/$(LEVEL)
 POWER_DEF ?= $(FINAL_DEF)
 POWER_REPORT ?= $(REPORTS)/power_breakdown.txt
 POWER_FAULTS := $(BUILD)/power_faults
 
 power-breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))
-	@$(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml $(POWER_SIGNOFF) \
+	@$(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(LEVEL).limits.toml $(POWER_SIGNOFF) \
 	  $(POWER_DEF) > $(POWER_REPORT)
 	@echo "power breakdown of $(POWER_SIGNOFF): $(POWER_REPORT)"
 
@@ -857,7 +877,7 @@ power-breakdown:
 power-breakdown-faults:
 	@$(PYTHON_EXE) tests/cases/power_faults.py $(POWER_SIGNOFF) $(POWER_FAULTS)
 	@for case in torn_table no_macro_figure; do \
-	  if $(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(TOP).limits.toml \
+	  if $(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --limits signoff/$(LEVEL).limits.toml \
 	    $(POWER_FAULTS)/$$case $(POWER_DEF) > $(POWER_FAULTS)/$$case.log 2>&1; then \
 	    echo "power breakdown passed the bad input $$case"; exit 1; fi; \
 	  grep -qF -- "$$(cat $(POWER_FAULTS)/$$case/expected.txt)" $(POWER_FAULTS)/$$case.log \

@@ -6,9 +6,10 @@ proc env_or {name default} {
 }
 
 set design sl_resync
+set level [env_or LEVEL sl_resync]
 
 # run folders
-set results_dir [env_or RESULTS_DIR build/sl_resync]
+set results_dir [env_or RESULTS_DIR build/$level]
 set reports_dir $results_dir/reports
 set netlist_file [env_or SYNTH_NETLIST $results_dir/synth/sl_resync.v]
 set sdc_file [env_or SDC_FILE constraints/func.sdc]
@@ -23,7 +24,12 @@ set cell_lefs {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46}
+if {$level eq "sl_resync"} {
+  set store_master fakeram_256x128
+} else {
+  set store_master fakeram7_256x256
+}
+set macro_masters [list $store_master fakeregfile_128x64 fakeregfile_32x46]
 set macro_lefs {}
 foreach master $macro_masters {
   lappend macro_lefs $platform_dir/lef/$master.lef
