@@ -61,7 +61,7 @@ include tools/tools.mk
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
   bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
-  bench-compare-2.0-fault \
+  bench-compare-2.0-fault bench-compare-3.0 bench-compare-3.0-fault \
   macro-clock-report leakage bench-periods bench-periods-fault
 .DELETE_ON_ERROR:
 
@@ -621,9 +621,10 @@ bench-periods-fault:
 	@test $$(grep -c ' FAIL' $(PERIODS_FAULT_DIR)/report.txt) -eq 1 || { echo "$@: other runs failed as well"; exit 1; }
 	@echo "$@: the overflow run failed at 0.800 ns alone, as it must"
 
-# a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
-# every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
-# sets the bit. Release 2.0's comparison adds the extra bench's runs and takes every run at both core periods.
+# a release's RTL against the level's current RTL: runs of the design's list on both, with the output ports compared
+# in every core cycle. Each side takes the RTL and the macro models of its own design file, the release's from the
+# release's commit. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
+# sets the bit. Releases 2.0 and 3.0 add the extra bench's runs and take every run at both core periods.
 COMPARE_COMMIT_1.0 := 46f6325
 COMPARE_SKIP_1.0 := measure_only
 COMPARE_COMMIT_1.1 := b7dc77e
@@ -632,25 +633,33 @@ COMPARE_COMMIT_2.0 := a6959f8
 COMPARE_SKIP_2.0 :=
 COMPARE_EXTRA_2.0 := $(SIGNOFF_CONFIG)
 COMPARE_PERIODS_2.0 := 0.800 0.941
+COMPARE_COMMIT_3.0 := $(RELEASE_COMMIT_3.0)
+COMPARE_SKIP_3.0 :=
+COMPARE_EXTRA_3.0 := $(SIGNOFF_CONFIG)
+COMPARE_PERIODS_3.0 := 0.800 0.941
+# Against release 3.0 a simulator exit other than 0 or a BENCH line other than BENCH PASS fails the comparison, on
+# either side. The earlier comparisons print it as a note, since their releases' assertions differ.
+COMPARE_STRICT_3.0 := yes
 # appended to every run after its period, so that a run holding its own +period_ns keeps it
 COMPARE_PLUSARGS ?=
 COMPARE_DIR ?= $(BUILD)/compare_$(COMPARE_RELEASE)
 COMPARE_RTL ?= rtl
 COMPARE_TIMEOUT ?= 900
-COMPARE_RUNS = python3 scripts/compare_runs.py design.json $(addprefix --extra ,$(COMPARE_EXTRA_$(COMPARE_RELEASE))) \
+COMPARE_RUNS = python3 scripts/compare_runs.py $(DESIGN_FILE) $(addprefix --extra ,$(COMPARE_EXTRA_$(COMPARE_RELEASE))) \
   $(addprefix --skip ,$(COMPARE_SKIP_$(COMPARE_RELEASE))) $(addprefix --period ,$(COMPARE_PERIODS_$(COMPARE_RELEASE)))
+COMPARE_BENCH := $(filter-out rtl/% models/%,$(BENCH_FILES))
 
 # one simulation for each CPU of CPU_SET
 COMPARE_CPUS := $(shell echo '$(CPU_SET)' | tr ',' '\n' | awk -F- '{ last = ($$2 == "") ? $$1 : $$2; \
   for (cpu = $$1; cpu <= last; cpu++) print cpu }')
 
-# $(1) RTL folder, $(2) folder of the logs, traces and command files of the runs
+# $(1) file that lists the side's RTL and models, $(2) folder of the logs, traces and command files of the runs
 define compare_side
 	@mkdir -p $(2)
 	@while IFS='	' read -r name args note; do \
 	  printf '%s\n' "set -- $(COMPARE_CPUS); shift \$${COMPARE_SLOT:-0}; start=\$$(date +%s); \
-	    taskset -c \$$1 timeout $(COMPARE_TIMEOUT) $(call SIM_RUN,$(1)/sl_resync_pkg.sv \
-	    $$(ls $(1)/*.sv | grep -v '/sl_resync_pkg.sv' | tr '\n' ' ') $(filter-out rtl/%,$(BENCH_FILES)),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args $(COMPARE_PLUSARGS) +port_trace) \
+	    taskset -c \$$1 timeout $(COMPARE_TIMEOUT) $(call SIM_RUN,$$(tr '\n' ' ' < $(1)) \
+	    $(COMPARE_BENCH),$(CELL_MODELS),tb,$(BENCH_TOP),1,$$args $(COMPARE_PLUSARGS) +port_trace) \
 	    > $(2)/$$name.log 2>&1; echo \"simulator exit \$$?\" >> $(2)/$$name.log; \
 	    echo \"wall clock \$$((\$$(date +%s) - start)) s\" >> $(2)/$$name.log; \
 	    grep '^PORTS' $(2)/$$name.log | gzip -n > $(2)/$$name.trace.gz; sed -i '/^PORTS/d' $(2)/$$name.log" \
@@ -662,30 +671,44 @@ endef
 bench-compare-1.0: COMPARE_RELEASE := 1.0
 bench-compare-1.1: COMPARE_RELEASE := 1.1
 bench-compare-2.0: COMPARE_RELEASE := 2.0
+bench-compare-3.0: COMPARE_RELEASE := 3.0
 
-bench-compare-1.0 bench-compare-1.1 bench-compare-2.0:
+# The cause of an exit other than 0 is the simulator's first ERROR line, printed with the count of such lines.
+bench-compare-1.0 bench-compare-1.1 bench-compare-2.0 bench-compare-3.0:
 	@test -n "$(COMPARE_COMMIT_$(COMPARE_RELEASE))" || { echo "$@: no commit for release $(COMPARE_RELEASE)"; exit 2; }
 	@rm -rf $(COMPARE_DIR)
-	@mkdir -p $(COMPARE_DIR)/release/rtl
+	@mkdir -p $(COMPARE_DIR)/release $(COMPARE_DIR)/current
 	@date +%s > $(COMPARE_DIR)/start.txt
-	@for file in $$(git ls-tree --name-only $(COMPARE_COMMIT_$(COMPARE_RELEASE)) rtl/); do \
-	  git show $(COMPARE_COMMIT_$(COMPARE_RELEASE)):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
-	@test -s $(COMPARE_DIR)/release/rtl/sl_resync.sv || { echo "$@: no RTL in $(COMPARE_COMMIT_$(COMPARE_RELEASE))"; exit 1; }
+	@git archive $(COMPARE_COMMIT_$(COMPARE_RELEASE)) design.json rtl models | tar -x -C $(COMPARE_DIR)/release
+	@python3 scripts/design_sources.py $(COMPARE_DIR)/release/design.json --root $(COMPARE_DIR)/release \
+	  > $(COMPARE_DIR)/release/sources.txt
+	@printf '%s\n' $(patsubst rtl/%,$(COMPARE_RTL)/%,$(RTL_FILES)) > $(COMPARE_DIR)/current/sources.txt
+	@python3 scripts/design_sources.py $(DESIGN_FILE) --models >> $(COMPARE_DIR)/current/sources.txt
+	@for file in $$(cat $(COMPARE_DIR)/current/sources.txt); do \
+	  test -s $$file || { echo "$@: no $$file"; exit 1; }; done
 	@$(COMPARE_RUNS) > $(COMPARE_DIR)/runs.txt
 	@test -s $(COMPARE_DIR)/runs.txt || { echo "$@: no run to compare"; exit 1; }
-	$(call compare_side,$(COMPARE_DIR)/release/rtl,$(COMPARE_DIR)/release/runs)
-	$(call compare_side,$(COMPARE_RTL),$(COMPARE_DIR)/current/runs)
-	@echo "bench: $$(wc -l < $(COMPARE_DIR)/runs.txt) runs on release $(COMPARE_RELEASE)'s RTL and on $(COMPARE_RTL)," \
-	  "$(words $(COMPARE_CPUS)) at a time, logs and port traces in $(COMPARE_DIR)"
+	$(call compare_side,$(COMPARE_DIR)/release/sources.txt,$(COMPARE_DIR)/release/runs)
+	$(call compare_side,$(COMPARE_DIR)/current/sources.txt,$(COMPARE_DIR)/current/runs)
+	@echo "bench: $$(wc -l < $(COMPARE_DIR)/runs.txt) runs on release $(COMPARE_RELEASE)'s RTL and on $(LEVEL)'s" \
+	  "RTL in $(COMPARE_RTL), $(words $(COMPARE_CPUS)) at a time, logs and port traces in $(COMPARE_DIR)"
 	@xargs -P $(words $(COMPARE_CPUS)) --process-slot-var=COMPARE_SLOT -n 1 sh < $(COMPARE_DIR)/commands.txt
 	@{ status=0; count=0; while IFS='	' read -r name args note; do \
 	  count=$$((count + 1)); \
 	  for side in release current; do \
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
+	    errors=$$(grep -c '^ERROR' $$log); \
+	    if [ $$errors -eq 0 ]; then cause="no ERROR line, the last: $$(grep -v -e '^simulator exit' -e '^wall clock' $$log | tail -1)"; \
+	    else cause="$$errors ERROR lines, the first: $$(grep -m 1 '^ERROR' $$log)"; fi; \
 	    if ! grep -q '^BENCH' $$log; then \
-	      echo "$$name: the run on the $$side RTL did not finish, $$(grep '^simulator exit' $$log)"; status=1; \
+	      echo "$$name: the run on the $$side RTL did not finish, $$(grep '^simulator exit' $$log), $$cause"; status=1; \
 	    elif ! grep -qx 'simulator exit 0' $$log || ! grep -qx 'BENCH PASS' $$log; then \
-	      echo "$$name: note, $$(grep '^simulator exit' $$log) on the $$side RTL after $$(grep '^BENCH' $$log)"; fi; \
+	      if [ -n "$(COMPARE_STRICT_$(COMPARE_RELEASE))" ]; then \
+	        echo "$$name: $$(grep '^simulator exit' $$log) on the $$side RTL after $$(grep '^BENCH' $$log), $$cause"; \
+	        status=1; \
+	      else echo "$$name: note, $$(grep '^simulator exit' $$log) on the $$side RTL after $$(grep '^BENCH' $$log)," \
+	        "$$cause"; fi; \
+	    fi; \
 	    if [ $$(zcat $(COMPARE_DIR)/$$side/runs/$$name.trace.gz | head -1 | wc -l) -eq 0 ]; then \
 	      echo "$$name: no port trace from the $$side RTL"; status=1; fi; \
 	  done; \
