@@ -642,11 +642,14 @@ COMPARE_PERIODS_3.0 := 0.800 0.941
 COMPARE_STRICT_3.0 := yes
 # appended to every run after its period, so that a run holding its own +period_ns keeps it
 COMPARE_PLUSARGS ?=
+# words of the runs to keep, all runs when empty
+COMPARE_ONLY ?=
 COMPARE_DIR ?= $(BUILD)/compare_$(COMPARE_RELEASE)
 COMPARE_RTL ?= rtl
 COMPARE_TIMEOUT ?= 900
 COMPARE_RUNS = python3 scripts/compare_runs.py $(DESIGN_FILE) $(addprefix --extra ,$(COMPARE_EXTRA_$(COMPARE_RELEASE))) \
-  $(addprefix --skip ,$(COMPARE_SKIP_$(COMPARE_RELEASE))) $(addprefix --period ,$(COMPARE_PERIODS_$(COMPARE_RELEASE)))
+  $(addprefix --skip ,$(COMPARE_SKIP_$(COMPARE_RELEASE))) $(addprefix --only ,$(COMPARE_ONLY)) \
+  $(addprefix --period ,$(COMPARE_PERIODS_$(COMPARE_RELEASE)))
 COMPARE_BENCH := $(filter-out rtl/% models/%,$(BENCH_FILES))
 
 # one simulation for each CPU of CPU_SET
@@ -759,6 +762,54 @@ bench-compare-2.0-fault:
 	@! grep 'ports differ' $(COMPARE_FAULT_2.0_DIR)/report.txt | grep -v 'cycle [0-9]* on fft_out_valid' \
 	  || { echo "$@: a run differed first on another port"; exit 1; }
 	@echo "$@: the comparison failed on fft_out_valid, as it must"
+
+# Against release 3.0 two faults are run, each in a copy of the RTL. Release 2.0's read-pointer rule of one step per
+# lane clock leaves the ports equal, so the comparison of the frame error run must fail on the simulator's exit at
+# 0.800 ns alone, with the rule's message. A one-cycle fault must then show first at its port on every run that
+# differs: on the derivative the store's half select taken from the previous read, on release 3.0's level
+# fft_out_valid one cycle late.
+COMPARE_FAULT_3.0_DIR := $(BUILD)/compare_fault_3.0
+ifeq ($(LEVEL),sl_resync)
+COMPARE_FAULT_3.0 := fft_valid_late
+COMPARE_FAULT_3.0_PORT := fft_out_valid
+else
+COMPARE_FAULT_3.0 := store_half_late
+COMPARE_FAULT_3.0_PORT := fft_out_data
+endif
+
+bench-compare-3.0-fault:
+	@rm -rf $(COMPARE_FAULT_3.0_DIR)
+	@mkdir -p $(COMPARE_FAULT_3.0_DIR)/exit $(COMPARE_FAULT_3.0_DIR)/ports
+	@cp -r rtl $(COMPARE_FAULT_3.0_DIR)/exit/
+	@patch -s -d $(COMPARE_FAULT_3.0_DIR)/exit -p1 < tests/cases/read_pointer_one_step.patch
+	@echo "bench-compare-3.0 of the frame error run with tests/cases/read_pointer_one_step.patch, report in" \
+	  "$(COMPARE_FAULT_3.0_DIR)/exit/report.txt"
+	@if $(MAKE) --no-print-directory bench-compare-3.0 COMPARE_ONLY=frame_errors COMPARE_RTL=$(COMPARE_FAULT_3.0_DIR)/exit/rtl \
+	  COMPARE_DIR=$(COMPARE_FAULT_3.0_DIR)/exit/compare > $(COMPARE_FAULT_3.0_DIR)/exit/report.txt 2>&1; then \
+	  echo "$@: the comparison passed a simulator exit on the one-step read-pointer rule"; exit 1; fi
+	@grep -e '^test=' -e 'runs in' $(COMPARE_FAULT_3.0_DIR)/exit/report.txt | cut -c1-200
+	@grep -q '^test=frame_errors,[^:]*@0.800: simulator exit 1 on the current RTL after BENCH PASS, [0-9]* ERROR lines, the first: ERROR: .*/rtl/lane_rx.sv:[0-9]*: ' \
+	  $(COMPARE_FAULT_3.0_DIR)/exit/report.txt \
+	  || { echo "$@: the frame error run at 0.800 ns did not fail on the exit that the read-pointer rule sets"; exit 1; }
+	@test $$(grep -c -e 'simulator exit' -e 'did not finish' -e 'no port trace' -e 'ports differ' -e 'trace ends' \
+	  -e 'not read' -e 'empty' $(COMPARE_FAULT_3.0_DIR)/exit/report.txt) -eq 1 \
+	  || { echo "$@: the comparison of the frame error run failed otherwise as well"; exit 1; }
+	@cp -r rtl $(COMPARE_FAULT_3.0_DIR)/ports/
+	@patch -s -d $(COMPARE_FAULT_3.0_DIR)/ports -p1 < tests/cases/$(COMPARE_FAULT_3.0).patch
+	@echo "bench-compare-3.0 with tests/cases/$(COMPARE_FAULT_3.0).patch, report in $(COMPARE_FAULT_3.0_DIR)/ports/report.txt"
+	@if $(MAKE) --no-print-directory bench-compare-3.0 COMPARE_RTL=$(COMPARE_FAULT_3.0_DIR)/ports/rtl \
+	  COMPARE_DIR=$(COMPARE_FAULT_3.0_DIR)/ports/compare > $(COMPARE_FAULT_3.0_DIR)/ports/report.txt 2>&1; then \
+	  echo "$@: the comparison passed $(COMPARE_FAULT_3.0)"; exit 1; fi
+	@grep -e 'ports differ' -e 'did not finish' -e 'no port trace' -e 'trace ends' -e 'not read' -e 'release RTL' \
+	  -e 'runs in' $(COMPARE_FAULT_3.0_DIR)/ports/report.txt
+	@! grep -q -e 'did not finish' -e 'no port trace' -e 'trace ends' -e 'not read' -e 'empty' -e 'release RTL' \
+	  $(COMPARE_FAULT_3.0_DIR)/ports/report.txt || { echo "$@: a run failed otherwise than on its output ports"; exit 1; }
+	@grep -q 'ports differ from core cycle [0-9]* on $(COMPARE_FAULT_3.0_PORT),' $(COMPARE_FAULT_3.0_DIR)/ports/report.txt \
+	  || { echo "$@: no run differed on $(COMPARE_FAULT_3.0_PORT)"; exit 1; }
+	@! grep 'ports differ' $(COMPARE_FAULT_3.0_DIR)/ports/report.txt \
+	  | grep -v 'cycle [0-9]* on $(COMPARE_FAULT_3.0_PORT),' \
+	  || { echo "$@: a run differed first on another port"; exit 1; }
+	@echo "$@: the comparison failed on the exit of the one-step rule and on $(COMPARE_FAULT_3.0_PORT), as it must"
 
 # proof that no input sequence loads either read bypass of the peer state, and that each macro returns the last word
 # written, on its gated clocks

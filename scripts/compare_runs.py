@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: compare_runs.py DESIGN_JSON [--extra SIGNOFF_TOML] [--skip WORD] ... [--period NS] ...
+# usage: compare_runs.py DESIGN_JSON [--extra SIGNOFF_TOML] [--skip WORD] ... [--only WORD] ... [--period NS] ...
 # Prints one line per simulation, tab separated: name, plusargs, note. With --period every run is listed once at
 # each period, with +period_ns appended, and a run that holds its own period is listed once, at that period. The
 # testbench takes the first +period_ns, so a held run and the same run with that period appended are one simulation,
@@ -23,6 +23,7 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] runs are added")
     parser.add_argument("--skip", action="append", default=[], help="leave out the runs that contain this text")
+    parser.add_argument("--only", action="append", default=[], help="keep only the runs that contain this text")
     parser.add_argument("--period", action="append", default=[], help="core period in ns, appended to every run")
     options = parser.parse_args()
 
@@ -47,6 +48,8 @@ def main():
     runs = {}
     for entry, source in entries:
         if any(word in entry for word in options.skip):
+            continue
+        if options.only and not any(word in entry for word in options.only):
             continue
         words = entry.split()
         if not options.period:
