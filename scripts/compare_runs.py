@@ -7,6 +7,7 @@
 
 import argparse
 import json
+import os
 import sys
 import tomllib
 
@@ -30,7 +31,7 @@ def main():
     try:
         with open(options.design) as handle:
             bench = json.load(handle)["bench"]
-        entries = [(run, "design.json") for run in bench["plusargs"]]
+        entries = [(run, os.path.basename(options.design)) for run in bench["plusargs"]]
         if options.extra:
             with open(options.extra, "rb") as handle:
                 extra_benches = tomllib.load(handle).get("extra_bench", [])
