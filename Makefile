@@ -62,7 +62,7 @@ include tools/tools.mk
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
   bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
   bench-compare-2.0-fault \
-  macro-clock-report leakage bench-periods bench-periods-fault
+  macro-clock-report leakage bench-periods bench-periods-fault signoff-level
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -249,13 +249,19 @@ views: $(VIEW_FILES)
 # A release copies the views small enough to commit into handoff/, and lists
 # the others with their size and hash. The sign-off holds the copies to the
 # views of every later build, so make signoff never runs this.
+# Release 3.0's views stand in handoff/ itself, the derivative's in handoff/release_4.0.
+ifeq ($(LEVEL),sl_resync)
 HANDOFF_DIR := handoff
+else
+HANDOFF_DIR := handoff/release_4.0
+endif
 HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILES))
 LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 handoff: $(VIEW_FILES) $(GDS_FILE)
 	@mkdir -p $(HANDOFF_DIR)
-	@find $(HANDOFF_DIR) -maxdepth 1 -type f -delete
+	@find $(HANDOFF_DIR) -maxdepth 1 -type f \( -name '*.lef' -o -name '*.lib' -o -name '*.sdc' -o -name '*.v' \
+	  -o -name manifest.txt \) -delete
 	@cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
 	@bash scripts/handoff_manifest.sh $(BUILD) $(LARGE_VIEWS) > $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and manifest.txt in $(HANDOFF_DIR)/"
@@ -309,6 +315,10 @@ RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL LEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
 
+# Release 4.0 is the derivative, built at its own level.
+RELEASE_LEVEL_4.0 := sl_resync_b8
+release_build = build/release_$(1)/$(or $(RELEASE_LEVEL_$(1)),$(TOP))
+
 release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no commit, RELEASE_COMMIT_$* is not set"; exit 2; }
 	@test -f handoff/release_$*/manifest.txt -a -f handoff/release_$*/gds_dates.txt \
@@ -318,12 +328,12 @@ release-%:
 	@git archive -o build/release_$*/source.tar $(RELEASE_COMMIT_$*)
 	@tar -x -f build/release_$*/source.tar -C build/release_$*/source
 	@ln -s .. build/release_$*/source/build
-	@echo "release $*: commit $(RELEASE_COMMIT_$*) in build/release_$*/source, built into build/release_$*/$(TOP)"
+	@echo "release $*: commit $(RELEASE_COMMIT_$*) in build/release_$*/source, built into $(call release_build,$*)"
 	@cd build/release_$*/source && $(PIN) env $(addprefix -u ,$(RELEASE_CLEAR)) GIT_DIR=$(RELEASE_GIT_DIR) \
-	  $(MAKE) final gds views CPU_SET=$(CPU_SET)
-	@$(PIN) python3 scripts/gds_dates.py build/release_$*/$(TOP)/8_final.gds --set handoff/release_$*/gds_dates.txt \
-	  -o build/release_$*/$(TOP)/8_final.gds
-	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt build/release_$*/$(TOP)
+	  $(MAKE) final gds views CPU_SET=$(CPU_SET) $(addprefix LEVEL=,$(RELEASE_LEVEL_$*))
+	@$(PIN) python3 scripts/gds_dates.py $(call release_build,$*)/8_final.gds --set handoff/release_$*/gds_dates.txt \
+	  -o $(call release_build,$*)/8_final.gds
+	@$(PIN) python3 scripts/manifest_compare.py handoff/release_$*/manifest.txt $(call release_build,$*)
 
 # the release that the metal-only change starts from
 $(RELEASE_BASE)/8_final.odb $(RELEASE_BASE)/8_final.def $(RELEASE_BASE)/8_final.gds $(RELEASE_BASE)/4_place.odb \
@@ -387,12 +397,17 @@ eco-lef-faults:
 # The outline and every pin shape must stay as they are. The obstructions are listed only. Release 3.0 takes release
 # 2.0's abstract (byte for byte release 1.1's).
 .PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
+# The derivative takes release 3.0's place, so its abstract and clock arrival are held to release 3.0's views.
+ifeq ($(LEVEL),sl_resync)
 RELEASE_VIEWS ?= handoff/release_2.0
+else
+RELEASE_VIEWS ?= handoff/release_3.0
+endif
 # Release 3.0 is a new speed grade whose top level is closed anew: its arrival is reported against release 2.0 and not
 # held (ARRIVAL_LIMIT=5 holds it to 5 ps, as the fault case does)
 ARRIVAL_LIMIT ?= report
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
-ABSTRACT_REFERENCE ?= handoff/release_2.0/$(TOP).lef
+ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
 ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
 
 abstract-compare:
@@ -1096,7 +1111,14 @@ check-views-faults:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# both levels from empty build folders, one after the other, so that one sign-off runs at a time
+SIGNOFF_LEVELS ?= sl_resync sl_resync_b8
+
 signoff:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level BUILD=build/$$level || status=1; done; exit $$status
+
+signoff-level:
 	rm -rf $(BUILD)
 	$(MAKE) all
 	bash scripts/signoff_steps.sh

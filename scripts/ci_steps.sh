@@ -28,6 +28,9 @@ step floorplan-check make floorplan-check ECO_BASE=
 step floorplan-check-faults make floorplan-check-faults
 step equivalence make equiv
 step early-signoff make early
+step b8-signoff-rtl make signoff-rtl LEVEL=sl_resync_b8 CI_SIGNOFF_ONLY=lock,design,bench
+step b8-store-miter make formal-store-equal LEVEL=sl_resync_b8
+step b8-store-miter-faults make formal-store-equal-faults LEVEL=sl_resync_b8
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed:$failures"

@@ -27,6 +27,9 @@ step() {
   fi
 }
 
+level=${LEVEL:-sl_resync}
+echo "signoff: level $level"
+
 step signoff make -s signoff-run
 step gray_bus make -s check-gray-bus
 step clock_tree make -s check-clock-tree
@@ -34,10 +37,17 @@ step slvt_share make -s check-slvt
 step scan_shift make -s check-scan-shift
 step post_reset_x make -s check-post-reset-x
 step bench_long make -s bench-long
-step bench_compare make -s bench-compare-1.1
-step bench_compare_fault make -s bench-compare-1.1-fault
-step bench_compare_2_0 make -s bench-compare-2.0
-step bench_compare_2_0_fault make -s bench-compare-2.0-fault
+if [ "$level" = sl_resync ]; then
+  step bench_compare make -s bench-compare-1.1
+  step bench_compare_fault make -s bench-compare-1.1-fault
+  step bench_compare_2_0 make -s bench-compare-2.0
+  step bench_compare_2_0_fault make -s bench-compare-2.0-fault
+else
+  step bench_compare_3_0 make -s bench-compare-3.0
+  step bench_compare_3_0_fault make -s bench-compare-3.0-fault
+  step store_equal make -s formal-store-equal
+  step store_equal_faults make -s formal-store-equal-faults
+fi
 step peer_bypass make -s formal-peer-bypass
 step peer_bypass_faults make -s formal-peer-bypass-faults
 step floorplan make -s floorplan-check
@@ -59,5 +69,5 @@ step manifest_faults make -s handoff-compare-faults
 if [ $failed -ne 0 ]; then
   echo "signoff: failed:$failures"
 fi
-echo "signoff: $passed passed, $failed failed, $open open"
+echo "signoff: level $level, $passed passed, $failed failed, $open open"
 [ $failed -eq 0 ]
