@@ -62,7 +62,7 @@ include tools/tools.mk
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
   bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
   bench-compare-2.0-fault \
-  macro-clock-report leakage bench-periods bench-periods-fault
+  macro-clock-report leakage bench-periods bench-periods-fault bench-store-pairs bench-store-pairs-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -620,6 +620,45 @@ bench-periods-fault:
 	  || { echo "$@: the overflow run at 0.800 ns did not fail on its deadline"; exit 1; }
 	@test $$(grep -c ' FAIL' $(PERIODS_FAULT_DIR)/report.txt) -eq 1 || { echo "$@: other runs failed as well"; exit 1; }
 	@echo "$@: the overflow run failed at 0.800 ns alone, as it must"
+
+# the derivative's store against release 3.0's in one simulation, cycle by cycle at rd_valid and rd_data
+# Release 3.0's store is renamed in a copy so that both elaborate together. The requester keeps the store's rules,
+# with runs of crowded restarts and reads, and the run fails when a bypass timing, a pair wait of 0, 1 or 2 cycles,
+# a restart after an even instant (address 0 included), a wait of the read-back or of a flush was not reached.
+STORE_PAIRS_DIR ?= build/store_pairs
+STORE_PAIRS_SEEDS ?= 1 2 3
+STORE_PAIRS_CYCLES ?= 300000
+STORE_PAIRS_RTL ?= rtl/b8/symbol_store.sv
+STORE_PAIRS_FILES = rtl/clock_gate.sv rtl/store_bank.sv $(STORE_PAIRS_DIR)/symbol_store_r30.sv rtl/b8/store_pair_bank.sv \
+  $(STORE_PAIRS_RTL) models/fakeram_256x128.v models/fakeram7_256x256.v tests/cases/store_pairs_tb.sv
+
+bench-store-pairs:
+	@mkdir -p $(STORE_PAIRS_DIR)
+	@sed 's/^module symbol_store (/module symbol_store_r30 (/' rtl/symbol_store.sv > $(STORE_PAIRS_DIR)/symbol_store_r30.sv
+	@grep -q '^module symbol_store_r30 (' $(STORE_PAIRS_DIR)/symbol_store_r30.sv \
+	  || { echo "$@: release 3.0's store module was not renamed"; exit 1; }
+	@for seed in $(STORE_PAIRS_SEEDS); do \
+	  log=$(STORE_PAIRS_DIR)/seed$$seed.log; \
+	  $(PIN) $(call SIM_RUN,$(STORE_PAIRS_FILES),$(CELL_MODELS),tests/cases,store_pairs_tb,$$seed,+cycles=$(STORE_PAIRS_CYCLES)) \
+	    > $$log 2>&1; status=$$?; \
+	  echo "store pairs, seed $$seed: $$(grep -h -e '^STORE' -e '^ERROR' $$log | head -3 | tr '\n' ' ')(exit $$status)"; \
+	  grep -h -e '^bypass' -e '^restarts' -e '^cycles' -e '^pair' $$log | sed 's/^/  /'; \
+	  [ $$status -eq 0 ] && grep -qx 'STORE PASS' $$log && ! grep -q '^ERROR' $$log || exit 1; \
+	done
+
+# the same with the even bypass one cycle early, which must fail on differences at the ports
+bench-store-pairs-fault:
+	@rm -rf $(STORE_PAIRS_DIR)/fault
+	@mkdir -p $(STORE_PAIRS_DIR)/fault
+	@cp -r --parents rtl/b8 $(STORE_PAIRS_DIR)/fault/
+	@patch -s -d $(STORE_PAIRS_DIR)/fault -p1 < tests/cases/store_bypass_early.patch
+	@if $(MAKE) --no-print-directory bench-store-pairs STORE_PAIRS_SEEDS=1 \
+	  STORE_PAIRS_RTL=$(STORE_PAIRS_DIR)/fault/rtl/b8/symbol_store.sv > $(STORE_PAIRS_DIR)/fault/report.txt 2>&1; then \
+	  echo "$@: the comparison passed a bypass one cycle early"; exit 1; fi
+	@grep -q 'STORE FAIL: [1-9][0-9]* differences' $(STORE_PAIRS_DIR)/fault/report.txt \
+	  || { cat $(STORE_PAIRS_DIR)/fault/report.txt; echo "$@: the run failed otherwise than on differences"; exit 1; }
+	@grep 'STORE FAIL' $(STORE_PAIRS_DIR)/fault/report.txt
+	@echo "$@: the comparison failed, as it must"
 
 # a release's RTL against the current RTL: runs of the design's list on both, with the output ports compared in
 # every core cycle. Release 1.0 has no CTRL[2], so its comparison leaves out the measure-only run, the one run that
