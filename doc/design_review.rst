@@ -369,3 +369,61 @@ way before the first step.
        (``flow/store_select.tcl``). Every bank keeps positive slack at the first placement of every run from L2 on;
        the per-bank figures of release 3.0 at placement, after the tree and routed are in
        ``runs/15_release_3_0.rst``, section Store read path.
+
+Changes for release 4.0
+-----------------------
+
+Release 4.0 adds the derivative sl_resync_b8, whose symbol store is built from eight 256x256 macros at release 3.0's
+speed grade, outline, pins and function (:doc:`units/symbol_store`, section Store of sl_resync_b8). The plan of the
+derivative was worked through the same way before its RTL was written. The macro views, area, IR density, the
+column fit, the clock plan, hold on the write data and ordinary traffic were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Answering every read of the held instant from the buffer breaks release 3.0's timing. A write of even address
+       24 in cycle c and a read of 24 in c + 1 return the old word from release 3.0 but the new one from the buffer.
+       Once instant 25 arrives, the pair write can wait on a read of 24, which would then return the old 24 from
+       the macro where release 3.0 returns the word written about 19 cycles before. A pass that crosses the writer
+       through address 0 differs in up to 24 samples at fft_out_data.
+     - medium
+     - The bypass follows release 3.0's timing for each address and half: a read in cycle r of an instant requested
+       in cycle c returns the buffered instant when r >= c + 2 and the macro has not yet written it, and the
+       macro's word otherwise, both halves of a pair bypassed until the edge that writes them, waits included.
+     - The store equivalence proof ``make formal-store-equal``, with covers of reads at c, c + 1 and c + 2 of both
+       halves and pair waits of 0, 1 and 2 cycles, and its fault case. ``make bench-store-pairs`` compares both
+       stores cycle by cycle under the requesters' rules and reaches each of these cases, and
+       ``make bench-store-pairs-fault`` (even bypass one cycle early) fails on differences.
+   * - D2
+     - The locked testbench never reaches the new store logic with compared data: ordinary passes lag the writer by
+       at least about 435 instants, and the runs that restart the link do not compare the passes that the restart
+       overtakes. A mutant such as the bypass hit stuck at 0 changes only uncompared samples and survives.
+     - medium
+     - A formal miter proves the derivative's store equal to release 3.0's at rd_valid and rd_data in every cycle,
+       with one requester free within the requesters' rules of :doc:`units/symbol_store` (writes at least 10 cycles
+       apart, the count advancing by one or restarting at 0, reads in consecutive cycles only of consecutive
+       instants, at most eight of them). Mutants and coverage are held to the sign-off's bars, and a store survivor
+       is answered by the miter and listed.
+     - ``make formal-store-equal`` and its fault case, in which the bypass fires one cycle early. The sign-off's
+       mutants and coverage on sl_resync_b8.
+   * - D3
+     - Link down just after even instant N = 2w is held, and instant 0 arrives about 3,500 cycles later. A store that
+       learns of the restart only from that write must read word w, merge N with the old odd half and write it,
+       each step possibly behind a pass's reads, while it also holds instant 0 for its partner. One 128-bit buffer
+       loses N, and a realigned pass reading 2w gets the instant from 4,096 earlier where release 3.0 returns N.
+     - medium
+     - Each held even instant's odd half is read back in the first cycle without a read request, so a restart
+       needs only a write of the held instant with that half, while the new instant waits in the odd buffer. Three
+       128-bit buffers, and every store write is made before the next write request (flush at most eight cycles
+       after the restart). A core reset drops the held instant, as release 3.0 drops its buffer.
+     - Covers in ``make formal-store-equal`` of a restart after an even instant, address 0 included, with reads of
+       2w and 2w + 1 around the first new write. ``make bench-store-pairs`` reaches restarts after an even instant
+       and after instant 0, with reads of the held word around them, waits of the read-back and of the flush, and
+       crowded phases of restarts every 10 cycles; the store's assertions hold in every run of the design's list.
