@@ -219,12 +219,6 @@ module symbol_store (
     odd_data_q <= wr_data;
   end
 
-  logic [127:0] rd_data_q;
-
-  always_ff @(posedge readback_clk) begin
-    readback_data_q <= rd_data_q;
-  end
-
   // banks
   logic [BANKS-1:0]        bank_ce;
   logic [BANKS-1:0]        bank_we;
@@ -256,8 +250,8 @@ module symbol_store (
   end
 
   // bypass of the buffered instants
-  // A buffered instant is returned from the cycle after its write request's next cycle on, and only until the edge
-  // that writes it. The odd buffer wins, because it holds the newer instant when both match.
+  // A buffered instant is returned from the second cycle after its write request, and only until the edge that
+  // writes it. The odd buffer wins when both match, because it then holds the newer instant.
   logic even_hit;
   logic odd_hit;
 
@@ -271,6 +265,7 @@ module symbol_store (
   logic               rd_pending_q;
   logic               rd_valid_q;
   logic               rd_result_q;
+  logic [127:0]       rd_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,6 +319,11 @@ module symbol_store (
 
   assign rd_valid = rd_valid_q;
   assign rd_data = rd_data_q & {128{rd_result_q}};
+
+  // read-back register, loaded from the read register one cycle after the half select
+  always_ff @(posedge readback_clk) begin
+    readback_data_q <= rd_data_q;
+  end
 
   // synthesis translate_off
   // The assertions start after two cycles of reset. The synchronizer's power-up state can give a single low
