@@ -530,9 +530,10 @@ with about 20 cycles to spare on each side.
 Comparison with release 1.0
 ---------------------------
 
-``make bench-compare-1.0`` takes the RTL of release 1.0 from commit 46f6325 with ``git show`` into the build
+``make bench-compare-1.0`` takes the RTL of release 1.0 from commit 46f6325 with ``git archive`` into the build
 folder and runs every entry of the design's list of runs but the measure-only run in the four-state simulator, on
-that RTL and on the current one. With ``+port_trace`` the testbench prints every output port once per core cycle,
+that RTL and on the current one. Each side is built from the RTL and macro models that its own design file lists,
+the release's design file also taken from the release's commit. With ``+port_trace`` the testbench prints every output port once per core cycle,
 at the falling edge, and the target compares the two traces of each run. It fails on any difference, on an empty
 trace, on a run that does not reach its BENCH line and when no run is left to compare. None of these runs sets
 CTRL[2].
@@ -646,7 +647,7 @@ The target prints one line per run and period, with the number of equal core cyc
 differs, the ports that differ in it and the first differing lines of both traces. It fails on any difference, on a
 run that does not reach its BENCH line within 900 s (``COMPARE_TIMEOUT``), on an empty trace and on an empty list.
 An exit status other than 0 or a BENCH line other than BENCH PASS is printed as a note, since the comparison judges
-the ports alone. The simulations are spread over the CPUs of ``CPU_SET``, one at a time on each. The random-start
+the ports alone, and the note gives the number of ERROR lines in that run's log and the first of them. The simulations are spread over the CPUs of ``CPU_SET``, one at a time on each. The random-start
 options of the seed 6 entry belong to the first simulator, so that entry starts from unknown values here, as in the
 other comparisons.
 
@@ -709,9 +710,17 @@ ebuf_read, all 48 traces were equal. The target took 229 s on one CPU.
      - 504,085
      - extra bench
 
-The frame error run at 0.800 ns exits with status 1 on the release 2.0 RTL after BENCH PASS, because release 2.0's
-lane_rx assertion allows one read-pointer step per lane clock and failed 130 times there. The target prints that as a
-note.
+The frame error run at 0.800 ns exits with status 1 on the release 2.0 RTL after BENCH PASS. The exit is set by
+release 2.0's lane_rx read-pointer assertion (line 425 of its ``rtl/lane_rx.sv``), which allows one step per lane
+clock. It failed 130 times on lane 1, once for each drain of the full buffer, which at 0.800 ns puts two steps into
+one lane clock (review finding G2). The testbench's own checks pass, no assertion of the current RTL
+fails, and the ports are equal. ``make bench-compare-2.0`` on commit 88f9eea prints the note as:
+
+.. code-block:: text
+
+   test=frame_errors,seed=10,limit_us=600@0.800: note, simulator exit 1 on the release RTL after BENCH PASS,
+   130 ERROR lines, the first: ERROR: build/sl_resync/compare_2.0/release/rtl/lane_rx.sv:425: [ProcAssertFail]
+   concurrent assertion failed
 
 ``make bench-compare-2.0-fault`` applies ``tests/cases/fft_valid_late.patch``, which registers fft_out_valid once
 more, to a copy of the RTL and runs the same comparison. The target passes only when the comparison fails, no run
@@ -1216,6 +1225,254 @@ release 2.0 and the new lines of the same two places.
 The comparison with release 2.0 at both periods (Comparison with release 2.0) and ``make bench-periods`` (26 of 26 on
 commit e088dd2, the final RTL) passed, and the peer bypass proof proves every job on the final RTL with the estimator's
 registered gate decodes.
+
+The derivative sl_resync_b8
+---------------------------
+
+sl_resync_b8 is release 3.0 with the symbol store in eight 256x256 macros (``rtl/b8/symbol_store.sv`` and
+``rtl/b8/store_pair_bank.sv``, :doc:`units/symbol_store`). Its design file ``designs/sl_resync_b8.json`` lists release
+3.0's RTL for every other unit, and the testbench and its lists of runs are release 3.0's. Its output ports must equal
+release 3.0's in every core cycle at 0.800 and 0.941 ns. ``LEVEL=sl_resync_b8`` selects the level in every target
+below. The figures of this section were made on commit 21134ee, whose store is that of commit e1fc4a9.
+
+Comparison with release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-compare-3.0`` compares the level with the RTL of release 3.0, taken from commit 8a1355f, as the comparison
+with release 2.0 does: every entry of the level's list and of its extra bench (``signoff/sl_resync_b8.toml``) at
+0.800 and 0.941 ns, 24 simulations on each side. Each side is built from its own design file. The release side takes
+release 3.0's ``design.json``, RTL and macro models from its commit, and the current side takes the level's file list,
+which names the store of ``rtl/b8/``, and the macro models of the level's bench, so the derivative runs with
+``models/fakeram7_256x256.v`` and release 3.0 with ``models/fakeram_256x128.v``. Against release 3.0 a simulator exit
+other than 0 or a BENCH line other than BENCH PASS fails the comparison on either side, with the number of ERROR lines
+in that run's log and the first of them. With ``LEVEL=sl_resync`` the target holds release 3.0's own level to its
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level, commit
+     - Traces equal
+     - Exits other than 0
+     - Time
+   * - sl_resync_b8, 21134ee
+     - 24 of 24
+     - none
+     - 65 s on four CPUs
+   * - sl_resync_b8, 95eecbf (store of 5a03a7c)
+     - 24 of 24
+     - none
+     - 286 s on one CPU
+   * - sl_resync, 88f9eea
+     - 24 of 24
+     - none
+     - 275 s on one CPU
+
+Every run compared as many core cycles as in the table of Comparison with release 2.0, from 936 in the packets run
+at 0.941 ns to 592,877 in the frame error run at 0.800 ns.
+
+``make bench-compare-3.0-fault`` applies two faults, each to its own copy of the RTL. The first,
+``tests/cases/read_pointer_one_step.patch``, restores release 2.0's read-pointer rule of one step per lane clock. The
+comparison of the frame error run alone (``COMPARE_ONLY=frame_errors``) must then fail at 0.800 ns on the simulator's
+exit and on nothing else, with the rule's message, since the ports stay equal. The second is a one-cycle fault that
+must differ first at one port in every run that differs. On the derivative it is ``tests/cases/store_half_late.patch``,
+which takes the store's half select from the address of the cycle before the read. Because it changes only
+``rtl/b8/``, its failure also shows that the current side runs the derivative's store. On release 3.0's level it is
+``tests/cases/fft_valid_late.patch``, as for release 2.0. On commit 21134ee with ``LEVEL=sl_resync_b8`` the target
+passed in 63 s on four CPUs. The frame error run failed as intended:
+
+.. code-block:: text
+
+   test=frame_errors,seed=10,limit_us=600@0.800: simulator exit 1 on the current RTL after BENCH PASS, 130 ERROR lines,
+   the first: ERROR: build/sl_resync_b8/compare_fault_3.0/exit/rtl/lane_rx.sv:425: [ProcAssertFail] concurrent
+   assertion failed
+   test=frame_errors,seed=10,limit_us=600@0.800: 592877 core cycles equal
+
+The twelve runs that send passes then differed on fft_out_data at both periods, at the first sample of the first pass:
+
+.. code-block:: text
+
+   test=workload,seed=1@0.800: output ports differ from core cycle 96443 on fft_out_data, first lines (release 3.0 <, current >):
+   < PORTS 96443 f 1 20847fffe43a 1 1 0 0 7e72668563595675 66 72 7e 8a 0 00
+   > PORTS 96443 f 1 2084xxxxxxxx 1 1 0 0 7e72668563595675 66 72 7e 8a 0 00
+
+The testbench ended those runs with BENCH FAIL and the simulator with exit 0, which the comparison also reports. The
+packets, skew, overflow, scan clock, measure-only and frame error runs send no pass and stayed equal. With
+``LEVEL=sl_resync`` (commit b0fc233) the frame error run failed in the same way and the twelve runs differed first on
+fft_out_valid.
+
+Runs at both periods
+~~~~~~~~~~~~~~~~~~~~
+
+``make bench-periods LEVEL=sl_resync_b8`` on commit 21134ee passed 26 of 26 runs in the four-state simulator, four at a
+time on four CPUs in 104 s: the level's list, its extra bench and the long run, each at 0.941 and 0.800 ns. The store
+of commit 5a03a7c had passed the same 26 (commit 95eecbf, one CPU, 322 s). Times include compilation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - 0.941 ns
+     - 0.800 ns
+   * - ``test=workload``
+     - pass, 9.2 s
+     - pass, 10.1 s
+   * - ``test=estimator``
+     - pass, 9.2 s
+     - pass, 10.9 s
+   * - ``test=stalls``
+     - pass, 11.2 s
+     - pass, 11.3 s
+   * - ``test=link``
+     - pass, 9.3 s
+     - pass, 8.8 s
+   * - ``test=resets +seed=5``
+     - pass, 6.3 s
+     - pass, 6.8 s
+   * - ``test=resets +seed=6``, random start
+     - pass, 38.3 s
+     - pass, 44.4 s
+   * - ``test=packets``
+     - pass, 0.4 s
+     - pass, 0.3 s
+   * - ``test=skew``
+     - pass, 0.6 s
+     - pass, 0.6 s
+   * - ``test=overflow``
+     - pass, 1.1 s
+     - pass, 1.3 s
+   * - ``test=scan_clocks``
+     - pass, 0.4 s
+     - pass, 0.4 s
+   * - ``test=measure_only``
+     - pass, 6.4 s
+     - pass, 6.6 s
+   * - ``test=frame_errors``
+     - pass, 8.9 s
+     - pass, 10.4 s
+   * - ``test=long``
+     - pass, 64.1 s
+     - pass, 65.8 s
+
+Coverage and mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sl_resync_b8.toml --only mutants,coverage -j 4`` on commit 21134ee passed both checks, with the
+first clock at 0.800 ns and the extra bench as for release 3.0. Coverage took 190 s and mutants 672 s on four CPUs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 3.0 RTL, commit 017bc0b
+     - sl_resync_b8, commit 21134ee
+   * - all mutants
+     - 28 of 30 (93.3%), one more proved equivalent
+     - 28 of 30 (93.3%), two more proved equivalent
+   * - control mutants
+     - 20 of 20 (100%)
+     - 19 of 20 (95%)
+   * - lines
+     - 2,208 of 2,273 (97.1%)
+     - 2,302 of 2,367 (97.3%)
+   * - branches
+     - 1,060 of 1,098 (96.5%)
+     - 1,078 of 1,116 (96.6%)
+
+With the design's runs alone, which is what binds at a release, the derivative's figures are 93.3% and 90% for the
+mutants and 97.3% and 96.6% for coverage, against bars of 85% and 70% for the mutants. The level counts 94 more lines
+and 18 more branch points than release 3.0, all in the store, and the lines and branch points not reached are release
+3.0's, the same list, so every line and branch of the derivative's store is reached. Reaching is not comparing, however.
+No run of the locked testbench compares a sample that passes through the pair buffer, the bypass or the read-back
+(review finding D2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Mutant
+     - Site
+     - Answer
+   * - 10 (all)
+     - ``rtl/b8/symbol_store.sv`` line 233, the term ``!rd_req`` in the bank enable ``u_store.bank_ce`` stuck at 0
+       (reported as ``store_rd_req`` stuck at 1 in that term)
+     - The read-back of the odd half never enables its macro, so the word written after a restart carries a stale odd
+       half. The testbench never compares that instant. ``make bench-store-pairs`` on a copy of the RTL with this
+       change failed at seed 1 with 1,852 differences at rd_data, the first in cycle 388
+   * - 97 (control)
+     - ``rtl/b8/symbol_store.sv`` line 144, ``u_store.read_ready_q`` stuck at 1
+     - The read-back starts in every cycle without a read. ``make bench-store-pairs`` on a copy of the RTL with this
+       change failed at seed 1 with 20 differences at rd_data, the first in cycle 62,644
+   * - 13 (all)
+     - ``rtl/peer_state.sv`` line 48, ``u_peer.a_bypass_data_q[11]`` stuck at 1
+     - release 3.0's survivor: no input sequence loads the register (Formal proof)
+
+The reset term of the output FIFO's entry 7 clock gate stuck at 0 (number 24), release 3.0's second survivor, is
+drawn again and was proved equivalent this time. The store proof ``make formal-store-equal`` is the answer that the
+review gives for a store survivor (finding D2). It was not on any branch when these figures were made, so both store
+survivors are answered here by the side-by-side simulation alone, and the proof's verdict on them is still to be
+recorded. Nothing in the testbench changed for them.
+
+Proofs from the RTL to the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step below is proved by equivalence or checked by simulation. The proofs hold scan_en and scan_mode at 0, so the
+scan side is covered by the scan shift simulation alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - Step
+     - Check
+     - Release 3.0
+     - sl_resync_b8
+   * - Release 3.0's RTL to the derivative's, every unit but the store
+     - the design file lists release 3.0's files, unchanged since commit 8a1355f
+     - not applicable
+     - same source text
+   * - Release 3.0's store to the derivative's
+     - ``make formal-store-equal``, rd_valid and rd_data in every cycle with one requester free within the
+       requesters' rules; ``make bench-store-pairs``
+     - not applicable
+     - proof not yet run; side by side, 3 seeds of 300,000 cycles passed
+   * - The requesters keep the store's rules
+     - the store's assertions, in every run
+     - not applicable
+     - simulation, every run above
+   * - Release 3.0's ports to the derivative's
+     - ``make bench-compare-3.0``
+     - not applicable
+     - simulation, 24 runs equal
+   * - RTL to the synthesized netlist
+     - the sign-off's rtl check
+     - proof of 46,567 of 47,636 compare points, the other 1,069 on 64 random runs of 20,000 cycles
+     - not yet run
+   * - RTL to the placed netlist
+     - ``make equiv``
+     - complete proof (CI on commit 3e00f19)
+     - not yet run
+   * - Synthesized netlist to the final netlist
+     - the sign-off's equiv check
+     - complete proof: 154 outputs, 14,866 registers, 2,940 macro inputs
+     - not yet run
+   * - Both netlists
+     - the sign-off's gate-level check
+     - simulation, every run of the list from four start states
+     - not yet run
+
+The 1,069 compare points that release 3.0's rtl check left to random simulation (``make signoff`` on commit 017bc0b)
+are mostly products and sums, of which the AGC's squarers are only 46: the correction filter 388, the derotator 186,
+the estimator's frequency and slope multipliers, loop filter and CORDIC 333, the pass sequencer's start phase and its
+partial products 90, the scheduler's job word 20 and the packet error count 6. No chain of complete proofs therefore joins release 3.0's RTL
+to its final netlist. The placed netlist is proved equal to the RTL and the final netlist to the synthesized one, but
+the synthesized netlist is proved equal to the RTL only in part, and the placed netlist is not compared with the
+synthesized or the final one. ``make equiv EQUIV_NETLIST=build/sl_resync/8_final.v`` would close the chain with one
+proof and has not been run. For the derivative the store proof also rests on the requesters' rules, which the
+assertions check in simulation only, and the whole block is held to release 3.0 by simulation.
 
 Misses
 ------
