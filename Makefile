@@ -756,6 +756,7 @@ bench-compare-1.0 bench-compare-1.1 bench-compare-2.0 bench-compare-3.0:
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
 	    errors=$$(grep -c '^ERROR' $$log); \
 	    if [ $$errors -eq 0 ]; then cause="no ERROR line, the last: $$(grep -v -e '^simulator exit' -e '^wall clock' $$log | tail -1)"; \
+	    elif [ $$errors -eq 1 ]; then cause="one ERROR line: $$(grep -m 1 '^ERROR' $$log)"; \
 	    else cause="$$errors ERROR lines, the first: $$(grep -m 1 '^ERROR' $$log)"; fi; \
 	    if ! grep -q '^BENCH' $$log; then \
 	      echo "$$name: the run on the $$side RTL did not finish, $$(grep '^simulator exit' $$log), $$cause"; status=1; \
