@@ -62,7 +62,7 @@ include tools/tools.mk
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
   bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
   bench-compare-2.0-fault bench-compare-3.0 bench-compare-3.0-fault \
-  macro-clock-report leakage bench-periods bench-periods-fault signoff-level bench-store-pairs bench-store-pairs-fault
+  macro-clock-report leakage bench-periods bench-periods-fault signoff-level equiv-final bench-store-pairs bench-store-pairs-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -483,6 +483,19 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
 	@touch $@
 
 equiv: $(EQUIV_DIR)/passed
+
+# the same proof on the final netlist, the last link from the RTL to what is handed off
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+$(STAMPS)/equiv_final.sha: $(BUILD)/8_final.v $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES) FORCE
+	$(call stamp,$(CELL_LIBS) $(MACRO_LIBS))
+
+$(EQUIV_FINAL_DIR)/passed: $(STAMPS)/equiv_final.sha
+	$(call logged,equivalence of the final netlist,$(EQUIV_FINAL_DIR)/run.log)
+	$(call EQUIV_RECIPE,$(EQUIV_FINAL_DIR),$(BUILD)/8_final.v,$(SYNTH_DIR)/stages)
+	@touch $@
+
+equiv-final: $(EQUIV_FINAL_DIR)/passed
 
 # testbench, one quick run in the simulator
 # The kit's cell models serve the clock muxes and clock gates of the RTL.

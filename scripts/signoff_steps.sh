@@ -48,6 +48,7 @@ else
   step store_equal make -s formal-store-equal
   step store_equal_faults make -s formal-store-equal-faults
 fi
+step equiv_final make -s equiv-final
 step peer_bypass make -s formal-peer-bypass
 step peer_bypass_faults make -s formal-peer-bypass-faults
 step floorplan make -s floorplan-check
