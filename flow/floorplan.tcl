@@ -177,16 +177,20 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # zone widths
-set banks [insts_of_master fakeram_256x128]
+set banks [insts_of_master $store_master]
 set peer_macros [insts_of_master fakeregfile_128x64]
 set lane_macros [insts_of_master fakeregfile_32x46]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
-set column_banks {3 3 2 2 3 3}
 # Banks keep both halos apart, in a column and back to back: abutted, their pins and obstructions on M4 break
 # the spacing rule.
 set bank_gap [expr {2 * $macro_halo}]
-set store_width [expr {6 * $bank_width + 3 * $bank_channel + 2 * $bank_gap + 6 * $site_width / double($dbu)}]
+if {$level eq "sl_resync"} {
+  set column_banks {3 3 2 2 3 3}
+  set store_width [expr {6 * $bank_width + 3 * $bank_channel + 2 * $bank_gap + 6 * $site_width / double($dbu)}]
+} else {
+  set store_width $store_zone_width
+}
 set spare_width [expr {$core_width - $store_width}]
 set logic_area [expr {$zone_area(west) + $zone_area(middle) + $zone_area(east)}]
 set west_width [snap_near [expr {max($min_zone_width, $spare_width * $zone_area(west) / $logic_area)}] $site_width]
@@ -194,32 +198,78 @@ set middle_width [snap_near [expr {max($min_zone_width, $spare_width * $zone_are
 set west_end [expr {$core_lx + $west_width}]
 set store_x [expr {$west_end + $middle_width}]
 
-# symbol store: three face-to-face pairs, flush with the south edge, short pair in the middle
-set x $store_x
-set column 0
-set bank_index 0
-foreach count $column_banks {
-  set x [snap_up $x $site_width]
-  set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
-  for {set row 0} {$row < $count} {incr row} {
-    set bank [lindex $banks $bank_index]
-    place_macro -macro_name [$bank getName] -location [list $x [expr {$core_ly + $row * ($bank_height + $bank_gap)}]] \
-      -orientation $orient -exact
-    incr bank_index
+# symbol store, flush with the south edge
+if {$level eq "sl_resync"} {
+  # three face-to-face pairs, short pair in the middle
+  set x $store_x
+  set column 0
+  set bank_index 0
+  foreach count $column_banks {
+    set x [snap_up $x $site_width]
+    set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    for {set row 0} {$row < $count} {incr row} {
+      set bank [lindex $banks $bank_index]
+      place_macro -macro_name [$bank getName] -location [list $x [expr {$core_ly + $row * ($bank_height + $bank_gap)}]] \
+        -orientation $orient -exact
+      incr bank_index
+    }
+    set column_x($column) $x
+    if {$column % 2 == 0} {
+      set x [expr {$x + $bank_width + $bank_channel}]
+    } elseif {$column < [llength $column_banks] - 1} {
+      set x [expr {$x + $bank_width + $bank_gap}]
+    } else {
+      set x [expr {$x + $bank_width}]
+    }
+    incr column
   }
-  set column_x($column) $x
-  if {$column % 2 == 0} {
-    set x [expr {$x + $bank_width + $bank_channel}]
-  } elseif {$column < [llength $column_banks] - 1} {
-    set x [expr {$x + $bank_width + $bank_gap}]
-  } else {
-    set x [expr {$x + $bank_width}]
+  set store_end $x
+  set pocket_lx $column_x(2)
+  set pocket_ux [expr {$column_x(3) + $bank_width}]
+  set channel_boxes {}
+  for {set pair 0} {$pair < 3} {incr pair} {
+    set left [expr {2 * $pair}]
+    set height [expr {[lindex $column_banks $left] * ($bank_height + $bank_gap) - $bank_gap}]
+    lappend channel_boxes [list [expr {$column_x($left) + $bank_width}] $core_ly $column_x([expr {$left + 1}]) \
+      [expr {$core_ly + $height}]]
   }
-  incr column
+} else {
+  # short column with its own channel, back to back with a face-to-face pair
+  # The zone keeps release 3.0's bounds, so the pair's east column ends on the zone's east edge.
+  set store_end [expr {$store_x + $store_zone_width}]
+  set bank_of [dict create]
+  foreach bank $banks {
+    if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$bank getName] -> index]} {
+      error "bank [$bank getName] has no index"
+    }
+    dict set bank_of $index $bank
+  }
+  if {[dict size $bank_of] != [llength [concat {*}$store_columns]]} {
+    error "[dict size $bank_of] banks for the [llength [concat {*}$store_columns]] places of store_columns"
+  }
+  set short_x [snap_up [expr {$store_x + $bank_channel}] $site_width]
+  set pair_west_x [snap_up [expr {$short_x + $bank_width + $bank_gap}] $site_width]
+  set pair_east_x [expr {floor(($store_end - $bank_width) * $dbu / $site_width) * $site_width / double($dbu)}]
+  set column_x(0) $short_x
+  set column_x(1) $pair_west_x
+  set column_x(2) $pair_east_x
+  foreach column {0 1 2} orient {R0 MY R0} {
+    set row 0
+    foreach index [lindex $store_columns $column] {
+      place_macro -macro_name [[dict get $bank_of $index] getName] \
+        -location [list $column_x($column) [expr {$core_ly + $row * ($bank_height + $bank_gap)}]] -orientation $orient -exact
+      incr row
+    }
+  }
+  set column_banks [lmap column $store_columns {llength $column}]
+  set pocket_lx $store_x
+  set pocket_ux [expr {$short_x + $bank_width}]
+  set pair_height [expr {[llength [lindex $store_columns 1]] * ($bank_height + $bank_gap) - $bank_gap}]
+  set short_height [expr {[llength [lindex $store_columns 0]] * ($bank_height + $bank_gap) - $bank_gap}]
+  set channel_boxes [list \
+    [list [expr {$pair_west_x + $bank_width}] $core_ly $pair_east_x [expr {$core_ly + $pair_height}]] \
+    [list $store_x $core_ly $short_x [expr {$core_ly + $short_height}]]]
 }
-set store_end $x
-set pocket_lx $column_x(2)
-set pocket_ux [expr {$column_x(3) + $bank_width}]
 
 # peer state: upright, facing west, word A above word B, centred on the core
 set peer_x [snap_up [expr {$store_end + $bank_channel}] $site_width]

@@ -8,6 +8,7 @@ design = "sl_resync"
 results_dir = os.environ.get("RESULTS_DIR", "build/sl_resync")
 platform_dir = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
 allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "fake.*"))
+store_master = "fakeram_256x128" if os.environ.get("LEVEL", "sl_resync") == "sl_resync" else "fakeram7_256x256"
 
 
 
@@ -25,7 +26,7 @@ lef_dir = os.path.join(platform_dir, "lef")
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
 lef_files += [os.path.join(lef_dir, master + ".lef")
-              for master in ("fakeram_256x128", "fakeregfile_128x64", "fakeregfile_32x46")]
+              for master in (store_master, "fakeregfile_128x64", "fakeregfile_32x46")]
 cell_gds_files = [os.path.join(platform_dir, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in ("R", "L", "SL")]
 
 # technology

@@ -21,8 +21,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # banks: their M4 supply pins meet the core M5 straps
-set bank_masters [lsearch -all -inline $macro_masters fakeram_*]
-define_pdn_grid -name banks -macro -cells $bank_masters -voltage_domains CORE \
+define_pdn_grid -name banks -macro -cells $store_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid banks -layers {M4 M5}
 

@@ -77,6 +77,17 @@ set clock_strip 5.4
 set macro_halo 1.08
 set tap_distance 12
 
+# store columns of the derivative, west to east, banks from the south
+# The short column stands at the west end with its own channel of bank_channel, back to back with the facing pair,
+# whose channel takes the rest of release 3.0's store zone. The read select of each group goes into its channel, and
+# the final OR into the pair's channel (select_final_group).
+if {$level ne "sl_resync"} {
+  set store_zone_width 134.710
+  set store_columns {{6 7} {0 1 2} {3 4 5}}
+  set select_groups {{0 1 2 3 4 5} {6 7}}
+  set select_final_group 0
+}
+
 # spare cells
 # A group is tied low by two tie cells. Groups take about spare_share of the synthesized cell area, on top of the
 # outline, which is sized from the synthesized cells alone.

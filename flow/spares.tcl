@@ -62,7 +62,7 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$s
 set zone_groups(west) [expr {max($zone_groups(west), 4)}]
 
 # free room of each zone
-# The store's groups go into its channels, the packet unit's into the pocket above the short pair. The core_clk
+# The store's groups go into its channels, the packet unit's into the pocket above the short columns. The core_clk
 # strip, the Gray groups and the strip in front of the peer-state pins stay clear.
 set short_top [expr {$core_ly + 2 * $bank_height + $bank_gap + $macro_halo}]
 set zone_boxes(west) {}
@@ -73,13 +73,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set zone_boxes(middle) [list [list $west_end $core_ly $store_x $core_uy]]
 set zone_boxes(packet) [list [list $pocket_lx $short_top $pocket_ux $core_uy]]
 set zone_boxes(east) [list [list $east_lx $core_ly $core_ux $core_uy]]
-set zone_boxes(store) {}
-for {set pair 0} {$pair < 3} {incr pair} {
-  set left [expr {2 * $pair}]
-  set height [expr {[lindex $column_banks $left] * ($bank_height + $bank_gap) - $bank_gap}]
-  lappend zone_boxes(store) [list [expr {$column_x($left) + $bank_width}] $core_ly $column_x([expr {$left + 1}]) \
-    [expr {$core_ly + $height}]]
-}
+set zone_boxes(store) $channel_boxes
 set spare_keep_clear [list [list $beside_lx [expr {$core_cy - $root_gap}] $core_ux [expr {$core_cy + $root_gap}]] \
   [list $east_lx [expr {$peer_ly - $macro_halo}] $peer_x [expr {$peer_uy + $macro_halo}]]]
 for {set lane 0} {$lane < 4} {incr lane} {
