@@ -6,6 +6,8 @@
 # channel, each at the mean height of what drives it, so no bit's path crosses the store twice. They are moved
 # after global placement and before any repair, and legalizing then shifts them by a few sites at most. Fences in
 # the channels were tried and pushed the store's address logic and the packet unit out to the fence edges.
+# The derivative has two select groups, the facing pair and the short column, in place of the three pairs, and its
+# final OR stands in the pair's channel (select_groups and select_final_group in flow/settings.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -13,22 +15,61 @@ proc box_centre_y {box} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# column pairs from the bank positions, west to east
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] eq $store_master} {
     lappend banks $inst
   }
 }
 set column_edges [lsort -integer -unique [lmap bank $banks {[$bank getBBox] xMin}]]
-if {[llength $column_edges] != 6} {
-  error "the banks stand in [llength $column_edges] columns, not 6"
-}
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
-foreach pair {0 1 2} {
-  set west_edge [expr {[lindex $column_edges [expr {2 * $pair}]] + $bank_width}]
-  set east_edge [lindex $column_edges [expr {2 * $pair + 1}]]
-  set channel_x($pair) [expr {($west_edge + $east_edge) / 2}]
+set pair_of [dict create]
+if {$level eq "sl_resync"} {
+  # column pairs from the bank positions, west to east
+  if {[llength $column_edges] != 6} {
+    error "the banks stand in [llength $column_edges] columns, not 6"
+  }
+  foreach pair {0 1 2} {
+    set west_edge [expr {[lindex $column_edges [expr {2 * $pair}]] + $bank_width}]
+    set east_edge [lindex $column_edges [expr {2 * $pair + 1}]]
+    set channel_x($pair) [expr {($west_edge + $east_edge) / 2}]
+  }
+  foreach bank $banks {
+    dict set pair_of [$bank getName] [expr {[lsearch -exact $column_edges [[$bank getBBox] xMin]] / 2}]
+  }
+  set final_pair 1
+} else {
+  # select groups by bank index, each in the channel that its banks' pins face
+  # A group of two columns has the channel between them. A group of one column has its channel on the pin side.
+  set bank_of [dict create]
+  foreach bank $banks {
+    if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$bank getName] -> index]} {
+      error "bank [$bank getName] has no index"
+    }
+    dict set bank_of $index $bank
+  }
+  set pair 0
+  foreach group $select_groups {
+    set edges [lsort -integer -unique [lmap index $group {[[dict get $bank_of $index] getBBox] xMin}]]
+    set first [dict get $bank_of [lindex $group 0]]
+    if {[llength $edges] == 2} {
+      set channel_x($pair) [expr {([lindex $edges 0] + $bank_width + [lindex $edges 1]) / 2}]
+    } elseif {[llength $edges] == 1 && [$first getOrient] eq "R0"} {
+      set channel_x($pair) [expr {[lindex $edges 0] - round($bank_channel * $dbu / 2)}]
+    } elseif {[llength $edges] == 1} {
+      set channel_x($pair) [expr {[lindex $edges 0] + $bank_width + round($bank_channel * $dbu / 2)}]
+    } else {
+      error "select group $pair stands in [llength $edges] columns"
+    }
+    foreach index $group {
+      dict set pair_of [[dict get $bank_of $index] getName] $pair
+    }
+    incr pair
+  }
+  if {[dict size $pair_of] != [llength $banks]} {
+    error "select_groups name [dict size $pair_of] of the [llength $banks] banks"
+  }
+  set final_pair $select_final_group
 }
 
 # fan-out cone of the bank outputs, with the pairs that reach each cell
@@ -37,7 +78,7 @@ set select_cells [dict create]
 set read_registers [dict create]
 set bank_outputs 0
 foreach bank $banks {
-  set pair [expr {[lsearch -exact $column_edges [[$bank getBBox] xMin]] / 2}]
+  set pair [dict get $pair_of [$bank getName]]
   set frontier {}
   foreach iterm [$bank getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -72,8 +113,17 @@ foreach bank $banks {
     }
   }
 }
-if {[dict size $read_registers] != $bank_outputs} {
-  error "the bank outputs reach [dict size $read_registers] registers, not one for each of the $bank_outputs bits"
+# The derivative's banks hold two words a row, and its read-modify-write takes the selected word into a register of
+# its own beside the read register.
+set word_bits [expr {$level eq "sl_resync" ? $bank_outputs : $bank_outputs / 2}]
+set word_registers [llength [lsearch -all -glob [dict keys $read_registers] u_store.rd_data_q*]]
+if {$word_registers != $word_bits || ($level eq "sl_resync" && [dict size $read_registers] != $word_bits)} {
+  error "the bank outputs reach $word_registers read registers, not one for each of the $word_bits bits of a word"
+}
+foreach name [dict keys $read_registers] {
+  if {![string match u_store.* $name]} {
+    error "the bank outputs reach $name, outside the store"
+  }
 }
 
 # heights, from the bank pins forward: each cell at the mean height of its drivers in the cone
@@ -122,17 +172,20 @@ while {[llength $pending] > 0} {
 }
 
 # places
-set moved [dict create 0 0 1 0 2 0]
+set moved [dict create]
+foreach pair [array names channel_x] {
+  dict set moved $pair 0
+}
 dict for {name inst} [dict merge $select_cells $read_registers] {
-  set pairs [expr {[dict exists $select_pairs $name] ? [dict get $select_pairs $name] : {1 2}}]
-  set pair [expr {[llength $pairs] == 1 ? [lindex $pairs 0] : 1}]
+  set pairs [expr {[dict exists $select_pairs $name] ? [dict get $select_pairs $name] : {final}}]
+  set pair [expr {[llength $pairs] == 1 && $pairs ne "final" ? [lindex $pairs 0] : $final_pair}]
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {$channel_x($pair) - $width / 2}] [dict get $height $name]
   $inst setPlacementStatus PLACED
   dict incr moved $pair
 }
 puts "store read select: [dict size $select_cells] cells and [dict size $read_registers] registers, placed\
-  [dict get $moved 0] west, [dict get $moved 1] middle, [dict get $moved 2] east"
+  [join [lmap pair [lsort [dict keys $moved]] {string cat [dict get $moved $pair] " in channel " $pair}] {, }]"
 
 # select lines
 # Each bank's select register drives its 128 AND-OR cells through buffers that placement strung along the cells'
