@@ -121,6 +121,7 @@ export PNR_THREADS
 export PLATFORM_DIR
 export PNR_HOOKS
 export LEVEL
+export STORE_MACRO
 
 sourced = $(sort $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(wildcard $(1)) /dev/null)))
 stage_scripts = $(sort flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(call sourced,$(call sourced,flow/$(1).tcl)))
@@ -392,7 +393,12 @@ RELEASE_VIEWS ?= handoff/release_2.0
 # held (ARRIVAL_LIMIT=5 holds it to 5 ps, as the fault case does)
 ARRIVAL_LIMIT ?= report
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+# The derivative takes release 3.0's place in the second modem.
+ifeq ($(LEVEL),sl_resync)
 ABSTRACT_REFERENCE ?= handoff/release_2.0/$(TOP).lef
+else
+ABSTRACT_REFERENCE ?= handoff/release_3.0/$(TOP).lef
+endif
 ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
 
 abstract-compare:
@@ -1025,7 +1031,8 @@ stage-timing: $(BUILD)/$(STAGE).def
 	@TIMING_MODE=func TIMING_CORNER=SS TIMING_PERIOD=$(STAGE_PERIOD) TIMING_LAYOUT=$(BUILD)/$(STAGE).def \
 	  TIMING_SPEF=$(STAGE_SPEF) TIMING_OUT=$(STAGE_DIR) PNR_THREADS=1 $(PIN) $(OPENROAD) -exit -no_splash -threads 1 \
 	  scripts/period_timing.tcl > $(STAGE_DIR)/session.log 2>&1 || { tail -5 $(STAGE_DIR)/session.log; exit 1; }
-	@python3 scripts/stage_report.py $(STAGE_DIR) --tag func_SS_$(or $(STAGE_PERIOD),800) > $(STAGE_DIR)/report.txt
+	@python3 scripts/stage_report.py $(STAGE_DIR) --tag func_SS_$(or $(STAGE_PERIOD),800) --level $(LEVEL) \
+	  > $(STAGE_DIR)/report.txt
 	@echo "stage-timing: $(STAGE_DIR)/report.txt"; grep -h -A3 'endpoints (ps)' $(STAGE_DIR)/report.txt; \
 	  tail -1 $(STAGE_DIR)/report.txt
 

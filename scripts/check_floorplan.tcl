@@ -18,7 +18,10 @@ set spec_keep_out 1.0
 set spec_top_layer 7
 set spec_tap_reach 30.0
 set spec_clock_pin_clearance 10.0
-set spec_macros {fakeram_256x128 16 fakeregfile_128x64 2 fakeregfile_32x46 4}
+set spec_macros [list $store_master [expr {$level eq "sl_resync" ? 16 : 8}] fakeregfile_128x64 2 fakeregfile_32x46 4]
+# derivative: the store zone of release 3.0, and the channel of the facing pair
+set spec_store_zone {26.136 160.846}
+set spec_pair_channel {8.0 32.8}
 
 set failures 0
 proc expect {condition message} {
@@ -140,55 +143,118 @@ foreach first $macros {
 }
 expect {$overlaps == 0} "macros: no two overlap"
 
-# store: six columns in face-to-face pairs
-set columns [dict create]
-foreach bank [dict get $by_master fakeram_256x128] {
-  lassign [box_um [$bank getBBox]] lx ly ux uy
-  dict lappend columns [format %.3f $lx] [list $ly $uy [pin_side $bank] $ux]
-}
-set column_xs [lsort -real [dict keys $columns]]
-expect {[llength $column_xs] == 6} "store: [llength $column_xs] bank columns"
-set counts {}
-set short_columns {}
-set index 0
-foreach x $column_xs {
-  set banks [lsort -real -index 0 [dict get $columns $x]]
-  lappend counts [llength $banks]
-  set bottom [lindex $banks 0 0]
-  set top [lindex $banks end 1]
-  set stacked 1
-  for {set row 1} {$row < [llength $banks]} {incr row} {
-    if {abs([lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1] - $spec_bank_gap) > 1e-3} {
-      set stacked 0
+# store
+if {$level eq "sl_resync"} {
+  # six columns in face-to-face pairs
+  set columns [dict create]
+  foreach bank [dict get $by_master fakeram_256x128] {
+    lassign [box_um [$bank getBBox]] lx ly ux uy
+    dict lappend columns [format %.3f $lx] [list $ly $uy [pin_side $bank] $ux]
+  }
+  set column_xs [lsort -real [dict keys $columns]]
+  expect {[llength $column_xs] == 6} "store: [llength $column_xs] bank columns"
+  set counts {}
+  set short_columns {}
+  set index 0
+  foreach x $column_xs {
+    set banks [lsort -real -index 0 [dict get $columns $x]]
+    lappend counts [llength $banks]
+    set bottom [lindex $banks 0 0]
+    set top [lindex $banks end 1]
+    set stacked 1
+    for {set row 1} {$row < [llength $banks]} {incr row} {
+      if {abs([lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1] - $spec_bank_gap) > 1e-3} {
+        set stacked 0
+      }
     }
+    set sides [lsort -unique [lmap bank $banks {lindex $bank 2}]]
+    set south_gap [expr {$bottom - $core_ly}]
+    set north_gap [expr {$core_uy - $top}]
+    expect {$stacked} "store column $index: banks stacked $spec_bank_gap um apart"
+    expect {$south_gap < 1e-3 || $north_gap < 1e-3} [format "store column %d: flush with an edge (gaps %.2f south, %.2f north)" \
+      $index $south_gap $north_gap]
+    expect {($south_gap < 1e-3 || $south_gap >= $spec_column_gap) && ($north_gap < 1e-3 || $north_gap >= $spec_column_gap)} \
+      "store column $index: gaps to the core edge are 0 or at least $spec_column_gap um"
+    expect {[llength $sides] == 1 && $sides eq [expr {$index % 2 == 0 ? "east" : "west"}]} \
+      "store column $index: pins face [join $sides] toward its pair's channel"
+    if {[llength $banks] == 2} {
+      lappend short_columns $index
+      expect {$south_gap < 1e-3} "store column $index: short column leaves its room at the north end"
+    }
+    set column_right($index) [lindex $banks 0 3]
+    incr index
   }
-  set sides [lsort -unique [lmap bank $banks {lindex $bank 2}]]
-  set south_gap [expr {$bottom - $core_ly}]
-  set north_gap [expr {$core_uy - $top}]
-  expect {$stacked} "store column $index: banks stacked $spec_bank_gap um apart"
-  expect {$south_gap < 1e-3 || $north_gap < 1e-3} [format "store column %d: flush with an edge (gaps %.2f south, %.2f north)" \
-    $index $south_gap $north_gap]
-  expect {($south_gap < 1e-3 || $south_gap >= $spec_column_gap) && ($north_gap < 1e-3 || $north_gap >= $spec_column_gap)} \
-    "store column $index: gaps to the core edge are 0 or at least $spec_column_gap um"
-  expect {[llength $sides] == 1 && $sides eq [expr {$index % 2 == 0 ? "east" : "west"}]} \
-    "store column $index: pins face [join $sides] toward its pair's channel"
-  if {[llength $banks] == 2} {
-    lappend short_columns $index
-    expect {$south_gap < 1e-3} "store column $index: short column leaves its room at the north end"
+  expect {[lsort -integer $counts] eq {2 2 3 3 3 3}} "store: columns of [join $counts {, }] banks"
+  expect {[llength $short_columns] == 2 && [lindex $short_columns 0] % 2 == 0 && [lindex $short_columns 1] == [lindex $short_columns 0] + 1} \
+    "store: the short columns form one pair"
+  for {set pair 0} {$pair < 3 && [llength $column_xs] == 6} {incr pair} {
+    set channel [expr {[lindex $column_xs [expr {2 * $pair + 1}]] - $column_right([expr {2 * $pair}])}]
+    expect {$channel >= [lindex $spec_channel 0] && $channel <= [lindex $spec_channel 1]} \
+      [format "store pair %d: channel %.2f um" $pair $channel]
   }
-  set column_right($index) [lindex $banks 0 3]
-  incr index
+  set store_lx [lindex $column_xs 0]
+  set store_ux $column_right(5)
+} else {
+  # three columns: a face-to-face pair, and a short column with its own channel back to back with it
+  set columns [dict create]
+  foreach bank [dict get $by_master $store_master] {
+    lassign [box_um [$bank getBBox]] lx ly ux uy
+    dict lappend columns [format %.3f $lx] [list $ly $uy [pin_side $bank] $ux]
+  }
+  set column_xs [lsort -real [dict keys $columns]]
+  expect {[llength $column_xs] == 3} "store: [llength $column_xs] bank columns"
+  set counts {}
+  set index 0
+  foreach x $column_xs {
+    set banks [lsort -real -index 0 [dict get $columns $x]]
+    lappend counts [llength $banks]
+    set stacked 1
+    for {set row 1} {$row < [llength $banks]} {incr row} {
+      if {abs([lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1] - $spec_bank_gap) > 1e-3} {
+        set stacked 0
+      }
+    }
+    set sides [lsort -unique [lmap bank $banks {lindex $bank 2}]]
+    set south_gap [expr {[lindex $banks 0 0] - $core_ly}]
+    set north_gap [expr {$core_uy - [lindex $banks end 1]}]
+    expect {$stacked} "store column $index: banks stacked $spec_bank_gap um apart"
+    expect {$south_gap < 1e-3} [format "store column %d: flush with the south edge (gap %.2f)" $index $south_gap]
+    expect {$north_gap >= $spec_column_gap} [format "store column %d: %.2f um free at the north end" $index $north_gap]
+    expect {[llength $sides] == 1} "store column $index: pins face [join $sides]"
+    set column_side($index) [lindex $sides 0]
+    set column_left($index) $x
+    set column_right($index) [lindex $banks 0 3]
+    incr index
+  }
+  if {[llength $column_xs] == 3} {
+    lassign [lsort -integer $counts] fewest
+    set short [lsearch -exact $counts $fewest]
+    expect {[lsort -integer $counts] eq {2 3 3}} "store: columns of [join $counts {, }] banks"
+    expect {$short != 1} "store: the short column $short stands at an end"
+    set pair [expr {$short == 0 ? {1 2} : {0 1}}]
+    lassign $pair west east
+    set channel [expr {$column_left($east) - $column_right($west)}]
+    expect {$column_side($west) eq "east" && $column_side($east) eq "west"} "store: columns $west and $east face each other"
+    expect {$channel >= [lindex $spec_pair_channel 0] && $channel <= [lindex $spec_pair_channel 1]} \
+      [format "store pair: channel %.2f um" $channel]
+    if {$short == 0} {
+      set back [expr {$column_left(1) - $column_right(0)}]
+      set own [expr {$column_left(0) - [lindex $spec_store_zone 0]}]
+      expect {$column_side(0) eq "west"} "store: the short column faces west, into its own channel"
+    } else {
+      set back [expr {$column_left(2) - $column_right(1)}]
+      set own [expr {[lindex $spec_store_zone 1] - $column_right(2)}]
+      expect {$column_side(2) eq "east"} "store: the short column faces east, into its own channel"
+    }
+    expect {abs($back - $spec_bank_gap) < 0.05} [format "store: back-to-back columns %.3f um apart" $back]
+    expect {$own >= [lindex $spec_channel 0] && $own <= [lindex $spec_channel 1]} \
+      [format "store short column: own channel %.2f um" $own]
+    expect {$column_left(0) >= [lindex $spec_store_zone 0] - 1e-3 && $column_right(2) <= [lindex $spec_store_zone 1] + 1e-3} \
+      [format "store: columns within the zone of release 3.0 (%.3f to %.3f um)" $column_left(0) $column_right(2)]
+  }
+  set store_lx [lindex $column_xs 0]
+  set store_ux $column_right([expr {[llength $column_xs] - 1}])
 }
-expect {[lsort -integer $counts] eq {2 2 3 3 3 3}} "store: columns of [join $counts {, }] banks"
-expect {[llength $short_columns] == 2 && [lindex $short_columns 0] % 2 == 0 && [lindex $short_columns 1] == [lindex $short_columns 0] + 1} \
-  "store: the short columns form one pair"
-for {set pair 0} {$pair < 3 && [llength $column_xs] == 6} {incr pair} {
-  set channel [expr {[lindex $column_xs [expr {2 * $pair + 1}]] - $column_right([expr {2 * $pair}])}]
-  expect {$channel >= [lindex $spec_channel 0] && $channel <= [lindex $spec_channel 1]} \
-    [format "store pair %d: channel %.2f um" $pair $channel]
-}
-set store_lx [lindex $column_xs 0]
-set store_ux $column_right(5)
 
 # peer state and elastic buffers
 set clock_pin [$block findBTerm core_clk]

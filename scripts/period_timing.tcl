@@ -415,23 +415,40 @@ foreach port $detailed {
 close $port_file
 puts "port paths written, [elapsed]"
 
-# store read path of each bank to every bit of the registered select, and the clock gate ahead of the bank
+# store read path of each bank half to every bit of the registered select, and the clock gate ahead of the bank
+# A bank of release 3.0 holds one 128-bit word a row, one of the derivative two (half 0 in bits 0 to 127).
 if {$mode eq "func"} {
   set bank_file [open $out_dir/store_read_$tag.tsv w]
   set bit_file [open $out_dir/store_bits_$tag.tsv w]
-  puts $bank_file [join [concat bank gate_input gate_output $part_columns] \t]
-  puts $bit_file [join [concat bank bit $part_columns] \t]
+  puts $bank_file [join [concat bank half gate_input gate_output $part_columns] \t]
+  puts $bit_file [join [concat bank half bit $part_columns] \t]
   file delete $out_dir/store_read_$tag.rpt
   set select_ends [get_pins u_store.rd_data_q*/D]
-  foreach bank [get_cells -quiet * -filter "ref_name == fakeram_256x128"] {
+  set bank_halves {}
+  foreach bank [get_cells -quiet * -filter "ref_name == $store_master"] {
+    set by_half [dict create]
+    foreach pin [get_pins -of_objects $bank -filter "direction == output"] {
+      if {[regexp {\[(\d+)\]$} [get_name $pin] -> bit]} {
+        dict lappend by_half [expr {$bit / 128}] $pin
+      }
+    }
+    dict for {half pins} $by_half {
+      lappend bank_halves [list $bank $half $pins]
+    }
+  }
+  if {[llength $bank_halves] == 0} {
+    check_abort $check "no $store_master bank in the layout"
+  }
+  foreach entry $bank_halves {
+    lassign $entry bank half half_pins
     set name [get_full_name $bank]
     if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
       check_abort $check "bank $name has no index"
     }
-    set path_ends [find_timing_paths -from [get_pins -of_objects $bank] -to $select_ends -path_delay max \
+    set path_ends [find_timing_paths -from $half_pins -to $select_ends -path_delay max \
       -group_path_count 1000 -endpoint_path_count 1]
     if {[llength $path_ends] != 128} {
-      check_abort $check "[llength $path_ends] read paths from $name to the select register, not 128"
+      check_abort $check "[llength $path_ends] read paths from $name half $half to the select register, not 128"
     }
     set worst ""
     foreach data [lmap path_end $path_ends {path_data $path_end}] {
@@ -439,7 +456,7 @@ if {$mode eq "func"} {
       if {![regexp {rd_data_q\[(\d+)\]} [lindex $parts 1] -> bit]} {
         check_abort $check "read path of $name ends at [lindex $parts 1]"
       }
-      puts $bit_file [join [concat $index $bit $parts] \t]
+      puts $bit_file [join [concat $index $half $bit $parts] \t]
       if {$worst eq "" || [lindex $parts 2] < $worst} {
         set worst [lindex $parts 2]
         set worst_parts $parts
@@ -452,8 +469,8 @@ if {$mode eq "func"} {
       set gate_input [ps [clock_arrival [get_pins [get_full_name $gate]/CLK] late]]
       set gate_output [ps [clock_arrival [get_pins [get_full_name $gate]/GCLK] late]]
     }
-    puts $bank_file [join [list $index $gate_input $gate_output {*}$worst_parts] \t]
-    report_checks -path_delay max -from [get_pins -of_objects $bank] -to $select_ends -format full_clock_expanded \
+    puts $bank_file [join [list $index $half $gate_input $gate_output {*}$worst_parts] \t]
+    report_checks -path_delay max -from $half_pins -to $select_ends -format full_clock_expanded \
       -fields {fanout capacitance slew input_pin} -digits 1 >> $out_dir/store_read_$tag.rpt
   }
   close $bank_file
@@ -483,7 +500,8 @@ if {$mode eq "func"} {
     incr gates
   }
   close $gate_file
-  set expected_gates [env_or TIMING_MACRO_GATES 28]
+  # a gate for each bank, each peer-state word's two clocks and each elastic buffer's two clocks
+  set expected_gates [env_or TIMING_MACRO_GATES [expr {[llength [get_cells * -filter "ref_name == $store_master"]] + 12}]]
   if {$gates != $expected_gates} {
     check_abort $check "$gates macro clock gates found, not $expected_gates"
   }

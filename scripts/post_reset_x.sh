@@ -26,7 +26,7 @@ mkdir -p "$folder" || give_up "cannot make $folder"
 cells=$(scripts/gate_sim_models.sh "$folder/cells") || give_up "no cell models"
 {
   echo "$cells"
-  ls models/fakeram_256x128.v models/fakeregfile_128x64.v models/fakeregfile_32x46.v
+  ls models/${STORE_MACRO:-fakeram_256x128}.v models/fakeregfile_128x64.v models/fakeregfile_32x46.v
   echo "$netlist"
   echo scripts/post_reset_x.sv
 } > "$folder/files.f"

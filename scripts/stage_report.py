@@ -7,11 +7,15 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from period_report import PAIRS, interface, kind_name, number, read_table, table  # noqa: E402
 
+# the derivative's select groups: the facing pair and the short column (doc/floorplan.rst, section Derivative)
+GROUPS_B8 = {"pair": range(0, 6), "short": range(6, 8)}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path, help="folder of one stage's timing session")
     parser.add_argument("--tag", default="func_SS_800")
+    parser.add_argument("--level", default="sl_resync")
     arguments = parser.parse_args()
     folder, tag = arguments.folder, arguments.tag
 
@@ -55,17 +59,19 @@ def main():
             for name, values in sorted(groups.items())]
     table(f"{tag}: setup of the ports by interface (ps)", ["interface", "ports", "failing", "worst", "at"], rows)
 
+    groups = PAIRS if arguments.level == "sl_resync" else GROUPS_B8
     rows = []
     for entry in read_table(folder / f"store_read_{tag}.tsv"):
         bank = int(entry["bank"])
-        pair = next(name for name, banks in PAIRS.items() if bank in banks)
-        rows.append([bank, pair, entry["slack"], entry["end"], entry["cells"], entry["wires"], entry["cell_count"],
-                     entry["reach_um"]])
-    rows.sort(key=lambda row: row[0])
-    table(f"{tag}: store read path of each bank, worst bit (ps, um)",
-          ["bank", "pair", "slack", "register", "cells", "wires", "levels", "reach"], rows)
-    worst = min(number(row[2]) for row in rows)
-    print(f"\nstore read: worst bank {worst:.1f} ps, banks failing {sum(number(row[2]) < 0 for row in rows)} of {len(rows)}")
+        group = next(name for name, banks in groups.items() if bank in banks)
+        rows.append([bank, entry["half"], group, entry["slack"], entry["end"], entry["cells"], entry["wires"],
+                     entry["cell_count"], entry["reach_um"]])
+    rows.sort(key=lambda row: (row[0], row[1]))
+    table(f"{tag}: store read path of each bank half, worst bit (ps, um)",
+          ["bank", "half", "group", "slack", "register", "cells", "wires", "levels", "reach"], rows)
+    worst = min(number(row[3]) for row in rows)
+    print(f"\nstore read: worst bank half {worst:.1f} ps, "
+          f"halves failing {sum(number(row[3]) < 0 for row in rows)} of {len(rows)}")
 
 
 if __name__ == "__main__":

@@ -38,7 +38,7 @@ cells=$(scripts/gate_sim_models.sh "$folder/cells") || give_up "no cell models"
 {
   echo "+incdir+$folder"
   echo "$cells"
-  ls models/fakeram_256x128.v models/fakeregfile_128x64.v models/fakeregfile_32x46.v
+  ls models/${STORE_MACRO:-fakeram_256x128}.v models/fakeregfile_128x64.v models/fakeregfile_32x46.v
   echo "$netlist"
   echo scripts/scan_shift/scan_shift_tb.sv
 } > "$folder/files.f"

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # a bank turned away from its channel
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "R0"} {
+  if {[[$inst getMaster] getName] eq $store_master && [$inst getOrient] eq "R0"} {
     $inst setPlacementStatus PLACED
     $inst setOrient MY
     $inst setPlacementStatus FIRM
