@@ -826,6 +826,68 @@ formal-peer-bypass-faults:
 	@grep -q 'failed assertion peer_bypass_repeat\.[ab]_last_word_' $(FORMAL_DIR)/state_gate_late_words/sby.log \
 	  || { echo "formal-peer-bypass-faults: a write clock gate opened one cycle late lost no word"; exit 1; }
 
+# proof that the derivative's store returns release 3.0's rd_valid and rd_data in every cycle under the requesters'
+# rules
+# Both stores are modules named symbol_store, so release 3.0's is renamed in the job folder. The derivative's files
+# are those of its design file that release 3.0's lacks. The store macros are the formal models, which keep one
+# tracked row.
+STORE_EQUAL_DIR := $(FORMAL_DIR)/store_equal
+STORE_EQUAL_MODELS := formal/free_word.sv formal/fakeram_256x128.sv formal/fakeram7_256x256.sv
+STORE_R30_FILES := rtl/clock_gate.sv rtl/store_bank.sv
+STORE_B8_FILES := $(shell python3 -c 'import json, sys; base = json.load(open(sys.argv[1]))["files"]; \
+  print(" ".join(f for f in json.load(open(sys.argv[2]))["files"] if f not in base))' design.json designs/sl_resync_b8.json)
+STORE_GATES := u_\(r30\.g_bank\[[0-9]*\]\|b8\.g_bank\[[0-7]\]\)\.u_bank\.u_clock_gate\.u_icg: [1-9]
+STORE_EQUAL_JOBS ?= 3
+
+.PHONY: formal-store-equal formal-store-equal-faults
+
+# $(1) job folder, $(2) folder of the derivative's store, $(3) tasks
+define store_equal_job
+	@rm -rf $(STORE_EQUAL_DIR)/$(1)
+	@mkdir -p $(STORE_EQUAL_DIR)/$(1)
+	@sed 's/^module symbol_store (/module symbol_store_r30 (/' rtl/symbol_store.sv \
+	  > $(STORE_EQUAL_DIR)/$(1)/symbol_store_r30.sv
+	@grep -q '^module symbol_store_r30 (' $(STORE_EQUAL_DIR)/$(1)/symbol_store_r30.sv \
+	  || { echo "$(1): release 3.0's store was not renamed"; exit 1; }
+	@FORMAL_TOP=store_equal FORMAL_DIR=$(STORE_EQUAL_DIR)/$(1) \
+	  FORMAL_FILES="$(STORE_R30_FILES) $(STORE_EQUAL_DIR)/$(1)/symbol_store_r30.sv \
+	  $(patsubst rtl/b8/%,$(2)/%,$(STORE_B8_FILES)) $(STORE_EQUAL_MODELS) formal/store_equal.sv" \
+	  $(PIN) yosys -q -l $(STORE_EQUAL_DIR)/$(1)/elaborate.log -c formal/elaborate.tcl
+	@python3 formal/ungate.py $(STORE_EQUAL_DIR)/$(1)/elaborated.json $(STORE_EQUAL_DIR)/$(1)/model.json store_equal \
+	  > $(STORE_EQUAL_DIR)/$(1)/ungate.log || { cat $(STORE_EQUAL_DIR)/$(1)/ungate.log; exit 1; }
+	@tail -1 $(STORE_EQUAL_DIR)/$(1)/ungate.log
+	@test $$(grep -c '^$(STORE_GATES)' $(STORE_EQUAL_DIR)/$(1)/ungate.log) -eq 24 \
+	  || { echo "$(1): the model lacks a bank clock gate of either store"; exit 1; }
+	@! grep ': 0 register' $(STORE_EQUAL_DIR)/$(1)/ungate.log || { echo "$(1): a clock gate clocks nothing"; exit 1; }
+	@cp formal/store_equal.sby $(STORE_EQUAL_DIR)/$(1)/job.sby
+	@(cd $(STORE_EQUAL_DIR)/$(1) && $(PIN) sby -j $(STORE_EQUAL_JOBS) -f job.sby $(3) > sby.log 2>&1); \
+	  grep -h -e 'DONE' -e 'failed assertion' -e 'unreached cover' -e 'Elapsed clock' $(STORE_EQUAL_DIR)/$(1)/sby.log \
+	  | sed 's/^SBY *[0-9:]* //'
+endef
+
+formal-store-equal:
+	$(call store_equal_job,proof,rtl/b8,release control derivative reach)
+	@test $$(grep -c 'DONE (PASS' $(STORE_EQUAL_DIR)/proof/sby.log) -eq 4 \
+	  || { echo "$@: not proved, or a cover not reached"; exit 1; }
+	@echo "$@: $$(grep -c 'reached cover statement' $(STORE_EQUAL_DIR)/proof/job_reach/PASS) covers reached"
+
+# Each fault must make rd_data differ from release 3.0's: the even bypass one cycle early, and a flush that writes
+# the parked instant as the odd half.
+STORE_FAULT_RTL := $(STORE_EQUAL_DIR)/faulty
+
+formal-store-equal-faults:
+	@rm -rf $(STORE_FAULT_RTL)
+	@for fault in store_bypass_early store_flush_odd_lost; do \
+	  mkdir -p $(STORE_FAULT_RTL)/$$fault && cp -r --parents rtl/b8 $(STORE_FAULT_RTL)/$$fault/ \
+	  && patch -s -d $(STORE_FAULT_RTL)/$$fault -p1 < tests/cases/$$fault.patch || exit 1; \
+	done
+	$(call store_equal_job,store_bypass_early,$(STORE_FAULT_RTL)/store_bypass_early/rtl/b8,fault)
+	$(call store_equal_job,store_flush_odd_lost,$(STORE_FAULT_RTL)/store_flush_odd_lost/rtl/b8,fault)
+	@for fault in store_bypass_early store_flush_odd_lost; do \
+	  grep -q 'failed assertion store_equal.data_equal' $(STORE_EQUAL_DIR)/$$fault/sby.log \
+	  || { echo "$@: $$fault left rd_data equal"; exit 1; }; \
+	done
+
 # sign-off
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_JOBS ?= 8
