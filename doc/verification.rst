@@ -1009,6 +1009,156 @@ took 8 minutes, most of it the passing words job.
 
 Shift mode, scan_en high in func mode, the lane domains, the store banks and the elastic buffers are outside the proof.
 
+Store equivalence proof
+-----------------------
+
+``make formal-store-equal`` proves that the store of sl_resync_b8 (``rtl/b8``) gives release 3.0's rd_valid and
+rd_data in every cycle, for every input sequence that keeps the rules of :doc:`units/symbol_store`, section Rules for
+the requesters of the derivative (:doc:`design_review`, rows D1 to D3). The harness ``formal/store_equal.sv`` drives
+release 3.0's store and the derivative's with the same clk, rst_n, wr_valid, wr_addr, wr_data, rd_req and rd_addr.
+Both modules are named symbol_store, so the target writes a copy of ``rtl/symbol_store.sv`` with the module renamed
+``symbol_store_r30`` into its job folder. The derivative's files are those of ``designs/sl_resync_b8.json`` that
+``design.json`` lacks. test_en is held at 0, so scan shift, which opens every clock gate, is outside the proof. The
+clock gates are rewritten by ``formal/ungate.py`` as in the peer bypass proof, and the target fails unless the 16
+bank gates of release 3.0 and the 8 of the derivative are among those rewritten, each with a register behind it.
+
+Assumptions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Assumed
+   * - rst_n
+     - low in the first cycle, free after it, so a reset of any length can come in any cycle
+   * - wr_valid, wr_addr
+     - writes at least 10 cycles apart, each of the next address (modulo 4,096) or of 0, and of 0 for the first
+       write after a reset
+   * - rd_req, rd_addr
+     - a read in the cycle after a read is of the next address, and at most eight reads come in consecutive cycles
+   * - all requests
+     - none from the second cycle of a reset on, since a requester's request registers are cleared by then. A
+       request in the first cycle of a reset is free
+   * - wr_data
+     - free
+
+A reset makes the derivative drop its held even instant, which release 3.0 wrote to its bank long before, so the
+proof allows resets anywhere and compares a read only when its address was written after the last reset ended.
+rd_valid is compared in every cycle from the first reset edge on. rd_data is compared in every cycle from the second
+reset edge on, also while rd_valid is low, except in the cycle of a result whose read was of an address outside the
+tracked pair below or not written since the last reset.
+
+Macro models
+~~~~~~~~~~~~
+
+The proof follows one pair of instants, 2w and 2w + 1, for a free word index w fixed for the whole trace. Both
+instants lie in one derivative word, so the read-back and flush that keep the odd half of a restarted word are inside
+the proof. The macros are the models ``formal/fakeram_256x128.sv`` and ``formal/fakeram7_256x256.sv``. Each keeps the
+word of row w[10:3], which holds both instants in both stores, and returns a free word on a read of any other row,
+drawn anew at every read from an empty cell (``formal/free_word.sv``) that the job turns into free inputs. Otherwise a
+model behaves as ``models/fakeram_256x128.v``: a write leaves rd_out as it was, and rd_out holds without chip enable.
+Since w is free, every address is the tracked one in some trace.
+
+Record and invariants
+~~~~~~~~~~~~~~~~~~~~~
+
+The harness keeps a record of the tracked pair, written from release 3.0's outcome table: a write requested in cycle c
+is returned by reads from cycle c + 2 on, and a reset empties the record. After the first reset the record may also
+start full, with the words that both stores hold at that moment, as after earlier traffic, which keeps the covers
+short. Each store is proved against the record, and the claim follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Task
+     - Engine
+     - Result
+   * - release
+     - smtbmc yices, induction of depth 1
+     - proved that release 3.0's store returns the record's word and rd_valid, with invariants of its read pipe,
+       its write buffer (the last write request, one cycle after it or two after a wait), and the tracked macro
+       words, which hold the record except while their write waits, when no read can reach the bank
+   * - control
+     - abc pdr, traces by z3
+     - proved 20 invariants of the derivative's control, which name no data: the pair buffer's flags against the
+       last write request, the read-back pipe, the half select and bypass registers, and that every pair write and
+       flush is made before the next write request can come (a pair within three cycles of its odd request, a
+       flush within eight of its restart)
+   * - derivative
+     - smtbmc yices, induction of depth 1
+     - proved, with the results of release and control as assumptions, that the derivative returns the record's
+       word and rd_valid, that rd_valid and rd_data of both stores are equal, and the invariants of the
+       derivative's data: the word a read of a tracked instant would return (bypass buffer or macro half) is the
+       record's, the buffers hold the record's words until written, the read-back holds the word's odd half, and a
+       read in flight carries the expected word
+   * - reach
+     - smtbmc yices, cover to depth 40
+     - reached every cover below
+
+The proof is complete: each task ended by induction or by pdr, and none is bounded only. On commit 6ea3299, with
+three jobs on three cores, the tasks took 39 s (release), 84 s (control), 177 s (derivative) and 103 s (reach), and
+the target took 3 minutes. The derivative met the claim with no change. Its own assertions (:doc:`units/symbol_store`,
+section Assertions of the derivative) sit between translate pragmas and are not part of the proof.
+
+Covers
+~~~~~~
+
+Every cover is of a compared read unless it names a write, and the target fails if one is not reached. The pair
+write's waits are seen at the write enable of the tracked macro, the one place where they show outside the store's
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cover
+     - Reached at step
+   * - read of 2w, and of 2w + 1, in the cycle of a write of 2w requested in cycle c, in c + 1 and in c + 2
+     - 1, 2 and 3 (both halves)
+   * - read of 2w, and of 2w + 1, in the cycle of a write of 2w + 1 requested in cycle c, in c + 1 and in c + 2
+     - 11, 12 and 13 (both halves)
+   * - pair write of word w after 0, 1 and 2 waits
+     - 12, 13 and 14
+   * - restart of the count (a write of 0 after the write of 2w) at word 0, with 2w read in cycle c, c + 1 or
+       c + 2 of the restart and 2w + 1 in the next cycle
+     - 12, 13 and 14
+   * - the same restart at another word
+     - 32, 33 and 34
+
+Fault cases
+~~~~~~~~~~~
+
+``make formal-store-equal-faults`` applies each patch below to a copy of ``rtl/b8`` in the job folder and runs the
+job's fault task, bounded model checking to depth 20 by abc's bmc3 with only the claim's two assertions. To find a
+failing trace sooner, the fault task also takes word 0, a full record at the start, zero for every untracked row and
+written words that differ only in their low byte. The target fails unless each patch fails ``data_equal``. On commit
+6ea3299 it took 2 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Result
+   * - ``tests/cases/store_bypass_early.patch``, the even bypass from cycle c + 1
+     - ``failed assertion store_equal.data_equal ... step 4`` after 13 s: instant 0 written in cycle 1 and read in
+       cycle 2 (c + 1), where release 3.0 returns the old word and the faulty store the new one. The solver also put
+       a reset in cycle 3, so the result leaves in cycle 4 with rd_valid low, where it is still compared
+   * - ``tests/cases/store_flush_odd_lost.patch``, a flush that writes the parked instant as the odd half
+     - ``failed assertion store_equal.data_equal ... step 15`` after 97 s: instant 0 written in cycle 1, the count
+       restarted with instant 0 in cycle 11, the flush in cycle 12, and instant 1 read in cycle 13, where release
+       3.0 returns the old instant 1 and the faulty store the new instant 0
+
+Not covered
+~~~~~~~~~~~
+
+test_en high, the macros' own timing and any behaviour of theirs beyond the models', and input sequences outside the
+rules are outside the proof. A read of an address not written since the last reset is not compared, and may differ
+for the two instants written last before that reset, as :doc:`units/symbol_store` states.
+
 Mutant survivors
 ----------------
 
