@@ -777,6 +777,96 @@ Release 1.1 uses six spares of three groups and leaves 874 free in all 55 groups
 on release 1.0 (run E1), which inverted bit 0 of the lane 1 gain code. The sign-off configuration of the design holds
 release 1.1 to release 1.0 with the frozen check (``runs/10_release_1_1.rst``).
 
+Derivative sl_resync_b8
+-----------------------
+
+The derivative takes release 3.0's outline, pins, pin order and zones, and changes the store zone alone. Its symbol
+store is eight fakeram7_256x256 banks (33.25 x 84.0 um, a 256-bit word of two instants, pins on M4 along the west
+edge), so the block holds 14 macros. ``LEVEL=sl_resync_b8`` selects the store layout below in
+``flow/floorplan.tcl`` (``store_zone_width`` and ``store_columns`` in ``flow/settings.tcl``). Every other position
+is computed as for release 3.0 and comes out the same: west and middle zones of 11.988 um, the store zone from
+x = 26.136 to 160.846 um, the peer-state macros at x = 170.856 um and the east zone's groups as before.
+
+.. list-table:: Store columns of the derivative, west to east
+   :header-rows: 1
+
+   * - Column
+     - Banks, from the south
+     - Orientation
+     - x (um)
+     - Pins face
+   * - Short column
+     - 6, 7
+     - R0
+     - 36.180 to 69.430
+     - west, into its own channel (x = 26.136 to 36.180)
+   * - Pair, west column
+     - 0, 1, 2
+     - MY
+     - 71.604 to 104.854
+     - east, into the pair's channel
+   * - Pair, east column
+     - 3, 4, 5
+     - R0
+     - 127.548 to 160.798
+     - west, into the pair's channel (x = 104.854 to 127.548)
+
+The widths follow from the zone. Three columns take 99.75 um of its 134.71 um. The short column stands back to back
+with the pair's west column, 2.16 um apart as release 3.0's back-to-back columns (2.174 um on the site grid), which
+leaves 32.8 um for the two channels. A bank edge of the derivative carries 523 signal pins (256 read, 256 write,
+8 address, chip enable, write enable and clock) against 267 on a 256x128 bank, so one edge of the new bank brings the
+pins of the two edges that a 10 um channel of release 3.0 served. The short column's channel faces one edge and keeps
+10 um (``bank_channel``). The pair's channel faces two edges, 1,046 pins, and needs at least twice that. It takes the
+rest of the zone, 22.694 um, and also holds the final OR and the 128 read registers. The pair's east column ends
+0.048 um inside the zone, on the site grid below its east edge.
+
+Every column stands flush with the south edge. The long columns leave 24.48 um free at the north end, as in release
+3.0, and the short column leaves a pocket of 43.3 x 112.8 um (x = 26.136 to 69.430 um) for the packet unit, which
+joins the north strip above the pair's west column under the packet pins (x = 81.6 to 99.9 um). The short column
+stands at the west end for two reasons. Its channel then adjoins the middle zone, from which the deskew writes the
+instants, and the pair's channel, where the final OR and the read register stand, lies 45 um from the east zone,
+where the correction pipe reads the words. With the short column at the east end (run B2) the pocket lies 18 um east
+of the last packet pin instead of 12 um west of the first, the pair's partial result crosses 68.7 um of macro to a
+final OR beside the east zone, and the worst bank half at placement came out 30 ps worse, with no gain in the
+routed setup slack (``runs/16_b8_layout.rst``). The west pocket has a price in the clock tree: the scheduler's
+registers there are the latest core sinks, 342.4 ps at SS against the bar of 350 ps (release 3.0: 315.8 ps), and its
+gated bank-to-bank copies take about 460 hold cells more than in release 3.0.
+
+Read select of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The select is an AND-OR over the 16 bank halves in two groups: banks 0 to 5 (the facing pair) and banks 6 and 7
+(the short column), then an OR of the two into ``u_store.rd_data_q``. ``flow/store_select.tcl`` places the cells of
+each group as for release 3.0 (``select_groups`` and ``select_final_group`` in ``flow/settings.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Found as
+     - Place
+   * - AND-OR of the pair
+     - reached from banks 0 to 5 only
+     - the pair's channel, at the mean height of its drivers
+   * - AND-OR of the short column
+     - reached from banks 6 and 7 only
+     - the short column's channel, at the mean height of its drivers
+   * - Final OR and read registers (128)
+     - reached from both groups, and the registers that the cone ends at
+     - the pair's channel, beside their drivers
+
+The short column's partial result crosses the short column, the gap and the pair's west column (68.7 um of macro
+with no rows) to the final OR, against about 36 um in release 3.0. The stage stops if the cone ends at any other
+number of read registers than a word has bits, or at a register outside the store.
+
+Abstract of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract keeps release 3.0's size and pins, and ``make abstract-compare LEVEL=sl_resync_b8`` holds it to
+``handoff/release_3.0/sl_resync.lef``. Its obstructions do not change either: the abstract blocks every layer with one
+rectangle over the whole block, whatever stands inside, so the derivative's abstract is byte for byte release 3.0's
+(run B1).
+
 Stages and checks
 -----------------
 
