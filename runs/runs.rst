@@ -291,3 +291,23 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers
      - 35,715 (59%)
      - :doc:`15_release_3_0`
+   * - B1
+     - a635cf8
+     - sl_resync_b8 (the derivative), routed; the sign-off's timing and electrical checks pass
+     - +15.9 (func, SS, 800 ps)
+     - 0.0
+     - +5.2 (shift, FF)
+     - 0
+     - 0 router markers
+     - 35,618 (59%)
+     - :doc:`16_b8_layout`
+   * - B2
+     - a635cf8 with a trial floorplan
+     - B1 with the short column at the east end, routed, not kept
+     - +2.5 (the flow's figure)
+     - 0.0
+     - +7.0 (the flow's figure)
+     - 0
+     - 6 router markers
+     - 35,806 (59%)
+     - :doc:`16_b8_layout`
