@@ -2,7 +2,8 @@ Derivative sl_resync_b8 layout: run B1
 ======================================
 
 Run B1 lays out the derivative sl_resync_b8 (:doc:`../doc/floorplan`, section Derivative sl_resync_b8) on the
-store RTL of commit 5a03a7c, at release 3.0's outline, pins and pin order, with CORE_CLK at 800 ps. The flow is
+store RTL of commit 5a03a7c (commit e1fc4a9, which moves the read-back register's block, synthesizes to the same
+netlist byte for byte), at release 3.0's outline, pins and pin order, with CORE_CLK at 800 ps. The flow is
 release 3.0's with the derivative's store layout behind ``LEVEL=sl_resync_b8`` (commits 453fd5e to d434ddc), run as
 ``make final gds views LEVEL=sl_resync_b8`` on CPUs 7 to 14 with 8 threads. Placement and clock tree figures come from
 ``make stage-timing`` (estimated wires, ideal clocks before the tree), routed figures from ``make stage-timing
@@ -343,10 +344,13 @@ a separate folder with a trial setting of the floorplan script that is not kept.
    * - Routed, ``make stage-timing STAGE=8_final``: setup WNS, worst bank half
      - +14.2, +111.4
      - -6.6 (1 endpoint), +96.3
+   * - Routed, ``make check-clock-tree``: core insertion and skew at SS
+     - 342.4, 41.4
+     - 338.6, 53.1
 
 In B2 the pair's partial result crosses 68.7 um of macro east to the final OR, and the pair's read paths reach up to
-242 um, so the worst bank half at placement lost 30 ps. The estimated insertion gained only 5 ps, because the
-latest registers then stand in the AGC and the packet parser, and routed B2 missed setup by 6.6 ps on one endpoint
+242 um, so the worst bank half at placement lost 30 ps. The insertion gained only 3.8 ps routed, with 11.7 ps more
+skew, because the latest registers then stand elsewhere (the AGC and the packet parser in the estimate), and routed B2 missed setup by 6.6 ps on one endpoint
 where B1 kept +14.2 ps. B2 was not taken to the sign-off, and B1 stands.
 
 The power check of the same sign-off gives 75.6 mW at the workload (func, TT), of which 56.5 mW is the macros'
