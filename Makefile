@@ -62,7 +62,7 @@ include tools/tools.mk
   formal-peer-bypass formal-peer-bypass-faults bench-compare-1.0 bench-compare-1.0-fault \
   bench-full-fault bench-step-fault power-breakdown power-breakdown-faults bench-compare-1.1 bench-compare-1.1-fault bench-compare-2.0 \
   bench-compare-2.0-fault bench-compare-3.0 bench-compare-3.0-fault \
-  macro-clock-report leakage bench-periods bench-periods-fault signoff-level equiv-final bench-store-pairs bench-store-pairs-fault
+  macro-clock-report leakage bench-periods bench-periods-fault signoff-level equiv-final formal-store-equal-mutants bench-store-pairs bench-store-pairs-fault
 .DELETE_ON_ERROR:
 
 all: synth final gds views
@@ -988,6 +988,23 @@ formal-store-equal-faults:
 	$(call store_equal_job,store_bypass_early,$(STORE_FAULT_RTL)/store_bypass_early/rtl/b8,fault)
 	$(call store_equal_job,store_flush_odd_lost,$(STORE_FAULT_RTL)/store_flush_odd_lost/rtl/b8,fault)
 	@for fault in store_bypass_early store_flush_odd_lost; do \
+	  grep -q 'failed assertion store_equal.data_equal' $(STORE_EQUAL_DIR)/$$fault/sby.log \
+	  || { echo "$@: $$fault left rd_data equal"; exit 1; }; \
+	done
+
+# the store's surviving mutants of the sign-off's draw, each run through the proof's fault search: the read-back's
+# bank enable term stuck at 0 and read_ready_q stuck at 1 must each make rd_data differ from release 3.0's
+STORE_MUTANTS := store_mutant_readback_enable_stuck store_mutant_read_ready_stuck
+
+formal-store-equal-mutants:
+	@rm -rf $(STORE_FAULT_RTL)
+	@for fault in $(STORE_MUTANTS); do \
+	  mkdir -p $(STORE_FAULT_RTL)/$$fault && cp -r --parents rtl/b8 $(STORE_FAULT_RTL)/$$fault/ \
+	  && patch -s -d $(STORE_FAULT_RTL)/$$fault -p1 < tests/cases/$$fault.patch || exit 1; \
+	done
+	$(call store_equal_job,store_mutant_readback_enable_stuck,$(STORE_FAULT_RTL)/store_mutant_readback_enable_stuck/rtl/b8,fault)
+	$(call store_equal_job,store_mutant_read_ready_stuck,$(STORE_FAULT_RTL)/store_mutant_read_ready_stuck/rtl/b8,fault)
+	@for fault in $(STORE_MUTANTS); do \
 	  grep -q 'failed assertion store_equal.data_equal' $(STORE_EQUAL_DIR)/$$fault/sby.log \
 	  || { echo "$@: $$fault left rd_data equal"; exit 1; }; \
 	done

@@ -1562,9 +1562,13 @@ No run of the locked testbench compares a sample that passes through the pair bu
 
 The reset term of the output FIFO's entry 7 clock gate stuck at 0 (number 24), release 3.0's second survivor, is
 drawn again and was proved equivalent this time. The store proof ``make formal-store-equal`` is the answer that the
-review gives for a store survivor (finding D2). It was not on any branch when these figures were made, so both store
-survivors are answered here by the side-by-side simulation alone, and the proof's verdict on them is still to be
-recorded. Nothing in the testbench changed for them.
+review gives for a store survivor (finding D2). ``make formal-store-equal-mutants`` applies each store survivor as a
+patch (``tests/cases/store_mutant_readback_enable_stuck.patch`` and ``store_mutant_read_ready_stuck.patch``) and runs
+the proof's fault search on it (run on the commit that adds the target, three jobs). The read-back's bank enable term stuck at 0 fails
+``data_equal`` at step 15 in 98 s: the flush writes an odd half that was never read. ``read_ready_q`` stuck at 1 is not
+found by the search, which is bounded at 20 steps and restricted as for the fault cases, in 459 s; the side-by-side
+bench finds it, with 20 differences of rd_data from cycle 62,644. That mutant therefore rests on simulation and stays listed (section Misses). Nothing in the
+testbench changed for them.
 
 Proofs from the RTL to the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1588,7 +1592,8 @@ scan side is covered by the scan shift simulation alone.
      - ``make formal-store-equal``, rd_valid and rd_data in every cycle with one requester free within the
        requesters' rules; ``make bench-store-pairs``
      - not applicable
-     - proof not yet run; side by side, 3 seeds of 300,000 cycles passed
+     - complete proof by induction, 21 covers reached (``make signoff`` on commit e47f43f); side by side, 3 seeds of
+       300,000 cycles passed
    * - The requesters keep the store's rules
      - the store's assertions, in every run
      - not applicable
@@ -1600,34 +1605,47 @@ scan side is covered by the scan shift simulation alone.
    * - RTL to the synthesized netlist
      - the sign-off's rtl check
      - proof of 46,567 of 47,636 compare points, the other 1,069 on 64 random runs of 20,000 cycles
-     - not yet run
+     - proof of 47,703 of 48,410 compare points, the other 707 on random runs of 20,000 cycles (``u_agc`` squarers
+       first among them)
    * - RTL to the placed netlist
      - ``make equiv``
      - complete proof (CI on commit 3e00f19)
-     - not yet run
+     - complete proof (commit e47f43f's layout, rebuilt in the main checkout)
    * - Synthesized netlist to the final netlist
      - the sign-off's equiv check
      - complete proof: 154 outputs, 14,866 registers, 2,940 macro inputs
-     - not yet run
+     - complete proof (6 of 6 items, ``make signoff`` on commit e47f43f)
+   * - RTL to the final netlist
+     - ``make equiv-final``
+     - complete proof (``make signoff`` on commit bdfaa1b)
+     - complete proof (``make signoff`` on commit e47f43f)
    * - Both netlists
      - the sign-off's gate-level check
      - simulation, every run of the list from four start states
-     - not yet run
+     - simulation, 24 of 24 items
 
 The 1,069 compare points that release 3.0's rtl check left to random simulation (``make signoff`` on commit 017bc0b)
 are mostly products and sums, of which the AGC's squarers are only 46: the correction filter 388, the derotator 186,
 the estimator's frequency and slope multipliers, loop filter and CORDIC 333, the pass sequencer's start phase and its
-partial products 90, the scheduler's job word 20 and the packet error count 6. No chain of complete proofs therefore joins release 3.0's RTL
-to its final netlist. The placed netlist is proved equal to the RTL and the final netlist to the synthesized one, but
-the synthesized netlist is proved equal to the RTL only in part, and the placed netlist is not compared with the
-synthesized or the final one. ``make equiv EQUIV_NETLIST=build/sl_resync/8_final.v`` would close the chain with one
-proof and has not been run. For the derivative the store proof also rests on the requesters' rules, which the
-assertions check in simulation only, and the whole block is held to release 3.0 by simulation.
+partial products 90, the scheduler's job word 20 and the packet error count 6. The sign-off's own chain therefore leaves those points to simulation, and ``make equiv-final`` closes it with one
+complete proof of the RTL against the final netlist of each level, with scan_en and scan_mode held at 0 and the
+macros compared at their pins. What rests on simulation is the scan side (``make check-scan-shift``), the
+derivative's equality with release 3.0 outside the store (the same source text, and ``make bench-compare-3.0``), and
+the requesters' rules that the store proof assumes, which the store's assertions check in every run.
 
 Misses
 ------
 
-No run or check of the design is a miss at present.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or check
+     - Failure
+   * - ``make formal-store-equal-mutants LEVEL=sl_resync_b8``
+     - The proof's fault search, bounded at 20 steps, does not find the store survivor ``read_ready_q`` stuck at 1,
+       so the target fails on it. ``make bench-store-pairs`` finds that mutant at cycle 62,644. A deeper search
+       would settle it and was not run.
 
 Resolved misses
 ---------------
