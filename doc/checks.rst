@@ -5,7 +5,8 @@ sl_resync is signed off by the installed sign-off command together with the proj
 measure the targets that the command leaves out: the Gray pointer buses, the insertion delay and skew of the clock
 trees, the share of SLVT cells, a scan shift through every chain, and the state of the control outputs after reset.
 Three more hold the hand-off views to the layout that they describe: the timing models, the LEF abstract and the GDS.
-Each reads the final layout, netlist or views from ``build/sl_resync``, prints a short table and ends with one line:
+Each reads the final layout, netlist or views from the level's build folder (``build/sl_resync``, or
+``build/sl_resync_b8`` with ``LEVEL=sl_resync_b8``), prints a short table and ends with one line:
 
 .. code-block:: text
 
@@ -889,3 +890,17 @@ Six scripts report on the layout without a limit of their own. They fail when th
        a session or the trial cannot run, or a table has a line that it cannot read. ``make timing-800-faults`` gives
        the tables a sign-off report with a failed sdc check and a session table with a torn line
        (``tests/cases/period_report_faults.py``), and fails unless both are refused
+
+
+Steps of make signoff for each level
+------------------------------------
+
+``make signoff`` runs ``make signoff-level`` for sl_resync and then for sl_resync_b8, each from an empty build folder,
+and ``scripts/signoff_steps.sh`` runs the same steps on both levels except the comparisons with earlier releases.
+sl_resync compares its output ports with release 1.1's and release 2.0's RTL (``bench-compare-1.1``,
+``bench-compare-2.0`` and their fault cases). sl_resync_b8 compares its output ports with release 3.0's RTL
+(``bench-compare-3.0`` and its fault case), proves its store equal to release 3.0's (``formal-store-equal`` and
+``formal-store-equal-faults``), and holds its abstract and clock arrival to release 3.0's views in
+``handoff/release_3.0`` and its build to ``handoff/release_4.0/manifest.txt``. Both levels prove the final netlist
+equal to the RTL (``equiv-final``). A step that fails fails the level, unless ``signoff/pending`` lists it.
+
