@@ -307,11 +307,14 @@ handoff-compare-faults:
 # Release 2.0 is the commit on which the release run of the sign-off passed. Its layout was built on d8ce868, and the
 # commit in between changes documents only. It is a new layout, so its make builds no earlier release. Release 3.0,
 # the 1.25 GHz grade, is the commit on which its release run passed; its layout was built on 017bc0b, and the commits
-# in between change documents only. It is a new layout too.
+# in between change documents only. It is a new layout too. Release 4.0, the derivative sl_resync_b8, is the commit on
+# which its release run passed; its layout was built on e47f43f, and the commits in between add a proof target,
+# documents and records, and change no input of the layout.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
 RELEASE_COMMIT_1.1 := b7dc77e287d72ab3acf9ef8abcfdb8efbe4666a7
 RELEASE_COMMIT_2.0 := a6959f80a5d0318f7305ce0634bec5c9017ab6c4
 RELEASE_COMMIT_3.0 := 8a1355fbeba9cc5026e7c033c02a3610c3d05cdb
+RELEASE_COMMIT_4.0 := aef30b7cff40a48c8cd9bd4b3ed45dfead8eb6cf
 RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL LEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START

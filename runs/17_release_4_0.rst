@@ -12,6 +12,11 @@ layout L10 equal to ``handoff/manifest.txt``, gave SIGNOFF PASS (28 checks) with
 unchanged, and passed all 29 of its own steps. Release 3.0 therefore stays signed off on the scripts that build
 both levels.
 
+``signoff run signoff/sl_resync_b8.toml --release`` then passed on commit aef30b7 with nothing open (30 checks, lock
+and record compared, on the build of the main checkout, rebuilt equal to the manifest), and ``make release-4.0``
+(RELEASE_COMMIT_4.0 = aef30b7) rebuilt that commit into ``build/release_4.0/sl_resync_b8`` equal to
+``handoff/release_4.0``: database, GDS, netlist and the three SPEF files the same.
+
 Start
 -----
 
