@@ -150,8 +150,9 @@ each rebuilt its release and found the build equal to its manifest (6 files the 
 DRC
 ---
 
-The sign-off's DRC deck ran on 134 of the die's 667 windows of 10 um and found no marker in a judged rule. No further
-draws were made on B1.
+The sign-off's DRC deck ran on 134 of the die's 667 windows of 10 um (128 distinct) and found no marker in a judged
+rule. ``make drc-coverage LEVEL=sl_resync_b8 DRC_SEEDS="1 2"`` drew two more samples on the same layout (the main
+checkout's build, equal to the manifest), each passing, and brought the union to 242 of 667 windows, with no marker.
 
 Open
 ----
@@ -161,4 +162,5 @@ Open
 - Hold cells 2,046 against release 3.0's 1,826, at the scheduler's gated copies.
 - The store survivor ``read_ready_q`` stuck at 1 is found by simulation and not by the proof's bounded search.
 - Synthesis misses its own estimate by 38 ps on the estimator's slope multiplier; the layout closes it.
+- The DRC sample: 242 of 667 windows drawn on B1.
 - Release 3.0's open items that hold for both levels (README).
