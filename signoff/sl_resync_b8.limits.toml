@@ -102,11 +102,11 @@ fakeregfile_32x46 = 0.6
 figure = "bench_pass_cycles"
 max = 8768
 
-# outline: release 3.0's (core 216.0 x 280.8 um, die 220.3 x 285.1 um = 62,818 um2), so the modem top level can take
-# either block in the same place
+# outline: area recovery for the second modem's top level, a 1.3:1 rectangle with its long edges west and east
+# (release 4.0: release 3.0's die of 62,818 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 63000
+max = 56000
 
 # power at the workload (func mode, typical corner), release 3.0's goal
 [[goal]]
