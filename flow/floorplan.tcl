@@ -147,6 +147,105 @@ foreach inst [$block getInsts] {
   }
 }
 
+# nets that cross the store zone
+# A net's cells count by the zone of their unit (west, middle and packet lie west of the store, east beyond it) and
+# its ports by their edge. A net with pins on both sides crosses the whole zone; one between the store's cells and a
+# side crosses part of it. Nets of more than 64 pins (clocks, resets, scan enable) are listed apart: they get trees.
+proc side_of {unit} {
+  if {[regexp {^port:(.*)$} $unit -> side]} {
+    return $side
+  }
+  dict for {zone patterns} $::zone_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        return [dict get {west west middle west packet west east east store store} $zone]
+      }
+    }
+  }
+  return ""
+}
+
+set crossing_nets [dict create]
+set crossing_buses [dict create]
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set driver_cell ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $unit_of $name]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [dict get $unit_of $name]
+      set driver_cell [$iterm getInst]
+    } else {
+      lappend loads [dict get $unit_of $name]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set unit [expr {[regexp {^(core_clk|core_rst_n|fft_out|dmrs_in)} [$bterm getName]] ? "port:east" : "port:west"}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $unit
+    } else {
+      lappend loads $unit
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set sides [lsort -unique [lmap unit [concat [list $driver] $loads] {side_of $unit}]]
+  if {[llength $sides] < 2} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 64} {
+    lappend wide_nets [format "%-12s %-40s %d pins" [join $sides -] [$net getName] $pins]
+    continue
+  }
+  set far {}
+  foreach unit $loads {
+    if {[side_of $unit] ne [side_of $driver]} {
+      lappend far $unit
+    }
+  }
+  set key [format "%-12s %-14s -> %s" [join $sides -] $driver [join [lsort -unique $far] ,]]
+  dict incr crossing_nets $key
+  # a register's bus by its name, other drivers as logic
+  if {$driver_cell ne "" && [[$driver_cell getMaster] isSequential]} {
+    set bus [regsub {^[^.]+\.} [regsub {\$_[A-Za-z0-9_]+$} [$driver_cell getName] {}] {}]
+    set bus [regsub {(\\?\[[0-9]+\\?\])+$} [string map {\\ {}} $bus] {}]
+  } elseif {$driver_cell ne ""} {
+    set bus "(logic)"
+  } else {
+    set bus [regsub {\[[0-9]+\]$} [$net getName] {}]
+  }
+  dict set crossing_buses $key $bus [expr {[dict exists $crossing_buses $key $bus] ? \
+    [dict get $crossing_buses $key $bus] + 1 : 1}]
+}
+set report [open $reports_dir/1_floorplan_crossings.txt w]
+puts $report "nets across the store zone, by the sides they join, driving unit and far loads, with the driving\
+ registers' buses and their widths"
+set totals [dict create]
+foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $crossing_nets] {
+  dict incr totals [lindex $key 0] $count
+  set buses [lmap {bus width} [lsort -stride 2 -index 1 -integer -decreasing [dict get $crossing_buses $key]] {
+    string cat $bus "\[$width\]"}]
+  puts $report [format "%s: %d nets: %s" $key $count [join $buses " "]]
+}
+dict for {sides count} $totals {
+  puts $report "total $sides: $count nets"
+}
+puts $report "nets of more than 64 pins: [llength $wide_nets]"
+foreach line $wide_nets {
+  puts $report "  $line"
+}
+close $report
+
 # outline
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -253,18 +352,32 @@ if {$level eq "sl_resync"} {
   set column_x(0) $short_x
   set column_x(1) $pair_west_x
   set column_x(2) $pair_east_x
+  # A long column flush with both edges shares the height that its banks leave between its gaps, on the M4 grid.
+  set long_full [expr {[info exists long_columns] && $long_columns eq "full"}]
   foreach column {0 1 2} orient {R0 MY R0} {
+    set count [llength [lindex $store_columns $column]]
     set row 0
     foreach index [lindex $store_columns $column] {
-      place_macro -macro_name [[dict get $bank_of $index] getName] \
-        -location [list $column_x($column) [expr {$core_ly + $row * ($bank_height + $bank_gap)}]] -orientation $orient -exact
+      if {$long_full && $column > 0} {
+        set free [expr {$core_height - $count * $bank_height}]
+        set y [expr {round(($core_ly + $row * ($bank_height + $free / ($count - 1))) * $dbu / $m4_pitch) * $m4_pitch}]
+        set y [expr {$y / double($dbu)}]
+      } else {
+        set y [expr {$core_ly + $row * ($bank_height + $bank_gap)}]
+      }
+      place_macro -macro_name [[dict get $bank_of $index] getName] -location [list $column_x($column) $y] \
+        -orientation $orient -exact
       incr row
     }
   }
   set column_banks [lmap column $store_columns {llength $column}]
   set pocket_lx $store_x
   set pocket_ux [expr {$short_x + $bank_width}]
-  set pair_height [expr {[llength [lindex $store_columns 1]] * ($bank_height + $bank_gap) - $bank_gap}]
+  if {$long_full} {
+    set pair_height $core_height
+  } else {
+    set pair_height [expr {[llength [lindex $store_columns 1]] * ($bank_height + $bank_gap) - $bank_gap}]
+  }
   set short_height [expr {[llength [lindex $store_columns 0]] * ($bank_height + $bank_gap) - $bank_gap}]
   set channel_boxes [list \
     [list [expr {$pair_west_x + $bank_width}] $core_ly $pair_east_x [expr {$core_ly + $pair_height}]] \
@@ -308,12 +421,113 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # pins
 # The block drops into the top level where release 1.1 stood, so every pin takes the layer and shape that it had
 # there. The pin file was written from that layout by scripts/pin_file.py.
-set pins_placed 0
+# On a new outline (pin_rule) each pin keeps its edge, layer and shape, and its distance along the edge from the
+# nearer end of its range, moved by whole tracks so that each group keeps its order and spacing. The ranges are each
+# lane's band on the west edge (a quarter of the core height, lane 0 northmost), the halves of the east edge on either
+# side of the core's centre line, the halves of the packet pocket on the north edge on either side of its centre line
+# (in the pin file, the line between pkt_in and pkt_out), and on the south edge the west and middle zones, which keep
+# their places.
+set pin_lines {}
 set channel [open $pin_file]
 foreach line [split [read $channel] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    lappend pin_lines $line
   }
+}
+close $channel
+set die_ux [expr {$core_ux + $margin}]
+set die_uy [expr {$core_uy + $margin}]
+if {[info exists pin_rule] && $pin_rule} {
+  set old_die_ux 0
+  set old_die_uy 0
+  set pkt_in_ux 0
+  set pkt_out_lx 1e12
+  foreach line $pin_lines {
+    lassign $line name layer lx ly ux uy
+    set old_die_ux [expr {max($old_die_ux, $ux)}]
+    set old_die_uy [expr {max($old_die_uy, $uy)}]
+    if {[string match pkt_in* $name]} {
+      set pkt_in_ux [expr {max($pkt_in_ux, $ux)}]
+    } elseif {[string match pkt_out* $name]} {
+      set pkt_out_lx [expr {min($pkt_out_lx, $lx)}]
+    }
+  }
+  set margin_dbu [expr {round($margin * $dbu)}]
+  set old_core_ly $margin_dbu
+  set old_core_uy [expr {$old_die_uy - $margin_dbu}]
+  set old_band [expr {($old_core_uy - $old_core_ly) / 4.0}]
+  set old_cy [expr {($old_core_ly + $old_core_uy) / 2.0}]
+  set old_pocket_cx [expr {($pkt_in_ux + $pkt_out_lx) / 2.0}]
+  set new_core_ly [expr {round($core_ly * $dbu)}]
+  set new_core_uy [expr {round($core_uy * $dbu)}]
+  set new_band [expr {($new_core_uy - $new_core_ly) / 4.0}]
+  set new_cy [expr {($new_core_ly + $new_core_uy) / 2.0}]
+  set new_pocket_cx [expr {($pocket_lx + $pocket_ux) / 2.0 * $dbu}]
+  set moved {}
+  foreach line $pin_lines {
+    lassign $line name layer lx ly ux uy
+    set pitch [[$tech findLayer $layer] getPitch]
+    if {$lx == 0} {
+      # west: the lane's band
+      regexp {^rx([0-3])_} $name -> lane
+      set old_hi [expr {$old_core_uy - $lane * $old_band}]
+      set old_lo [expr {$old_hi - $old_band}]
+      set new_hi [expr {$new_core_uy - $lane * $new_band}]
+      set new_lo [expr {$new_hi - $new_band}]
+      set at [expr {($ly + $uy) / 2.0}]
+      set shift [expr {$at - $old_lo < $old_hi - $at ? $new_lo - $old_lo : $new_hi - $old_hi}]
+      set range [list $new_lo $new_hi]
+      set shift_y [expr {round($shift / $pitch) * $pitch}]
+      set shift_x 0
+    } elseif {$ux == $old_die_ux} {
+      # east: the half of the edge
+      set at [expr {($ly + $uy) / 2.0}]
+      if {$at >= $old_cy} {
+        set shift [expr {$old_core_uy - $at < $at - $old_cy ? $new_core_uy - $old_core_uy : $new_cy - $old_cy}]
+        set range [list $new_cy $new_core_uy]
+      } else {
+        set shift [expr {$at - $old_core_ly < $old_cy - $at ? 0 : $new_cy - $old_cy}]
+        set range [list $new_core_ly $new_cy]
+      }
+      if {$name eq "core_clk"} {
+        set range [list [expr {$new_cy - $pitch}] [expr {$new_cy + $pitch}]]
+      }
+      set shift_y [expr {round($shift / $pitch) * $pitch}]
+      set shift_x [expr {round($die_ux * $dbu) - $old_die_ux}]
+    } elseif {$uy == $old_die_uy} {
+      # north: the half of the packet pocket
+      set shift_x [expr {round(($new_pocket_cx - $old_pocket_cx) / $pitch) * $pitch}]
+      set range [expr {[string match pkt_in* $name] ? [list [expr {$pocket_lx * $dbu}] $new_pocket_cx] : \
+        [list $new_pocket_cx [expr {$pocket_ux * $dbu}]]}]
+      set shift_y [expr {round($die_uy * $dbu) - $old_die_uy}]
+    } elseif {$ly == 0} {
+      # south: the zones keep their places
+      set shift_x 0
+      set shift_y 0
+      set range {}
+    } else {
+      error "$pin_file: $name stands on no edge"
+    }
+    set lx [expr {$lx + $shift_x}]
+    set ux [expr {$ux + $shift_x}]
+    set ly [expr {$ly + $shift_y}]
+    set uy [expr {$uy + $shift_y}]
+    if {[llength $range] == 2} {
+      lassign $range low high
+      set along [expr {$lx == 0 || $ux == round($die_ux * $dbu) ? ($ly + $uy) / 2.0 : ($lx + $ux) / 2.0}]
+      if {$along < $low || $along > $high} {
+        error "pin rule: $name at [expr {$along / $dbu}] um leaves its range [expr {$low / $dbu}] to [expr {$high / $dbu}] um"
+      }
+    }
+    lappend moved [list $name $layer $lx $ly $ux $uy]
+  }
+  set pin_lines $moved
+}
+set pins_placed 0
+set report [open $reports_dir/1_floorplan_pins.txt w]
+puts $report "# pins of the floorplan, from $pin_file[expr {[info exists pin_rule] && $pin_rule ? " by the pin rule" : ""}],\
+ in units of 1/[expr {round($dbu)}] um"
+foreach line $pin_lines {
   lassign $line name layer lx ly ux uy
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [llength [$bterm getBPins]] > 0} {
@@ -322,9 +536,10 @@ foreach line [split [read $channel] \n] {
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] $lx $ly $ux $uy
   $bpin setPlacementStatus PLACED
+  puts $report [join $line " "]
   incr pins_placed
 }
-close $channel
+close $report
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0 && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
     error "$pin_file: no pin for [$bterm getName]"
@@ -414,6 +629,22 @@ foreach zone [dict keys $zone_units] {
 }
 puts $report [format "west %.3f um, middle %.3f um, store %.3f to %.3f um, east %.3f um" \
   $west_width $middle_width $store_x $store_end [expr {$core_ux - $store_end}]]
+foreach region [$block getRegions] {
+  set box_area 0.0
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    set box_area [expr {$box_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+    lappend boxes [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set member_area 0.0
+  foreach inst [$region getRegionInsts] {
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  puts $report [format "group %s boxes %.1f um2, cells %.1f um2, density %.3f, boxes %s" [$region getName] \
+    $box_area $member_area [expr {$member_area / $box_area}] [join $boxes ", "]]
+}
 puts $report [format "spares %d groups, %d cells, %.1f um2, %.2f%% of the cell area" [llength $spare_report] \
   $spare_cell_count $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 foreach entry $spare_report {

@@ -88,6 +88,16 @@ if {$level ne "sl_resync"} {
   set select_final_group 0
 }
 
+# outline of release 5.0 for the second modem's top level: a die of at most 56,000 um2 at 1.3:1
+# The long columns span the core height, flush with both edges, with east-west corridors between their banks (full);
+# flush with the south edge under a north strip of 9.36 um (south) they placed and routed worse (run C2). Pins move
+# onto the outline by rule (pin_rule).
+if {$level eq "sl_resync_b8"} {
+  set core_size {203.040 265.680}
+  set long_columns full
+  set pin_rule 1
+}
+
 # spare cells
 # A group is tied low by two tie cells. Groups take about spare_share of the synthesized cell area, on top of the
 # outline, which is sized from the synthesized cells alone.
