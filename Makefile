@@ -401,35 +401,54 @@ eco-lef-faults:
 # The outline and every pin shape must stay as they are. The obstructions are listed only. Release 3.0 takes release
 # 2.0's abstract (byte for byte release 1.1's).
 .PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
-# The derivative takes release 3.0's place, so its abstract and clock arrival are held to release 3.0's views.
+# The derivative's release 5.0 takes release 4.0's place on a smaller outline (ABSTRACT_MODE=--outline): the size and
+# the pin positions are listed, and each pin's side, order, layers and shapes are held to release 4.0's. Its clock
+# arrival is reported against release 4.0's models.
 ifeq ($(LEVEL),sl_resync)
 RELEASE_VIEWS ?= handoff/release_2.0
+ABSTRACT_MODE ?=
 else
-RELEASE_VIEWS ?= handoff/release_3.0
+RELEASE_VIEWS ?= handoff/release_4.0
+ABSTRACT_MODE ?= --outline
 endif
 # Release 3.0 is a new speed grade whose top level is closed anew: its arrival is reported against release 2.0 and not
 # held (ARRIVAL_LIMIT=5 holds it to 5 ps, as the fault case does)
 ARRIVAL_LIMIT ?= report
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
 ABSTRACT_REFERENCE ?= $(RELEASE_VIEWS)/$(TOP).lef
-ABSTRACT_FAULTS := $(CHECKS)/abstract_faults
+ABSTRACT_FAULTS = $(CHECKS)/abstract_faults
 
 abstract-compare:
 	@mkdir -p $(CHECKS)
-	@$(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_LEF) $(ABSTRACT_REFERENCE) > $(CHECKS)/abstract_compare.log 2>&1; \
+	@$(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_MODE) $(ABSTRACT_LEF) $(ABSTRACT_REFERENCE) \
+	  > $(CHECKS)/abstract_compare.log 2>&1; \
 	  status=$$?; grep -h -e '^abstract_compare' -e '^size' -e '^origin' -e '^pins' -e '^obs' -e '^fault' -e '^CHECK' \
 	  $(CHECKS)/abstract_compare.log; grep -q '^CHECK' $(CHECKS)/abstract_compare.log || echo "CHECK abstract_pins FAIL error"; \
 	  exit $$status
 
-# the comparison must fail on a moved pin, a taller outline and a missing abstract
+# the comparison must fail on a moved pin, a taller outline and a missing abstract; on a new outline, on a pin on
+# another side, two pins swapped, a pin on another layer, a wider pin, a short obstruction and another macro name
+ifeq ($(ABSTRACT_MODE),)
+ABSTRACT_FAULT_CASES := pin_moved:1:abstract_pins size_changed:1:abstract_size missing:2:abstract_size
+else
+ABSTRACT_FAULT_CASES := other_side:1:abstract_pins swapped:1:abstract_pins other_layer:1:abstract_pins \
+  wider:1:abstract_pins obs_short:1:abstract_obs renamed:1:abstract_size missing:2:abstract_size
+endif
+
 abstract-compare-faults:
 	@rm -rf $(ABSTRACT_FAULTS)
 	@mkdir -p $(ABSTRACT_FAULTS)
+ifeq ($(ABSTRACT_MODE),)
 	@tclsh tests/cases/view_pin_moved.tcl $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/pin_moved.lef
 	@tclsh tests/cases/abstract_size_changed.tcl $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/size_changed.lef
-	@for fault in pin_moved:1:abstract_pins size_changed:1:abstract_size missing:2:abstract_size; do \
+else
+	@for kind in other_side swapped other_layer wider obs_short renamed; do \
+	  tclsh tests/cases/abstract_pin_faults.tcl $$kind $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/$$kind.lef || exit 1; \
+	done
+endif
+	@for fault in $(ABSTRACT_FAULT_CASES); do \
 	  name=$${fault%%:*}; expected=$$(echo $$fault | cut -d: -f2); check=$${fault##*:}; \
-	  $(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_FAULTS)/$$name.lef $(ABSTRACT_REFERENCE) \
+	  $(PIN) python3 scripts/abstract_compare.py $(ABSTRACT_MODE) $(ABSTRACT_FAULTS)/$$name.lef $(ABSTRACT_REFERENCE) \
 	    > $(ABSTRACT_FAULTS)/$$name.log 2>&1; \
 	  status=$$?; grep -h -e '^fault' -e '^CHECK' $(ABSTRACT_FAULTS)/$$name.log | sed "s/^/expected on $$name: /"; \
 	  [ $$status -eq $$expected ] && grep -q "^CHECK $$check FAIL" $(ABSTRACT_FAULTS)/$$name.log \
@@ -438,7 +457,7 @@ abstract-compare-faults:
 
 # register arrival of core_clk and scan_clk, midway between the models' clock tree paths
 ARRIVAL_VIEWS ?= $(VIEWS_DIR)
-ARRIVAL_FAULTS := $(CHECKS)/clock_arrival_faults
+ARRIVAL_FAULTS = $(CHECKS)/clock_arrival_faults
 
 check-clock-arrival:
 	@mkdir -p $(CHECKS)
@@ -1031,7 +1050,7 @@ floorplan-check: $(CHECK_DB)
 	@CHECK_DB=$(CHECK_DB) $(PIN) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|CHECK)' $(LOGS)/floorplan_check.log; exit $$status
 
-# the check must fail on a broken database and broken settings
+# the check must fail on a broken database and broken settings, and the derivative's on an outline off the aspect
 floorplan-check-faults: $(BUILD)/4_place.odb
 	@$(PIN) $(PNR_RUN) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1 \
 	  || { tail -5 $(LOGS)/floorplan_faults.log; exit 1; }
@@ -1039,6 +1058,15 @@ floorplan-check-faults: $(BUILD)/4_place.odb
 	  $(PIN) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/floorplan_check_faults.log 2>&1; then \
 	  echo "floorplan check passed a broken layout"; exit 1; fi
 	@grep -c '^FAIL' $(LOGS)/floorplan_check_faults.log | sed 's/^/floorplan check found faults: /'
+ifeq ($(LEVEL),sl_resync_b8)
+	@$(PIN) $(PNR_RUN) tests/cases/floorplan_wide_outline.tcl > $(LOGS)/floorplan_wide_outline.log 2>&1 \
+	  || { tail -5 $(LOGS)/floorplan_wide_outline.log; exit 1; }
+	@CHECK_DB=$(BUILD)/check_outline.odb $(PIN) $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LOGS)/floorplan_check_outline.log 2>&1; status=$$?; \
+	  grep '^FAIL  outline' $(LOGS)/floorplan_check_outline.log | sed 's/^/expected on a wide outline: /'; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL  outline: .* height over width' $(LOGS)/floorplan_check_outline.log \
+	  || { echo "floorplan check gave $$status on an outline off the aspect, not 1 with the aspect failed"; exit 1; }
+endif
 
 ci:
 	bash scripts/ci_steps.sh
@@ -1235,22 +1263,23 @@ timing-800-faults:
 	  [ $$status -eq 2 ] && grep -qF "$$(cat $(TIMING_FAULTS)/torn_line/expected.txt)" $(TIMING_FAULTS)/torn_line.log \
 	  || { echo "the tables read a torn line (exit $$status)"; exit 1; }
 
-# timing of one stage's layout at SS in func mode: failing endpoints by unit and path group, the worst path of each
+# timing of one stage's layout in func mode at SS (or STAGE_CORNER): failing endpoints by unit and path group, the worst path of each
 # unit, the ports by interface and the store read path of each bank. Before routing the wires are estimated from
 # placement, with ideal clocks before the tree. A routed stage is timed on its extracted parasitics.
 STAGE ?= 4_place
-STAGE_DIR ?= $(BUILD)/timing/$(STAGE)$(if $(STAGE_PERIOD),_$(STAGE_PERIOD))
+STAGE_DIR ?= $(BUILD)/timing/$(STAGE)$(if $(STAGE_PERIOD),_$(STAGE_PERIOD))$(if $(filter-out SS,$(STAGE_CORNER)),_$(STAGE_CORNER))
 STAGE_PERIOD ?=
 STAGE_SPEF ?= $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(STAGE)),placement,$(BUILD)/$(STAGE).spef)
+STAGE_CORNER ?= SS
 
 .PHONY: stage-timing
 stage-timing: $(BUILD)/$(STAGE).def
 	@rm -rf $(STAGE_DIR)
 	@mkdir -p $(STAGE_DIR)
-	@TIMING_MODE=func TIMING_CORNER=SS TIMING_PERIOD=$(STAGE_PERIOD) TIMING_LAYOUT=$(BUILD)/$(STAGE).def \
+	@TIMING_MODE=func TIMING_CORNER=$(STAGE_CORNER) TIMING_PERIOD=$(STAGE_PERIOD) TIMING_LAYOUT=$(BUILD)/$(STAGE).def \
 	  TIMING_SPEF=$(STAGE_SPEF) TIMING_OUT=$(STAGE_DIR) PNR_THREADS=1 $(PIN) $(OPENROAD) -exit -no_splash -threads 1 \
 	  scripts/period_timing.tcl > $(STAGE_DIR)/session.log 2>&1 || { tail -5 $(STAGE_DIR)/session.log; exit 1; }
-	@python3 scripts/stage_report.py $(STAGE_DIR) --tag func_SS_$(or $(STAGE_PERIOD),800) --level $(LEVEL) \
+	@python3 scripts/stage_report.py $(STAGE_DIR) --tag func_$(STAGE_CORNER)_$(or $(STAGE_PERIOD),800) --level $(LEVEL) \
 	  > $(STAGE_DIR)/report.txt
 	@echo "stage-timing: $(STAGE_DIR)/report.txt"; grep -h -A3 'endpoints (ps)' $(STAGE_DIR)/report.txt; \
 	  tail -1 $(STAGE_DIR)/report.txt

@@ -591,6 +591,11 @@ every row reads ``info`` and the check ends on ``CHECK clock_arrival PASS report
 (``ARRIVAL_LIMIT=5``) holds it as for release 2.0, and the fault case runs so. A model that cannot be read still stops
 the check with exit code 2 in either form.
 
+Release 5.0 of sl_resync_b8 takes release 4.0's place in the second modem's top level on a smaller outline, with the
+same pin sides and pin order. Its abstract is compared with ``handoff/release_4.0/sl_resync.lef`` on a new outline
+(``ABSTRACT_MODE=--outline``, the level's default), and its register clock arrival is reported against release 4.0's
+timing models (``RELEASE_VIEWS=handoff/release_4.0``). sl_resync keeps the comparison with release 2.0 as above.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 28 54
@@ -601,11 +606,14 @@ the check with exit code 2 in either form.
    * - ``abstract-compare``
      - ``scripts/abstract_compare.py``
      - the macro's name, size and origin equal (abstract_size), and every pin present in both with the same direction,
-       use, shape and port rectangles (abstract_pins)
+       use, shape and port rectangles (abstract_pins); on a new outline, the size and pin positions listed, and each
+       pin's side, order along it, layers and rectangle sizes equal, with the obstructions over the whole block
+       (abstract_obs)
    * - ``check-clock-arrival``
      - ``scripts/clock_arrival.tcl``
      - for release 2.0, the register arrival of core_clk (func) and scan_clk (shift) within 5 ps of release 1.1 at the
-       slow and fast corners; for release 3.0, the same figures against release 2.0, reported
+       slow and fast corners; for release 3.0, the same figures against release 2.0, and for release 5.0 of
+       sl_resync_b8 against release 4.0, reported
 
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
@@ -647,9 +655,112 @@ and a missing abstract to fail with exit code 2:
    fault: size 220.32 285.390, reference 220.32 285.12
    CHECK abstract_size FAIL faults=1
 
+With ``--outline`` the block may move onto a new outline. The log lists the size of both abstracts and one
+``position`` line for each pin, with its side, its layers and the lower left corner of its rectangles in the reference
+and in the abstract. The macro's name and origin must be equal (abstract_size). Every pin must be in both with the same
+direction, use and shape, the same number of ports and the same layers and rectangle widths and heights. A signal pin
+must touch the same single edge of the outline as in the reference, and the pins of each edge, sorted along it, must
+come in the reference's order (abstract_pins). Supply pins keep the layers and widths of their straps, whose count is
+listed. Every layer whose obstructions cover the whole reference must cover the whole abstract (abstract_obs). A
+file that cannot be read stops this mode too, with all three CHECK lines ``FAIL error``.
+
+An abstract written by the layout tool from the final database of the trial of layout C1 (die 207.36 x 270.00 um)
+passes against release 4.0:
+
+.. code-block:: text
+
+   size     220.32 285.12 -> 207.36 270 um
+   pins     west   92 in order
+   pins     east   118 in order
+   pins     south  52 in order
+   pins     north  134 in order
+   pins     398, 483 shapes          reference 398, 488 shapes
+   CHECK abstract_size PASS size=207.36,270 reference=220.32,285.12
+   CHECK abstract_pins PASS pins=398 shapes=483
+   CHECK abstract_obs PASS layers=15
+
+For sl_resync_b8, ``make abstract-compare-faults`` writes six bad copies of the reference with
+``tests/cases/abstract_pin_faults.tcl`` and requires each to fail on a new outline with exit code 1, and a missing
+abstract to fail with exit code 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected
+   * - ``other_side``
+     - rx0_data[0] moved to the east edge at the same height
+     - abstract_pins FAIL
+   * - ``swapped``
+     - rx0_data[0] and rx0_data[1] exchange places
+     - abstract_pins FAIL, west edge out of order
+   * - ``other_layer``
+     - rx0_data[0] on M6 instead of M4
+     - abstract_pins FAIL
+   * - ``wider``
+     - rx0_data[0] 0.024 um wider along the edge
+     - abstract_pins FAIL
+   * - ``obs_short``
+     - the M4 obstruction cut to the south half
+     - abstract_obs FAIL
+   * - ``renamed``
+     - the macro named sl_resync_other
+     - abstract_size FAIL
+
+.. code-block:: text
+
+   expected on other_side: fault: pin rx0_data[0]: on the east edge, reference the west edge
+   expected on swapped: fault: west edge: order differs at 2 places, first rx0_data[0] where the reference has rx0_data[1]
+   expected on other_layer: fault: pin rx0_data[0]: shapes M6 0.084x0.024, reference M4 0.084x0.024
+   expected on wider: fault: pin rx0_data[0]: shapes M4 0.084x0.048, reference M4 0.084x0.024
+   expected on obs_short: fault: obstruction on M4 does not cover the block
+   expected on renamed: fault: macro sl_resync_other, reference sl_resync
+
 The comparison does not cover the GDS, which ``check-view-gds`` holds to the abstract, or the order of the ports in
-the netlist and the timing models. An abstract with antenna or property statements, which the flow does not write,
-stops the check.
+the netlist and the timing models. On a new outline it does not judge the pins' spacing or their distance from the
+corners, which the floorplan's pin rule sets. An abstract with antenna or property statements, which the flow does not
+write, stops the check.
+
+Outline of sl_resync_b8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 5.0 the floorplan check (:doc:`floorplan`, section Stages and checks) holds sl_resync_b8 to its own
+outline (Architecture, section Release 5.0: area recovery of sl_resync_b8) in place of release 3.0's least core
+height and utilization. sl_resync keeps every rule of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Rule
+     - Limit
+   * - Core
+     - 203.040 x 265.680 um in ``core_size`` and in the database, the width a multiple of 0.432 um and the height of
+       2.16 um, height over width 1.3 within 0.01
+   * - Die
+     - the core plus 2.16 um on every side, at most 56,000 um2
+   * - Zones
+     - west and middle zones 12 um within one site (0.054 um), read from the AGC group, which spans the middle zone;
+       the store zone from 26.136 to 160.846 um; the correction and estimator groups and the peer-state macros east
+       of it, and every spare in the zone of its group
+   * - Long columns ``full``
+     - each column of three banks flush with the south and north core edges, its banks at least 2.16 um apart
+   * - Long columns ``south``
+     - each column flush with the south edge, its banks 2.16 um apart, at least 14 um free at its north end
+   * - Short column
+     - flush with the south edge, its banks 2.16 um apart, at least 14 um free at its north end
+   * - Utilization
+     - reported, not judged, since the outline is fixed by the die goal
+
+``make floorplan-check-faults LEVEL=sl_resync_b8`` also makes the placed database 21.6 um wider, core and die, with
+``tests/cases/floorplan_wide_outline.tcl``, and requires the check to exit with 1 and fail the aspect:
+
+.. code-block:: text
+
+   expected on a wide outline: FAIL  outline: 224.64 x 265.68 um, height over width 1.183
+   expected on a wide outline: FAIL  outline: core 224.640 x 265.680 um, 203.040 x 265.680 um planned
+   expected on a wide outline: FAIL  outline: die 228.960 x 270.000 um, 61819 um2
 
 Register clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -900,7 +1011,8 @@ and ``scripts/signoff_steps.sh`` runs the same steps on both levels except the c
 sl_resync compares its output ports with release 1.1's and release 2.0's RTL (``bench-compare-1.1``,
 ``bench-compare-2.0`` and their fault cases). sl_resync_b8 compares its output ports with release 3.0's RTL
 (``bench-compare-3.0`` and its fault case), proves its store equal to release 3.0's (``formal-store-equal`` and
-``formal-store-equal-faults``), and holds its abstract and clock arrival to release 3.0's views in
-``handoff/release_3.0`` and its build to ``handoff/release_4.0/manifest.txt``. Both levels prove the final netlist
-equal to the RTL (``equiv-final``). A step that fails fails the level, unless ``signoff/pending`` lists it.
+``formal-store-equal-faults``), compares its abstract on the new outline with release 4.0's and reports its clock
+arrival against release 4.0's views in ``handoff/release_4.0``, and holds its build to
+``handoff/release_4.0/manifest.txt``. Both levels prove the final netlist equal to the RTL (``equiv-final``). A step
+that fails fails the level, unless ``signoff/pending`` lists it.
 

@@ -22,6 +22,16 @@ set spec_macros [list $store_master [expr {$level eq "sl_resync" ? 16 : 8}] fake
 # derivative: the store zone of release 3.0, and the channel of the facing pair
 set spec_store_zone {26.136 160.846}
 set spec_pair_channel {8.0 32.8}
+# derivative on its own outline (Architecture, Release 5.0: area recovery of sl_resync_b8)
+set spec_core_size {203.040 265.680}
+set spec_core_grid {0.432 2.16}
+set spec_die_margin 2.16
+set spec_die_area 56000.0
+set spec_zone_width 12.0
+# zone edges are cut on the 0.054 um site
+set zone_tolerance 0.054
+set own_outline [expr {$level eq "sl_resync_b8"}]
+set column_layout [expr {[info exists long_columns] ? $long_columns : "south"}]
 
 set failures 0
 proc expect {condition message} {
@@ -43,7 +53,13 @@ proc layer_number {name} {
 # flow settings
 expect {$target_utilization == $spec_utilization} "settings: utilization target $target_utilization"
 expect {$aspect_ratio == $spec_aspect_ratio} "settings: aspect ratio $aspect_ratio"
-expect {$min_core_height >= $spec_min_core_height} "settings: least core height $min_core_height um"
+if {$own_outline} {
+  expect {[llength $core_size] == 2 && abs([lindex $core_size 0] - [lindex $spec_core_size 0]) < 1e-6 &&
+    abs([lindex $core_size 1] - [lindex $spec_core_size 1]) < 1e-6} "settings: core size [join $core_size { x }] um"
+  expect {$column_layout in {full south}} "settings: long columns $column_layout"
+} else {
+  expect {$min_core_height >= $spec_min_core_height} "settings: least core height $min_core_height um"
+}
 foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   lassign [split $range -] low high
   expect {[layer_number $low] >= 1 && [layer_number $high] <= $spec_top_layer} "settings: $kind layers $range"
@@ -71,7 +87,30 @@ set core_height [expr {$core_uy - $core_ly}]
 set core_cy [expr {($core_ly + $core_uy) / 2.0}]
 expect {abs($core_height / $core_width - $spec_aspect_ratio) <= $spec_aspect_tolerance} \
   [format "outline: %.2f x %.2f um, height over width %.3f" $core_width $core_height [expr {$core_height / $core_width}]]
-expect {$core_height >= $spec_min_core_height} [format "outline: core height %.2f um" $core_height]
+if {$own_outline} {
+  lassign $spec_core_size spec_width spec_height
+  expect {abs($core_width - $spec_width) < 1e-3 && abs($core_height - $spec_height) < 1e-3} \
+    [format "outline: core %.3f x %.3f um, %.3f x %.3f um planned" $core_width $core_height $spec_width $spec_height]
+  lassign [lmap step $spec_core_grid {expr {round($step * $dbu)}}] width_step height_step
+  expect {[$core dx] % $width_step == 0 && [$core dy] % $height_step == 0} \
+    [format "outline: core width a multiple of %.3f um, height of %.2f um" {*}$spec_core_grid]
+  set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+  set off_margin 0
+  foreach margin $margins {
+    if {abs($margin / $dbu - $spec_die_margin) > 1e-3} {
+      incr off_margin
+    }
+  }
+  expect {$off_margin == 0} [format "outline: die margins %s um (west, south, east, north)" \
+    [join [lmap margin $margins {format %.3f [expr {$margin / $dbu}]}] {, }]]
+  set die_width [expr {[$die dx] / $dbu}]
+  set die_height [expr {[$die dy] / $dbu}]
+  set die_area [expr {$die_width * $die_height}]
+  expect {$die_area <= $spec_die_area} [format "outline: die %.3f x %.3f um, %.0f um2" $die_width $die_height $die_area]
+} else {
+  expect {$core_height >= $spec_min_core_height} [format "outline: core height %.2f um" $core_height]
+}
 
 # macros
 proc box_um {box} {
@@ -217,9 +256,25 @@ if {$level eq "sl_resync"} {
     set sides [lsort -unique [lmap bank $banks {lindex $bank 2}]]
     set south_gap [expr {[lindex $banks 0 0] - $core_ly}]
     set north_gap [expr {$core_uy - [lindex $banks end 1]}]
-    expect {$stacked} "store column $index: banks stacked $spec_bank_gap um apart"
-    expect {$south_gap < 1e-3} [format "store column %d: flush with the south edge (gap %.2f)" $index $south_gap]
-    expect {$north_gap >= $spec_column_gap} [format "store column %d: %.2f um free at the north end" $index $north_gap]
+    if {$column_layout eq "full" && [llength $banks] > 2} {
+      # a long column spans the core, and its bank gaps are corridors
+      set gaps {}
+      set narrow 0
+      for {set row 1} {$row < [llength $banks]} {incr row} {
+        set gap [expr {[lindex $banks $row 0] - [lindex $banks [expr {$row - 1}] 1]}]
+        lappend gaps [format %.3f $gap]
+        if {$gap < $spec_bank_gap - 1e-3} {
+          incr narrow
+        }
+      }
+      expect {$narrow == 0} "store column $index: banks [join $gaps {, }] um apart, at least $spec_bank_gap um"
+      expect {$south_gap < 1e-3 && $north_gap < 1e-3} \
+        [format "store column %d: flush with both edges (gaps %.2f south, %.2f north)" $index $south_gap $north_gap]
+    } else {
+      expect {$stacked} "store column $index: banks stacked $spec_bank_gap um apart"
+      expect {$south_gap < 1e-3} [format "store column %d: flush with the south edge (gap %.2f)" $index $south_gap]
+      expect {$north_gap >= $spec_column_gap} [format "store column %d: %.2f um free at the north end" $index $north_gap]
+    }
     expect {[llength $sides] == 1} "store column $index: pins face [join $sides]"
     set column_side($index) [lindex $sides 0]
     set column_left($index) $x
@@ -275,6 +330,58 @@ foreach macro [dict get $by_master fakeregfile_32x46] {
   expect {[pin_side $macro] eq "west"} "lane macro [$macro getName]: pins toward the lane logic"
   expect {$centre <= $band_top && $centre >= $band_top - $band_height} "lane macro [$macro getName]: in lane $lane's band"
   expect {$ux <= $store_lx} "lane macro [$macro getName]: west of the store"
+}
+
+# zones of the derivative's own outline
+# The AGC group spans the middle zone, and the correction and estimator groups start east of the store zone.
+if {$own_outline} {
+  set agc [$block findRegion agc]
+  expect {$agc ne "NULL" && $agc ne ""} "zones: AGC group present"
+  if {$agc ne "NULL" && $agc ne ""} {
+    lassign [box_um [lindex [$agc getBoundaries] 0]] west_end - store_start -
+    lassign $spec_store_zone store_zone_lx store_zone_ux
+    set west_width [expr {$west_end - $core_lx}]
+    set middle_width [expr {$store_start - $west_end}]
+    set east_width [expr {$core_ux - $store_zone_ux}]
+    expect {abs($west_width - $spec_zone_width) <= $zone_tolerance + 1e-6 &&
+      abs($middle_width - $spec_zone_width) <= $zone_tolerance + 1e-6 && abs($store_start - $store_zone_lx) < 1e-3} \
+      [format "zones: west %.3f um, middle %.3f um, store %.3f to %.3f um, east %.3f um" \
+      $west_width $middle_width $store_start $store_zone_ux $east_width]
+    foreach name {correction estimator} {
+      set region [$block findRegion $name]
+      set outside 1
+      if {$region ne "NULL" && $region ne ""} {
+        set outside 0
+        foreach box [$region getBoundaries] {
+          lassign [box_um $box] lx ly ux uy
+          if {$lx < $store_zone_ux - 1e-3 || $ux > $core_ux + 1e-3} {
+            incr outside
+          }
+        }
+      }
+      expect {$outside == 0} "zones: $name group in the east zone"
+    }
+    foreach macro [dict get $by_master fakeregfile_128x64] {
+      lassign [box_um [$macro getBBox]] lx ly ux uy
+      expect {$lx >= $store_zone_ux - 1e-3} "zones: peer macro [$macro getName] in the east zone"
+    }
+    set zone_range [dict create west [list $core_lx $west_end] middle [list $west_end $store_start] \
+      store [list $store_zone_lx $store_zone_ux] packet [list $store_zone_lx $store_zone_ux] \
+      east [list $store_zone_ux $core_ux]]
+    set astray {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_([a-z]+)\d+_} [$inst getName] -> zone] || ![dict exists $zone_range $zone]} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] lx ly ux uy
+      lassign [dict get $zone_range $zone] low high
+      if {$lx < $low - 1e-3 || $ux > $high + 1e-3} {
+        lappend astray [$inst getName]
+      }
+    }
+    expect {[llength $astray] == 0} \
+      "zones: every spare in its group's zone[expr {[llength $astray] ? " ([lrange $astray 0 4])" : ""}]"
+  }
 }
 
 # pins by edge
@@ -343,9 +450,14 @@ set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 expect {$property ne "NULL" && $property ne ""} "floorplan: synthesized cell area recorded"
 if {$property ne "NULL" && $property ne ""} {
   set utilization [expr {([$property getValue] + $macro_area) / ($core_width * $core_height)}]
-  set at_least_height [expr {$core_height < $spec_min_core_height + 2.2}]
-  expect {abs($utilization - $spec_utilization) <= $spec_utilization_tolerance || ($at_least_height && $utilization < $spec_utilization)} \
-    [format "floorplan: utilization %.3f" $utilization]
+  if {$own_outline} {
+    # the outline is the specification's for the die goal, so the utilization follows from it
+    puts [format "note  floorplan: utilization %.3f on the planned outline" $utilization]
+  } else {
+    set at_least_height [expr {$core_height < $spec_min_core_height + 2.2}]
+    expect {abs($utilization - $spec_utilization) <= $spec_utilization_tolerance || ($at_least_height && $utilization < $spec_utilization)} \
+      [format "floorplan: utilization %.3f" $utilization]
+  }
 }
 
 # standard cells: keep-outs and taps

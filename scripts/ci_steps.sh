@@ -31,6 +31,9 @@ step early-signoff make early
 step b8-signoff-rtl make signoff-rtl LEVEL=sl_resync_b8 CI_SIGNOFF_ONLY=lock,design,bench
 step b8-store-miter make formal-store-equal LEVEL=sl_resync_b8
 step b8-store-miter-faults make formal-store-equal-faults LEVEL=sl_resync_b8
+step b8-placement make place LEVEL=sl_resync_b8
+step b8-floorplan-check make floorplan-check LEVEL=sl_resync_b8 ECO_BASE=
+step b8-floorplan-check-faults make floorplan-check-faults LEVEL=sl_resync_b8
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed:$failures"

@@ -415,6 +415,47 @@ foreach port $detailed {
 close $port_file
 puts "port paths written, [elapsed]"
 
+# port registers: the core registers that the core clock's ports reach or are reached from, with the clock arrival
+# at each against the mean of them all, which the port budgets count from, and the interface of its ports
+set port_registers [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  if {![regexp {^(pkt_in|pkt_out|fft_out|dmrs_in|agc)} $name -> interface]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [all_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [all_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[llength [get_pins -quiet $cell/CLK]] == 1} {
+      dict lappend port_registers $cell $interface
+    }
+  }
+}
+set port_register_file [open $out_dir/port_registers_$tag.tsv w]
+puts $port_register_file [join {register interfaces arrival} \t]
+set arrival_clock [expr {$mode eq "func" ? "CORE_CLK" : "SCAN_CLK"}]
+set counted 0
+dict for {cell interfaces} $port_registers {
+  with_output_to_variable text [list report_arrival -digits 3 $cell/CLK]
+  if {![regexp "\\($arrival_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    check_abort $check "no $arrival_clock arrival at $cell/CLK"
+  }
+  puts $port_register_file [join [list $cell [join [lsort -unique $interfaces] ,] [ps [expr {($early + $late) / 2}]]] \t]
+  incr counted
+}
+close $port_register_file
+if {$counted == 0} {
+  check_abort $check "no port registers found"
+}
+puts "port registers written: $counted, [elapsed]"
+
 # store read path of each bank half to every bit of the registered select, and the clock gate ahead of the bank
 # A bank of release 3.0 holds one 128-bit word a row, one of the derivative two (half 0 in bits 0 to 127).
 if {$mode eq "func"} {

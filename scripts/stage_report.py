@@ -59,6 +59,19 @@ def main():
             for name, values in sorted(groups.items())]
     table(f"{tag}: setup of the ports by interface (ps)", ["interface", "ports", "failing", "worst", "at"], rows)
 
+    registers = read_table(folder / f"port_registers_{tag}.tsv")
+    arrivals = [number(entry["arrival"]) for entry in registers]
+    mean = sum(arrivals) / len(arrivals)
+    by_interface = defaultdict(list)
+    for entry in registers:
+        for name in entry["interfaces"].split(","):
+            by_interface[name].append(number(entry["arrival"]))
+    rows = [[name, len(values), f"{sum(values) / len(values):.1f}", f"{sum(values) / len(values) - mean:+.1f}",
+             f"{min(values) - mean:+.1f}", f"{max(values) - mean:+.1f}"] for name, values in sorted(by_interface.items())]
+    rows.append(["all", len(arrivals), f"{mean:.1f}", "+0.0", f"{min(arrivals) - mean:+.1f}", f"{max(arrivals) - mean:+.1f}"])
+    table(f"{tag}: clock arrival at the port registers against their mean (ps)",
+          ["interface", "registers", "mean", "offset", "earliest", "latest"], rows)
+
     groups = PAIRS if arguments.level == "sl_resync" else GROUPS_B8
     rows = []
     for entry in read_table(folder / f"store_read_{tag}.tsv"):
