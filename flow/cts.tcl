@@ -74,7 +74,8 @@ foreach region [$block getRegions] {
 # The macro clock pins stay on their clock nets, so the builder places the banks, the peer-state words and
 # the elastic buffers among the register leaves and balances them with the registers.
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list $tree_buffers \
-  -sink_clustering_max_diameter $clock_cluster_span -apply_ndr half {*}[tree_options $clock_skew_aim $clock_sink_slew]
+  -sink_clustering_max_diameter $clock_cluster_span -apply_ndr half \
+  {*}[tree_options $clock_skew_aim $clock_sink_slew $clock_gate_copies]
 
 # macro clock gates
 # The tree builder hangs each macro's clock gate on a leaf as it would a register, so the macro pin came one gate

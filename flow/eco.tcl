@@ -155,6 +155,78 @@ foreach corner $corners {
     [dict get $arrival_reference $corner func] [dict get $arrival_reference $corner shift]]
 }
 
+# pocket port registers against the port mean
+# The port budgets count from the mean clock arrival at the port registers, and the packet pocket holds about half of
+# them. Its registers stay no earlier against that mean than in the release that the level replaces
+# (pocket_arrival_reference, ps at each corner, on the extracted wires): while they are earlier, each clock net to them
+# gets a buffer of its own in front of them (Architecture, section "Release 5.0: area recovery of sl_resync_b8", Clock).
+if {[info exists pocket_arrival_reference]} {
+  set all_port_pins {}
+  set pocket_pins {}
+  dict for {cell interfaces} [port_registers {pkt_in pkt_out fft_out dmrs_in agc}] {
+    lappend all_port_pins $cell/CLK
+    if {[lsearch -glob $interfaces pkt_*] >= 0} {
+      lappend pocket_pins $cell/CLK
+    }
+  }
+  proc pocket_offsets {} {
+    return [lmap pocket [clock_arrivals [get_pins $::pocket_pins] CORE_CLK func] \
+      all [clock_arrivals [get_pins $::all_port_pins] CORE_CLK func] {expr {$pocket - $all}}]
+  }
+  proc pocket_shortfall {} {
+    set shortfall -1e9
+    foreach corner $::corners offset [pocket_offsets] {
+      set shortfall [expr {max($shortfall, [dict get $::pocket_arrival_reference $corner] - $offset)}]
+    }
+    return $shortfall
+  }
+  # The clock nets are taken one at a time, those whose registers have the most hold slack to spare first, since a
+  # later clock takes hold slack from the paths into its registers (the scan path included), and the step stops as
+  # soon as the pocket is no earlier than the reference at both corners.
+  set by_net [dict create]
+  foreach pin $pocket_pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  set order {}
+  dict for {name pins} $by_net {
+    set spare 1e9
+    foreach pin $pins {
+      set cell [file dirname $pin]
+      foreach data [get_pins -quiet [list $cell/D $cell/SI]] {
+        if {![catch {get_property $data slack_min} slack] && [string is double -strict $slack]} {
+          set spare [expr {min($spare, $slack)}]
+        }
+      }
+    }
+    lappend order [list $name $spare]
+  }
+  set delayed 0
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    if {[pocket_shortfall] <= 0} {
+      break
+    }
+    set pins [dict get $by_net [lindex $entry 0]]
+    set net [$block findNet [lindex $entry 0]]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[$block findITerm $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+    }
+    set_dont_touch [insert_buffer -buffer_cell $pocket_delay_cell -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name pocket_delay -net_name pocket_delay]
+    $net setDoNotTouch $held
+    incr delayed
+  }
+  puts "pocket port registers: $delayed of [dict size $by_net] clock nets delayed"
+  puts [format "pocket port registers (%d of %d): %s ps from the port mean (slow, fast), reference %s" \
+    [llength $pocket_pins] [llength $all_port_pins] [join [lmap value [pocket_offsets] {format %+.1f $value}] " "] \
+    [join [lmap corner $corners {format %+.1f [dict get $pocket_arrival_reference $corner]}] " "]]
+}
+
 # repair
 repair_design
 repair_timing -setup -setup_margin 20

@@ -96,6 +96,10 @@ if {$level eq "sl_resync_b8"} {
   set core_size {203.040 265.680}
   set long_columns full
   set pin_rule 1
+  # mean clock arrival at the pocket's port registers against that at all port registers in release 4.0 (run B1), as
+  # make stage-timing STAGE=8_final reads it, and the cell that delays them where they come earlier (flow/eco.tcl)
+  set pocket_arrival_reference {slow 5.22 fast 3.30}
+  set pocket_delay_cell BUFx2_ASAP7_75t_SL
 }
 
 # spare cells
@@ -135,6 +139,10 @@ set trunk_levels 3
 set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
+# Clock gates stay single in sl_resync. In sl_resync_b8 the tree builder may copy them near their registers: the
+# scheduler's gated copies parted from their partners near the root and took hold cells; with the gates copied the
+# layout needed fewer hold cells and less core insertion (runs C1 and C3 in runs/18_release_5_0.rst).
+set clock_gate_copies [expr {$level eq "sl_resync_b8"}]
 
 # register arrivals of release 1.1, to which the top level was balanced, as register_arrival reads them on that
 # release's layout (scripts/register_arrival.tcl on run E2), and the cells that may delay the scan clock ahead of the
@@ -166,6 +174,39 @@ proc clock_arrivals {pins clock {mode shift}} {
     lappend means [expr {$sum / $count}]
   }
   return $means
+}
+
+# port registers: the core registers that the ports of the given interfaces (port name prefixes) reach or are
+# reached from, each with the interfaces of its ports
+proc port_registers {interfaces} {
+  set registers [dict create]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set interface ""
+    foreach prefix $interfaces {
+      if {[string match ${prefix}_* $name]} {
+        set interface $prefix
+      }
+    }
+    if {$interface eq ""} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[llength [get_pins -quiet $cell/CLK]] == 1} {
+        dict lappend registers $cell $interface
+      }
+    }
+  }
+  return $registers
 }
 
 proc shift_arrivals {pins} {

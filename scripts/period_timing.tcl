@@ -417,27 +417,7 @@ puts "port paths written, [elapsed]"
 
 # port registers: the core registers that the core clock's ports reach or are reached from, with the clock arrival
 # at each against the mean of them all, which the port budgets count from, and the interface of its ports
-set port_registers [dict create]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set name [get_full_name $port]
-  if {![regexp {^(pkt_in|pkt_out|fft_out|dmrs_in|agc)} $name -> interface]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set pins [all_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [all_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $pins {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[llength [get_pins -quiet $cell/CLK]] == 1} {
-      dict lappend port_registers $cell $interface
-    }
-  }
-}
+set port_registers [port_registers {pkt_in pkt_out fft_out dmrs_in agc}]
 set port_register_file [open $out_dir/port_registers_$tag.tsv w]
 puts $port_register_file [join {register interfaces arrival} \t]
 set arrival_clock [expr {$mode eq "func" ? "CORE_CLK" : "SCAN_CLK"}]
