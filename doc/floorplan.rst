@@ -867,6 +867,225 @@ The abstract keeps release 3.0's size and pins, and ``make abstract-compare LEVE
 rectangle over the whole block, whatever stands inside, so the derivative's abstract is byte for byte release 3.0's
 (run B1).
 
+Release 5.0 outline of sl_resync_b8
+-----------------------------------
+
+Release 5.0 puts sl_resync_b8 into the second modem's top level, which leaves the block a die of at most 56,000 um2
+in a 1.3:1 rectangle with its long edges west and east (Architecture, section "Release 5.0: area recovery of
+sl_resync_b8"). The RTL, the netlist, the zones' x positions, the store's columns and the pin order are release 4.0's;
+the outline, the long columns' heights and the pin positions change. ``core_size``, ``long_columns`` and ``pin_rule``
+in ``flow/settings.tcl`` select it for ``LEVEL=sl_resync_b8``; sl_resync keeps release 3.0's floorplan.
+
+Outline
+~~~~~~~
+
+Widths are multiples of 0.432 um and heights of 2.16 um, and the die is the core plus 2.16 um on every side. A column
+of three 256x256 banks with two gaps of 2.16 um is 256.32 um, so the core height decides what is left at the north end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core height (um)
+     - Left above a flush-south column (um)
+     - Least core width at 1.3 (um)
+     - Die (um2)
+   * - 263.52
+     - 7.20
+     - 201.312
+     - 55,076
+   * - 265.68
+     - 9.36
+     - 203.040
+     - 55,987
+   * - 267.84
+     - 11.52
+     - 204.768
+     - 56,905, over the goal
+
+The outline is the middle row: core 203.040 x 265.680 um, height over width 1.3085, die 207.360 x 270.000 um =
+55,987 um2 (release 4.0: 62,818 um2, 10.9% less). The lower row would leave 7.2 um for the gaps of the long columns
+below, 3.6 um each, which is less than the two halos and a row of cells (2.43 um) by only 1.2 um and gives the
+corridors no room for more than a few rows; it was not tried.
+
+Zones and the east groups
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west and middle zones keep 11.988 um each and the store zone keeps x = 26.136 to 160.846 um (three columns of
+33.25 um, the back-to-back gap of 2.174 um and the channels of 10.044 and 22.694 um that the bank pin counts set). The
+east zone narrows from 57.314 to 44.354 um. The peer-state macros stay at x = 170.856 um, centred on the core's
+centre line (y = 101.520 and 135.120 um), 28.1 um clear of the core_clk pin (46 um in release 4.0). The correction
+and estimator groups keep their boxes north and south of them, with the strip along core_clk kept free:
+
+.. list-table:: East groups at the floorplan (``build/sl_resync_b8/reports/1_floorplan_zones.txt``, run C1)
+   :header-rows: 1
+
+   * - Group
+     - Boxes (um2)
+     - Synthesized cells (um2)
+     - Density
+   * - correction
+     - 5,042.0
+     - 2,198.6
+     - 0.436
+   * - estimator
+     - 5,046.4
+     - 3,554.8
+     - 0.704
+   * - both
+     - 10,088.4
+     - 5,753.4
+     - 0.570
+
+Release 4.0's boxes held the same cells at about 0.42. The estimator's box is the densest place on the die; its
+placement met timing after the tree (the estimator's worst path at placement, -10.9 ps, is within what the repairs
+take), so the boxes were not moved. Cells and macros take 61.5% of the core at the floorplan (release 4.0: 54.7%).
+
+Store columns and corridors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Store columns of release 5.0, west to east (run C1)
+   :header-rows: 1
+
+   * - Column
+     - Banks, from the south
+     - x (um)
+     - Bank y (um)
+   * - Short column
+     - 6, 7
+     - 36.180 to 69.430
+     - 2.160, 88.320 (flush south, 2.16 um gap)
+   * - Pair, west column
+     - 0, 1, 2
+     - 71.604 to 104.854
+     - 2.160, 93.024, 183.840
+   * - Pair, east column
+     - 3, 4, 5
+     - 127.548 to 160.798
+     - 2.160, 93.024, 183.840
+
+The long columns span the core height, flush with both edges, so no column leaves a gap under 14 um to an edge. Their
+banks share the 13.68 um that three banks leave, on the M4 grid: two east-west corridors, 86.160 to 93.024 um
+(6.864 um) and 177.024 to 183.840 um (6.816 um), each holding 17 rows between the halos. The upper corridor lies level
+with the packet pocket, which starts at 173.40 um (the short column's top, 172.32 um, and the halo) and opens onto it;
+the lower one ends at the short column. The pair's channel now runs the full core height. The packet pocket above the
+short column is 43.3 x 95.5 um (release 4.0: 43.3 x 110.6 um).
+
+Nets across the store zone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks block M1 to M4, so a net between the units west of the store (lanes, deskew and AGC in the west and middle
+zones, packet parser, scheduler and report in the pocket) and the east zone runs either where rows are, with its
+repeaters, or on M6 over the banks with repeaters only in the channels. The floorplan counts these nets in the
+netlist (``reports/1_floorplan_crossings.txt``): a net's cells count by their unit's zone, its ports by their edge.
+
+.. list-table:: Nets that cross the store zone, by unit pair (synthesized netlist of release 4.0's RTL)
+   :header-rows: 1
+
+   * - Units
+     - Nets
+     - Register buses among them (bits)
+   * - scheduler to estimator / estimator to scheduler
+     - 291 / 144
+     - current_q 105, job 65, pending_q 8 / entry words 44
+   * - estimator to report / report to estimator and peer state
+     - 150 / 151
+     - a_wr_data 64, four report magnitudes and angles 64, slot tag 8, others 14
+   * - scheduler to correction / correction to scheduler
+     - 136 / 93
+     - pass_req 57, due and late counts 14 / read_instant_q 10
+   * - deskew to correction / correction to deskew
+     - 54 / 13
+     - written_count_q 16 / read_instant_q 4
+   * - packet parser to estimator
+     - 16
+     - cfg 16
+   * - resets and scan select
+     - 42
+     -
+   * - the whole zone, all pairs
+     - 1,086
+     - about half from registers, the rest from logic
+   * - store to correction, correction to store (east part of the zone)
+     - 212, 82
+     - rd_data_q 128 / read address 8, select 5
+   * - deskew to store, store to AGC and deskew (west part)
+     - 147, 130
+     - the four head pointers 128
+   * - nets of more than 64 pins (clock, resets, scan enable, selects)
+     - 14
+     - built as trees
+
+Review A1 asks for either full-height long columns with the corridors, or a north strip whose least height is derived
+from these nets. The strip of 9.36 um holds 30 rows above the 1.08 um halo and 260 M2, 195 M4 and 128 M6 tracks (M6
+less its straps), 437 with the quarter kept in reserve. The 1,086 nets that cross the whole zone need 23.3 um of such
+strip, so most of them cross on M6 over the banks in either layout: over the 256.32 um of a flush-south column M6
+offers 2,643 tracks after straps and reserve, enough for all 1,659 nets of the table. What must stay in the strip is
+the halo, the clock trunk (an M6 wire at double width and spacing, about three tracks) and the rows for its buffers
+and for the repeaters of nets that turn north: about 2.2 um, 4.32 um on the 2.16 um grid, less than 9.36 um. The count
+thus allows both layouts and does not choose; they were placed and globally routed side by side from the same netlist:
+
+.. list-table:: Full-height columns (C1) against a 9.36 um north strip (C2), SS, 800 ps (ps)
+   :header-rows: 1
+
+   * - Figure
+     - C1, full height
+     - C2, north strip
+   * - Placement (``make stage-timing``): failing endpoints, WNS
+     - 27, -16.3
+     - 169, -139.9
+   * - Placement: worst bank half
+     - +78.8
+     - +105.0
+   * - Global route at placement: gcell edges over the adjusted capacity
+     - 297 (301 tracks)
+     - 446 (450 tracks)
+   * - Clock tree: failing endpoints, WNS, worst bank half
+     - 17, -19.6, +74.6
+     - 21, -21.3, +61.4
+   * - Global route after repair: edges over the adjusted capacity; the flow's setup figure
+     - 307 (308 tracks), +4.4
+     - 428 (433 tracks), +0.4
+   * - Detailed route: the flow's setup figure
+     - +10.9
+     - -4.7 (TNS -12.9)
+
+Every gcell edge over the adjusted capacity had free tracks in both, so neither overflowed. C1 is taken. At
+placement its worst paths are short ones inside a unit (the AGC's step, the correction filter and the estimator's
+slope multiplier, 8 to 15 um of reach), which the repairs after the tree take up, while C2's ran from the scheduler
+to the estimator (-139.9 ps over 230 um of reach) and from the read select to the read registers (-94.9 ps over
+321 um); and C1 routed with fewer crowded edges. In C1 the scheduler, which exchanges about 660 nets with the
+estimator and the correction pipe, spreads from the pocket down the pair's full-height channel and into the lower
+corridor. C2 kept more room for the read select in the pair's channel (its worst bank half was 26 ps better at
+placement), but every half is positive in both. C2 ran at four threads and C1 at eight; the gap is far larger than
+the spread between thread counts.
+
+Pins
+~~~~
+
+The pins keep their sides, layers, shapes and order and move by one rule (``pin_rule``): each keeps its distance
+along its edge from the nearer end of its range, moved by whole tracks so that a group keeps its spacing. The ranges
+are release 3.0's: on the west edge each lane's band, a quarter of the core height (66.42 um), lane 0 northmost; on the
+east edge the halves either side of the core's centre line, so that core_clk stays on the M4 track nearest the centre
+(y = 134.988 um) with core_rst_n 1.2 um below; on the north edge the halves of the packet pocket either side of its
+centre line, pkt_in west and pkt_out east (in release 1.1's pin file, the line between the two groups); on the south
+edge the west and middle zones, which keep their places, so the scan and gain pins do not move. The floorplan stops if a
+pin leaves its range, and writes the pins it placed to ``reports/1_floorplan_pins.txt``. The packet pins now stand
+over the pocket (x = 35.9 to 54.2 um), where release 4.0 had them over the pair's west column, since a pin over a bank
+reaches its rows only on M5.
+
+Clock trunk
+~~~~~~~~~~~
+
+core_clk stays on the east edge at the centre line, and the root mux beside it. With the long columns at full
+height there is no north strip, and the pocket is reached through the store: from the root west along the centre line
+to the pair's channel, north in the channel to the upper corridor and west along it into the pocket, on M6 and M7 at
+double width and spacing as before. Its buffers stand in the channel's and the corridor's rows. The branch to the
+scheduler's registers in the channel and the lower corridor leaves the same trunk in the channel. The route to the
+pocket's far corner is about 310 um of wire against about 330 um in release 4.0, so the pocket's registers come
+earlier; review A2 asks that the pocket's port registers come no earlier against the mean of all port registers than
+in release 4.0, which ``make stage-timing`` (its table of clock arrival at the port registers) checks at the tree
+and routed (``runs/18_release_5_0.rst``).
+
 Stages and checks
 -----------------
 
