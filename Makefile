@@ -250,11 +250,12 @@ views: $(VIEW_FILES)
 # A release copies the views small enough to commit into handoff/, and lists
 # the others with their size and hash. The sign-off holds the copies to the
 # views of every later build, so make signoff never runs this.
-# Release 3.0's views stand in handoff/ itself, the derivative's in handoff/release_4.0.
+# Release 3.0's views stand in handoff/ itself, the derivative's in handoff/release_N (release 4.0's at release 3.0's
+# outline, release 5.0's on the smaller outline of the area recovery).
 ifeq ($(LEVEL),sl_resync)
 HANDOFF_DIR := handoff
 else
-HANDOFF_DIR := handoff/release_4.0
+HANDOFF_DIR := handoff/release_5.0
 endif
 HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILES))
 LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -1014,8 +1015,9 @@ formal-store-equal-faults:
 	  || { echo "$@: $$fault left rd_data equal"; exit 1; }; \
 	done
 
-# the store's surviving mutants of the sign-off's draw, each run through the proof's fault search: the read-back's
-# bank enable term stuck at 0 and read_ready_q stuck at 1 must each make rd_data differ from release 3.0's
+# the store's surviving mutants of the sign-off's draw, each run through the proof's fault search at 26 steps (task
+# mutant): the read-back's bank enable term stuck at 0 and read_ready_q stuck at 1 must each make rd_data differ from
+# release 3.0's. read_ready_q stuck at 1 first fails at step 25, and its run takes about half an hour.
 STORE_MUTANTS := store_mutant_readback_enable_stuck store_mutant_read_ready_stuck
 
 formal-store-equal-mutants:
@@ -1024,8 +1026,8 @@ formal-store-equal-mutants:
 	  mkdir -p $(STORE_FAULT_RTL)/$$fault && cp -r --parents rtl/b8 $(STORE_FAULT_RTL)/$$fault/ \
 	  && patch -s -d $(STORE_FAULT_RTL)/$$fault -p1 < tests/cases/$$fault.patch || exit 1; \
 	done
-	$(call store_equal_job,store_mutant_readback_enable_stuck,$(STORE_FAULT_RTL)/store_mutant_readback_enable_stuck/rtl/b8,fault)
-	$(call store_equal_job,store_mutant_read_ready_stuck,$(STORE_FAULT_RTL)/store_mutant_read_ready_stuck/rtl/b8,fault)
+	$(call store_equal_job,store_mutant_readback_enable_stuck,$(STORE_FAULT_RTL)/store_mutant_readback_enable_stuck/rtl/b8,mutant)
+	$(call store_equal_job,store_mutant_read_ready_stuck,$(STORE_FAULT_RTL)/store_mutant_read_ready_stuck/rtl/b8,mutant)
 	@for fault in $(STORE_MUTANTS); do \
 	  grep -q 'failed assertion store_equal.data_equal' $(STORE_EQUAL_DIR)/$$fault/sby.log \
 	  || { echo "$@: $$fault left rd_data equal"; exit 1; }; \
@@ -1348,15 +1350,29 @@ check-views-faults:
 	  [ $$status -eq 1 ] && grep -q 'FAIL faults=' $(VIEW_FAULTS)/pin_moved_gds.log \
 	  || { echo "GDS check did not find the moved pin (exit $$status)"; exit 1; }
 
-signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# The sign-off runs of the levels take turns under one lock, so that one runs at a time.
+SIGNOFF_LOCK := build/signoff.lock
 
-# both levels from empty build folders, one after the other, so that one sign-off runs at a time
+signoff-run:
+	@mkdir -p build
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(LEVEL))
+
+# both levels from empty build folders, side by side, each on CPUs of its own; each level's output goes to
+# build/signoff_LEVEL.log, whose summary is shown when both have ended
 SIGNOFF_LEVELS ?= sl_resync sl_resync_b8
+SIGNOFF_CPUS_sl_resync ?= 0-6
+SIGNOFF_CPUS_sl_resync_b8 ?= 7-13
 
 signoff:
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level BUILD=build/$$level || status=1; done; exit $$status
+	@mkdir -p build
+	@status=0; pids=""; \
+	$(foreach level,$(SIGNOFF_LEVELS),echo "signoff: $(level) on CPUs $(or $(SIGNOFF_CPUS_$(level)),$(CPU_SET)), \
+	  log in build/signoff_$(level).log"; $(MAKE) --no-print-directory signoff-level LEVEL=$(level) \
+	  BUILD=build/$(level) CPU_SET=$(or $(SIGNOFF_CPUS_$(level)),$(CPU_SET)) > build/signoff_$(level).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do grep -h -e '^SIGNOFF ' -e '^signoff: ' build/signoff_$$level.log; done; \
+	exit $$status
 
 signoff-level:
 	rm -rf $(BUILD)

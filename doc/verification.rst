@@ -1566,9 +1566,18 @@ review gives for a store survivor (finding D2). ``make formal-store-equal-mutant
 patch (``tests/cases/store_mutant_readback_enable_stuck.patch`` and ``store_mutant_read_ready_stuck.patch``) and runs
 the proof's fault search on it (run on the commit that adds the target, three jobs). The read-back's bank enable term stuck at 0 fails
 ``data_equal`` at step 15 in 98 s: the flush writes an odd half that was never read. ``read_ready_q`` stuck at 1 is not
-found by the search, which is bounded at 20 steps and restricted as for the fault cases, in 459 s; the side-by-side
-bench finds it, with 20 differences of rd_data from cycle 62,644. That mutant therefore rests on simulation and stays listed (section Misses). Nothing in the
-testbench changed for them.
+found by the search, which is bounded at 20 steps and restricted as for the fault cases, in 459 s. The same search,
+run alone on that mutant on commit cc0a7f1, fails ``data_equal`` at step 25 with a bound of 26 steps (1,932 s) and of
+30 steps (1,828 s), and finds no failure at an earlier step. The failing trace needs three writes of address 0 (the
+first write and two restarts), which the write rules place ten cycles apart. Because the read-back starts in every
+cycle without a read, the first restart's flush also reads its macro in the cycle that writes it, and the read-back
+register takes the output of an earlier read of another row of that macro. Reads in every following cycle keep that
+value until the second restart, whose flush writes it as the odd half of word 0, and a read of address 1 then returns
+it instead of release 3.0's instant. The target's search for the two survivors is therefore bounded at 26 steps
+(the task ``mutant`` of ``formal/store_equal.sby``, which is the task ``fault`` with a deeper bound; the fault cases
+keep 20). Run on the commit that adds that task, it found the read-back enable mutant at step 15 and ``read_ready_q``
+stuck at 1 at step 25, and passed in 35 min 40 s on two CPUs (section Resolved misses). The side-by-side bench finds the second as well, with 20
+differences of rd_data from cycle 62,644. Nothing in the testbench changed for them.
 
 Proofs from the RTL to the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1636,16 +1645,7 @@ the requesters' rules that the store proof assumes, which the store's assertions
 Misses
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Run or check
-     - Failure
-   * - ``make formal-store-equal-mutants LEVEL=sl_resync_b8``
-     - The proof's fault search, bounded at 20 steps, does not find the store survivor ``read_ready_q`` stuck at 1,
-       so the target fails on it. ``make bench-store-pairs`` finds that mutant at cycle 62,644. A deeper search
-       would settle it and was not run.
+No run or check is a listed miss. The last one, the store survivor ``read_ready_q`` stuck at 1, is resolved below.
 
 Resolved misses
 ---------------
@@ -1656,6 +1656,11 @@ Resolved misses
 
    * - Run or check
      - Failure and resolution
+   * - ``make formal-store-equal-mutants LEVEL=sl_resync_b8``
+     - The proof's fault search, bounded at 20 steps, did not find the store survivor ``read_ready_q`` stuck at 1
+       (release 4.0). Run alone on that mutant it fails ``data_equal`` at step 25 with a bound of 26 steps (1,932 s)
+       and of 30 steps (1,828 s). The target now searches to 26 steps and passes, finding both survivors (section
+       Coverage and mutants of the derivative)
    * - ``+test=overflow +seed=10`` at ``+period_ns=0.800``, both simulators
      - On the release 2.0 testbench the run failed on its deadline (``SYNC~ is 1111 at the deadline``), because its
        fixed 31-frame lead, the first that fails at 0.941 ns, is absorbed at 0.800 ns. The block dropped nothing

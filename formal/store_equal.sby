@@ -4,6 +4,7 @@ control
 derivative
 reach
 fault
+mutant fault
 
 [options]
 release:
@@ -21,6 +22,8 @@ depth 40
 fault:
 mode bmc
 depth 20
+mutant:
+depth 26
 --
 
 [engines]
