@@ -139,10 +139,10 @@ set trunk_levels 3
 set clock_skew_aim 60
 set clock_sink_slew 40
 set clock_cluster_span 25
-# Clock gates stay single in sl_resync. In sl_resync_b8 the tree builder may copy them near their registers: the
-# scheduler's gated copies parted from their partners near the root and took hold cells; with the gates copied the
-# layout needed fewer hold cells and less core insertion (runs C1 and C3 in runs/18_release_5_0.rst).
-set clock_gate_copies [expr {$level eq "sl_resync_b8"}]
+# Clock gates stay single. With the tree builder copying them near their registers, sl_resync_b8 needed fewer hold
+# cells and less core insertion (run C3 in runs/18_release_5_0.rst), but the final netlist's equivalence with the RTL
+# could no longer be proved, since each copy's latch starts on its own; clock_gate_copies 1 would allow it again.
+set clock_gate_copies 0
 
 # register arrivals of release 1.1, to which the top level was balanced, as register_arrival reads them on that
 # release's layout (scripts/register_arrival.tcl on run E2), and the cells that may delay the scan clock ahead of the
