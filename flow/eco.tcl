@@ -222,6 +222,14 @@ if {[info exists pocket_arrival_reference]} {
     incr delayed
   }
   puts "pocket port registers: $delayed of [dict size $by_net] clock nets delayed"
+  # The port budgets count from the register nearest the mean arrival as the constraints are read, and that mean has
+  # moved: both modes' constraints are read again, so that repairs time the ports as the final stage does.
+  if {$delayed > 0} {
+    read_sdc -mode func $sdc_file
+    set_mode shift
+    read_sdc -mode shift $shift_sdc_file
+    set_mode func
+  }
   puts [format "pocket port registers (%d of %d): %s ps from the port mean (slow, fast), reference %s" \
     [llength $pocket_pins] [llength $all_port_pins] [join [lmap value [pocket_offsets] {format %+.1f $value}] " "] \
     [join [lmap corner $corners {format %+.1f [dict get $pocket_arrival_reference $corner]}] " "]]
@@ -296,13 +304,32 @@ foreach lane {0 1 2 3} {
 
 # hold leftovers
 # Hold repair can leave a few endpoints behind. Each gets one buffer right
-# before its pin, as long as the setup slack there can pay for it.
+# before its pin, as long as the setup slack there can pay for it. An endpoint
+# counts as left behind under 0 ps, or under hold_leftover_port_guard (ps) on a
+# path from an input port, which covers what the final routing and extraction
+# take from such a path against this stage's figure.
+# With that guard the search takes in the scenes of shift mode too, and both modes' constraints are read again first:
+# the port budgets count from the register nearest the mean clock arrival as the constraints are read, and the scan
+# clock's balance above has moved that mean, so that the search times the ports as the final stage and the sign-off do.
+if {$hold_leftover_port_guard > 0} {
+  read_sdc -mode func $sdc_file
+  set_mode shift
+  read_sdc -mode shift $shift_sdc_file
+  set_mode func
+}
 set delay_cell BUFx2_ASAP7_75t_R
-set setup_reserve 40
+set setup_reserve $hold_leftover_reserve
+set leftover_scenes [expr {$hold_leftover_port_guard > 0 ? [list -scenes [concat $corners [lmap corner $corners {
+  string cat shift_ $corner}]]] : {}}]
 for {set round 0} {$round < 3} {incr round} {
   set inserted 0
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_leftover_port_guard -group_path_count 1000 \
+      -endpoint_path_count 1 {*}$leftover_scenes] {
     set pin [get_property $end endpoint]
+    if {$hold_leftover_port_guard > 0 && [get_property $end slack] >= 0
+        && ![get_property [get_property $end startpoint] is_port]} {
+      continue
+    }
     if {[get_property $pin is_port] || [string match *_sync.stage1_q* [get_full_name $pin]]} {
       continue
     }

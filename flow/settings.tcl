@@ -96,10 +96,15 @@ if {$level eq "sl_resync_b8"} {
   set core_size {203.040 265.680}
   set long_columns full
   set pin_rule 1
-  # mean clock arrival at the pocket's port registers against that at all port registers in release 4.0 (run B1), as
-  # make stage-timing STAGE=8_final reads it, and the cell that delays them where they come earlier (flow/eco.tcl)
-  set pocket_arrival_reference {slow 5.22 fast 3.30}
+  # Release 4.0's mean clock arrival at the pocket's port registers against that at all port registers (run B1, as
+  # make stage-timing STAGE=8_final reads it) is +5.22 ps at SS and +3.30 ps at FF. With pocket_arrival_reference set
+  # to that, flow/eco.tcl delays the pocket's clock nets (pocket_delay_cell) until they are no earlier; the pocket's
+  # inputs then missed hold in shift or kept under 1 ps of setup (runs C4 to C6), so the level does not set it.
   set pocket_delay_cell BUFx2_ASAP7_75t_SL
+  # the pocket's inputs came 0.7 to 1.5 ps under hold in shift at FF at the sign-off where the ECO stage's repair had
+  # stopped (runs C1 and C5), and pkt_out_ready's loads keep 25 to 30 ps of setup
+  set hold_leftover_port_guard 3
+  set hold_leftover_reserve 25
 }
 
 # spare cells
@@ -302,6 +307,14 @@ proc balance_scan_clock {lane update} {
   }
   puts [format "lane %d scan clock: %+d delay cells, lane registers %s ps from their core partners (slow, fast)" \
     $lane $change [join [lmap skew $skews {format %+.1f $skew}] " "]]
+}
+
+# hold leftovers after the ECO stage's repair: the hold slack under which an endpoint of a path from an input port
+# counts (ps; others count under 0), and the setup slack that it must keep for a buffer (ps); sl_resync_b8 sets its own
+# above
+if {![info exists hold_leftover_port_guard]} {
+  set hold_leftover_port_guard 0
+  set hold_leftover_reserve 40
 }
 
 # hold repair
