@@ -320,8 +320,9 @@ RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL LEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
 
-# Release 4.0 is the derivative, built at its own level.
+# Releases 4.0 and 5.0 are the derivative, built at its own level.
 RELEASE_LEVEL_4.0 := sl_resync_b8
+RELEASE_LEVEL_5.0 := sl_resync_b8
 release_build = build/release_$(1)/$(or $(RELEASE_LEVEL_$(1)),$(TOP))
 
 release-%:
