@@ -664,7 +664,7 @@ come in the reference's order (abstract_pins). Supply pins keep the layers and w
 listed. Every layer whose obstructions cover the whole reference must cover the whole abstract (abstract_obs). A
 file that cannot be read stops this mode too, with all three CHECK lines ``FAIL error``.
 
-An abstract written by the layout tool from the final database of the trial of layout C1 (die 207.36 x 270.00 um)
+An abstract written by the layout tool from the final database of layout C1 (``runs/18_release_5_0.rst``, die 207.36 x 270.00 um)
 passes against release 4.0:
 
 .. code-block:: text
@@ -1013,6 +1013,6 @@ sl_resync compares its output ports with release 1.1's and release 2.0's RTL (``
 (``bench-compare-3.0`` and its fault case), proves its store equal to release 3.0's (``formal-store-equal`` and
 ``formal-store-equal-faults``), compares its abstract on the new outline with release 4.0's and reports its clock
 arrival against release 4.0's views in ``handoff/release_4.0``, and holds its build to
-``handoff/release_4.0/manifest.txt``. Both levels prove the final netlist equal to the RTL (``equiv-final``). A step
+``handoff/release_5.0/manifest.txt``. Both levels prove the final netlist equal to the RTL (``equiv-final``). A step
 that fails fails the level, unless ``signoff/pending`` lists it.
 

@@ -427,3 +427,47 @@ column fit, the clock plan, hold on the write data and ordinary traffic were fou
        2w and 2w + 1 around the first new write. ``make bench-store-pairs`` reaches restarts after an even instant
        and after instant 0, with reads of the held word around them, waits of the read-back and of the flush, and
        crowded phases of restarts every 10 cycles; the store's assertions hold in every run of the design's list.
+
+Changes for release 5.0
+-----------------------
+
+Release 5.0 moves sl_resync_b8 onto a die of at most 56,000 um2 at 1.3:1 with release 4.0's RTL (:doc:`floorplan`,
+section Release 5.0 outline of sl_resync_b8). The outline's rows and the clock plan were worked through before the
+first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan's gap rule for a bank column is 0 or at least 14 um to the core edge, and every outline under the goal
+       leaves a north strip of 7.20 or 9.36 um above flush-south long columns, fixed by the grid rather than derived,
+       while it still carries the clock trunk and the east-west repeaters.
+     - high
+     - Either full-height long columns with their inter-bank gaps as corridors, or a north strip whose least height is
+       derived from the nets that cross the store zone; chosen at global route. The count (1,086 nets across the
+       whole zone) fits over the banks on M6 in both and leaves a strip a least height of about 4.3 um, so both were
+       placed and routed: full-height columns (run C1) placed at -16.3 ps against -139.9 ps and routed with 307
+       crowded gcell edges against 428, and were taken.
+     - The crossing-net count (``reports/1_floorplan_crossings.txt``) and the derivation in :doc:`floorplan`; global
+       route with no overflow at the 25% reserve; ``make floorplan-check LEVEL=sl_resync_b8`` holding the outline,
+       aspect, die goal, zones and full-height columns, and its fault case of an outline off the aspect
+       (``make floorplan-check-faults``).
+   * - A2
+     - The pocket holds about half of the port registers, and the port budgets count from their mean clock arrival,
+       so a pocket clock that comes earlier than in release 4.0 takes slack from ``pkt_out_ready`` to the L1 output
+       registers; a trunk up the pair's channel can bring it about 30 ps earlier.
+     - medium
+     - Keep the pocket's port registers no earlier against the port mean than in release 4.0, delaying their leaves
+       if needed. At the first tree they were not earlier; routed they came 5.3 ps earlier at SS. The ECO stage's
+       leaf delays met the offset in three layouts (C4 to C6), each paying on the pocket's inputs in the hold of
+       shift mode and the setup that its repair takes; the release keeps no delays and the rule stays open, with
+       ``pkt_out_ready`` at +12.3 ps of setup (release 4.0: +15.9 ps).
+     - ``make stage-timing STAGE=5_cts`` and ``STAGE=8_final`` at SS and FF (``STAGE_CORNER``), whose report gives
+       the clock arrival at the port registers by interface against their mean and the ports' slack;
+       ``runs/18_release_5_0.rst``, section Review A2.

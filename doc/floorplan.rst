@@ -1083,13 +1083,13 @@ double width and spacing as before. Its buffers stand in the channel's and the c
 scheduler's registers in the channel and the lower corridor leaves the same trunk in the channel. The route to the
 pocket's far corner is about 310 um of wire against about 330 um in release 4.0, so the pocket's registers come
 earlier; review A2 asks that the pocket's port registers come no earlier against the mean of all port registers than
-in release 4.0. At the first tree they came 2.9 ps (SS) and 3.4 ps (FF) after that mean, against 2.7 and 2.2 ps in
-release 4.0, but routed 1.0 and 0.5 ps before it, against 5.2 and 3.3 ps after it in release 4.0 (``make
-stage-timing``, table of clock arrival at the port registers). The ECO stage therefore measures the offset on the
-extracted wires and gives the clock nets of the pocket's port registers a buffer of their own (BUFx2, SLVT), one net
-at a time, those whose registers have the most hold slack first, until the pocket is no earlier than release 4.0's
-figure at both corners (``pocket_arrival_reference`` in ``flow/settings.tcl``; run C4 in
-``runs/18_release_5_0.rst``).
+in release 4.0. At the first tree they came 4.6 ps (SS) and 3.8 ps (FF) after that mean, against 2.7 and 2.2 ps in
+release 4.0, but routed 0.1 ps before it at SS and at it at FF, against 5.2 and 3.3 ps after it in release 4.0
+(``make stage-timing``, table of clock arrival at the port registers). The ECO stage can delay the clock nets of the
+pocket's port registers, one net at a time, until the pocket is no earlier than a reference at both corners
+(``pocket_arrival_reference`` and ``pocket_delay_cell`` in ``flow/settings.tcl``). Three layouts with it met the
+offset and paid on the pocket's inputs, whose budgets count from the same mean in both modes; release 5.0 leaves the
+reference unset, and the rule open (``runs/18_release_5_0.rst``, section Review A2).
 
 Stages and checks
 -----------------

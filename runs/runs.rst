@@ -311,3 +311,73 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 6 router markers
      - 35,806 (59%)
      - :doc:`16_b8_layout`
+   * - C1
+     - adb47c1
+     - sl_resync_b8 on release 5.0's outline (207.36 x 270.00 um), long columns at full height, routed; whole sign-off
+     - +19.8 (func, SS, 800 ps)
+     - 0.0
+     - -1.3 (shift, FF)
+     - 0
+     - 0 router markers
+     - 35,274 (65%)
+     - :doc:`18_release_5_0`
+   * - C2
+     - adb47c1 with a trial floorplan
+     - C1 with the long columns flush south under a 9.36 um north strip, routed at four threads, not kept
+     - -4.7 (the flow's figure)
+     - -12.9
+     - not timed
+     - 0
+     - not read
+     - not read
+     - :doc:`18_release_5_0`
+   * - C3
+     - 97a7be1 with a trial hook
+     - C1 with the tree's copies of clock gates, routed, not kept
+     - +13.4 (func, SS, ``make stage-timing``)
+     - 0.0
+     - +9.9 (the flow's figure)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`18_release_5_0`
+   * - C4
+     - ce7dd4e
+     - C3 with the pocket's clock delayed by the ECO stage; whole sign-off, not kept (no equivalence proof)
+     - +2.3 (func, SS, 800 ps)
+     - 0.0
+     - +6.9 (func and shift, FF)
+     - 0
+     - 0 router markers
+     - 35,331 (66%)
+     - :doc:`18_release_5_0`
+   * - C5
+     - a8bd047
+     - C1 with C4's delays, routed; sign-off without the record, not kept
+     - +11.5 (func, SS, ``make stage-timing``)
+     - 0.0
+     - -0.7 (shift, FF)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`18_release_5_0`
+   * - C6
+     - a8bd047 with a trial ECO stage
+     - C5 with the constraints read again after the delays, not kept
+     - +0.8 (func, SS, ``make stage-timing``)
+     - 0.0
+     - +9.8 (shift, FF, ``make stage-timing``)
+     - 0
+     - not read
+     - not read
+     - :doc:`18_release_5_0`
+   * - C7
+     - 921229e
+     - C1 with the ECO stage's last hold step on the inputs in both modes; release 5.0
+     - +12.3 (func, SS, 800 ps)
+     - 0.0
+     - +4.1 (shift, FF)
+     - 0
+     - 0 router markers
+     - 35,274 (65%)
+     - :doc:`18_release_5_0`
