@@ -310,12 +310,15 @@ handoff-compare-faults:
 # the 1.25 GHz grade, is the commit on which its release run passed; its layout was built on 017bc0b, and the commits
 # in between change documents only. It is a new layout too. Release 4.0, the derivative sl_resync_b8, is the commit on
 # which its release run passed; its layout was built on e47f43f, and the commits in between add a proof target,
-# documents and records, and change no input of the layout.
+# documents and records, and change no input of the layout. Release 5.0, the area recovery of the derivative, is the
+# commit on which make signoff ran its release run; its layout C7 was built on the scripts of 921229e, and the commits
+# in between add the hand-off and the record.
 RELEASE_COMMIT_1.0 := 46f632518097a57717e787aa4d2b7c7e73cea7f9
 RELEASE_COMMIT_1.1 := b7dc77e287d72ab3acf9ef8abcfdb8efbe4666a7
 RELEASE_COMMIT_2.0 := a6959f80a5d0318f7305ce0634bec5c9017ab6c4
 RELEASE_COMMIT_3.0 := 8a1355fbeba9cc5026e7c033c02a3610c3d05cdb
 RELEASE_COMMIT_4.0 := aef30b7cff40a48c8cd9bd4b3ed45dfead8eb6cf
+RELEASE_COMMIT_5.0 := e0c9870a74a1a53fa648dd4c0681015d514ccdcd
 RELEASE_GIT_DIR = $(shell git rev-parse --path-format=absolute --git-common-dir)
 RELEASE_CLEAR := MAKEFLAGS MFLAGS MAKELEVEL LEVEL BUILD RESULTS_DIR SYNTH_NETLIST SDC_FILE PNR_THREADS PLATFORM_DIR \
   PNR_HOOKS ECO_CHANGE ECO_BASE FINAL_START
