@@ -189,8 +189,9 @@ Stored DMRS sums
 ----------------
 
 The unit keeps one record per schedule entry (four records). Each holds a valid bit, the
-peer, the symbol, the slot tag, the delay ``D`` of that job's pass, and the normalised
-``C`` of its four antennas (12-bit I and Q each), which is ``P[e][0..3]``. At the end of
+peer, the symbol, the slot tag, the delay ``D``, the frequency ``F`` and the phase offset
+of the word A that the job's pass read, and the normalised ``C`` of its four antennas
+(12-bit I and Q each), which is ``P[e][0..3]``. At the end of
 every job (cycle 3 below) a job that was not overtaken writes its entry's record with its
 own values, and an overtaken job clears the record's valid bit. A job that is bad only
 because it ended late (section `Back end`_) still writes its record. Reset clears every
@@ -201,10 +202,11 @@ The frequency update applies to a good job when all of these hold:
 * ``first_dmrs = 0``;
 * the record of the job's entry is valid;
 * the record's peer, slot tag and symbol equal the job's peer, slot tag and prev_symbol;
-* ``symbol > prev_symbol``.
+* ``symbol > prev_symbol``;
+* ``S_f`` is not zero.
 
-These are taken from the record as it stands in the job's cycle 2, before the job writes
-its own record.
+The first four are taken from the record as it stands in the job's cycle 2, before the job
+writes its own record.
 
 CORDIC
 ------
@@ -231,16 +233,51 @@ modulo ``2^18``). ``x`` and ``y`` are 19-bit signed inside.
 ========  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==
 
 For ``S_t`` the start angle is 0, which gives the timing angle ``angle_t``. For ``S_f`` it
-is ``-4 * corr`` (modulo ``2^18``) with
+is
+
+``z_f = (nco[32:15] - 4 * corr) mod 2^18``
+
+so that the result ``angle_f`` is the corrected frequency angle. The two terms take out of
+``S_f`` what the two passes' words A put into it, so that the job measures the error of
+the word A that its own pass read:
 
 ``corr = (k_centre * (D_now - D_prev)) mod 2^16``
 
-where ``D_prev`` is the record's delay, so the result ``angle_f`` is the corrected
-frequency angle. A window that moves later by ``delta`` instants turns subcarrier ``k`` by
-``k * delta / 2048`` turn, which is exactly ``k_centre * (D_now - D_prev)`` in ``2^-16``
-turn. Subtracting it keeps a timing step between the two DMRS symbols out of the frequency
-estimate (a one-instant step with the allocation centred on subcarrier +500 would
-otherwise read as about 980 Hz for symbols seven apart).
+``nco = ((phase_now - phase_prev) << 7) + (F_now - F_prev) * w(prev_symbol) + 2^14``,
+modulo ``2^33``
+
+``D_now``, ``F_now`` and ``phase_now`` are the job's old word A (its pass's), and
+``D_prev``, ``F_prev`` and ``phase_prev`` the record's. ``phase_now - phase_prev`` is taken
+modulo ``2^26`` and ``F_now - F_prev`` is 25-bit signed. ``w(k) = 2 * sym_start(k) + 2335``
+is twice the centre ``c(k) = sym_start(k) + 144 + 1023.5`` of symbol ``k``'s FFT window,
+in instants from the slot start, with ``sym_start`` as in the scheduler. The update
+applies only with ``prev_symbol`` from 1 to 11 (passes are of symbols 1 to 12), where
+``w(k) = 4384 * k + 2399``:
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``k``   1      2      3      4      5      6      7      8      9      10     11
+``w``   6783   11167  15551  19935  24319  28703  33087  37471  41855  46239  50623
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+A window that moves later by ``delta`` instants turns subcarrier
+``k`` by ``k * delta / 2048`` turn, which is exactly ``k_centre * (D_now - D_prev)`` in
+``2^-16`` turn. Subtracting it keeps a timing step between the two DMRS symbols out of the
+frequency estimate (a one-instant step with the allocation centred on subcarrier +500
+would otherwise read as about 980 Hz for symbols seven apart). The NCO phase of a pass at
+slot instant ``n`` is ``(phase << 6) + F * n`` in ``2^-32`` turn (:doc:`correction`, NCO),
+and ``nco`` (before its rounding term ``2^14``) is the phase of the job's pass minus that
+of the record's pass at ``c(prev_symbol)``, in ``2^-33`` turn. Adding it gives the phase
+that the earlier symbol's elements would have had through the job's own word A, so that
+an update of ``F`` and of the phase offset between the two passes (section `Frequency
+loop`_) is not read again as frequency error. ``nco[32:15]`` is that difference rounded to
+``2^-18`` turn.
+
+A zero sum has no angle: the vectoring CORDIC gives a zero pair an angle that depends
+only on its direction rule. A job whose ``S_t`` is zero (``n_t = 47`` with both normalised
+values 0; for example one resource element, whose elements have no neighbour) therefore
+has ``angle_t = 0`` and no timing update (section `Timing loop`_), and a job whose ``S_f``
+is zero has no frequency update (section `Stored DMRS sums`_). A sum is zero exactly when
+its I and Q are both 0.
 
 The reported magnitude of a sum is a 16-bit value ``{n[5:0], x[16:7]}`` with ``n`` its
 normalisation shift and ``x`` the CORDIC magnitude, so that
@@ -249,7 +286,8 @@ normalisation shift and ``x`` the CORDIC magnitude, so that
 Timing loop
 -----------
 
-``ET = -angle_t`` (17-bit signed, 1/64 instant). Gains are 4-bit fields of LOOP_GAINS, and
+``ET = -angle_t`` (17-bit signed, 1/64 instant). The timing update applies to a good job
+whose ``S_t`` is not zero. Gains are 4-bit fields of LOOP_GAINS, and
 a field of zero turns its term off. A field ``K`` from 1 to 15 gives a gain of
 ``2^(1-K)``.
 
@@ -265,7 +303,7 @@ a field of zero turns its term off. A field ``K`` from 1 to 15 gives a gain of
 
 ``D_new = min(max(D_now + step_t, -4096), 4096)``
 
-``IT`` is in units of ``2^-17`` instant, and ``D`` in 1/32 instant. With ``KPT = 1`` the
+When the timing update does not apply, ``D_new = D_now`` and ``IT' = IT``. ``IT`` is in units of ``2^-17`` instant, and ``D`` in 1/32 instant. With ``KPT = 1`` the
 proportional term removes the whole measured error. The new word A has
 ``int_offset = D_new[13:5]`` and ``frac = D_new[4:0]``, so the delay stays within -128 to
 +128 instants. Both loops use LOOP_GAINS as it stood in the job's cycle 15, because the estimator registers the configuration once more on arrival.
@@ -353,13 +391,16 @@ slot_tag, peer, symbol    the job's                       the job's
 bad                       0                               1
 freq_updated              1 when the update applied       0
 word_a                    new word A                      old word A
-timing_angle              ``angle_t``                     0
+timing_angle              ``angle_t``, or 0               0
 freq_angle                ``angle_f``, or 0               0
 timing_mag                ``{n_t, x_t[16:7]}``            0
 freq_mag                  ``{n_f, x_f[16:7]}``, or 0      0
 ========================  ==============================  =============================
 
-The frequency fields are 0 when the frequency update does not apply.
+The frequency fields are 0 when the frequency update does not apply, and
+``timing_angle`` is 0 when ``S_t`` is zero. ``freq_angle`` is ``angle_f`` with both
+corrections of section `CORDIC`_. ``timing_mag`` of a zero ``S_t`` is ``0xbc00``
+(``n_t = 47``, magnitude 0).
 
 Peer start
 ----------
@@ -380,10 +421,12 @@ element pipeline runs without stalls, and the back end follows it:
 Cycle    Step
 =======  =============================================================================
 1        element register, acceptance, sequence, ``Z``
-2        first half of the multiplies, ``C`` sums, record check
+2        first half of the multiplies, ``C`` sums, record check, ``D_now - D_prev``,
+         ``F_now - F_prev`` and ``phase_now - phase_prev``
 3        second half of the multiplies, ``S_t`` and ``S_f`` sums, ``C`` normalised and
-         the record written, ``corr``
-4        back end takes the job, ``S_t`` and ``S_f`` normalised
+         the record written, ``corr``, the two halves of ``(F_now - F_prev) * w``
+4        back end takes the job, ``S_t`` and ``S_f`` normalised and checked for zero,
+         ``z_f``
 5 to 13  CORDIC on ``S_f`` (fold and iteration 0, then two iterations a cycle)
 6 to 14  CORDIC on ``S_t``, one cycle behind
 15       ``b_rd_en`` for the job's peer
