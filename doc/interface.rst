@@ -95,7 +95,8 @@ Ports
      - out
      - 1
      - south
-     - high for one cycle in the cycle in which the gain codes change
+     - high for one cycle in the cycle in which the gain codes change, and low in a core reset (:doc:`units/agc`,
+       section Reset)
    * - scan_clk
      - in
      - 1

@@ -133,11 +133,13 @@ The copies are ordinary scan flops. A transfer that completed at that edge or ea
 reset clears, so the L1 controller must treat every packet and FFT transfer that was in progress as lost. The clock gate
 wrapper forces its enable on while its domain is in reset, so registers behind a closed gate still see their reset edge.
 
-A core reset clears all core state and, through the lane synchronizers, every lane's write side. Configuration
-returns to its reset values, both schedules are dropped and the slot timer must be set again. The read side of each
-elastic buffer stops at the second core edge after the request, while each lane writes on until its own reset acts
-at the third edge of its clock. Every word in the buffers is lost, and a lane writes again only after the link
-has restarted, as :doc:`units/lane_rx` describes under Elastic buffer in a reset.
+A core reset clears all core state except the contents of the macros. The peer-state words are kept, and are unknown
+after power-up until the peer is started (:doc:`units/peer_state`, section Reset). Through the lane synchronizers the
+core reset also clears every lane's write side. Configuration returns to its reset values, both schedules are dropped
+and the slot timer must be set again. The read side of each elastic buffer stops at the second core edge after the
+request, while each lane writes on until its own reset acts at the third edge of its clock. Every word in the buffers
+is lost, and a lane writes again only after the link has restarted, as :doc:`units/lane_rx` describes under Elastic
+buffer in a reset.
 
 A lane reset restarts that lane's receiver and clears its write pointer. Its read side in the core stays in reset
 until the core has seen the write side's own synchronized reset go low, so both Gray pointers are zero and stable

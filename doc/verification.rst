@@ -112,10 +112,10 @@ Reference model
        run stalls the FFT beyond what a symbol absorbs, and then only as many as it allows
    * - AGC codes, strobe, AGC_REPORT
      - every strobe takes the next pending AGC_GAIN write or, if none, the measurement of the slot's AGC window
-       (slot instants 176 to 1199), with level, step and clamping as in :doc:`units/agc`. Codes must not change
-       without a strobe, and the strobe is never high in two consecutive cycles. A measurement that a run takes with
-       CTRL[2] set is reported with the model's codes and consumes no strobe. The measure-only run instead checks
-       every cycle (see Cycle check of the gain codes)
+       (slot instants 176 to 1199), with level, step and clamping as in :doc:`units/agc`. Out of reset, codes must
+       not change without a strobe, and the strobe is never high in two consecutive cycles. A measurement that a run
+       takes with CTRL[2] set is reported with the model's codes and consumes no strobe. The measure-only run instead
+       checks every cycle (see Cycle check of the gain codes)
    * - STATUS
      - link_up, aligned, slot_ok, drop flags, slot tag, frame, realign, packet, code and control error counters,
        report drops, skipped and overtaken counts exactly. The drop flags are 0 except in the skew run.

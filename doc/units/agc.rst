@@ -138,7 +138,7 @@ Gain codes and the strobe
 The four codes always change together, and strobe is high in exactly the first cycle that shows the new codes. Two
 kinds of load change the codes: an AGC_GAIN write, which sets the codes to cfg_gain, and a measurement result, which
 sets each code to its new code above. Codes never change in two consecutive cycles, so that every change has its own
-one-cycle strobe.
+one-cycle strobe. These rules hold outside a core reset (section Reset).
 
 A cycle in which strobe is low is a load cycle. The rules per cycle are:
 
@@ -286,7 +286,9 @@ Reset
 -----
 
 Reset sets the codes to 0, strobe and report_valid low, closes the window and discards a pending write and a ready
-result. The first AGC_GAIN write may come in the first cycle after reset ends.
+result. In the first cycle of a core reset the codes still show a load made at the edge at which the reset began, with
+agc_strobe low, and they are 0 from the next cycle. The first AGC_GAIN write may come in the first cycle after reset
+ends.
 
 Assertions
 ----------

@@ -185,7 +185,9 @@ timer is armed and an instant's ``inst_count`` equals the value, that instant
 is slot instant 0, ``slot_ok`` becomes 1 with it, and the arm is cleared. The
 slot instant then adds 1 per instant and wraps from 30,719 to 0. A write while
 the timer runs arms it again, and the matching instant restarts the slot at 0.
-The value must name an instant that is still to come.
+The value must name an instant produced in cycle t + 4 or later, for a CONFIG
+word transferred in cycle t (see Packets, Input timing). A value that names
+an earlier instant is not matched until the count comes round to it again.
 
 Symbols follow from the slot instant:
 
@@ -197,9 +199,10 @@ k, 1 to 13  2,224 + (k - 1) x 2,192   2,192
 =========== ========================= ========
 
 Entering DOWN and a core reset clear ``slot_ok`` and the arm. A SLOT_START
-write in the same cycle as the entry to DOWN still arms the timer. A write
-while DOWN or not yet aligned arms the timer for the next alignment, so a
-value of 0 makes the first instant after alignment slot instant 0.
+write pulse in the last cycle before DOWN, stored at the edge that enters
+DOWN, still arms the timer. A write while DOWN or not yet aligned arms the
+timer for the next alignment, so a value of 0 makes the first instant after
+alignment slot instant 0.
 
 Status
 ------
@@ -215,8 +218,12 @@ written_count    32     as above
 slot_instant     15     slot instant of the last instant, 0 when ``slot_ok`` is 0
 frame_errors     8      failed frame checks, saturating
 realigns         8      entries into the aligned state, saturating
-code_errors      4 x 8  per lane, consumed words with bit 42 set, saturating
-ctrl_errors      4 x 8  per lane, consumed words with bit 43 set, saturating
+code_errors      4 x 8  per lane, consumed words with bit 42 set, saturating.
+                        Words discarded while DOWN or before alignment are not
+                        counted
+ctrl_errors      4 x 8  per lane, consumed words with bit 43 set, saturating.
+                        Words discarded while DOWN or before alignment are not
+                        counted
 ================ ====== ========================================================
 
 The counters and flags are cleared only by a core reset.

@@ -128,7 +128,9 @@ Elements
 --------
 
 ``dmrs_data`` carries I in [15:0], Q in [31:16] and the tag in [63:32]. The unit uses the
-tag's peer [6:0], symbol [10:7], antenna [12:11], first [13] and last [14]. The element
+tag's peer [6:0], symbol [10:7], antenna [12:11], first [13] and last [14]. The FFT
+returns a job's elements in rising ``m`` and, for each ``m``, antennas 0 to 3. The first
+element carries the first tag and the last element the last tag. The element
 register at the port is loaded in every cycle, so an element is seen one cycle after it is
 valid at the port.
 
@@ -260,10 +262,11 @@ applies only with ``prev_symbol`` from 1 to 11 (passes are of symbols 1 to 12), 
 ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 A window that moves later by ``delta`` instants turns subcarrier
-``k`` by ``k * delta / 2048`` turn, which is exactly ``k_centre * (D_now - D_prev)`` in
-``2^-16`` turn. Subtracting it keeps a timing step between the two DMRS symbols out of the
-frequency estimate (a one-instant step with the allocation centred on subcarrier +500
-would otherwise read as about 980 Hz for symbols seven apart). The NCO phase of a pass at
+``k`` by ``k * delta / 2048`` turn, which for ``k = k_centre`` is exactly
+``k_centre * (D_now - D_prev)`` in ``2^-16`` turn. Subtracting it keeps a timing step
+between the two DMRS symbols out of the frequency estimate (a one-instant step with the
+allocation centred on subcarrier +500 would otherwise read as about 980 Hz for symbols
+seven apart). The NCO phase of a pass at
 slot instant ``n`` is ``(phase << 6) + F * n`` in ``2^-32`` turn (:doc:`correction`, NCO),
 and ``nco`` (before its rounding term ``2^14``) is the phase of the job's pass minus that
 of the record's pass at ``c(prev_symbol)``, in ``2^-33`` turn. Adding it gives the phase

@@ -122,7 +122,11 @@ Reset enters CGS_SEARCH. The rules in each state are:
 * CGS_SEARCH counts consecutive K28.5 code groups, two per clock in time
   order. Any other code group, or a code group that is not in the table,
   restarts the count at zero. Disparity errors are ignored. When the count
-  reaches 4 the state becomes CGS_SYNCED.
+  reaches 4 the state becomes CGS_SYNCED. The state follows the count after
+  both code groups of a clock, so a clock whose code group 0 is the fourth
+  consecutive K28.5 and whose code group 1 is another group stays in
+  CGS_SEARCH with the count at zero. The count starts from zero in the first
+  clock of CGS_SEARCH, also after CGS_SYNCED.
 * CGS_SYNCED waits for the synchronized ``link_go``. A code group other than
   K28.5, or one not in the table, returns to CGS_SEARCH, and this takes
   priority over ``link_go``. Disparity errors are ignored.

@@ -162,7 +162,7 @@ sets the order of the passes (:doc:`scheduler`).
      - 1 to 1638 (273 resource blocks)
    * - E0
      - [17:6]
-     - k_centre, 12-bit signed
+     - k_centre, the FFT bin midway between the job's first and last DMRS elements, 12-bit signed
      - any
    * - E1
      - [62:32]
@@ -225,7 +225,9 @@ packet does not contain them.
    * - 0x01
      - SLOT_START
      - [31:0]
-     - instant count of slot instant 0. Every write arms the slot timer, also with an unchanged value
+     - instant count of slot instant 0. Every write arms the slot timer, also with an unchanged value. The value must
+       name an instant produced in cycle t + 4 or later, for a CONFIG word transferred in cycle t. A value that names
+       an earlier instant is not matched until the count comes round to it again
      - deskew
    * - 0x02
      - AGC_TARGET
@@ -486,7 +488,8 @@ same cycle is not counted as free. Packets leave in the order in which their rep
 
 A STATUS_REQUEST that arrives while a STATUS is waiting in the queue is merged with it: no second STATUS is queued and
 nothing is dropped or counted. The waiting STATUS is sampled later than the request, so it answers both. A request
-that arrives after that STATUS has left the queue queues a new one.
+whose status_req is high in the cycle in which the waiting STATUS leaves the queue is merged with it. A request that
+arrives after that STATUS has left the queue queues a new one.
 
 Output timing
 -------------
