@@ -18,10 +18,10 @@ Testbench
    * - File
      - Contents
    * - ``tb/sl_resync_tb.sv``
-     - clocks, resets, the design instance ``dut``, reset and link checks, STATUS expectations, run selection and
-       watchdog
+     - clocks, resets, the design instance ``dut``, reset and link checks, STATUS expectations, the capture of
+       PEER_REPORTs for the channel check, run selection and watchdog
    * - ``tb/sl_resync_runs.svh``
-     - the runs, included by the top
+     - the runs and the channel check of PEER_REPORTs, included by the top
    * - ``tb/sl_resync_long.svh``
      - the long run and the overflow run, included by the top
    * - ``tb/sl_resync_agc.svh``
@@ -47,7 +47,8 @@ SCAN_CLK at 10 ns. Every run must pass with CORE_CLK at 0.941 ns and at 0.800 ns
 is held low, and so is scan_mode except in the scan clock run. Random choices come from a generator of the bench's
 own, seeded by ``+seed=N``, so a run is the same in both simulators. The bench drives every core-side input at the
 falling edge of CORE_CLK and reads every output there, so a transfer is known one half cycle before the edge that
-makes it.
+makes it. The channel check of PEER_REPORTs reads pkt_out a quarter cycle after that edge, once the L1 agent has set
+pkt_out_ready.
 
 Antenna samples
 ~~~~~~~~~~~~~~~
@@ -95,17 +96,21 @@ Reference model
    * - fft_out tags
      - peer, symbol, antenna, first, last and DMRS flag of every sample
    * - DMRS elements
-     - built by the FFT model for each DMRS pass from the PSSCH DMRS sequence of the entry's c_init, with a per-peer
-       amplitude, antenna gain and phase, timing slope across elements and rotation per symbol. Stray elements with
-       another peer or symbol, with or without the first and last flags, can be sent inside a job or while no job is
-       due, and the model leaves them out of every sum
+     - built by the FFT model for each DMRS pass from the PSSCH DMRS sequence of the entry's c_init, through one of
+       two kinds of channel. The first has a per-peer amplitude, antenna gain and phase, timing slope across elements
+       and rotation per symbol. The second is a path of fixed delay and frequency as the word A that the job's pass
+       read sees it, and can give elements of I and Q 0 in one symbol (see Channel check of PEER_REPORTs). Stray
+       elements with another peer or symbol, with or without the first and last flags, can be sent inside a job or
+       while no job is due, and the model leaves them out of every sum
    * - PEER_REPORT
      - the estimator of :doc:`units/estimator` run on the elements the bench sent: correlation, sums, block
-       normalisation, stored per-entry sums, CORDIC, corrected frequency angle, both loop filters, phase continuity
-       and word B integrators. The new word A is then the peer's model state for its next pass. A job is late when
-       the job ahead of it is still held in its cycle 4, judged from the cycles in which the FFT model sent the two
-       last elements, and a late job is released two cycles after the job ahead (:doc:`units/estimator`, section
-       Back end). A late job writes its DMRS record and is reported bad with the old word A
+       normalisation, stored per-entry sums with the delay, frequency and phase offset of their pass, CORDIC,
+       frequency angle corrected for the timing step and for the NCO phases of the two passes, zero sums, both loop
+       filters, phase continuity and word B integrators. The new word A is then the peer's model state for its next
+       pass. A job is late when the job ahead of it is still held in its cycle 4, judged from the cycles in which the
+       FFT model sent the two last elements, and a late job is released two cycles after the job ahead
+       (:doc:`units/estimator`, section Back end). A late job writes its DMRS record and is reported bad with the old
+       word A
    * - PASS_EVENT
      - skipped passes are the ones missing from fft_out in the schedule's pass order, overtaken passes are the ones a
        run makes overtaken. Both are matched one to one at the end of the run. A missing pass is an error unless the
@@ -306,6 +311,26 @@ Runs
      - C1 to C4
      - 186 us
      - 3.0 s
+   * - ``+test=freq_tracking +seed=12 +limit_us=600``, in the second ``[[extra_bench]]``
+     - three peers started in one slot at delay 0 and frequency 0, with 100 to 300 resource elements, LOOP_GAINS
+       0x0101 (KPT = 1, KPF = 1, integrators off) and DMRS in symbols 3, 4, 5 and 6, in 1, 4, 7 and 10, and in 1, 6
+       and 11. Their elements come from paths of fixed delay (13/32, -21/32 and 7/32 instant) and frequency (-318,890,
+       -131,442 and -82,020 freq units). Besides the model, every PEER_REPORT is checked against the path:
+       freq_updated 0 and F kept for each peer's first job and 1 after it, F within the noise bound of its symbol
+       spacing from the second job on, and D within 4 (1/32 instant) of the path's delay throughout (see Channel
+       check of PEER_REPORTs)
+     - estimator frequency loop within a slot
+     - 456 us
+     - 21 s (four-state)
+   * - ``+test=zero_sums +seed=13``, in the second ``[[extra_bench]]``
+     - two peers whose word A matches their path (D = -49, F = 170), with LOOP_GAINS 0x0101. The first has one
+       resource element and DMRS in symbol 1, so its four elements have no neighbour and S_t is zero. The second has
+       DMRS in symbols 1 and 2, with elements of I and Q 0 in symbol 2, so S_t and S_f are zero there. Besides the
+       model, a job with a zero S_t must report timing_angle 0 and timing_mag 0xbc00 and keep D, and one with a zero
+       S_f must report freq_updated 0 and frequency fields 0 and keep F
+     - estimator zero sums
+     - 127 us
+     - 8 s (four-state)
    * - ``+verbose``
      - added to any run, prints every report word, pass and DMRS job with its cycles
      -
@@ -315,11 +340,14 @@ Runs
 The sign-off's list of runs (``design.json``) holds the runs from workload to scan_clocks, with the random-start
 resets run, the overflow run held at 0.941 ns and the measure-only run, twelve entries. The frame error run is run
 only by the coverage and mutant checks, which take extra benches, because the gate-level check would repeat it eight
-times on netlists. The times of both simulators at both periods are in the table of Core clock periods. The scan
-clock, frame error and resets runs also pass on the netlist of ``make synth`` in the four-state simulator, started
-from unknown values. The long run alone exceeds the list's 40 s, so ``make bench-long`` runs it in the four-state
-simulator with ``+limit_us=2500``, and ``make signoff`` runs that target as its step bench_long, which fails unless
-the run ends with BENCH PASS and no ERROR. The sign-off's mutant and coverage checks do not count the long run.
+times on netlists. A bench holds twelve runs at most and the list is full, so the frequency tracking and zero sum
+runs form a second extra bench, each at the first clock's period and held at 0.941 ns. The coverage and mutant
+checks run them, the bench and gate-level checks do not, and a sign-off with ``--release`` takes no extra bench. The
+times of both simulators at both periods are in the table of Core clock periods. The scan clock, frame error and
+resets runs also pass on the netlist of ``make synth`` in the four-state simulator, started from unknown values. The
+long run alone exceeds the list's 40 s, so ``make bench-long`` runs it in the four-state simulator with
+``+limit_us=2500``, and ``make signoff`` runs that target as its step bench_long, which fails unless the run ends
+with BENCH PASS and no ERROR. The sign-off's mutant and coverage checks do not count the long run.
 
 Core clock periods
 ------------------
@@ -352,6 +380,9 @@ With the first clock at 0.800 ns the sign-off then runs every run at both period
      - coverage, mutants
    * - ``[[extra_bench]]``, first clock
      - the frame error run
+     - coverage, mutants
+   * - second ``[[extra_bench]]``
+     - the frequency tracking and zero sum runs, at the first clock and held at 0.941 ns
      - coverage, mutants
    * - ``make bench-long``
      - the long run, at the default 0.941 ns
@@ -526,6 +557,51 @@ the other slots, centred on the ready cycle that the first slot and the instant 
 each check the run also confirms that the take fell in the cycle that the slot was built for. A result that waits
 behind a burst of writes is taken in the same cycle for every ready cycle in the window, which the burst covers
 with about 20 cycles to spare on each side.
+
+Channel check of PEER_REPORTs
+-----------------------------
+
+The frequency tracking and zero sum runs judge each PEER_REPORT of their peers against the channel as well as
+against the model. Their FFT model returns element (m, a) of a DMRS job of symbol k as
+
+``Y(m, a) = r(m) A exp(j (2 pi (-k_m (tau - D/32) / 2048 + f c / 2^32 - ((phase << 6) + F c) / 2^32) + phi_a))``
+
+with tau the path's delay in instants, f its frequency in freq units, phi_a the antenna's phase, D, F and phase from
+the word A that the job's pass read, c = sym_start(k) + 144 + 1023.5 the centre of the symbol's FFT window
+(:doc:`units/scheduler`) and k_m = k_centre + 2m - (n_re - 1) the element's bin. A is 4,000 for every antenna, so
+every element has a magnitude of 5,657. A word A that matches the path therefore sees the same elements in every
+symbol, and each job measures the error of its own pass's word A. The paths' delays stay below 0.7 instant, so the
+sums of a peer's first job, whose pass still has D = 0, lose at most 6% of their magnitude over 300 elements.
+
+The top collects each PEER_REPORT from pkt_out, and the check keeps the last word A that each peer reported,
+starting from the schedule's. A job has a zero S_t when its peer has one resource element or its symbol is the
+path's silent one, and a zero S_f in the silent symbol. The report must then meet these rules:
+
+* bad is 0.
+* D lies within 4 of 32 tau. Where S_t is zero, D equals the last D, timing_angle is 0 and timing_mag is 0xbc00.
+* freq_updated is 0 for the peer's first job of the slot and where S_f is zero, F equals the last F, and both
+  frequency fields are 0. Otherwise freq_updated is 1 and F lies within B(delta) of f, with delta the symbol spacing.
+
+With KPF = 1 and the integrators off, the new F is f plus the error of angle_f times R(delta) / 2^16, give or take
+one unit for the rounding of the loop and of R, whatever F the pass used. The error of angle_f is bounded in
+2^-16 turn (9.59e-5 rad) as follows.
+
+====================  =====  ===================================================================================
+Source                Bound  Reason
+====================  =====  ===================================================================================
+stored sums P         14.4   I and Q rounded down by less than 1 each, across a magnitude of at least 1,024,
+                             since the antenna gains are equal
+rounded elements      2.6    0.71 across 5,657, once in P and once in the job's own elements
+normalised S_f        0.9    1.41 across a magnitude of at least 2^14
+CORDIC                3.0    largest error over 10^6 inputs of the normalised range
+rounded NCO term      0.1    half of 2^-18 turn
+====================  =====  ===================================================================================
+
+The sum is 21.0, and the check takes 22, which gives B(delta) = ceil(22 R(delta) / 2^16) + 1, that is 659 units
+for delta = 1, 221 for delta = 3 and 133 for delta = 5. The timing angle's error is at most 6.5 in 1/64 instant (the
+elements' rounding twice, the normalised S_t and the CORDIC). KPT = 1 halves it into D, so D lies within 4 of 32 tau,
+which is a whole number in both runs. In the frequency tracking run the model's F lies 0 units from f for delta = 1,
+9 to 21 for delta = 3 and 2 to 16 for delta = 5.
 
 Comparison with release 1.0
 ---------------------------
@@ -921,6 +997,8 @@ Decisions where the specification leaves room
 * The long run puts a misplaced /A/ or /F/ only in a frame whose octet 3 differs from the frame before and whose next
   frame sends octet 3 as data. The model takes the restored octet from the frame before as transmitted, and does not
   follow a restore register that a fault has changed.
+* The FFT model gives element m of a job the bin k_centre + 2m - (n_re - 1), so that the bins are centred on
+  k_centre and the estimator's timing-step correction matches the elements exactly.
 * The overflow run sets every lane clock to the same phase and moves lane 1 by whole lane cycles while every lane is
   in CGS, at least ten lane cycles after the last SYNC~ fell.
 

@@ -96,3 +96,15 @@ plusargs = ["+test=frame_errors +seed=10 +limit_us=600", "+period_ns=0.941 +test
   "+period_ns=0.941 +test=packets +seed=7", "+period_ns=0.941 +test=skew +seed=8",
   "+period_ns=0.941 +test=scan_clocks +seed=9", "+period_ns=0.941 +test=measure_only +seed=11"]
 timescale = "1ns/1ps"
+
+# The list of a bench holds twelve runs at most, and the design's is full, so the runs of the estimator's in-slot
+# frequency updates and zero sums form a bench of their own, at the first clock's period and held at 0.941 ns.
+[[extra_bench]]
+top = "sl_resync_tb"
+files = ["models/fakeram_256x128.v", "models/fakeregfile_32x46.v", "models/fakeregfile_128x64.v",
+  "tb/model/resync_model_pkg.sv", "tb/resync_tb_pkg.sv", "tb/jesd_tx.sv", "tb/fft_agent.sv", "tb/l1_agent.sv",
+  "tb/rf_checker.sv", "tb/sl_resync_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=freq_tracking +seed=12 +limit_us=600", "+period_ns=0.941 +test=freq_tracking +seed=12 +limit_us=600",
+  "+test=zero_sums +seed=13", "+period_ns=0.941 +test=zero_sums +seed=13"]
+timescale = "1ns/1ps"

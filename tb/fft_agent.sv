@@ -131,6 +131,22 @@ module fft_agent (
     return 1'b0;
   endfunction
 
+  // phase in turns of a delay and frequency path at element m, through the pass's word A at the window centre
+  function automatic real path_turns(input est_job_model_t job, input channel_t path, input int m);
+    longint centre2;
+    longint nco;
+    real    bin;
+    real    residual;
+    real    carrier;
+    centre2 = window_centre2(job.symbol);
+    nco = ((longint'(job.old_word_a.phase) << 7) + longint'(job.old_word_a.freq) * centre2) & ((longint'(1) << 33) - 1);
+    bin = real'(job.k_centre + 2 * m - (job.n_re - 1));
+    residual = path.delay - real'(word_a_delay(job.old_word_a)) / 32.0;
+    carrier = path.freq * real'(centre2) / 8589934592.0;
+    carrier = carrier - $floor(carrier);
+    return -bin * residual / 2048.0 + carrier - real'(nco) / 8589934592.0;
+  endfunction
+
   // elements of one DMRS job through the peer's channel
   function automatic void make_elements(input est_job_model_t job, output logic [31:0] elements []);
     int  re_i [];
@@ -139,17 +155,26 @@ module fft_agent (
     real amplitude;
     real value_i;
     real value_q;
+    real pi;
     channel_t path;
+    pi = 3.14159265358979323846;
     path = channel[job.peer];
     dmrs_sequence(job.c_init, job.m0, job.n_re, re_i, re_q);
     elements = new[job.n_re * 4];
     for (int m = 0; m < job.n_re; m++) begin
       for (int a = 0; a < 4; a++) begin
-        angle = path.phase[a] + path.slope * real'(m) + path.rotation * real'(job.symbol);
-        if (path.step_symbol > 0 && job.symbol >= path.step_symbol) begin
-          angle = angle + path.slope_step * real'(m) + path.rotation_step * real'(job.symbol - path.step_symbol + 1);
+        if (path.kind == CHANNEL_DELAY_FREQ) begin
+          angle = path.phase[a] + 2.0 * pi * path_turns(job, path, m);
+        end else begin
+          angle = path.phase[a] + path.slope * real'(m) + path.rotation * real'(job.symbol);
+          if (path.step_symbol > 0 && job.symbol >= path.step_symbol) begin
+            angle = angle + path.slope_step * real'(m) + path.rotation_step * real'(job.symbol - path.step_symbol + 1);
+          end
         end
         amplitude = real'(path.amplitude * path.gain[a]) / 4.0;
+        if (path.kind == CHANNEL_DELAY_FREQ && job.symbol == path.silent_symbol) begin
+          amplitude = 0.0;
+        end
         value_i = amplitude * (real'(re_i[m]) * $cos(angle) - real'(re_q[m]) * $sin(angle));
         value_q = amplitude * (real'(re_i[m]) * $sin(angle) + real'(re_q[m]) * $cos(angle));
         elements[m * 4 + a] = {saturate16(longint'($floor(value_q + 0.5))), saturate16(longint'($floor(value_i + 0.5)))};

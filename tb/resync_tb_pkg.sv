@@ -88,7 +88,15 @@ package resync_tb_pkg;
   bit      peer_known [128];
 
   // channel that the FFT model applies to a peer's DMRS elements
+  // CHANNEL_DELAY_FREQ is a path of fixed delay (instants) and frequency (freq units) as the word A of the job's pass
+  // sees it, with zero elements in silent_symbol. The other kind ignores word A.
+  typedef enum int {
+    CHANNEL_SLOPE,
+    CHANNEL_DELAY_FREQ
+  } channel_kind_t;
+
   typedef struct {
+    channel_kind_t kind;
     int  amplitude;
     real phase [4];
     real slope;
@@ -97,6 +105,9 @@ package resync_tb_pkg;
     int  step_symbol;
     real slope_step;
     real rotation_step;
+    real delay;
+    real freq;
+    int  silent_symbol;
   } channel_t;
 
   channel_t channel [128];

@@ -697,6 +697,200 @@
     finish_run();
   endtask
 
+  // channel check of PEER_REPORTs, beside the model's
+  // The bounds hold for paths of equal antenna gains and amplitude 4,000 at KPT = 1 and KPF = 1: the error of angle_f
+  // in 2^-16 turn, and that of D in 1/32 instant.
+  localparam real FREQ_ANGLE_NOISE = 22.0;
+  localparam int DELAY_NOISE = 4;
+
+  typedef struct {
+    bit      active;
+    int      n_re;
+    word_a_t word_a;
+    int      symbol;
+    int      jobs;
+  } path_watch_t;
+
+  path_watch_t path_watch [128];
+  int          path_reports;
+
+  function automatic int freq_bound(input int delta);
+    return int'($ceil(FREQ_ANGLE_NOISE * real'(freq_ratio(delta)) / 65536.0)) + 1;
+  endfunction
+
+  function automatic void watch_path(input entry_t entry, input real delay, input real freq);
+    int peer;
+    peer = entry.peer;
+    make_channel(peer);
+    channel[peer].kind = CHANNEL_DELAY_FREQ;
+    channel[peer].amplitude = 4000;
+    for (int a = 0; a < 4; a++) begin
+      channel[peer].gain[a] = 4;
+    end
+    channel[peer].delay = delay;
+    channel[peer].freq = freq;
+    channel[peer].silent_symbol = 0;
+    path_watch[peer].active = 1'b1;
+    path_watch[peer].n_re = entry.n_re;
+    path_watch[peer].word_a = entry.word_a;
+    path_watch[peer].symbol = 0;
+    path_watch[peer].jobs = 0;
+  endfunction
+
+  // A sum is zero where the job has one element per antenna (S_t) or the symbol is silent (S_t and S_f). Such a job
+  // must leave D, and for S_f also F, where the peer's previous word A had them.
+  function automatic void judge_peer_report(input logic [63:0] word0, input logic [63:0] word1, input logic [63:0] word2);
+    int          peer;
+    int          symbol;
+    word_a_t     word;
+    path_watch_t watch;
+    channel_t    path;
+    longint      delay;
+    longint      freq;
+    longint      last_delay;
+    longint      target;
+    bit          zero_t;
+    bit          zero_f;
+    bit          updated;
+    int          bound;
+    string       what;
+
+    peer = int'(word0[38:32]);
+    if (!path_watch[peer].active) begin
+      return;
+    end
+    watch = path_watch[peer];
+    path = channel[peer];
+    symbol = int'(word0[31:28]);
+    word = word1;
+    delay = word_a_delay(word);
+    freq = longint'(word.freq);
+    last_delay = word_a_delay(watch.word_a);
+    target = longint'($floor(path.delay * 32.0 + 0.5));
+    zero_f = (symbol == path.silent_symbol);
+    zero_t = zero_f || watch.n_re == 1;
+    updated = (watch.jobs > 0 && !zero_f);
+    what = $sformatf("PEER_REPORT peer %0d symbol %0d against the channel", peer, symbol);
+    path_reports = path_reports + 1;
+
+    if (word0[27]) begin
+      fail($sformatf("%s: bad", what));
+    end
+
+    // timing
+    if (zero_t) begin
+      if (word2[63:48] != 16'd0 || word2[31:16] != 16'hbc00 || delay != last_delay) begin
+        fail($sformatf("%s: zero S_t gives timing angle %0d, magnitude %h and D %0d, expected 0, bc00 and D %0d kept",
+                       what, $signed(word2[63:48]), word2[31:16], delay, last_delay));
+      end
+    end else if (delay < target - DELAY_NOISE || delay > target + DELAY_NOISE) begin
+      fail($sformatf("%s: D %0d, channel %0d within %0d", what, delay, target, DELAY_NOISE));
+    end
+
+    // frequency
+    if (word0[26] != updated) begin
+      fail($sformatf("%s: freq_updated %0d, expected %0d", what, word0[26], updated));
+    end
+    if (updated) begin
+      bound = freq_bound(symbol - watch.symbol);
+      if (real'(freq) < path.freq - real'(bound) || real'(freq) > path.freq + real'(bound)) begin
+        fail($sformatf("%s: F %0d, channel %0.0f within %0d", what, freq, path.freq, bound));
+      end
+    end else begin
+      if (freq != longint'(watch.word_a.freq) || word2[47:32] != 16'd0 || word2[15:0] != 16'd0) begin
+        fail($sformatf("%s: F %0d with frequency fields %h and %h, expected F %0d kept and fields 0", what, freq,
+                       word2[47:32], word2[15:0], watch.word_a.freq));
+      end
+    end
+    note($sformatf("%s: D %0d (channel %0d), F %0d (channel %0.0f), freq_updated %0d", what, delay, target, freq,
+                   path.freq, word0[26]));
+
+    path_watch[peer].word_a = word;
+    path_watch[peer].symbol = symbol;
+    path_watch[peer].jobs = watch.jobs + 1;
+  endfunction
+
+  // in-slot frequency updates: three entries, one per DMRS pattern, each of a fixed delay and frequency, starting from
+  // delay 0 and frequency 0
+  task automatic run_freq_tracking();
+    schedule_t schedule;
+    bit used [128];
+    int starts;
+    int peer;
+    int n_re;
+    logic [13:0] mask [3];
+    real delay [3];
+    real freq [3];
+
+    mask = '{14'b00000001111000, 14'b00010010010010, 14'b00100001000010};
+    delay = '{13.0 / 32.0, -21.0 / 32.0, 7.0 / 32.0};
+    freq = '{-318890.0, -131442.0, -82020.0};
+    lanes_random();
+    power_up();
+    configure(3, 500, 16'h0101, 32'h40404040);
+    schedule.tag = 8'h91;
+    schedule.count = 3;
+    for (int e = 0; e < 3; e++) begin
+      peer = pick_peer(used);
+      n_re = random_range(100, 300);
+      schedule.entries[e] = make_entry(peer, 1'b1, mask[e], n_re);
+      schedule.entries[e].word_a.int_offset = 9'sd0;
+      schedule.entries[e].word_a.frac = 5'd0;
+      schedule.entries[e].word_a.freq = 24'sd0;
+      watch_path(schedule.entries[e], delay[e], freq[e]);
+    end
+    u_l1.send_schedule(schedule);
+    starts = u_phy.link_starts;
+    start_slot(starts, random_range(0, 40), 1'b1);
+    link_quiet = 1'b1;
+
+    wait_passes(33);
+    drain();
+    if (path_reports != 11) begin
+      fail($sformatf("%0d PEER_REPORTs judged against the channel, expected 11", path_reports));
+    end
+    finish_run();
+  endtask
+
+  // zero sums: one resource element in symbol 1 for the first peer, silent elements in symbol 2 for the second, both
+  // word A matching the channel
+  task automatic run_zero_sums();
+    schedule_t schedule;
+    bit used [128];
+    int starts;
+    int peer;
+    int n_re;
+
+    lanes_random();
+    power_up();
+    configure(3, 500, 16'h0101, 32'h40404040);
+    schedule.tag = 8'h92;
+    schedule.count = 2;
+    peer = pick_peer(used);
+    schedule.entries[0] = make_entry(peer, 1'b1, 14'b00000000000010, 1);
+    peer = pick_peer(used);
+    n_re = random_range(24, 64);
+    schedule.entries[1] = make_entry(peer, 1'b1, 14'b00000000000110, n_re);
+    for (int e = 0; e < 2; e++) begin
+      schedule.entries[e].word_a.int_offset = -9'sd2;
+      schedule.entries[e].word_a.frac = 5'd15;
+      schedule.entries[e].word_a.freq = 24'sd170;
+      watch_path(schedule.entries[e], -49.0 / 32.0, 170.0);
+    end
+    channel[schedule.entries[1].peer].silent_symbol = 2;
+    u_l1.send_schedule(schedule);
+    starts = u_phy.link_starts;
+    start_slot(starts, random_range(0, 40), 1'b1);
+    link_quiet = 1'b1;
+
+    wait_passes(4);
+    drain();
+    if (path_reports != 3) begin
+      fail($sformatf("%0d PEER_REPORTs judged against the channel, expected 3", path_reports));
+    end
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -710,6 +904,8 @@
       "scan_clocks": run_scan_clocks();
       "frame_errors": run_frame_errors();
       "measure_only": run_measure_only();
+      "freq_tracking": run_freq_tracking();
+      "zero_sums": run_zero_sums();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

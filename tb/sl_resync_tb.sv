@@ -253,6 +253,24 @@ module sl_resync_tb;
     end
   end
 
+  // PEER_REPORTs as the block sends them, read a quarter cycle after the agent has set pkt_out_ready
+  logic [63:0] report_words [$];
+
+  always @(negedge core_clk) begin
+    #(period_ns / 4.0);
+    if (in_reset) begin
+      report_words.delete();
+    end else if (pkt_out_valid === 1'b1 && pkt_out_ready === 1'b1) begin
+      report_words.push_back(pkt_out_data);
+      if (pkt_out_last === 1'b1) begin
+        if (report_words.size() == 3 && report_words[0][63:56] == 8'h81) begin
+          judge_peer_report(report_words[0], report_words[1], report_words[2]);
+        end
+        report_words.delete();
+      end
+    end
+  end
+
   // handshake outputs while the core is in reset, and dmrs_in_ready out of it
   // The shadows follow the functional clocks, so these checks pause while scan_mode is high.
   // The count moves after every process of this edge has read it: the agents also work on the falling edge, and
@@ -409,6 +427,7 @@ module sl_resync_tb;
   function automatic void make_channel(input int peer);
     real pi;
     pi = 3.14159265358979323846;
+    channel[peer].kind = CHANNEL_SLOPE;
     channel[peer].amplitude = random_range(1500, 5000);
     for (int a = 0; a < 4; a++) begin
       channel[peer].phase[a] = real'(random_range(0, 6283)) / 1000.0;
@@ -570,7 +589,9 @@ module sl_resync_tb;
     link_quiet = 1'b0;
     for (int p = 0; p < 128; p++) begin
       peer_known[p] = 1'b0;
+      path_watch[p].active = 1'b0;
     end
+    path_reports = 0;
     error_count = 0;
     cycle = 0;
     seed = 1;

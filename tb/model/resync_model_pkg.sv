@@ -373,6 +373,8 @@ package resync_model_pkg;
     int               symbol;
     int               slot_tag;
     longint           delay;
+    longint           freq;
+    longint           phase;
     longint           p_i [4];
     longint           p_q [4];
   } dmrs_record_t;
@@ -501,6 +503,22 @@ package resync_model_pkg;
     return longint'(word_a.int_offset) * 32 + longint'(word_a.frac);
   endfunction
 
+  // twice the centre of symbol k's FFT window, in instants from the slot start
+  function automatic longint window_centre2(input int symbol);
+    return 2 * longint'(sym_start(symbol)) + 2335;
+  endfunction
+
+  // NCO phase of the job's pass less that of the record's pass at the record's window centre, to 2^-18 turn
+  function automatic longint nco_difference(input word_a_t now, input dmrs_record_t record, input int prev_symbol);
+    longint phase_step;
+    longint freq_step;
+    longint nco;
+    phase_step = (longint'(now.phase) - record.phase) & ((longint'(1) << 26) - 1);
+    freq_step = wrap_signed(longint'(now.freq) - record.freq, 25);
+    nco = ((phase_step << 7) + freq_step * window_centre2(prev_symbol) + (1 << 14)) & ((longint'(1) << 33) - 1);
+    return nco >> 15;
+  endfunction
+
   function automatic void peer_start(input int peer);
     integrator_t[peer] = 0;
     integrator_f[peer] = 0;
@@ -533,6 +551,9 @@ package resync_model_pkg;
     longint mag_t;
     longint mag_f;
     longint corr;
+    longint z_f;
+    bit     zero_t;
+    bit     zero_f;
     longint d_now;
     longint d_new;
     longint et;
@@ -611,13 +632,19 @@ package resync_model_pkg;
     shift_t = norm_shift(set_t, 48);
     shift_f = norm_shift(set_f, 48);
 
-    // angles
+    // angles, of which a zero sum has none
     d_now = word_a_delay(job.old_word_a);
+    zero_t = (set_t[0] == 0 && set_t[1] == 0);
+    zero_f = (set_f[0] == 0 && set_f[1] == 0);
     cordic(norm_value(set_t[0], shift_t, 48, 16), norm_value(set_t[1], shift_t, 48, 16), 0, angle_t, mag_t);
+    if (zero_t) begin
+      angle_t = 0;
+    end
     corr = (longint'(job.k_centre) * (d_now - record.delay)) & 16'hffff;
-    cordic(norm_value(set_f[0], shift_f, 48, 16), norm_value(set_f[1], shift_f, 48, 16), (-4 * corr) & ((1 << 18) - 1), angle_f, mag_f);
+    z_f = (nco_difference(job.old_word_a, record, job.prev_symbol) - 4 * corr) & ((1 << 18) - 1);
+    cordic(norm_value(set_f[0], shift_f, 48, 16), norm_value(set_f[1], shift_f, 48, 16), z_f, angle_f, mag_f);
     applies = !job.first_dmrs && record.valid && record.peer == job.peer && record.slot_tag == job.slot_tag &&
-              record.symbol == job.prev_symbol && job.symbol > job.prev_symbol;
+              record.symbol == job.prev_symbol && job.symbol > job.prev_symbol && !zero_f;
 
     // the record is replaced at the end of the job
     records[job.entry].valid = 1'b1;
@@ -625,6 +652,8 @@ package resync_model_pkg;
     records[job.entry].symbol = job.symbol;
     records[job.entry].slot_tag = job.slot_tag;
     records[job.entry].delay = d_now;
+    records[job.entry].freq = longint'(job.old_word_a.freq);
+    records[job.entry].phase = longint'(job.old_word_a.phase);
     for (int a = 0; a < 4; a++) begin
       records[job.entry].p_i[a] = norm_value(set_c[2 * a], shift_c, 30, 12);
       records[job.entry].p_q[a] = norm_value(set_c[2 * a + 1], shift_c, 30, 12);
@@ -641,18 +670,22 @@ package resync_model_pkg;
     end
 
     // timing loop
-    et = wrap_signed(-angle_t, 17);
-    p_t = (loop_kpt != 0) ? ((et << 12) >>> loop_kpt) : 0;
-    inc_t = (loop_kit != 0) ? ((et << 12) >>> loop_kit) : 0;
-    it_new = saturate(integrator_t[job.peer] + inc_t, 24);
-    u_t = p_t + ((loop_kit != 0) ? it_new : 0);
-    step_t = (u_t + 2048) >>> 12;
-    d_new = d_now + step_t;
-    if (d_new > 4096) begin
-      d_new = 4096;
-    end
-    if (d_new < -4096) begin
-      d_new = -4096;
+    d_new = d_now;
+    it_new = integrator_t[job.peer];
+    if (!zero_t) begin
+      et = wrap_signed(-angle_t, 17);
+      p_t = (loop_kpt != 0) ? ((et << 12) >>> loop_kpt) : 0;
+      inc_t = (loop_kit != 0) ? ((et << 12) >>> loop_kit) : 0;
+      it_new = saturate(integrator_t[job.peer] + inc_t, 24);
+      u_t = p_t + ((loop_kit != 0) ? it_new : 0);
+      step_t = (u_t + 2048) >>> 12;
+      d_new = d_now + step_t;
+      if (d_new > 4096) begin
+        d_new = 4096;
+      end
+      if (d_new < -4096) begin
+        d_new = -4096;
+      end
     end
 
     // frequency loop
