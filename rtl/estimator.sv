@@ -447,6 +447,8 @@ module estimator
   logic [3:0]  record_symbol [DEPTH];
   logic [7:0]  record_slot_tag [DEPTH];
   logic [13:0] record_delay [DEPTH];
+  logic [23:0] record_freq [DEPTH];
+  logic [25:0] record_phase [DEPTH];
   logic [11:0] record_i [DEPTH][4];
   logic [11:0] record_q [DEPTH][4];
 
@@ -544,8 +546,13 @@ module estimator
   logic               freq_ok3;
   logic signed [14:0] delay_step3;
   logic signed [11:0] k_centre3;
+  logic signed [24:0] freq_step3;
+  logic [25:0]        phase_step3;
+  logic [15:0]        window_weight3;
+  logic [3:0]         elem2_prev_symbol;
 
   assign elem2_entry = job_entry[elem2_index];
+  assign elem2_prev_symbol = job_prev_symbol[elem2_index];
   assign elem2_delay = $signed({job_word_a[elem2_index].int_offset, job_word_a[elem2_index].frac});
   assign record_match = record_valid[elem2_entry]
                      && !bad[elem2_index]
@@ -559,13 +566,19 @@ module estimator
     freq_ok3 <= record_match;
     delay_step3 <= 15'(elem2_delay) - 15'($signed(record_delay[elem2_entry]));
     k_centre3 <= job_k_centre[elem2_index];
+    freq_step3 <= 25'(job_word_a[elem2_index].freq) - 25'($signed(record_freq[elem2_entry]));
+    phase_step3 <= job_word_a[elem2_index].phase - record_phase[elem2_entry];
+    window_weight3 <= 16'(16'd4384 * elem2_prev_symbol + 16'd2399);
   end
 
-  // cycle 3: timing-step correction of the frequency angle
+  // cycle 3: timing-step correction and the halves of the NCO step
   logic        elem3_valid;
   logic        elem3_last;
   logic [1:0]  elem3_entry;
   logic [15:0] correction4;
+  logic [32:0] nco_low4;
+  logic [24:0] nco_high4;
+  logic [25:0] phase_step4;
   logic        freq_ok4;
 
   always_ff @(posedge clk) begin
@@ -580,6 +593,9 @@ module estimator
     elem3_last <= elem2_last;
     elem3_index <= elem2_index;
     correction4 <= 16'(k_centre3 * delay_step3);
+    nco_low4 <= 33'(freq_step3 * $signed({1'b0, window_weight3[7:0]}));
+    nco_high4 <= 25'(freq_step3 * $signed({1'b0, window_weight3[15:8]}));
+    phase_step4 <= phase_step3;
     freq_ok4 <= freq_ok3;
   end
 
@@ -622,6 +638,8 @@ module estimator
     logic [3:0]  symbol_q;
     logic [7:0]  slot_tag_q;
     logic [13:0] delay_q;
+    logic [23:0] frequency_q;
+    logic [25:0] phase_q;
     logic [11:0] sum_i_q [4];
     logic [11:0] sum_q_q [4];
 
@@ -638,6 +656,8 @@ module estimator
       symbol_q <= job_symbol[elem3_index];
       slot_tag_q <= job_slot_tag[elem3_index];
       delay_q <= {job_word_a[elem3_index].int_offset, job_word_a[elem3_index].frac};
+      frequency_q <= job_word_a[elem3_index].freq;
+      phase_q <= job_word_a[elem3_index].phase;
       for (int a = 0; a < 4; a++) begin
         sum_i_q[a] <= sum_normalized[2*a];
         sum_q_q[a] <= sum_normalized[2*a+1];
@@ -649,6 +669,8 @@ module estimator
     assign record_symbol[e] = symbol_q;
     assign record_slot_tag[e] = slot_tag_q;
     assign record_delay[e] = delay_q;
+    assign record_freq[e] = frequency_q;
+    assign record_phase[e] = phase_q;
 
     for (genvar a = 0; a < 4; a++) begin : g_antenna
       assign record_i[e][a] = sum_i_q[a];
@@ -664,6 +686,7 @@ module estimator
   logic [1:0] back_index;
   logic       back_bad;
   logic       back_freq_ok;
+  logic       back_timing_ok;
   logic [1:0] oldest_next;
   logic       late_load;
   logic       late_update;
@@ -726,9 +749,11 @@ module estimator
     back_word_a <= job_word_a[back_index];
   end
 
+  // a zero sum has no angle, so its loop is not updated
   always_ff @(posedge clk) begin
     if (at[4]) begin
-      back_freq_ok <= freq_ok4 && !back_bad;
+      back_freq_ok <= freq_ok4 && !back_bad && (freq_i != 48'sd0 || freq_q != 48'sd0);
+      back_timing_ok <= slope_i != 48'sd0 || slope_q != 48'sd0;
     end
   end
 
@@ -770,8 +795,13 @@ module estimator
     end
   end
 
+  // start angle nco[32:15] - 4 corr, with corr << 17 taken out before the bit selection
+  logic [32:0] nco_sum4;
+
+  assign nco_sum4 = nco_low4 + {nco_high4, 8'd0} + {phase_step4, 7'd0} + 33'd16384 - {correction4, 17'd0};
+
   always_ff @(posedge clk) begin
-    freq_z5 <= -{correction4, 2'b00};
+    freq_z5 <= nco_sum4[32:15];
   end
 
   // cycles 5 to 14: CORDIC, frequency sum first
@@ -811,7 +841,7 @@ module estimator
       magnitude_f <= cordic_magnitude[16:7];
     end
     if (at[15]) begin
-      angle_t <= cordic_angle;
+      angle_t <= back_timing_ok ? cordic_angle : 16'd0;
       magnitude_t <= cordic_magnitude[16:7];
     end
   end
@@ -851,7 +881,7 @@ module estimator
 
   always_ff @(posedge clk) begin
     timing_prop17 <= (cfg_q.kpt == 4'd0) ? 29'sd0 : timing_scaled >>> cfg_q.kpt;
-    timing_inc17 <= (cfg_q.kit == 4'd0) ? 29'sd0 : timing_scaled >>> cfg_q.kit;
+    timing_inc17 <= (cfg_q.kit == 4'd0 || !back_timing_ok) ? 29'sd0 : timing_scaled >>> cfg_q.kit;
     freq_prop17 <= (cfg_q.kpf == 4'd0) ? 30'sd0 : 30'(freq_error16 >>> (5'(cfg_q.kpf) + 5'd7));
     freq_inc17 <= (cfg_q.kif == 4'd0 || !back_freq_ok) ? 30'sd0 : 30'(freq_error16 >>> (5'(cfg_q.kif) + 5'd7));
     timing_integrate17 <= cfg_q.kit != 4'd0;
@@ -933,7 +963,9 @@ module estimator
   assign freq_sum19 = 25'(freq_old) + 25'(freq_step19);
 
   always_ff @(posedge clk) begin
-    if (delay_sum19 > 20'(DELAY_MAX)) begin
+    if (!back_timing_ok) begin
+      delay_new20 <= delay_old;
+    end else if (delay_sum19 > 20'(DELAY_MAX)) begin
       delay_new20 <= DELAY_MAX;
     end else if (delay_sum19 < 20'(DELAY_MIN)) begin
       delay_new20 <= DELAY_MIN;
@@ -1144,6 +1176,53 @@ module estimator
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     cordic_out_valid == (at[14] || at[15]));
+
+  // start angle of the frequency sum from the job's word A and its entry's record
+  function automatic logic [17:0] start_angle(
+    input word_a_t            word_now,
+    input logic [13:0]        delay_prev,
+    input logic [23:0]        freq_prev,
+    input logic [25:0]        phase_prev,
+    input logic signed [11:0] k_centre,
+    input logic [3:0]         prev_symbol
+  );
+    logic signed [14:0] delay_step;
+    logic signed [24:0] freq_step;
+    logic [25:0]        phase_step;
+    logic [16:0]        window;
+    logic [15:0]        correction;
+    logic [32:0]        nco;
+    delay_step = 15'($signed({word_now.int_offset, word_now.frac})) - 15'($signed(delay_prev));
+    freq_step = 25'(word_now.freq) - 25'($signed(freq_prev));
+    phase_step = word_now.phase - phase_prev;
+    window = 17'(2 * (2224 + (int'(prev_symbol) - 1) * 2192) + 2335);
+    correction = 16'(k_centre * delay_step);
+    nco = {phase_step, 7'd0} + 33'(freq_step * $signed({1'b0, window})) + 33'd16384;
+    return nco[32:15] - {correction, 2'b00};
+  endfunction
+
+  // the job's last element is in cycle 2 three cycles before the CORDIC takes freq_z5, and a record that was never
+  // written holds unknown values
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    at[5] && $past(record_valid[elem2_entry], 3) && job_symbol[back_index] > job_prev_symbol[back_index]
+      |-> freq_z5 == $past(start_angle(job_word_a[elem2_index], record_delay[elem2_entry], record_freq[elem2_entry],
+                                       record_phase[elem2_entry], job_k_centre[elem2_index], elem2_prev_symbol), 3));
+
+  // a zero sum updates no loop
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    at[5] |-> back_timing_ok == (slope5 != '0) && (!back_freq_ok || freq5 != '0));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    at[18] && !back_bad |-> (back_timing_ok || b_wr_data[63:40] == $past(word_b17[63:40]))
+      && (back_freq_ok || b_wr_data[39:16] == $past(word_b17[39:16])));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    at[UPDATE_CYCLE] && !back_bad && !back_timing_ok |-> report_timing_angle == 16'd0
+      && a_wr_data[63:50] == {back_word_a.int_offset, back_word_a.frac});
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    at[UPDATE_CYCLE] && !back_bad && !back_freq_ok |-> !report_freq_updated && report_freq_angle == 16'd0
+      && report_freq_mag == 16'd0 && a_wr_data[49:0] == {back_word_a.freq, back_word_a.phase});
   // synthesis translate_on
 
 endmodule
