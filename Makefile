@@ -56,6 +56,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff equiv bench early ci clean FORCE \
+  bench-estimator bench-estimator-fault bench-estimator-one \
   signoff-rtl floorplan-check floorplan-check-faults bench-random check-gray-bus check-clock-tree check-slvt \
   check-scan-shift check-post-reset-x signoff-run hold-report bench-long bench-long-fault handoff check-views \
   check-view-timing check-view-lef check-view-gds check-views-faults eco-metal eco-metal-faults drc-coverage \
@@ -617,6 +618,61 @@ bench-step-fault:
 	  done; \
 	done
 	@echo "bench-step-fault: the read-pointer rule failed on three steps and let two pass, as it must"
+
+# the estimator's runs of in-slot frequency updates and of zero sums, at both core periods, each checking every
+# PEER_REPORT of its peers against the channel as well as against the model
+ESTIMATOR_DIR := $(BUILD)/bench_estimator
+ESTIMATOR_RUNS := freq_tracking:12:+limit_us=600 zero_sums:13:
+ESTIMATOR_PERIODS := 0.800 0.941
+
+# $(1) source files, $(2) folder of the logs
+define estimator_runs
+	@mkdir -p $(2)
+	@for run in $(ESTIMATOR_RUNS); do \
+	  name=$${run%%:*}; seed=$$(echo $$run | cut -d: -f2); extra=$${run##*:}; \
+	  for period in $(ESTIMATOR_PERIODS); do \
+	    log=$(2)/$${name}_$$period.log; \
+	    $(PIN) $(call SIM_RUN,$(1),$(CELL_MODELS),tb,$(BENCH_TOP),$$seed,+period_ns=$$period +test=$$name +seed=$$seed $$extra) \
+	      > $$log 2>&1; echo "simulator exit $$?" >> $$log; \
+	    echo "bench: +test=$$name +seed=$$seed at $$period ns: $$(grep -m 1 '^BENCH' $$log || echo 'no BENCH line'), \
+	      $$(grep -c 'against the channel' $$log) channel checks, $$(grep -c '^ERROR' $$log) ERROR lines, log in $$log"; \
+	  done; \
+	done
+endef
+
+bench-estimator:
+	$(call estimator_runs,$(BENCH_FILES),$(ESTIMATOR_DIR))
+	@status=0; for log in $(ESTIMATOR_DIR)/*.log; do \
+	  grep -qx 'BENCH PASS' $$log && grep -qx 'simulator exit 0' $$log && ! grep -q '^ERROR' $$log \
+	    && grep -q '^NOTE.*against the channel: D' $$log || { echo "$@: $$log did not pass"; status=1; }; \
+	done; exit $$status
+
+# each run must fail on its own fault: the frequency angle without the NCO term, and a zero sum's angle taken by the
+# loops
+ESTIMATOR_FAULT_DIR := $(BUILD)/bench_estimator_fault
+ESTIMATOR_FAULTS := estimator_no_nco_term:freq_tracking:F estimator_zero_sum_angle:zero_sums:zero
+
+bench-estimator-fault:
+	@rm -rf $(ESTIMATOR_FAULT_DIR)
+	@for fault in $(ESTIMATOR_FAULTS); do \
+	  patch=$${fault%%:*}; run=$$(echo $$fault | cut -d: -f2); word=$${fault##*:}; \
+	  mkdir -p $(ESTIMATOR_FAULT_DIR)/$$patch; cp -r rtl $(ESTIMATOR_FAULT_DIR)/$$patch/; \
+	  patch -s -d $(ESTIMATOR_FAULT_DIR)/$$patch -p1 < tests/cases/$$patch.patch || exit 2; \
+	  $(MAKE) --no-print-directory bench-estimator-one \
+	    ESTIMATOR_RUNS="$$(echo '$(ESTIMATOR_RUNS)' | tr ' ' '\n' | grep "^$$run:")" \
+	    ESTIMATOR_PERIODS=0.800 ESTIMATOR_FAULT_RTL=$(ESTIMATOR_FAULT_DIR)/$$patch/rtl \
+	    ESTIMATOR_FAULT_LOGS=$(ESTIMATOR_FAULT_DIR)/$$patch/logs; \
+	  log=$(ESTIMATOR_FAULT_DIR)/$$patch/logs/$${run}_0.800.log; \
+	  grep -q '^BENCH' $$log || { echo "$@: the $$run run did not finish with $$patch"; exit 1; }; \
+	  if grep -qx 'BENCH PASS' $$log; then echo "$@: the $$run run passed $$patch"; exit 1; fi; \
+	  grep -m 1 "^ERROR.*against the channel: $$word" $$log | sed 's/^/expected on a bad input: /'; \
+	  grep -q "^ERROR.*against the channel: $$word" $$log \
+	    || { echo "$@: the $$run run failed otherwise than on its channel check"; exit 1; }; \
+	done
+	@echo "$@: both runs failed on their channel checks, as they must"
+
+bench-estimator-one:
+	$(call estimator_runs,$(patsubst rtl/%,$(ESTIMATOR_FAULT_RTL)/%,$(BENCH_FILES)),$(ESTIMATOR_FAULT_LOGS))
 
 # every run of the design's list and of the extra benches, and the long run, at both core clock periods, four at a
 # time. The period comes first in each run's plusargs, as in the runs that the sign-off holds at the other period.

@@ -342,8 +342,13 @@ resets run, the overflow run held at 0.941 ns and the measure-only run, twelve e
 only by the coverage and mutant checks, which take extra benches, because the gate-level check would repeat it eight
 times on netlists. A bench holds twelve runs at most and the list is full, so the frequency tracking and zero sum
 runs form a second extra bench, each at the first clock's period and held at 0.941 ns. The coverage and mutant
-checks run them, the bench and gate-level checks do not, and a sign-off with ``--release`` takes no extra bench. The
-times of both simulators at both periods are in the table of Core clock periods. The scan clock, frame error and
+checks run them, the bench and gate-level checks do not, and a sign-off with ``--release`` takes no extra bench.
+``make bench-estimator`` runs both at 0.800 and 0.941 ns in the four-state simulator and fails unless each ends with
+BENCH PASS, no ERROR and at least one channel check. ``make signoff`` runs it as its step bench_estimator, and CI
+runs it. ``make bench-estimator-fault`` applies ``tests/cases/estimator_no_nco_term.patch`` (the frequency start
+angle without the NCO term) and ``tests/cases/estimator_zero_sum_angle.patch`` (the loops take a zero sum's angle),
+each to its own copy of the RTL, and fails unless the frequency tracking run fails on its channel check of F and the
+zero sum run on its check of a zero S_t. The times of both simulators at both periods are in the table of Core clock periods. The scan clock, frame error and
 resets runs also pass on the netlist of ``make synth`` in the four-state simulator, started from unknown values. The
 long run alone exceeds the list's 40 s, so ``make bench-long`` runs it in the four-state simulator with
 ``+limit_us=2500``, and ``make signoff`` runs that target as its step bench_long, which fails unless the run ends
@@ -387,6 +392,9 @@ With the first clock at 0.800 ns the sign-off then runs every run at both period
    * - ``make bench-long``
      - the long run, at the default 0.941 ns
      - ``make signoff``
+   * - ``make bench-estimator``
+     - the frequency tracking and zero sum runs, at 0.800 and 0.941 ns, in the four-state simulator
+     - ``make signoff``, CI
    * - ``make bench-periods``
      - every run above and the long run, each at 0.941 ns and at 0.800 ns, in the four-state simulator
      - the project's own

@@ -22,6 +22,8 @@ step() {
 
 step signoff-rtl make signoff-rtl
 step bench-random-start make bench-random
+step bench-estimator make bench-estimator
+step bench-estimator-fault make bench-estimator-fault
 step synthesis make synth
 step placement make place
 step floorplan-check make floorplan-check ECO_BASE=

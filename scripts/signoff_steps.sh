@@ -37,6 +37,8 @@ step slvt_share make -s check-slvt
 step scan_shift make -s check-scan-shift
 step post_reset_x make -s check-post-reset-x
 step bench_long make -s bench-long
+step bench_estimator make -s bench-estimator
+step bench_estimator_fault make -s bench-estimator-fault
 if [ "$level" = sl_resync ]; then
   step bench_compare make -s bench-compare-1.1
   step bench_compare_fault make -s bench-compare-1.1-fault

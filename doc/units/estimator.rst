@@ -574,4 +574,9 @@ The RTL checks these rules with concurrent assertions:
   the peer of the job in the back end;
 * pass events match the oldest job still waiting for them, and a job's pass events and
   sequence preparation are complete when its first element is accepted;
-* the CORDIC never takes two inputs for one stage.
+* the CORDIC never takes two inputs for one stage;
+* the frequency CORDIC's start angle equals ``z_f`` of the job's word A and its entry's record, for a job whose
+  record is valid;
+* a job's timing and frequency flags of the back end are low exactly for a zero ``S_t`` and at least for a zero
+  ``S_f``, and a job with no timing or no frequency update writes its integrator and word A fields unchanged, with
+  the report fields of section `Updates and reports`_.
