@@ -791,6 +791,10 @@ COMPARE_PERIODS_3.0 := 0.800 0.941
 # Against release 3.0 a simulator exit other than 0 or a BENCH line other than BENCH PASS fails the comparison, on
 # either side. The earlier comparisons print it as a note, since their releases' assertions differ.
 COMPARE_STRICT_3.0 := yes
+# Releases 1.0 to 3.0 measure the frequency error against the previous pass's word A and give a zero sum an angle, so
+# the release side takes the current estimator and CORDIC in place of its own. The reference model checks the
+# estimator in every run.
+COMPARE_ESTIMATOR := rtl/estimator.sv rtl/cordic_vector.sv
 # appended to every run after its period, so that a run holding its own +period_ns keeps it
 COMPARE_PLUSARGS ?=
 # words of the runs to keep, all runs when empty
@@ -834,6 +838,7 @@ bench-compare-1.0 bench-compare-1.1 bench-compare-2.0 bench-compare-3.0:
 	@mkdir -p $(COMPARE_DIR)/release $(COMPARE_DIR)/current
 	@date +%s > $(COMPARE_DIR)/start.txt
 	@git archive $(COMPARE_COMMIT_$(COMPARE_RELEASE)) design.json rtl models | tar -x -C $(COMPARE_DIR)/release
+	@cp $(COMPARE_ESTIMATOR) $(COMPARE_DIR)/release/rtl/
 	@python3 scripts/design_sources.py $(COMPARE_DIR)/release/design.json --root $(COMPARE_DIR)/release \
 	  > $(COMPARE_DIR)/release/sources.txt
 	@printf '%s\n' $(patsubst rtl/%,$(COMPARE_RTL)/%,$(RTL_FILES)) > $(COMPARE_DIR)/current/sources.txt

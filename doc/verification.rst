@@ -622,6 +622,13 @@ at the falling edge, and the target compares the two traces of each run. It fail
 trace, on a run that does not reach its BENCH line and when no run is left to compare. None of these runs sets
 CTRL[2].
 
+In this comparison and in those with releases 1.1, 2.0 and 3.0, the release's side takes the current estimator and
+CORDIC (``rtl/estimator.sv`` and ``rtl/cordic_vector.sv``, ``COMPARE_ESTIMATOR``) in place of its own. Up to release
+3.0 the estimator measured the frequency error against the previous pass's word A and gave a zero sum an angle, and
+the reference model follows the current :doc:`units/estimator`, which it checks on both sides in every run. The
+figures of each comparison below name the commit that made them, with the release's own estimator where that commit
+is older than the estimator's NCO term.
+
 On commit 12fbfe7 with the release 1.1 RTL (commit 12eb826) applied, the ten traces were equal:
 
 .. list-table::
