@@ -251,12 +251,12 @@ views: $(VIEW_FILES)
 # A release copies the views small enough to commit into handoff/, and lists
 # the others with their size and hash. The sign-off holds the copies to the
 # views of every later build, so make signoff never runs this.
-# Release 3.0's views stand in handoff/ itself, the derivative's in handoff/release_N (release 4.0's at release 3.0's
-# outline, release 5.0's on the smaller outline of the area recovery).
+# The views of sl_resync stand in handoff/ itself, the derivative's in handoff/sl_resync_b8. A release keeps its own
+# in handoff/release_N.
 ifeq ($(LEVEL),sl_resync)
 HANDOFF_DIR := handoff
 else
-HANDOFF_DIR := handoff/release_5.0
+HANDOFF_DIR := handoff/sl_resync_b8
 endif
 HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc $(VIEWS_DIR)/phy_lanes.v,$(VIEW_FILES))
 LARGE_VIEWS := $(GDS_FILE) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -407,16 +407,15 @@ eco-lef-faults:
 # The outline and every pin shape must stay as they are. The obstructions are listed only. Release 3.0 takes release
 # 2.0's abstract (byte for byte release 1.1's).
 .PHONY: abstract-compare abstract-compare-faults check-clock-arrival check-clock-arrival-faults
-# The derivative's release 5.0 takes release 4.0's place on a smaller outline (ABSTRACT_MODE=--outline): the size and
-# the pin positions are listed, and each pin's side, order, layers and shapes are held to release 4.0's. Its clock
-# arrival is reported against release 4.0's models.
+# The derivative takes release 5.0's place, byte for byte its abstract, and its clock arrival is reported against
+# release 5.0's models. ABSTRACT_MODE=--outline compares a new outline, as release 5.0's against release 4.0's: the
+# size and the pin positions are listed, and each pin's side, order, layers and shapes are held.
 ifeq ($(LEVEL),sl_resync)
 RELEASE_VIEWS ?= handoff/release_2.0
-ABSTRACT_MODE ?=
 else
-RELEASE_VIEWS ?= handoff/release_4.0
-ABSTRACT_MODE ?= --outline
+RELEASE_VIEWS ?= handoff/release_5.0
 endif
+ABSTRACT_MODE ?=
 # Release 3.0 is a new speed grade whose top level is closed anew: its arrival is reported against release 2.0 and not
 # held (ARRIVAL_LIMIT=5 holds it to 5 ps, as the fault case does)
 ARRIVAL_LIMIT ?= report

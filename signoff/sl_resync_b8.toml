@@ -58,19 +58,19 @@ stage = "layout"
 reason = "scan flops and the eight chains are added by the layout flow after synthesis"
 
 [[rebuilt]]
-committed = "handoff/release_5.0/*.lib"
+committed = "handoff/sl_resync_b8/*.lib"
 built = "build/sl_resync_b8/views/*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_5.0/*.lef"
+committed = "handoff/sl_resync_b8/*.lef"
 built = "build/sl_resync_b8/views/*.lef"
 
 [[rebuilt]]
-committed = "handoff/release_5.0/*.sdc"
+committed = "handoff/sl_resync_b8/*.sdc"
 built = "build/sl_resync_b8/views/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_5.0/phy_lanes.v"
+committed = "handoff/sl_resync_b8/phy_lanes.v"
 built = "build/sl_resync_b8/views/phy_lanes.v"
 
 [power]
