@@ -243,7 +243,8 @@ repair_hold 10
 # pointer buses
 # With the clocks balanced, on-chip variation on the two trees' unshared 300 ps still takes more than a pointer
 # bit's flop and inverter give at the fast corner. A bus that misses hold in shift mode gets the same delay cell
-# before every synchronizer input, so that its bits stay matched.
+# before every synchronizer input, so that its bits stay matched, up to six a bit. The scan clock's lag at the core mux
+# above comes after the lanes' balance and can leave a lane's bus some 25 ps short, which three cells do not make up.
 proc bus_hold_slack {pins} {
   set worst 1e9
   foreach scene {shift_slow shift_fast} {
@@ -258,7 +259,7 @@ foreach lane {0 1 2 3} {
   foreach sync [list u_deskew.u_rd$lane.u_wr_gray_sync u_lane$lane.u_rd_gray_sync] {
     set pins [get_pins -of_objects [get_cells $sync.stage1_q*] -filter "name == D"]
     set cells 0
-    while {[bus_hold_slack $pins] < 10 && $cells < 3} {
+    while {[bus_hold_slack $pins] < 10 && $cells < 6} {
       foreach pin $pins {
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         $net setDoNotTouch 0
