@@ -381,3 +381,33 @@ indicative. Area is the placed standard-cell and macro area over the core at tha
      - 0 router markers
      - 35,274 (65%)
      - :doc:`18_release_5_0`
+   * - L11
+     - bfadcdf (and 94333ef, the same layout)
+     - sl_resync with the estimator mend on release 3.0's floorplan
+     - +4.2 (func, SS, 800 ps)
+     - 0.0
+     - +7.6 (func and shift, FF)
+     - 0
+     - 0 router markers
+     - 35,876 (59%)
+     - :doc:`19_estimator_mend`
+   * - C8
+     - bfadcdf
+     - sl_resync_b8 with the estimator mend on release 5.0's floorplan; not kept
+     - sign-off timing only, setup passed
+     - 0.0
+     - -11.2 (shift, FF, lane pointer buses)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`19_estimator_mend`
+   * - C9
+     - 94333ef
+     - C8 with up to six delay cells a pointer bit
+     - +10.1 (func, SS, 800 ps)
+     - 0.0
+     - +3.6 (func and shift, FF)
+     - 0
+     - 0 router markers
+     - 35,710 (66%)
+     - :doc:`19_estimator_mend`
