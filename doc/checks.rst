@@ -591,10 +591,11 @@ every row reads ``info`` and the check ends on ``CHECK clock_arrival PASS report
 (``ARRIVAL_LIMIT=5``) holds it as for release 2.0, and the fault case runs so. A model that cannot be read still stops
 the check with exit code 2 in either form.
 
-Release 5.0 of sl_resync_b8 takes release 4.0's place in the second modem's top level on a smaller outline, with the
-same pin sides and pin order. Its abstract is compared with ``handoff/release_4.0/sl_resync.lef`` on a new outline
-(``ABSTRACT_MODE=--outline``, the level's default), and its register clock arrival is reported against release 4.0's
-timing models (``RELEASE_VIEWS=handoff/release_4.0``). sl_resync keeps the comparison with release 2.0 as above.
+Release 5.0 of sl_resync_b8 took release 4.0's place in the second modem's top level on a smaller outline, with the
+same pin sides and pin order, and was compared with ``handoff/release_4.0/sl_resync.lef`` on a new outline
+(``ABSTRACT_MODE=--outline``). The derivative's layouts now take release 5.0's place: the abstract is held byte for
+byte to ``handoff/release_5.0/sl_resync.lef`` and the register clock arrival is reported against release 5.0's timing
+models (``RELEASE_VIEWS=handoff/release_5.0``). sl_resync keeps the comparison with release 2.0 as above.
 
 .. list-table::
    :header-rows: 1
@@ -1006,13 +1007,14 @@ Six scripts report on the layout without a limit of their own. They fail when th
 Steps of make signoff for each level
 ------------------------------------
 
-``make signoff`` runs ``make signoff-level`` for sl_resync and then for sl_resync_b8, each from an empty build folder,
+``make signoff`` runs ``make signoff-level`` for sl_resync and for sl_resync_b8 side by side, each from an empty build folder,
 and ``scripts/signoff_steps.sh`` runs the same steps on both levels except the comparisons with earlier releases.
 sl_resync compares its output ports with release 1.1's and release 2.0's RTL (``bench-compare-1.1``,
 ``bench-compare-2.0`` and their fault cases). sl_resync_b8 compares its output ports with release 3.0's RTL
 (``bench-compare-3.0`` and its fault case), proves its store equal to release 3.0's (``formal-store-equal`` and
-``formal-store-equal-faults``), compares its abstract on the new outline with release 4.0's and reports its clock
-arrival against release 4.0's views in ``handoff/release_4.0``, and holds its build to
-``handoff/release_5.0/manifest.txt``. Both levels prove the final netlist equal to the RTL (``equiv-final``). A step
+``formal-store-equal-faults``), compares its abstract with release 5.0's and reports its clock arrival against
+release 5.0's views in ``handoff/release_5.0``, and holds its build to ``handoff/sl_resync_b8/manifest.txt``. Both
+levels run the estimator's runs at both periods and their fault cases (``bench-estimator`` and
+``bench-estimator-fault``). Both levels prove the final netlist equal to the RTL (``equiv-final``). A step
 that fails fails the level, unless ``signoff/pending`` lists it.
 

@@ -1652,6 +1652,13 @@ No run of the locked testbench compares a sample that passes through the pair bu
    * - 13 (all)
      - ``rtl/peer_state.sv`` line 48, ``u_peer.a_bypass_data_q[11]`` stuck at 1
      - release 3.0's survivor: no input sequence loads the register (Formal proof)
+   * - 93 (control)
+     - ``rtl/deskew.sv`` line 284, bit 7 of ``u_deskew.frame_errors_q`` stuck at 0 at the adder's input
+     - drawn with the estimator of the layouts L11 and C9 (the draw follows the RTL's text). It shows only from the
+       129th failed frame check, which the frame error run reaches and no run of the design's list does. The frame
+       error run on the sign-off's mutant bench of sl_resync_b8 (commit 4caaedb) fails on it at 0.800 ns with the
+       STATUS counting 2 frame errors against the model's 130; a sign-off with ``--release`` takes no extra bench, so
+       its figure counts the mutant as a survivor
 
 The reset term of the output FIFO's entry 7 clock gate stuck at 0 (number 24), release 3.0's second survivor, is
 drawn again and was proved equivalent this time. The store proof ``make formal-store-equal`` is the answer that the
