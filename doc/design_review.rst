@@ -468,7 +468,7 @@ first layout.
        leaf delays met the offset in three layouts (C4 to C6), each paying on the pocket's inputs in the hold of
        shift mode and the setup that its repair takes; release 5.0 keeps no delays and the rule stays open, with
        ``pkt_out_ready`` at +12.3 ps of setup (release 4.0: +15.9 ps). Layout C9, also without delays, has the
-       pocket +4.8 ps against the mean at SS, 0.4 ps earlier than release 4.0 (FF not timed).
+       pocket +4.8 ps against the mean at SS, 0.4 ps earlier than release 4.0, and +3.5 ps at FF, 0.2 ps later.
      - ``make stage-timing STAGE=5_cts`` and ``STAGE=8_final`` at SS and FF (``STAGE_CORNER``), whose report gives
        the clock arrival at the port registers by interface against their mean and the ports' slack;
        ``runs/18_release_5_0.rst``, section Review A2; ``runs/19_estimator_mend.rst``.

@@ -240,8 +240,11 @@ Open
 
 - sl_resync's setup at SS, +4.2 ps on an input budget of the L1 interface, leaves no margin of its own (release 3.0:
   +5.4 ps); C9's SYNC~ outputs keep 3.1 ps of hold in shift mode in the integration trial.
+- C9's core clock insertion at SS is 343.5 ps against the bar of 350 ps, 15.9 ps over release 5.0's, and its skew 58.5
+  ps against 45.1 ps; the tree was not worked on in this run.
 - Review A2's rule on C9: the pocket's port registers stand +4.8 ps against the port mean at SS, 0.4 ps earlier than
-  release 4.0's +5.2 ps; FF was not timed.
+  release 4.0's +5.2 ps, and +3.5 ps at FF against +3.3 ps (``make stage-timing STAGE=8_final`` at SS and FF, the mean
+  of pkt_in's 67 and pkt_out's 68 registers).
 - The derivative's scan_clk arrives 55.3 ps earlier than release 5.0's at SS, so a top level on release 5.0's views
   times it again.
 - The DRC sample is the sign-off's own draw on L11 and C9 (134 of 667 windows each); no further seeds were drawn.
